@@ -432,9 +432,10 @@ The minimum lengths flush the synchronizers of the domain being reset.
 Core reset
 ~~~~~~~~~~
 
-* ``dout_valid``, ``dout_frame`` and ``dout_data`` are zero from the fourth
-  ``clk`` edge after ``rst_n`` falls. Before that edge they may still carry
-  correct outputs of accepted symbols.
+* The output registers of ``dout_valid``, ``dout_frame`` and ``dout_data`` load
+  zero at the fourth rising edge of ``clk`` after ``rst_n`` falls, so the
+  receiver samples zero from the fifth edge on. What they load at the first
+  three edges may still be correct outputs of accepted symbols.
 * A running stream is dropped. Nothing is accepted while ``rst_n`` is low.
 * After release the core asks the APB side for a fresh copy of the hold
   register (the last committed set). Frames are rejected and counted until the
