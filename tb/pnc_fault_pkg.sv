@@ -1,0 +1,11 @@
+// Fault-injection controls that the bench sets and the memory models read.
+package pnc_fault_pkg;
+
+  // A period of 0 injects nothing. Otherwise every period-th write of an
+  // enabled model has one parity bit inverted, and the count goes up.
+  int unsigned delay_line_flip_period = 0;
+  int unsigned delay_line_flip_count = 0;
+  int unsigned history_flip_period = 0;
+  int unsigned history_flip_count = 0;
+
+endpackage
