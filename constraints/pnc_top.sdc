@@ -1,0 +1,77 @@
+# CLOCKS
+create_clock -name clk -period 930 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have typical views only, so they carry 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeram7_256x34}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeram7_256x34}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT GROUPS
+set stream_inputs [get_ports {din_data[*] din_valid din_frame}]
+set stream_outputs [get_ports {dout_data[*] dout_valid dout_frame}]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set test_inputs [get_ports {scan_en test_mode}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set resets [get_ports {rst_n presetn}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# CORE CLOCK: STREAM
+set_input_delay {*}$core -max 370 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max 420 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# CORE CLOCK: TEST CONTROLS
+# Both stay free here, so that the flow times and repairs the shift paths beside the functional ones.
+set_input_delay {*}$core -max 200 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+
+# CORE CLOCK: SCAN CHAINS
+set_input_delay {*}$core -max 4000 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 4000 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+
+# Chains only shift at 100 MHz, which the shift mode times.
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs
+
+# APB CLOCK
+set_input_delay {*}$apb -max 4500 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4500 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# RESETS
+set_input_delay {*}$core -max 0 $resets
+set_input_delay {*}$core -min 0 $resets
+
+# Both resets assert asynchronously and release through synchronizers, so they are bounded to one core
+# cycle and have no hold check.
+set_max_delay 930 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# CROSSINGS
+# Configuration and status cross between clk and pclk through handshakes and synchronizers. Each path is
+# bounded to one core cycle, so a crossing settles before the far side samples it, and has no hold check.
+set_max_delay 930 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 930 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
