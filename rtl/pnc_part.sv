@@ -85,7 +85,7 @@ module pnc_part
   logic [7:0] memory_address;
   logic       queue_clear;
   logic       epoch_load;
-  logic       bypass;
+  logic       epoch_bypass;
   logic       parity_valid;
   logic       output_valid;
 
@@ -99,7 +99,7 @@ module pnc_part
     .memory_address (memory_address),
     .queue_clear    (queue_clear),
     .epoch_load     (epoch_load),
-    .bypass         (bypass),
+    .epoch_bypass   (epoch_bypass),
     .parity_valid   (parity_valid),
     .output_valid   (output_valid)
   );
@@ -132,7 +132,7 @@ module pnc_part
       .append         (srf_valid_pin && srf_index_pin == SUBBAND_INDEX_WIDTH'(s)),
       .queue_clear    (queue_clear),
       .epoch_load     (epoch_load),
-      .bypass         (bypass),
+      .epoch_bypass   (epoch_bypass),
       .mismatch       (mismatch[s]),
       .derotated      (derotated[SYMBOL_WIDTH*s +: SYMBOL_WIDTH])
     );

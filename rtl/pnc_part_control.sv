@@ -9,14 +9,14 @@ module pnc_part_control (
   output logic [7:0] memory_address,
   output logic       queue_clear,       // start of a stream, clears the point queues
   output logic       epoch_load,        // the coming edge loads the interpolators (stage 199)
-  output logic       bypass,            // stage 200
-  output logic       parity_valid,      // stage 201
+  output logic       epoch_bypass,      // bypass of the epoch that epoch_load starts
+  output logic       parity_valid,      // stage 200
   output logic       output_valid       // stage 206, one stage before the output register
 );
 
   // A word read at edge r was written 2 * READ_OFFSET - 1 edges earlier. With
-  // the write at n + 4 and the selected symbol at r + 2, or one edge later for
-  // the second symbol of a word, every symbol leaves the delay line at n + 201.
+  // the write at n + 3 and the selected symbol at r + 2, or one edge later for
+  // the second symbol of a word, every symbol leaves the delay line at n + 200.
   localparam int READ_OFFSET = 98;
   localparam int OUTPUT_STAGE = 206;
   localparam int TRACK_STAGE = 199;
@@ -72,8 +72,9 @@ module pnc_part_control (
   end
 
   // BYPASS RING
-  // Entry e mod 4 is written at G + 3 and read at G + 199. Epoch e + 4
-  // rewrites it while epoch e is still leaving, so the read value is held.
+  // Entry e mod 4 is written at G + 3 and read at G + 199, when the
+  // interpolators load the epoch. Epoch e + 4 rewrites it at G + 259 while
+  // epoch e is still leaving, so only the load takes it.
   logic       ring_clk;
   logic [3:0] bypass_ring;
 
@@ -109,12 +110,7 @@ module pnc_part_control (
   );
 
   assign epoch_load = track_grid;
-
-  always_ff @(posedge clk) begin
-    if (track_grid) begin
-      bypass <= bypass_ring[track_epoch];
-    end
-  end
+  assign epoch_bypass = bypass_ring[track_epoch];
 
   // DELAYED VALID
   // Every stage is cleared by the reset, so the output register loads zero
@@ -129,7 +125,7 @@ module pnc_part_control (
     end
   end
 
-  assign parity_valid = valid_stage[201];
+  assign parity_valid = valid_stage[200];
   assign output_valid = valid_stage[OUTPUT_STAGE];
 
 endmodule

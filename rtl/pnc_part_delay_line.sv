@@ -7,20 +7,18 @@ module pnc_part_delay_line
   input  logic [SYMBOL_WIDTH-1:0] symbol,          // stage 2
   input  logic                    write_cycle,
   input  logic [7:0]              memory_address,
-  output logic [SYMBOL_WIDTH-1:0] delayed_symbol,  // stage 201
-  output logic                    mismatch         // stage 201
+  output logic [SYMBOL_WIDTH-1:0] delayed_symbol,  // stage 200
+  output logic                    mismatch         // stage 200
 );
 
   localparam int ENTRY_WIDTH = SYMBOL_WIDTH + 1;
 
   // PAIR ASSEMBLY
-  // The word written at edge w holds the symbols sampled at w - 4 and w - 3.
-  logic [ENTRY_WIDTH-1:0] later_entry;    // stage 3
-  logic [ENTRY_WIDTH-1:0] earlier_entry;  // stage 4
+  // The word written at edge w holds the symbols sampled at w - 3 and w - 2.
+  logic [ENTRY_WIDTH-1:0] earlier_entry;  // stage 3
 
   always_ff @(posedge clk) begin
-    later_entry <= {^symbol, symbol};
-    earlier_entry <= later_entry;
+    earlier_entry <= {^symbol, symbol};
   end
 
   // MEMORY
@@ -31,7 +29,7 @@ module pnc_part_delay_line
     .enable     (1'b1),
     .write      (write_cycle),
     .address    (memory_address),
-    .write_data ({later_entry, earlier_entry}),
+    .write_data ({^symbol, symbol, earlier_entry}),
     .read_data  (memory_data)
   );
 

@@ -3,56 +3,81 @@ module pnc_part_derotator
   import pnc_pkg::*;
 (
   input  logic                     clk,
-  input  logic [SYMBOL_WIDTH-1:0]  symbol,      // stage 201
-  input  logic [2*POINT_WIDTH-1:0] phasor,      // stage 201
+  input  logic [SYMBOL_WIDTH-1:0]  symbol,      // stage 200
+  input  logic [2*POINT_WIDTH-1:0] phasor,      // stage 200
   output logic [SYMBOL_WIDTH-1:0]  derotated    // stage 204
 );
 
-  // Each phasor component is split as 64 * high + low, with high signed and
-  // low unsigned, so that the products of 8 by 12 bits close over two stages.
-  localparam int HALF_WIDTH = POINT_WIDTH / 2;
-  localparam int PARTIAL_WIDTH = COMPONENT_WIDTH + HALF_WIDTH + 1;
-  localparam int LOW_WIDTH = PARTIAL_WIDTH - HALF_WIDTH;
-  localparam int SUM_WIDTH = PARTIAL_WIDTH + 1;
-  localparam int ROUNDED_WIDTH = SUM_WIDTH - 4;
+  // Each phasor component is split into three chunks of 4 bits, the upper
+  // one signed, so that a stage holds no product wider than 8 by 4 bits.
+  localparam int CHUNKS = 3;
+  localparam int CHUNK_WIDTH = POINT_WIDTH / CHUNKS;
+  localparam int PRODUCT_WIDTH = COMPONENT_WIDTH + CHUNK_WIDTH;
+  localparam int PARTIAL_WIDTH = PRODUCT_WIDTH + 1;
+  localparam int LOW_WIDTH = PARTIAL_WIDTH - CHUNK_WIDTH;
+  localparam int SUM_WIDTH = PARTIAL_WIDTH + CHUNK_WIDTH;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - 6;
 
   logic signed [COMPONENT_WIDTH-1:0] symbol_in_phase;
   logic signed [COMPONENT_WIDTH-1:0] symbol_quadrature;
-  logic signed [HALF_WIDTH-1:0]      phasor_in_phase_high;
-  logic signed [HALF_WIDTH:0]        phasor_in_phase_low;
-  logic signed [HALF_WIDTH-1:0]      phasor_quadrature_high;
-  logic signed [HALF_WIDTH:0]        phasor_quadrature_low;
+  logic signed [CHUNK_WIDTH:0]       phasor_in_phase_chunk [CHUNKS];
+  logic signed [CHUNK_WIDTH:0]       phasor_quadrature_chunk [CHUNKS];
 
   assign symbol_in_phase = symbol[SYMBOL_WIDTH-1:COMPONENT_WIDTH];
   assign symbol_quadrature = symbol[COMPONENT_WIDTH-1:0];
-  assign phasor_in_phase_high = phasor[2*POINT_WIDTH-1:POINT_WIDTH+HALF_WIDTH];
-  assign phasor_in_phase_low = {1'b0, phasor[POINT_WIDTH+HALF_WIDTH-1:POINT_WIDTH]};
-  assign phasor_quadrature_high = phasor[POINT_WIDTH-1:HALF_WIDTH];
-  assign phasor_quadrature_low = {1'b0, phasor[HALF_WIDTH-1:0]};
+
+  always_comb begin
+    for (int c = 0; c < CHUNKS - 1; c++) begin
+      phasor_in_phase_chunk[c] = {1'b0, phasor[POINT_WIDTH+CHUNK_WIDTH*c +: CHUNK_WIDTH]};
+      phasor_quadrature_chunk[c] = {1'b0, phasor[CHUNK_WIDTH*c +: CHUNK_WIDTH]};
+    end
+    phasor_in_phase_chunk[CHUNKS-1] = {phasor[2*POINT_WIDTH-1], phasor[2*POINT_WIDTH-1 -: CHUNK_WIDTH]};
+    phasor_quadrature_chunk[CHUNKS-1] = {phasor[POINT_WIDTH-1], phasor[POINT_WIDTH-1 -: CHUNK_WIDTH]};
+  end
+
+  // PRODUCTS AT STAGE 201
+  // Chunk 0 is the lowest. The names give the symbol component first.
+  logic signed [PRODUCT_WIDTH-1:0] in_in [CHUNKS];      // I times P_I
+  logic signed [PRODUCT_WIDTH-1:0] quad_quad [CHUNKS];  // Q times P_Q
+  logic signed [PRODUCT_WIDTH-1:0] quad_in [CHUNKS];    // Q times P_I
+  logic signed [PRODUCT_WIDTH-1:0] in_quad [CHUNKS];    // I times P_Q
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHUNKS; c++) begin
+      in_in[c] <= PRODUCT_WIDTH'(symbol_in_phase * phasor_in_phase_chunk[c]);
+      quad_quad[c] <= PRODUCT_WIDTH'(symbol_quadrature * phasor_quadrature_chunk[c]);
+      quad_in[c] <= PRODUCT_WIDTH'(symbol_quadrature * phasor_in_phase_chunk[c]);
+      in_quad[c] <= PRODUCT_WIDTH'(symbol_in_phase * phasor_quadrature_chunk[c]);
+    end
+  end
 
   // PARTIAL SUMS AT STAGE 202
-  // The low sums keep only their bits from 6 up. The bits below can never
-  // carry into the rounded result, because the high sums are zero there.
+  // The low sums keep only their bits from 4 up. The bits below can never
+  // carry into the rounded result, because the other sums are zero there.
   logic signed [PARTIAL_WIDTH-1:0] in_phase_high;
+  logic signed [PARTIAL_WIDTH-1:0] in_phase_middle;
   logic signed [LOW_WIDTH-1:0]     in_phase_low;
   logic signed [PARTIAL_WIDTH-1:0] quadrature_high;
+  logic signed [PARTIAL_WIDTH-1:0] quadrature_middle;
   logic signed [LOW_WIDTH-1:0]     quadrature_low;
 
   always_ff @(posedge clk) begin
-    in_phase_high <= PARTIAL_WIDTH'(symbol_in_phase * phasor_in_phase_high) + PARTIAL_WIDTH'(symbol_quadrature * phasor_quadrature_high);
-    in_phase_low <= LOW_WIDTH'((PARTIAL_WIDTH'(symbol_in_phase * phasor_in_phase_low) + PARTIAL_WIDTH'(symbol_quadrature * phasor_quadrature_low)) >>> HALF_WIDTH);
-    quadrature_high <= PARTIAL_WIDTH'(symbol_quadrature * phasor_in_phase_high) - PARTIAL_WIDTH'(symbol_in_phase * phasor_quadrature_high);
-    quadrature_low <= LOW_WIDTH'((PARTIAL_WIDTH'(symbol_quadrature * phasor_in_phase_low) - PARTIAL_WIDTH'(symbol_in_phase * phasor_quadrature_low)) >>> HALF_WIDTH);
+    in_phase_high <= PARTIAL_WIDTH'(in_in[2]) + PARTIAL_WIDTH'(quad_quad[2]);
+    in_phase_middle <= PARTIAL_WIDTH'(in_in[1]) + PARTIAL_WIDTH'(quad_quad[1]);
+    in_phase_low <= LOW_WIDTH'((PARTIAL_WIDTH'(in_in[0]) + PARTIAL_WIDTH'(quad_quad[0])) >>> CHUNK_WIDTH);
+    quadrature_high <= PARTIAL_WIDTH'(quad_in[2]) - PARTIAL_WIDTH'(in_quad[2]);
+    quadrature_middle <= PARTIAL_WIDTH'(quad_in[1]) - PARTIAL_WIDTH'(in_quad[1]);
+    quadrature_low <= LOW_WIDTH'((PARTIAL_WIDTH'(quad_in[0]) - PARTIAL_WIDTH'(in_quad[0])) >>> CHUNK_WIDTH);
   end
 
   // SUM AND ROUNDING AT STAGE 203
-  // In units of 64, adding 8 and dropping 4 bits is round(v / 1024).
+  // In units of 16, adding 32 and dropping 6 bits is round(v / 1024).
   logic signed [ROUNDED_WIDTH-1:0] in_phase_rounded;
   logic signed [ROUNDED_WIDTH-1:0] quadrature_rounded;
 
   always_ff @(posedge clk) begin
-    in_phase_rounded <= ROUNDED_WIDTH'((SUM_WIDTH'(in_phase_high) + SUM_WIDTH'(in_phase_low) + SUM_WIDTH'(8)) >>> 4);
-    quadrature_rounded <= ROUNDED_WIDTH'((SUM_WIDTH'(quadrature_high) + SUM_WIDTH'(quadrature_low) + SUM_WIDTH'(8)) >>> 4);
+    in_phase_rounded <= ROUNDED_WIDTH'(((SUM_WIDTH'(in_phase_high) <<< CHUNK_WIDTH) + SUM_WIDTH'(in_phase_middle) + SUM_WIDTH'(in_phase_low) + SUM_WIDTH'(32)) >>> 6);
+    quadrature_rounded <= ROUNDED_WIDTH'(((SUM_WIDTH'(quadrature_high) <<< CHUNK_WIDTH) + SUM_WIDTH'(quadrature_middle) + SUM_WIDTH'(quadrature_low) + SUM_WIDTH'(32)) >>> 6);
   end
 
   // CLAMP AT STAGE 204

@@ -9,15 +9,16 @@ module pnc_part_interpolator
   input  logic                     append,       // point is this subband's
   input  logic                     queue_clear,
   input  logic                     epoch_load,   // the coming edge starts an epoch at stage 200
-  input  logic                     bypass,       // stage 200
-  output logic [2*POINT_WIDTH-1:0] phasor        // stage 201, P_I in the upper half
+  input  logic                     epoch_bypass, // bypass of that epoch
+  output logic [2*POINT_WIDTH-1:0] phasor        // stage 200, P_I in the upper half
 );
 
   localparam int SLOPE_WIDTH = POINT_WIDTH + 1;
   localparam int ACCUMULATOR_WIDTH = POINT_WIDTH + 6;
 
-  // Bypass uses the phasor (1024, 0), which returns every symbol unchanged.
+  // Bypass holds the phasor (1024, 0), which returns every symbol unchanged.
   localparam logic [POINT_WIDTH-1:0] UNIT = POINT_WIDTH'(1024);
+  localparam logic [5:0] HALF = 6'd32;
 
   // POINT QUEUE
   logic [1:0]               count;
@@ -75,6 +76,7 @@ module pnc_part_interpolator
 
   // SLOPE
   // A single queued point is the last of the stream and is held flat.
+  // Bypass holds its unit phasor flat too.
   logic                          slope_clk;
   logic signed [SLOPE_WIDTH-1:0] slope_in_phase;
   logic signed [SLOPE_WIDTH-1:0] slope_quadrature;
@@ -87,7 +89,7 @@ module pnc_part_interpolator
   );
 
   always_ff @(posedge slope_clk) begin
-    if (count == 2'd2) begin
+    if (count == 2'd2 && !epoch_bypass) begin
       slope_in_phase <= $signed({pending_point[2*POINT_WIDTH-1], pending_point[2*POINT_WIDTH-1:POINT_WIDTH]}) - $signed({next_point[2*POINT_WIDTH-1], next_point[2*POINT_WIDTH-1:POINT_WIDTH]});
       slope_quadrature <= $signed({pending_point[POINT_WIDTH-1], pending_point[POINT_WIDTH-1:0]}) - $signed({next_point[POINT_WIDTH-1], next_point[POINT_WIDTH-1:0]});
     end else begin
@@ -97,28 +99,24 @@ module pnc_part_interpolator
   end
 
   // ACCUMULATORS AT STAGE 200
-  // They hold 64 times the phasor and add the slope once a symbol.
+  // They hold 64 times the phasor plus one half and add the slope once a
+  // symbol, so that their upper bits are the phasor rounded half up.
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_in_phase;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_quadrature;
 
   always_ff @(posedge clk) begin
-    if (epoch_load) begin
-      accumulator_in_phase <= {next_point[2*POINT_WIDTH-1:POINT_WIDTH], 6'b0};
-      accumulator_quadrature <= {next_point[POINT_WIDTH-1:0], 6'b0};
+    if (epoch_load && epoch_bypass) begin
+      accumulator_in_phase <= {UNIT, HALF};
+      accumulator_quadrature <= {POINT_WIDTH'(0), HALF};
+    end else if (epoch_load) begin
+      accumulator_in_phase <= {next_point[2*POINT_WIDTH-1:POINT_WIDTH], HALF};
+      accumulator_quadrature <= {next_point[POINT_WIDTH-1:0], HALF};
     end else begin
       accumulator_in_phase <= accumulator_in_phase + ACCUMULATOR_WIDTH'(slope_in_phase);
       accumulator_quadrature <= accumulator_quadrature + ACCUMULATOR_WIDTH'(slope_quadrature);
     end
   end
 
-  // ROUNDED PHASOR AT STAGE 201
-  always_ff @(posedge clk) begin
-    if (bypass) begin
-      phasor <= {UNIT, POINT_WIDTH'(0)};
-    end else begin
-      phasor[2*POINT_WIDTH-1:POINT_WIDTH] <= accumulator_in_phase[ACCUMULATOR_WIDTH-1:6] + POINT_WIDTH'(accumulator_in_phase[5]);
-      phasor[POINT_WIDTH-1:0] <= accumulator_quadrature[ACCUMULATOR_WIDTH-1:6] + POINT_WIDTH'(accumulator_quadrature[5]);
-    end
-  end
+  assign phasor = {accumulator_in_phase[ACCUMULATOR_WIDTH-1:6], accumulator_quadrature[ACCUMULATOR_WIDTH-1:6]};
 
 endmodule

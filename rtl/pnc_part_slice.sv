@@ -12,8 +12,8 @@ module pnc_part_slice
   input  logic                     append,
   input  logic                     queue_clear,
   input  logic                     epoch_load,
-  input  logic                     bypass,          // stage 200
-  output logic                     mismatch,        // stage 201
+  input  logic                     epoch_bypass,
+  output logic                     mismatch,        // stage 200
   output logic [SYMBOL_WIDTH-1:0]  derotated        // stage 204
 );
 
@@ -31,15 +31,15 @@ module pnc_part_slice
   );
 
   pnc_part_interpolator u_interpolator (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .scan_en     (scan_en),
-    .point       (point),
-    .append      (append),
-    .queue_clear (queue_clear),
-    .epoch_load  (epoch_load),
-    .bypass      (bypass),
-    .phasor      (phasor)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .point        (point),
+    .append       (append),
+    .queue_clear  (queue_clear),
+    .epoch_load   (epoch_load),
+    .epoch_bypass (epoch_bypass),
+    .phasor       (phasor)
   );
 
   pnc_part_derotator u_derotator (
