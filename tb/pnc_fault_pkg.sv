@@ -8,4 +8,8 @@ package pnc_fault_pkg;
   int unsigned history_flip_period = 0;
   int unsigned history_flip_count = 0;
 
+  // Each new setting bumps the generation, and every model then counts its
+  // writes from zero again, so the period runs from the setting on.
+  int unsigned generation = 0;
+
 endpackage

@@ -520,14 +520,17 @@ module pnc_tb;
           apb_released = 1'b1;
           free_ps = start_ps + actions[i].length * PCLK_PERIOD_PS;
         end
+        // Fault settings act at the pclk edge itself, so the first write they
+        // reach is at the first clk edge after it, as the model counts.
         "F": begin
-          wait_until_ps(start_ps + APB_DRIVE_PS);
+          wait_until_ps(start_ps);
           pnc_fault_pkg::delay_line_flip_period = actions[i].delay_line_count;
           pnc_fault_pkg::history_flip_period = actions[i].history_count;
+          pnc_fault_pkg::generation++;
           free_ps = start_ps;
         end
         "C": begin
-          wait_until_ps(start_ps + APB_DRIVE_PS);
+          wait_until_ps(start_ps);
           if (pnc_fault_pkg::delay_line_flip_count != actions[i].delay_line_count
               || pnc_fault_pkg::history_flip_count != actions[i].history_count) begin
             report_error($sformatf("apb.txt line %0d: injected faults %0d delay line, %0d history, expected %0d and %0d",

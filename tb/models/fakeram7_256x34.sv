@@ -10,10 +10,12 @@ module fakeram7_256x34 (
 
   logic [33:0] memory [256];
   int unsigned writes;
+  int unsigned generation;
   logic [33:0] stored;
 
   initial begin
     writes = 0;
+    generation = 0;
     for (int i = 0; i < 256; i++) begin
       memory[i] = {$urandom, $urandom};
     end
@@ -23,6 +25,10 @@ module fakeram7_256x34 (
     if (ce_in) begin
       if (we_in) begin
         stored = wd_in;
+        if (generation != pnc_fault_pkg::generation) begin
+          generation = pnc_fault_pkg::generation;
+          writes = 0;
+        end
         writes = writes + 1;
         if (pnc_fault_pkg::delay_line_flip_period != 0 && writes % pnc_fault_pkg::delay_line_flip_period == 0) begin
           stored[(writes / pnc_fault_pkg::delay_line_flip_period) % 2 == 0 ? 16 : 33] ^= 1'b1;

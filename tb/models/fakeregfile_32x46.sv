@@ -13,10 +13,12 @@ module fakeregfile_32x46 (
 
   logic [45:0] memory [32];
   int unsigned writes;
+  int unsigned generation;
   logic [45:0] stored;
 
   initial begin
     writes = 0;
+    generation = 0;
     for (int i = 0; i < 32; i++) begin
       memory[i] = {$urandom, $urandom};
     end
@@ -25,6 +27,10 @@ module fakeregfile_32x46 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       stored = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (generation != pnc_fault_pkg::generation) begin
+        generation = pnc_fault_pkg::generation;
+        writes = 0;
+      end
       writes = writes + 1;
       if (pnc_fault_pkg::history_flip_period != 0 && writes % pnc_fault_pkg::history_flip_period == 0) begin
         if (wmask_in[22]) begin
