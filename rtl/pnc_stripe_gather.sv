@@ -1,6 +1,7 @@
 // Gather bank: loads the pilot phasors of all partitions, then shifts one subband a cycle.
 module pnc_stripe_gather import pnc_pkg::*; (
   input  logic                                                       clk,
+  input  logic                                                       reset_n,
   input  logic                                                       scan_en,
   input  logic [PARTITIONS-1:0][SUBBANDS_PER_PART-1:0][2*PHASOR_WIDTH-1:0] pil_phasor,
   input  logic [PARTITIONS-1:0]                                      pil_valid,
@@ -70,7 +71,7 @@ module pnc_stripe_gather import pnc_pkg::*; (
   assign window[4] = bank_above[2];
 
   // CHECKS
-  assert property (@(posedge clk) shift |-> pil_valid == '0);
-  assert property (@(posedge clk) pil_valid != '0 |-> pil_valid == '1);
+  assert property (@(posedge clk) disable iff (!reset_n) shift |-> pil_valid == '0);
+  assert property (@(posedge clk) disable iff (!reset_n) pil_valid != '0 |-> pil_valid == '1);
 
 endmodule

@@ -296,6 +296,7 @@ module pnc_top import pnc_pkg::*; (
 
   pnc_stripe_gather u_gather (
     .clk        (clk),
+    .reset_n    (core_reset_n),
     .scan_en    (scan_en),
     .pil_phasor (pil_phasor),
     .pil_valid  (pil_valid),
