@@ -525,7 +525,7 @@ and its ports carry them in that order (index i is subband pN+i).
        epoch whose grid edge is G
    * - ``sts_parity_count``
      - out
-     - ceil(log2(2N+1))
+     - ceil(log2(N+1))
      - Parity mismatches among accepted symbols read in that cycle
    * - ``dout_data``
      - out

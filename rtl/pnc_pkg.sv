@@ -26,7 +26,7 @@ package pnc_pkg;
   localparam int COEFFICIENT_SETS = 5;
 
   // STATUS
-  localparam int PARITY_COUNT_WIDTH = $clog2(2 * SUBBANDS_PER_PART + 1);
+  localparam int PARITY_COUNT_WIDTH = $clog2(SUBBANDS_PER_PART + 1);
   localparam int COUNTER_WIDTH = 16;
 
   // SCAN
