@@ -57,6 +57,7 @@ module pnc_four_state_tb;
   );
 
   int unknowns = 0;
+  int valid_outputs = 0;
   bit checking = 1'b0;
 
   // CLOCKS
@@ -94,11 +95,14 @@ module pnc_four_state_tb;
   // Outputs are looked at a quarter period before each edge, where the receiver samples them.
   always @(negedge clk) begin
     #0.2325ns;
+    if (checking && dout_valid === 1'b1) begin
+      valid_outputs++;
+    end
     if (checking && $isunknown({dout_valid, dout_frame, dout_data, pready, pslverr, prdata})) begin
       unknowns++;
       if (unknowns <= 10) begin
-        $display("ERROR %0t: unknown output, dout_valid %b dout_frame %b pready %b pslverr %b prdata %h, unknown data subbands %s",
-                 $realtime, dout_valid, dout_frame, pready, pslverr, prdata, unknown_subbands());
+        $display("ERROR %0.3f ns: unknown output, dout_valid %b dout_frame %b pready %b pslverr %b prdata %h, unknown data subbands %s",
+                 $realtime / 1ns, dout_valid, dout_frame, pready, pslverr, prdata, unknown_subbands());
       end
     end
   end
@@ -152,10 +156,12 @@ module pnc_four_state_tb;
     @(posedge clk);
     checking = 1'b1;
     repeat (CHECKED_EDGES) @(posedge clk);
-    if (unknowns == 0) begin
+    $display("%0d edges checked, %0d with dout_valid high, %0d with an unknown output", CHECKED_EDGES, valid_outputs, unknowns);
+    // Without a stream at the outputs the data path went unchecked, so that fails too.
+    if (unknowns == 0 && valid_outputs > 0) begin
       $display("FOUR STATE PASS");
     end else begin
-      $error("%0d checks saw an unknown output", unknowns);
+      $error("unknown outputs or no stream at the outputs");
       $display("FOUR STATE FAIL");
     end
     $finish;

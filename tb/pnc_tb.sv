@@ -68,6 +68,7 @@ module pnc_tb;
   longint half_ps;
   longint period_ps;
   longint pclk_offset_ps = -1;
+  longint case_period_ps = -1;
   bit configured = 1'b0;
 
   // CASE FILES
@@ -252,6 +253,9 @@ module pnc_tb;
       if (raw[0] == "#") begin
         if (words.size() == 3 && words[1] == "pclk_offset_ps") begin
           pclk_offset_ps = words[2].atoi();
+        end
+        if (words.size() == 3 && words[1] == "clk_period_ps") begin
+          case_period_ps = words[2].atoi();
         end
         continue;
       end
@@ -596,6 +600,9 @@ module pnc_tb;
     last_edge = stimulus_edges + IDLE_EDGES - 1;
     $display("case %s: %0d stimulus edges, %0d APB actions, clk %0d ps, pclk offset %0d ps, %0d subbands",
              test_name, stimulus_edges, actions.size(), period_ps, pclk_offset_ps, SUBBANDS);
+    if (case_period_ps > 0 && case_period_ps != period_ps) begin
+      $display("note: the case was written for a clk period of %0d ps, so crossings may land elsewhere", case_period_ps);
+    end
     configured = 1'b1;
 
     fork

@@ -21,7 +21,7 @@ module fakeram7_256x34 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         stored = wd_in;

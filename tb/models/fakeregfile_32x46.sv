@@ -24,7 +24,7 @@ module fakeregfile_32x46 (
     end
   end
 
-  always_ff @(posedge wclk) begin
+  always @(posedge wclk) begin
     if (wen_in) begin
       stored = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       if (generation != pnc_fault_pkg::generation) begin
@@ -44,7 +44,7 @@ module fakeregfile_32x46 (
     end
   end
 
-  always_ff @(posedge rclk) begin
+  always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
