@@ -1,0 +1,258 @@
+Mauritius-PNC verification
+==========================
+
+Mauritius-PNC is checked at its ports by one self-checking testbench,
+``pnc_tb``, written from the interface specification without reference to the
+RTL's internals. The expected outputs come from the bit-exact reference model,
+which writes each test as a case folder under ``tests/cases/``. The bench
+replays a case edge by edge, runs its APB actions on ``pclk`` and compares every
+output against the model. A short four-state simulation adds the check that no
+output is unknown after reset, which a two-state simulator cannot see.
+
+Testbench
+---------
+
+The design stands once as ``dut``, with its parameters as the sizing package
+sets them. The bench reaches no signal inside it, uses no DPI and writes no
+file. It only reads the three case files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - none
+     - Case folder ``tests/cases/NAME/``
+   * - ``+period_ns=P``
+     - 0.93
+     - ``clk`` period
+   * - ``+case_root=DIR``
+     - ``tests/cases``
+     - Another folder of cases, for work outside the repository
+
+``clk`` starts low and rises first at P/2, so edge c is at P/2 + cP. ``pclk``
+has a 10 ns period and rises first at the case's ``pclk_offset_ps``. The bench
+changes the stream inputs a quarter period after each ``clk`` edge and samples
+the outputs a quarter period before each edge, which is the value the receiver
+takes at that edge. ``scan_en``, ``test_mode`` and ``scan_in`` are held low.
+
+A run lasts for the stimulus lines plus 260 idle edges, longer only if APB
+actions are still queued. It ends with ``BENCH PASS`` when nothing failed.
+Otherwise each failure is printed with its edge, expected and actual value
+(for data, subband by subband as I and Q), the run goes on to at most 10
+errors, and its last line is ``BENCH FAIL``. A broken case file, such as a
+data field whose width does not match the package's subband count, fails at
+once. A watchdog ends the run with ``BENCH FAIL`` at twice the expected number
+of edges.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - ``dout_valid``, ``dout_frame`` and ``dout_data`` equal the expected line
+     - every edge whose line is not ``?``, from the fifth edge of the first core
+       reset on; lines beyond the file expect zero
+   * - ``dout_data`` is zero while ``dout_valid`` is low
+     - every edge from the same point, whatever the file says
+   * - no X or Z on ``dout_*``, ``prdata``, ``pready`` or ``pslverr``
+     - every edge after the first release of ``rst_n``
+   * - ``pready`` high
+     - every edge after the initial APB reset, and at the end of every transfer
+   * - ``pslverr`` low
+     - every edge with ``psel`` low after the initial APB reset, and at the end
+       of every read
+   * - ``pslverr`` equals the case's ERR
+     - at the end of every write
+   * - ``prdata`` equals the case's DATA
+     - at the end of every read whose DATA is not ``-``
+   * - injected fault counts equal the case's
+     - at every ``C`` action
+
+Outputs before the first core reset has acted are not judged, since the design
+starts from unknown or random state there. The first four edges are open for
+that reason even if the file gives them a value.
+
+APB master
+~~~~~~~~~~
+
+Each action starts at the first ``pclk`` rising edge after its ``clk`` edge, or
+when the previous action ends if that is later. The bench drives APB signals a
+quarter ``pclk`` period after an edge and samples ``prdata``, ``pready`` and
+``pslverr`` a quarter period before the edge that completes a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Action
+     - Bench
+     - Length
+   * - ``W``, ``R``
+     - setup phase after the start edge, access phase after the next, done at
+       the edge after that
+     - 2 ``pclk`` cycles
+   * - ``P LEN``
+     - ``presetn`` low after the start edge and high after the edge LEN cycles
+       later, so LEN edges see it low
+     - LEN cycles
+   * - ``F DL HI``
+     - sets the fault periods at the start edge itself
+     - none
+   * - ``C DL HI``
+     - compares the injected counts at the start edge
+     - none
+
+``presetn`` is low from time 0 until the initial ``0 P 4`` action ends.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+The behavioral models of ``fakeram7_256x34`` and ``fakeregfile_32x46`` start
+with random contents and read their fault settings from ``pnc_fault_pkg``. With
+a period of DL, every DL-th write of each delay-line macro has one parity bit
+inverted (bit 33 and bit 16 in turn), and with HI every HI-th write of each
+history macro has the parity bit of the slot it writes inverted. Every new
+setting restarts the write count of each model, so a period runs from the
+``pclk`` edge of its ``F`` action, as the reference model counts it. The models
+also count what they inverted, and the ``C`` action compares those counts. The
+effect on ``PARITY_ERRORS`` and ``HISTORY_ERRORS`` is checked by the case's
+counter reads.
+
+The kit ships no clock-gate model that Verilator can run, so the bench carries
+a latch-based model of ``ICGx1_ASAP7_75t_L``.
+
+Figures
+~~~~~~~
+
+The run with ``+test=workload`` prints two figures, measured at the ports.
+
+* ``FIGURE symbols_per_cycle N`` counts the edges with ``dout_valid`` high
+  between the first and the last such edge, divided by the edges in that
+  window and multiplied by the subband count.
+* ``FIGURE latency_cycles N`` is the edge of the first ``dout_frame`` minus the
+  edge of the first ``din_frame`` sampled with ``din_valid``.
+
+Runs
+----
+
+Every case has its own run. The design review record names the runs that cover
+each finding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Exercises
+     - Covers
+   * - ``workload``
+     - sustained random 16QAM on every subband with a drifting phase surface,
+       non-default coefficients and pilot pattern; figures and power activity
+     - DR6 (latency exactly 208)
+   * - ``start_stop``
+     - stop and restart 2, 64, 128, 200, 207, 208 and 209 edges after a stop,
+       drops mid-epoch, a 40-symbol stream and a stream of one epoch plus five
+       symbols; rejected-frame and frame-error counters
+     - DR2, DR13
+   * - ``frames``
+     - a missing frame, a frame one edge late and misplaced frames in a
+       drifting stream; frame-error counter
+     - DR2, DR12
+   * - ``pilots``
+     - all four pilot values, clipped pilots at -128 and +127, noise-free
+       constant phase at 0, 90, 180, 270 and 30 degrees, bypass, a pilot
+       pattern change in traffic
+     - DR5, DR6, DR11
+   * - ``config``
+     - every register read at reset and written back, commits idle, in traffic,
+       in drain and refused, a bypass switch
+     - DR1, DR15
+   * - ``core_reset``
+     - ``rst_n`` low four edges in traffic, frames in the first eight edges
+       after release, later streams on the committed set
+     - DR1, DR4, DR14
+   * - ``apb_reset``
+     - ``presetn`` low four ``pclk`` cycles in traffic and in idle, a refused
+       COMMIT, reset values read and applied, counters zero until the snapshot
+     - DR1
+   * - ``both_resets``
+     - both resets together at minimum length, then each alone, the first
+       access after each, clean streams after
+     - DR4
+   * - ``reset_sweep``
+     - a COMMIT followed by ``presetn`` at each ``pclk`` cycle 0 to 7 after it
+       and by ``rst_n`` at each ``clk`` edge 0 to 40 after it, each followed by
+       a short stream
+     - DR1, DR4
+   * - ``parity``
+     - parity bits inverted in delay-line and history writes inside a stream,
+       the counters against the injected counts, a later stream that must not
+       count the random start contents
+     - DR16
+   * - ``n6_workload``, ``n10_workload``
+     - the workload at N = 6 and N = 10 (``make bench-sizes``)
+     - DR3
+
+Four-state check
+----------------
+
+``pnc_four_state_tb`` holds ``rst_n`` low for eight ``clk`` edges and
+``presetn`` for five ``pclk`` edges, sends a 200-symbol stream and a few APB
+accesses (including a refused COMMIT), and checks a quarter period before each
+of 600 ``clk`` edges after both releases that ``dout_valid``, ``dout_frame``,
+``dout_data``, ``pready``, ``pslverr`` and ``prdata`` hold no X or Z. The window
+takes the stream out through the delay line. ``tools/four_state.sh`` runs it in
+the four-state simulator and exits non-zero on any unknown output or on a
+failure to run. The script takes another RTL folder as its argument.
+
+The run also fails when no valid output is seen in the window, since the data
+path would then go unchecked. We saw the check fail on a scratch copy of the RTL
+in which the output stream delay had its reset tied off: ``dout_valid`` and
+``dout_frame`` were unknown from the first checked edge on, and the script
+exited with 1. The RTL as committed passes, with 193 of the 600 checked edges
+carrying valid output.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make bench``
+     - builds the bench in ``build/bench/`` and runs every case in
+       ``BENCH_TESTS`` (default: all cases without the ``n6_`` or ``n10_``
+       prefix); fails if any run fails
+   * - ``make bench BENCH_TESTS=frames``
+     - one case
+   * - ``make bench-sizes``
+     - builds with N = 6 and N = 10 in ``build/bench/n6`` and ``build/bench/n10``
+       from a copy of the sizing package, and runs the matching workloads
+   * - ``make four-state``
+     - the four-state check
+
+Logs are in ``build/bench/logs/``. A run passes only if its last line of its
+own is ``BENCH PASS`` and it exited cleanly.
+
+Not covered
+-----------
+
+* Scan. ``scan_out`` is not checked and scan shift is not run here.
+* Unknown values in the main bench. Verilator is two-state, so the X and Z check
+  there only counts under a four-state simulator. The four-state check covers
+  one short run.
+* Lines the model leaves open (``?``): the three edges after a core reset falls
+  and any output that depends on where a crossing lands inside its window.
+  Only the zero-data rule is checked there.
+* Crossing timing. Each case runs at one ``pclk`` phase, so every crossing is
+  exercised at one point of its window.
+* ``prdata`` outside the end of a read, which the specification leaves free.
+* Other ``clk`` periods. The cases are written for 930 ps. The bench warns when
+  run at another period, and crossings may then land elsewhere.
+* Memory output while a macro is not read. The models hold their last read data,
+  so a design that relied on that would pass here.
