@@ -9,7 +9,7 @@ module pnc_four_state_tb;
 
   // PORTS
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [DATA_WIDTH-1:0] din_data = '0;
   logic din_valid = 1'b0;
   logic din_frame = 1'b0;
@@ -17,7 +17,7 @@ module pnc_four_state_tb;
   logic dout_valid;
   logic dout_frame;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic psel = 1'b0;
   logic penable = 1'b0;
   logic pwrite = 1'b0;
@@ -118,7 +118,11 @@ module pnc_four_state_tb;
   endfunction
 
   // STREAM
+  // Both resets fall just after time 0 so that asynchronous flops see an edge.
   initial begin : stream
+    #0.1ns;
+    rst_n = 1'b0;
+    presetn = 1'b0;
     repeat (8) @(posedge clk);
     #0.2325ns rst_n = 1'b1;
     wait (presetn);
@@ -152,6 +156,7 @@ module pnc_four_state_tb;
 
   // RUN
   initial begin : run
+    wait (!rst_n && !presetn);
     wait (rst_n && presetn);
     @(posedge clk);
     checking = 1'b1;

@@ -13,7 +13,7 @@ module pnc_tb;
 
   // PORTS
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [DATA_WIDTH-1:0] din_data = '0;
   logic din_valid = 1'b0;
   logic din_frame = 1'b0;
@@ -21,7 +21,7 @@ module pnc_tb;
   logic dout_valid;
   logic dout_frame;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic psel = 1'b0;
   logic penable = 1'b0;
   logic pwrite = 1'b0;
@@ -558,8 +558,12 @@ module pnc_tb;
     end
   end
 
+  // presetn falls before the first pclk edge rather than at time 0, so that
+  // asynchronous flops see the assertion as an edge.
   initial begin : apb_clock
     wait (configured);
+    wait_until_ps(pclk_offset_ps / 2);
+    presetn = 1'b0;
     wait_until_ps(pclk_offset_ps);
     forever begin
       pclk = 1'b1;
@@ -609,8 +613,10 @@ module pnc_tb;
       apb_master();
     join_none
 
-    apply_stimulus(0);
+    // rst_n starts high and the first line lands a quarter period before edge
+    // 0, so a reset there is a real falling edge that asynchronous flops see.
     wait_until_ps(edge_time_ps(0) - period_ps / 4);
+    apply_stimulus(0);
     for (int clock_edge = 0; ; clock_edge++) begin
       current_edge = clock_edge;
       check_outputs(clock_edge);
