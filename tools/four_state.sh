@@ -1,5 +1,6 @@
 #!/bin/bash
 # Usage: tools/four_state.sh [RTL_FOLDER]
+# FOUR_STATE_CASES="workload frames ..." also runs pnc_tb on those cases in four states.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -7,23 +8,39 @@ rtl=$(cd "${1:-$root/rtl}" && pwd) || exit 1
 work=${FOUR_STATE_BUILD:-$root/build/bench/four_state}
 mkdir -p "$work"
 
-# FILE LIST
+# FILE LISTS
 {
   echo "$rtl/pnc_pkg.sv"
   ls "$rtl"/*.sv | grep -v '/pnc_pkg\.sv$'
   echo "$root/tb/pnc_fault_pkg.sv"
   ls "$root"/tb/models/*.sv
-  echo "$root/tb/pnc_four_state_tb.sv"
-} > "$work/files.f"
+} > "$work/design.f"
+{ cat "$work/design.f"; echo "$root/tb/pnc_four_state_tb.sv"; } > "$work/files.f"
+{ cat "$work/design.f"; echo "$root/tb/pnc_tb.sv"; } > "$work/bench.f"
 
-# RUN
-cd "$work" || exit 1
-poppy sim -f files.f --timescale 1ns/1ps --top pnc_four_state_tb --seed 1 --threads 4 --build-threads 4 > run.log 2>&1
+# FOUR-STATE BENCH
+poppy sim -f "$work/files.f" --timescale 1ns/1ps --top pnc_four_state_tb --seed 1 --threads 4 --build-threads 4 > "$work/run.log" 2>&1
 status=$?
 
-grep -E '^(ERROR|FOUR STATE)' run.log | head -n 12
-if [ "$status" -ne 0 ] || ! grep -qx 'FOUR STATE PASS' run.log; then
+grep -E '^(ERROR|FOUR STATE|[0-9]+ edges checked)' "$work/run.log" | head -n 12
+if [ "$status" -ne 0 ] || ! grep -qx 'FOUR STATE PASS' "$work/run.log"; then
   echo "four-state check failed, exit $status, log $work/run.log"
   exit 1
 fi
 echo "four-state check passed"
+
+# MAIN BENCH IN FOUR STATES
+# The cases run from the project's root, where the bench looks for tests/cases.
+failed=""
+for test in ${FOUR_STATE_CASES:-}; do
+  (cd "$root" && poppy sim -f "$work/bench.f" --timescale 1ns/1ps --top pnc_tb --seed 1 --threads 4 --build-threads 4 \
+    +test="$test" +period_ns=0.93) > "$work/$test.log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)$' "$work/$test.log" | tail -n 1)" = "BENCH PASS" ]; then
+    echo "$test four-state pass"
+  else
+    echo "$test four-state FAIL, exit $status, log $work/$test.log"
+    failed="$failed $test"
+  fi
+done
+[ -z "$failed" ]
