@@ -1,0 +1,1172 @@
+import argparse
+import heapq
+import itertools
+import math
+import pathlib
+import random
+import sys
+from collections import defaultdict
+from dataclasses import dataclass
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from pnc_model import (  # noqa: E402
+    COMMIT, CONTROL, COUNTER_ADDRESSES, DRAIN_CYCLES, EPOCH_CYCLES, FRAME_ERRORS, HISTORY_ERRORS,
+    LATENCY_CYCLES, PARITY_ERRORS, REJECTED_FRAMES, RESET_FREQUENCY, STATUS, Configuration, Core,
+    RegisterFile, frequency_address, pack_bus, pilot_address, pilot_register_count,
+    pilot_signs, time_address,
+)
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+COMMAND = "python3 model/generate_cases.py"
+
+# BENCH TIMING
+CLOCK_PERIOD_PS = 930
+APB_PERIOD_PS = 10_000
+TAIL_EDGES = 260
+
+# CROSSING BOUNDS
+COMMIT_CROSSING_PS = 40_000
+AUTOMATIC_COMMIT_PS = 80_000
+ACKNOWLEDGE_PS = (20_000, 40_000)
+SETTLE_PS = 200_000
+COMMIT_MARGIN = 6
+COPY_EDGES = 8
+COPY_PCLK_CYCLES = 4
+REJECT_WINDOW = 8
+ACCEPT_AFTER = 200
+
+# Every case is simulated with each uncertain crossing at these points of its
+# window; an output line that differs between them is written as open.
+VARIANTS = (0.0, 0.25, 0.5, 0.75, 1.0)
+
+# COEFFICIENT SETS
+SHARP_FREQUENCY = (
+    (16, 64, 96, 64, 16),
+    (0, 0, 160, 64, 32),
+    (0, 32, 128, 64, 32),
+    (32, 64, 128, 32, 0),
+    (32, 64, 160, 0, 0),
+)
+WIDE_FREQUENCY = (
+    (48, 56, 48, 56, 48),
+    (0, 0, 96, 96, 64),
+    (0, 64, 64, 64, 64),
+    (64, 96, 96, 0, 0),
+    (64, 96, 96, 0, 0),
+)
+SHARP_TIME = (-16, 80, 144, 48)
+STEP_TIME = (0, 0, 256, 0)
+SLOW_TIME = (32, 64, 96, 64)
+
+QAM_LEVELS = np.array([-96, -32, 32, 96])
+
+
+# CLOCKS
+
+class Clocks:
+    def __init__(self, pclk_offset):
+        self.pclk_offset = pclk_offset
+
+    @staticmethod
+    def edge_time(edge):
+        return CLOCK_PERIOD_PS // 2 + edge * CLOCK_PERIOD_PS
+
+    @staticmethod
+    def edge_after(time):
+        if time < CLOCK_PERIOD_PS // 2:
+            return 0
+        return (time - CLOCK_PERIOD_PS // 2) // CLOCK_PERIOD_PS + 1
+
+    def pclk_after(self, time):
+        if time < self.pclk_offset:
+            return self.pclk_offset
+        return self.pclk_offset + ((time - self.pclk_offset) // APB_PERIOD_PS + 1) * APB_PERIOD_PS
+
+
+def between(low, high, fraction):
+    return low + int(round(fraction * (high - low)))
+
+
+# STIMULUS SOURCE
+
+def drifting_phase(subbands, start=0.4, rate=0.0016, swing=0.35, period=1900.0):
+    def phase(edge, subband):
+        return (start + rate * edge
+                + swing * np.sin(2 * np.pi * edge / period + 0.21 * subband)
+                + 0.12 * np.cos(2 * np.pi * subband / subbands) * np.sin(2 * np.pi * edge / 3100.0))
+    return phase
+
+
+def constant_phase(angle):
+    def phase(edge, subband):
+        return np.full(len(subband), float(angle))
+    return phase
+
+
+class Sender:
+    """The dispersion compensator: random 16QAM, QPSK pilots at 64 per component."""
+
+    def __init__(self, rng, subbands, pattern=0, phase=None, noise=0.0):
+        self.rng = rng
+        self.subbands = subbands
+        self.pattern = pattern
+        self.phase = phase or constant_phase(0.0)
+        self.noise = noise
+
+    def symbol(self, edge, pilot, values=None):
+        if values is not None:
+            return pack_bus(*values)
+        subband = np.arange(self.subbands)
+        if pilot:
+            a, b = pilot_signs(self.pattern, self.subbands)
+            base = 64.0 * (a + 1j * b)
+        else:
+            base = self.rng.choice(QAM_LEVELS, self.subbands) + 1j * self.rng.choice(QAM_LEVELS, self.subbands)
+        value = base * np.exp(1j * self.phase(edge, subband))
+        if self.noise:
+            value = value + self.noise * (self.rng.standard_normal(self.subbands)
+                                          + 1j * self.rng.standard_normal(self.subbands))
+        symbol_i = np.clip(np.rint(value.real), -128, 127).astype(np.int64)
+        symbol_q = np.clip(np.rint(value.imag), -128, 127).astype(np.int64)
+        return pack_bus(symbol_i, symbol_q)
+
+
+# SCENARIO
+
+@dataclass
+class Action:
+    edge: int
+    kind: str
+    address: int = 0
+    data: int = 0
+    length: int = 0
+    check: bool = True
+    start: int = 0
+    end: int = 0
+
+
+@dataclass
+class Tag:
+    generation: int
+    kind: str
+
+
+class Scenario:
+    def __init__(self, name, seed, pclk_offset, subbands_per_part=8, purpose=""):
+        self.name = name
+        self.seed = seed
+        self.purpose = purpose
+        self.rng = np.random.default_rng(seed)
+        self.bits = random.Random(seed)
+        self.clocks = Clocks(pclk_offset)
+        self.subbands_per_part = subbands_per_part
+        self.subbands = 4 * subbands_per_part
+        self.rows = []
+        self.actions = []
+        self.apb_free = 0
+        self.shadow = Configuration()
+        self.allowed_open = []
+        self.delay_line_faults = defaultdict(int)
+        self.history_faults = defaultdict(int)
+
+    @property
+    def now(self):
+        return len(self.rows)
+
+    # CLK SIDE
+    def idle(self, count, rst_n=1):
+        self.rows.extend([(rst_n, 0, 0, 0)] * count)
+
+    def idle_until(self, edge, rst_n=1):
+        assert edge >= self.now, (self.name, edge, self.now)
+        self.idle(edge - self.now, rst_n)
+
+    def send(self, count, sender, grid=None, skip=(), extra=(), rst_n=1, pilots=None):
+        for _ in range(count):
+            c = self.now
+            on_grid = grid is not None and c >= grid and (c - grid) % EPOCH_CYCLES == 0
+            frame = (on_grid and c not in skip) or c in extra
+            values = pilots.get(c) if pilots else None
+            self.rows.append((rst_n, 1, int(frame), sender.symbol(c, on_grid, values)))
+
+    def send_until(self, edge, sender, **options):
+        assert edge >= self.now, (self.name, edge, self.now)
+        self.send(edge - self.now, sender, **options)
+
+    # APB SIDE
+    def _add(self, action):
+        clocks = self.clocks
+        requested = clocks.pclk_after(clocks.edge_time(action.edge))
+        if self.actions:
+            previous = self.actions[-1]
+            assert action.edge >= previous.edge, (self.name, action)
+            if previous.kind in "FC":
+                assert requested > previous.start, (self.name, action)
+        action.start = max(requested, self.apb_free)
+        cycles = {"W": 2, "R": 2, "P": action.length, "F": 0, "C": 0}[action.kind]
+        action.end = action.start + cycles * APB_PERIOD_PS
+        self.apb_free = action.end
+        self.actions.append(action)
+        return action
+
+    def write(self, edge, address, data):
+        return self._add(Action(edge, "W", address, data & 0xFFFFFFFF))
+
+    def read(self, edge, address, check=True):
+        return self._add(Action(edge, "R", address, check=check))
+
+    def commit(self, edge):
+        return self.write(edge, COMMIT, 1)
+
+    def apb_reset(self, edge, length=4):
+        self.shadow = Configuration()
+        return self._add(Action(edge, "P", length=length))
+
+    def inject(self, edge, delay_line_period, history_period):
+        return self._add(Action(edge, "F", address=delay_line_period, data=history_period))
+
+    def check_injected(self, edge, delay_line_flips, history_flips):
+        return self._add(Action(edge, "C", address=delay_line_flips, data=history_flips))
+
+    def write_configuration(self, edge, configuration):
+        old = self.shadow.registers(self.subbands)
+        last = None
+        for address, value in configuration.registers(self.subbands).items():
+            if old[address] != value:
+                last = self.write(edge, address, value)
+        self.shadow = configuration
+        return last
+
+    # PLACEMENT
+    def free_edge(self, slack=1):
+        """First clk edge from which an action starts on its own edge, not chained."""
+        return self.clocks.edge_after(self.apb_free) + slack
+
+    def commit_window(self, action):
+        return (self.clocks.edge_after(action.end),
+                self.clocks.edge_after(action.end + COMMIT_CROSSING_PS))
+
+    def place_commit(self, earliest, grid):
+        """COMMIT whose crossing keeps its margin from the grid of a running stream.
+
+        Returns the action and the grid edge at which the core applies it.
+        """
+        clocks = self.clocks
+        for edge in itertools.count(max(earliest, self.free_edge())):
+            start = clocks.pclk_after(clocks.edge_time(edge))
+            if start < self.apb_free:
+                continue
+            end = start + 2 * APB_PERIOD_PS
+            low = clocks.edge_after(end) - COMMIT_MARGIN
+            high = clocks.edge_after(end + COMMIT_CROSSING_PS) + COMMIT_MARGIN
+            following = grid + EPOCH_CYCLES * math.ceil((low - grid) / EPOCH_CYCLES)
+            if following > high:
+                action = self.commit(edge)
+                return action, following
+
+    def commit_after(self, edge):
+        """COMMIT in idle whose crossing starts more than the margin after `edge`."""
+        clocks = self.clocks
+        for candidate in itertools.count(max(edge - 40, self.free_edge())):
+            start = clocks.pclk_after(clocks.edge_time(candidate))
+            if start >= self.apb_free and clocks.edge_after(start + 2 * APB_PERIOD_PS) > edge + COMMIT_MARGIN:
+                return self.commit(candidate)
+
+    def apb_reset_after(self, grid, low=3, high=10):
+        """presetn pulse whose release lands a few edges after a grid edge."""
+        clocks = self.clocks
+        for edge in range(max(grid - 60, self.free_edge()), grid + EPOCH_CYCLES):
+            start = clocks.pclk_after(clocks.edge_time(edge))
+            release = clocks.edge_after(start + 4 * APB_PERIOD_PS)
+            if start >= self.apb_free and low <= release - grid <= high:
+                return self.apb_reset(edge)
+        raise CaseError(f"{self.name}: no APB reset slot after {grid}")
+
+    def edge_before_pclk(self, time):
+        """Last clk edge before a pclk edge, so that an action on it starts at that pclk edge."""
+        edge = self.clocks.edge_after(time) - 1
+        assert self.clocks.pclk_after(self.clocks.edge_time(edge)) == time
+        return edge
+
+    def release_edge(self, action):
+        return self.clocks.edge_after(action.end)
+
+
+# SIMULATION WITH THE BENCH'S TIMING
+
+class Run:
+    def __init__(self, outputs, results, core, commit_windows):
+        self.outputs = outputs
+        self.results = results
+        self.core = core
+        self.commit_windows = commit_windows
+
+
+def simulate(scenario, fraction):
+    clocks = scenario.clocks
+    core = Core(scenario.subbands_per_part)
+    registers = RegisterFile(scenario.subbands)
+    rows = scenario.rows + [(1, 0, 0, 0)] * TAIL_EDGES
+    sequence = itertools.count()
+    events = []
+
+    def push(time, kind, payload=None):
+        heapq.heappush(events, (time, next(sequence), kind, payload))
+
+    for index, action in enumerate(scenario.actions):
+        if action.kind == "P":
+            push(action.start, "assert", index)
+            push(action.end, "release", index)
+        elif action.kind in "WR":
+            push(action.end, action.kind, index)
+
+    receives = defaultdict(list)
+    results = [None] * len(scenario.actions)
+    history = [(-1, (0, 0, 0, 0))]
+    uncertain = []
+    commit_windows = []
+    state = {"in_reset": True, "generation": 0, "release": None}
+
+    def counter_value(time, index):
+        value = 0
+        changed = False
+        for edge, counters in history:
+            edge_time = clocks.edge_time(edge) if edge >= 0 else -1
+            if edge_time <= time:
+                if edge_time > time - SETTLE_PS and counters[index] != value:
+                    changed = True
+                value = counters[index]
+        release = state["release"]
+        if release is not None and time - release < SETTLE_PS:
+            if time <= release + 2 * APB_PERIOD_PS:
+                return 0
+            stable_zero = all(counters[index] == 0 for edge, counters in history
+                              if edge < 0 or clocks.edge_time(edge) > release - SETTLE_PS) and value == 0
+            return 0 if stable_zero else None
+        return None if changed else value
+
+    def read_value(time, address):
+        address &= 0xFFC
+        if address == STATUS:
+            if any(low <= time <= high for low, high in uncertain):
+                return None
+            return registers.read(STATUS)
+        if address in COUNTER_ADDRESSES:
+            return counter_value(time, COUNTER_ADDRESSES.index(address))
+        return registers.read(address)
+
+    def process(time, kind, payload):
+        if kind == "assert":
+            state["in_reset"] = True
+            state["generation"] += 1
+            assert core.waiting is None, (scenario.name, "APB reset while a commit waits in the core")
+            for edge in list(receives):
+                if clocks.edge_time(edge) > time:
+                    del receives[edge]
+            registers.reset()
+        elif kind == "release":
+            state["in_reset"] = False
+            state["release"] = time
+            registers.reset()
+            seen = between(clocks.edge_after(time), clocks.edge_after(time + AUTOMATIC_COMMIT_PS), fraction)
+            receives[seen].append((Configuration(), Tag(state["generation"], "automatic")))
+        elif kind == "W":
+            action = scenario.actions[payload]
+            error, configuration = registers.write(action.address, action.data)
+            results[payload] = int(error)
+            if configuration is not None:
+                # an accepted COMMIT shows that the last acknowledge has arrived
+                uncertain[:] = [(low, min(high, time)) for low, high in uncertain]
+                low = clocks.edge_after(time)
+                high = clocks.edge_after(time + COMMIT_CROSSING_PS)
+                receives[between(low, high, fraction)].append(
+                    (configuration, Tag(state["generation"], "commit")))
+                commit_windows.append((low, high, payload))
+        elif kind == "R":
+            results[payload] = read_value(time, scenario.actions[payload].address)
+        elif kind == "ack":
+            if payload.generation == state["generation"]:
+                registers.acknowledge()
+        elif kind == "copy":
+            if not state["in_reset"]:
+                release = payload
+                configuration = registers.request_copy()
+                late = clocks.edge_after(clocks.edge_time(release) + COPY_PCLK_CYCLES * APB_PERIOD_PS)
+                seen = between(release + COPY_EDGES, late + COPY_EDGES, fraction)
+                receives[seen].append((configuration, Tag(state["generation"], "copy")))
+
+    outputs = []
+    for c, row in enumerate(rows):
+        now = clocks.edge_time(c)
+        while events and events[0][0] < now:
+            time, _, kind, payload = heapq.heappop(events)
+            process(time, kind, payload)
+        for request in receives.pop(c, []):
+            core.receive(*request)
+        if c in scenario.delay_line_faults:
+            core.corrupt_symbol(c, scenario.delay_line_faults[c])
+        outputs.append(core.edge(*row))
+        if c in scenario.history_faults:
+            core.corrupt_history((c - core.stream.start) // EPOCH_CYCLES, scenario.history_faults[c])
+        for tag in core.applied:
+            delay = between(*ACKNOWLEDGE_PS, fraction)
+            push(now + delay, "ack", tag)
+            uncertain.append((now, now + ACKNOWLEDGE_PS[1] + SETTLE_PS))
+        if core.released:
+            push(clocks.edge_time(c + 3), "copy", c)
+            late = clocks.edge_after(now + COPY_PCLK_CYCLES * APB_PERIOD_PS) + COPY_EDGES
+            uncertain.append((now, clocks.edge_time(late) + ACKNOWLEDGE_PS[1] + SETTLE_PS))
+        if tuple(core.counters) != history[-1][1]:
+            history.append((c, tuple(core.counters)))
+    while events:
+        time, _, kind, payload = heapq.heappop(events)
+        process(time, kind, payload)
+    return Run(outputs, results, core, commit_windows)
+
+
+# CHECKS AND FILES
+
+class CaseError(Exception):
+    pass
+
+
+def check_schedule(scenario, run):
+    core = run.core
+    forbidden = sorted(set(core.grid_edges) | set(core.idle_frames) | set(core.drain_ends))
+    for low, high, index in run.commit_windows:
+        near = [e for e in forbidden if low - COMMIT_MARGIN <= e <= high + COMMIT_MARGIN]
+        if near:
+            raise CaseError(f"{scenario.name}: commit {index} crossing {low}..{high} meets edges {near}")
+    for release in core.releases:
+        for edge in range(release + REJECT_WINDOW, release + ACCEPT_AFTER):
+            if edge < len(scenario.rows):
+                rst_n, valid, frame, _ = scenario.rows[edge]
+                if rst_n and valid and frame:
+                    raise CaseError(f"{scenario.name}: frame at {edge}, {edge - release} edges after release")
+    last = scenario.clocks.edge_time(len(scenario.rows) + TAIL_EDGES - 1)
+    if scenario.actions and scenario.actions[-1].end >= last:
+        raise CaseError(f"{scenario.name}: APB actions run past the end of the case")
+
+
+def merge(scenario, runs):
+    expected = []
+    reset_open = 0
+    crossing_open = 0
+    for c in range(len(runs[0].outputs)):
+        values = {run.outputs[c] for run in runs}
+        if len(values) == 1 and None not in values:
+            expected.append(values.pop())
+            continue
+        expected.append(None)
+        if all(run.outputs[c] is None for run in runs):
+            reset_open += 1
+            continue
+        if not any(first <= c <= last for first, last in scenario.allowed_open):
+            raise CaseError(f"{scenario.name}: output at edge {c} depends on a crossing time")
+        crossing_open += 1
+
+    apb = []
+    unchecked = 0
+    for index, action in enumerate(scenario.actions):
+        values = {run.results[index] for run in runs}
+        if action.kind == "W":
+            if len(values) != 1:
+                raise CaseError(f"{scenario.name}: pslverr of action {index} depends on timing")
+            apb.append(values.pop())
+        elif action.kind == "R":
+            if len(values) == 1 and None not in values:
+                apb.append(values.pop())
+            elif action.check:
+                raise CaseError(f"{scenario.name}: read {index} at edge {action.edge} "
+                                f"of {action.address:03x} is not settled: {values}")
+            else:
+                apb.append(None)
+                unchecked += 1
+        else:
+            apb.append(None)
+    return expected, apb, {"reset_open": reset_open, "crossing_open": crossing_open, "unchecked": unchecked}
+
+
+def write_case(scenario, expected, apb, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    digits = 4 * scenario.subbands
+    with open(folder / "stimulus.txt", "w") as stimulus:
+        for rst_n, valid, frame, data in scenario.rows:
+            stimulus.write(f"{rst_n} {valid} {frame} {data:0{digits}x}\n")
+    with open(folder / "expected.txt", "w") as output:
+        for value in expected:
+            if value is None:
+                output.write("?\n")
+            else:
+                output.write(f"{value[0]} {value[1]} {value[2]:0{digits}x}\n")
+    with open(folder / "apb.txt", "w") as actions:
+        actions.write(f"# generated by model/generate_cases.py, seed {scenario.seed}\n")
+        actions.write(f"# pclk_offset_ps {scenario.clocks.pclk_offset}\n")
+        actions.write(f"# clk_period_ps {CLOCK_PERIOD_PS}\n")
+        for action, value in zip(scenario.actions, apb):
+            if action.kind == "W":
+                actions.write(f"{action.edge} W {action.address:03x} {action.data:08x} {value}\n")
+            elif action.kind == "R":
+                data = "-" if value is None else f"{value:08x}"
+                actions.write(f"{action.edge} R {action.address:03x} {data}\n")
+            elif action.kind == "P":
+                actions.write(f"{action.edge} P {action.length}\n")
+            else:
+                actions.write(f"{action.edge} {action.kind} {action.address} {action.data}\n")
+    with open(folder / "README", "w") as readme:
+        readme.write(f"Generated by model/generate_cases.py (seed {scenario.seed}); "
+                     f"rebuild with `{COMMAND} {scenario.name}`.\n")
+
+
+def generate(scenario, output):
+    runs = [simulate(scenario, fraction) for fraction in VARIANTS]
+    check_schedule(scenario, runs[VARIANTS.index(0.5)])
+    expected, apb, counts = merge(scenario, runs)
+    write_case(scenario, expected, apb, output / scenario.name)
+    counts["edges"] = len(scenario.rows)
+    counts["actions"] = len(scenario.actions)
+    return counts
+
+
+# CASE BUILDING BLOCKS
+
+def boot(scenario, reset_edges=16):
+    """Both resets from time 0; returns the first edge at which a frame may start a stream."""
+    reset = scenario.apb_reset(0, 4)
+    scenario.idle(reset_edges, rst_n=0)
+    automatic = scenario.clocks.edge_after(reset.end + AUTOMATIC_COMMIT_PS)
+    scenario.first_commit = scenario.clocks.edge_after(
+        reset.end + AUTOMATIC_COMMIT_PS + ACKNOWLEDGE_PS[1]) + 10
+    return max(reset_edges + ACCEPT_AFTER, automatic + 40)
+
+
+def random_pattern(scenario):
+    return scenario.bits.getrandbits(2 * scenario.subbands)
+
+
+def configure(scenario, configuration):
+    """Shadow writes and a COMMIT in idle; returns the first edge clear of its crossing."""
+    scenario.write_configuration(scenario.free_edge(0), configuration)
+    action = scenario.commit(max(scenario.free_edge(), scenario.first_commit))
+    return scenario.commit_window(action)[1] + COMMIT_MARGIN + 1
+
+
+def read_counters(scenario, edge, check=True):
+    for address in COUNTER_ADDRESSES:
+        scenario.read(edge, address, check)
+
+
+def grid_after(grid, edge):
+    return grid + EPOCH_CYCLES * math.ceil((edge - grid) / EPOCH_CYCLES)
+
+
+# CASES
+
+def build_workload(name="workload", seed=101, subbands_per_part=8, length=3200):
+    scenario = Scenario(name, seed, 2500, subbands_per_part,
+                        "sustained random 16QAM on every subband, drifting phase surface, "
+                        "non-default coefficients and pilot pattern")
+    ready = boot(scenario)
+    configuration = Configuration(0, random_pattern(scenario), SHARP_FREQUENCY, SHARP_TIME)
+    start = max(ready, configure(scenario, configuration))
+    scenario.idle_until(start)
+    scenario.read(start + 300, STATUS)
+    sender = Sender(scenario.rng, scenario.subbands, configuration.pilot,
+                    drifting_phase(scenario.subbands), noise=1.2)
+    scenario.send(length, sender, grid=start)
+    scenario.idle(10)
+    read_counters(scenario, scenario.now)
+    scenario.idle(LATENCY_CYCLES + 30)
+    return scenario
+
+
+def build_start_stop():
+    scenario = Scenario("start_stop", 102, 4130, 8,
+                        "stop and restart 2 to 209 edges after the stop, mid-epoch drops, "
+                        "a 40-symbol stream, one epoch plus five symbols")
+    start = boot(scenario)
+    sender = Sender(scenario.rng, scenario.subbands, 0, drifting_phase(scenario.subbands), noise=1.0)
+    scenario.idle_until(start)
+    scenario.send(3 * EPOCH_CYCLES + 20, sender, grid=start)
+    lengths = (140, 150, 131, 145, 135, 129, 141)
+    for gap, length in zip((2, 64, 128, 200, 207, 208, 209), lengths):
+        stop = scenario.now
+        scenario.idle(gap)
+        restart = scenario.now
+        accepted = grid_after(restart, stop + 208)
+        scenario.send_until(accepted + length, sender, grid=restart)
+    scenario.idle(212)
+    short = scenario.now
+    scenario.send(40, sender, grid=short)
+    scenario.idle(215)
+    single = scenario.now
+    scenario.send(EPOCH_CYCLES + 5, sender, grid=single)
+    scenario.idle(10)
+    scenario.read(scenario.now, REJECTED_FRAMES)
+    scenario.read(scenario.now, FRAME_ERRORS)
+    scenario.idle(LATENCY_CYCLES + 20)
+    return scenario
+
+
+def build_frames():
+    scenario = Scenario("frames", 103, 7370, 8,
+                        "missing frame, frame one cycle late, misplaced frames in a drifting stream")
+    ready = boot(scenario)
+    configuration = Configuration(0, random_pattern(scenario), RESET_FREQUENCY, SLOW_TIME)
+    start = max(ready, configure(scenario, configuration))
+    scenario.idle_until(start)
+    sender = Sender(scenario.rng, scenario.subbands, configuration.pilot,
+                    drifting_phase(scenario.subbands, rate=0.002), noise=1.0)
+
+    def grid(epoch):
+        return start + EPOCH_CYCLES * epoch
+
+    skip = {grid(8), grid(15), grid(33)}
+    extra = {grid(15) + 1, grid(24) + 17, grid(26) + 63, grid(27) + 1, grid(29) + 32, grid(33) - 1}
+    scenario.read(grid(20), FRAME_ERRORS)
+    scenario.send(42 * EPOCH_CYCLES + 23, sender, grid=start, skip=skip, extra=extra)
+    scenario.idle(10)
+    scenario.read(scenario.now, FRAME_ERRORS)
+    scenario.read(scenario.now, REJECTED_FRAMES)
+    scenario.idle(LATENCY_CYCLES + 20)
+    return scenario
+
+
+def clipped_pilots(subbands):
+    corner = np.array([-128, 127])
+    subband = np.arange(subbands)
+    return corner[subband % 2], corner[(subband // 2) % 2]
+
+
+def cycling_pattern(subbands, shift=0):
+    pattern = 0
+    for s in range(subbands):
+        pattern |= ((s + shift) % 4) << (2 * s)
+    return pattern
+
+
+def build_pilots():
+    scenario = Scenario("pilots", 104, 1210, 8,
+                        "all four pilot values, clipped pilots at -128 and +127, noise-free "
+                        "constant phase at 0, 90, 180, 270 and 30 degrees, bypass at 30 degrees")
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    first = Configuration(pilot=cycling_pattern(subbands))
+    second = Configuration(pilot=cycling_pattern(subbands, 1))
+    start = max(ready, configure(scenario, first))
+    scenario.idle_until(start)
+
+    # stream at 0 degrees, clipped pilots, pattern change in traffic
+    before = Sender(scenario.rng, subbands, first.pilot)
+    after = Sender(scenario.rng, subbands, second.pilot)
+    clipped = {start + 3 * EPOCH_CYCLES: clipped_pilots(subbands),
+               start + 9 * EPOCH_CYCLES: clipped_pilots(subbands)[::-1]}
+    scenario.write_configuration(scenario.free_edge(), second)
+    action, change = scenario.place_commit(start + 4 * EPOCH_CYCLES, start)
+    scenario.send_until(change, before, grid=start, pilots=clipped)
+    scenario.send_until(start + 12 * EPOCH_CYCLES, after, grid=start, pilots=clipped)
+
+    # bypass at 30 degrees, then 180, 270, 90 and 30 degrees
+    plan = ((1, np.pi / 6, second, 3 * EPOCH_CYCLES + 10),
+            (0, np.pi, second, 3 * EPOCH_CYCLES + 33),
+            (0, 1.5 * np.pi, second, 3 * EPOCH_CYCLES),
+            (0, np.pi / 2, first, 3 * EPOCH_CYCLES + 7),
+            (0, np.pi / 6, first, 3 * EPOCH_CYCLES + 50))
+    for bypass, angle, base, length in plan:
+        stop = scenario.now
+        configuration = Configuration(bypass, base.pilot, base.frequency, base.time)
+        scenario.write_configuration(scenario.free_edge(), configuration)
+        action = scenario.commit(max(stop + 215, scenario.free_edge()))
+        begin = scenario.commit_window(action)[1] + COMMIT_MARGIN + 4
+        scenario.idle_until(begin)
+        sender = Sender(scenario.rng, subbands, configuration.pilot, constant_phase(angle))
+        scenario.send(length, sender, grid=begin)
+    scenario.idle(10)
+    scenario.read(scenario.now, FRAME_ERRORS)
+    scenario.read(scenario.now, STATUS)
+    scenario.idle(LATENCY_CYCLES + 20)
+    return scenario
+
+
+def with_upper_bits(scenario, value, mask):
+    return (scenario.bits.getrandbits(32) & ~mask & 0xFFFFFFFF) | (value & mask)
+
+
+def build_config():
+    scenario = Scenario("config", 105, 5550, 8,
+                        "every register read at reset and written back, commits idle and in "
+                        "traffic, refused commit, commit in drain and while idle, bypass switch")
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    phase = drifting_phase(subbands)
+    start = ready + 40
+
+    # RESET VALUES
+    edge = 50
+    scenario.read(edge, CONTROL)
+    scenario.read(edge, COMMIT)
+    for address in Configuration().registers(subbands):
+        if address != CONTROL:
+            scenario.read(edge, address)
+    for address in COUNTER_ADDRESSES:
+        scenario.read(edge, address)
+    for address in (0x00C, 0x018, 0x0A4, 0x0D0, 0x110, 0x800, 0xFFC):
+        scenario.read(edge, address)
+    scenario.read(edge, STATUS)
+
+    # WRITE AND READ BACK
+    target = Configuration(0, random_pattern(scenario), SHARP_FREQUENCY, SHARP_TIME)
+    masks = RegisterFile(subbands).masks
+    edge = scenario.free_edge(0)
+    for address, value in target.registers(subbands).items():
+        if address == time_address(0):
+            # byte-address bits [1:0] are ignored
+            scenario.write(edge, address | 3, with_upper_bits(scenario, value, masks[address]))
+            scenario.read(edge, address | 2)
+        else:
+            scenario.write(edge, address, with_upper_bits(scenario, value, masks[address]))
+            scenario.read(edge, address)
+    scenario.shadow = target
+    for address in (PARITY_ERRORS, REJECTED_FRAMES, 0x0D0):
+        scenario.write(edge, address, 0xFFFFFFFF)
+        scenario.read(edge, address)
+    scenario.write(edge, STATUS, 1)
+    scenario.read(edge, STATUS)
+
+    # COMMIT IN TRAFFIC
+    old = Sender(scenario.rng, subbands, 0, phase, noise=1.0)
+    new = Sender(scenario.rng, subbands, target.pilot, phase, noise=1.0)
+    _, applied = scenario.place_commit(scenario.free_edge(), start)
+    scenario.idle_until(start)
+    scenario.send_until(applied, old, grid=start)
+
+    # BACK-TO-BACK COMMITS
+    slow = Configuration(0, target.pilot, SHARP_FREQUENCY, SLOW_TIME)
+    scenario.write_configuration(scenario.free_edge(), slow)
+    first, slow_applied = scenario.place_commit(applied + EPOCH_CYCLES, start)
+    scenario.commit(first.edge)
+    scenario.read(first.edge, STATUS)
+
+    # BYPASS ON AND OFF AT EPOCH EDGES
+    bypassed = Configuration(1, slow.pilot, slow.frequency, slow.time)
+    scenario.write_configuration(scenario.free_edge(), bypassed)
+    _, bypass_on = scenario.place_commit(slow_applied + 1, start)
+    scenario.write_configuration(scenario.free_edge(), slow)
+    _, bypass_off = scenario.place_commit(bypass_on + 2 * EPOCH_CYCLES, start)
+    stop = bypass_off + 2 * EPOCH_CYCLES + 29
+    scenario.send_until(stop, new, grid=start)
+
+    # COMMIT IN DRAIN
+    drained = Configuration(0, slow.pilot, SHARP_FREQUENCY, STEP_TIME)
+    scenario.write_configuration(scenario.free_edge(), drained)
+    assert scenario.free_edge() < stop, "shadow writes for the drain commit run late"
+    scenario.commit(stop + 1)
+    scenario.read(stop + 60, STATUS)
+    scenario.idle(100)
+    scenario.send(1, new, extra={scenario.now})
+    scenario.idle(63)
+    scenario.send(1, new, extra={scenario.now})
+
+    # COMMIT WHILE THE SENDER WAITS IN IDLE
+    waiting = Configuration(0, slow.pilot, SHARP_FREQUENCY, SHARP_TIME)
+    scenario.write_configuration(scenario.free_edge(), waiting)
+    # the drain commit is acknowledged up to 40 ns after the drain ends
+    commit = scenario.commit_after(stop + DRAIN_CYCLES + 50)
+    begin = scenario.commit_window(commit)[1] + COMMIT_MARGIN + 3
+    scenario.idle_until(stop + DRAIN_CYCLES - 10)
+    scenario.send_until(begin, new)
+    scenario.read(begin + 230, STATUS)
+    scenario.write(scenario.free_edge(), STATUS, 2)
+    scenario.read(scenario.free_edge(), STATUS)
+    scenario.send(2 * EPOCH_CYCLES + 17, new, grid=begin)
+    scenario.idle(10)
+    scenario.read(scenario.free_edge(), REJECTED_FRAMES)
+    scenario.read(scenario.free_edge(), FRAME_ERRORS)
+    scenario.idle(LATENCY_CYCLES + 20)
+    return scenario
+
+
+def core_reset_in_traffic(scenario, sender, grid, release, frames_after):
+    """rst_n low for four edges before `release` while the sender keeps streaming on `grid`.
+
+    Grid frames that would fall where acceptance is open are dropped; returns the
+    grid edge of the first stream after the copy.
+    """
+    scenario.send_until(release - 4, sender, grid=grid)
+    scenario.send(4, sender, grid=grid, rst_n=0)
+    accepted = grid_after(grid, release + ACCEPT_AFTER)
+    skip = set(range(release + REJECT_WINDOW, accepted))
+    extra = {release + offset for offset in frames_after}
+    scenario.send_until(accepted, sender, grid=grid, skip=skip, extra=extra)
+    return accepted
+
+
+def build_core_reset():
+    scenario = Scenario("core_reset", 106, 8880, 8,
+                        "rst_n low four edges in traffic, frames in the first eight edges after "
+                        "release, next streams on the committed set")
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    committed = Configuration(0, random_pattern(scenario), SHARP_FREQUENCY, SHARP_TIME)
+    start = max(ready, configure(scenario, committed))
+    scenario.idle_until(start)
+    phase = drifting_phase(subbands)
+    sender = Sender(scenario.rng, subbands, committed.pilot, phase, noise=1.0)
+
+    scenario.send(2 * EPOCH_CYCLES, sender, grid=start)
+    scenario.send(4 * EPOCH_CYCLES, sender, grid=start, skip={start + 2 * EPOCH_CYCLES})
+    scenario.read(scenario.now, FRAME_ERRORS)
+    release = start + 7 * EPOCH_CYCLES
+    second = core_reset_in_traffic(scenario, sender, start, release, (0, 3, 7))
+    scenario.read(release + 260, REJECTED_FRAMES)
+    scenario.read(release + 260, FRAME_ERRORS)
+    scenario.read(release + 330, STATUS)
+
+    # commit in traffic, then a second reset on another epoch position
+    later = Configuration(0, random_pattern(scenario), WIDE_FREQUENCY, SLOW_TIME)
+    scenario.write_configuration(scenario.free_edge(), later)
+    _, change = scenario.place_commit(second + EPOCH_CYCLES, second)
+    scenario.send_until(change, sender, grid=start)
+    sender = Sender(scenario.rng, subbands, later.pilot, phase, noise=1.0)
+    release = change + 2 * EPOCH_CYCLES + 45
+    third = core_reset_in_traffic(scenario, sender, start, release, (1,))
+    scenario.read(release + 260, REJECTED_FRAMES)
+    scenario.read(release + 330, STATUS)
+    scenario.send(4 * EPOCH_CYCLES + 11, sender, grid=third)
+    scenario.idle(LATENCY_CYCLES + 20)
+    return scenario
+
+
+def build_apb_reset():
+    scenario = Scenario("apb_reset", 107, 3330, 8,
+                        "presetn low four pclk cycles in traffic and in idle: refused COMMIT, "
+                        "reset values read and applied, counters zero until the snapshot")
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    committed = Configuration(0, 0, SHARP_FREQUENCY, STEP_TIME)
+    start = max(ready, configure(scenario, committed))
+    scenario.idle_until(start)
+    sender = Sender(scenario.rng, subbands, 0, drifting_phase(subbands), noise=1.0)
+    skip = {start + 2 * EPOCH_CYCLES}
+    extra = {start + 3 * EPOCH_CYCLES + 1}
+    scenario.read(start + 7 * EPOCH_CYCLES, FRAME_ERRORS)
+
+    # APB RESET IN TRAFFIC
+    grid = start + 9 * EPOCH_CYCLES
+    reset = scenario.apb_reset_after(grid)
+    edge = reset.edge
+    release = scenario.release_edge(reset)
+    scenario.commit(edge)
+    scenario.read(edge, STATUS)
+    scenario.read(edge, CONTROL)
+    scenario.read(edge, pilot_address(0))
+    scenario.read(edge, frequency_address(0, 0))
+    scenario.read(edge, time_address(2))
+    scenario.read(edge, FRAME_ERRORS, check=False)
+    # the automatic commit reaches the core before one of two grid edges
+    scenario.allowed_open.append((grid - 3 * EPOCH_CYCLES + LATENCY_CYCLES,
+                                  grid + 5 * EPOCH_CYCLES + LATENCY_CYCLES))
+    scenario.read(release + 300, FRAME_ERRORS)
+    scenario.read(release + 450, STATUS)
+    scenario.write(scenario.free_edge(), STATUS, 2)
+    scenario.read(scenario.free_edge(), STATUS)
+
+    # handshake works again after the reset
+    scenario.write_configuration(scenario.free_edge(), committed)
+    _, change = scenario.place_commit(scenario.free_edge(), start)
+    stop = change + 3 * EPOCH_CYCLES + 21
+    scenario.send_until(stop, sender, grid=start, skip=skip, extra=extra)
+
+    # APB RESET IN IDLE
+    scenario.idle(LATENCY_CYCLES + 40)
+    reset = scenario.apb_reset(scenario.now)
+    release = scenario.release_edge(reset)
+    scenario.read(scenario.now, FRAME_ERRORS)
+    scenario.read(scenario.now, REJECTED_FRAMES)
+    scenario.read(release + 300, FRAME_ERRORS)
+    scenario.read(release + 400, STATUS)
+    begin = release + 120
+    scenario.idle_until(begin)
+    scenario.send(3 * EPOCH_CYCLES + 40, sender, grid=begin)
+    scenario.idle(LATENCY_CYCLES + 20)
+    return scenario
+
+
+def build_both_resets():
+    scenario = Scenario("both_resets", 108, 6640, 8,
+                        "both resets together at minimum length, then each alone at other "
+                        "offsets, first access after each, clean streams after")
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    committed = Configuration(0, 0, SHARP_FREQUENCY, SHARP_TIME)
+    start = max(ready, configure(scenario, committed))
+    scenario.idle_until(start)
+    sender = Sender(scenario.rng, subbands, 0, drifting_phase(subbands), noise=1.0)
+
+    # BOTH TOGETHER
+    release = start + 5 * EPOCH_CYCLES + 23
+    scenario.send_until(release - 4, sender, grid=start)
+    reset = scenario.apb_reset(release - 5)
+    scenario.read(release - 5, frequency_address(0, 1))
+    scenario.read(release - 5, REJECTED_FRAMES, check=False)
+    apb_release = scenario.release_edge(reset)
+    scenario.send(4, sender, grid=start, rst_n=0)
+    accepted = grid_after(start, max(release, apb_release + 100) + ACCEPT_AFTER)
+    skip = set(range(release + REJECT_WINDOW, accepted))
+    scenario.send_until(accepted, sender, grid=start, skip=skip, extra={release})
+    scenario.read(release + 300, REJECTED_FRAMES)
+
+    # APB RESET ALONE IN TRAFFIC
+    reset = scenario.apb_reset_after(accepted + 2 * EPOCH_CYCLES)
+    scenario.read(reset.edge, pilot_address(0))
+    scenario.read(reset.edge, STATUS)
+    apb_release = scenario.release_edge(reset)
+    scenario.read(apb_release + 450, STATUS)
+
+    # CORE RESET ALONE IN TRAFFIC, AFTER A COMMIT
+    committed = Configuration(0, 0, WIDE_FREQUENCY, SLOW_TIME)
+    scenario.write_configuration(scenario.free_edge(), committed)
+    _, change = scenario.place_commit(scenario.free_edge(), start)
+    release = change + EPOCH_CYCLES + 45
+    third = core_reset_in_traffic(scenario, sender, start, release, (0,))
+    scenario.read(release + 260, REJECTED_FRAMES)
+    scenario.read(release + 330, STATUS)
+    stop = third + 4 * EPOCH_CYCLES + 13
+    scenario.send_until(stop, sender, grid=start)
+
+    # APB RESET ALONE IN DRAIN
+    scenario.apb_reset(stop + 50)
+    scenario.read(stop + 50, time_address(0))
+    scenario.read(stop + 50, FRAME_ERRORS)
+    begin = stop + 260
+    scenario.idle_until(begin)
+
+    # CORE RESET ALONE, NINE EDGES INTO AN EPOCH
+    release = begin + 2 * EPOCH_CYCLES + 9
+    fourth = core_reset_in_traffic(scenario, sender, begin, release, (0,))
+    scenario.read(release + 260, REJECTED_FRAMES)
+    scenario.send(3 * EPOCH_CYCLES + 30, sender, grid=fourth)
+    scenario.idle(10)
+    scenario.read(scenario.now, STATUS)
+    scenario.read(scenario.now, FRAME_ERRORS)
+    scenario.idle(LATENCY_CYCLES + 20)
+    return scenario
+
+
+def build_reset_sweep():
+    scenario = Scenario("reset_sweep", 109, 9990, 8,
+                        "COMMIT then presetn at each pclk cycle 0 to 7 after it, and rst_n at "
+                        "each clk edge 0 to 40 after it, each followed by a four-symbol stream")
+    subbands = scenario.subbands
+    boot(scenario)
+    first = Configuration(0, random_pattern(scenario), RESET_FREQUENCY, SLOW_TIME)
+    second = Configuration(0, random_pattern(scenario), RESET_FREQUENCY, SHARP_TIME)
+    drain_end = scenario.first_commit
+
+    # APB RESET AFTER A COMMIT
+    scenario.write_configuration(scenario.free_edge(0), second)
+    for cycle in range(8):
+        commit = scenario.commit_after(drain_end)
+        if cycle == 0:
+            reset = scenario.apb_reset(commit.edge)
+        else:
+            reset = scenario.apb_reset(scenario.edge_before_pclk(commit.end + cycle * APB_PERIOD_PS))
+        assert reset.start == commit.end + cycle * APB_PERIOD_PS
+        scenario.write_configuration(reset.edge, second if cycle % 2 else first)
+        release = scenario.release_edge(reset)
+        scenario.read(release + 345, STATUS)
+        begin = scenario.clocks.edge_after(reset.end + AUTOMATIC_COMMIT_PS) + 40
+        scenario.idle_until(begin)
+        sender = Sender(scenario.rng, subbands, 0, constant_phase(0.3 * cycle))
+        scenario.send(4, sender, grid=begin)
+        drain_end = scenario.now + DRAIN_CYCLES
+
+    # CORE RESET AFTER A COMMIT
+    for offset in range(41):
+        configuration = scenario.shadow
+        commit = scenario.commit_after(drain_end)
+        # shadow writes for the next round go on while the handshake runs
+        scenario.write_configuration(commit.edge, first if configuration == second else second)
+        landing = scenario.clocks.edge_after(commit.end)
+        scenario.idle_until(landing + offset)
+        scenario.idle(4, rst_n=0)
+        release = scenario.now
+        scenario.read(release + 330, STATUS)
+        begin = release + ACCEPT_AFTER
+        scenario.idle_until(begin)
+        sender = Sender(scenario.rng, subbands, configuration.pilot, constant_phase(0.15 * offset))
+        scenario.send(4, sender, grid=begin)
+        drain_end = scenario.now + DRAIN_CYCLES
+    scenario.idle_until(drain_end + 20)
+    return scenario
+
+
+def injection_edges(scenario, grid):
+    """F action edges whose first affected clk edge falls where no history write can be.
+
+    History writes of the pass at grid edge G lie between G + 5 and G + 60, so the
+    first affected edge may be anywhere from G - 3 to G + 5.
+    """
+    clocks = scenario.clocks
+    choices = []
+    for edge in range(grid - 16, grid + 5):
+        start = clocks.pclk_after(clocks.edge_time(edge))
+        first = clocks.edge_after(start)
+        if start > scenario.apb_free and -3 <= first - grid <= 5:
+            choices.append((edge, first))
+    return choices
+
+
+def place_window(scenario, start_grid, stop_grid, accept):
+    for (on, first), (off, last) in itertools.product(injection_edges(scenario, start_grid),
+                                                      injection_edges(scenario, stop_grid)):
+        if accept(last - first):
+            return on, first, off, last
+    return None
+
+
+def split_writes(width):
+    """Delay-line period for a window of `width` edges: a divisor of the writes per macro."""
+    if width % 2:
+        return None
+    writes = width // 2
+    for flips in (4, 5, 3, 6, 2, 7, 8):
+        if writes % flips == 0:
+            return writes // flips
+    return None
+
+
+def build_parity():
+    scenario = Scenario("parity", 110, 5170, 8,
+                        "parity bits inverted in delay-line and history writes inside a stream, "
+                        "counters against the injected counts, no count from random start contents")
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    configuration = Configuration(0, random_pattern(scenario), SHARP_FREQUENCY, SHARP_TIME)
+    start = max(ready, configure(scenario, configuration))
+    scenario.idle_until(start)
+    sender = Sender(scenario.rng, subbands, configuration.pilot, drifting_phase(subbands), noise=1.0)
+    injected = [0, 0]
+
+    def grid(epoch):
+        return start + EPOCH_CYCLES * epoch
+
+    def history_flips(first_epoch, last_epoch, period):
+        # slots 0 and 1 sit in the first macro of the pair, 2 and 3 in the second
+        writes = {0: [], 1: []}
+        for epoch in range(first_epoch, last_epoch):
+            writes[(epoch % 4) // 2].extend([epoch] * subbands)
+        flips = []
+        for macro_writes in writes.values():
+            assert len(macro_writes) % period == 0
+            flips.extend(macro_writes[period - 1::period])
+        return flips
+
+    def window(first_epoch, last_epoch, delay_line, history_period, shifts=4):
+        if delay_line == "split":
+            accept = lambda width: split_writes(width) is not None
+        elif delay_line:
+            accept = lambda width: width % 2 == 0
+        else:
+            accept = lambda width: True
+        for shift, stretch in itertools.product(range(shifts), range(shifts)):
+            placed = place_window(scenario, grid(first_epoch + shift),
+                                  grid(last_epoch + shift + stretch), accept)
+            if placed:
+                first_epoch += shift
+                last_epoch += shift + stretch
+                break
+        else:
+            raise CaseError(f"{scenario.name}: no injection window from epoch {first_epoch}")
+        on, first, off, last = placed
+        period = split_writes(last - first) if delay_line == "split" else int(delay_line)
+        if period:
+            writes = (last - first) // 2
+            for flip in range(writes // period):
+                scenario.delay_line_faults[first + 2 * period * (flip + 1) - 1] += subbands
+            injected[0] += subbands * (writes // period)
+        flips = history_flips(first_epoch, last_epoch, history_period)
+        for epoch in flips:
+            scenario.history_faults[grid(epoch)] += 1
+        injected[1] += len(flips)
+        scenario.inject(on, period, history_period)
+        scenario.inject(off, 0, 0)
+        scenario.check_injected(off + 12, *injected)
+        return last_epoch
+
+    scenario.read(grid(3), PARITY_ERRORS)
+    scenario.read(grid(3), HISTORY_ERRORS)
+
+    # eight epochs, a few flips in every macro
+    end = window(4, 12, "split", 32)
+    scenario.read(grid(end + 7), PARITY_ERRORS)
+    scenario.read(grid(end + 7), HISTORY_ERRORS)
+
+    # every write inverted for four epochs
+    end = window(end + 8, end + 12, 1, 1)
+    scenario.read(grid(end + 7), PARITY_ERRORS)
+    scenario.read(grid(end + 7), HISTORY_ERRORS)
+
+    # History alone over the last two epochs. Their slots are used only by the
+    # passes left in the stream, the final pass included.
+    last_epoch = window(end + 8, end + 10, 0, 1, shifts=1) - 1
+    scenario.send_until(grid(last_epoch) + 30, sender, grid=start)
+    scenario.idle(LATENCY_CYCLES + 20)
+    scenario.read(grid(last_epoch + 5), PARITY_ERRORS)
+    scenario.read(grid(last_epoch + 5), HISTORY_ERRORS)
+
+    # a second stream uses only words and slots that it wrote itself
+    begin = scenario.now + 40
+    scenario.idle_until(begin)
+    scenario.send(5 * EPOCH_CYCLES + 20, sender, grid=begin)
+    scenario.idle(LATENCY_CYCLES + 20)
+    scenario.read(scenario.now - 10, PARITY_ERRORS)
+    scenario.read(scenario.now - 10, HISTORY_ERRORS)
+    scenario.idle(40)
+    return scenario
+
+
+def build_n6_workload():
+    return build_workload("n6_workload", 111, 6, 400)
+
+
+def build_n10_workload():
+    return build_workload("n10_workload", 112, 10, 400)
+
+
+BUILDERS = {
+    "workload": build_workload,
+    "start_stop": build_start_stop,
+    "frames": build_frames,
+    "pilots": build_pilots,
+    "config": build_config,
+    "core_reset": build_core_reset,
+    "apb_reset": build_apb_reset,
+    "both_resets": build_both_resets,
+    "reset_sweep": build_reset_sweep,
+    "parity": build_parity,
+    "n6_workload": build_n6_workload,
+    "n10_workload": build_n10_workload,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", type=pathlib.Path, default=CASES)
+    arguments = parser.parse_args()
+    names = arguments.names or list(BUILDERS)
+    for name in names:
+        scenario = BUILDERS[name]()
+        counts = generate(scenario, arguments.output)
+        print(f"{name:14} {counts['edges']:6} edges {counts['actions']:4} APB actions "
+              f"{counts['reset_open']:3} open after reset {counts['crossing_open']:4} open by crossing "
+              f"{counts['unchecked']:2} unchecked reads: {scenario.purpose}")
+
+
+if __name__ == "__main__":
+    main()
