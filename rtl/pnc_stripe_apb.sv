@@ -15,6 +15,7 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   output logic                                   pready,
   output logic                                   pslverr,
   output logic [CONFIG_BITS-1:0]                 shadow,
+  output logic                                   commit_coming,
   output logic                                   commit,
   input  logic                                   pending,
   input  logic [3:0][COUNTER_WIDTH-1:0]          counters
@@ -43,6 +44,13 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   assign write_access = psel && penable && pwrite;
   assign pready = 1'b1;
 
+  // The reset acts only between transfers. The first transfer after presetn
+  // rises falls within the synchronizer's release and is served, while a
+  // master holds psel low through its own reset.
+  logic register_reset_n;
+
+  assign register_reset_n = apb_reset_n || psel;
+
   // SHADOW REGISTERS
   logic [FREQUENCY_BITS-1:0] frequency;
   logic [TIME_BITS-1:0]      time_taps;
@@ -56,13 +64,13 @@ module pnc_stripe_apb import pnc_pkg::*; #(
 
   pnc_clock_gate u_control_gate (
     .clk       (apb_clk),
-    .enable    (!apb_reset_n || (write_access && word == CONTROL_WORD)),
+    .enable    (!register_reset_n || (write_access && word == CONTROL_WORD)),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
-    if (!apb_reset_n) begin
+    if (!register_reset_n) begin
       bypass <= CONFIG_RESET[CONFIG_BITS-1];
     end else begin
       bypass <= pwdata[0];
@@ -82,13 +90,13 @@ module pnc_stripe_apb import pnc_pkg::*; #(
 
     pnc_clock_gate u_gate (
       .clk       (apb_clk),
-      .enable    (!apb_reset_n || (write_access && word == PILOT_WORD + 10'(i))),
+      .enable    (!register_reset_n || (write_access && word == PILOT_WORD + 10'(i))),
       .scan_en   (scan_en),
       .gated_clk (pilot_clk)
     );
 
     always_ff @(posedge pilot_clk) begin
-      if (!apb_reset_n) begin
+      if (!register_reset_n) begin
         value <= CONFIG_RESET[BASE +: BITS];
       end else begin
         value <= pwdata[BITS-1:0];
@@ -107,13 +115,13 @@ module pnc_stripe_apb import pnc_pkg::*; #(
 
     pnc_clock_gate u_gate (
       .clk       (apb_clk),
-      .enable    (!apb_reset_n || (write_access && word == FREQUENCY_WORD + 10'(k))),
+      .enable    (!register_reset_n || (write_access && word == FREQUENCY_WORD + 10'(k))),
       .scan_en   (scan_en),
       .gated_clk (frequency_clk)
     );
 
     always_ff @(posedge frequency_clk) begin
-      if (!apb_reset_n) begin
+      if (!register_reset_n) begin
         value <= CONFIG_RESET[LOW +: COEFFICIENT_WIDTH];
       end else begin
         value <= pwdata[COEFFICIENT_WIDTH-1:0];
@@ -132,13 +140,13 @@ module pnc_stripe_apb import pnc_pkg::*; #(
 
     pnc_clock_gate u_gate (
       .clk       (apb_clk),
-      .enable    (!apb_reset_n || (write_access && word == TIME_WORD + 10'(t))),
+      .enable    (!register_reset_n || (write_access && word == TIME_WORD + 10'(t))),
       .scan_en   (scan_en),
       .gated_clk (time_clk)
     );
 
     always_ff @(posedge time_clk) begin
-      if (!apb_reset_n) begin
+      if (!register_reset_n) begin
         value <= CONFIG_RESET[FREQUENCY_BITS + LOW +: COEFFICIENT_WIDTH];
       end else begin
         value <= pwdata[COEFFICIENT_WIDTH-1:0];
@@ -147,25 +155,28 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   end
 
   // COMMIT AND STATUS
-  // A commit is decided at the setup phase, where pslverr is registered, so
-  // that the error and the request always agree.
+  // A commit is decided at the setup phase, where pslverr is registered, and
+  // sent at the access phase. The crossing holds back a fetch request in
+  // between, so the decision still stands when the commit is sent.
   logic commit_setup;
   logic refused;
   logic busy;
   logic clear_busy;
 
   assign commit_setup = setup && pwrite && word == COMMIT_WORD;
-  assign commit = commit_setup && !pending;
+  assign commit_coming = commit_setup;
   assign refused = commit_setup && pending;
   assign clear_busy = write_access && word == STATUS_WORD && pwdata[1];
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_reset_n) begin
+    if (!register_reset_n) begin
       busy <= 1'b0;
       pslverr <= 1'b0;
+      commit <= 1'b0;
     end else begin
       busy <= refused || (busy && !clear_busy);
       pslverr <= refused;
+      commit <= commit_setup && !pending;
     end
   end
 
@@ -211,13 +222,13 @@ module pnc_stripe_apb import pnc_pkg::*; #(
 
   pnc_clock_gate u_read_gate (
     .clk       (apb_clk),
-    .enable    (!apb_reset_n || setup),
+    .enable    (!register_reset_n || setup),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!apb_reset_n) begin
+    if (!register_reset_n) begin
       prdata <= '0;
     end else begin
       prdata <= pwrite ? 32'd0 : read_value;

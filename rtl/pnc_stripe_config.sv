@@ -5,6 +5,7 @@ module pnc_stripe_config #(
 ) (
   input  logic             apb_clk,
   input  logic             apb_reset_n,
+  input  logic             commit_coming,
   input  logic             commit,
   input  logic [WIDTH-1:0] shadow,
   output logic             pending,
@@ -46,7 +47,7 @@ module pnc_stripe_config #(
   assign pending = request || acknowledge_sync || automatic_pending;
   assign issue_automatic = handshake_idle && automatic_pending;
   assign issue_commit = commit && !pending;
-  assign issue_fetch = handshake_idle && fetch_sync;
+  assign issue_fetch = handshake_idle && fetch_sync && !commit_coming;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
@@ -120,6 +121,7 @@ module pnc_stripe_config #(
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!core_reset_n) apply |-> commit_waiting);
+  assert property (@(posedge apb_clk) disable iff (!apb_reset_n) commit |-> handshake_idle && !automatic_pending);
   assert property (@(posedge apb_clk) disable iff (!apb_reset_n) request && !acknowledge_sync |=> $stable(hold));
 
 endmodule

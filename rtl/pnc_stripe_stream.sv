@@ -23,17 +23,14 @@ module pnc_stripe_stream import pnc_pkg::*; (
   localparam int DRAIN_WIDTH = $clog2(DRAIN_CYCLES);
 
   // PIN REGISTERS
+  // They have no reset, so that a frame sampled at the first edge with rst_n
+  // high is counted although the synchronized reset is still low.
   logic valid_pin;
   logic frame_pin;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      valid_pin <= 1'b0;
-      frame_pin <= 1'b0;
-    end else begin
-      valid_pin <= din_valid;
-      frame_pin <= din_frame;
-    end
+    valid_pin <= din_valid;
+    frame_pin <= din_frame;
   end
 
   // STATE
@@ -150,14 +147,11 @@ module pnc_stripe_stream import pnc_pkg::*; (
   assign misplaced = active && valid_pin && frame_pin && !at_grid;
   assign refused = valid_pin && frame_pin && ((idle && !ready) || draining);
 
+  // The event registers have no reset either. The counters leave reset one
+  // edge after them and so take events from the first symbol after release.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      frame_error <= 1'b0;
-      rejected_frame <= 1'b0;
-    end else begin
-      frame_error <= missing || misplaced;
-      rejected_frame <= refused;
-    end
+    frame_error <= missing || misplaced;
+    rejected_frame <= refused;
   end
 
   // CHECKS

@@ -112,6 +112,7 @@ module pnc_top import pnc_pkg::*; (
 
   // APB REGISTER FILE
   logic [CONFIG_BITS-1:0]        shadow;
+  logic                          commit_coming;
   logic                          commit;
   logic                          pending;
   logic [3:0][COUNTER_WIDTH-1:0] counters;
@@ -120,21 +121,22 @@ module pnc_top import pnc_pkg::*; (
     .CONFIG_BITS  (CONFIG_BITS),
     .CONFIG_RESET (CONFIG_RESET)
   ) u_apb (
-    .apb_clk     (apb_clk),
-    .apb_reset_n (apb_reset_n),
-    .scan_en     (scan_en),
-    .psel        (psel),
-    .penable     (penable),
-    .pwrite      (pwrite),
-    .paddr       (paddr),
-    .pwdata      (pwdata),
-    .prdata      (prdata),
-    .pready      (pready),
-    .pslverr     (pslverr),
-    .shadow      (shadow),
-    .commit      (commit),
-    .pending     (pending),
-    .counters    (counters)
+    .apb_clk       (apb_clk),
+    .apb_reset_n   (apb_reset_n),
+    .scan_en       (scan_en),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .paddr         (paddr),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr),
+    .shadow        (shadow),
+    .commit_coming (commit_coming),
+    .commit        (commit),
+    .pending       (pending),
+    .counters      (counters)
   );
 
   // CONFIGURATION CROSSING
@@ -150,6 +152,7 @@ module pnc_top import pnc_pkg::*; (
   ) u_config (
     .apb_clk        (apb_clk),
     .apb_reset_n    (apb_reset_n),
+    .commit_coming  (commit_coming),
     .commit         (commit),
     .shadow         (shadow),
     .pending        (pending),
