@@ -38,6 +38,12 @@ changes the stream inputs a quarter period after each ``clk`` edge and samples
 the outputs a quarter period before each edge, which is the value the receiver
 takes at that edge. ``scan_en``, ``test_mode`` and ``scan_in`` are held low.
 
+Both resets begin with a real falling edge. ``rst_n`` starts high and takes the
+first stimulus line a quarter period before edge 0, and ``presetn`` falls
+halfway to the first ``pclk`` edge. A reset held low from time 0 gives no edge,
+so the synchronizers' asynchronous flops would only reset at the first clock
+edge, later than the specification's timing assumes.
+
 A run lasts for the stimulus lines plus 260 idle edges, longer only if APB
 actions are still queued. It ends with ``BENCH PASS`` when nothing failed.
 Otherwise each failure is printed with its edge, expected and actual value
@@ -216,6 +222,10 @@ in which the output stream delay had its reset tied off: ``dout_valid`` and
 exited with 1. The RTL as committed passes, with 193 of the 600 checked edges
 carrying valid output.
 
+With ``FOUR_STATE_CASES`` set to a list of case names, the script also runs the
+main bench on those cases in the four-state simulator, where its X and Z check
+has force. Every case passed there as well.
+
 Running
 -------
 
@@ -235,6 +245,8 @@ Running
        from a copy of the sizing package, and runs the matching workloads
    * - ``make four-state``
      - the four-state check
+   * - ``make four-state FOUR_STATE_CASES="workload frames"``
+     - the four-state check, then the main bench on those cases in four states
 
 Logs are in ``build/bench/logs/``. A run passes only if its last line of its
 own is ``BENCH PASS`` and it exited cleanly.
@@ -244,8 +256,8 @@ Not covered
 
 * Scan. ``scan_out`` is not checked and scan shift is not run here.
 * Unknown values in the main bench. Verilator is two-state, so the X and Z check
-  there only counts under a four-state simulator. The four-state check covers
-  one short run.
+  there only counts when the cases are also run in four states, which
+  ``make four-state`` does only with ``FOUR_STATE_CASES`` set.
 * Lines the model leaves open (``?``): the three edges after a core reset falls
   and any output that depends on where a crossing lands inside its window.
   Only the zero-data rule is checked there.

@@ -7,7 +7,8 @@ BENCH_PACKAGE := rtl/pnc_pkg.sv
 BENCH_RTL = $(filter-out $(BENCH_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := tb/pnc_fault_pkg.sv $(sort $(wildcard tb/models/*.sv))
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) tb/pnc_tb.sv
-BENCH_TESTS ?= $(sort $(filter-out n6_% n10_%,$(notdir $(wildcard tests/cases/*))))
+BENCH_CASES = $(patsubst tests/cases/%/stimulus.txt,%,$(wildcard tests/cases/*/stimulus.txt))
+BENCH_TESTS ?= $(sort $(filter-out n6_% n10_%,$(BENCH_CASES)))
 
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pnc_tb
 
