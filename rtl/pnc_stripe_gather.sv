@@ -43,7 +43,7 @@ module pnc_stripe_gather import pnc_pkg::*; (
     end
   end
 
-  // Subbands s-1 and s-2 have left the bank; a load clears them, since
+  // Subbands s-1 and s-2 have left the bank. A load clears them, since
   // subbands below 0 are zero.
   logic [1:0][PHASOR_BITS-1:0] behind;
   logic                        behind_clk;

@@ -85,8 +85,8 @@ module pnc_stripe_history import pnc_pkg::*; (
   end
 
   // SLOT SELECT
-  // First memory of a pair holds slots 0 and 1, the second 2 and 3; the odd
-  // slot is the upper word.
+  // The first memory of a pair holds slots 0 and 1, the second slots 2 and
+  // 3. The odd slot is the upper word.
   always_comb begin
     slots = '0;
     for (int k = 0; k < HISTORY_PAIRS; k++) begin
