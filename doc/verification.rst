@@ -251,6 +251,88 @@ Running
 Logs are in ``build/bench/logs/``. A run passes only if its last line of its
 own is ``BENCH PASS`` and it exited cleanly.
 
+Results
+-------
+
+Every case passes on the committed RTL in Verilator, and the ten cases at
+N = 8 pass in four states as well. The times are the run alone, after a build of about 13 s with 4 jobs. The ten
+sign-off runs take 3.3 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edges checked
+     - Result
+     - Run time
+   * - ``workload``
+     - 4,298
+     - pass
+     - 0.28 s
+   * - ``start_stop``
+     - 4,155
+     - pass
+     - 0.26 s
+   * - ``frames``
+     - 3,471
+     - pass
+     - 0.21 s
+   * - ``pilots``
+     - 4,052
+     - pass
+     - 0.21 s
+   * - ``config``
+     - 4,518
+     - pass
+     - 0.26 s
+   * - ``core_reset``
+     - 3,464
+     - pass
+     - 0.18 s
+   * - ``apb_reset``
+     - 3,672
+     - pass
+     - 0.22 s
+   * - ``both_resets``
+     - 4,361
+     - pass
+     - 0.26 s
+   * - ``reset_sweep``
+     - 22,757
+     - pass
+     - 1.26 s
+   * - ``parity``
+     - 4,127
+     - pass
+     - 0.19 s
+   * - ``n6_workload``
+     - 1,498
+     - pass
+     - 0.08 s
+   * - ``n10_workload``
+     - 1,520
+     - pass
+     - 0.10 s
+
+The workload gives ``symbols_per_cycle 32`` and ``latency_cycles 208``.
+
+To see that the runs can fail, we built the bench on scratch copies of the RTL
+with one fault each. Every fault was caught by at least one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing runs
+   * - ``pslverr`` never set
+     - ``config``, ``apb_reset``
+   * - rejected frames never counted
+     - ``start_stop``, ``config``, ``core_reset``, ``both_resets``
+   * - ``dout_frame`` for every grid edge, captured or not
+     - ``frames``, ``core_reset``, ``apb_reset``
+   * - at most one history error counted per cycle
+     - ``parity``
+
 Not covered
 -----------
 

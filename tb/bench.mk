@@ -18,7 +18,8 @@ BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/
 # $(1) is the build folder, $(2) the sizing package to compile with.
 define bench_build
 	@mkdir -p $(1)
-	$(BENCH_VERILATOR) -Mdir $(1)/obj $(2) $(BENCH_SOURCES) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+	@echo "building the bench in $(1)"
+	@$(BENCH_VERILATOR) -Mdir $(1)/obj $(2) $(BENCH_SOURCES) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
 # RUN CASES

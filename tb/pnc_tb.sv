@@ -199,7 +199,7 @@ module pnc_tb;
   endfunction
 
   // LINE READING
-  function automatic int read_line(int file, output string line);
+  function automatic bit read_line(int file, output string line);
     string raw;
     while (!$feof(file)) begin
       raw = "";
@@ -252,10 +252,10 @@ module pnc_tb;
       split_words(raw, words);
       if (raw[0] == "#") begin
         if (words.size() == 3 && words[1] == "pclk_offset_ps") begin
-          pclk_offset_ps = words[2].atoi();
+          pclk_offset_ps = longint'(words[2].atoi());
         end
         if (words.size() == 3 && words[1] == "clk_period_ps") begin
-          case_period_ps = words[2].atoi();
+          case_period_ps = longint'(words[2].atoi());
         end
         continue;
       end

@@ -17,7 +17,7 @@ module fakeram7_256x34 (
     writes = 0;
     generation = 0;
     for (int i = 0; i < 256; i++) begin
-      memory[i] = {$urandom, $urandom};
+      memory[i] = 34'({$urandom, $urandom});
     end
   end
 

@@ -20,7 +20,7 @@ module fakeregfile_32x46 (
     writes = 0;
     generation = 0;
     for (int i = 0; i < 32; i++) begin
-      memory[i] = {$urandom, $urandom};
+      memory[i] = 46'({$urandom, $urandom});
     end
   end
 
