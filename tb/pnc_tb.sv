@@ -63,7 +63,7 @@ module pnc_tb;
   // RUN SETTINGS
   string test_name;
   string case_root = "tests/cases";
-  string case_dir;
+  string case_folder;
   real period_ns = 0.93;
   longint half_ps;
   longint period_ps;
@@ -115,7 +115,7 @@ module pnc_tb;
   endfunction
 
   function automatic longint now_ps();
-    return longint'($realtime / 1ps + 0.5);
+    return longint'($realtime / 1ps);
   endfunction
 
   task automatic wait_until_ps(longint target);
@@ -193,7 +193,7 @@ module pnc_tb;
 
   // A broken case file says nothing about the design, so it ends the run at once.
   function automatic void case_error(string file_name, int line_number, string text);
-    $display("ERROR %s/%s line %0d: %s", case_dir, file_name, line_number, text);
+    $display("ERROR %s/%s line %0d: %s", case_folder, file_name, line_number, text);
     $display("BENCH FAIL");
     $finish;
   endfunction
@@ -592,15 +592,15 @@ module pnc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     half_ps = longint'(period_ns * 500.0);
     period_ps = 2 * half_ps;
-    case_dir = {case_root, "/", test_name};
+    case_folder = {case_root, "/", test_name};
 
-    stimulus_edges = count_lines({case_dir, "/stimulus.txt"});
-    expected_lines = count_lines({case_dir, "/expected.txt"});
+    stimulus_edges = count_lines({case_folder, "/stimulus.txt"});
+    expected_lines = count_lines({case_folder, "/expected.txt"});
     if (stimulus_edges <= 0) case_error("stimulus.txt", 0, "missing or empty");
     if (expected_lines < 0) case_error("expected.txt", 0, "missing");
-    read_apb_file({case_dir, "/apb.txt"});
-    stimulus_file = $fopen({case_dir, "/stimulus.txt"}, "r");
-    expected_file = $fopen({case_dir, "/expected.txt"}, "r");
+    read_apb_file({case_folder, "/apb.txt"});
+    stimulus_file = $fopen({case_folder, "/stimulus.txt"}, "r");
+    expected_file = $fopen({case_folder, "/expected.txt"}, "r");
     last_edge = stimulus_edges + IDLE_EDGES - 1;
     $display("case %s: %0d stimulus edges, %0d APB actions, clk %0d ps, pclk offset %0d ps, %0d subbands",
              test_name, stimulus_edges, actions.size(), period_ps, pclk_offset_ps, SUBBANDS);
