@@ -113,7 +113,8 @@ quarter ``pclk`` period after an edge and samples ``prdata``, ``pready`` and
      - compares the injected counts at the start edge
      - none
 
-``presetn`` is low from time 0 until the initial ``0 P 4`` action ends.
+``presetn`` is low from before the first ``pclk`` edge until the initial
+``0 P 4`` action ends.
 
 Fault injection
 ~~~~~~~~~~~~~~~
