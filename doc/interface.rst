@@ -438,19 +438,23 @@ Core reset
   three edges may still be correct outputs of accepted symbols.
 * A running stream is dropped. Nothing is accepted while ``rst_n`` is low.
 * After release the core asks the APB side for a fresh copy of the hold
-  register (the last committed set). Frames are rejected and counted until the
-  copy has been applied, so no stream runs on reset values by accident. With
+  register (the last committed set). Every frame sampled with ``rst_n`` high
+  before the copy has been applied is rejected and counted, from the first
+  edge after release on, so no stream runs on reset values by accident. With
   ``presetn`` low or ``pclk`` stopped the copy waits, and so do streams.
 * The first frame after the copy starts a stream as in idle.
 
 APB reset
 ~~~~~~~~~
 
-* While ``presetn`` is low, writes have no effect, reads return zero, ``pslverr``
-  is low and ``pready`` is high.
+* The APB logic leaves reset through a two-stage synchronizer, at the second
+  rising edge of ``pclk`` after ``presetn`` rises. A transfer is served when its
+  setup phase is sampled at the third such edge or later. Earlier transfers,
+  and every transfer while ``presetn`` is low, have no effect, read zero and
+  give ``pslverr`` low. ``pready`` is always high.
 * After release, the block commits the reset values (not the shadow registers)
   by itself. A COMMIT write before the core has acknowledged that commit is
-  refused. Shadow writes from the first cycle on are kept.
+  refused. Shadow writes from the first served transfer on are kept.
 * Counter registers read zero until the next snapshot, then the core's counts.
 
 Where requests meet
