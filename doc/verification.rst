@@ -356,7 +356,7 @@ The four survivors are a stuck ``!issue_automatic`` in the automatic-commit
 pending flag of the configuration crossing, an inverted ``ring_write`` in the
 control of partition 3, ``captured`` stuck at 1 in the pilot unit of
 partition 0, and ``pil_valid`` of partition 3 stuck at 1 in the clock enable of
-the gather bank. None of them changed an output in any of the ten cases.
+the gather bank. No run failed with any of them in place.
 
 Not covered
 -----------
