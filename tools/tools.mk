@@ -56,6 +56,14 @@ part-global-place: $(PART_NETLIST)
 part-place: $(PART_NETLIST)
 	$(PART_FLOW) place
 
+# CONGESTION
+# The router's trial route of the globally placed design, which changes nothing in the run.
+.PHONY: part-congestion
+part-congestion:
+	RESULTS=$(PART_RESULTS) STAGE=3_3_place_gp PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(PART_REPORTS)/3_3_congestion.rpt \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit tools/congestion.tcl 2>&1 | tee $(PART_REPORTS)/3_3_congestion.log
+
 # EQUIVALENCE
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder with
 # the inputs one level below.
