@@ -14,7 +14,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT GROUPS
