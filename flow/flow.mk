@@ -1,0 +1,21 @@
+# PICTURES
+# The router draws nothing, and the open layout tool's own image writer failed offscreen, so the
+# layout viewer renders each saved DEF.
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+$(PART_DIR)/pictures/%.png: $(PART_RESULTS)/%.def flow/picture.py
+	mkdir -p $(dir $@)
+	LEFS="$(PICTURE_LEFS)" DEF=$< IMAGE=$@ klayout -zz -r flow/picture.py > $@.log 2>&1
+	test -s $@
+
+.PHONY: part-pictures
+part-pictures: $(foreach stage,2_floorplan 3_3_place_gp 3_place,$(if $(wildcard $(PART_RESULTS)/$(stage).def),$(PART_DIR)/pictures/$(stage).png))
+
+# FLOORPLAN CHECK
+.PHONY: part-check-floorplan
+part-check-floorplan:
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PART_RESULTS)/3_3_place_gp.def CONFIG=flow/pnc_part/config.mk \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl

@@ -1,0 +1,78 @@
+# DESIGN
+export DESIGN_NAME = pnc_part
+export DESIGN_NICKNAME = pnc_part
+export PLATFORM = asap7
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/../..)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pnc_part.sdc
+
+# LIBRARIES
+# LVT sets the registers and the clock tree. SLVT is there for repair only, and is held to 32% of instances.
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# FLOORPLAN
+# The core is one macro column tall, 2 x 42 um plus a 1.2 um keep-out at each end. The width gives
+# 54% utilization of cells, taps and macros, and is a whole number of 8.64 um, which holds whole rows
+# (0.27 um), sites (0.054 um) and M5 and M6 tracks (0.048 and 0.064 um).
+export CORE_HEIGHT = 86.4
+export CORE_WIDTH = 129.6
+export DIE_AREA = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
+export CORE_AREA = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
+export MACRO_KEEP_OUT = 1.2
+export MACRO_ROWS_HALO_X = $(MACRO_KEEP_OUT)
+export MACRO_ROWS_HALO_Y = $(MACRO_KEEP_OUT)
+export MACRO_PLACE_HALO = $(MACRO_KEEP_OUT) $(MACRO_KEEP_OUT)
+export FOOTPRINT_TCL = $(FLOW_ROOT)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macros.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/taps.tcl
+export PDN_TCL = $(FLOW_ROOT)/grid.tcl
+
+# POWER GRID
+# M6 straps are the partition's supply pins. The top's M7 straps land on them, so their pitch and
+# offset from the partition's origin are fixed here: VDD at 1.08 um and VSS at 1.464 um, then every
+# 4.32 um. M5 runs at the same pitch (VDD at 0.6 um, VSS at 0.792 um) and gets a second set, half a
+# pitch over, in each logic gap.
+export GRID_M6_PITCH = 4.32
+export GRID_M6_WIDTH = 0.288
+export GRID_M6_SPACING = 0.096
+export GRID_M6_OFFSET = 1.08
+export GRID_M5_PITCH = 4.32
+export GRID_M5_WIDTH = 0.12
+export GRID_M5_SPACING = 0.072
+export GRID_M5_OFFSET = 0.6
+export GRID_CORRIDOR = 2.4
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/repair_placed.tcl
+
+# DFFHQx4 has no scan twin. The platform sets this list after us, so it is held with override.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export DONT_USE_CELLS
+
+# CLOCK TREE
+# The macros' inputs need about 50 ps of hold at every corner, which the margin and repair provide.
+export PRE_CTS_TCL = $(FLOW_ROOT)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# RECORDS
+export POST_PDN_TCL = $(FLOW_ROOT)/save_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/save_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/save_detail_place.tcl

@@ -1,0 +1,234 @@
+# INPUTS
+set def_file $::env(DEF)
+set config_file $::env(CONFIG)
+set platform $::env(PLATFORM_DIR)
+set failures 0
+
+proc judge {passed text} {
+  upvar failures failures
+  if {$passed} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+# FLOW SETTINGS
+set settings [dict create]
+set channel [open $config_file]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(?:export\s+|override\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $channel
+foreach name {CORE_HEIGHT MACRO_KEEP_OUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![dict exists $settings $name]} {
+    puts "FAIL $config_file sets no $name"
+    exit 1
+  }
+}
+
+# LAYOUT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x34.lef
+read_def $def_file
+set block [ord::get_db_block]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# CORE
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+judge [expr {abs($core_height - [dict get $settings CORE_HEIGHT]) < 0.001 && abs($core_height - 86.4) < 0.001}] \
+  [format "core height %.3f um (86.4)" $core_height]
+set aspect [expr {round($aspect * 1000) / 1000.0}]
+judge [expr {$aspect >= 1.5 && $aspect <= 1.7}] [format "aspect ratio %.3f (1.5 to 1.7), core %.2f x %.2f um" $aspect $core_width $core_height]
+
+# UTILIZATION
+# Cells, taps and macros count; fill and decap do not.
+set cell_area 0.0
+set macro_area 0.0
+set instances 0
+set slvt 0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  incr instances
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+judge [expr {abs($utilization - 54.0) <= 2.0}] [format "utilization %.1f%% (54 within 2 points), cells %.0f um2, macros %.0f um2" $utilization $cell_area $macro_area]
+puts "INFO placed instances $instances (cells, taps, buffers and macros, no fill)"
+
+# THRESHOLD FLAVOURS
+set share [expr {100.0 * $slvt / $instances}]
+judge [expr {$share <= 32.0}] [format "SLVT share %.1f%% of instances (at most 32%%)" $share]
+
+# MACROS AND KEEP-OUTS
+set keep_out [dict get $settings MACRO_KEEP_OUT]
+judge [expr {abs($keep_out - 1.2) < 0.001}] "macro keep-out $keep_out um (1.2)"
+set halo [ord::microns_to_dbu $keep_out]
+judge [expr {[llength $macros] == 8}] "[llength $macros] delay-line macros (8)"
+set rows_inside 0
+set intruders 0
+set legal 1
+set row_bottoms {}
+foreach row [$block getRows] {
+  lappend row_bottoms [[$row getBBox] yMin]
+}
+foreach cell $cells {
+  if {[lsearch -exact $row_bottoms [[$cell getBBox] yMin]] < 0} {
+    set legal 0
+    break
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set inside [expr {[$box xMin] - $halo >= [$core xMin] && [$box xMax] + $halo <= [$core xMax] \
+    && [$box yMin] - $halo >= [$core yMin] && [$box yMax] + $halo <= [$core yMax]}]
+  judge $inside "[$macro getName] keeps $keep_out um from the core edge"
+  foreach row [$block getRows] {
+    set other [$row getBBox]
+    if {[$other xMax] > [$box xMin] - $halo && [$other xMin] < [$box xMax] + $halo \
+      && [$other yMax] > [$box yMin] - $halo && [$other yMin] < [$box yMax] + $halo} {
+      incr rows_inside
+    }
+  }
+  if {!$legal} {
+    continue
+  }
+  foreach cell $cells {
+    set other [$cell getBBox]
+    if {[$other xMax] > [$box xMin] - $halo && [$other xMin] < [$box xMax] + $halo \
+      && [$other yMax] > [$box yMin] - $halo && [$other yMin] < [$box yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+judge [expr {$rows_inside == 0}] "$rows_inside rows reach into a macro keep-out"
+if {$legal} {
+  judge [expr {$intruders == 0}] "$intruders cells inside a macro keep-out"
+} else {
+  puts "INFO cells are not legalized yet, so only the rows are held to the keep-outs"
+}
+
+# MACRO ORIENTATION
+# The pins lie on the macro's west edge in R0 and MX, on its east edge in MY and R180. That edge must face
+# a gap of rows at least 10 um wide before the next macro or the core edge.
+foreach macro $macros {
+  set box [$macro getBBox]
+  set orientation [$macro getOrient]
+  set facing [expr {$orientation in {R0 MX} ? "west" : "east"}]
+  if {$facing eq "west"} {
+    set edge [$box xMin]
+    set limit [$core xMin]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] <= $edge && [$other_box xMax] > $limit} {
+        set limit [$other_box xMax]
+      }
+    }
+    set gap [um [expr {$edge - $limit}]]
+  } else {
+    set edge [$box xMax]
+    set limit [$core xMax]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] >= $edge && [$other_box xMin] < $limit} {
+        set limit [$other_box xMin]
+      }
+    }
+    set gap [um [expr {$limit - $edge}]]
+  }
+  judge [expr {$gap >= 10.0}] [format "%s (%s) turns its pins %s to a gap of %.1f um" [$macro getName] $orientation $facing $gap]
+}
+
+# PIN SIDES
+set misplaced {}
+set die [$block getDieArea]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$term getBBox]
+  set side ""
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  }
+  set wanted south
+  if {[string match din_data* $name]} {
+    set wanted west
+  } elseif {[string match dout_data* $name]} {
+    set wanted east
+  }
+  if {$side ne $wanted} {
+    lappend misplaced "$name ($side, wanted $wanted)"
+  }
+}
+judge [expr {[llength $misplaced] == 0}] "pins on their sides: din_data west, dout_data east, the rest south"
+foreach entry [lrange $misplaced 0 9] {
+  puts "  $entry"
+}
+
+# ROUTING LAYERS
+set tech [ord::get_db_tech]
+set lowest [[$tech findLayer [dict get $settings MIN_ROUTING_LAYER]] getRoutingLevel]
+set highest [[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
+judge [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M6"}] "flow routes signals up to [dict get $settings MAX_ROUTING_LAYER] (M6)"
+set above {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > $highest} {
+        lappend above [$term getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest} {
+        lappend above [$net getName]
+      }
+    }
+  }
+}
+judge [expr {[llength $above] == 0}] "no pin or strap above M6"
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAILED: $failures"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
