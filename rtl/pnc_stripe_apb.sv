@@ -44,12 +44,9 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   assign write_access = psel && penable && pwrite;
   assign pready = 1'b1;
 
-  // The reset acts only between transfers. The first transfer after presetn
-  // rises falls within the synchronizer's release and is served, while a
-  // master holds psel low through its own reset.
   logic register_reset_n;
 
-  assign register_reset_n = apb_reset_n || psel;
+  assign register_reset_n = apb_reset_n;
 
   // SHADOW REGISTERS
   logic [FREQUENCY_BITS-1:0] frequency;
