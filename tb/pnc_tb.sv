@@ -522,7 +522,9 @@ module pnc_tb;
           wait_until_ps(start_ps + actions[i].length * PCLK_PERIOD_PS + APB_DRIVE_PS);
           presetn = 1'b1;
           apb_released = 1'b1;
-          free_ps = start_ps + actions[i].length * PCLK_PERIOD_PS;
+          // The APB logic leaves reset at the second pclk edge after presetn rises,
+          // so the next transfer has its setup phase at the third.
+          free_ps = start_ps + (actions[i].length + 2) * PCLK_PERIOD_PS;
         end
         // Fault settings act at the pclk edge itself, so the first write they
         // reach is at the first clk edge after it, as the model counts.
