@@ -210,6 +210,9 @@ class Scenario:
         cycles = {"W": 2, "R": 2, "P": action.length, "F": 0, "C": 0}[action.kind]
         action.end = action.start + cycles * APB_PERIOD_PS
         self.apb_free = action.end
+        if action.kind == "P":
+            # The APB logic leaves reset two pclk edges after presetn rises.
+            self.apb_free += 2 * APB_PERIOD_PS
         self.actions.append(action)
         return action
 
@@ -861,7 +864,8 @@ def build_apb_reset():
     edge = reset.edge
     release = scenario.release_edge(reset)
     scenario.commit(edge)
-    scenario.read(edge, STATUS)
+    # PENDING may already have fallen here in the fastest crossings; BUSY is read below.
+    scenario.read(edge, STATUS, check=False)
     scenario.read(edge, CONTROL)
     scenario.read(edge, pilot_address(0))
     scenario.read(edge, frequency_address(0, 0))
@@ -885,8 +889,10 @@ def build_apb_reset():
     scenario.idle(LATENCY_CYCLES + 40)
     reset = scenario.apb_reset(scenario.now)
     release = scenario.release_edge(reset)
-    scenario.read(scenario.now, FRAME_ERRORS)
-    scenario.read(scenario.now, REJECTED_FRAMES)
+    # The first served transfer comes three pclk edges after release, when a
+    # snapshot may already have landed, so only the later reads are checked.
+    scenario.read(scenario.now, FRAME_ERRORS, check=False)
+    scenario.read(scenario.now, REJECTED_FRAMES, check=False)
     scenario.read(release + 300, FRAME_ERRORS)
     scenario.read(release + 400, STATUS)
     begin = release + 120
@@ -921,9 +927,10 @@ def build_both_resets():
     scenario.read(release + 300, REJECTED_FRAMES)
 
     # APB RESET ALONE IN TRAFFIC
-    reset = scenario.apb_reset_after(accepted + 2 * EPOCH_CYCLES)
+    reset = scenario.apb_reset_after(accepted + 2 * EPOCH_CYCLES, high=14)
     scenario.read(reset.edge, pilot_address(0))
-    scenario.read(reset.edge, STATUS)
+    # PENDING may already have fallen here in the fastest crossings.
+    scenario.read(reset.edge, STATUS, check=False)
     apb_release = scenario.release_edge(reset)
     scenario.read(apb_release + 450, STATUS)
 
@@ -1066,7 +1073,7 @@ def build_parity():
             flips.extend(macro_writes[period - 1::period])
         return flips
 
-    def window(first_epoch, last_epoch, delay_line, history_period, shifts=4):
+    def window(first_epoch, last_epoch, delay_line, history_period, shifts=8):
         if delay_line == "split":
             accept = lambda width: split_writes(width) is not None
         elif delay_line:
