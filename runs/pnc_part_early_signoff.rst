@@ -1,7 +1,8 @@
 Early sign-off of the placed partition
 ======================================
 
-We ran the sign-off's early check on the placed DEF of ``pnc_part_main``::
+We ran the sign-off's early check on the placed DEF of ``pnc_part_main``
+(RTL c2bf53b)::
 
     signoff run signoff/pnc_part.toml -j 4 --early \
       build/flow/pnc_part/main/results/asap7/pnc_part/base/3_place.def \
@@ -53,7 +54,7 @@ Second run
 
 ::
 
-    figures: timed_endpoints=18887 exceptions=4 excepted_endpoints=0
+    figures: timed_endpoints=23802 exceptions=4 excepted_endpoints=0
     SIGNOFF FAIL pnc_part (not signed off): 4 passed; failed: exceptions
 
 The two false paths that remain cover ``scan_in`` and ``scan_out`` in

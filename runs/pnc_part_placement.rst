@@ -86,14 +86,14 @@ netlist. Hold repair still waits for the clock tree.
      - -10.4
      - 21,055
      - 13.7%
-   * - pnc_part_main
+   * - pnc_part_78c8efc
      - global placement
      - -56.6
      - -3,178.9
      - -14.9
      - 21,076
      - 8.2%
-   * - pnc_part_main
+   * - pnc_part_78c8efc
      - detailed placement
      - +0.2
      - 0
@@ -103,7 +103,7 @@ netlist. Hold repair still waits for the clock tree.
 
 The two repaired runs differ by 22 ps because the constraints gained a
 driving cell on ``clk`` in between, which moved synthesis and placement. The
-worst setup paths of ``pnc_part_main`` are now the derotator's partial
+worst setup paths of ``pnc_part_78c8efc`` are now the derotator's partial
 products (``interpolator.phasor`` or ``delay_line.delayed_symbol`` to
 ``derotator.quadrature_low``), with 0.2 to 5 ps to spare.
 
@@ -111,17 +111,81 @@ The worst hold paths (FF) end at the macros' write data, such as
 ``g_slice[3].u_slice.u_delay_line.earlier_entry[9]`` into the macro at
 -10.4 ps, as expected for ``fakeram`` inputs before the clock tree.
 
+Derotator split (RTL c2bf53b)
+-----------------------------
+
+The next partition commit splits the derotator's products into 8 by 4 bits.
+Synthesis then gave 17,616 cells, 4,491 of them registers, and 5,698 um2, so
+the same core came out at 56.2% after global placement and the floorplan
+check failed (run ``pnc_part_ci``)::
+
+    FAIL utilization 56.2% (54 within 2 points), cells 3295 um2, macros 3000 um2
+
+We widened the core by one step of 8.64 um to 138.24 um, which gives 52.6%
+and an aspect ratio of 1.60, the middle of the planned range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Utilization
+     - Instances
+   * - pnc_part_ci
+     - 129.60 x 86.4
+     - global placement
+     - -118.6
+     - -11,324.5
+     - -14.9
+     - 56.2%
+     - 21,720
+   * - pnc_part_main
+     - 138.24 x 86.4
+     - global placement
+     - -40.0
+     - -6,986.2
+     - -14.9
+     - 52.7%
+     - 21,742
+   * - pnc_part_main
+     - 138.24 x 86.4
+     - detailed placement
+     - +14.1
+     - 0
+     - -10.5
+     - 52.6%
+     - 22,652
+
+At global placement the worst paths of ``pnc_part_main`` start at ``scan_en``
+(-40 ps into the east output registers ``last_data`` and ``east_data``), and
+the worst between registers is the interpolator's accumulator,
+``slope_quadrature[0]`` to ``accumulator_quadrature[16]`` (-19.6 ps), a ripple
+of 15 full adders. After the repair the worst are ``test_mode``, which selects
+the reset of every control register, into ``u_control.memory_address[7]``
+(+14.1 ps), and the same accumulator (+16.4 ps). SLVT is 10.7% of instances.
+
 Congestion
 ----------
 
-The router's trial route of the globally placed design reads::
+The router's trial route of the globally placed design of RTL 78c8efc read::
 
     The design will route. The tightest area, (60.4, 39.9) (62.7, 42.2) um,
     asks for 101% of what detailed routing fills with ease; 0% of the die asks
     for over 100%
 
 That spot lies over column 1, where the buses cross the back-to-back middle
-columns on M5 and M6. The placer's final overflow was 0.0999.
+columns on M5 and M6. On the wider core of c2bf53b the tightest place moved to
+the south pins of the middle gap::
+
+    The design will route. The tightest area, (62.7, 0.0) (65.0, 2.3) um, asks
+    for 96% of what detailed routing fills with ease; 0% of the die asks for
+    over 100%
+
+The placer's final overflow was 0.0983.
 
 What was not checked
 --------------------

@@ -1,5 +1,8 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 pnc_part_first,2026-12-25,78c8efc,pnc_part,detailed placement,-65.1,-1386.7,-14.9,0.0999,,5967,21490
 pnc_part_placed_repair,2026-12-25,78c8efc,pnc_part,detailed placement,22.6,0.0,-10.4,0.0999,,5905,21055
-pnc_part_main_gp,2026-12-25,78c8efc,pnc_part,global placement,-56.6,-3178.9,-14.9,0.0999,,5957,21076
-pnc_part_main,2026-12-25,78c8efc,pnc_part,detailed placement,0.2,0.0,-10.5,0.0999,,5887,20971
+pnc_part_78c8efc,2026-12-25,78c8efc,pnc_part,global placement,-56.6,-3178.9,-14.9,0.0999,,5957,21076
+pnc_part_78c8efc,2026-12-25,78c8efc,pnc_part,detailed placement,0.2,0.0,-10.5,0.0999,,5887,20971
+pnc_part_ci,2026-12-25,c2bf53b,pnc_part,global placement,-118.6,-11324.5,-14.9,0.0987,,6295,21720
+pnc_part_main,2026-12-25,c2bf53b,pnc_part,global placement,-40.0,-6986.2,-14.9,0.0983,,6296,21742
+pnc_part_main,2026-12-25,c2bf53b,pnc_part,detailed placement,14.1,0.0,-10.5,0.0983,,6283,22652

@@ -21,7 +21,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # 54% utilization of cells, taps and macros, and is a whole number of 8.64 um, which holds whole rows
 # (0.27 um), sites (0.054 um) and M5 and M6 tracks (0.048 and 0.064 um).
 export CORE_HEIGHT = 86.4
-export CORE_WIDTH = 129.6
+export CORE_WIDTH = 138.24
 export DIE_AREA = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 export CORE_AREA = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 export MACRO_KEEP_OUT = 1.2
