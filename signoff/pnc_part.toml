@@ -18,6 +18,11 @@ sdc = ["constraints/pnc_part_shift.sdc"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# The top's register files, simulated in the top's bench around this partition.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
 # PORT BUDGETS
 # West data from the top's pins (370 ps outside) and its port buffer and wire (40 ps).
 [[timing.port]]
