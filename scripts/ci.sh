@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and ends on one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "${out}"
+}
+
+mkdir -p build/ci
+
+# MODEL
+step model-tests python3 -m pytest -q model
+
+# FUNCTION
+step part-function signoff_step build/ci/part_function signoff/pnc_part.toml -j 8 --only "${PART_CHECKS:-lock,design,bench}"
+step top-function signoff_step build/ci/top_function signoff/pnc_top.toml -j 8 --only "${TOP_CHECKS:-lock,design,bench}"
+
+# PARTITION FLOW THROUGH GLOBAL PLACEMENT
+# Synthesis, floorplan, grid and global placement from an empty folder, the
+# flow-log check, the floorplan check and the equivalence proof.
+step part-flow make --no-print-directory ci-flow PART_RUN=ci NUM_CORES=8
+part_def=build/flow/pnc_part/ci/results/asap7/pnc_part/base/3_3_place_gp.def
+
+# TOP SYNTHESIS
+step top-synthesis make --no-print-directory ci-top-synth NUM_CORES=8
+
+# EARLY SIGN-OFF
+step part-early signoff_step build/ci/part_early signoff/pnc_part.toml -j 8 --early "${part_def}"
+step top-early signoff_step build/ci/top_early signoff/pnc_top.toml -j 8 --early build/ci/pnc_top/synth.v
+
+for name in "${failures[@]}"; do
+  echo "failed: ${name}"
+done
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
