@@ -4,15 +4,28 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# MODE
+# Function runs with test_mode low. Left free, the test clock mux would also give the APB registers the
+# core clock, and every APB input would be timed as a crossing into clk.
+set_case_analysis 0 [get_ports test_mode]
+
+# Synthesis builds the APB clock mux glitch-free, with a consensus term through which clk reaches the
+# APB registers whatever test_mode holds. In function they run on pclk alone, so clk stops at the
+# drivers of their clock nets, which outlast the scan swap of the registers.
+set apb_clock_nets [get_nets -of_objects [all_registers -clock pclk -clock_pins]]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
+  [get_pins -of_objects $apb_clock_nets -filter "direction == output"]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memories have typical views only, so they carry 10% at every corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeram7_256x34}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeram7_256x34}]
+# The register files have typical views only, so they carry 10% at every corner. The partitions come
+# with a view for each corner, which holds their own memories' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -39,7 +52,7 @@ set_output_delay {*}$core -max 420 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # CORE CLOCK: TEST CONTROLS
-# Both stay free here, so that the flow times and repairs the shift paths beside the functional ones.
+# The scan enable stays free, so that the flow times and repairs the shift paths beside the functional ones.
 set_input_delay {*}$core -max 200 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 

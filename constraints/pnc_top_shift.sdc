@@ -16,9 +16,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memories have typical views only, so they carry 10% at every corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeram7_256x34}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeram7_256x34}]
+# The register files have typical views only, so they carry 10% at every corner. The partitions come
+# with a view for each corner, which holds their own memories' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
