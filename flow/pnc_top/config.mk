@@ -1,0 +1,94 @@
+# DESIGN
+export DESIGN_NAME = pnc_top
+export DESIGN_NICKNAME = pnc_top
+export PLATFORM = asap7
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/../..)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pnc_top.sdc
+
+# LIBRARIES
+# The partition's views come from its latest placed database until it is routed.
+export PART_VIEWS ?= $(PROJECT_ROOT)/build/flow/pnc_top/main/abstract
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PART_VIEWS)/pnc_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/pnc_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/pnc_part_fast.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# FLOORPLAN
+# Four partitions of 138.24 x 86.4 um stand in one column with 4.32 um beside them on each side for the
+# west and east port buffers. From south to north: P3, channel, P2, channel, stripe, channel, P1,
+# channel, P0. Every size is a whole number of 8.64 um, which holds whole rows (0.27 um), sites
+# (0.054 um) and tracks of M1 to M9, so partition pins and grid straps stay on track.
+export SIDE_MARGIN = 4.32
+export CHANNEL = 8.64
+export STRIPE_HEIGHT = 34.56
+export DIE_AREA = 0 0 146.88 414.72
+export CORE_AREA = 0 0 146.88 414.72
+export FOOTPRINT_TCL = $(FLOW_ROOT)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 1.08 0.54
+export TAPCELL_TCL = $(FLOW_ROOT)/taps.tcl
+export PDN_TCL = $(FLOW_ROOT)/grid.tcl
+
+# POWER GRID
+# The stripe's own M5 and M6 straps repeat the partition's pitch. M7 straps stand at a fixed offset from
+# the partitions' west edge, VDD then VSS half a pitch on, so each crosses and lands on every partition
+# M6 strap. M8 and M9 carry power only, VDD and VSS interleaved.
+export GRID_M5_PITCH = 4.32
+export GRID_M5_WIDTH = 0.12
+export GRID_M5_OFFSET = 0.6
+export GRID_M6_PITCH = 4.32
+export GRID_M6_WIDTH = 0.288
+export GRID_M6_OFFSET = 1.08
+export GRID_M7_PITCH = 8.64
+export GRID_M7_WIDTH = 0.544
+export GRID_M7_OFFSET = 2.16
+export GRID_M8_PITCH = 8.64
+export GRID_M8_WIDTH = 1.6
+export GRID_M8_OFFSET = 2.16
+export GRID_M9_PITCH = 8.64
+export GRID_M9_WIDTH = 1.6
+
+# BUMPS
+# Centres on a 50 um grid, centred on the die: 3 columns and 8 rows, whose outer ones lie 23.44 um and
+# 32.36 um inside the edges. VDD where column plus row is even.
+export BUMP_PITCH = 50
+export BUMP_COLUMNS = 3
+export BUMP_ROWS = 8
+export BUMP_PAD = 16
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/pnc_part/scan_swap.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/regions.tcl
+export PLACE_DENSITY = 0.57
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/repair_placed.tcl
+
+# DFFHQx4 has no scan twin. The platform sets this list after us, so it is held with override.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export DONT_USE_CELLS
+
+# CLOCK TREE
+# The register files' inputs need about 50 ps of hold at every corner, which the margin and repair
+# provide in the gap between them.
+export PRE_CTS_TCL = $(FLOW_ROOT)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# RECORDS
+export POST_PDN_TCL = $(FLOW_ROOT)/bumps.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/save_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/save_detail_place.tcl
