@@ -1,0 +1,114 @@
+# TOP LEVEL
+TOP_RUN ?= main
+TOP_CORES ?= 4
+TOP_DIR = $(BUILD)/flow/pnc_top/$(TOP_RUN)
+TOP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pnc_top.json"))["files"]))')
+TOP_NETLIST = $(TOP_DIR)/synth/pnc_top.v
+TOP_RESULTS = $(TOP_DIR)/results/asap7/pnc_top/base
+TOP_LOGS = $(TOP_DIR)/logs/asap7/pnc_top/base
+TOP_REPORTS = $(TOP_DIR)/reports/asap7/pnc_top/base
+
+# PARTITION VIEWS
+# Until the partition is routed, its views come from its latest placed database, copied here so that
+# a rerun of the partition cannot change them under a top run.
+TOP_ABSTRACT = $(TOP_DIR)/abstract
+TOP_PART_DB ?= $(BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base/3_place.odb
+TOP_VIEWS = $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
+
+$(TOP_ABSTRACT)/pnc_part.odb: $(TOP_PART_DB)
+	mkdir -p $(TOP_ABSTRACT)
+	cp $< $@
+
+# The views are timed without set_driving_cell, which would add the clock port's driver to every arc.
+$(TOP_ABSTRACT)/pnc_part_views.sdc: constraints/pnc_part.sdc
+	mkdir -p $(TOP_ABSTRACT)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_ABSTRACT)/pnc_part_%.lib: $(TOP_ABSTRACT)/pnc_part.odb $(TOP_ABSTRACT)/pnc_part_views.sdc flow/pnc_top/abstract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* OUT=$(TOP_ABSTRACT) PART_DB=$(TOP_ABSTRACT)/pnc_part.odb \
+	  PART_SDC=$(TOP_ABSTRACT)/pnc_part_views.sdc \
+	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/abstract.tcl > $(TOP_ABSTRACT)/$*.log 2>&1
+	test -s $@
+
+$(TOP_ABSTRACT)/pnc_part.lef $(TOP_ABSTRACT)/pnc_part_columns.txt: $(TOP_ABSTRACT)/pnc_part_slow.lib
+	test -s $@
+
+.PHONY: top-abstract
+top-abstract: $(TOP_VIEWS)
+
+# SYNTHESIS
+# The partition stays a black box. With TOP_PART_LIB empty it has no arcs, as in CI, where no
+# partition has been built.
+# gatesyn's set_case_analysis cuts paths at the pin alone and does not reach through the test clock
+# mux, so clk also clocks the APB registers there, and each APB input was timed as a crossing into
+# clk (FLOW-042, 4.8 ns short). The two false paths exist only in synthesis; the flow and sign-off
+# read the constraints as written.
+# Built with the rest, the test clock mux became an OA222 whose consensus term (clk or pclk) passes
+# either clock whatever test_mode holds, so no case analysis could pick one. Built apart it stays an
+# AND-OR of the select.
+TOP_CELL_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*)))
+TOP_PART_LIB ?= $(TOP_ABSTRACT)/pnc_part_slow.lib
+
+define top_synthesize
+	mkdir -p $(2)
+	$(GATESYN) --run-record $(2)/run.json -e \
+	  'foreach library {$(TOP_CELL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(1)} { read_liberty $$library }' \
+	  'read_lef -tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef' \
+	  'read_lef -library $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef' \
+	  'set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}' \
+	  'set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port' \
+	  'set_port_buffer BUFx2_ASAP7_75t_L' \
+	  'set_register_policy keep' \
+	  'set_keep_registers' \
+	  'set_design_rules -same_polarity' \
+	  'set_keep_hierarchy pnc_test_clock_mux' \
+	  'read_rtl -top pnc_top -blackbox pnc_part -ignore_assertions $(TOP_FILES)' \
+	  'read_sdc -read_dir /opt/signoff constraints/pnc_top.sdc' \
+	  'set_false_path -from [get_clocks pclk] -to [get_clocks clk]' \
+	  'set_false_path -from [get_clocks clk] -to [get_clocks pclk]' \
+	  'set_thread_count $(TOP_CORES)' \
+	  'synthesize -effort high -stages $(2)/stages -removed $(2)/removed.txt' \
+	  'write_netlist -flat $(2)/pnc_top.v' \
+	  'report_results > $(2)/results.txt' \
+	  'report_cell_usage -flat > $(2)/cells.txt' \
+	  'report_checks -path_count 20 > $(2)/paths.txt' \
+	  2>&1 | tee $(2)/synth.log
+	test -s $(2)/pnc_top.v
+endef
+
+$(TOP_NETLIST): $(TOP_FILES) constraints/pnc_top.sdc $(TOP_PART_LIB)
+	$(call top_synthesize,$(TOP_PART_LIB),$(TOP_DIR)/synth)
+
+.PHONY: top-synth ci-top-synth
+top-synth: $(TOP_NETLIST)
+
+ci-top-synth:
+	rm -rf $(BUILD)/ci/pnc_top
+	$(call top_synthesize,,$(BUILD)/ci/pnc_top)
+	mv $(BUILD)/ci/pnc_top/pnc_top.v $(BUILD)/ci/pnc_top/synth.v
+
+# LAYOUT
+# The flow copies the netlist and never synthesizes. Each stage runs in the router.
+TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/pnc_top/config.mk WORK_HOME=$(TOP_DIR) PART_VIEWS=$(TOP_ABSTRACT) \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(TOP_CORES)
+
+.PHONY: top-floorplan top-global-place top-place
+top-floorplan: $(TOP_NETLIST) $(TOP_VIEWS)
+	$(TOP_FLOW) floorplan
+
+top-global-place: $(TOP_NETLIST) $(TOP_VIEWS)
+	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-place: $(TOP_NETLIST) $(TOP_VIEWS)
+	$(TOP_FLOW) place
+
+# FLOORPLAN CHECK
+# TOP_CHECK_CONFIG may name a broken configuration, to see the check fail.
+TOP_CHECK_CONFIG ?= flow/pnc_top/config.mk
+TOP_CHECK_DEF ?= $(TOP_RESULTS)/3_place.def
+
+.PHONY: top-check-floorplan
+top-check-floorplan:
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_CHECK_DEF) CONFIG=$(TOP_CHECK_CONFIG) PART_LEF=$(TOP_ABSTRACT)/pnc_part.lef \
+	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) scripts/check_top_floorplan.tcl
