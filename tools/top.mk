@@ -43,9 +43,9 @@ top-abstract: $(TOP_VIEWS)
 # mux, so clk also clocks the APB registers there, and each APB input was timed as a crossing into
 # clk (FLOW-042, 4.8 ns short). The two false paths exist only in synthesis; the flow and sign-off
 # read the constraints as written.
-# Built with the rest, the test clock mux became an OA222 whose consensus term (clk or pclk) passes
-# either clock whatever test_mode holds, so no case analysis could pick one. Built apart it stays an
-# AND-OR of the select.
+# The test clock mux comes out as an OA222 with a consensus term (clk or pclk), kept or flattened
+# alike, so either clock passes it whatever test_mode holds. The constraints stop the other clock at
+# the APB registers' clock nets.
 TOP_CELL_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*)))
 TOP_PART_LIB ?= $(TOP_ABSTRACT)/pnc_part_slow.lib
 
@@ -61,14 +61,13 @@ define top_synthesize
 	  'set_register_policy keep' \
 	  'set_keep_registers' \
 	  'set_design_rules -same_polarity' \
-	  'set_keep_hierarchy pnc_test_clock_mux' \
 	  'read_rtl -top pnc_top -blackbox pnc_part -ignore_assertions $(TOP_FILES)' \
 	  'read_sdc -read_dir /opt/signoff constraints/pnc_top.sdc' \
 	  'set_false_path -from [get_clocks pclk] -to [get_clocks clk]' \
 	  'set_false_path -from [get_clocks clk] -to [get_clocks pclk]' \
 	  'set_thread_count $(TOP_CORES)' \
 	  'synthesize -effort high -stages $(2)/stages -removed $(2)/removed.txt' \
-	  'write_netlist -flat $(2)/pnc_top.v' \
+	  'write_netlist $(2)/pnc_top.v' \
 	  'report_results > $(2)/results.txt' \
 	  'report_cell_usage -flat > $(2)/cells.txt' \
 	  'report_checks -path_count 20 > $(2)/paths.txt' \
