@@ -20,3 +20,4 @@ cases:
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include tools/top.mk
