@@ -48,7 +48,9 @@ export GRID_M6_OFFSET = 1.08
 export GRID_M7_PITCH = 8.64
 export GRID_M7_WIDTH = 0.544
 export GRID_M7_OFFSET = 2.16
-export GRID_M8_PITCH = 8.64
+# M8 pairs repeat every 7.2 um, so that every 16 um pad lies over two whole M8 straps of its rail,
+# wherever the 50 um bump rows fall against the strap pitch.
+export GRID_M8_PITCH = 7.2
 export GRID_M8_WIDTH = 1.6
 export GRID_M8_OFFSET = 2.16
 export GRID_M9_PITCH = 8.64
@@ -87,6 +89,9 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_report.tcl
 
 # RECORDS
 export POST_PDN_TCL = $(FLOW_ROOT)/bumps.tcl
