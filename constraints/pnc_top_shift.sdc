@@ -10,6 +10,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The glitch-free APB clock mux also passes pclk through its consensus term, so pclk stops at the
+# drivers of the APB registers' clock nets, which then run on clk alone.
+set apb_clock_nets [get_nets -of_objects [all_registers -clock pclk -clock_pins]]
+set_sense -type clock -stop_propagation -clocks [get_clocks pclk] \
+  [get_pins -of_objects $apb_clock_nets -filter "direction == output"]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
