@@ -1,6 +1,10 @@
 include = "signoff/pnc_top.limits.toml"
 design = "designs/pnc_top.json"
 
+# Until the partition is routed, its views come from its latest placed database.
+[vars]
+views = "build/flow/pnc_top/main/abstract"
+
 [files]
 synth = "build/flow/pnc_top/main/synth/pnc_top.v"
 def = "build/flow/pnc_top/main/results/asap7/pnc_top/base/6_final.def"
@@ -16,14 +20,71 @@ sdc = ["constraints/pnc_top_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["tb/models/fakeregfile_32x46.sv"]
+model = ["tb/pnc_fault_pkg.sv", "tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/models/fakeram7_256x34.sv"]
+model = ["tb/pnc_fault_pkg.sv", "tb/models/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "pnc_part"
-lef = "build/flow/pnc_part/main/results/asap7/pnc_part/base/pnc_part.lef"
+lef = "$views/pnc_part.lef"
 gds = "build/flow/pnc_part/main/results/asap7/pnc_part/base/6_final.gds"
-lib = { slow = "build/flow/pnc_part/main/results/asap7/pnc_part/base/pnc_part_slow.lib", fast = "build/flow/pnc_part/main/results/asap7/pnc_part/base/pnc_part_fast.lib" }
+lib = { slow = "$views/pnc_part_slow.lib", typical = "$views/pnc_part_typical.lib", fast = "$views/pnc_part_fast.lib" }
+
+# TEST PORTS IN FUNCTION
+# The chains shift only in the shift mode. In function their ports keep the shift budget and are false
+# paths, and the scan enable, held low, is timed at 200 ps from the west pins.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the stripe's scan flops are swapped in after the floorplan and its four chains stitched after placement"
+
+# BUMPS
+# Supply enters only at the 24 bumps, 12 a rail, each a 16 um M9 pad. Five points a pad, at its centre
+# and 2 um in from each corner, stand for the bump's contact.
+[power]
+sources.VDD = [
+  ["M9", 23.44, 32.36], ["M9", 17.44, 26.36], ["M9", 29.44, 26.36], ["M9", 17.44, 38.36], ["M9", 29.44, 38.36],
+  ["M9", 23.44, 132.36], ["M9", 17.44, 126.36], ["M9", 29.44, 126.36], ["M9", 17.44, 138.36], ["M9", 29.44, 138.36],
+  ["M9", 23.44, 232.36], ["M9", 17.44, 226.36], ["M9", 29.44, 226.36], ["M9", 17.44, 238.36], ["M9", 29.44, 238.36],
+  ["M9", 23.44, 332.36], ["M9", 17.44, 326.36], ["M9", 29.44, 326.36], ["M9", 17.44, 338.36], ["M9", 29.44, 338.36],
+  ["M9", 73.44, 82.36], ["M9", 67.44, 76.36], ["M9", 79.44, 76.36], ["M9", 67.44, 88.36], ["M9", 79.44, 88.36],
+  ["M9", 73.44, 182.36], ["M9", 67.44, 176.36], ["M9", 79.44, 176.36], ["M9", 67.44, 188.36], ["M9", 79.44, 188.36],
+  ["M9", 73.44, 282.36], ["M9", 67.44, 276.36], ["M9", 79.44, 276.36], ["M9", 67.44, 288.36], ["M9", 79.44, 288.36],
+  ["M9", 73.44, 382.36], ["M9", 67.44, 376.36], ["M9", 79.44, 376.36], ["M9", 67.44, 388.36], ["M9", 79.44, 388.36],
+  ["M9", 123.44, 32.36], ["M9", 117.44, 26.36], ["M9", 129.44, 26.36], ["M9", 117.44, 38.36], ["M9", 129.44, 38.36],
+  ["M9", 123.44, 132.36], ["M9", 117.44, 126.36], ["M9", 129.44, 126.36], ["M9", 117.44, 138.36], ["M9", 129.44, 138.36],
+  ["M9", 123.44, 232.36], ["M9", 117.44, 226.36], ["M9", 129.44, 226.36], ["M9", 117.44, 238.36], ["M9", 129.44, 238.36],
+  ["M9", 123.44, 332.36], ["M9", 117.44, 326.36], ["M9", 129.44, 326.36], ["M9", 117.44, 338.36], ["M9", 129.44, 338.36],
+]
+sources.VSS = [
+  ["M9", 23.44, 82.36], ["M9", 17.44, 76.36], ["M9", 29.44, 76.36], ["M9", 17.44, 88.36], ["M9", 29.44, 88.36],
+  ["M9", 23.44, 182.36], ["M9", 17.44, 176.36], ["M9", 29.44, 176.36], ["M9", 17.44, 188.36], ["M9", 29.44, 188.36],
+  ["M9", 23.44, 282.36], ["M9", 17.44, 276.36], ["M9", 29.44, 276.36], ["M9", 17.44, 288.36], ["M9", 29.44, 288.36],
+  ["M9", 23.44, 382.36], ["M9", 17.44, 376.36], ["M9", 29.44, 376.36], ["M9", 17.44, 388.36], ["M9", 29.44, 388.36],
+  ["M9", 73.44, 32.36], ["M9", 67.44, 26.36], ["M9", 79.44, 26.36], ["M9", 67.44, 38.36], ["M9", 79.44, 38.36],
+  ["M9", 73.44, 132.36], ["M9", 67.44, 126.36], ["M9", 79.44, 126.36], ["M9", 67.44, 138.36], ["M9", 79.44, 138.36],
+  ["M9", 73.44, 232.36], ["M9", 67.44, 226.36], ["M9", 79.44, 226.36], ["M9", 67.44, 238.36], ["M9", 79.44, 238.36],
+  ["M9", 73.44, 332.36], ["M9", 67.44, 326.36], ["M9", 79.44, 326.36], ["M9", 67.44, 338.36], ["M9", 79.44, 338.36],
+  ["M9", 123.44, 82.36], ["M9", 117.44, 76.36], ["M9", 129.44, 76.36], ["M9", 117.44, 88.36], ["M9", 129.44, 88.36],
+  ["M9", 123.44, 182.36], ["M9", 117.44, 176.36], ["M9", 129.44, 176.36], ["M9", 117.44, 188.36], ["M9", 129.44, 188.36],
+  ["M9", 123.44, 282.36], ["M9", 117.44, 276.36], ["M9", 129.44, 276.36], ["M9", 117.44, 288.36], ["M9", 129.44, 288.36],
+  ["M9", 123.44, 382.36], ["M9", 117.44, 376.36], ["M9", 129.44, 376.36], ["M9", 117.44, 388.36], ["M9", 129.44, 388.36],
+]
