@@ -111,3 +111,22 @@ TOP_CHECK_DEF ?= $(TOP_RESULTS)/3_place.def
 top-check-floorplan:
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_CHECK_DEF) CONFIG=$(TOP_CHECK_CONFIG) PART_LEF=$(TOP_ABSTRACT)/pnc_part.lef \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) scripts/check_top_floorplan.tcl
+
+# CONGESTION
+# A trial global route of the globally placed top, which writes nothing back.
+.PHONY: top-congestion
+top-congestion:
+	RESULTS=$(TOP_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(TOP_REPORTS)/3_3_congestion.rpt \
+	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/congestion.tcl > $(TOP_REPORTS)/3_3_congestion.log 2>&1
+	grep -A12 'Final congestion report' $(TOP_REPORTS)/3_3_congestion.log
+
+# PICTURES
+# The router draws nothing, so the open layout tool renders each saved DEF offscreen.
+$(TOP_DIR)/pictures/%.png: $(TOP_RESULTS)/%.def flow/pnc_top/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(TOP_ABSTRACT) DEF=$< IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/pnc_top/picture.tcl > $@.log 2>&1
+	test -s $@
+
+.PHONY: top-pictures
+top-pictures: $(foreach stage,2_floorplan 3_3_place_gp 3_place,$(if $(wildcard $(TOP_RESULTS)/$(stage).def),$(TOP_DIR)/pictures/$(stage).png))
