@@ -6,3 +6,9 @@ pnc_part_78c8efc,2026-12-25,78c8efc,pnc_part,detailed placement,0.2,0.0,-10.5,0.
 pnc_part_ci,2026-12-25,c2bf53b,pnc_part,global placement,-118.6,-11324.5,-14.9,0.0987,,6295,21720
 pnc_part_main,2026-12-25,c2bf53b,pnc_part,global placement,-40.0,-6986.2,-14.9,0.0983,,6296,21742
 pnc_part_main,2026-12-25,c2bf53b,pnc_part,detailed placement,14.1,0.0,-10.5,0.0983,,6283,22652
+pnc_top_first,2026-12-25,c44c665,pnc_top,global placement,-4088.6,-1691580.6,-12.9,0.0958,,,
+pnc_top_mux,2026-12-25,bf4c0d5,pnc_top,global placement,15.8,0.0,-9.8,0.0915,,,
+pnc_top_mux,2026-12-25,bf4c0d5,pnc_top,detailed placement,80.4,0.0,-7.1,0.0915,,,20984
+pnc_top_regions,2026-12-25,bf4c0d5,pnc_top,detailed placement,81.9,0.0,-7.2,0.0977,,,20751
+pnc_top_main,2026-12-25,bf4c0d5,pnc_top,global placement,33.3,0.0,-9.8,0.0969,,,
+pnc_top_main,2026-12-25,bf4c0d5,pnc_top,detailed placement,67.8,0.0,-5.7,0.0969,,2457,20892
