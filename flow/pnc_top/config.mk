@@ -63,6 +63,7 @@ export BUMP_PITCH = 50
 export BUMP_COLUMNS = 3
 export BUMP_ROWS = 8
 export BUMP_PAD = 16
+export POST_PDN_TCL = $(FLOW_ROOT)/bumps.tcl
 
 # SCAN
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/pnc_part/scan_swap.tcl
@@ -94,6 +95,5 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_report.tcl
 
 # RECORDS
-export POST_PDN_TCL = $(FLOW_ROOT)/bumps.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/save_detail_place.tcl
