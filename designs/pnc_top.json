@@ -47,11 +47,35 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "pnc_tb",
+    "files": [
+      "tb/pnc_fault_pkg.sv",
+      "tb/pnc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=start_stop",
+      "+test=frames",
+      "+test=pilots",
+      "+test=config",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=reset_sweep",
+      "+test=parity"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/pnc_model.py",
   "macros": [
     "fakeregfile_32x46",
     "fakeram7_256x34",
@@ -71,5 +95,12 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ]
 }
