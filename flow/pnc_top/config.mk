@@ -45,16 +45,20 @@ export GRID_M5_OFFSET = 0.6
 export GRID_M6_PITCH = 4.32
 export GRID_M6_WIDTH = 0.288
 export GRID_M6_OFFSET = 1.08
-export GRID_M7_PITCH = 8.64
+
+# M7 is held to 0.544 um by the kit's width table, so the drop is met by pitch: at 8.64 um the
+# estimated drop was 2.8%, at 4.32 um with the wider mesh above it 1.5%, against 1.7% for the top.
+export GRID_M7_PITCH = 4.32
 export GRID_M7_WIDTH = 0.544
 export GRID_M7_OFFSET = 2.16
-# M8 pairs repeat every 7.2 um, so that every 16 um pad lies over two whole M8 straps of its rail,
-# wherever the 50 um bump rows fall against the strap pitch.
-export GRID_M8_PITCH = 7.2
-export GRID_M8_WIDTH = 1.6
+
+# M8 may be 2 um wide at most, and straps that wide keep 1 um apart. At a 6 um pitch every 16 um pad
+# lies over two or three whole M8 straps of its rail, wherever the 50 um bump rows fall.
+export GRID_M8_PITCH = 6.0
+export GRID_M8_WIDTH = 2.0
 export GRID_M8_OFFSET = 2.16
-export GRID_M9_PITCH = 8.64
-export GRID_M9_WIDTH = 1.6
+export GRID_M9_PITCH = 6.0
+export GRID_M9_WIDTH = 2.0
 
 # BUMPS
 # Centres on a 50 um grid, centred on the die: 3 columns and 8 rows, whose outer ones lie 23.44 um and

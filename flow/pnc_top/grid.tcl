@@ -50,7 +50,7 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 
   -pitch $m8_pitch -offset $::env(GRID_M8_OFFSET)
 
 # M9 fills the bands between the bump columns and leaves each column to its pads, which alternate
-# between the rails along the column. A band keeps 1 um from the pads.
+# between the rails along the column. A band keeps the 1 um from the pads that wide metal needs.
 set bump_pitch $::env(BUMP_PITCH)
 set pad_half [expr {$::env(BUMP_PAD) / 2.0}]
 set m9_pitch $::env(GRID_M9_PITCH)
