@@ -130,3 +130,12 @@ $(TOP_DIR)/pictures/%.png: $(TOP_RESULTS)/%.def flow/pnc_top/picture.tcl
 
 .PHONY: top-pictures
 top-pictures: $(foreach stage,2_floorplan 3_3_place_gp 3_place,$(if $(wildcard $(TOP_RESULTS)/$(stage).def),$(TOP_DIR)/pictures/$(stage).png))
+
+# DROP ESTIMATE
+# Static drop of each rail on the placed top, fed at the bumps, with the planned power shared out by
+# flow/pnc_top/drop.tcl. An estimate until the sign-off's own drop on a routed top.
+.PHONY: top-drop
+top-drop:
+	RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(TOP_ABSTRACT) BUMP_PAD=16 \
+	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/drop.tcl > $(TOP_REPORTS)/drop.log 2>&1
+	grep -E 'Net  |Worstcase IR drop|Percentage drop' $(TOP_REPORTS)/drop.log
