@@ -101,19 +101,19 @@ analysis.
      - stripe straps, VDD and VSS 0.096 apart
    * - M7
      - 0.544
-     - 8.64
+     - 4.32
      - 2.16 from the partitions' west edge
-     - VDD, then VSS 4.32 on; lands on every partition M6 strap
+     - VDD, then VSS 2.16 on; lands on every partition M6 strap
    * - M8
-     - 1.6
-     - 7.2
+     - 2.0
+     - 6.0
      - 2.16
-     - VDD, then VSS 3.6 on, across the die
+     - VDD, then VSS 3.0 on, across the die
    * - M9
-     - 1.6
-     - 8.64
+     - 2.0
+     - 6.0
      - per band
-     - VDD, then VSS 4.32 on, in the four bands between bump columns
+     - VDD, then VSS 3.0 on, in the four bands between bump columns
    * - M9 pads
      - 16
      - 50
@@ -121,12 +121,15 @@ analysis.
      - one a bump, on its rail
 
 * M6 to M7 vias have a cut pitch of 0.078 um and M8 to M9 vias 0.114 um.
-* Each pad lies over two whole M8 straps of its rail and has four V8 arrays on
-  each. At an M8 pitch of 8.64 um, 10 of the 24 pads had only one.
+* Each pad lies over two or three whole M8 straps of its rail and has three V8
+  arrays on each. On the first grid, with M8 at 8.64 um, 10 of the 24 pads
+  had only one.
+* M7 is 0.544 um, the widest in the kit's width table. M8 may be 2 um at most,
+  and metal that wide keeps 1 um from its neighbours, pads included.
 * The two M7 corridors lie over the partitions' first and last macro columns,
   x = 29.38 to 38.31 um and 109.78 to 118.71 um, from the bottom of P2 to the
-  top of P1. Two M7 straps are left out in each. The column positions are read
-  from the placed partition.
+  top of P1. The column positions are read
+  from the placed partition. Four M7 straps are left out in each.
 * ``check_power_grid`` finds every shape of VDD and VSS connected.
 
 First placement
@@ -158,6 +161,67 @@ register files. The logic now joins the region that most of its neighbours
 belong to, up to six levels from the registers, with clock, reset and nets of
 over 32 pins left out. The stripe then holds its own datapath and the channels
 hold buffers.
+
+Grid and drop
+-------------
+
+A static drop estimate of the placed top (``make top-drop``) feeds each rail at
+its 12 bumps, as 16 um sources on the pads, at 0.70 V. The power is 1.25 times
+the planned 150 mW, shared out by plan, not by activity: 42.4 mW for each
+partition (its eight memories and a quarter of the logic outside the stripe),
+0.75 mW for each register file, and 16.9 mW over the stripe's cells by area.
+
+The first grid, with M7 every 8.64 um and 1.6 um M8 and M9, read 2.8% against
+the top's 1.7%, worst in ``u_part0`` below the north row's VDD bump, so the
+drop lay in the way down from M8 to the partition's M6 rather than across the
+die. M7 is held to 0.544 um by the kit, so we tried pitches and mesh widths on
+copies of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 (um)
+     - M8 (um)
+     - M9 (um)
+     - VDD drop
+     - M7 edges short
+   * - 0.544 every 8.64
+     - 1.6 every 7.2
+     - 1.6 every 8.64
+     - 2.79%
+     - 0
+   * - 0.544 every 4.32
+     - 2.0 every 7.2
+     - 2.0 every 8.64
+     - 2.07%
+     - 1
+   * - 0.544 every 4.32
+     - 2.0 every 7.2
+     - 2.0 every 5.4
+     - 1.75%
+     - 1
+   * - 0.544 every 4.32
+     - 2.0 every 6.0
+     - 2.0 every 6.0
+     - 1.54%
+     - 26
+
+We took the last. Wider M7 straps, tried first, helped about as much as the
+tighter pitch, but the kit allows none, and M8 and M9 pitches under 6 um break
+the 1 um spacing that 2 um metal needs. On the chosen grid::
+
+    Net              : VDD
+    Worstcase IR drop: 1.08e-02 V
+    Percentage drop  : 1.54 %
+    Net              : VSS
+    Worstcase IR drop: 1.05e-02 V
+    Percentage drop  : 1.50 %
+
+The worst VDD point is ``u_part0`` at (73.44, 371.46) um, 10.8 mV, beside the
+bump at (73.44, 382.36). The worst VSS point is ``u_part3`` at (73.44, 43.32)
+um, 10.5 mV, beside the bump at (73.44, 32.36). The worst cells are the row
+ends in the north-west and south-east corners, 10.6 and 10.5 mV. The analysis
+takes each partition's current at its M6 pins, so its own 0.5% comes on top.
 
 Results
 -------
@@ -196,29 +260,36 @@ Results
      - -7.2
      - 20,751
    * - pnc_top_main
-     - global placement
-     - +33.3
-     - 0
-     - -9.8
-     -
-   * - pnc_top_main
      - detailed placement
      - +67.8
      - 0
      - -5.7
      - 20,892
+   * - pnc_top_grid
+     - global placement
+     - +34.2
+     - 0
+     - -9.4
+     -
+   * - pnc_top_grid
+     - detailed placement
+     - +96.8
+     - 0
+     - -5.3
+     - 20,879
 
 ``pnc_top_first`` still had the partition of 129.6 um and a die 138.24 um wide.
 The others have the partition of bf4c0d5. ``pnc_top_main`` differs from
 ``pnc_top_regions`` by a placement density of 0.57 in place of 0.55 (which the
-placer raised to 0.57 itself) and by the M8 pitch. Runs of the same settings
-move by some 30 ps, so the slack is taken as +50 to +80 ps.
+placer raised to 0.57 itself) and by the M8 pitch, ``pnc_top_grid`` from
+``pnc_top_main`` by the grid above. Runs of the same settings move by some
+30 ps, so the slack is taken as +50 to +95 ps.
 
-The 20,892 placed instances of ``pnc_top_main`` are 11,815 cells, 6,521 taps,
-2,550 buffers (port, repair and synthesis), the 2 register files and the 4
-partitions, without fill. The cells cover 2,457 um2, and SLVT is 1.6% of the
-instances. With the partitions' own 22,355 each, the block holds about 110,000
-placed instances.
+The 20,879 placed instances of ``pnc_top_grid`` are 11,815 cells, 6,521 taps,
+2,537 buffers (port, repair and synthesis), the 2 register files and the 4
+partitions, without fill. The cells cover 2,479 um2, and SLVT is under 2% of
+the instances. With the partitions' own 22,355 each, the block holds about
+110,000 placed instances.
 
 Worst paths
 -----------
@@ -226,37 +297,39 @@ Worst paths
 All worst setup paths lie in the Wiener passes, between registers of the
 stripe::
 
-    slack  depth  from         to      path
-     67.8     20  u_config     u_time  active[261] -> g_component[1].u_filter.low_products[33]
-     72.4     21  u_time       u_time  g_component[0].u_filter.high_products[16] -> high_sum[18]
-     76.6     22  u_time       u_time  g_component[0].u_filter.high_sum[0] -> result[0]
+    slack  depth  from         to           path
+     96.8     18  u_time       u_time       g_component[0].u_filter.high_products[16] -> high_sum[16]
+     98.1     20  u_frequency  u_frequency  g_component[1].u_filter.high_products[15] -> high_sum[15]
+     98.8     16  u_config     u_time       active[266] -> g_component[0].u_filter.high_products[30]
 
+* ``high_products`` to ``high_sum`` is the adder tree of each pass, about 20
+  cells deep.
 * ``active`` is the core copy of the configuration. Its time coefficients
-  feed the products of the time pass directly, about 20 cells deep.
-* ``high_products`` to ``high_sum`` is the adder tree of the time pass.
+  feed the products of the time pass directly.
 * At global placement the worst was ``active[273]`` to ``low_products[50]``
-  at +33.3 ps, 23 cells deep.
-* Across the partition pins the stripe has room to spare. The least is
-  ``scan_en`` into ``u_part0`` (+228 ps), ``dout_data`` to the east pins
-  (+235 ps) and ``pil_phasor`` of ``u_part3`` into the gather bank (+356 ps),
-  which has to cross ``u_part2`` on M7.
+  at +34.2 ps, 23 cells deep.
+* Across the partition pins the stripe has room to spare. On the previous
+  grid the least was ``scan_en`` into ``u_part0`` (+228 ps), ``dout_data`` to
+  the east pins (+235 ps) and ``pil_phasor`` of ``u_part3`` into the gather
+  bank (+356 ps), which has to cross ``u_part2`` on M7.
 
 The worst hold paths (FF) end at the read address of the register files
-(-5.7 ps), which the hold repair after the clock tree is left to mend.
+(-5.3 ps), which the hold repair after the clock tree is left to mend.
 
 Congestion
 ----------
 
 The router's trial global route of the globally placed top reads::
 
-    Total          2506593        258568           10.32%             3 /  0 / 19
-    Tightest area (139.1, 171.0) (141.4, 173.3) um: 100% of what detailed
+    M7              786817         62365            7.93%             0 /  1 / 26
+    Total          2350309        260708           11.09%             3 /  1 / 59
+    Tightest area (79.8, 202.9) (82.1, 205.2) um: 94% of what detailed
     routing can fill; 0.0% of the die is above 100%.
 
-The 19 edges short of a track lie over the partitions, where M2 to M6 are
-blocked and M7 runs north to south only, on nets that jog sideways there. The
-stripe's tightest place, beside the register files, asks for 95%. The placer's
-final overflow was 0.0969.
+The edges short of a track lie over the partitions, where M2 to M6 are blocked
+and M7 runs north to south only, on nets that jog sideways or cross there. The
+stripe's tightest place, beside the register files, asks for 94%. The
+placer's final overflow was 0.0941.
 
 Early sign-off
 --------------
@@ -271,8 +344,8 @@ with its own output folder::
     SIGNOFF PARTIAL pnc_top (not signed off): 4 passed; not applicable: placement
 
 With the views left out by ``-D views=`` pointing at an empty folder, as in
-CI, it also ends PARTIAL. On the placed DEF of ``pnc_top_main`` the tap rule
-passes too (14,365 of 14,365 cells on a tapped row), and the run ends PARTIAL
+CI, it also ends PARTIAL. On the placed DEF of ``pnc_top_grid`` the tap rule
+passes too (14,352 of 14,352 cells on a tapped row), and the run ends PARTIAL
 with 5 passed.
 
 ``scripts/check_top_floorplan.tcl`` passes all 23 items on that DEF, and
@@ -289,6 +362,9 @@ What was not checked
   after it.
 * The stripe's four scan chains are not stitched, and shift timing was not
   looked at, nor the APB registers' hold on ``clk`` in shift.
-* No drop analysis of the grid was run. The bump currents above are an
-  estimate by area.
+* The drop is an estimate by the router's analysis, on power shared out by
+  plan, before routing and without the partitions' own grids. The bump
+  currents above are an estimate by area.
+* Spacing of the wide M8 and M9 metal was set by the kit's rules, not yet
+  checked by a deck.
 * No equivalence check of the top's netlist was run.

@@ -12,3 +12,5 @@ pnc_top_mux,2026-12-25,bf4c0d5,pnc_top,detailed placement,80.4,0.0,-7.1,0.0915,,
 pnc_top_regions,2026-12-25,bf4c0d5,pnc_top,detailed placement,81.9,0.0,-7.2,0.0977,,,20751
 pnc_top_main,2026-12-25,bf4c0d5,pnc_top,global placement,33.3,0.0,-9.8,0.0969,,,
 pnc_top_main,2026-12-25,bf4c0d5,pnc_top,detailed placement,67.8,0.0,-5.7,0.0969,,2457,20892
+pnc_top_grid,2026-12-25,bf4c0d5,pnc_top,global placement,34.2,0.0,-9.4,0.0941,,,
+pnc_top_grid,2026-12-25,bf4c0d5,pnc_top,detailed placement,96.8,0.0,-5.3,0.0941,,2479,20879
