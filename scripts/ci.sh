@@ -34,8 +34,8 @@ mkdir -p build/ci
 step model-tests python3 -m pytest -q model
 
 # FUNCTION
-step part-function signoff_step build/ci/part_function signoff/pnc_part.toml -j 8 --only "${PART_CHECKS:-lock,design,bench}"
-step top-function signoff_step build/ci/top_function signoff/pnc_top.toml -j 8 --only "${TOP_CHECKS:-lock,design,bench}"
+step part-function signoff_step build/ci/part_function signoff/pnc_part.toml -j 8 --only "${PART_CHECKS:-lock,design,bench,coverage,mutants}"
+step top-function signoff_step build/ci/top_function signoff/pnc_top.toml -j 8 --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}"
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 # Synthesis, floorplan, grid and global placement from an empty folder, the
