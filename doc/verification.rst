@@ -334,29 +334,93 @@ with one fault each. Every fault was caught by at least one run.
    * - at most one history error counted per cycle
      - ``parity``
 
-We also ran the sign-off command's function checks on the ten runs at N = 8,
-with the memory models given as the macros' models. The bench group passed
-with every run printing ``BENCH PASS`` in 3.6 s of simulation.
+The sign-off command's function checks run in CI on both levels: the top with
+its own draw of mutants, and the partition tested where it stands in the top's
+bench, with a draw from the partition's RTL. The figures below are from the
+runs on commit 1ec9575 (partition) and 0fb4ee6 with its bench entry (top).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - ``pnc_top``
+     - ``pnc_part``
    * - line coverage
      - 99.3 % (551 of 555)
+     - 100 % (216 of 216)
    * - branch coverage
      - 95.4 % (186 of 195)
+     - 98.6 % (68 of 69)
    * - mutants, all
      - 29 of 30 caught
+     - 27 of 30 caught
    * - mutants in control logic
      - 17 of 20 caught
+     - 17 of 20 caught
 
-The four survivors are a stuck ``!issue_automatic`` in the automatic-commit
-pending flag of the configuration crossing, an inverted ``ring_write`` in the
-control of partition 3, ``captured`` stuck at 1 in the pilot unit of
-partition 0, and ``pil_valid`` of partition 3 stuck at 1 in the clock enable of
-the gather bank. No run failed with any of them in place.
+Every survivor was read against the specification. None of them changes an
+output under any stimulus that keeps to the specification, so no test can be
+written for them. We list each one as a weakness of the design, and the design
+was left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivor
+     - Why no legal stimulus shows it
+   * - top
+     - ``!issue_automatic`` stuck at 0 in ``automatic_pending``
+       (``pnc_stripe_config``)
+     - The flag then clears one cycle after the APB reset ends. It matters
+       only if the handshake is busy in that cycle, which needs the core's
+       acknowledge still high. A ``presetn`` pulse of the minimum four cycles
+       outlasts the core's drop of the acknowledge and its synchronizer, so
+       the handshake is always idle there and the automatic commit is issued
+       at once either way.
+   * - top
+     - ``ring_write`` inverted in partition 3's bypass ring
+     - The ring entry of an epoch is then written on every other cycle of the
+       epoch instead of its first. ``cfg_bypass`` changes only at an apply,
+       which comes at a grid edge in a stream or while no stream is in
+       flight, so every write of an entry sees the same value.
+   * - top
+     - ``captured`` stuck at 1 in partition 0's pilot unit
+     - ``pil_phasor`` is then recomputed every cycle from the held pilot
+       symbols. It only differs from the captured phasor after an apply
+       between pilots, and the gather bank is read only in the pass that
+       follows a fresh capture, which reloads it.
+   * - top
+     - ``pil_valid`` of partition 3 stuck at 1 in the gather bank's clock
+       enable
+     - The bank then reloads the partition's unchanged ``pil_phasor`` between
+       passes. A pass without a captured pilot takes its phasors from the
+       history, so the bank's content then is never used.
+   * - partition
+     - ``position[1]`` inverted in the epoch counter's compare
+       (``pnc_stream_delay``)
+     - ``epoch_out`` then steps two cycles early, but it is read only at the
+       grid, where both versions hold the same epoch.
+   * - partition
+     - bit 1 stuck at 0 at the first adder of ``mismatch_count``
+     - That adder's input is the first subband's one-bit count, whose bit 1 is
+       always 0.
+   * - partition
+     - ``ring_write`` input inverted (``pnc_part_control``)
+     - As for the top's survivor in the same ring.
+   * - partition
+     - ``!append`` stuck at 0 in a queue count
+     - The count then stays at 2 after the last point of a stream. The next
+       load computes a zero slope from two equal entries, which is the hold
+       that a count of 1 gives.
+   * - partition
+     - ``count == 2`` stuck at 1 in the queue shift
+     - A load with one point then also shifts the queue, which copies the
+       pending entry into an entry that no later load of that stream reads.
+   * - partition
+     - reset value of ``write_cycle`` inverted
+     - The delay line's write and read phases swap after reset. The pairs are
+       aligned to the free-running phase, so every symbol keeps its latency.
 
 Not covered
 -----------
@@ -373,8 +437,7 @@ Not covered
 * ``prdata`` outside the end of a read, which the specification leaves free.
 * Other ``clk`` periods. The cases are written for 930 ps. The bench warns when
   run at another period, and crossings may then land elsewhere.
-* The four mutant survivors above. They need stimulus that the cases do not
-  have yet, since the bench already compares every output at every edge.
+* The mutant survivors above, which no legal stimulus reaches.
 * Gate-level runs. No netlist of the top existed when these results were taken.
 * Memory output while a macro is not read. The models hold their last read data,
   so a design that relied on that would pass here.
