@@ -337,7 +337,7 @@ with one fault each. Every fault was caught by at least one run.
 The sign-off command's function checks run in CI on both levels: the top with
 its own draw of mutants, and the partition tested where it stands in the top's
 bench, with a draw from the partition's RTL. The figures below are from the
-runs on commit 1ec9575 (partition) and 0fb4ee6 with its bench entry (top).
+runs on commit 1ec9575 (partition) and c1ea8de (top).
 
 .. list-table::
    :header-rows: 1
