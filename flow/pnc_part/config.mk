@@ -49,7 +49,10 @@ export GRID_M5_OFFSET = 0.6
 export GRID_CORRIDOR = 2.4
 
 # SCAN
+# Flops are swapped after the floorplan and stitched into four chains after global placement, where
+# scan_en also gets its buffer tree.
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -74,5 +77,4 @@ export MAX_ROUTING_LAYER = M6
 
 # RECORDS
 export POST_PDN_TCL = $(FLOW_ROOT)/save_floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/save_detail_place.tcl

@@ -56,7 +56,7 @@ place_spread [bus_ports {dout_data[*]}] M4 east 1.2 [expr {$height - 1.2}]
 # SOUTH EDGE
 # Pins stand in the logic gaps only, since the macro columns block M1 to M4 above the edge.
 set south {}
-lappend south clk rst_n scan_en test_mode {*}[bus_ports {scan_in[*]}] {*}[bus_ports {scan_out[*]}]
+lappend south clk rst_n scan_en test_mode
 lappend south din_valid din_frame cfg_bypass {*}[bus_ports {cfg_pilot[*]}]
 lappend south pil_valid {*}[bus_ports {pil_phasor[*]}]
 lappend south srf_valid {*}[bus_ports {srf_index[*]}] {*}[bus_ports {srf_point[*]}]
@@ -65,18 +65,29 @@ lappend south {*}[bus_ports {sts_parity_count[*]}]
 set placed {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {![string match din_data* $name] && ![string match dout_data* $name] && $name ni $south} {
+  if {![string match din_data* $name] && ![string match dout_data* $name] && ![regexp {^scan_(in|out)\[} $name] \
+    && $name ni $south} {
     utl::error FLW 1 "Port $name has no place on the south edge."
   }
 }
 
-# The gaps are those of the macro plan in macros.tcl, which shares this arithmetic.
+# The gaps are those of the macro plan in macros.tcl, which shares this arithmetic. Chain i is stitched
+# through the i-th strip of flops from the west, so its scan_in and scan_out stand in gap i. Leaving them
+# all in the west gap ran chain 3's ends along the south edge under the middle columns, where global
+# routing overflowed by two tracks.
 source $::env(FLOW_ROOT)/columns.tcl
 set per_gap [expr {int(ceil([llength $south] / double([llength $gaps])))}]
 set first 0
+set index 0
 foreach gap $gaps {
   lassign $gap from to
   set names [lrange $south $first [expr {$first + $per_gap - 1}]]
+  if {$index == 0} {
+    set names [linsert $names 4 "scan_in\[$index\]" "scan_out\[$index\]"]
+  } else {
+    set names [linsert $names 0 "scan_in\[$index\]" "scan_out\[$index\]"]
+  }
   place_spread $names M3 south [expr {$from + 0.5}] [expr {$to - 0.5}]
   incr first $per_gap
+  incr index
 }
