@@ -12,7 +12,7 @@ $(PART_DIR)/pictures/%.png: $(PART_RESULTS)/%.def flow/picture.py
 	test -s $@
 
 .PHONY: part-pictures
-part-pictures: $(foreach stage,2_floorplan 3_3_place_gp 3_place,$(if $(wildcard $(PART_RESULTS)/$(stage).def),$(PART_DIR)/pictures/$(stage).png))
+part-pictures: $(foreach stage,2_floorplan 3_3_place_gp 3_place 4_cts 5_2_route 6_final,$(if $(wildcard $(PART_RESULTS)/$(stage).def),$(PART_DIR)/pictures/$(stage).png))
 
 # FLOORPLAN CHECK
 .PHONY: part-check-floorplan

@@ -35,15 +35,18 @@ export PDN_TCL = $(FLOW_ROOT)/grid.tcl
 
 # POWER GRID
 # M6 straps are the partition's supply pins. The top's M7 straps land on them, so their pitch and
-# offset from the partition's origin are fixed here: VDD at 1.08 um and VSS at 1.464 um, then every
-# 4.32 um. M5 runs at the same pitch (VDD at 0.6 um, VSS at 0.792 um) and gets a second set, half a
+# offset from the partition's origin are fixed here: VSS centred at 1.08 um and VDD at 1.464 um, then
+# every 4.32 um. M5 runs at the same pitch (VDD at 0.6 um, VSS beside it) and gets a second set, half a
 # pitch over, in each logic gap.
+# The top leaves M7 out over the first and last macro columns, so the macros there are fed sideways
+# along M6 from the next landings. At 0.288 um M6 and 0.12 um M5 that dropped 0.90% on VSS, against
+# 0.5% allowed. M6 takes the widest width the kit's table allows, 0.544 um, and M5 0.216 um.
 export GRID_M6_PITCH = 4.32
-export GRID_M6_WIDTH = 0.288
+export GRID_M6_WIDTH = 0.544
 export GRID_M6_SPACING = 0.096
 export GRID_M6_OFFSET = 1.08
 export GRID_M5_PITCH = 4.32
-export GRID_M5_WIDTH = 0.12
+export GRID_M5_WIDTH = 0.216
 export GRID_M5_SPACING = 0.072
 export GRID_M5_OFFSET = 0.6
 export GRID_CORRIDOR = 2.4
@@ -77,8 +80,18 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # ROUTING
+# M6 is the top layer for signals and supply alike. The top's M7 straps and corridors lie above it.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(FLOW_ROOT)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/save_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/save_detail_route.tcl
+
+# FINISH
+# Fill takes the platform's filler and decap cells, so every row is full.
+export POST_FILLCELL_TCL = $(FLOW_ROOT)/save_fill.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_report.tcl
+export SKIP_REPORT_METRICS = 1
 
 # RECORDS
 export POST_PDN_TCL = $(FLOW_ROOT)/save_floorplan.tcl
