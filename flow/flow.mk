@@ -19,3 +19,23 @@ part-pictures: $(foreach stage,2_floorplan 3_3_place_gp 3_place 4_cts 5_2_route 
 part-check-floorplan:
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PART_RESULTS)/3_3_place_gp.def CONFIG=flow/pnc_part/config.mk \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+# CLOCK SLEW CHECK
+# Clock slew at every clock pin of the routed partition, for each corner and mode.
+PART_SLEW_DEF ?= $(PART_RESULTS)/6_final.def
+PART_SLEW_SPEF ?= $(PART_RESULTS)/6_final.spef
+
+.PHONY: part-check-clock-slew
+part-check-clock-slew:
+	mkdir -p $(PART_DIR)/clock_slew
+	status=0; \
+	for sdc in constraints/pnc_part.sdc constraints/pnc_part_shift.sdc; do \
+	  for corner in slow fast typical; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PART_SLEW_DEF) SPEF=$(PART_SLEW_SPEF) SDC=$$sdc CORNER=$$corner \
+	      openroad -no_init -no_splash -exit -threads 4 scripts/check_clock_slew.tcl \
+	      > $(PART_DIR)/clock_slew/$$corner-$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	    grep -h '^\(PASS\|FAIL\|INFO\|OVER\)' $(PART_DIR)/clock_slew/$$corner-$$(basename $$sdc .sdc).log \
+	      || { echo "FAIL $$corner $$sdc: no verdict"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
