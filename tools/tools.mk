@@ -25,10 +25,21 @@ PART_LIBS = $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
             $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)) \
             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
-# The flow copies the netlist and never synthesizes. Each stage runs in the router.
+# The flow copies the netlist and never synthesizes. Each stage runs in laypnr.
+# laypnr's tree builder takes its slew aim at the register pins and a bound on all skew, which it would
+# otherwise spend on timing. It aims at 4/5 of -max_sink_slew, here 36 ps, which leaves routing room
+# below sign-off's 60 ps clock slew limit at SS. The skew bound keeps port registers within 30 ps of the
+# mean arrival.
+PART_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -max_sink_slew 45 -max_skew 30
 PART_FLOW = $(MAKE) --no-print-directory -C $(PART_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/pnc_part/config.mk WORK_HOME=$(PART_DIR) \
-  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(PART_NETLIST) NUM_CORES=$(NUM_CORES)
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(PART_NETLIST) NUM_CORES=$(NUM_CORES) \
+  CTS_ARGS='$(PART_CTS_ARGS)'
+
+# PART_KEEP=1 holds the copied netlist, so that a call goes on from the stages already made.
+PART_KEEP ?=
+PART_FLOW_FROM = $(PART_FLOW) $(if $(PART_KEEP),-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc)
 
 # SYNTHESIS
 $(PART_DIR)/source/%.sv:
@@ -43,18 +54,66 @@ $(PART_NETLIST): $(PART_RTL) constraints/pnc_part.sdc tools/synth.tcl
 	  pnc_part $(PART_DIR)/synth constraints/pnc_part.sdc $(PART_RTL) 2>&1 | tee $(PART_DIR)/synth/synth.log
 	test -s $@
 
-.PHONY: part-synth part-floorplan part-global-place part-place
+.PHONY: part-synth part-floorplan part-global-place part-place part-cts part-global-route part-route part-final
 part-synth: $(PART_NETLIST)
 
 # LAYOUT
 part-floorplan: $(PART_NETLIST)
-	$(PART_FLOW) floorplan
+	$(PART_FLOW_FROM) floorplan
 
 part-global-place: $(PART_NETLIST)
-	$(PART_FLOW) $(PART_RESULTS)/3_3_place_gp.odb
+	$(PART_FLOW_FROM) $(PART_RESULTS)/3_3_place_gp.odb
 
 part-place: $(PART_NETLIST)
-	$(PART_FLOW) place
+	$(PART_FLOW_FROM) place
+
+part-cts: $(PART_NETLIST)
+	$(PART_FLOW_FROM) cts
+
+part-global-route: $(PART_NETLIST)
+	$(PART_FLOW_FROM) $(PART_RESULTS)/5_1_grt.odb
+
+part-route: $(PART_NETLIST)
+	$(PART_FLOW_FROM) route
+
+# Fill, the final report with a SPEF per corner, and the GDS that KLayout merges as the flow does.
+part-final: $(PART_NETLIST)
+	$(PART_FLOW_FROM) finish
+
+# PARTITION VIEWS
+# One laypnr session for each corner, from the routed database and its extraction. The views' SDC drops
+# set_driving_cell. They go where the top's sign-off configuration names them.
+PART_VIEW_SDC = $(PART_DIR)/views/pnc_part_views.sdc
+
+$(PART_VIEW_SDC): constraints/pnc_part.sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+.PHONY: part-views
+part-views: $(PART_VIEW_SDC)
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner RESULTS=$(PART_RESULTS) VIEW_SDC=$(PART_VIEW_SDC) \
+	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/pnc_part/views.tcl > $(PART_DIR)/views/$$corner.log 2>&1 \
+	    || { tail -5 $(PART_DIR)/views/$$corner.log; exit 1; }; \
+	  test -s $(PART_RESULTS)/pnc_part_$$corner.lib || exit 1; \
+	done
+	test -s $(PART_RESULTS)/pnc_part.lef
+
+# SCAN SHIFT
+# scripts/scan_shift.py traces the four chains of the final netlist and writes a bench that shifts a
+# random pattern through all of them at 100 MHz, with cells from Liberty. Poppy runs it in four states
+# from X and exits 1 on the bench's $error.
+PART_SHIFT = $(PART_DIR)/scan_shift
+PART_SHIFT_NETLIST ?= $(PART_RESULTS)/6_final.v
+
+.PHONY: part-scan-shift
+part-scan-shift:
+	rm -rf $(PART_SHIFT)
+	mkdir -p $(PART_SHIFT)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py $(PART_SHIFT_NETLIST) $(PART_SHIFT)
+	$(POPPY) sim -f $(PART_SHIFT)/files.f --top scan_shift_tb -nospecify --seed 1 > $(PART_SHIFT)/sim.log 2>&1; \
+	  status=$$?; grep -h "SCAN SHIFT\|^chain" $(PART_SHIFT)/sim.log; \
+	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(PART_SHIFT)/sim.log
 
 # CONGESTION
 # The router's trial route of the globally placed design, which changes nothing in the run.
