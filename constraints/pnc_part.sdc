@@ -3,6 +3,9 @@ create_clock -name clk -period 930 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Sign-off holds clock pins to 60 ps at the typical corner. The tree is built to it at every corner.
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -52,6 +55,7 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 590 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-# Chains only shift at 100 MHz, which the shift mode times.
-set_false_path -from $scan_inputs
-set_false_path -to $scan_outputs
+# Chains only shift at 100 MHz, which the shift mode times. Their hold check is the same in both modes
+# and stays, so that the flow repairs it.
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to $scan_outputs

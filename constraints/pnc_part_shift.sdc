@@ -3,6 +3,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Sign-off holds clock pins to 60 ps at the typical corner. The tree is built to it at every corner.
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # MODE
 # Shift holds both test controls high, which opens every clock gate and takes the reset from its pin.
 set_case_analysis 1 [get_ports scan_en]
