@@ -70,7 +70,10 @@ export BUMP_PAD = 16
 export POST_PDN_TCL = $(FLOW_ROOT)/bumps.tcl
 
 # SCAN
+# Flops are swapped after the floorplan and stitched into the stripe's four chains after global
+# placement, where scan_en also gets its buffer tree.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/pnc_part/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/regions.tcl
@@ -99,5 +102,4 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_report.tcl
 
 # RECORDS
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/save_detail_place.tcl

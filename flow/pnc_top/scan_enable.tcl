@@ -1,0 +1,194 @@
+# SCAN ENABLE TREE
+# scan_en reaches the stripe's scan flops and clock gates and the four partitions' scan_en pins. Below
+# the port buffer it gets a tree of its own, all SLVT: a trunk buffer in the middle of the stripe, a
+# branch buffer for each group of at most 14 leaves and a leaf buffer for each cluster of at most 32
+# enables. The clock gates hang on leaves of their own straight from the port buffer, since they see
+# their clock edge earliest. Each partition pin gets a buffer in the channel beside it, and the outer
+# partitions a second one at the stripe's edge, from which their net crosses the inner partition.
+set block [ord::get_db_block]
+set database [ord::get_db]
+set leaf_master [$database findMaster BUFx4f_ASAP7_75t_SL]
+set branch_master [$database findMaster BUFx12f_ASAP7_75t_SL]
+set trunk_master [$database findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_size 32
+
+# ROOT
+# The port buffer stays and becomes the root. Buffers and inverter pairs below it are taken out.
+set port_net [[$block findBTerm scan_en] getNet]
+set root_net $port_net
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set root_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
+set enables {}
+set partition_pins {}
+set stale {}
+set pending [list [list $root_net 0]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net inverted
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master_name -> kind]} {
+      lappend stale $inst
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$kind eq "BUF" ? $inverted : !$inverted}]]
+    } elseif {$inverted} {
+      utl::error FLW 80 "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] inverted."
+    } elseif {$master_name eq "pnc_part"} {
+      lappend partition_pins $iterm
+    } elseif {[[$iterm getMTerm] getName] ne "SE"} {
+      utl::error FLW 81 "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] ($master_name), which is no scan enable."
+    } else {
+      lappend enables $iterm
+    }
+  }
+}
+set stale_nets {}
+foreach inst $stale {
+  lappend stale_nets [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+}
+foreach iterm [concat $enables $partition_pins] {
+  $iterm disconnect
+}
+foreach net [lsort -unique $stale_nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# LEAF CLUSTERS
+# Bins of 8.64 um are split in halves across their longer side until each holds at most 32 enables.
+proc pin_place {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $iterm $x $y]
+}
+
+proc split_cluster {members limit} {
+  if {[llength $members] <= $limit} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lsort -integer -index $index $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+proc centre {members} {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set count [llength $members]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# The buffer is named after its output net, with _buffer behind.
+proc add_buffer {block master name x y input members} {
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  [$inst findITerm Y] connect $output
+  foreach member $members {
+    [lindex $member 0] connect $output
+  }
+  return $inst
+}
+
+set bin [ord::microns_to_dbu 8.64]
+set bins [dict create]
+set gates {}
+foreach iterm $enables {
+  set member [pin_place $iterm]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates $member
+    continue
+  }
+  dict lappend bins "[expr {[lindex $member 1] / $bin}],[expr {[lindex $member 2] / $bin}]" $member
+}
+set clusters {}
+dict for {key members} $bins {
+  lappend clusters {*}[split_cluster $members $leaf_size]
+}
+
+# TRUNK AND BRANCHES
+set part_height [ord::dbu_to_microns [[$database findMaster pnc_part] getHeight]]
+set stripe_bottom [ord::microns_to_dbu [expr {2 * $part_height + 2 * $::env(CHANNEL)}]]
+set stripe_top [expr {$stripe_bottom + [ord::microns_to_dbu $::env(STRIPE_HEIGHT)]}]
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {($stripe_bottom + $stripe_top) / 2}]
+set trunk [add_buffer $block $trunk_master scan_enable_trunk $middle_x $middle_y $root_net {}]
+set trunk_net [[$trunk findITerm Y] getNet]
+
+set entries {}
+foreach members $clusters {
+  lassign [centre $members] x y
+  lappend entries [list $members $x $y]
+}
+set groups [split_cluster $entries 14]
+
+set leaves 0
+foreach members [split_cluster $gates 8] {
+  lassign [centre $members] x y
+  add_buffer $block $leaf_master scan_enable_leaf_$leaves $x $y $root_net $members
+  incr leaves
+}
+
+set branches 0
+foreach entries $groups {
+  lassign [centre $entries] x y
+  set branch [add_buffer $block $branch_master scan_enable_branch_$branches $x $y $trunk_net {}]
+  set branch_net [[$branch findITerm Y] getNet]
+  incr branches
+  foreach entry $entries {
+    lassign $entry members x y
+    add_buffer $block $leaf_master scan_enable_leaf_$leaves $x $y $branch_net $members
+    incr leaves
+  }
+}
+
+# PARTITION PINS
+# The channel buffer stands just off the pin. An outer partition's pin lies a whole partition away from
+# the stripe, so its channel buffer is fed from a buffer at the stripe's edge.
+set channel_gap [ord::microns_to_dbu 2.0]
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set north [expr {$pin_y > $stripe_top}]
+  set channel_y [expr {$north ? $pin_y - $channel_gap : $pin_y + $channel_gap}]
+  set feed $root_net
+  if {$name in {u_part0 u_part3}} {
+    set edge_y [expr {$north ? $stripe_top - $channel_gap : $stripe_bottom + $channel_gap}]
+    set edge [add_buffer $block $branch_master scan_enable_${name}_edge $pin_x $edge_y $root_net {}]
+    set feed [[$edge findITerm Y] getNet]
+  }
+  add_buffer $block $branch_master scan_enable_$name $pin_x $channel_y $feed [list [list $iterm]]
+}
+
+# The leaf nets are kept, so that later repair may size and buffer the levels above but never spreads
+# a cluster's enables over new nets.
+foreach net [$block getNets] {
+  if {[string match scan_enable_leaf_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+set largest [tcl::mathfunc::max {*}[lmap members $clusters {llength $members}]]
+utl::info FLW 82 "scan_en tree: [llength $enables] enables ([llength $gates] at clock gates), $leaves leaf buffers (at most $largest enables each), $branches branch buffers, one trunk, [llength $partition_pins] partition pins."
