@@ -88,8 +88,13 @@ export DONT_USE_CELLS
 
 # CLOCK TREE
 # The register files' inputs need about 50 ps of hold at every corner, which the margin and repair
-# provide in the gap between them.
+# provide in the gap between them. Timing is repaired after the tree in our own hook, once the
+# constraints are read again against the built tree. The flow has dropped SDC_FILE by then, so the path
+# goes by a name of our own.
 export PRE_CTS_TCL = $(FLOW_ROOT)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/clock_built.tcl
+export TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

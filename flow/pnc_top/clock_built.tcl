@@ -1,0 +1,240 @@
+set block [ord::get_db_block]
+set database [ord::get_db]
+source $::env(FLOW_ROOT)/clock_report.tcl
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The buffer is named after its output net, with _buffer behind.
+proc add_buffer {master name x y input loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $inst
+}
+
+# REGISTER FILE CLOCK PINS
+# Each register file clock pin gets a buffer of its own at the pin, driven from the same net as the
+# nearest leaf buffer of the ungated register tree, so that it is clocked at the level of the registers
+# around it. One buffer for both pins of a register file left 73 ps of slew at SS.
+set clock_root [[$block findBTerm clk] getNet]
+set leaves {}
+set pending [list $clock_root]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master_name]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    } elseif {[string match SDFH* $master_name]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 && $net ne $clock_root} {
+    lappend leaves $net
+  }
+}
+
+set register_file_buffer [$database findMaster BUFx12f_ASAP7_75t_L]
+set count 0
+foreach pin $::register_file_clock_pins {
+  set inst [$pin getInst]
+  lassign [pin_centre $pin] pin_x pin_y
+  set best ""
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_centre $iterm] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list [$iterm getInst] $distance]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 91 "No register leaf net for [$inst getName]."
+  }
+  lassign $best leaf_buffer distance
+  add_buffer $register_file_buffer clock_register_file_$count $pin_x $pin_y [[$leaf_buffer findITerm A] getNet] \
+    [list $pin]
+  utl::info FLW 92 [format "%s/%s clocked by clock_register_file_%d, fed beside %s, %.1f um away" \
+    [$inst getName] [[$pin getMTerm] getName] $count [$leaf_buffer getName] [ord::dbu_to_microns $distance]]
+  incr count
+}
+
+# PARTITION BRANCH
+# A root buffer at the clock port feeds one buffer for each partition at the stripe's edge, under the
+# west corridor, and that feeds a buffer in the channel in front of the partition, which drives its pin.
+# The outer partitions' nets climb over the inner ones in the corridor on M7. The inner partitions' edge
+# buffers are sized so that all four pins see the same arrival.
+set die [$block getDieArea]
+set part_height [ord::dbu_to_microns [[$database findMaster pnc_part] getHeight]]
+set channel $::env(CHANNEL)
+set stripe_bottom [expr {2 * $part_height + 2 * $channel}]
+set stripe_top [expr {$stripe_bottom + $::env(STRIPE_HEIGHT)}]
+set columns_file [open $::env(PART_VIEWS)/pnc_part_columns.txt]
+set columns [read $columns_file]
+close $columns_file
+lassign [lindex $columns 0] column_from column_to
+set corridor_x [ord::microns_to_dbu [expr {$::env(SIDE_MARGIN) + ($column_from + $column_to) / 2.0}]]
+
+set branch_master [$database findMaster BUFx12f_ASAP7_75t_L]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root [add_buffer $branch_master clock_partition_root [expr {[$port_box xMin] + [ord::microns_to_dbu 1.0]}] \
+  [$port_box yMin] $clock_root {}]
+set partition_root_net [[$root findITerm Y] getNet]
+
+set inner_edges {}
+foreach pin $::partition_clock_pins {
+  set name [[$pin getInst] getName]
+  lassign [pin_centre $pin] pin_x pin_y
+  set north [expr {[ord::dbu_to_microns $pin_y] > $stripe_top}]
+  set edge_y [ord::microns_to_dbu [expr {$north ? $stripe_top - 1.0 : $stripe_bottom + 1.0}]]
+  set offset [ord::microns_to_dbu [expr {$channel / 2.0}]]
+  set channel_y [expr {$north ? $pin_y - $offset : $pin_y + $offset}]
+  set edge [add_buffer $branch_master clock_${name}_edge $corridor_x $edge_y $partition_root_net {}]
+  add_buffer $branch_master clock_${name}_channel $corridor_x $channel_y [[$edge findITerm Y] getNet] [list $pin]
+  if {$name in {u_part1 u_part2}} {
+    lappend inner_edges $edge
+  }
+}
+
+# Mean arrival of the four partition pins at one corner.
+proc partition_pin_mean {scene} {
+  return [mean_of [dict values [lindex [clock_balance $scene] 1]]]
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set outer_arrival [mean_of [lmap pin {u_part0/clk u_part3/clk} {clock_at [get_pins $pin] slow}]]
+foreach edge $inner_edges {
+  set pin [get_pins [string map {clock_ "" _edge_buffer /clk} [$edge getName]]]
+  set best ""
+  foreach size {BUFx12f BUFx8 BUFx6f BUFx5 BUFx4f BUFx3 BUFx2} {
+    $edge swapMaster [$database findMaster ${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set gap [expr {abs([clock_at $pin slow] - $outer_arrival)}]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $size $gap]
+    }
+  }
+  $edge swapMaster [$database findMaster [lindex $best 0]_ASAP7_75t_L]
+  utl::info FLW 93 [format "%s takes %s, %.1f ps from the outer partitions' pins" [$edge getName] {*}$best]
+}
+
+# BALANCE
+# The partitions' registers sit their own insertion delay behind their pins, so the side that arrives
+# early is delayed by a chain of buffers at its root: the stripe's tree below the clock port, or the
+# partition branch below its root buffer. Buffers are added until the slow corner changes sign, and the
+# last one is kept only if it leaves the worse corner closer.
+set delay_master [$database findMaster BUFx4_ASAP7_75t_L]
+
+proc balance_gap {} {
+  set gaps {}
+  foreach scene {slow fast} {
+    lassign [clock_balance $scene] stripe partitions
+    lappend gaps [expr {[mean_of [dict values $partitions]] + [partition_insertion $scene] - $stripe}]
+  }
+  return $gaps
+}
+
+# Moves every load of a net, but those of the skipped instance, below a new buffer.
+proc push_down {net master name skip} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $skip} {
+      lappend loads $iterm
+    }
+  }
+  lassign [pin_centre [lindex $loads 0]] x y
+  return [add_buffer $master $name $x $y $net $loads]
+}
+
+proc pull_up {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+estimate_parasitics -placement
+set gaps [balance_gap]
+utl::info FLW 94 [format "Partitions against the stripe before the balance: %+.1f ps slow, %+.1f ps fast" {*}$gaps]
+set stripe_head $clock_root
+set partition_head $partition_root_net
+set added 0
+while {$added < 16} {
+  set late_partitions [expr {[lindex $gaps 0] > 0}]
+  if {$late_partitions} {
+    set buffer [push_down $stripe_head $delay_master clock_stripe_delay_$added $root]
+    set stripe_head [[$buffer findITerm Y] getNet]
+  } else {
+    set buffer [push_down $partition_head $delay_master clock_partition_delay_$added NULL]
+    set partition_head [[$buffer findITerm Y] getNet]
+  }
+  incr added
+  estimate_parasitics -placement
+  set new_gaps [balance_gap]
+  if {([lindex $new_gaps 0] > 0) != $late_partitions} {
+    set before [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+    set after [tcl::mathfunc::max {*}[lmap gap $new_gaps {expr {abs($gap)}}]]
+    if {$after > $before} {
+      pull_up $buffer
+      incr added -1
+      estimate_parasitics -placement
+      set new_gaps [balance_gap]
+    }
+    set gaps $new_gaps
+    break
+  }
+  set gaps $new_gaps
+}
+utl::info FLW 95 [format "Balanced with %d delay buffers: partitions %+.1f ps slow, %+.1f ps fast from the stripe" \
+  $added {*}$gaps]
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 4_1_tree_before_repair
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_tree 4_1_tree
+
+# CLOCK TREE RECORD
+write_def $::env(RESULTS_DIR)/4_cts.def
+source $::env(FLOW_ROOT)/slack_summary.tcl
+write_slack_summary 4_1_summary
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout slew cap} -digits 1 \
+  > $::env(REPORTS_DIR)/4_1_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $::env(REPORTS_DIR)/4_1_hold_paths.rpt
