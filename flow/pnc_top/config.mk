@@ -7,7 +7,7 @@ export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/../..)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pnc_top.sdc
 
 # LIBRARIES
-# The partition's views come from its latest placed database until it is routed.
+# The partition's views come from its routed database, or from a placed one before it is routed.
 export PART_VIEWS ?= $(PROJECT_ROOT)/build/flow/pnc_top/main/abstract
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PART_VIEWS)/pnc_part.lef
@@ -15,7 +15,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/pnc_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/pnc_part_fast.lib
-export GDS_ALLOW_EMPTY = fakeregfile.*
+# The register files have no layout, and the partition's GDS holds its memories as empty cells.
+export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 # Four partitions of 138.24 x 86.4 um stand in one column with 4.32 um beside them on each side for the
@@ -102,9 +103,19 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_ROOT)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/save_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/save_detail_route.tcl
 
-# FINAL REPORT
+# FINISH
+# Fill takes the platform's filler and decap cells, so every row is full. The partition's GDS is merged
+# into the top's.
+export POST_FILLCELL_TCL = $(FLOW_ROOT)/save_fill.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_record.tcl
+export SKIP_REPORT_METRICS = 1
+export PART_GDS ?=
+export ADDITIONAL_GDS = $(PART_GDS)
 
 # RECORDS
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/save_detail_place.tcl

@@ -1,0 +1,2 @@
+# DETAILED ROUTE RECORD
+write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -1,0 +1,2 @@
+# FILL RECORD
+write_def $::env(RESULTS_DIR)/5_3_fillcell.def
