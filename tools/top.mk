@@ -10,14 +10,25 @@ TOP_REPORTS = $(TOP_DIR)/reports/asap7/pnc_top/base
 
 # PARTITION VIEWS
 # Until the partition is routed, its views come from its latest placed database, copied here so that
-# a rerun of the partition cannot change them under a top run.
+# a rerun of the partition cannot change them under a top run. TOP_PART_RESULTS names a routed
+# partition's results instead: its database, SPEF, GDS and netlist are copied together, and the views
+# keep its clock tree.
 TOP_ABSTRACT = $(TOP_DIR)/abstract
 TOP_PART_DB ?= $(BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base/3_place.odb
+TOP_PART_RESULTS ?=
 TOP_VIEWS = $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
+ifneq ($(TOP_PART_RESULTS),)
+TOP_PART_DB = $(TOP_PART_RESULTS)/6_final.odb
+TOP_PART_SPEF = $(TOP_ABSTRACT)/pnc_part.spef
+TOP_PART_GDS = $(TOP_ABSTRACT)/pnc_part.gds
+endif
 
 $(TOP_ABSTRACT)/pnc_part.odb: $(TOP_PART_DB)
 	mkdir -p $(TOP_ABSTRACT)
 	cp $< $@
+	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_RESULTS)/6_final.spef $(TOP_ABSTRACT)/pnc_part.spef)
+	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.gds)
+	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_RESULTS)/6_final.v $(TOP_ABSTRACT)/pnc_part.v)
 
 # The views are timed without set_driving_cell, which would add the clock port's driver to every arc.
 $(TOP_ABSTRACT)/pnc_part_views.sdc: constraints/pnc_part.sdc
@@ -26,7 +37,7 @@ $(TOP_ABSTRACT)/pnc_part_views.sdc: constraints/pnc_part.sdc
 
 $(TOP_ABSTRACT)/pnc_part_%.lib: $(TOP_ABSTRACT)/pnc_part.odb $(TOP_ABSTRACT)/pnc_part_views.sdc flow/pnc_top/abstract.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* OUT=$(TOP_ABSTRACT) PART_DB=$(TOP_ABSTRACT)/pnc_part.odb \
-	  PART_SDC=$(TOP_ABSTRACT)/pnc_part_views.sdc \
+	  PART_SDC=$(TOP_ABSTRACT)/pnc_part_views.sdc PART_SPEF=$(TOP_PART_SPEF) \
 	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/abstract.tcl > $(TOP_ABSTRACT)/$*.log 2>&1
 	test -s $@
 
@@ -87,20 +98,45 @@ ci-top-synth:
 	mv $(BUILD)/ci/pnc_top/pnc_top.v $(BUILD)/ci/pnc_top/synth.v
 
 # LAYOUT
-# The flow copies the netlist and never synthesizes. Each stage runs in the router.
+# The flow copies the netlist and never synthesizes. Each stage runs in laypnr.
+# The stripe's register tree is built by laypnr's tree builder with the partition's buffers and slew aim
+# (36 ps, 4/5 of -max_sink_slew), below sign-off's 60 ps at SS. The skew bound keeps the stripe's port
+# registers within 30 ps of the mean. The partitions' branch and the balance are our own (clock_built.tcl).
+TOP_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -max_sink_slew 45 -max_skew 30
 TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/pnc_top/config.mk WORK_HOME=$(TOP_DIR) PART_VIEWS=$(TOP_ABSTRACT) \
-  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(TOP_CORES)
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(TOP_CORES) \
+  CTS_ARGS='$(TOP_CTS_ARGS)' PART_GDS=$(TOP_PART_GDS) PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/top_global_route.tcl
 
-.PHONY: top-floorplan top-global-place top-place
+# TOP_KEEP=1 holds the copied netlist, so that a call goes on from the stages already made.
+TOP_KEEP ?=
+TOP_FLOW_FROM = $(TOP_FLOW) $(if $(TOP_KEEP),-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc)
+
+.PHONY: top-floorplan top-global-place top-place top-cts top-global-route top-route top-final
 top-floorplan: $(TOP_NETLIST) $(TOP_VIEWS)
-	$(TOP_FLOW) floorplan
+	$(TOP_FLOW_FROM) floorplan
 
 top-global-place: $(TOP_NETLIST) $(TOP_VIEWS)
-	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW_FROM) $(TOP_RESULTS)/3_3_place_gp.odb
 
 top-place: $(TOP_NETLIST) $(TOP_VIEWS)
-	$(TOP_FLOW) place
+	$(TOP_FLOW_FROM) place
+
+top-cts: $(TOP_NETLIST) $(TOP_VIEWS)
+	$(TOP_FLOW_FROM) cts
+
+# Judge the global route (overflow, slack) before detailed routing.
+top-global-route: $(TOP_NETLIST) $(TOP_VIEWS)
+	$(TOP_FLOW_FROM) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: $(TOP_NETLIST) $(TOP_VIEWS)
+	$(TOP_FLOW_FROM) route
+
+# Fill, the final report with a SPEF per corner, and the GDS with the partition's merged in
+# (TOP_PART_GDS), as the flow's KLayout merge does it.
+top-final: $(TOP_NETLIST) $(TOP_VIEWS)
+	$(TOP_FLOW_FROM) finish
 
 # FLOORPLAN CHECK
 # TOP_CHECK_CONFIG may name a broken configuration, to see the check fail.
