@@ -1,10 +1,14 @@
-include = "signoff/pnc_part.limits.toml"
+include = ["signoff/pnc_part.limits.toml", "signoff/pnc_part.sources.toml"]
 design = "designs/pnc_part.json"
 
+# A trial run of the flow is judged with -D run=NAME.
+[vars]
+run = "main"
+
 [files]
-synth = "build/flow/pnc_part/main/synth/pnc_part.v"
-def = "build/flow/pnc_part/main/results/asap7/pnc_part/base/6_final.def"
-gds = "build/flow/pnc_part/main/results/asap7/pnc_part/base/6_final.gds"
+synth = "build/flow/pnc_part/$run/synth/pnc_part.v"
+def = "build/flow/pnc_part/$run/results/asap7/pnc_part/base/6_final.def"
+gds = "build/flow/pnc_part/$run/results/asap7/pnc_part/base/6_final.gds"
 
 [[mode]]
 name = "func"
