@@ -14,3 +14,13 @@ pnc_top_main,2026-12-25,bf4c0d5,pnc_top,global placement,33.3,0.0,-9.8,0.0969,,,
 pnc_top_main,2026-12-25,bf4c0d5,pnc_top,detailed placement,67.8,0.0,-5.7,0.0969,,2457,20892
 pnc_top_grid,2026-12-25,bf4c0d5,pnc_top,global placement,34.2,0.0,-9.4,0.0941,,,
 pnc_top_grid,2026-12-25,bf4c0d5,pnc_top,detailed placement,96.8,0.0,-5.3,0.0941,,2479,20879
+pnc_part_route_abutted,2026-12-25,a163b22,pnc_part,global route,5.8,0.0,10.0,0,,,23733
+pnc_part_route_abutted,2026-12-25,a163b22,pnc_part,detailed route,,,,,6,,
+pnc_part_route_seam24,2026-12-25,a163b22,pnc_part,final report,16.2,0.0,7.7,0,4,,23714
+pnc_part_route_seam72,2026-12-25,a163b22,pnc_part,global route,-9.9,-19.7,10.0,0,,,23866
+pnc_part_route_seam72,2026-12-25,a163b22,pnc_part,final report,11.3,0.0,6.6,0,0,,
+pnc_part_signoff_first,2026-12-25,a163b22,pnc_part,final report,21.1,0.0,7.9,0,0,,23912
+pnc_part_grid_m6,2026-12-25,a163b22,pnc_part,final report,22.1,0.0,9.2,0,0,,
+pnc_part_grid_m5,2026-12-25,a163b22,pnc_part,final report,16.1,0.0,9.1,2,0,,
+pnc_part_main,2026-12-25,a163b22,pnc_part,global route,0.9,0.0,10.0,1,,,24217
+pnc_part_main,2026-12-25,a163b22,pnc_part,final report,13.1,0.0,6.7,1,0,6539,24217

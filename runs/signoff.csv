@@ -1,0 +1,15 @@
+name,figure,value
+pnc_part,bench_latency_cycles,208
+pnc_part,bench_symbols_per_cycle,32
+pnc_part,cell_area_um2,3463.7
+pnc_part,core_area_um2,11943.9
+pnc_part,die_area_um2,11943.9
+pnc_part,excepted_endpoints,8
+pnc_part,exceptions,4
+pnc_part,hold_slack_ns,0.006385
+pnc_part,period_ns,0.93
+pnc_part,power_mw,52.0889
+pnc_part,setup_slack_ns,0.012178
+pnc_part,synth_cells,17610
+pnc_part,timed_endpoints,23797
+pnc_part,wire_length_um,114919
