@@ -129,6 +129,13 @@ Every other check passed in both runs: equivalence and the RTL check with
 simulation, coverage and the mutants (six survivors, within the bars). The
 pending list is empty.
 
+The early check on the placed DEF of the same run now passes ``exceptions``
+(3 of 3, against 2 of 3 before the chains were stitched): both scan false
+paths match, and cover 8 endpoints::
+
+    signoff run signoff/pnc_part.toml -j 8 --early .../3_place.def --out build/signoff-part/early
+    figures: timed_endpoints=23797 exceptions=4 excepted_endpoints=8
+
 Own checks on the final layout::
 
     make part-check-clock-slew   PASS slow pnc_part: 4731 clock pins, worst 47.5 ps at
