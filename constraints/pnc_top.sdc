@@ -10,11 +10,22 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
 # Synthesis builds the APB clock mux glitch-free, with a consensus term through which clk reaches the
-# APB registers whatever test_mode holds. In function they run on pclk alone, so clk stops at the
-# drivers of their clock nets, which outlast the scan swap of the registers.
-set apb_clock_nets [get_nets -of_objects [all_registers -clock pclk -clock_pins]]
-set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
-  [get_pins -of_objects $apb_clock_nets -filter "direction == output"]
+# APB registers whatever test_mode holds. In function they run on pclk alone, so clk stops at the mux's
+# output. The mux is the first cell past the buffers on pclk, since after the tree the drivers of the
+# registers' clock nets lie below the APB clock gates, whose enables clk would then time.
+proc apb_clock_mux_outputs {} {
+  set net [get_nets -of_objects [get_ports pclk]]
+  for {set level 0} {$level < 8} {incr level} {
+    set cells [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+    set gates [get_cells -quiet $cells -filter "ref_name !~ BUF*"]
+    if {[llength $gates] > 0} {
+      return [get_pins -of_objects $gates -filter "direction == output"]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  }
+  error "No clock mux found on pclk."
+}
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] [apb_clock_mux_outputs]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -11,10 +11,20 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # The glitch-free APB clock mux also passes pclk through its consensus term, so pclk stops at the
-# drivers of the APB registers' clock nets, which then run on clk alone.
-set apb_clock_nets [get_nets -of_objects [all_registers -clock pclk -clock_pins]]
-set_sense -type clock -stop_propagation -clocks [get_clocks pclk] \
-  [get_pins -of_objects $apb_clock_nets -filter "direction == output"]
+# mux's output, and the APB registers run on clk alone.
+proc apb_clock_mux_outputs {} {
+  set net [get_nets -of_objects [get_ports pclk]]
+  for {set level 0} {$level < 8} {incr level} {
+    set cells [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+    set gates [get_cells -quiet $cells -filter "ref_name !~ BUF*"]
+    if {[llength $gates] > 0} {
+      return [get_pins -of_objects $gates -filter "direction == output"]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  }
+  error "No clock mux found on pclk."
+}
+set_sense -type clock -stop_propagation -clocks [get_clocks pclk] [apb_clock_mux_outputs]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
