@@ -1,7 +1,8 @@
 include = "signoff/pnc_top.limits.toml"
 design = "designs/pnc_top.json"
 
-# Until the partition is routed, its views come from its latest placed database.
+# The partition's views are written from its routed database, copied into the top's run with its GDS.
+# Its GDS is named where its own sign-off judged it.
 [vars]
 views = "build/flow/pnc_top/main/abstract"
 
@@ -54,7 +55,19 @@ output_ns = [0.0, 4.0]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the stripe's scan flops are swapped in after the floorplan and its four chains stitched after placement"
+reason = "the stripe's scan flops are swapped in after the floorplan and its four chains stitched by location after global placement, with the pclk registers last"
+
+# APB PORTS
+# The interface specification ignores the byte offset of every address and never stretches a transfer.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the interface specification ignores address bits [1:0], since every register is a 32-bit word"
+
+[[allow]]
+what = "constant_output"
+names = ["pready"]
+reason = "the interface specification gives pready high in every cycle, so no transfer waits"
 
 # BUMPS
 # Supply enters only at the 24 bumps, 12 a rail, each a 16 um M9 pad. Five points a pad, at its centre
