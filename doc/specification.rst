@@ -181,8 +181,8 @@ west end.
      - Size
    * - Partition core
      - 86.4 um tall (a column of two 42 um macros with 1.2 um keep-outs),
-       width from 54% utilization counting cells, taps and macros, about
-       1.5:1 to 1.7:1
+       138.24 um wide from 54% utilization counting cells, taps and macros,
+       1.6:1
    * - Stripe
      - about 137 x 36 um
    * - Channels
@@ -196,7 +196,10 @@ serves all four and every interface pin faces the stripe. Partition sizes are
 multiples of the row height and of the M5 and M6 pitches, so that mirrored
 copies keep their pins on track.
 
-Inside a partition the macros stand in four columns of two. Each column's pins
+Inside a partition the macros stand in four columns of two. The two macros of
+a column stand 72 nm apart, because the upper macro's pins would otherwise lie
+closer to the lower one's obstruction than M4 spacing allows. The seam comes
+off the north keep-out, which is 1.128 um. Each column's pins
 face a logic gap that holds the slices of its two subbands, so a slice's
 write, read, interpolator and derotator sit at its macro's pins. Symbol buses
 run west to east on M4 and M6, crossing the columns over the macros on M6. If

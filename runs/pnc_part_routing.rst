@@ -163,3 +163,33 @@ What failed or went unchecked
   keep-out.
 * Scan shift timing rests on sign-off's shift mode. The chains' order is by
   location only; no lockup latch is needed, as every flop takes the same edge.
+
+Floorplan check after the seam
+------------------------------
+
+With the 72 nm seam the upper macros keep 1.128 um from the north core edge,
+and the floorplan check failed its four keep-out items on the routed run. The
+core height of 86.4 um holds the column and both keep-outs exactly, so either
+the height or the north keep-out had to give. We kept the height, which the
+row, pitch and die plan rest on, and made the seam a flow setting
+(``MACRO_SEAM``) that the macro hook places by and the check holds to 72 nm,
+taking it off the north keep-out only.
+
+The check now also traces the four scan chains from ``scan_in`` through
+buffers, inverter pairs and scan flops to ``scan_out``, and asks that every
+scan flop sits on one chain and that the chains differ by one flop at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - Result
+   * - global placement, ``pnc_part_main``
+     - pass, chains of 1,122 and 1,123 flops
+   * - final, ``pnc_part_main``
+     - pass, the same chains through the hold buffers
+   * - floorplan, before stitching (bad input)
+     - 6 failures: no chain reaches ``scan_out``, 0 of 4,490 flops on a chain,
+       and utilization before placement's buffers
+   * - global placement with ``tests/cases/check_floorplan_bad_config.mk``
+     - 4 failures: core height, keep-out, seam and routing layer

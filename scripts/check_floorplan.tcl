@@ -23,7 +23,7 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
-foreach name {CORE_HEIGHT MACRO_KEEP_OUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {CORE_HEIGHT MACRO_KEEP_OUT MACRO_SEAM MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     puts "FAIL $config_file sets no $name"
     exit 1
@@ -91,6 +91,12 @@ judge [expr {$share <= 32.0}] [format "SLVT share %.1f%% of instances (at most 3
 set keep_out [dict get $settings MACRO_KEEP_OUT]
 judge [expr {abs($keep_out - 1.2) < 0.001}] "macro keep-out $keep_out um (1.2)"
 set halo [ord::microns_to_dbu $keep_out]
+
+# The seam between a column's two macros comes off the north keep-out, since the column and both
+# keep-outs fill the core's height.
+set seam [dict get $settings MACRO_SEAM]
+judge [expr {$seam >= 0.072 - 0.0005 && $seam <= 0.072 + 0.0005}] "macro seam $seam um (0.072, M4 spacing)"
+set north_halo [ord::microns_to_dbu [expr {$keep_out - $seam}]]
 judge [expr {[llength $macros] == 8}] "[llength $macros] delay-line macros (8)"
 set rows_inside 0
 set intruders 0
@@ -108,8 +114,8 @@ foreach cell $cells {
 foreach macro $macros {
   set box [$macro getBBox]
   set inside [expr {[$box xMin] - $halo >= [$core xMin] && [$box xMax] + $halo <= [$core xMax] \
-    && [$box yMin] - $halo >= [$core yMin] && [$box yMax] + $halo <= [$core yMax]}]
-  judge $inside "[$macro getName] keeps $keep_out um from the core edge"
+    && [$box yMin] - $halo >= [$core yMin] && [$box yMax] + $north_halo <= [$core yMax]}]
+  judge $inside "[$macro getName] keeps $keep_out um from the core edge ([expr {$keep_out - $seam}] um at the north)"
   foreach row [$block getRows] {
     set other [$row getBBox]
     if {[$other xMax] > [$box xMin] - $halo && [$other xMin] < [$box xMax] + $halo \
@@ -226,6 +232,86 @@ foreach net [$block getNets] {
   }
 }
 judge [expr {[llength $above] == 0}] "no pin or strap above M6"
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] through buffers, inverters and scan flops (SI in, QN out) to
+# scan_out[i]. Hold repair puts buffers and inverter pairs on the short hops. Every
+# scan flop must sit on exactly one chain, and the four chains within one flop of each other.
+proc next_stop {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" \
+      && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [list flop [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      return [list port [$bterm getName]]
+    }
+  }
+  if {$depth >= 8} {
+    return [list end {}]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set found [next_stop [$out getNet] [expr {$depth + 1}]]
+        if {[lindex $found 0] ne "end"} {
+          return $found
+        }
+      }
+    }
+  }
+  return [list end {}]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set visited [dict create]
+set lengths {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set length 0
+  set ending "no scan_in\[$chain\] port"
+  if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+    set net [$port getNet]
+    set ending "an open chain"
+    for {set step 0} {$step < 200000} {incr step} {
+      lassign [next_stop $net] kind what
+      if {$kind eq "flop"} {
+        if {[dict exists $visited [$what getName]]} {
+          set ending "a loop at [$what getName]"
+          break
+        }
+        dict set visited [$what getName] $chain
+        incr length
+        set net [[$what findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+      } else {
+        if {$kind eq "port"} {
+          set ending $what
+        }
+        break
+      }
+    }
+  }
+  judge [expr {$ending eq "scan_out\[$chain\]"}] "chain $chain runs from scan_in\[$chain\] to $ending through $length flops"
+  lappend lengths $length
+}
+judge [expr {[dict size $visited] == $scan_flops}] "[dict size $visited] of $scan_flops scan flops on a chain"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+judge [expr {$longest - $shortest <= 1}] "chain lengths $shortest to $longest flops"
 
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAILED: $failures"

@@ -25,6 +25,9 @@ export CORE_WIDTH = 138.24
 export DIE_AREA = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 export CORE_AREA = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 export MACRO_KEEP_OUT = 1.2
+# The two macros of a column stand 72 nm apart for M4 spacing at the seam, so the upper one keeps
+# 1.128 um from the north core edge.
+export MACRO_SEAM = 0.072
 export MACRO_ROWS_HALO_X = $(MACRO_KEEP_OUT)
 export MACRO_ROWS_HALO_Y = $(MACRO_KEEP_OUT)
 export MACRO_PLACE_HALO = $(MACRO_KEEP_OUT) $(MACRO_KEEP_OUT)

@@ -11,7 +11,7 @@ set macro_height 42.0
 # therefore mirrored about x, which puts its clock pin, 0.6 um in, at the seam. The two obstructions
 # then need the same 72 nm between them, which also puts the mirrored pins on M4 tracks, so the upper
 # macro keeps 1.128 um from the north core edge.
-set seam 0.072
+set seam $::env(MACRO_SEAM)
 set found 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x34"} {
