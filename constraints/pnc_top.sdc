@@ -14,7 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 # output. The mux is the first cell past the buffers on pclk, since after the tree the drivers of the
 # registers' clock nets lie below the APB clock gates, whose enables clk would then time.
 proc apb_clock_mux_outputs {} {
-  set net [get_nets -of_objects [get_ports pclk]]
+  set net [get_nets pclk]
   for {set level 0} {$level < 8} {incr level} {
     set cells [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
     set gates [get_cells -quiet $cells -filter "ref_name !~ BUF*"]

@@ -13,7 +13,7 @@ set_case_analysis 1 [get_ports test_mode]
 # The glitch-free APB clock mux also passes pclk through its consensus term, so pclk stops at the
 # mux's output, and the APB registers run on clk alone.
 proc apb_clock_mux_outputs {} {
-  set net [get_nets -of_objects [get_ports pclk]]
+  set net [get_nets pclk]
   for {set level 0} {$level < 8} {incr level} {
     set cells [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
     set gates [get_cells -quiet $cells -filter "ref_name !~ BUF*"]
