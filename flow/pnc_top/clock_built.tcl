@@ -79,6 +79,31 @@ foreach pin $::register_file_clock_pins {
   incr count
 }
 
+# Moves every load of a net, but those of the skipped instance, below a new buffer.
+proc push_down {net master name skip} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $skip} {
+      lappend loads $iterm
+    }
+  }
+  lassign [pin_centre [lindex $loads 0]] x y
+  return [add_buffer $master $name $x $y $net $loads]
+}
+
+proc pull_up {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # PARTITION BRANCH
 # A root buffer at the clock port feeds one buffer for each partition at the stripe's edge, under the
 # west corridor, and that feeds a buffer in the channel in front of the partition, which drives its pin.
@@ -116,27 +141,44 @@ foreach pin $::partition_clock_pins {
   }
 }
 
-# Mean arrival of the four partition pins at one corner.
-proc partition_pin_mean {scene} {
-  return [mean_of [dict values [lindex [clock_balance $scene] 1]]]
-}
-
+# The inner branches lack the outer ones' 100 um of M7, so each may take a BUFx2 behind its edge buffer
+# as well. Every size of edge buffer is tried with and without it, at both corners.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-set outer_arrival [mean_of [lmap pin {u_part0/clk u_part3/clk} {clock_at [get_pins $pin] slow}]]
+set outer_arrival [dict create]
+foreach scene {slow fast} {
+  dict set outer_arrival $scene [mean_of [lmap pin {u_part0/clk u_part3/clk} {clock_at [get_pins $pin] $scene}]]
+}
+set extra_master [$database findMaster BUFx2_ASAP7_75t_L]
 foreach edge $inner_edges {
-  set pin [get_pins [string map {clock_ "" _edge_buffer /clk} [$edge getName]]]
+  set name [string map {clock_ "" _edge_buffer ""} [$edge getName]]
+  set pin [get_pins $name/clk]
+  set edge_net [[$edge findITerm Y] getNet]
   set best ""
-  foreach size {BUFx12f BUFx8 BUFx6f BUFx5 BUFx4f BUFx3 BUFx2} {
-    $edge swapMaster [$database findMaster ${size}_ASAP7_75t_L]
-    estimate_parasitics -placement
-    set gap [expr {abs([clock_at $pin slow] - $outer_arrival)}]
-    if {$best eq "" || $gap < [lindex $best 1]} {
-      set best [list $size $gap]
+  foreach extra {0 1} {
+    if {$extra} {
+      set extra_buffer [push_down $edge_net $extra_master clock_${name}_extra NULL]
+    }
+    foreach size {BUFx12f BUFx8 BUFx6f BUFx5 BUFx4f BUFx3 BUFx2} {
+      $edge swapMaster [$database findMaster ${size}_ASAP7_75t_L]
+      estimate_parasitics -placement
+      set gap [tcl::mathfunc::max {*}[lmap scene {slow fast} \
+        {expr {abs([clock_at $pin $scene] - [dict get $outer_arrival $scene])}}]]
+      if {$best eq "" || $gap < [lindex $best 2]} {
+        set best [list $extra $size $gap]
+      }
+    }
+    if {$extra} {
+      pull_up $extra_buffer
     }
   }
-  $edge swapMaster [$database findMaster [lindex $best 0]_ASAP7_75t_L]
-  utl::info FLW 93 [format "%s takes %s, %.1f ps from the outer partitions' pins" [$edge getName] {*}$best]
+  lassign $best extra size gap
+  if {$extra} {
+    push_down $edge_net $extra_master clock_${name}_extra NULL
+  }
+  $edge swapMaster [$database findMaster ${size}_ASAP7_75t_L]
+  utl::info FLW 93 [format "%s takes %s%s, %.1f ps from the outer partitions' pins" [$edge getName] $size \
+    [expr {$extra ? " and a BUFx2 behind it" : ""}] $gap]
 }
 
 # BALANCE
@@ -153,31 +195,6 @@ proc balance_gap {} {
     lappend gaps [expr {[mean_of [dict values $partitions]] + [partition_insertion $scene] - $stripe}]
   }
   return $gaps
-}
-
-# Moves every load of a net, but those of the skipped instance, below a new buffer.
-proc push_down {net master name skip} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [$iterm getInst] ne $skip} {
-      lappend loads $iterm
-    }
-  }
-  lassign [pin_centre [lindex $loads 0]] x y
-  return [add_buffer $master $name $x $y $net $loads]
-}
-
-proc pull_up {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
 }
 
 estimate_parasitics -placement
@@ -202,7 +219,13 @@ while {$added < 16} {
     set before [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
     set after [tcl::mathfunc::max {*}[lmap gap $new_gaps {expr {abs($gap)}}]]
     if {$after > $before} {
+      set input [[$buffer findITerm A] getNet]
       pull_up $buffer
+      if {$late_partitions} {
+        set stripe_head $input
+      } else {
+        set partition_head $input
+      }
       incr added -1
       estimate_parasitics -placement
       set new_gaps [balance_gap]
@@ -214,6 +237,71 @@ while {$added < 16} {
 }
 utl::info FLW 95 [format "Balanced with %d delay buffers: partitions %+.1f ps slow, %+.1f ps fast from the stripe" \
   $added {*}$gaps]
+
+# APB CLOCK IN SHIFT
+# In shift the APB registers take clk through the test clock mux, whose clk input the tree builder hung
+# on a leaf. With the mux and the APB tree behind it they were clocked 130 ps after the stripe's mean
+# at SS, and inputs and scan hops into them missed hold. The mux's clk input moves to the net below the
+# stripe tree's root buffer, which puts them some 40 ps before the mean, where the chains end.
+proc first_gate_on {net} {
+  for {set level 0} {$level < 8} {incr level} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      set next [[$inst findITerm Y] getNet]
+    }
+    set net $next
+  }
+  return NULL
+}
+
+set mux [first_gate_on [[$block findBTerm pclk] getNet]]
+set stripe_root_net ""
+foreach iterm [$stripe_head getITerms] {
+  if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set stripe_root_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$mux eq "NULL" || $stripe_root_net eq ""} {
+  utl::error FLW 97 "No test clock mux on pclk, or no root buffer below the stripe's delay chain."
+}
+foreach iterm [$mux getITerms] {
+  set net [$iterm getNet]
+  if {[$iterm isOutputSignal] || $net eq "NULL"} {
+    continue
+  }
+  if {![string match *clk* [$net getName]] || [string match *pclk* [$net getName]]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $stripe_root_net
+  utl::info FLW 98 "[$mux getName]/[[$iterm getMTerm] getName] moved from [$net getName] to [$stripe_root_net getName]"
+}
+
+# RESET REMOVAL IN SHIFT
+# In shift both resets are timed against clk, and their short paths from the pins reached the
+# synchronizers' reset pins a few ps inside the removal window. The flow repairs the functional
+# constraints alone, where resets have no hold check, so each pin's buffer gets two more behind it.
+set reset_master [$database findMaster BUFx2_ASAP7_75t_L]
+foreach port {rst_n presetn} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set buffer [push_down $net $reset_master reset_delay_${port}_$stage NULL]
+    $buffer setDoNotTouch 1
+    set net [[$buffer findITerm Y] getNet]
+    $net setSigType SIGNAL
+  }
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays now count from the mean arrival at the registers.

@@ -122,7 +122,7 @@ proc port_net {block name} {
 }
 
 # A BUFx2 at the port, between the port's net and the chain. An input's buffer drives a new net, an
-# output's drives the port's net.
+# output's drives the port's net. Repair would take it out again as a buffer that does not pay.
 proc port_buffer {block input name bterm {output ""}} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
   set box [$bterm getBBox]
@@ -133,6 +133,7 @@ proc port_buffer {block input name bterm {output ""}} {
     set output [odb::dbNet_create $block $name]
   }
   [$buffer findITerm Y] connect $output
+  $buffer setDoNotTouch 1
   return $output
 }
 
