@@ -125,16 +125,19 @@ part-congestion:
 
 # EQUIVALENCE
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder with
-# the inputs one level below.
+# the inputs one level below. The RTL ties scan_out low and the stitched chains drive it, so the port
+# comes off the reference and off the proof's copy of the netlist, and scan_en is held at 0.
 PART_PROOF = $(realpath $(BUILD))/flow/pnc_part/$(PART_RUN)/proof
 
 .PHONY: part-proof
 part-proof:
 	rm -rf $(PART_PROOF)
 	mkdir -p $(PART_PROOF)/golden $(PART_PROOF)/layout
-	$(GATESYN) ref --top pnc_part $(foreach lib,$(PART_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top pnc_part $(foreach lib,$(PART_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(PART_PROOF)/golden/pnc_part.v $(PART_RTL)
-	cp $(PART_RESULTS)/3_3_place_gp.v $(PART_PROOF)/layout/pnc_part.v
+	sed -e '/^ *scan_out,$$/d; s/^ *output \[3:0\] scan_out;/ wire [3:0] scan_out;/' \
+	  $(PART_RESULTS)/3_3_place_gp.v > $(PART_PROOF)/layout/pnc_part.v
+	grep -q '^ wire \[3:0\] scan_out;' $(PART_PROOF)/layout/pnc_part.v
 	cp -r $(PART_DIR)/synth/stages $(PART_PROOF)/stages
 	sed -e 's|@LIBS@|$(foreach lib,$(PART_LIBS),"$(lib)",)|; s|,]|]|' tools/pnc_part.eqcheck.yaml \
 	  > $(PART_PROOF)/job.yaml
