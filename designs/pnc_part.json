@@ -50,7 +50,9 @@
       "tb/pnc_fault_pkg.sv",
       "tb/pnc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

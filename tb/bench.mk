@@ -10,7 +10,7 @@ BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) tb/pnc_tb.sv
 BENCH_CASES = $(patsubst tests/cases/%/stimulus.txt,%,$(wildcard tests/cases/*/stimulus.txt))
 BENCH_TESTS ?= $(sort $(filter-out n6_% n10_%,$(BENCH_CASES)))
 
-BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pnc_tb
+BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb --top-module pnc_tb
 
 .PHONY: bench bench-sizes four-state
 
