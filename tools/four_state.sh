@@ -19,7 +19,7 @@ mkdir -p "$work"
 { cat "$work/design.f"; echo "$root/tb/pnc_tb.sv"; } > "$work/bench.f"
 
 # FOUR-STATE BENCH
-poppy sim -f "$work/files.f" --timescale 1ns/1ps --top pnc_four_state_tb --seed 1 --threads 4 --build-threads 4 > "$work/run.log" 2>&1
+poppy sim -f "$work/files.f" -I "$root/tb" --timescale 1ns/1ps --top pnc_four_state_tb --seed 1 --threads 4 --build-threads 4 > "$work/run.log" 2>&1
 status=$?
 
 grep -E '^(ERROR|FOUR STATE|[0-9]+ edges checked)' "$work/run.log" | head -n 12
@@ -33,7 +33,7 @@ echo "four-state check passed"
 # The cases run from the project's root, where the bench looks for tests/cases.
 failed=""
 for test in ${FOUR_STATE_CASES:-}; do
-  (cd "$root" && poppy sim -f "$work/bench.f" --timescale 1ns/1ps --top pnc_tb --seed 1 --threads 4 --build-threads 4 \
+  (cd "$root" && poppy sim -f "$work/bench.f" -I "$root/tb" --timescale 1ns/1ps --top pnc_tb --seed 1 --threads 4 --build-threads 4 \
     +test="$test" +period_ns=0.93) > "$work/$test.log" 2>&1
   status=$?
   if [ "$status" -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)$' "$work/$test.log" | tail -n 1)" = "BENCH PASS" ]; then
