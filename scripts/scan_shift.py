@@ -4,13 +4,25 @@ import re
 import subprocess
 import sys
 
-USAGE = "usage: scan_shift.py NETLIST OUT_DIR (PLATFORM_DIR set)"
-TOP = "pnc_part"
-CHAINS = 4
+USAGE = "usage: scan_shift.py NETLIST OUT_DIR [PARTITION_NETLIST] (PLATFORM_DIR set)"
+PARTITION = "pnc_part"
+CHAINS = {"pnc_part": 4, "pnc_top": 20}
 EXTRA_CYCLES = 64
 
-# Project models of the cells that Liberty leaves without a function, and of the macro.
-MODELS = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/pnc_fault_pkg.sv", "tb/models/fakeram7_256x34.sv"]
+# Project models of the cells that Liberty leaves without a function, and of the macros.
+MODELS = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/pnc_fault_pkg.sv", "tb/models/fakeram7_256x34.sv",
+          "tb/models/fakeregfile_32x46.sv"]
+
+# Ports of each level in shift: every chain shifts, nothing else moves.
+HOLDS = {
+    "pnc_part": ".rst_n (1'b1), .din_data ('0), .din_valid (1'b0), .din_frame (1'b0), .dout_data (), "
+                ".pil_phasor (), .pil_valid (), .srf_point ('0), .srf_index ('0), .srf_valid (1'b0), "
+                ".cfg_pilot ('0), .cfg_bypass (1'b0), .sts_parity_count ()",
+    "pnc_top": ".rst_n (1'b1), .din_data ('0), .din_valid (1'b0), .din_frame (1'b0), .dout_data (), "
+               ".dout_valid (), .dout_frame (), .pclk (1'b0), .presetn (1'b1), .psel (1'b0), "
+               ".penable (1'b0), .pwrite (1'b0), .paddr ('0), .pwdata ('0), .prdata (), .pready (), "
+               ".pslverr ()",
+}
 
 
 def fail(text):
@@ -25,9 +37,11 @@ def read_netlist(path):
     except OSError as error:
         fail(error)
     text = re.sub(r"//[^\n]*", "", text)
-    start = text.find(f"module {TOP}")
-    if start < 0:
-        fail(f"no module {TOP} in {path}")
+    modules = re.findall(r"^\s*module\s+([A-Za-z_][\w$]*)", text, flags=re.M)
+    if not modules:
+        fail(f"no module in {path}")
+    top = modules[-1]
+    start = text.rfind(f"module {top}")
     body = text[start:text.index("endmodule", start)]
 
     instances = []
@@ -44,8 +58,13 @@ def read_netlist(path):
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\(([^(){}]*)\)", found.group(3)):
             pins[pin] = net_name(net)
+        # A bus pin joined to a concatenation gives one entry a bit, the last net as bit 0.
+        for pin, nets in re.findall(r"\.(\w+)\(\{([^{}]*)\}\)", found.group(3)):
+            bits = [net_name(net) for net in nets.split(",")]
+            for index, net in enumerate(reversed(bits)):
+                pins[f"{pin}[{index}]"] = net
         instances.append((found.group(1), found.group(2).strip(), pins))
-    return instances, aliases
+    return top, instances, aliases
 
 
 def net_name(text):
@@ -55,20 +74,29 @@ def net_name(text):
     return text.strip()
 
 
-def trace_chains(instances, aliases):
+def trace_chains(instances, aliases, chain_count, segments=None):
+    """Chains of (length, inversion) from scan_in[c] to scan_out[c]. A partition instance stands in
+    for its own chains, whose lengths and inversions `segments` gives."""
+    segments = segments or []
     drivers = {}
-    flops = {}
+    sinks = {}
     for cell, name, pins in instances:
         if cell.startswith("SDFH"):
-            flops[name] = pins
             drivers[pins.get("QN", "")] = ("flop", name)
+            sinks[name] = pins.get("SI", "")
+        elif cell == PARTITION:
+            if not segments:
+                fail(f"{name} is a partition, but no partition netlist was given")
+            for chain in range(len(segments)):
+                drivers[pins.get(f"scan_out[{chain}]", "")] = ("segment", f"{name}/{chain}")
+                sinks[f"{name}/{chain}"] = pins.get(f"scan_in[{chain}]", "")
         elif re.match(r"^(BUF|HB|INV|CKINV)", cell):
             kind = "buffer" if cell.startswith(("BUF", "HB")) else "inverter"
             drivers[pins.get("Y", "")] = (kind, pins.get("A", ""))
     for target, source in aliases.items():
         drivers[target] = ("buffer", source)
 
-    # Walks back from a net through buffers and inverters to a flop or a scan input.
+    # Walks back from a net through buffers and inverters to a flop, a partition or a scan input.
     def source_of(net):
         inverted = 0
         for _ in range(64):
@@ -80,45 +108,52 @@ def trace_chains(instances, aliases):
             kind, what = drivers[net]
             if kind == "flop":
                 return ("flop", what), inverted + 1
+            if kind == "segment":
+                return ("segment", what), inverted + segments[int(what.split("/")[1])][1]
             if kind == "inverter":
                 inverted += 1
             net = what
         return None, inverted
 
+    def weight(node):
+        return segments[int(node[1].split("/")[1])][0] if node[0] == "segment" else 1
+
     following = {}
-    for name, pins in flops.items():
-        source, inverted = source_of(pins.get("SI", ""))
+    for name, net in sinks.items():
+        source, inverted = source_of(net)
         if source is None:
-            fail(f"the scan input of {name} traces to no flop and no scan_in")
+            fail(f"the scan input of {name} traces to no flop, partition or scan_in")
         if source in following:
             fail(f"{source[1]} feeds the scan inputs of {following[source][0]} and {name}")
-        following[source] = (name, inverted)
+        node = ("segment", name) if "/" in name else ("flop", name)
+        following[source] = (node, inverted)
 
     chains = []
     seen = set()
-    for chain in range(CHAINS):
+    for chain in range(chain_count):
         end, end_inverted = source_of(f"scan_out[{chain}]")
-        if end is None or end[0] != "flop":
-            fail(f"scan_out[{chain}] is driven by no scan flop")
+        if end is None or end[0] not in ("flop", "segment"):
+            fail(f"scan_out[{chain}] is driven by no scan flop or partition")
         node = ("port", chain)
         length = 0
         inverted = 0
         while node != end:
             if node not in following:
                 fail(f"chain {chain} stops after {length} flops at {node[1]}")
-            name, hop = following[node]
-            if name in seen:
-                fail(f"chain {chain} runs into {name} a second time")
-            seen.add(name)
+            following_node, hop = following[node]
+            if following_node[1] in seen:
+                fail(f"chain {chain} runs into {following_node[1]} a second time")
+            seen.add(following_node[1])
             inverted += hop
-            length += 1
-            node = ("flop", name)
+            length += weight(following_node)
+            node = following_node
         inverted += end_inverted
         chains.append((length, inverted % 2))
-    missing = len(flops) - len(seen)
+    missing = len(sinks) - len(seen)
     if missing:
-        fail(f"{missing} of {len(flops)} scan flops are on no chain")
-    return chains, len(flops)
+        fail(f"{missing} of {len(sinks)} scan flops and partition chains are on no chain")
+    flops = sum(1 for name in sinks if "/" not in name) + sum(weight(("segment", name)) for name in sinks if "/" in name)
+    return chains, flops
 
 
 # CELL MODELS
@@ -146,16 +181,16 @@ def write_cells(out_dir):
 
 
 # BENCH
-def write_bench(out_dir, chains):
+def write_bench(out_dir, top, chains):
     lengths = ", ".join(str(length) for length, _ in chains)
     inversions = "".join(str(inverted) for _, inverted in reversed(chains))
     cycles = max(length for length, _ in chains) + EXTRA_CYCLES
     bench = f"""`timescale 1ns/1ps
 module scan_shift_tb;
-  localparam int CHAINS = {CHAINS};
+  localparam int CHAINS = {len(chains)};
   localparam int CYCLES = {cycles};
   localparam int LENGTH [CHAINS] = '{{{lengths}}};
-  localparam logic [CHAINS-1:0] INVERTED = {CHAINS}'b{inversions};
+  localparam logic [CHAINS-1:0] INVERTED = {len(chains)}'b{inversions};
 
   logic clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -167,11 +202,9 @@ module scan_shift_tb;
   // Shift at 100 MHz.
   always #5 clk = ~clk;
 
-  {TOP} dut (
-    .clk (clk), .rst_n (1'b1), .din_data ('0), .din_valid (1'b0), .din_frame (1'b0),
-    .dout_data (), .pil_phasor (), .pil_valid (), .srf_point ('0), .srf_index ('0), .srf_valid (1'b0),
-    .cfg_pilot ('0), .cfg_bypass (1'b0), .sts_parity_count (), .scan_en (1'b1), .test_mode (1'b1),
-    .scan_in (scan_in), .scan_out (scan_out)
+  {top} dut (
+    .clk (clk), {HOLDS[top]},
+    .scan_en (1'b1), .test_mode (1'b1), .scan_in (scan_in), .scan_out (scan_out)
   );
 
   // Bit c of cycle k enters on the k-th rising edge and leaves LENGTH[c] - 1 edges later.
@@ -208,22 +241,34 @@ endmodule
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         fail(USAGE)
-    netlist, out_dir = sys.argv[1:]
+    netlist, out_dir = sys.argv[1:3]
+    partition_netlist = sys.argv[3] if len(sys.argv) == 4 else None
     os.makedirs(out_dir, exist_ok=True)
-    instances, aliases = read_netlist(netlist)
-    chains, flops = trace_chains(instances, aliases)
+
+    segments = None
+    if partition_netlist:
+        name, instances, aliases = read_netlist(partition_netlist)
+        if name != PARTITION:
+            fail(f"{partition_netlist} holds {name}, not {PARTITION}")
+        segments, _ = trace_chains(instances, aliases, CHAINS[PARTITION])
+    top, instances, aliases = read_netlist(netlist)
+    if top not in CHAINS:
+        fail(f"no chain count for {top}")
+    chains, flops = trace_chains(instances, aliases, CHAINS[top], segments)
     for chain, (length, inverted) in enumerate(chains):
         print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}")
     print(f"scan flops {flops}, all on chains")
+
     cells = write_cells(out_dir)
-    bench = write_bench(out_dir, chains)
+    bench = write_bench(out_dir, top, chains)
     for model in MODELS:
         if not os.path.exists(model):
             fail(f"no {model}")
+    netlists = [netlist] + ([partition_netlist] if partition_netlist else [])
     with open(f"{out_dir}/files.f", "w") as files:
-        files.write("\n".join(os.path.abspath(path) for path in MODELS + [cells, netlist, bench]) + "\n")
+        files.write("\n".join(os.path.abspath(path) for path in MODELS + [cells] + netlists + [bench]) + "\n")
 
 
 main()
