@@ -115,6 +115,20 @@ part-scan-shift:
 	  status=$$?; grep -h "SCAN SHIFT\|^chain" $(PART_SHIFT)/sim.log; \
 	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(PART_SHIFT)/sim.log
 
+# WHOLE-BLOCK SCAN SHIFT
+# All twenty chains of the top's final netlist, each partition's four through its own final netlist.
+BLOCK_SHIFT = $(BUILD)/scan_shift
+BLOCK_SHIFT_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
+.PHONY: scan-shift
+scan-shift:
+	rm -rf $(BLOCK_SHIFT)
+	mkdir -p $(BLOCK_SHIFT)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py $(BLOCK_SHIFT_NETLIST) $(BLOCK_SHIFT) $(PART_SHIFT_NETLIST)
+	$(POPPY) sim -f $(BLOCK_SHIFT)/files.f --top scan_shift_tb -nospecify --seed 1 > $(BLOCK_SHIFT)/sim.log 2>&1; \
+	  status=$$?; grep -h "SCAN SHIFT\|^chain" $(BLOCK_SHIFT)/sim.log; \
+	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(BLOCK_SHIFT)/sim.log
+
 # CONGESTION
 # The router's trial route of the globally placed design, which changes nothing in the run.
 .PHONY: part-congestion
