@@ -185,7 +185,8 @@ foreach edge $inner_edges {
 # The partitions' registers sit their own insertion delay behind their pins, so the side that arrives
 # early is delayed by a chain of buffers at its root: the stripe's tree below the clock port, or the
 # partition branch below its root buffer. Buffers are added until the slow corner changes sign, and the
-# last one is kept only if it leaves the worse corner closer.
+# last one is kept only if it leaves the slow corner closer to CLOCK_ROUTE_DRIFT_PS, which routing later
+# adds to the stripe's tree against the partitions' pins at SS.
 set delay_master [$database findMaster BUFx4_ASAP7_75t_L]
 
 proc balance_gap {} {
@@ -215,10 +216,10 @@ while {$added < 16} {
   incr added
   estimate_parasitics -placement
   set new_gaps [balance_gap]
+  utl::info FLW 99 [format "Delay buffer %d: partitions %+.1f ps slow, %+.1f ps fast from the stripe" $added {*}$new_gaps]
   if {([lindex $new_gaps 0] > 0) != $late_partitions} {
-    set before [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-    set after [tcl::mathfunc::max {*}[lmap gap $new_gaps {expr {abs($gap)}}]]
-    if {$after > $before} {
+    set drift $::env(CLOCK_ROUTE_DRIFT_PS)
+    if {abs([lindex $new_gaps 0] - $drift) > abs([lindex $gaps 0] - $drift)} {
       set input [[$buffer findITerm A] getNet]
       pull_up $buffer
       if {$late_partitions} {

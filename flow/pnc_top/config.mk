@@ -96,6 +96,9 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/clock_built.tcl
 export TOP_SDC = $(SDC_FILE)
+# Routing made the stripe's registers 15 to 18 ps later against the partitions' pins at SS than the
+# placement estimate on which the tree is balanced, and some 8 ps at FF.
+export CLOCK_ROUTE_DRIFT_PS = 15
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
