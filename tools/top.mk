@@ -175,3 +175,119 @@ top-drop:
 	RESULTS=$(TOP_RESULTS) REPORTS=$(TOP_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(TOP_ABSTRACT) BUMP_PAD=16 \
 	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/drop.tcl > $(TOP_REPORTS)/drop.log 2>&1
 	grep -E 'Net  |Worstcase IR drop|Percentage drop' $(TOP_REPORTS)/drop.log
+
+# FLAT TIMING
+# Both levels' final netlists and sign-off SPEFs, each partition copy's read with -path, one laypnr
+# session for each mode and corner. scripts/flat_timing_summary.py fails on a negative slack or a
+# missing session. FLAT_SDC_func and FLAT_SDC_shift may name other constraints, to see the check fail.
+TOP_SIGNOFF ?= $(BUILD)/signoff-top/full
+PART_SIGNOFF ?= $(BUILD)/signoff-part/full2
+FLAT_OUT ?= $(BUILD)/signoff-top/flat_timing
+FLAT_SDC_func ?= constraints/pnc_top.sdc
+FLAT_SDC_shift ?= constraints/pnc_top_shift.sdc
+
+.PHONY: top-flat-timing
+top-flat-timing:
+	rm -rf $(FLAT_OUT)
+	mkdir -p $(FLAT_OUT)
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner OUT=$(FLAT_OUT) \
+	      SDC=$$(if [ $$mode = func ]; then echo $(FLAT_SDC_func); else echo $(FLAT_SDC_shift); fi) \
+	      TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v PART_NETLIST=$(PART_SIGNOFF)/layout/final.v \
+	      TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef PART_SPEF=$(PART_SIGNOFF)/parasitics/$$corner.spef \
+	      $(LAYPNR) -threads $(TOP_CORES) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(FLAT_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/flat_timing_summary.py $(FLAT_OUT)
+
+# HAND-OFF VIEWS
+# Both levels into build/views: GDS, LEF, Liberty per corner, netlist, SPEF per corner from sign-off and
+# SDC by mode. The partition's LEF and Liberty are the ones that the top was built and signed off with,
+# written as the partition's own views are, one laypnr session a corner. The top's come the same way,
+# from its final database and its sign-off SPEF, with constraints that drop set_driving_cell.
+VIEWS = $(BUILD)/views
+PART_VIEW_RESULTS ?= $(BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base
+CORNER_TAGS = slow:SS typical:TT fast:FF
+
+.PHONY: views
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/pnc_part $(VIEWS)/pnc_top
+	cp $(TOP_ABSTRACT)/pnc_part.gds $(TOP_ABSTRACT)/pnc_part.lef $(TOP_ABSTRACT)/pnc_part.v $(VIEWS)/pnc_part/
+	for pair in $(CORNER_TAGS); do corner=$${pair%%:*}; tag=$${pair##*:}; \
+	  cp $(TOP_ABSTRACT)/pnc_part_$$corner.lib $(VIEWS)/pnc_part/ || exit 1; \
+	  cp $(PART_SIGNOFF)/parasitics/$$tag.spef $(VIEWS)/pnc_part/pnc_part_$$corner.spef || exit 1; \
+	done
+	cp constraints/pnc_part.sdc $(VIEWS)/pnc_part/pnc_part_func.sdc
+	cp constraints/pnc_part_shift.sdc $(VIEWS)/pnc_part/pnc_part_shift.sdc
+	grep -v '^set_driving_cell' constraints/pnc_top.sdc > $(VIEWS)/pnc_top/pnc_top_views.sdc
+	for pair in $(CORNER_TAGS); do corner=$${pair%%:*}; tag=$${pair##*:}; \
+	  cp $(TOP_SIGNOFF)/parasitics/$$tag.spef $(VIEWS)/pnc_top/pnc_top_$$corner.spef || exit 1; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner OUT=$(VIEWS)/pnc_top RESULTS=$(TOP_RESULTS) \
+	    PART_VIEWS=$(TOP_ABSTRACT) VIEW_SDC=$(VIEWS)/pnc_top/pnc_top_views.sdc \
+	    SPEF=$(VIEWS)/pnc_top/pnc_top_$$corner.spef \
+	    $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/views.tcl > $(VIEWS)/pnc_top/$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS)/pnc_top/$$corner.log; exit 1; }; \
+	  test -s $(VIEWS)/pnc_top/pnc_top_$$corner.lib || exit 1; \
+	done
+	rm $(VIEWS)/pnc_top/pnc_top_views.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/pnc_top/pnc_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/pnc_top/pnc_top.v
+	cp constraints/pnc_top.sdc $(VIEWS)/pnc_top/pnc_top_func.sdc
+	cp constraints/pnc_top_shift.sdc $(VIEWS)/pnc_top/pnc_top_shift.sdc
+	test -s $(VIEWS)/pnc_top/pnc_top.lef
+	ls $(VIEWS)/pnc_part $(VIEWS)/pnc_top
+
+# PORT SKEW ACROSS LEVELS
+# Clock arrival at the port registers of the stripe and of each partition copy, flat as above, one
+# laypnr session a corner; fails where any lies more than SKEW_LIMIT_PS from the mean of all registers.
+SKEW_OUT ?= $(BUILD)/signoff-top/port_skew
+SKEW_LIMIT_PS ?= 30
+SKEW_SDC ?= constraints/pnc_top.sdc
+
+.PHONY: top-port-skew
+top-port-skew:
+	rm -rf $(SKEW_OUT)
+	mkdir -p $(SKEW_OUT)
+	for corner in SS TT FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner LIMIT_PS=$(SKEW_LIMIT_PS) OUT=$(SKEW_OUT) SDC=$(SKEW_SDC) \
+	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v PART_NETLIST=$(PART_SIGNOFF)/layout/final.v \
+	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef PART_SPEF=$(PART_SIGNOFF)/parasitics/$$corner.spef \
+	    $(LAYPNR) -threads $(TOP_CORES) -exit scripts/port_skew.tcl > $(SKEW_OUT)/$$corner.log 2>&1 \
+	    || { tail -3 $(SKEW_OUT)/$$corner.log; exit 1; }; \
+	  grep -v '^misses' $(SKEW_OUT)/port_skew_$$corner.rpt; \
+	done
+
+# FLAT DROP
+# Both levels' sign-off drops added per cell at 1.25 times the workload's power, with a PNG a rail.
+# IR_TOP_TABLES may name other voltage tables of the top, to see the check fail.
+IR_OUT ?= $(BUILD)/signoff-top/ir_map
+IR_TOP_TABLES ?=
+
+.PHONY: top-ir-map
+top-ir-map:
+	rm -rf $(IR_OUT)
+	python3 scripts/ir_map.py --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) --config signoff/pnc_top.toml \
+	  $(if $(IR_TOP_TABLES),--top-ir $(IR_TOP_TABLES)) --out $(IR_OUT)
+
+# PEAK POWER
+# The workload's power by partition, top and macro, from both levels' sign-off. POWER_INSTANCES may name
+# another instance table of the top, to see the check fail.
+POWER_OUT ?= $(BUILD)/signoff-top/power_breakdown.rpt
+POWER_INSTANCES ?=
+
+.PHONY: top-power
+top-power:
+	python3 scripts/power_breakdown.py --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) \
+	  --top-limits signoff/pnc_top.limits.toml --part-limits signoff/pnc_part.limits.toml \
+	  $(if $(POWER_INSTANCES),--instances $(POWER_INSTANCES)) --out $(POWER_OUT)
+
+# LAYOUT PICTURE
+# KLayout draws the merged GDS, M1 to M7, 600 pixels tall, for the README.
+.PHONY: top-layout-picture
+top-layout-picture:
+	GDS=$(TOP_RESULTS)/6_final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp IMAGE=doc/layout.png HEIGHT=600 \
+	  klayout -zz -r flow/pnc_top/picture.py
+	test -s doc/layout.png
