@@ -57,6 +57,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the stripe's scan flops are swapped in after the floorplan and its four chains stitched by location after global placement, with the pclk registers last"
 
+# CROSSINGS
+# Both resets release through two-stage synchronizers. In test mode each synchronizer's output mux passes
+# the pin straight on, and synthesis builds that mux with a consensus term (pin and second stage), so the
+# pin stays in the cone of every reset in function too, where the term changes nothing: the second stage
+# is low whenever the pin is.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+modes = ["func"]
+reason = "the core reset's synchronizer, which asserts at once and releases on the second clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stage1", "u_reset.u_apb_sync.stage2"]
+modes = ["func"]
+reason = "the APB reset's synchronizer, which asserts at once and releases on the second pclk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "the test-mode bypass of each reset synchronizer, whose consensus term holds the pin in every reset's cone; with test_mode low the synchronized reset alone decides"
+
+# Configuration requests and acknowledges cross as levels through two-stage synchronizers. The hold
+# register is copied into the active set, and the status snapshot into the APB counters, only once the
+# handshake's synchronized level has arrived, so both stay still while they are sampled.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge", "u_config.fetch", "u_status.request", "u_status.acknowledge"]
+reason = "configuration and status handshakes, each a level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.hold"]
+to = ["u_config.active"]
+reason = "the hold register is copied into the active set only after the synchronized request arrives, and stays still until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot"]
+to = ["u_status.counters"]
+reason = "the status snapshot is copied into the APB counters only after the synchronized acknowledge arrives, and stays still until the next request"
+
 # APB PORTS
 # The interface specification ignores the byte offset of every address and never stretches a transfer.
 [[allow]]
