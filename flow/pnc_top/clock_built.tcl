@@ -288,7 +288,8 @@ foreach iterm [$mux getITerms] {
 # RESET REMOVAL IN SHIFT
 # In shift both resets are timed against clk, and their short paths from the pins reached the
 # synchronizers' reset pins a few ps inside the removal window. The flow repairs the functional
-# constraints alone, where resets have no hold check, so each pin's buffer gets two more behind it.
+# constraints alone, where resets have no hold check, so each pin's buffer gets four more behind it.
+# Two left rst_n 30 ps short at SS.
 set reset_master [$database findMaster BUFx2_ASAP7_75t_L]
 foreach port {rst_n presetn} {
   set net [[$block findBTerm $port] getNet]
@@ -296,7 +297,7 @@ foreach port {rst_n presetn} {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  for {set stage 0} {$stage < 2} {incr stage} {
+  for {set stage 0} {$stage < 4} {incr stage} {
     set buffer [push_down $net $reset_master reset_delay_${port}_$stage NULL]
     $buffer setDoNotTouch 1
     set net [[$buffer findITerm Y] getNet]
