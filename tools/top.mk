@@ -123,19 +123,29 @@ top-global-place: $(TOP_NETLIST) $(TOP_VIEWS)
 top-place: $(TOP_NETLIST) $(TOP_VIEWS)
 	$(TOP_FLOW_FROM) place
 
+# After the tree stage, hold is repaired once more under the shift constraints in a session of its own
+# (flow/pnc_top/shift_hold.tcl), which writes 4_cts.odb back. A stamp keeps it from running twice.
+TOP_SHIFT_STAMP = $(TOP_RESULTS)/4_shift_hold.done
+
 top-cts: $(TOP_NETLIST) $(TOP_VIEWS)
 	$(TOP_FLOW_FROM) cts
+	if [ ! -e $(TOP_SHIFT_STAMP) ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_SHIFT_STAMP) ]; then \
+	  $(TOP_FLOW_FROM) run RUN_SCRIPT=$(ROOT)/flow/pnc_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	    SHIFT_SDC=$(ROOT)/constraints/pnc_top_shift.sdc; \
+	  grep -q 'FLW-0110' $(TOP_LOGS)/4_2_shift_hold.log && touch $(TOP_SHIFT_STAMP); \
+	fi
+	test -e $(TOP_SHIFT_STAMP)
 
 # Judge the global route (overflow, slack) before detailed routing.
-top-global-route: $(TOP_NETLIST) $(TOP_VIEWS)
+top-global-route: top-cts
 	$(TOP_FLOW_FROM) $(TOP_RESULTS)/5_1_grt.odb
 
-top-route: $(TOP_NETLIST) $(TOP_VIEWS)
+top-route: top-cts
 	$(TOP_FLOW_FROM) route
 
 # Fill, the final report with a SPEF per corner, and the GDS with the partition's merged in
 # (TOP_PART_GDS), as the flow's KLayout merge does it.
-top-final: $(TOP_NETLIST) $(TOP_VIEWS)
+top-final: top-cts
 	$(TOP_FLOW_FROM) finish
 
 # FLOORPLAN CHECK
