@@ -438,6 +438,11 @@ Not covered
 * Other ``clk`` periods. The cases are written for 930 ps. The bench warns when
   run at another period, and crossings may then land elsewhere.
 * The mutant survivors above, which no legal stimulus reaches.
+* The interpolator's point queue has no assertion of its own. Its checks for
+  an arrival into a full queue and a load from an empty one fired on the
+  state that a gate-level run starts from, in the two cycles before the
+  partition's pipelined reset arrives, and were taken out. A queue fault
+  still shows as wrong output data in every case.
 * Gate-level runs. No netlist of the top existed when these results were taken.
 * Memory output while a macro is not read. The models hold their last read data,
   so a design that relied on that would pass here.

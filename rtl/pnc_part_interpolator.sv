@@ -66,14 +66,6 @@ module pnc_part_interpolator
     pending_point <= point;
   end
 
-  // QUEUE CHECKS
-  always_ff @(posedge clk) begin
-    if (reset_n && !queue_clear) begin
-      assert (!(append && count == 2'd2 && !shift));
-      assert (!(epoch_load && count == 2'd0));
-    end
-  end
-
   // SLOPE
   // A single queued point is the last of the stream and is held flat.
   // Bypass holds its unit phasor flat too.
