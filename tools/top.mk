@@ -136,17 +136,21 @@ top-cts: $(TOP_NETLIST) $(TOP_VIEWS)
 	fi
 	test -e $(TOP_SHIFT_STAMP)
 
+# The stages after the tree hold the copied netlist, since a flow call without it redoes every stage
+# and would drop the shift hold repair.
+TOP_FLOW_ON = $(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
 # Judge the global route (overflow, slack) before detailed routing.
 top-global-route: top-cts
-	$(TOP_FLOW_FROM) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW_ON) $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: top-cts
-	$(TOP_FLOW_FROM) route
+	$(TOP_FLOW_ON) route
 
 # Fill, the final report with a SPEF per corner, and the GDS with the partition's merged in
 # (TOP_PART_GDS), as the flow's KLayout merge does it.
 top-final: top-cts
-	$(TOP_FLOW_FROM) finish
+	$(TOP_FLOW_ON) finish
 
 # FLOORPLAN CHECK
 # TOP_CHECK_CONFIG may name a broken configuration, to see the check fail.
