@@ -3,13 +3,15 @@ design = "designs/pnc_top.json"
 
 # The partition's views are written from its routed database, copied into the top's run with its GDS.
 # Its GDS is named where its own sign-off judged it.
+# A trial run of the flow is judged with -D run=NAME.
 [vars]
-views = "build/flow/pnc_top/main/abstract"
+run = "main"
+views = "build/flow/pnc_top/$run/abstract"
 
 [files]
-synth = "build/flow/pnc_top/main/synth/pnc_top.v"
-def = "build/flow/pnc_top/main/results/asap7/pnc_top/base/6_final.def"
-gds = "build/flow/pnc_top/main/results/asap7/pnc_top/base/6_final.gds"
+synth = "build/flow/pnc_top/$run/synth/pnc_top.v"
+def = "build/flow/pnc_top/$run/results/asap7/pnc_top/base/6_final.def"
+gds = "build/flow/pnc_top/$run/results/asap7/pnc_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

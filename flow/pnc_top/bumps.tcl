@@ -12,8 +12,11 @@ foreach obstruction [$block getObstructions] {
 }
 
 # BUMP PADS
-# Column c and row r count from the south-west bump. Each pad is a 16 um square of M9 on its rail, with
-# V8 arrays down to every M8 strap of that rail that lies wholly under it.
+# Column c and row r count from the south-west bump. Each pad is a 16 um square on its rail, drawn as
+# five M9 strips 2 um wide and 1 um apart, since M9 may be 2 um wide at most (M9.W.5, seen by the deck
+# on the solid pads). Each strip has a V8 array down to every M8 strap of that rail that lies wholly
+# under the pad. The strips stand 3 um apart from the pad's centre, so the centre and the points 6 um
+# out, which sign-off takes as the bump's contact, lie on metal.
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set pitch $::env(BUMP_PITCH)
@@ -36,7 +39,8 @@ foreach via [$block getVias] {
 if {$strap_via eq ""} {
   utl::error FLW 50 "The grid has no M8 to M9 via to copy under the pads."
 }
-set via_step [ord::microns_to_dbu [expr {2 * $::env(GRID_M9_WIDTH)}]]
+set strip_half [ord::microns_to_dbu [expr {$::env(GRID_M9_WIDTH) / 2.0}]]
+set strip_offsets [lmap offset {-6.0 -3.0 0.0 3.0 6.0} {ord::microns_to_dbu $offset}]
 
 set bumps {}
 for {set column 0} {$column < $::env(BUMP_COLUMNS)} {incr column} {
@@ -46,7 +50,10 @@ for {set column 0} {$column < $::env(BUMP_COLUMNS)} {incr column} {
     set x [ord::microns_to_dbu [expr {$first_x + $column * $pitch}]]
     set y [ord::microns_to_dbu [expr {$first_y + $row * $pitch}]]
     set wire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $wire $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
+    foreach offset $strip_offsets {
+      odb::dbSBox_create $wire $m9 [expr {$x + $offset - $strip_half}] [expr {$y - $half}] \
+        [expr {$x + $offset + $strip_half}] [expr {$y + $half}] STRIPE
+    }
 
     set straps 0
     foreach strap_wire [$net getSWires] {
@@ -58,8 +65,8 @@ for {set column 0} {$column < $::env(BUMP_COLUMNS)} {incr column} {
           continue
         }
         set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-        for {set via_x [expr {$x - $half + $via_step}]} {$via_x <= $x + $half - $via_step} {incr via_x $via_step} {
-          odb::dbSBox_create $wire $strap_via $via_x $centre STRIPE
+        foreach offset $strip_offsets {
+          odb::dbSBox_create $wire $strap_via [expr {$x + $offset}] $centre STRIPE
         }
         incr straps
       }
@@ -70,6 +77,54 @@ for {set column 0} {$column < $::env(BUMP_COLUMNS)} {incr column} {
     lappend bumps [list $column $row $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $straps]
   }
 }
+
+# COLUMN STRAPS
+# Between two pads of a bump column the pad's strips run on towards the next pad, VDD's at -6, 0 and
+# 6 um and VSS's at -3 and 3 um, each from its own pad to 1 um short of the other, with V8 arrays to
+# every M8 strap of its rail beneath. Without them the column carried no M9 between its pads, and the
+# register files, which stand in the middle column halfway between two pads, read 12.3 mV of VDD drop.
+proc strap_vias {wire net m8 strap_via x from to} {
+  foreach strap_wire [$net getSWires] {
+    foreach box [$strap_wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box yMin] < $from || [$box yMax] > $to} {
+        continue
+      }
+      odb::dbSBox_create $wire $strap_via $x [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+    }
+  }
+}
+
+set gap [ord::microns_to_dbu 1.0]
+set offsets_by_net [dict create \
+  VDD [lmap offset {-6.0 0.0 6.0} {ord::microns_to_dbu $offset}] \
+  VSS [lmap offset {-3.0 3.0} {ord::microns_to_dbu $offset}]]
+set column_straps 0
+for {set column 0} {$column < $::env(BUMP_COLUMNS)} {incr column} {
+  set x [ord::microns_to_dbu [expr {$first_x + $column * $pitch}]]
+  for {set row 0} {$row < $::env(BUMP_ROWS) - 1} {incr row} {
+    set lower_y [ord::microns_to_dbu [expr {$first_y + $row * $pitch}]]
+    set upper_y [ord::microns_to_dbu [expr {$first_y + ($row + 1) * $pitch}]]
+    set lower_net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set wire [odb::dbSWire_create $net ROUTED]
+      if {$net_name eq $lower_net} {
+        set from [expr {$lower_y + $half}]
+        set to [expr {$upper_y - $half - $gap}]
+      } else {
+        set from [expr {$lower_y + $half + $gap}]
+        set to [expr {$upper_y - $half}]
+      }
+      foreach offset [dict get $offsets_by_net $net_name] {
+        odb::dbSBox_create $wire $m9 [expr {$x + $offset - $strip_half}] $from \
+          [expr {$x + $offset + $strip_half}] $to STRIPE
+        strap_vias $wire $net $m8 $strap_via [expr {$x + $offset}] $from $to
+        incr column_straps
+      }
+    }
+  }
+}
+utl::info FLW 53 "Column straps drawn between pads: $column_straps"
 
 set plan [open $::env(REPORTS_DIR)/bumps.txt w]
 puts $plan "column row net x_um y_um m8_straps"

@@ -44,7 +44,7 @@ export GRID_M5_PITCH = 4.32
 export GRID_M5_WIDTH = 0.12
 export GRID_M5_OFFSET = 0.6
 export GRID_M6_PITCH = 4.32
-export GRID_M6_WIDTH = 0.288
+export GRID_M6_WIDTH = 0.544
 export GRID_M6_OFFSET = 1.08
 
 # M7 is held to 0.544 um by the kit's width table, so the drop is met by pitch: at 8.64 um the
