@@ -24,3 +24,9 @@ pnc_part_grid_m6,2026-12-25,a163b22,pnc_part,final report,22.1,0.0,9.2,0,0,,
 pnc_part_grid_m5,2026-12-25,a163b22,pnc_part,final report,16.1,0.0,9.1,2,0,,
 pnc_part_main,2026-12-25,a163b22,pnc_part,global route,0.9,0.0,10.0,1,,,24217
 pnc_part_main,2026-12-25,a163b22,pnc_part,final report,13.1,0.0,6.7,1,0,6539,24217
+pnc_top_route_first,2026-12-25,9aac73b,pnc_top,global route,63.7,0.0,10.1,1,,,29986
+pnc_top_route_first,2026-12-25,9aac73b,pnc_top,final report,98.6,0.0,9.6,1,0,,69898
+pnc_top_shift,2026-12-25,9aac73b,pnc_top,final report,117.2,0.0,9.4,1,0,,70122
+pnc_top_main,2026-12-25,9aac73b,pnc_top,clock tree,41.9,0.0,10.0,,,,23043
+pnc_top_main,2026-12-25,9aac73b,pnc_top,global route,43.9,0.0,10.0,5,,,25357
+pnc_top_main,2026-12-25,9aac73b,pnc_top,final report,59.7,0.0,9.6,5,0,2697,70380

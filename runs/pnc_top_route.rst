@@ -1,0 +1,479 @@
+Top routing and first whole sign-off
+====================================
+
+The top of commit 9aac73b's RTL was taken from the placed database through
+scan stitching, the clock tree, routing, fill and the GDS merge, with the four
+partitions as the routed partition of the same RTL, and the whole sign-off was
+run on it five times. Timing is at SS 0.63 V 100 C for setup and FF for hold,
+930 ps, 5% OCV and 30 ps of setup uncertainty, as in the placement record.
+
+The partition came from its own run folder (``build/flow/pnc_part/main``), the
+one that its sign-off passed. We copied its database, SPEF, GDS and netlist into
+the top's run and wrote its views there, one session a corner, with its clock
+tree and extraction. Its mean insertion delay from the clock pin is 175.2 ps at
+SS, 132.1 ps at TT and 108.1 ps at FF.
+
+* The written LEF blocks M1 to M6 over the whole partition and 23 nm past its
+  south edge, which covered the M3 pins there. Global routing stopped with no
+  access point on 832 pins (DRT-0073). The blockages are now cut back to the
+  edge, and on M3 to 0.1 um above it.
+* The partition's pins stand at its south-west corner, so all four clock pins
+  lie at x = 5.04 um.
+
+Scan
+----
+
+The stripe's 3,160 scan flops are cut into four bands of equal count from south
+to north. Each chain runs east through the south half of its band and back west
+through the north half, then through the band's pclk registers. No chain ends on
+a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - pclk flops
+     - Hops (um)
+     - Last flop
+   * - 16
+     - 790
+     - 130
+     - 1,164
+     - ``u_status.counters[13]``
+   * - 17
+     - 790
+     - 237
+     - 1,235
+     - ``u_status.counters[30]``
+   * - 18
+     - 790
+     - 241
+     - 1,241
+     - ``u_status.acknowledge``
+   * - 19
+     - 790
+     - 210
+     - 1,134
+     - ``u_apb.prdata[27]``
+
+scan_en gets its own tree of SLVT buffers: a trunk, 16 branches and 165 leaves
+of at most 32 enables, the 53 clock gates on leaves of their own, and a buffer
+in the channel in front of each partition pin (the outer two fed from the
+stripe's edge). The unread ``scan_in[19:16]`` got port buffers, which repair
+took out again until they were marked to be kept.
+
+Clock tree
+----------
+
+The tree is built in four parts.
+
+* The tree builder stopped at the test clock mux and left the 818 APB
+  registers without a tree, at 2.9 ns of clock slew. Their tree is built first,
+  from the mux output and the 35 gated nets below it.
+* The stripe's 2,346 registers on clk get the tree builder's tree, with BUFx12
+  and BUFx12f, clock wire priced on M5 and a slew aim of 36 ps.
+* The register files' four clock pins are taken off the clock net before the
+  tree and get a buffer each, fed beside the nearest leaf buffer. One buffer
+  for both pins of a register file gave 73 ps of slew.
+* A root buffer at the clock port feeds an edge buffer for each partition under
+  the west corridor and a buffer in the channel in front of each partition. The
+  outer nets climb over the inner partitions on M7. The inner branches take
+  BUFx2 edge buffers and one BUFx2 more, which puts all four pins within 5 ps.
+
+A chain of BUFx4 at the root of the stripe's tree then balances the stripe
+against the partitions' registers, which sit their insertion delay behind their
+pins. Before the chain the partitions were 113 ps late at SS and 75 ps at FF.
+Each buffer moves them about 24 ps at SS and 14 ps at FF. Routing made the
+stripe 15 to 18 ps later at SS than the placement estimate, so the chain stops
+at the count that leaves the partitions closest to 15 ps late (four buffers).
+
+In shift the APB registers take clk through the mux, whose clk input the tree
+builder had hung on a leaf. They were clocked 130 ps after the stripe's mean,
+and 501 inputs and scan hops into them missed hold in sign-off. The mux input
+now hangs below the stripe tree's root.
+
+Arrival of the final layout's clock, midway between early and late (ps), from
+the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Stripe mean
+     - Stripe spread
+     - Stripe port registers off mean
+     - Partition pins
+     - Partition registers against stripe mean
+     - Worst clock slew
+   * - SS
+     - 284.8
+     - 30.4
+     - 15.6
+     - 106.0 to 115.8
+     - -3.6 to +6.1
+     - 32.9
+   * - FF
+     - 166.0
+     - 21.6
+     - 11.9
+     - 65.9 to 68.2
+     - +8.0 to +10.3
+     - 32.9
+
+Routing
+-------
+
+Signals run on M2 to M7, M8 and M9 carry the mesh alone. Global routing with
+M2 held back 40%, M3 30% and M4 to M7 20% reads::
+
+    M2              246262         25251           10.25%             1 /  0 /  2
+    M6              183760         28836           15.69%             1 /  0 /  3
+    Total          2349450        275359           11.72%             2 /  0 /  5
+    Tightest area (61.6, 209.8) (63.8, 212.0) um: 104% of what detailed routing can fill
+
+The five edges over lie beside the register files. Setup at global route was
++43.9 ps, so we routed on. Detailed routing left no violation, and the router's
+antenna check found nothing (ASAP7 has no antenna rules).
+
+* At the first global route laypnr's repair put 4,395 buffers on 4,167 nets
+  into or over the partitions, against crosstalk, which no limit asks for. With
+  that repair off it added 2.
+* Hold repair after the tree, under the shift constraints in a session of its
+  own, found 311 endpoints, worst -71.3 ps, and left 452 buffers, which are kept
+  through the later repairs. A flow call without the held netlist redid every
+  stage and lost them once (run ``full3``).
+
+Power grid
+----------
+
+The first whole sign-off read 2.41% of VDD drop at 1.0 times power, against the
+top's 1.7%, worst at a register file. Each register file draws about 6.5 mW in
+sign-off (its Liberty's internal power and the stated 0.6 mW), through M4
+rails 6 um long that the stripe's M5, every 4.32 um, crossed once or twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - Placement grid
+     - 2.41%
+     - 2.69%
+   * - Register file M5 every 1.08 um
+     - 1.83%
+     - 2.02%
+   * - and its own M6 every 2.16 um, stripe M6 at 0.544 um
+     - 1.76%
+     - 1.92%
+   * - and M9 straps between the pads of each bump column
+     - under 1.7%
+     - 1.73%
+   * - and register file M6 every 1.08 um
+     - 1.39%
+     - 1.66%
+
+* The register files stand in the middle bump column, halfway between two
+  pads, where the column had no M9. The pads' strips now run on between the
+  pads, VDD's at -6, 0 and 6 um from the column's centre and VSS's at -3 and
+  3 um, each to 1 um short of the other rail's pad.
+* The deck allows M9 2 um wide at most (M9.W.5, 14 markers on the solid
+  16 um pads). Each pad is now five 2 um strips 1 um apart, and the centre and
+  the points 6 um out, which sign-off takes as the bump's contact, lie on them.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Instances
+   * - detailed placement
+     - +97.7
+     - 0
+     - -7.0
+     -
+   * - clock tree, repaired
+     - +41.9
+     - 0
+     - +10.0
+     - 23,043
+   * - global route, repaired
+     - +43.9
+     - 0
+     - +10.0
+     - 25,357
+   * - final report
+     - +59.7
+     - 0
+     - +9.6
+     - 70,380
+
+The final instances include fill. Setup at FF is +296.4 ps and hold at SS
++25.1 ps. Runs of the same settings moved the final setup between +51 and
++117 ps as the grid changed, so it is taken as +50 ps or more.
+
+Sign-off
+--------
+
+``signoff run signoff/pnc_top.toml -j 6 --record --out build/signoff-top/full5``
+on the final layout took 21 minutes, the deck 17 of them::
+
+    PASS  slack        45 of 45 items passed, 190 s
+    PASS  ir           2 of 2 items passed, 437 s
+    FAIL  drc          3 of 4 items passed, 1254 s
+            fail rule/M4.W.3: 1256 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL pnc_top (not signed off): 28 passed; failed: drc
+
+Setup slack is +64.1 ps at SS in function, hold +8.9 ps at FF in both modes,
+the drop 1.39% (VDD) and 1.66% (VSS), power 226.1 mW, and the stripe's cells
+cover 2,697 um2 in 18,830 placed cells. The levels check found the
+partition's own passing run on the same GDS.
+
+Every one of the 1,256 markers lies on the partition's own M4 to M5 grid vias
+(``VIA_via4_5_216_96``, whose M4 enclosure is 0.096 um tall, four times the
+least width) in ``u_part1`` to ``u_part3``. The partition's sign-off ran the
+deck on 36 of its 126 windows and met none of them. The fix belongs to the
+partition's grid, and the row stands in the pending list.
+
+What each run found, and what followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Fix
+     - Last run
+   * - structure
+     - ``pready`` constant, ``paddr[1:0]`` unread
+     - listed, as the interface specification gives them
+     - pass
+   * - crossings
+     - 1,408 unlisted
+     - synchronizers, two qualified sets, both resets and the reset bypass listed
+     - pass, 8 of 8
+   * - electrical
+     - ``scan_in[19:16]`` without buffers
+     - chain port buffers kept through repair
+     - pass
+   * - slack, shift
+     - hold -215 ps (501 endpoints), removal -123 ps
+     - mux input below the root, shift hold repair, four buffers behind each reset pin
+     - pass, 45 of 45
+   * - timing, function
+     - clk timed the APB clock gates' enables after the tree (flat setup -4,174 ps)
+     - clk stopped at the mux's output, found past the buffers on pclk
+     - pass
+   * - ir
+     - 2.41% VDD, 2.69% VSS
+     - register file and bump column straps
+     - pass, 1.39% and 1.66%
+   * - drc
+     - M9.W.5 on the pads, M4.W.3 (1,256) inside the partitions
+     - pads as strips
+     - M4.W.3 (1,256), in the partitions' grid vias
+   * - gatesim
+     - an interpolator assertion from the all-ones start
+     - the assertion left the RTL (not ours)
+     - pass
+
+Flat timing
+-----------
+
+``make top-flat-timing`` reads both levels' final netlists, the top's sign-off
+SPEF and the partition's, once for each copy with ``-path``, and each mode at
+each corner in its own laypnr session (about 3 s each). The partitions are timed
+through their own cells and tree here, not their models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Across a partition pin, setup (ps)
+     - Across a partition pin, hold (ps)
+   * - func
+     - SS
+     - +37.7
+     - +21.2
+     - +119.0
+     - +54.8
+   * - func
+     - TT
+     - +255.5
+     - +13.0
+     - +255.5
+     - +32.9
+   * - func
+     - FF
+     - +310.5
+     - +7.0
+     - +310.5
+     - +22.3
+   * - shift
+     - SS
+     - +5,048.5
+     - +21.2
+     - +5,303.1
+     - +43.2
+   * - shift
+     - TT
+     - +5,320.4
+     - +12.9
+     - +5,499.7
+     - +29.2
+   * - shift
+     - FF
+     - +5,470.7
+     - -0.4
+     - +5,605.1
+     - +22.9
+
+TNS is 0 everywhere but shift at FF (-0.4 ps). The check fails there, on
+``scan_out[18]``: flat, the mean arrival that the port budgets count from takes
+in the partitions' 18,000 registers and lies 6 ps later than the stripe's alone,
+so the output hold that sign-off meets at the top is 0.4 ps short. The worst
+functional setup path lies inside a partition; the worst across a partition pin
+runs from ``rst_n`` to ``u_part3``'s reset pin register (setup) and from
+``din_data[296]`` into ``u_part2`` (hold).
+
+Port skew across levels
+-----------------------
+
+``make top-port-skew`` takes the clock arrival at the port registers of the
+stripe (its stream ports and the partitions' pins) and of each copy (its own
+pins), against the mean of all 20,304 registers on clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - Stripe
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+   * - SS
+     - 288.9
+     - 282.4, 17.1
+     - 286.5, 7.3
+     - 292.0, 9.3
+     - 294.8, 12.1
+     - 285.9, 8.0
+   * - TT
+     - 217.1
+     - 207.3, 15.1
+     - 217.2, 6.1
+     - 217.6, 6.6
+     - 220.4, 9.4
+     - 216.7, 6.1
+   * - FF
+     - 176.5
+     - 164.4, 16.4
+     - 178.0, 8.2
+     - 175.6, 7.9
+     - 178.3, 8.5
+     - 177.7, 8.0
+
+Each cell gives the place's mean insertion delay and its worst port register's
+distance from the mean (ps). All lie within 30 ps at every corner.
+
+Drop map
+--------
+
+``make top-ir-map`` adds, for every cell of a partition copy, the top's drop at
+that copy's supply pins (the worst of them) to the partition's own drop, and
+scales both to 1.25 times the workload's power. Stripe cells take the top's drop
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Worst instance
+     - Nearest bump of the rail
+   * - VDD
+     - 12.18 mV, 1.74%
+     - ``u_history.g_pair[0].g_half[1].u_memory.u_macro`` at (82.96, 207.26)
+     - (73.44, 182.36), 26.7 um away
+   * - VSS
+     - 14.49 mV, 2.07%
+     - ``u_history.g_pair[0].g_half[0].u_memory.u_macro`` at (63.52, 206.50)
+     - (73.44, 232.36), 27.7 um away
+
+Both lie under the 3% of the requirements. At the partitions' pins the top
+reads 6.1 to 7.5 mV (VDD) and 8.7 to 9.6 mV (VSS) at 1.25 times power, and the
+partition's own drop adds at most 2.66 and 4.08 mV. The maps are
+``ir_VDD.png`` and ``ir_VSS.png`` in the output folder, a pixel for 0.5 um,
+with the rail's bumps outlined.
+
+Power
+-----
+
+``make top-power`` takes each instance's power from both levels' sign-off, from
+the workload's gate-level activity, with the fixed power that the limits add to
+each memory. Each copy counts with its own run's power, as sign-off counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Each partition copy, four times
+     - 52.09
+   * - of it, eight delay-line memories
+     - 37.14
+   * - of it, the eight slices' logic and registers
+     - 6.26
+   * - of it, repair, port and tie cells
+     - 5.26
+   * - of it, clock tree
+     - 2.50
+   * - of it, hold buffers
+     - 0.76
+   * - Stripe, register files aside
+     - 4.71
+   * - of it, clock tree
+     - 1.24
+   * - of it, both Wiener passes
+     - 1.24
+   * - Register files, two
+     - 13.04
+   * - All memories, 32 delay lines and 2 register files
+     - 161.61
+   * - Block
+     - 226.11
+
+The block adds up to the top's sign-off figure. The memories are 71% of it,
+and their power is what the kit's Liberty and the stated macro power give, so
+the figure is an estimate; the plan took 150 mW with 52 mW of memories.
+
+What was not checked
+--------------------
+
+* The flat timing check fails at shift FF (-0.4 ps, ``scan_out[18]``) and
+  stands in the pending list.
+* Every partition copy's drop on the map takes the worst of its pins' top-level
+  drop, which overstates it away from the worst pin.
+* The flat checks read the partition's sign-off output of its passing run,
+  whose RTL still held the interpolator's queue assertions. They are not
+  synthesized, and the levels check passed on the same GDS.
+* The top's netlist was not proved by our own equivalence check; sign-off's
+  equiv and rtl passed (64 of 10,984 points of rtl rest on random runs).
+* No scan shift simulation of the stripe's chains was run.
+* Partition views are written by the top from the partition's database, as
+  its own rule writes them, with the LEF's blockages cut back at the south edge.
+* The four runs before the last were stopped or superseded: ``full`` (first
+  layout, stopped at 8 minutes), ``full2``, ``full3`` (lost the shift repair)
+  and ``full4`` (drop 1.83% and 2.02%, M9.W.5 on the pads).
