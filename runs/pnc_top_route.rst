@@ -459,6 +459,42 @@ The block adds up to the top's sign-off figure. The memories are 71% of it,
 and their power is what the kit's Liberty and the stated macro power give, so
 the figure is an estimate; the plan took 150 mW with 52 mW of memories.
 
+GDS and views
+-------------
+
+The flow's KLayout merge put the partition's GDS under the top's: the top cell
+holds four instances of ``pnc_part``, two R0 and two mirrored, and the
+partition cell holds 155 kinds of cell. ``make views`` then wrote both levels'
+hand-off views into ``build/views`` in 13 s: GDS, LEF, Liberty and SPEF for
+slow, typical and fast, the netlist, and the SDC of each mode. The top's
+Liberty comes from one session a corner on its final database with the
+sign-off SPEF of that corner.
+
+Checks on bad inputs
+--------------------
+
+Each of our four checks was run once on a bad input and once with the sign-off
+folder missing, and failed both times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``top-flat-timing``
+     - ``tests/cases/flat_timing_tight_setup.sdc`` (400 ps of setup uncertainty)
+     - fail, func setup -332.3 ps at SS
+   * - ``top-port-skew``
+     - ``tests/cases/port_skew_slow_partition.sdc`` (``u_part0`` 40% slower)
+     - fail, two places over 30 ps at SS
+   * - ``top-ir-map``
+     - ``tests/cases/ir_map_deep_drop`` (one cell 60 mV down)
+     - fail, 10.71% on both rails
+   * - ``top-power``
+     - ``tests/cases/power_instances_three_partitions.tsv``
+     - fail, no power for ``u_part3`` and a sum 57 mW short
+
 What was not checked
 --------------------
 
