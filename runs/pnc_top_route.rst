@@ -15,7 +15,7 @@ SS, 132.1 ps at TT and 108.1 ps at FF.
 
 * The written LEF blocks M1 to M6 over the whole partition and 23 nm past its
   south edge, which covered the M3 pins there. Global routing stopped with no
-  access point on 832 pins (DRT-0073). The blockages are now cut back to the
+  access point on 832 pins. The blockages are now cut back to the
   edge, and on M3 to 0.1 um above it.
 * The partition's pins stand at its south-west corner, so all four clock pins
   lie at x = 5.04 um.
@@ -136,7 +136,7 @@ The five edges over lie beside the register files. Setup at global route was
 +43.9 ps, so we routed on. Detailed routing left no violation, and the router's
 antenna check found nothing (ASAP7 has no antenna rules).
 
-* At the first global route laypnr's repair put 4,395 buffers on 4,167 nets
+* At the first global route the router's repair put 4,395 buffers on 4,167 nets
   into or over the partitions, against crosstalk, which no limit asks for. With
   that repair off it added 2.
 * Hold repair after the tree, under the shift constraints in a session of its
@@ -289,7 +289,7 @@ Flat timing
 
 ``make top-flat-timing`` reads both levels' final netlists, the top's sign-off
 SPEF and the partition's, once for each copy with ``-path``, and each mode at
-each corner in its own laypnr session (about 3 s each). The partitions are timed
+each corner in its own session of the router (about 3 s each). The partitions are timed
 through their own cells and tree here, not their models.
 
 .. list-table::
