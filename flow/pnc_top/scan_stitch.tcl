@@ -179,10 +179,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr apb_count $on_apb
   }
 
-  # The RTL ties each of these scan outputs low. The tie goes, and the last flop drives the port's buffer.
+  # The RTL ties each of these scan outputs low. The tie goes, and the last flop drives the port's buffer
+  # through one more BUFx2: flat, with the partitions' registers in the mean arrival that the output
+  # budget counts from, scan_out[18] missed hold in shift at FF by 0.4 ps.
+  set out_bterm [$block findBTerm "scan_out\[$port\]"]
+  set previous [port_buffer $block $previous scan_output_delay_$port $out_bterm]
   set out_net [port_net $block "scan_out\[$port\]"]
   set driver [net_driver $out_net]
-  set out_bterm [$block findBTerm "scan_out\[$port\]"]
   if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
     $out_bterm disconnect
     set port_side [odb::dbNet_create $block scan_output_$port]
