@@ -180,10 +180,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # The RTL ties each of these scan outputs low. The tie goes, and the last flop drives the port's buffer
-  # through one more BUFx2: flat, with the partitions' registers in the mean arrival that the output
-  # budget counts from, scan_out[18] missed hold in shift at FF by 0.4 ps.
+  # through three more BUFx2. The chains end on pclk registers, clocked some 60 ps before the mean in
+  # shift, and flat, where the output budget counts from a mean that takes in the partitions' registers,
+  # scan_out[18] missed hold at FF by 0.4 ps, and by 0.5 ps with one buffer.
   set out_bterm [$block findBTerm "scan_out\[$port\]"]
-  set previous [port_buffer $block $previous scan_output_delay_$port $out_bterm]
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set previous [port_buffer $block $previous scan_output_delay_${port}_$stage $out_bterm]
+  }
   set out_net [port_net $block "scan_out\[$port\]"]
   set driver [net_driver $out_net]
   if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
