@@ -4,7 +4,7 @@ Top routing and first whole sign-off
 The top of commit 9aac73b's RTL was taken from the placed database through
 scan stitching, the clock tree, routing, fill and the GDS merge, with the four
 partitions as the routed partition of the same RTL, and the whole sign-off was
-run on it five times. Timing is at SS 0.63 V 100 C for setup and FF for hold,
+run on it seven times. Timing is at SS 0.63 V 100 C for setup and FF for hold,
 930 ps, 5% OCV and 30 ps of setup uncertainty, as in the placement record.
 
 The partition came from its own run folder (``build/flow/pnc_part/main``), the
@@ -38,30 +38,33 @@ a synchronizer's first stage.
      - Last flop
    * - 16
      - 790
-     - 130
-     - 1,164
-     - ``u_status.counters[13]``
+     - 133
+     - 1,126
+     - ``u_status.counters[15]``
    * - 17
      - 790
-     - 237
-     - 1,235
-     - ``u_status.counters[30]``
+     - 230
+     - 1,188
+     - ``u_status.counters[39]``
    * - 18
      - 790
-     - 241
-     - 1,241
+     - 243
+     - 1,269
      - ``u_status.acknowledge``
    * - 19
      - 790
-     - 210
-     - 1,134
-     - ``u_apb.prdata[27]``
+     - 212
+     - 1,144
+     - ``u_apb.prdata[31]``
 
-scan_en gets its own tree of SLVT buffers: a trunk, 16 branches and 165 leaves
+scan_en gets its own tree of SLVT buffers: a trunk, 16 branches and 162 leaves
 of at most 32 enables, the 53 clock gates on leaves of their own, and a buffer
 in the channel in front of each partition pin (the outer two fed from the
 stripe's edge). The unread ``scan_in[19:16]`` got port buffers, which repair
-took out again until they were marked to be kept.
+took out again until they were marked to be kept. Each ``scan_out`` port has
+three BUFx2 ahead of its buffer: the chains end on pclk registers, clocked
+about 60 ps before the mean in shift, and flat timing found ``scan_out[18]``
+0.4 ps short of output hold at FF without them (0.5 ps with one).
 
 Clock tree
 ----------
@@ -83,7 +86,7 @@ The tree is built in four parts.
 
 A chain of BUFx4 at the root of the stripe's tree then balances the stripe
 against the partitions' registers, which sit their insertion delay behind their
-pins. Before the chain the partitions were 113 ps late at SS and 75 ps at FF.
+pins. Before the chain the partitions were 110 ps late at SS and 72 ps at FF.
 Each buffer moves them about 24 ps at SS and 14 ps at FF. Routing made the
 stripe 15 to 18 ps later at SS than the placement estimate, so the chain stops
 at the count that leaves the partitions closest to 15 ps late (four buffers).
@@ -107,19 +110,19 @@ the flow's own extraction:
      - Partition registers against stripe mean
      - Worst clock slew
    * - SS
-     - 284.8
-     - 30.4
-     - 15.6
-     - 106.0 to 115.8
-     - -3.6 to +6.1
-     - 32.9
-   * - FF
-     - 166.0
-     - 21.6
+     - 290.9
+     - 23.0
      - 11.9
-     - 65.9 to 68.2
-     - +8.0 to +10.3
-     - 32.9
+     - 109.1 to 118.5
+     - -6.5 to +2.9
+     - 32.4
+   * - FF
+     - 169.8
+     - 19.5
+     - 11.5
+     - 67.2 to 69.3
+     - +5.5 to +7.6
+     - 32.4
 
 Routing
 -------
@@ -127,20 +130,20 @@ Routing
 Signals run on M2 to M7, M8 and M9 carry the mesh alone. Global routing with
 M2 held back 40%, M3 30% and M4 to M7 20% reads::
 
-    M2              246262         25251           10.25%             1 /  0 /  2
-    M6              183760         28836           15.69%             1 /  0 /  3
-    Total          2349450        275359           11.72%             2 /  0 /  5
+    M6              183760         28970           15.77%             1 /  0 /  2
+    M7              883493         57586            6.52%             0 /  0 /  0
+    Total          2349524        275133           11.71%             1 /  0 /  2
     Tightest area (61.6, 209.8) (63.8, 212.0) um: 104% of what detailed routing can fill
 
-The five edges over lie beside the register files. Setup at global route was
-+43.9 ps, so we routed on. Detailed routing left no violation, and the router's
+The two edges over lie beside the register files. Setup at global route was
++54.8 ps, so we routed on. Detailed routing left no violation, and the router's
 antenna check found nothing (ASAP7 has no antenna rules).
 
 * At the first global route the router's repair put 4,395 buffers on 4,167 nets
   into or over the partitions, against crosstalk, which no limit asks for. With
   that repair off it added 2.
 * Hold repair after the tree, under the shift constraints in a session of its
-  own, found 311 endpoints, worst -71.3 ps, and left 452 buffers, which are kept
+  own, found 283 endpoints, worst -93.9 ps, and left 329 buffers, which are kept
   through the later repairs. A flow call without the held netlist redid every
   stage and lost them once (run ``full3``).
 
@@ -194,28 +197,28 @@ Results
      - Hold WNS (ps)
      - Instances
    * - detailed placement
-     - +97.7
+     - +126.2
      - 0
-     - -7.0
-     -
+     - -6.9
+     - 21,185
    * - clock tree, repaired
-     - +41.9
+     - +65.1
      - 0
      - +10.0
      - 23,043
    * - global route, repaired
-     - +43.9
+     - +54.8
      - 0
-     - +10.0
-     - 25,357
+     - +10.1
+     - 24,964
    * - final report
-     - +59.7
+     - +75.3
      - 0
-     - +9.6
-     - 70,380
+     - +8.4
+     - 70,216
 
-The final instances include fill. Setup at FF is +296.4 ps and hold at SS
-+25.1 ps. Runs of the same settings moved the final setup between +51 and
+The final instances include fill. Setup at FF is +299.0 ps and hold at SS
++20.4 ps. Runs of the same settings moved the final setup between +51 and
 +117 ps as the grid changed, so it is taken as +50 ps or more.
 
 Sign-off
@@ -304,47 +307,48 @@ through their own cells and tree here, not their models.
    * - func
      - SS
      - +37.7
-     - +21.2
-     - +119.0
-     - +54.8
+     - +20.3
+     - +122.3
+     - +52.0
    * - func
      - TT
-     - +255.5
+     - +256.4
      - +13.0
-     - +255.5
-     - +32.9
+     - +256.4
+     - +32.0
    * - func
      - FF
-     - +310.5
+     - +310.4
      - +7.0
-     - +310.5
-     - +22.3
+     - +310.4
+     - +20.6
    * - shift
      - SS
-     - +5,048.5
-     - +21.2
-     - +5,303.1
-     - +43.2
+     - +5,083.5
+     - +20.3
+     - +5,308.4
+     - +47.7
    * - shift
      - TT
-     - +5,320.4
-     - +12.9
-     - +5,499.7
-     - +29.2
+     - +5,346.9
+     - +13.0
+     - +5,503.7
+     - +32.9
    * - shift
      - FF
-     - +5,470.7
-     - -0.4
-     - +5,605.1
-     - +22.9
+     - +5,490.8
+     - +7.0
+     - +5,607.4
+     - +21.0
 
-TNS is 0 everywhere but shift at FF (-0.4 ps). The check fails there, on
-``scan_out[18]``: flat, the mean arrival that the port budgets count from takes
-in the partitions' 18,000 registers and lies 6 ps later than the stripe's alone,
-so the output hold that sign-off meets at the top is 0.4 ps short. The worst
-functional setup path lies inside a partition; the worst across a partition pin
-runs from ``rst_n`` to ``u_part3``'s reset pin register (setup) and from
-``din_data[296]`` into ``u_part2`` (hold).
+TNS is 0 everywhere and the check passes. Flat, the mean arrival that the port
+budgets count from takes in the partitions' 18,000 registers and lies some 6 ps
+later than the stripe's alone, which cost ``scan_out[18]`` its output hold at
+FF in shift until the scan outputs got their buffers. The worst functional setup
+path lies inside a partition, where the partition's own run reads +12 ps with
+its own budgets. The worst across a partition pin runs from ``rst_n`` to
+``u_part3``'s reset pin register (setup) and from ``din_data[105]`` into
+``u_part0`` (hold, +20.6 ps at FF).
 
 Port skew across levels
 -----------------------
@@ -364,26 +368,26 @@ pins), against the mean of all 20,304 registers on clk.
      - u_part2
      - u_part3
    * - SS
-     - 288.9
-     - 282.4, 17.1
-     - 286.5, 7.3
-     - 292.0, 9.3
-     - 294.8, 12.1
-     - 285.9, 8.0
+     - 292.3
+     - 290.9, 8.8
+     - 290.4, 6.8
+     - 295.2, 9.1
+     - 297.1, 11.0
+     - 288.4, 8.8
    * - TT
-     - 217.1
-     - 207.3, 15.1
-     - 217.2, 6.1
-     - 217.6, 6.6
-     - 220.4, 9.4
-     - 216.7, 6.1
+     - 219.3
+     - 213.8, 11.7
+     - 219.9, 6.7
+     - 219.6, 6.3
+     - 221.7, 8.4
+     - 218.1, 6.8
    * - FF
-     - 176.5
-     - 164.4, 16.4
-     - 178.0, 8.2
-     - 175.6, 7.9
-     - 178.3, 8.5
-     - 177.7, 8.0
+     - 178.2
+     - 169.9, 15.2
+     - 180.3, 8.8
+     - 177.0, 8.2
+     - 179.2, 7.7
+     - 178.7, 7.3
 
 Each cell gives the place's mean insertion delay and its worst port register's
 distance from the mean (ps). All lie within 30 ps at every corner.
@@ -404,7 +408,7 @@ alone.
      - Worst instance
      - Nearest bump of the rail
    * - VDD
-     - 12.18 mV, 1.74%
+     - 12.17 mV, 1.74%
      - ``u_history.g_pair[0].g_half[1].u_memory.u_macro`` at (82.96, 207.26)
      - (73.44, 182.36), 26.7 um away
    * - VSS
@@ -498,8 +502,6 @@ folder missing, and failed both times:
 What was not checked
 --------------------
 
-* The flat timing check fails at shift FF (-0.4 ps, ``scan_out[18]``) and
-  stands in the pending list.
 * Every partition copy's drop on the map takes the worst of its pins' top-level
   drop, which overstates it away from the worst pin.
 * The flat checks read the partition's sign-off output of its passing run,
@@ -510,6 +512,8 @@ What was not checked
 * No scan shift simulation of the stripe's chains was run.
 * Partition views are written by the top from the partition's database, as
   its own rule writes them, with the LEF's blockages cut back at the south edge.
-* The four runs before the last were stopped or superseded: ``full`` (first
-  layout, stopped at 8 minutes), ``full2``, ``full3`` (lost the shift repair)
-  and ``full4`` (drop 1.83% and 2.02%, M9.W.5 on the pads).
+* The six runs before the last were stopped or superseded: ``full`` (first
+  layout, stopped at 8 minutes), ``full2``, ``full3`` (lost the shift repair),
+  ``full4`` (drop 1.83% and 2.02%, M9.W.5 on the pads), ``full5`` (flat hold
+  -0.4 ps at ``scan_out[18]``) and ``full6`` (-0.5 ps, stopped once the flat
+  check had read it). ``full5`` gave the same sign-off verdict as the last.
