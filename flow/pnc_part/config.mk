@@ -97,5 +97,5 @@ export POST_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_report.tcl
 export SKIP_REPORT_METRICS = 1
 
 # RECORDS
-export POST_PDN_TCL = $(FLOW_ROOT)/save_floorplan.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/macro_vias.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/save_detail_place.tcl

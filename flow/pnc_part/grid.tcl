@@ -42,4 +42,4 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The core's M5 straps cross each macro and land on its M4 supply rails.
 define_pdn_grid -name delay_line -voltage_domains CORE -macro -cells fakeram7_256x34 \
   -halo [lrepeat 4 $::env(MACRO_KEEP_OUT)]
-add_pdn_connect -grid delay_line -layers {M4 M5}
+add_pdn_connect -grid delay_line -layers {M4 M5} -max_rows 1
