@@ -1,30 +1,30 @@
 name,figure,value
 pnc_part,bench_latency_cycles,208
 pnc_part,bench_symbols_per_cycle,32
-pnc_part,cell_area_um2,3463.7
+pnc_part,cell_area_um2,3476.31
 pnc_part,core_area_um2,11943.9
 pnc_part,die_area_um2,11943.9
 pnc_part,excepted_endpoints,8
 pnc_part,exceptions,4
-pnc_part,hold_slack_ns,0.006385
+pnc_part,hold_slack_ns,0.008546
 pnc_part,period_ns,0.93
-pnc_part,power_mw,52.0889
-pnc_part,setup_slack_ns,0.012178
+pnc_part,power_mw,52.1532
+pnc_part,setup_slack_ns,0.011127
 pnc_part,synth_cells,17610
 pnc_part,timed_endpoints,23797
-pnc_part,wire_length_um,114919
+pnc_part,wire_length_um,114483
 pnc_top,bench_latency_cycles,208
 pnc_top,bench_symbols_per_cycle,32
-pnc_top,cell_area_um2,2697.23
+pnc_top,cell_area_um2,2666.16
 pnc_top,core_area_um2,60914.1
 pnc_top,die_area_um2,60914.1
 pnc_top,excepted_endpoints,5450
 pnc_top,exceptions,13
-pnc_top,hold_slack_ns,0.008946
+pnc_top,hold_slack_ns,0.009072
 pnc_top,max_delays_ns,0.93
 pnc_top,period_ns,0.93
-pnc_top,power_mw,226.105
-pnc_top,setup_slack_ns,0.064147
+pnc_top,power_mw,226.119
+pnc_top,setup_slack_ns,0.081152
 pnc_top,synth_cells,11987
 pnc_top,timed_endpoints,18916
-pnc_top,wire_length_um,155289
+pnc_top,wire_length_um,154579
