@@ -224,19 +224,19 @@ The final instances include fill. Setup at FF is +299.0 ps and hold at SS
 Sign-off
 --------
 
-``signoff run signoff/pnc_top.toml -j 6 --record --out build/signoff-top/full5``
-on the final layout took 21 minutes, the deck 17 of them::
+``signoff run signoff/pnc_top.toml -j 6 --record --out build/signoff-top/full7``
+on the final layout took 19 minutes, the deck 15 of them::
 
-    PASS  slack        45 of 45 items passed, 190 s
-    PASS  ir           2 of 2 items passed, 437 s
-    FAIL  drc          3 of 4 items passed, 1254 s
+    PASS  slack        45 of 45 items passed, 168 s
+    PASS  ir           2 of 2 items passed, 353 s
+    FAIL  drc          3 of 4 items passed
             fail rule/M4.W.3: 1256 of 'M4 vertical width may not be an even integer multiple of its minimum width'
     PASS  levels       1 of 1 items passed, 0 s
-    SIGNOFF FAIL pnc_top (not signed off): 28 passed; failed: drc
+    SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: drc
 
-Setup slack is +64.1 ps at SS in function, hold +8.9 ps at FF in both modes,
-the drop 1.39% (VDD) and 1.66% (VSS), power 226.1 mW, and the stripe's cells
-cover 2,697 um2 in 18,830 placed cells. The levels check found the
+Setup slack is +81.2 ps at SS in function, hold +9.1 ps at FF in both modes,
+the drop 1.39% (VDD) and 1.66% (VSS), power 226.1 mW, the worst clock slew
+23.7 ps, and the stripe's cells cover 2,666 um2 in 18,437 placed cells. The levels check found the
 partition's own passing run on the same GDS.
 
 Every one of the 1,256 markers lies on the partition's own M4 to M5 grid vias
@@ -244,6 +244,13 @@ Every one of the 1,256 markers lies on the partition's own M4 to M5 grid vias
 least width) in ``u_part1`` to ``u_part3``. The partition's sign-off ran the
 deck on 36 of its 126 windows and met none of them. The fix belongs to the
 partition's grid, and the row stands in the pending list.
+
+After this run the partition's grid took odd-height M4 enclosures on those
+vias, and the top's run folder was rebuilt on that partition: setup +90.3 ps
+at SS, hold +9.6 ps at FF, no router violation, and the partitions' registers
++2 to +14 ps (SS) and +13 to +17 ps (FF) from the stripe's mean, with the
+partition's insertion delay now 186.2 ps at SS. Its sign-off is not part of
+this record, and the pending row stands until a run shows the rule clean.
 
 What each run found, and what followed:
 
@@ -447,17 +454,17 @@ each memory. Each copy counts with its own run's power, as sign-off counts it.
    * - of it, hold buffers
      - 0.76
    * - Stripe, register files aside
-     - 4.71
+     - 4.72
    * - of it, clock tree
-     - 1.24
+     - 1.22
    * - of it, both Wiener passes
-     - 1.24
+     - 1.25
    * - Register files, two
      - 13.04
    * - All memories, 32 delay lines and 2 register files
      - 161.61
    * - Block
-     - 226.11
+     - 226.12
 
 The block adds up to the top's sign-off figure. The memories are 71% of it,
 and their power is what the kit's Liberty and the stated macro power give, so
@@ -516,4 +523,4 @@ What was not checked
   layout, stopped at 8 minutes), ``full2``, ``full3`` (lost the shift repair),
   ``full4`` (drop 1.83% and 2.02%, M9.W.5 on the pads), ``full5`` (flat hold
   -0.4 ps at ``scan_out[18]``) and ``full6`` (-0.5 ps, stopped once the flat
-  check had read it). ``full5`` gave the same sign-off verdict as the last.
+  check had read it). ``full5`` failed on the same rule of the deck as the last.

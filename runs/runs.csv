@@ -27,6 +27,9 @@ pnc_part_main,2026-12-25,a163b22,pnc_part,final report,13.1,0.0,6.7,1,0,6539,242
 pnc_top_route_first,2026-12-25,9aac73b,pnc_top,global route,63.7,0.0,10.1,1,,,29986
 pnc_top_route_first,2026-12-25,9aac73b,pnc_top,final report,98.6,0.0,9.6,1,0,,69898
 pnc_top_shift,2026-12-25,9aac73b,pnc_top,final report,117.2,0.0,9.4,1,0,,70122
-pnc_top_main,2026-12-25,9aac73b,pnc_top,clock tree,41.9,0.0,10.0,,,,23043
-pnc_top_main,2026-12-25,9aac73b,pnc_top,global route,43.9,0.0,10.0,5,,,25357
-pnc_top_main,2026-12-25,9aac73b,pnc_top,final report,59.7,0.0,9.6,5,0,2697,70380
+pnc_top_grid_straps,2026-12-25,9aac73b,pnc_top,clock tree,41.9,0.0,10.0,,,,23043
+pnc_top_grid_straps,2026-12-25,9aac73b,pnc_top,global route,43.9,0.0,10.0,5,,,25357
+pnc_top_grid_straps,2026-12-25,9aac73b,pnc_top,final report,59.7,0.0,9.6,5,0,2697,70380
+pnc_top_main,2026-12-25,9aac73b,pnc_top,clock tree,65.1,0.0,10.0,,,,23043
+pnc_top_main,2026-12-25,9aac73b,pnc_top,global route,54.8,0.0,10.1,2,,,24964
+pnc_top_main,2026-12-25,9aac73b,pnc_top,final report,75.3,0.0,8.4,2,0,2666,70216
