@@ -249,8 +249,10 @@ After this run the partition's grid took odd-height M4 enclosures on those
 vias, and the top's run folder was rebuilt on that partition: setup +90.3 ps
 at SS, hold +9.6 ps at FF, no router violation, and the partitions' registers
 +2 to +14 ps (SS) and +13 to +17 ps (FF) from the stripe's mean, with the
-partition's insertion delay now 186.2 ps at SS. Its sign-off is not part of
-this record, and the pending row stands until a run shows the rule clean.
+partition's insertion delay now 186.2 ps at SS. A whole sign-off of that
+layout (``build/signoff/pnc_top``) found the deck clean of M4.W.3 and failed
+only on the pending row, under which nothing failed any more, so the row was
+taken out. Every other check of that run passed, the drop at 1.39% and 1.65%.
 
 What each run found, and what followed:
 
