@@ -2,13 +2,18 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: help ci model cases
+.PHONY: help ci model cases signoff
 help:
 	@echo "targets: ci model cases bench bench-sizes four-state part-place ci-flow"
 
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from RTL to GDS, the sign-off command on each, then the own checks.
+signoff:
+	bash scripts/signoff.sh
 
 # REFERENCE MODEL
 model:

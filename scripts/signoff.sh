@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Rebuilds both levels from RTL to GDS, runs the sign-off command on each, then the own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+cores=${NUM_CORES:-8}
+part_results=build/flow/pnc_part/main/results/asap7/pnc_part/base
+part_signoff=build/signoff/pnc_part
+top_signoff=build/signoff/pnc_top
+
+# PARTITION
+# Its sign-off run stands where the top's levels check looks for it.
+rm -rf build/flow/pnc_part/main "${part_signoff}"
+step part-flow make --no-print-directory part-final part-views NUM_CORES="${cores}"
+step part-signoff signoff run signoff/pnc_part.toml -j "${cores}" --out "${part_signoff}"
+step part-floorplan make --no-print-directory part-check-floorplan
+step part-clock-slew make --no-print-directory part-check-clock-slew
+step part-proof make --no-print-directory part-proof NUM_CORES="${cores}"
+
+# TOP
+rm -rf build/flow/pnc_top/main "${top_signoff}"
+step top-flow make --no-print-directory top-final TOP_PART_RESULTS="$PWD/${part_results}" TOP_CORES="${cores}"
+step top-signoff signoff run signoff/pnc_top.toml -j "${cores}" --out "${top_signoff}"
+step top-floorplan make --no-print-directory top-check-floorplan
+
+# ACROSS LEVELS
+own="TOP_SIGNOFF=${top_signoff} PART_SIGNOFF=${part_signoff}"
+step scan-shift make --no-print-directory scan-shift
+step flat-timing make --no-print-directory top-flat-timing ${own}
+step port-skew make --no-print-directory top-port-skew ${own}
+step ir-map make --no-print-directory top-ir-map ${own}
+step power make --no-print-directory top-power ${own}
+step four-state make --no-print-directory four-state
+step views make --no-print-directory views ${own}
+
+for name in "${failures[@]}"; do
+  echo "failed: ${name}"
+done
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
