@@ -33,5 +33,5 @@ pnc_top_grid_straps,2026-12-25,9aac73b,pnc_top,final report,59.7,0.0,9.6,5,0,269
 pnc_top_main,2026-12-25,9aac73b,pnc_top,clock tree,65.1,0.0,10.0,,,,23043
 pnc_top_main,2026-12-25,9aac73b,pnc_top,global route,54.8,0.0,10.1,2,,,24964
 pnc_top_main,2026-12-25,9aac73b,pnc_top,final report,75.3,0.0,8.4,2,0,2666,70216
-pnc_part_final,2026-12-25,b6069bf,pnc_part,sign-off,11.1,0.0,8.5,3,0,3476,24334
+pnc_part_final,2026-12-25,b6069bf,pnc_part,sign-off,11.1,0.0,8.5,2,0,3476,24334
 pnc_top_final,2026-12-25,b6069bf,pnc_top,sign-off,96.5,0.0,9.3,2,0,2623,69967
