@@ -1,26 +1,8 @@
 #!/usr/bin/env bash
-# Runs each CI step, keeps going after a failure, and ends on one summary line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== ${name}"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 signoff_step() {
   local out=$1
@@ -50,8 +32,4 @@ step top-synthesis make --no-print-directory ci-top-synth NUM_CORES=8
 step part-early signoff_step build/ci/part_early signoff/pnc_part.toml -j 8 --early "${part_def}"
 step top-early signoff_step build/ci/top_early signoff/pnc_top.toml -j 8 --early build/ci/pnc_top/synth.v
 
-for name in "${failures[@]}"; do
-  echo "failed: ${name}"
-done
-echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+summary

@@ -1,26 +1,8 @@
 #!/usr/bin/env bash
-# Rebuilds both levels from RTL to GDS, runs the sign-off command on each, then the own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== ${name}"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/steps.sh
 
 cores=${NUM_CORES:-8}
 part_results=build/flow/pnc_part/main/results/asap7/pnc_part/base
@@ -52,8 +34,4 @@ step power make --no-print-directory top-power ${own}
 step four-state make --no-print-directory four-state
 step views make --no-print-directory views ${own}
 
-for name in "${failures[@]}"; do
-  echo "failed: ${name}"
-done
-echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+summary
