@@ -6,7 +6,7 @@ foreach scene [sta::scenes] {
 }
 
 # FINAL RECORD
-source $::env(FLOW_ROOT)/slack_summary.tcl
+source $::env(FLOW_ROOT)/../common/slack_summary.tcl
 write_slack_summary 6_summary
 report_checks -path_delay max -group_path_count 20 -fields {fanout slew cap} -digits 1 > $::env(REPORTS_DIR)/6_setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $::env(REPORTS_DIR)/6_hold_paths.rpt

@@ -323,7 +323,7 @@ report_clock_tree 4_1_tree
 
 # CLOCK TREE RECORD
 write_def $::env(RESULTS_DIR)/4_cts.def
-source $::env(FLOW_ROOT)/slack_summary.tcl
+source $::env(FLOW_ROOT)/../common/slack_summary.tcl
 write_slack_summary 4_1_summary
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout slew cap} -digits 1 \
   > $::env(REPORTS_DIR)/4_1_setup_paths.rpt

@@ -1,6 +1,6 @@
 # GLOBAL ROUTE RECORD
 write_def $::env(RESULTS_DIR)/5_1_grt.def
-source $::env(FLOW_ROOT)/slack_summary.tcl
+source $::env(FLOW_ROOT)/../common/slack_summary.tcl
 write_slack_summary 5_1_summary
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout slew cap} -digits 1 \
   > $::env(REPORTS_DIR)/5_1_setup_paths.rpt

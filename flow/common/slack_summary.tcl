@@ -1,5 +1,5 @@
 # SLACK SUMMARY
-# Worst setup and hold slack of each corner and the setup TNS, with the instance count, into one report.
+# Worst setup and hold slack and TNS of each corner, with the instance count, into one report.
 proc corner_slack {kind scene} {
   with_output_to_variable text {report_checks -path_delay $kind -scenes $scene -group_path_count 1 -format end -digits 3}
   set worst ""
