@@ -425,7 +425,8 @@ was left as it is.
 Not covered
 -----------
 
-* Scan. ``scan_out`` is not checked and scan shift is not run here.
+* Scan in this bench. ``scan_out`` is not checked here; the shift through all
+  twenty chains of the routed block is a check of its own (``make scan-shift``).
 * Unknown values in the main bench. Verilator is two-state, so the X and Z check
   there only counts when the cases are also run in four states, which
   ``make four-state`` does only with ``FOUR_STATE_CASES`` set.
@@ -443,6 +444,8 @@ Not covered
   state that a gate-level run starts from, in the two cycles before the
   partition's pipelined reset arrives, and were taken out. A queue fault
   still shows as wrong output data in every case.
-* Gate-level runs. No netlist of the top existed when these results were taken.
+* Gate-level runs in this note's figures. The sign-off command runs every case
+  on the synthesized and the final netlists of both levels, from three random
+  starts and from all ones, and those runs pass in the final sign-off.
 * Memory output while a macro is not read. The models hold their last read data,
   so a design that relied on that would pass here.
