@@ -69,3 +69,7 @@ min = 32
 figure = "bench_latency_cycles"
 min = 208
 max = 208
+
+[[goal]]
+figure = "die_area_um2"
+max = 60920
