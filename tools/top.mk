@@ -13,9 +13,14 @@ TOP_REPORTS = $(TOP_DIR)/reports/asap7/pnc_top/base
 # a rerun of the partition cannot change them under a top run. TOP_PART_RESULTS names a routed
 # partition's results instead: its database, SPEF, GDS and netlist are copied together, and the views
 # keep its clock tree.
+# TOP_PART_SIGNOFF names the partition's sign-off folder, whose extraction then times the views. The
+# flow's own extraction holds 8% more capacitance, and views timed from it were up to 12 ps optimistic
+# in hold at the partition's outputs against sign-off's parasitics. Sign-off's rules give the same RC at
+# SS, TT and FF, so its SS extraction serves every corner.
 TOP_ABSTRACT = $(TOP_DIR)/abstract
 TOP_PART_DB ?= $(BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base/3_place.odb
 TOP_PART_RESULTS ?=
+TOP_PART_SIGNOFF ?=
 TOP_VIEWS = $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
 ifneq ($(TOP_PART_RESULTS),)
 TOP_PART_DB = $(TOP_PART_RESULTS)/6_final.odb
@@ -26,14 +31,19 @@ endif
 $(TOP_ABSTRACT)/pnc_part.odb: $(TOP_PART_DB)
 	mkdir -p $(TOP_ABSTRACT)
 	cp $< $@
-	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_RESULTS)/6_final.spef $(TOP_ABSTRACT)/pnc_part.spef)
+	$(if $(TOP_PART_RESULTS),cp $(if $(TOP_PART_SIGNOFF),$(TOP_PART_SIGNOFF)/parasitics/SS.spef,$(TOP_PART_RESULTS)/6_final.spef) $(TOP_ABSTRACT)/pnc_part.spef)
 	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.gds)
 	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_RESULTS)/6_final.v $(TOP_ABSTRACT)/pnc_part.v)
 
 # The views are timed without set_driving_cell, which would add the clock port's driver to every arc.
+# They keep the scan ports' setup checks, which the functional constraints leave to the shift mode, so
+# that the top's shift timing reaches the chains inside the partitions. The top's functional
+# constraints cut the chains at its own ports.
 $(TOP_ABSTRACT)/pnc_part_views.sdc: constraints/pnc_part.sdc
 	mkdir -p $(TOP_ABSTRACT)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_false_path -setup -from $$scan_inputs' \
+	  -e '^set_false_path -setup -to $$scan_outputs' $< > $@
+	test $$(grep -c '^set_false_path -setup' $@) -eq 0
 
 $(TOP_ABSTRACT)/pnc_part_%.lib: $(TOP_ABSTRACT)/pnc_part.odb $(TOP_ABSTRACT)/pnc_part_views.sdc flow/pnc_top/abstract.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* OUT=$(TOP_ABSTRACT) PART_DB=$(TOP_ABSTRACT)/pnc_part.odb \
@@ -217,42 +227,69 @@ top-flat-timing:
 	python3 scripts/flat_timing_summary.py $(FLAT_OUT)
 
 # HAND-OFF VIEWS
-# Both levels into build/views: GDS, LEF, Liberty per corner, netlist, SPEF per corner from sign-off and
-# SDC by mode. The partition's LEF and Liberty are the ones that the top was built and signed off with,
-# written as the partition's own views are, one laypnr session a corner. The top's come the same way,
-# from its final database and its sign-off SPEF, with constraints that drop set_driving_cell.
-VIEWS = $(BUILD)/views
+# Both levels into build/views: GDS, LEF, Liberty per corner, netlist, SPEF per corner from sign-off, SDC
+# by mode, the grid's strap and bump plan and a manifest. The partition's GDS and netlist are its signed-off
+# results, and its Liberty the views that the top was built and signed off with. The top's Liberty comes
+# the same way, one laypnr session a corner and mode, from its final database and its sign-off SPEF, with
+# constraints that drop set_driving_cell.
+# Both LEF abstracts are rewritten for the chip by scripts/handoff_lef.py: obstructions cut to the
+# outline, and the supply pins on the layer that the level above lands on, the top's M9 and the
+# partition's M6 straps. The top also blocks M8, whose mesh carries no pin but would short a chip wire.
+# scripts/grid_plan.py reads the plan from the top's final DEF, with each bump's current from
+# BUMP_CURRENTS, and its tables must stand unchanged in VIEWS_DOC, which may name a changed copy of the
+# integration notes, to see that check fail. The manifest fails on a missing or empty view, and on a
+# source that differs from what sign-off judged. Logs and the router's own abstract go to VIEWS_WORK.
+VIEWS ?= $(BUILD)/views
+VIEWS_WORK ?= $(VIEWS)_logs
+VIEWS_DOC ?= doc/integration.rst
+BUMP_CURRENTS ?= $(BUILD)/signoff-top/spec_drop/bump_currents.csv
 PART_VIEW_RESULTS ?= $(BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base
 CORNER_TAGS = slow:SS typical:TT fast:FF
+VIEW_SOURCES = $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(PART_VIEW_RESULTS)/6_final.def \
+  $(PART_VIEW_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
 
 .PHONY: views
 views:
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/pnc_part $(VIEWS)/pnc_top
-	cp $(TOP_ABSTRACT)/pnc_part.gds $(TOP_ABSTRACT)/pnc_part.lef $(TOP_ABSTRACT)/pnc_part.v $(VIEWS)/pnc_part/
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS)/pnc_part $(VIEWS)/pnc_top $(VIEWS_WORK)
+	cp $(PART_VIEW_RESULTS)/6_final.gds $(VIEWS)/pnc_part/pnc_part.gds
+	cp $(PART_VIEW_RESULTS)/6_final.v $(VIEWS)/pnc_part/pnc_part.v
+	python3 scripts/handoff_lef.py --lef $(TOP_ABSTRACT)/pnc_part.lef --out $(VIEWS)/pnc_part/pnc_part.lef \
+	  --obstruct M1-M6 --supply-layer M6
 	for pair in $(CORNER_TAGS); do corner=$${pair%%:*}; tag=$${pair##*:}; \
 	  cp $(TOP_ABSTRACT)/pnc_part_$$corner.lib $(VIEWS)/pnc_part/ || exit 1; \
 	  cp $(PART_SIGNOFF)/parasitics/$$tag.spef $(VIEWS)/pnc_part/pnc_part_$$corner.spef || exit 1; \
 	done
 	cp constraints/pnc_part.sdc $(VIEWS)/pnc_part/pnc_part_func.sdc
 	cp constraints/pnc_part_shift.sdc $(VIEWS)/pnc_part/pnc_part_shift.sdc
-	grep -v '^set_driving_cell' constraints/pnc_top.sdc > $(VIEWS)/pnc_top/pnc_top_views.sdc
+	grep -v '^set_driving_cell' constraints/pnc_top.sdc > $(VIEWS_WORK)/pnc_top_func_views.sdc
+	grep -v '^set_driving_cell' constraints/pnc_top_shift.sdc > $(VIEWS_WORK)/pnc_top_shift_views.sdc
 	for pair in $(CORNER_TAGS); do corner=$${pair%%:*}; tag=$${pair##*:}; \
 	  cp $(TOP_SIGNOFF)/parasitics/$$tag.spef $(VIEWS)/pnc_top/pnc_top_$$corner.spef || exit 1; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner OUT=$(VIEWS)/pnc_top RESULTS=$(TOP_RESULTS) \
-	    PART_VIEWS=$(TOP_ABSTRACT) VIEW_SDC=$(VIEWS)/pnc_top/pnc_top_views.sdc \
-	    SPEF=$(VIEWS)/pnc_top/pnc_top_$$corner.spef \
-	    $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/views.tcl > $(VIEWS)/pnc_top/$$corner.log 2>&1 \
-	    || { tail -5 $(VIEWS)/pnc_top/$$corner.log; exit 1; }; \
+	  for mode in func shift; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode OUT=$(VIEWS)/pnc_top RESULTS=$(TOP_RESULTS) \
+	      PART_VIEWS=$(TOP_ABSTRACT) VIEW_SDC=$(VIEWS_WORK)/pnc_top_$${mode}_views.sdc \
+	      ABSTRACT=$(VIEWS_WORK)/pnc_top_abstract.lef SPEF=$(VIEWS)/pnc_top/pnc_top_$$corner.spef \
+	      $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/views.tcl > $(VIEWS_WORK)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(VIEWS_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	  test -s $(VIEWS)/pnc_top/pnc_top_$$corner.lib || exit 1; \
+	  test -s $(VIEWS)/pnc_top/pnc_top_shift_$$corner.lib || exit 1; \
 	done
-	rm $(VIEWS)/pnc_top/pnc_top_views.sdc
+	python3 scripts/handoff_lef.py --lef $(VIEWS_WORK)/pnc_top_abstract.lef --out $(VIEWS)/pnc_top/pnc_top.lef \
+	  --obstruct M1-M8 --supply-layer M9 --def $(TOP_RESULTS)/6_final.def
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/pnc_top/pnc_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/pnc_top/pnc_top.v
 	cp constraints/pnc_top.sdc $(VIEWS)/pnc_top/pnc_top_func.sdc
 	cp constraints/pnc_top_shift.sdc $(VIEWS)/pnc_top/pnc_top_shift.sdc
-	test -s $(VIEWS)/pnc_top/pnc_top.lef
-	ls $(VIEWS)/pnc_part $(VIEWS)/pnc_top
+	python3 scripts/grid_plan.py --def $(TOP_RESULTS)/6_final.def --part-lef $(TOP_ABSTRACT)/pnc_part.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --currents $(BUMP_CURRENTS) \
+	  --rst $(VIEWS)/pnc_top/pnc_top_grid_plan.rst --bumps-csv $(VIEWS)/pnc_top/pnc_top_bumps.csv
+	python3 scripts/doc_tables.py --generated $(VIEWS)/pnc_top/pnc_top_grid_plan.rst --doc $(VIEWS_DOC)
+	python3 scripts/views_manifest.py --views $(VIEWS) --top-results $(TOP_RESULTS) \
+	  --part-results $(PART_VIEW_RESULTS) --part-views $(TOP_ABSTRACT) --top-signoff $(TOP_SIGNOFF) \
+	  --part-signoff $(PART_SIGNOFF) $(foreach source,$(VIEW_SOURCES),--source $(source)) --currents $(BUMP_CURRENTS) \
+	  --out $(VIEWS)/MANIFEST.txt
 
 # PORT SKEW ACROSS LEVELS
 # Clock arrival at the port registers of the stripe and of each partition copy, flat as above, one
@@ -274,34 +311,94 @@ top-port-skew:
 	  grep -v '^misses' $(SKEW_OUT)/port_skew_$$corner.rpt; \
 	done
 
+# SPEC-POWER DROP
+# Our own static drop of each level's signed-off layout, scripts/static_drop.tcl, one session a level.
+# Case spec is 1.25 times the peak power with the memories at the specification's figures (macro_mw),
+# the top fed over each bump's 16 um pad and the partition at its 0.544 um landing points. Case signoff
+# is sign-off's power with its sources (five 2 um points a bump), to compare with its voltage tables.
+# The analysis runs in openroad. laypnr's solver meshes the grid more coarsely: with the same script at
+# sign-off's power and sources it read the top's worst VDD drop as 10.5 mV against sign-off's 9.74, and
+# single cells up to 5.8 mV apart, where openroad came within 0.07 mV of the worst and 0.33 mV at any cell.
+# The bumps' currents of a rail must add up to P/V. BUMP_TABLES may name other current tables of the top,
+# to see that check fail.
+SPEC_DROP_OUT ?= $(BUILD)/signoff-top/spec_drop
+SPEC_DROP_EXE ?= openroad -no_init -no_splash
+SPEC_DROP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach kind,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+BUMP_TABLES ?=
+
+define spec_drop_level
+	SETUP=$(SPEC_DROP_OUT)/setup/$(1) OUT=$(SPEC_DROP_OUT)/$(1) CASES='spec signoff' CURRENT_CASES=$(3) \
+	  LEFS='$(SPEC_DROP_LEFS) $(4)' DEF=$(2) \
+	  $(SPEC_DROP_EXE) -threads $(TOP_CORES) -exit scripts/static_drop.tcl > $(SPEC_DROP_OUT)/$(1).log 2>&1 \
+	  || { tail -5 $(SPEC_DROP_OUT)/$(1).log; exit 1; }
+	grep -q 'STATIC DROP DONE' $(SPEC_DROP_OUT)/$(1).log
+	grep -E '^(spec|signoff):|^Net  |Total power|Worstcase IR drop' $(SPEC_DROP_OUT)/$(1).log
+endef
+
+.PHONY: top-spec-drop
+top-spec-drop:
+	rm -rf $(SPEC_DROP_OUT)
+	python3 scripts/spec_drop.py setup --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) \
+	  --top-limits signoff/pnc_top.limits.toml --part-limits signoff/pnc_part.limits.toml \
+	  --top-config signoff/pnc_top.toml --part-sources signoff/pnc_part.sources.toml \
+	  --bump-pad 16 --point-size 2 --landing-size 0.544 --out $(SPEC_DROP_OUT)
+	$(call spec_drop_level,top,$(TOP_SIGNOFF)/layout/final.def,spec,$(TOP_ABSTRACT)/pnc_part.lef)
+	$(call spec_drop_level,part,$(PART_SIGNOFF)/layout/final.def,,)
+	python3 scripts/spec_drop.py currents --setup $(SPEC_DROP_OUT)/setup \
+	  --tables $(or $(BUMP_TABLES),$(SPEC_DROP_OUT)/top/spec) --out $(SPEC_DROP_OUT)/bump_currents.csv
+
 # FLAT DROP
-# Both levels' sign-off drops added per cell at 1.25 times the workload's power, with a PNG a rail.
-# IR_TOP_TABLES may name other voltage tables of the top, to see the check fail.
+# Both levels' drops added per cell at 1.25 times peak power, at the specification's figures from our
+# own analysis and at sign-off's power from its own tables, both held to 3%, with a PNG a rail of
+# each. Our analysis at sign-off's power must agree with sign-off's tables. IR_TOP_TABLES may name other
+# voltage tables of the top's sign-off, and IR_SPEC_TOP_TABLES of the top at the specification's power,
+# to see the checks fail.
 IR_OUT ?= $(BUILD)/signoff-top/ir_map
 IR_TOP_TABLES ?=
+IR_SPEC_TOP_TABLES ?=
 
 .PHONY: top-ir-map
-top-ir-map:
+top-ir-map: top-spec-drop
 	rm -rf $(IR_OUT)
 	python3 scripts/ir_map.py --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) --config signoff/pnc_top.toml \
-	  $(if $(IR_TOP_TABLES),--top-ir $(IR_TOP_TABLES)) --out $(IR_OUT)
+	  --spec $(SPEC_DROP_OUT) --lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(if $(IR_TOP_TABLES),--top-ir $(IR_TOP_TABLES)) \
+	  $(if $(IR_SPEC_TOP_TABLES),--spec-top-ir $(IR_SPEC_TOP_TABLES)) --out $(IR_OUT)
 
 # PEAK POWER
-# The workload's power by partition, top and macro, from both levels' sign-off. POWER_INSTANCES may name
-# another instance table of the top, to see the check fail.
+# The workload's power with the memories at the specification's figures (the limits' macro_mw), by
+# partition copy, stripe and macro type, beside sign-off's power_mw, which adds each memory's table power.
+# POWER_INSTANCES and POWER_PART_INSTANCES may name other instance tables of the top and the partition,
+# and POWER_PART_LIMITS another partition limits file, to see the check fail.
 POWER_OUT ?= $(BUILD)/signoff-top/power_breakdown.rpt
 POWER_INSTANCES ?=
+POWER_PART_INSTANCES ?=
+POWER_PART_LIMITS ?= signoff/pnc_part.limits.toml
 
 .PHONY: top-power
 top-power:
 	python3 scripts/power_breakdown.py --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) \
-	  --top-limits signoff/pnc_top.limits.toml --part-limits signoff/pnc_part.limits.toml \
-	  $(if $(POWER_INSTANCES),--instances $(POWER_INSTANCES)) --out $(POWER_OUT)
+	  --top-limits signoff/pnc_top.limits.toml --part-limits $(POWER_PART_LIMITS) \
+	  $(if $(POWER_INSTANCES),--instances $(POWER_INSTANCES)) \
+	  $(if $(POWER_PART_INSTANCES),--part-instances $(POWER_PART_INSTANCES)) --out $(POWER_OUT)
 
 # LAYOUT PICTURE
-# KLayout draws the merged GDS, M1 to M7, 600 pixels tall, for the README.
+# The routed top's floorplan for the README, drawn from both levels' final DEF: partitions, macros, the M7
+# straps and their corridors, and the bump pads, which must match the sign-off bump plan. PICTURE_BUMPS
+# may name another sign-off configuration, to see that check fail.
+# KLayout lays out text only in its Qt application, so the script runs under -z on the offscreen
+# platform. Under -zz it crashes at the first label.
+PICTURE_DEF ?= $(TOP_RESULTS)/6_final.def
+PICTURE_BUMPS ?= signoff/pnc_top.toml
+PICTURE_OUT ?= doc/layout.png
+PICTURE_LEFS = $(TOP_ABSTRACT)/pnc_part.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
 .PHONY: top-layout-picture
 top-layout-picture:
-	GDS=$(TOP_RESULTS)/6_final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp IMAGE=doc/layout.png HEIGHT=600 \
-	  klayout -zz -r flow/pnc_top/picture.py
-	test -s doc/layout.png
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(PICTURE_DEF) PART_DEF=$(PART_RESULTS)/6_final.def \
+	  LEFS="$(PICTURE_LEFS)" POWER_CONFIG=$(PICTURE_BUMPS) IMAGE=$(PICTURE_OUT) WIDTH=360 \
+	  klayout -z -r flow/pnc_top/picture.py
+	test -s $(PICTURE_OUT)
