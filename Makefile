@@ -26,3 +26,4 @@ cases:
 -include flow/flow.mk
 -include tb/bench.mk
 -include tools/top.mk
+-include tools/model_check.mk

@@ -1,28 +1,40 @@
-"""Peak power of the workload by partition, top and macro, from both levels' sign-off power.
+"""Peak power of the workload with the memories at the specification's figures, beside sign-off's.
 
 Each level's sign-off gives every instance's power from the gate-level activity of the workload run
-(power/instances.tsv), without the fixed power that the limits add to each macro (macro_mw). A
-partition copy counts with its own run's power, as sign-off counts it at the top. The breakdown must
-hold all four partition copies and both register files, and must add up to the top's power_mw.
+(power/instances.tsv). Sign-off counts a memory at the kit's placeholder power in that table plus the
+fixed power of the limits (macro_mw). The requirements give the memories no more than that fixed
+figure, so the specification's breakdown takes each memory at macro_mw alone, and the difference from
+sign-off's power_mw is exactly the memories' table power. A partition copy counts with its own run's
+power, as sign-off counts it at the top.
+
+The breakdown must hold four partition copies of eight fakeram7_256x34 each and the stripe's two
+fakeregfile_32x46. The sign-off column must add up to each level's power_mw within 1%, and the
+difference must equal the memories' table power.
 """
 import argparse
 import csv
 import json
+import re
 import sys
 import tomllib
 from collections import defaultdict
 from pathlib import Path
 
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
-REGISTER_FILES = 2
+PARTITION_MEMORY = ("fakeram7_256x34", 8)
+STRIPE_MEMORY = ("fakeregfile_32x46", 2)
 TOLERANCE = 0.01
+EXACT_MW = 1e-3
 
 
 def read_instances(path):
+    """Instance, cell and total power in mW of each row of a sign-off instance table."""
     rows = []
     with open(path, newline="") as table:
         for row in csv.DictReader(table, delimiter="\t"):
             rows.append((row["instance"], row["cell"], float(row["total_w"]) * 1e3))
+    if not rows:
+        raise SystemExit(f"{path}: no instances")
     return rows
 
 
@@ -35,19 +47,74 @@ def figure(report, name):
     return json.loads(Path(report).read_text())["figures"][name]
 
 
+def is_memory(cell):
+    return cell.startswith("fakeram") or cell.startswith("fakeregfile")
+
+
 def group_of(instance, cell):
-    if cell.startswith("fakeram") or cell.startswith("fakeregfile"):
-        return "memories"
-    if instance.startswith("clkbuf") or instance.startswith("clkload") or instance.startswith("clock_"):
+    """Group of a cell that is neither a memory nor a partition copy."""
+    if instance.startswith(("clkbuf", "clkload", "clock_")):
         return "clock tree"
-    if instance.startswith("scan_enable") or instance.startswith("scan_"):
+    if instance.startswith("scan_"):
         return "scan enable and chain ports"
     if instance.startswith("hold"):
         return "hold buffers"
-    unit = instance.split(".")[0].split("/")[0]
-    if unit.startswith("u_") or unit.startswith("g_"):
-        return unit.split("[")[0] if unit.startswith("g_") else unit
-    return "repair, port and tie cells"
+    path = [re.sub(r"\\?\[[^]]*\]", "", part) for part in instance.split(".")]
+    if len(path) > 1 and path[0].startswith("g_"):
+        units = [part for part in path[1:-1] if part.startswith("u_")][:2]
+        return "unit " + ".".join([path[0] + "[*]"] + units)
+    if len(path) > 1 and path[0].startswith("u_"):
+        return "unit " + path[0]
+    if re.fullmatch(r"_\d+_", instance) or instance.startswith("remap"):
+        return "logic without a unit name"
+    if re.match(r"(rebuffer|load_slew|max_length|max_cap|split|wire|input|output|reset_delay)\d*", instance):
+        return "repair and port buffers"
+    if cell.startswith("TIE"):
+        return "tie cells"
+    if cell.startswith(("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC")):
+        return "registers of the level's own module"
+    if cell.startswith(("FILLER", "DECAP", "TAPCELL")):
+        return "fill, tap and decap cells"
+    return "other cells"
+
+
+def level_power(rows, figures, expected):
+    """Groups (cells, mW) of a level's cells, and its memories by type at table and at figure power."""
+    groups = defaultdict(lambda: [0, 0.0])
+    memories = defaultdict(lambda: {"count": 0, "table_mw": 0.0})
+    failures = []
+    for instance, cell, power in rows:
+        if cell == "pnc_part":
+            continue
+        if is_memory(cell):
+            memories[cell]["count"] += 1
+            memories[cell]["table_mw"] += power
+            continue
+        group = groups[group_of(instance, cell)]
+        group[0] += 1
+        group[1] += power
+    name, count = expected
+    for cell, entry in memories.items():
+        if cell != name:
+            failures.append(f"{entry['count']} {cell} where only {name} is expected")
+        if cell not in figures:
+            failures.append(f"the limits give no macro_mw for {cell}")
+        entry["figure_mw"] = figures.get(cell, 0.0)
+    if memories.get(name, {}).get("count", 0) != count:
+        failures.append(f"{memories.get(name, {}).get('count', 0)} {name}, expected {count}")
+    return groups, memories, failures
+
+
+def table(title, header, rows):
+    widths = [max(len(str(line[column])) for line in [header] + rows) for column in range(len(header))]
+    lines = [title]
+    for index, line in enumerate([header] + rows):
+        cells = [str(value).ljust(width) if column == 0 else str(value).rjust(width)
+                 for column, (value, width) in enumerate(zip(line, widths))]
+        lines.append("  ".join(cells).rstrip())
+        if index == 0:
+            lines.append("  ".join("-" * width for width in widths))
+    return lines + [""]
 
 
 def main():
@@ -57,66 +124,108 @@ def main():
     parser.add_argument("--top-limits", required=True)
     parser.add_argument("--part-limits", required=True)
     parser.add_argument("--instances", help="the top's instance table, in place of its sign-off's")
+    parser.add_argument("--part-instances", help="the partition's instance table, in place of its sign-off's")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     top_rows = read_instances(arguments.instances or Path(arguments.top) / "power" / "instances.tsv")
-    part_rows = read_instances(Path(arguments.part) / "power" / "instances.tsv")
-    top_macros = macro_mw(arguments.top_limits)
-    part_macros = macro_mw(arguments.part_limits)
-    part_total = figure(Path(arguments.part) / "report.json", "power_mw")
-    top_total = figure(Path(arguments.top) / "report.json", "power_mw")
+    part_rows = read_instances(arguments.part_instances or Path(arguments.part) / "power" / "instances.tsv")
+    top_figures = macro_mw(arguments.top_limits)
+    part_figures = macro_mw(arguments.part_limits)
+    part_signoff = figure(Path(arguments.part) / "report.json", "power_mw")
+    top_signoff = figure(Path(arguments.top) / "report.json", "power_mw")
 
     # PARTITION
-    part_groups = defaultdict(float)
-    for instance, cell, power in part_rows:
-        part_groups[group_of(instance, cell)] += power + part_macros.get(cell, 0.0)
-    part_sum = sum(part_groups.values())
+    part_groups, part_memories, failures = level_power(part_rows, part_figures, PARTITION_MEMORY)
+    part_logic = sum(power for _, power in part_groups.values())
+    part_spec = part_logic + sum(entry["count"] * entry["figure_mw"] for entry in part_memories.values())
+    part_sum = part_logic + sum(entry["table_mw"] + entry["count"] * entry["figure_mw"]
+                                for entry in part_memories.values())
+    if abs(part_sum - part_signoff) > TOLERANCE * part_signoff:
+        failures.append(f"the partition's cells add up to {part_sum:.2f} mW at sign-off's power, "
+                        f"its power_mw is {part_signoff:.2f} mW")
 
-    # TOP
-    failures = []
-    top_groups = defaultdict(float)
-    copies = {}
-    register_files = 0
-    for instance, cell, power in top_rows:
-        if cell == "pnc_part":
-            copies[instance] = part_total
-            continue
-        if cell in top_macros:
-            register_files += 1
-        top_groups[group_of(instance, cell)] += power + top_macros.get(cell, 0.0)
-    for name in PARTITIONS:
-        if name not in copies:
-            failures.append(f"no power for partition {name}")
-    if register_files != REGISTER_FILES:
-        failures.append(f"{register_files} register files, expected {REGISTER_FILES}")
-    if part_total <= 0:
-        failures.append("the partition's own run gives no power")
+    # STRIPE
+    stripe_groups, stripe_memories, stripe_failures = level_power(top_rows, top_figures, STRIPE_MEMORY)
+    failures += stripe_failures
+    copies = sorted(instance for instance, cell, _ in top_rows if cell == "pnc_part")
+    if copies != PARTITIONS:
+        failures.append(f"partition copies {', '.join(copies) or 'none'}, expected {', '.join(PARTITIONS)}")
+    stripe_logic = sum(power for _, power in stripe_groups.values())
 
-    stripe = sum(power for group, power in top_groups.items() if group != "memories")
-    partitions = sum(copies.values())
-    memories = top_groups.get("memories", 0.0) + len(copies) * part_groups.get("memories", 0.0)
-    total = partitions + sum(top_groups.values())
-    if abs(total - top_total) > TOLERANCE * top_total:
-        failures.append(f"the parts add up to {total:.2f} mW, the top's sign-off gives {top_total:.2f} mW")
-    if abs(part_sum - part_total) > TOLERANCE * part_total:
-        failures.append(f"the partition's parts add up to {part_sum:.2f} mW, its sign-off gives {part_total:.2f} mW")
+    # MACROS
+    macros = []
+    for level, memories, copies_of in (("partitions", part_memories, len(copies)), ("stripe", stripe_memories, 1)):
+        for cell, entry in sorted(memories.items()):
+            count = entry["count"] * copies_of
+            table_mw = entry["table_mw"] * copies_of
+            macros.append((cell, level, count, entry["figure_mw"], count * entry["figure_mw"], table_mw,
+                           table_mw + count * entry["figure_mw"]))
+    fakerams = sum(macro[2] for macro in macros if macro[0] == PARTITION_MEMORY[0])
+    if fakerams != len(PARTITIONS) * PARTITION_MEMORY[1]:
+        failures.append(f"{fakerams} {PARTITION_MEMORY[0]} in all, expected {len(PARTITIONS) * PARTITION_MEMORY[1]}")
 
-    lines = ["level group power_mw"]
-    for name in PARTITIONS:
-        lines.append(f"partition {name} {copies.get(name, 0.0):.2f}")
-    for group, power in sorted(part_groups.items(), key=lambda item: -item[1]):
-        lines.append(f"partition_each {group.replace(' ', '_')} {power:.3f}")
-    for group, power in sorted(top_groups.items(), key=lambda item: -item[1]):
-        lines.append(f"top {group.replace(' ', '_')} {power:.3f}")
-    lines.append(f"total partitions {partitions:.2f}")
-    lines.append(f"total stripe_without_register_files {stripe:.2f}")
-    lines.append(f"total memories_all_levels {memories:.2f}")
-    lines.append(f"total block {total:.2f}")
-    lines.append(f"total top_signoff {top_total:.2f}")
+    # BLOCK
+    register_spec = sum(entry["count"] * entry["figure_mw"] for entry in stripe_memories.values())
+    register_signoff = sum(entry["table_mw"] + entry["count"] * entry["figure_mw"]
+                           for entry in stripe_memories.values())
+    block = [(name, part_spec, part_signoff) for name in copies]
+    block.append(("stripe logic", stripe_logic, stripe_logic))
+    block.append(("stripe register files", register_spec, register_signoff))
+    spec_total = sum(spec for _, spec, _ in block)
+    signoff_total = sum(signoff for _, _, signoff in block)
+    memory_table = sum(macro[5] for macro in macros)
+    if abs(signoff_total - top_signoff) > TOLERANCE * top_signoff:
+        failures.append(f"the parts add up to {signoff_total:.2f} mW at sign-off's power, "
+                        f"the top's power_mw is {top_signoff:.2f} mW")
+    if abs((top_signoff - spec_total) - memory_table) > EXACT_MW:
+        failures.append(f"sign-off's power_mw less the specification's total is {top_signoff - spec_total:.4f} mW, "
+                        f"the memories' table power {memory_table:.4f} mW")
+    part_table = sum(entry["table_mw"] for entry in part_memories.values())
+    if abs((part_signoff - part_spec) - part_table) > EXACT_MW:
+        failures.append(f"the partition's power_mw less its specification's total is "
+                        f"{part_signoff - part_spec:.4f} mW, its memories' table power {part_table:.4f} mW")
+
+    # REPORT
+    def mw(value):
+        return f"{value:.3f}"
+
+    lines = ["PEAK POWER AT THE WORKLOAD'S ACTIVITY",
+             "Cells at sign-off's gate-level power of the workload run. Memories at the specification's figures "
+             "(the limits' macro_mw): " + ", ".join(f"{cell} {value:.3f} mW" for cell, value in
+                                                 sorted({**part_figures, **top_figures}.items())) + ".",
+             "Sign-off's power adds each memory's table power to that figure.", ""]
+    rows = [[group, cells, mw(power)] for group, (cells, power) in
+            sorted(part_groups.items(), key=lambda item: -item[1][1]) if cells and power > 0]
+    for cell, entry in sorted(part_memories.items()):
+        rows.append([f"memories {cell} ({entry['count']} x {entry['figure_mw']:.3f})", entry["count"],
+                     mw(entry["count"] * entry["figure_mw"])])
+    rows.append(["partition copy", "", mw(part_spec)])
+    lines += table(f"PARTITION COPY (each of {', '.join(PARTITIONS)}), specification's figures",
+                   ["group", "cells", "power_mw"], rows)
+    rows = [[group, cells, mw(power)] for group, (cells, power) in
+            sorted(stripe_groups.items(), key=lambda item: -item[1][1]) if cells and power > 0]
+    for cell, entry in sorted(stripe_memories.items()):
+        rows.append([f"register files {cell} ({entry['count']} x {entry['figure_mw']:.3f})", entry["count"],
+                     mw(entry["count"] * entry["figure_mw"])])
+    rows.append(["stripe", "", mw(stripe_logic + register_spec)])
+    lines += table("STRIPE, specification's figures", ["group", "cells", "power_mw"], rows)
+    rows = [[cell, level, count, mw(each), mw(spec), mw(table_mw / count if count else 0.0), mw(signoff),
+             mw(signoff - spec), mw(table_mw)] for cell, level, count, each, spec, table_mw, signoff in macros]
+    lines += table("MACROS",
+                   ["type", "level", "count", "spec_each_mw", "spec_mw", "table_each_mw", "signoff_mw",
+                    "difference_mw", "table_mw"], rows)
+    rows = [[name, mw(spec), mw(signoff), mw(signoff - spec)] for name, spec, signoff in block]
+    rows.append(["block", mw(spec_total), mw(signoff_total), mw(signoff_total - spec_total)])
+    rows.append(["sign-off's power_mw", "", mw(top_signoff), mw(top_signoff - spec_total)])
+    rows.append(["memories' table power", "", "", mw(memory_table)])
+    lines += table("BLOCK", ["part", "spec_mw", "signoff_mw", "difference_mw"], rows)
+    lines.append(f"peak power at the specification's figures {spec_total:.2f} mW, "
+                 f"1.25 times {1.25 * spec_total:.2f} mW; sign-off's {top_signoff:.2f} mW")
     for failure in failures:
         lines.append(f"miss {failure}")
     lines.append("POWER BREAKDOWN " + ("FAIL" if failures else "PASS"))
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if failures else 0

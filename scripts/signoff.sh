@@ -20,7 +20,8 @@ step part-proof make --no-print-directory part-proof NUM_CORES="${cores}"
 
 # TOP
 rm -rf build/flow/pnc_top/main "${top_signoff}"
-step top-flow make --no-print-directory top-final TOP_PART_RESULTS="$PWD/${part_results}" TOP_CORES="${cores}"
+step top-flow make --no-print-directory top-final TOP_PART_RESULTS="$PWD/${part_results}" \
+  TOP_PART_SIGNOFF="$PWD/${part_signoff}" TOP_CORES="${cores}"
 step top-signoff signoff run signoff/pnc_top.toml -j "${cores}" --out "${top_signoff}"
 step top-floorplan make --no-print-directory top-check-floorplan
 
@@ -33,5 +34,7 @@ step ir-map make --no-print-directory top-ir-map ${own}
 step power make --no-print-directory top-power ${own}
 step four-state make --no-print-directory four-state
 step views make --no-print-directory views ${own}
+step model-check make --no-print-directory model-check ${own}
+step abstract-check make --no-print-directory abstract-check ${own}
 
 summary

@@ -1,5 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set out $::env(OUT)
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 
@@ -24,10 +25,15 @@ read_spef $::env(SPEF)
 
 # TIMING VIEW
 # The chip's tree reaches the clock ports. The model keeps the top's own insertion delay in its arcs.
+# Shift has a model of its own, since the test clock mux moves the APB registers onto clk there and the
+# functional constraints cut the scan ports.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pnc_top_$corner -cell_name pnc_top $out/pnc_top_$corner.lib
+set model [expr {$mode eq "func" ? "pnc_top_$corner" : "pnc_top_${mode}_$corner"}]
+write_timing_model -library_name $model -cell_name pnc_top $out/$model.lib
 
 # LAYOUT VIEW
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/pnc_top.lef
+# The abstract blocks every layer in use and gives the supply pins as the rails' and straps' ends at the
+# edge. scripts/handoff_lef.py rewrites it for the chip.
+if {$corner eq "slow" && $mode eq "func"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
 }

@@ -1,0 +1,189 @@
+"""Inputs and bump currents of our own static drop analysis of both levels (scripts/static_drop.tcl).
+
+setup writes each level's instance powers and sources for two cases:
+  spec     1.25 times the peak power with the memories at the specification's figures (macro_mw), every
+           other cell at its sign-off power, each partition copy at its own level's total. The top is
+           fed over each bump's whole pad, the partition at its M7 landing points.
+  signoff  sign-off's own power (table power plus macro_mw) and sources, once, to compare our analysis
+           with sign-off's voltage tables.
+The memory counts are checked as the power breakdown checks them.
+
+currents sums the current that enters the grid at each bump: every M9 node inside a pad is held at the
+rail's voltage, so a bump's current is what crosses the edge of its pad on M9 and goes down its vias.
+The bumps of a rail must carry the rail's whole current, P/V, within 3%.
+"""
+import argparse
+import csv
+import json
+import sys
+import tomllib
+from pathlib import Path
+
+from power_breakdown import (PARTITION_MEMORY, STRIPE_MEMORY, figure, is_memory, level_power, macro_mw,
+                             read_instances)
+
+SCALE = 1.25
+NETS = {"VDD": 0.7, "VSS": 0.0}
+CURRENT_TOLERANCE = 0.03
+
+
+def sources(path):
+    with open(path, "rb") as source:
+        points = tomllib.load(source)
+    for key in ("power", "sources"):
+        points = points[key]
+    return points
+
+
+def write_power(path, rows, power_of):
+    total = 0.0
+    with open(path, "w") as table:
+        for instance, cell, power in rows:
+            watts = power_of(instance, cell, power) * 1e-3
+            total += watts
+            table.write(f"{instance}\t{watts!r}\n")
+    return total
+
+
+def write_sources(path, points, size, volts):
+    with open(path, "w") as table:
+        for _, x, y in points:
+            table.write(f"{x}, {y}, {size}, {volts}\n")
+
+
+def setup(arguments):
+    out = Path(arguments.out)
+    top_rows = read_instances(Path(arguments.top) / "power" / "instances.tsv")
+    part_rows = read_instances(Path(arguments.part) / "power" / "instances.tsv")
+    top_figures = macro_mw(arguments.top_limits)
+    part_figures = macro_mw(arguments.part_limits)
+    failures = level_power(part_rows, part_figures, PARTITION_MEMORY)[2]
+    failures += level_power(top_rows, top_figures, STRIPE_MEMORY)[2]
+    if failures:
+        raise SystemExit("\n".join(failures))
+    part_signoff = figure(Path(arguments.part) / "report.json", "power_mw")
+    part_spec = sum(part_figures[cell] if is_memory(cell) else power for _, cell, power in part_rows)
+
+    # POWER
+    def power_of(case, figures, copy_mw):
+        def power(instance, cell, table_mw):
+            if cell == "pnc_part":
+                own = copy_mw
+            elif is_memory(cell):
+                own = figures[cell] + (table_mw if case == "signoff" else 0.0)
+            else:
+                own = table_mw
+            return own * (SCALE if case == "spec" else 1.0)
+        return power
+
+    totals = {}
+    for case, copy_mw in (("spec", part_spec), ("signoff", part_signoff)):
+        for level, rows, figures in (("top", top_rows, top_figures), ("part", part_rows, part_figures)):
+            folder = out / "setup" / level
+            folder.mkdir(parents=True, exist_ok=True)
+            totals.setdefault(case, {})[level] = write_power(folder / f"{case}.power", rows,
+                                                             power_of(case, figures, copy_mw))
+
+    # SOURCES
+    bumps = sources(arguments.top_config)
+    landing = sources(arguments.part_sources)
+    for net, volts in NETS.items():
+        write_sources(out / "setup" / "top" / f"spec_{net}.vsrc", bumps[net][::5], arguments.bump_pad, volts)
+        write_sources(out / "setup" / "top" / f"signoff_{net}.vsrc", bumps[net], arguments.point_size, volts)
+        for case in ("spec", "signoff"):
+            write_sources(out / "setup" / "part" / f"{case}_{net}.vsrc", landing[net], arguments.landing_size, volts)
+    (out / "setup" / "totals.json").write_text(json.dumps({"scale": SCALE, "watts": totals}, indent=1) + "\n")
+    for case, levels in totals.items():
+        print(f"{case}: top {1e3 * levels['top']:.2f} mW, partition {1e3 * levels['part']:.2f} mW")
+    return 0
+
+
+def currents(arguments):
+    out = Path(arguments.out)
+    watts = json.loads((Path(arguments.setup) / "totals.json").read_text())["watts"]["spec"]["top"]
+    supply = max(NETS.values())
+    rows = []
+    lines = ["BUMP CURRENTS at 1.25 times the specification's peak power "
+             f"({1e3 * watts:.2f} mW, {1e3 * watts / supply:.1f} mA a rail)",
+             f"{'net':4} {'x_um':>7} {'y_um':>7} {'current_ma':>10}"]
+    failures = []
+    for net in NETS:
+        pads = []
+        with open(Path(arguments.setup) / "top" / f"spec_{net}.vsrc") as table:
+            for line in table:
+                x, y, size, _ = (float(value) for value in line.split(","))
+                pads.append((x, y, size / 2.0))
+        flow = [0.0] * len(pads)
+
+        def pad_of(layer, x, y):
+            if layer != "M9":
+                return None
+            for index, (centre_x, centre_y, half) in enumerate(pads):
+                if abs(x - centre_x) <= half + 1e-6 and abs(y - centre_y) <= half + 1e-6:
+                    return index
+            return None
+
+        table_path = Path(arguments.tables) / f"{net}.current.csv"
+        count = 0
+        with open(table_path, newline="") as table:
+            for row in csv.reader(table):
+                if row[0] == "Node0 Layer":
+                    continue
+                count += 1
+                first = pad_of(row[0], float(row[1]), float(row[2]))
+                second = pad_of(row[3], float(row[4]), float(row[5]))
+                if first != second:
+                    for index in (first, second):
+                        if index is not None:
+                            flow[index] += float(row[6])
+        if not count:
+            failures.append(f"{net}: {table_path} holds no currents")
+        for (x, y, _), current in zip(pads, flow):
+            rows.append((net, x, y, 1e3 * current))
+            lines.append(f"{net:4} {x:7.2f} {y:7.2f} {1e3 * current:10.3f}")
+        total = 1e3 * sum(flow)
+        expected = 1e3 * watts / supply
+        lines.append(f"{net} bumps {len(pads)}, sum {total:.2f} mA, P/V {expected:.2f} mA, "
+                     f"{100.0 * (total - expected) / expected:+.2f}%")
+        if abs(total - expected) > CURRENT_TOLERANCE * expected:
+            failures.append(f"{net}: the bumps carry {total:.2f} mA, the rail draws {expected:.2f} mA")
+    # Only currents that add up are written, since other flows read the table.
+    out.unlink(missing_ok=True)
+    if not failures:
+        with open(out, "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["net", "x_um", "y_um", "current_ma"])
+            for net, x, y, current in rows:
+                writer.writerow([net, f"{x:.2f}", f"{y:.2f}", f"{current:.3f}"])
+    for failure in failures:
+        lines.append(f"miss {failure}")
+    lines.append("BUMP CURRENTS " + ("FAIL" if failures else "PASS"))
+    out.with_suffix(".rpt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    first = commands.add_parser("setup")
+    first.add_argument("--top", required=True, help="the top's sign-off folder")
+    first.add_argument("--part", required=True, help="the partition's sign-off folder")
+    first.add_argument("--top-limits", required=True)
+    first.add_argument("--part-limits", required=True)
+    first.add_argument("--top-config", required=True, help="the top's sign-off configuration, for its bumps")
+    first.add_argument("--part-sources", required=True, help="the partition's landing points")
+    first.add_argument("--bump-pad", type=float, required=True, help="side of a bump's pad, um")
+    first.add_argument("--point-size", type=float, required=True, help="side of each of sign-off's bump points, um")
+    first.add_argument("--landing-size", type=float, required=True, help="side of a landing point, um")
+    first.add_argument("--out", required=True)
+    second = commands.add_parser("currents")
+    second.add_argument("--setup", required=True, help="the setup folder")
+    second.add_argument("--tables", required=True, help="folder of the top's current tables of the spec case")
+    second.add_argument("--out", required=True, help="the CSV to write")
+    arguments = parser.parse_args()
+    return setup(arguments) if arguments.command == "setup" else currents(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

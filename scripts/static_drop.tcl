@@ -1,0 +1,66 @@
+set setup $::env(SETUP)
+set out $::env(OUT)
+
+# LAYOUT
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# SHEET RESISTANCE
+# Ohms per square of each metal and ohms per cut of each via, as sign-off's drop analysis takes them.
+# M1 to M7 are the platform's RC values per micron times the layer's width, and the vias its values
+# per cut. The platform gives M8 and M9 none, and they take M7's 0.401, above the extraction rules'
+# 0.338 and 0.356. OHMS may name other values, layer by layer.
+set ohms {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401 Pad 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+}
+if {[info exists ::env(OHMS)]} {
+  set ohms [dict merge $ohms $::env(OHMS)]
+}
+dict for {layer value} $ohms {
+  [$tech findLayer $layer] setResistance $value
+}
+
+# CASES
+# Each case sets every instance's power from its table, then solves each rail from its sources.
+set currents {}
+if {[info exists ::env(CURRENT_CASES)]} {
+  set currents $::env(CURRENT_CASES)
+}
+foreach case $::env(CASES) {
+  set watts [dict create]
+  set table [open $setup/$case.power]
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] name value
+    dict set watts $name $value
+  }
+  close $table
+  set powered 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $watts $name]} {
+      set_pdnsim_inst_power -inst [$inst getName] -power [dict get $watts $name]
+      incr powered
+    }
+  }
+  if {$powered != [dict size $watts]} {
+    puts "Error: $case gives [dict size $watts] instances a power, and $powered of them are in the layout"
+    exit 1
+  }
+  puts "$case: $powered instances, [llength [$block getInsts]] in the layout"
+
+  file mkdir $out/$case
+  foreach {net volts} {VDD 0.7 VSS 0.0} {
+    set_pdnsim_net_voltage -net $net -voltage $volts
+    set options [list -net $net -vsrc $setup/${case}_$net.vsrc -voltage_file $out/$case/$net.voltage.csv]
+    if {$case in $currents} {
+      lappend options -enable_em -em_outfile $out/$case/$net.current.csv
+    }
+    analyze_power_grid {*}$options
+  }
+}
+puts "STATIC DROP DONE"
