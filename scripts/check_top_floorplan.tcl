@@ -23,7 +23,7 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
-foreach name {CHANNEL STRIPE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUMP_PITCH BUMP_PAD} {
+foreach name {CHANNEL STRIPE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUMP_PITCH BUMP_PAD GRID_M9_WIDTH} {
   if {![dict exists $settings $name]} {
     puts "FAIL $config_file sets no $name"
     exit 1
@@ -106,20 +106,44 @@ foreach inst $register_files {
 }
 
 # BUMPS
-# Each pad is a square of M9 on a supply net, as wide as BUMP_PAD.
+# Each pad is BUMP_PAD tall on a supply net, drawn as five M9 strips of GRID_M9_WIDTH on a 3 um pitch,
+# since M9 may be 2 um wide at most. Strips of one net and row group into pads, and a pad's centre is
+# its middle strip's.
 set pad [dict get $settings BUMP_PAD]
 set pitch [dict get $settings BUMP_PITCH]
-set bumps {}
+set strip [dict get $settings GRID_M9_WIDTH]
+set strips [dict create]
 foreach net_name {VDD VSS} {
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" \
-        && abs([um [$box getDX]] - $pad) < 0.01 && abs([um [$box getDY]] - $pad) < 0.01} {
-        lappend bumps [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $net_name]
+        && abs([um [$box getDX]] - $strip) < 0.01 && abs([um [$box getDY]] - $pad) < 0.01} {
+        dict lappend strips [list $net_name [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+          [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       }
     }
   }
 }
+set bumps {}
+set broken {}
+dict for {key centres} $strips {
+  lassign $key net_name y
+  set group {}
+  foreach x [concat [lsort -real $centres] {{}}] {
+    if {[llength $group] && ($x eq "" || abs($x - [lindex $group end] - 3.0) > 0.01)} {
+      if {[llength $group] == 5} {
+        lappend bumps [list [lindex $group 2] $y $net_name]
+      } else {
+        lappend broken [format "%s at (%.2f, %.2f) with %d strips" $net_name [lindex $group 0] $y [llength $group]]
+      }
+      set group {}
+    }
+    if {$x ne ""} {
+      lappend group $x
+    }
+  }
+}
+judge [expr {[llength $broken] == 0}] "every pad five strips on a 3 um pitch[expr {[llength $broken] ? ": [join $broken {, }]" : ""}]"
 set xs [lsort -unique -real [lmap bump $bumps {lindex $bump 0}]]
 set ys [lsort -unique -real [lmap bump $bumps {lindex $bump 1}]]
 judge [expr {[llength $bumps] > 0 && [llength $bumps] == [llength $xs] * [llength $ys]}] \

@@ -5,3 +5,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M9
 export BUMP_PITCH = 40
 export BUMP_PAD = 16
+export GRID_M9_WIDTH = 2.0
