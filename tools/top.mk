@@ -291,6 +291,25 @@ views:
 	  --part-signoff $(PART_SIGNOFF) $(foreach source,$(VIEW_SOURCES),--source $(source)) --currents $(BUMP_CURRENTS) \
 	  --out $(VIEWS)/MANIFEST.txt
 
+# CLOCK LATENCY ACROSS LEVELS
+# Insertion delay from the clk and pclk pins to every clock pin of the flat block, and the transition at
+# each input, one laypnr session a corner, for the integration notes.
+LATENCY_OUT ?= $(BUILD)/signoff-top/clock_latency
+
+.PHONY: top-clock-latency
+top-clock-latency:
+	rm -rf $(LATENCY_OUT)
+	mkdir -p $(LATENCY_OUT)
+	for corner in SS TT FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SDC=constraints/pnc_top.sdc \
+	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v PART_NETLIST=$(PART_SIGNOFF)/layout/final.v \
+	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef PART_SPEF=$(PART_SIGNOFF)/parasitics/$$corner.spef \
+	    $(LAYPNR) -threads $(TOP_CORES) -exit scripts/clock_latency.tcl > $(LATENCY_OUT)/$$corner.log 2>&1 \
+	    || { tail -3 $(LATENCY_OUT)/$$corner.log; exit 1; }; \
+	  grep -q 'CLOCK LATENCY DONE' $(LATENCY_OUT)/$$corner.log || exit 1; \
+	  echo "$$corner"; grep -E '^Clock |latency$$|^TRANSITION' $(LATENCY_OUT)/$$corner.log; \
+	done
+
 # PORT SKEW ACROSS LEVELS
 # Clock arrival at the port registers of the stripe and of each partition copy, flat as above, one
 # laypnr session a corner; fails where any lies more than SKEW_LIMIT_PS from the mean of all registers.
