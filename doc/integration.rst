@@ -1,59 +1,17 @@
 Mauritius-PNC integration notes
 ===============================
 
-Mauritius-PNC is delivered to chip integration as one hard block, ``pnc_top``,
-which holds the stripe and four copies of the hardened partition ``pnc_part``.
-The chip places two copies of the block, one per polarization. This note says
-what the block needs from the chip around it and what it hands over. The
-behaviour at the ports is in the interface specification.
+Mauritius-PNC is delivered to chip integration as one hard block, ``pnc_top``.
+It holds the stripe, with the APB registers, the Wiener passes and the two
+history register files, and four copies of the hardened partition
+``pnc_part``, each with eight delay-line memories. The chip places two copies
+of the block, one per polarization. This note says what the block needs from
+the chip around it and what it hands over. The behaviour at the ports is in
+the interface specification.
 
-Hand-off views
---------------
-
-``make signoff`` builds both levels from a clean checkout, and ``make views``
-then collects the hand-off views into ``build/views``. Every view comes from the
-routed database of its level.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Level
-     - Made by
-   * - GDS
-     - ``pnc_top`` with the partitions' cells merged, and ``pnc_part``
-     - the flow's stream-out and merge
-   * - LEF abstract
-     - ``pnc_top`` and ``pnc_part``
-     - abstract writer of the router, from the routed database, with
-       obstructions on M1 to M8 (M1 to M6 for ``pnc_part``) cut to the outline,
-       and the supply pins on M9 (M6 for ``pnc_part``), where the level above
-       lands
-   * - Liberty, one file a corner (slow, typical, fast)
-     - ``pnc_top`` and ``pnc_part``
-     - timing model of the routed database, one corner a session, from
-       constraints without a driving cell
-   * - Netlist
-     - both levels
-     - the routed database, with fill and taps left out
-   * - SPEF, one file a corner
-     - both levels
-     - the extraction that sign-off uses, whose rules give the same RC at
-       SS, TT and FF
-   * - SDC
-     - both levels, ``func`` and ``shift``
-     - ``constraints/``
-   * - Strap and bump plan
-     - ``pnc_top``
-     - ``scripts/grid_plan.py``, from the final DEF and the drop analysis's
-       bump currents, as tables and a bump CSV
-   * - Manifest
-     - both levels
-     - ``scripts/views_manifest.py``, with each file's level, kind, corner or
-       mode, size and sha256, the commit and the runs it came from
-
-Figures that rest on the memories' typical-only views are estimates, and so is
-every Liberty view that includes them.
+Every measured figure below comes from the clean-checkout sign-off run
+``clean_1`` (``make signoff`` at commit 68570c2), which rebuilt both levels
+from RTL and ran sign-off and our own checks on them.
 
 Pins and placement
 ------------------
@@ -61,13 +19,265 @@ Pins and placement
 * Die 146.88 x 414.72 um, with the partitions from north to south P0, P1, the
   stripe, P2 and P3. The northern partitions are placed R0 and the southern
   ones MX.
+* Every signal pin is on M4 at the west or the east edge. The north and south
+  edges have none.
 * ``din_data[128p+127:128p]`` enters on the west edge level with partition p,
-  and ``dout_data`` leaves on the east edge in the same order, subband 0 of each
-  group at its south end.
-* ``din_valid``, ``din_frame``, the APB pins, ``clk``, ``pclk``, both resets and
-  the scan pins enter at the stripe's west end. ``dout_valid`` and
-  ``dout_frame`` leave at its east end.
-* Signal routing uses M1 to M7. M8 and M9 carry power only.
+  and ``dout_data`` leaves on the east edge in the same order. Bit 0 of each
+  group lies at the group's end nearer the stripe.
+* Signal routing inside the block stays on M7 and below, and M8 and M9 carry
+  its supply mesh. The LEF abstract blocks M1 to M8 over the whole outline, and
+  M9 holds the supply pins, so the chip routes nothing across the block.
+
+Pins of ``pnc_top`` from the hand-off LEF of ``clean_1``, each edge from south
+to north. The span is the pins' centres, from the die's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Direction
+     - Layer
+     - Count
+     - Span (um)
+   * - West
+     - ``din_data[511:384]`` (P3)
+     - in
+     - M4
+     - 128
+     - 1.548 to 84.876
+   * - West
+     - ``din_data[383:256]`` (P2)
+     - in
+     - M4
+     - 128
+     - 96.588 to 179.916
+   * - West
+     - ``scan_in[19:0]``, ``scan_en``, ``test_mode``
+     - in
+     - M4
+     - 22
+     - 190.716 to 196.188
+   * - West
+     - ``paddr[11:0]``, ``pwdata[31:0]``, ``psel``, ``penable``,
+       ``pwrite``, ``pclk``, ``presetn``
+     - in
+     - M4
+     - 49
+     - 196.428 to 208.908
+   * - West
+     - ``din_valid``, ``din_frame``, ``clk``, ``rst_n``
+     - in
+     - M4
+     - 4
+     - 209.196 to 209.964
+   * - West
+     - ``pready``, ``pslverr``, ``prdata[31:0]``
+     - out
+     - M4
+     - 34
+     - 210.204 to 218.796
+   * - West
+     - ``scan_out[19:0]``
+     - out
+     - M4
+     - 20
+     - 219.084 to 224.028
+   * - West
+     - ``din_data[255:128]`` (P1)
+     - in
+     - M4
+     - 128
+     - 234.828 to 318.156
+   * - West
+     - ``din_data[127:0]`` (P0)
+     - in
+     - M4
+     - 128
+     - 329.868 to 413.196
+   * - East
+     - ``dout_data[511:384]`` (P3)
+     - out
+     - M4
+     - 128
+     - 1.548 to 84.876
+   * - East
+     - ``dout_data[383:256]`` (P2)
+     - out
+     - M4
+     - 128
+     - 96.588 to 179.916
+   * - East
+     - ``dout_valid``, ``dout_frame``
+     - out
+     - M4
+     - 2
+     - 206.844 to 207.852
+   * - East
+     - ``dout_data[255:128]`` (P1)
+     - out
+     - M4
+     - 128
+     - 234.828 to 318.156
+   * - East
+     - ``dout_data[127:0]`` (P0)
+     - out
+     - M4
+     - 128
+     - 329.868 to 413.196
+   * - North, south
+     - none
+     -
+     -
+     - 0
+     -
+
+That makes 1,155 signal pins, 641 on the west edge and 514 on the east edge.
+On ``clean_1``, ``make abstract-check`` found every port of the final netlist
+as a LEF pin and a GDS label on the same side and layer
+(``build/signoff-top/abstract_check/pnc_top.rpt``).
+
+Clocks
+------
+
+* ``clk`` clocks the whole datapath, at 930 ps (1.075 GHz) in function and
+  10 ns in shift. Its tree starts at the stripe's west end and reaches the
+  four partitions with equal latency, balanced against their own insertion
+  delay. Port registers in the stripe and in every partition copy lie within
+  19 ps of the mean arrival at every corner on ``clean_1``, against a limit of
+  30 ps (``make top-port-skew``).
+* ``pclk`` clocks the APB registers only, at 10 ns, asynchronous to ``clk``.
+  On ``clean_1`` it reaches them 89 to 245 ps after its pin at SS
+  (``make top-clock-latency``).
+* The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input
+  (``set_driving_cell`` in the constraints, and no ``set_input_transition``),
+  and sign-off's port settings give every input that driver and every output
+  a 10 fF load. On the flat netlists of ``clean_1`` this gives a 37.0 ps
+  transition at ``clk`` at SS, 25.4 ps at TT and 19.5 ps at FF, and 6 to
+  53 ps at the other inputs, the most at ``test_mode``
+  (``make top-clock-latency``). The Liberty models were written without the
+  driving cell, so their arcs take the transition of the chip's own driver.
+
+Insertion delay from the ``clk`` pin on ``clean_1``, rising edge, from the
+final netlists of both levels with sign-off's extraction. The mean is over the
+20,304 registers on ``clk`` (``make top-port-skew``). The earliest and latest
+are over every clock pin, memories included, with the 0.95 and 1.05 derates,
+as ``make top-clock-latency`` reports them. The latest is a delay-line
+memory's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Transition at ``clk`` (ps)
+     - Mean at the registers (ps)
+     - Earliest to latest (ps)
+   * - SS
+     - 37.0
+     - 302.2
+     - 263.6 to 343.8
+   * - TT
+     - 25.4
+     - 227.3
+     - 194.8 to 257.3
+   * - FF
+     - 19.5
+     - 185.2
+     - 153.4 to 211.3
+
+The port budgets count from the mean arrival at the block's registers, so
+the chip's tree sees them after the insertion delay above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, in function
+   * - ``din_data``, ``din_valid``, ``din_frame``
+     - ``clk``
+     - 370 ps of the 930 ps cycle before the register at the pin, hold 0
+   * - ``dout_data``, ``dout_valid``, ``dout_frame``
+     - ``clk``
+     - 420 ps after the register at the pin, hold 0
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 200 ps, static in function
+   * - APB inputs and outputs
+     - ``pclk``
+     - 4.5 ns of the 10 ns cycle each way, hold 0
+   * - ``rst_n``, ``presetn``
+     - ``clk``
+     - asynchronous, see Resets
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - not timed in function, see Test
+
+Both clocks carry 30 ps setup and 8 ps hold uncertainty.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low. Either may be asserted
+at any time, asynchronously, alone or with the other, and each is released
+through a two-stage synchronizer of its domain. The interface specification,
+Resets, gives their minimum lengths, which flush the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Released
+   * - ``rst_n``
+     - 4 ``clk`` cycles, with ``clk`` running
+     - at the second rising edge of ``clk`` after the pin rises
+   * - ``presetn``
+     - 4 ``pclk`` cycles, with ``pclk`` running
+     - at the second rising edge of ``pclk`` after the pin rises, with
+       transfers served from the third
+
+The release is bounded to one core cycle from the pin (930 ps), with no hold
+check. In the Liberty models that bound is an ordinary setup check of each
+reset against its clock (see Timing models). After ``rst_n`` falls the stream
+outputs read zero from the fifth ``clk`` edge on. In shift, with
+``test_mode`` high, each reset bypasses its synchronizer and comes straight
+from the pin.
+
+APB
+---
+
+The configuration port is an AMBA APB slave in the ``pclk`` domain, described
+in the interface specification, Configuration and Registers, with the
+register map and reset values. The chip provides ``pclk`` at 100 MHz,
+``presetn`` and an APB master. The block leaves 4.5 ns of each 10 ns cycle
+outside it on either side, from the master's flops to the block's inputs and
+from the block's outputs to the master's flops.
+
+* ``paddr`` is a 12-bit byte address whose bits [1:0] are ignored.
+* ``pready`` is always high, so no transfer waits. ``pslverr`` is high only for
+  a refused commit.
+* A commit reaches the core within 40 ns. The configuration and status
+  crossings lie inside the block.
+
+Alignment of the two copies
+---------------------------
+
+Each copy hands every symbol on exactly 208 cycles after it was sampled, in
+both modes of ``cfg_bypass`` and in every state (the interface specification,
+Conventions). Sign-off's workload run of ``clean_1`` measured 208 cycles.
+Since the latency never depends on data or state, the X and Y outputs stay
+aligned as long as both copies sample their inputs on the same ``clk`` edge.
+The chip feeds both from the same core clock, and its tree reaches both
+copies' ``clk`` pins with equal latency. Both copies then add the same
+insertion delay above.
+
+Which frame starts a stream does depend on state. A frame sampled before a
+copy has applied its configuration after a reset is rejected, and the
+crossing time varies by a cycle (the interface specification, Core reset and
+Configuration). The chip therefore sends the first frame to both copies only
+once both have applied their configuration, which STATUS.PENDING shows by
+falling (the interface specification, Registers).
 
 Power
 -----
@@ -86,15 +296,55 @@ on the block's M9, which the LEF abstract gives as the VDD and VSS pins.
   Two signal corridors over the inner partitions and the stripe keep M7 free
   of straps.
 
+Supply current and peak power on ``clean_1``, at the workload's activity
+(``make top-power``, ``build/signoff-top/power_breakdown.rpt``), with each
+rail's current at 1.25 times that power and 0.7 V. The specification's figures
+count each 256x34 memory at 1.6 mW and each 32x46 register file at 0.6 mW.
+Sign-off's power adds each memory's table power from its typical-only view,
+which is heavier and the conservative case for the chip's supply. Both rest on
+the memories' figures and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - By the specification's memory figures
+     - By sign-off's power (conservative)
+   * - Each partition copy (mW)
+     - 27.81, of it 12.80 memories
+     - 52.15
+   * - Stripe (mW)
+     - 5.85, of it 1.20 register files
+     - 17.69
+   * - Block, peak (mW)
+     - 117.09
+     - 226.30
+   * - Block at 1.25 times (mW)
+     - 146.36
+     - 282.88
+   * - Current a rail at 1.25 times (mA)
+     - 209.1
+     - 404.1
+
+The bumps of the middle column carry most of it, up to 35.8 mA at the VDD
+bump at (73.44, 382.36), against 7.7 to 13.1 mA at the outer columns. Bump
+currents were drawn at the specification's figures alone. At sign-off's power
+each rail carries 1.93 times as much.
+
 The static drop budget is 3% per rail at 1.25 times the workload's power,
-shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back.
+shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back. At
+the specification's figures the flat drop of both levels on ``clean_1`` is
+0.70% on VDD and 0.94% on VSS, and at sign-off's power 1.74% and 2.07%, at the
+history register files (``make top-ir-map``).
 
 The tables below are written by ``scripts/grid_plan.py`` from the routed top's
 final DEF and the partition LEF that the top was built with. ``make views``
 writes them into ``build/views/pnc_top/pnc_top_grid_plan.rst`` and fails where
 they differ from this note. Offsets and extents count from the die origin, a
 partition's pins from its own origin. Each bump's current is at 1.25 times the
-specification's peak power, from the top's drop analysis.
+specification's peak power, from the top's drop analysis
+(``build/signoff-top/spec_drop/bump_currents.rpt``), and adds up to P/V on
+each rail.
 
 .. csv-table:: Bumps of pnc_top
    :header: "Column", "Row", "Net", "x (um)", "y (um)", "Pad (um)", "M9 strips", "Current (mA)"
@@ -112,7 +362,7 @@ specification's peak power, from the top's drop analysis.
    1, 1, VDD, 73.44, 82.36, 14 x 16, 5, 34.7
    1, 2, VSS, 73.44, 132.36, 14 x 16, 5, 25.9
    1, 3, VDD, 73.44, 182.36, 14 x 16, 5, 27.5
-   1, 4, VSS, 73.44, 232.36, 14 x 16, 5, 20.8
+   1, 4, VSS, 73.44, 232.36, 14 x 16, 5, 20.7
    1, 5, VDD, 73.44, 282.36, 14 x 16, 5, 30.5
    1, 6, VSS, 73.44, 332.36, 14 x 16, 5, 30.9
    1, 7, VDD, 73.44, 382.36, 14 x 16, 5, 35.8
@@ -191,25 +441,128 @@ specification's peak power, from the top's drop analysis.
    u_part2, "4.32, 95.064", FS, 560, 540, 0
    u_part3, "4.32, 0.024", FS, 640, 640, 0
 
-Clocks and resets
------------------
+Hand-off views
+--------------
 
-* ``clk`` is the only clock of the datapath. Its tree starts at the stripe's
-  west end and reaches the four partitions with equal latency, balanced
-  against their own insertion delay.
-* ``pclk`` clocks the APB registers only, asynchronous to ``clk``.
-* ``rst_n`` and ``presetn`` may be asserted asynchronously and are released
-  through synchronizers. Their minimum lengths are in the interface
-  specification.
-* Both copies on the chip see the same latency of 208 cycles in every state,
-  so the equalizer's X and Y stay aligned.
+``make signoff`` builds both levels from a clean checkout, and ``make views``
+then collects the hand-off views into ``build/views``. Every view comes from the
+routed database of its level. The chip needs those of ``pnc_top``. The
+partition's are there for the record of how the top was built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Made by
+   * - GDS
+     - ``pnc_top`` with the partitions' cells merged, and ``pnc_part``
+     - the flow's stream-out and merge
+   * - LEF abstract
+     - ``pnc_top`` and ``pnc_part``
+     - abstract writer of the router, from the routed database, rewritten by
+       ``scripts/handoff_lef.py`` with obstructions on M1 to M8 (M1 to M6 for
+       ``pnc_part``) over the whole outline, and the supply pins on M9 (M6
+       for ``pnc_part``), where the level above lands
+   * - Liberty, functional, one file a corner (``pnc_top_slow``,
+       ``_typical``, ``_fast``)
+     - ``pnc_top`` and ``pnc_part``
+     - timing model of the routed database with sign-off's extraction, one
+       corner a session, from the functional constraints without a driving
+       cell
+   * - Liberty, shift, one file a corner (``pnc_top_shift_slow``,
+       ``_typical``, ``_fast``)
+     - ``pnc_top``
+     - the same from the shift constraints
+   * - Netlist
+     - both levels
+     - the routed database, with fill and taps left out
+   * - SPEF, one file a corner
+     - both levels
+     - the extraction that sign-off uses, whose rules give the same RC at
+       SS, TT and FF
+   * - SDC
+     - both levels, ``func`` and ``shift``
+     - ``constraints/``
+   * - Strap and bump plan
+     - ``pnc_top``
+     - ``scripts/grid_plan.py``, from the final DEF and the drop analysis's
+       bump currents, as tables and a bump CSV
+   * - Manifest
+     - both levels
+     - ``scripts/views_manifest.py``, with each file's level, kind, corner or
+       mode, size and sha256, the commit and the runs it came from
+
+The partition's models, which the top was built and timed with, are
+timed from the partition's sign-off extraction and keep the scan ports' setup
+checks, so that the top's shift timing reaches the chains inside the
+partitions.
+
+Timing models
+-------------
+
+The chip times ``pnc_top`` from its Liberty models, the functional one in
+function and the shift one in shift, one of each a corner. In shift the test
+clock mux moves the APB registers onto ``clk`` and the scan ports are timed,
+which the functional model cannot show. Each model keeps the block's own
+insertion delay in its arcs from ``clk`` and ``pclk``.
+
+* The constraints' 0.95 and 1.05 derates are already in the model's setup and
+  hold checks, but not in its clock-to-output arcs. The chip must derate the
+  model's clock-to-output arcs as it derates its own cells. Left underated,
+  the outputs come out 5% optimistic.
+* The reset and crossing bounds of the constraints
+  (``set_max_delay -ignore_clock_latency``) cannot be honoured by a model that
+  folds the insertion delay into its checks. The model carries them as
+  ordinary setup checks against the clock that the model names, ``clk`` at
+  ``rst_n``, ``pclk`` at ``presetn`` and both at ``scan_en``. The chip times
+  them as such, without ``-ignore_clock_latency`` and without hold at the
+  resets.
+* Memory timing rests on the memories' typical-only views with a 10% derate
+  at every corner, so each arc that passes through a memory is an estimate.
+  The block's port arcs start or end at registers at the pins and pass
+  through none.
+
+``make model-check`` compares each model with the flat timing of the routed
+netlists, port by port, and fails where a model is more than 5 ps optimistic
+or leaves untimed a path that the netlist times. On ``clean_1`` it passed,
+in both modes at SS and FF. The top's model was at most 4.5 ps optimistic, in
+hold at the stream inputs at SS, and at most 1.9 ps pessimistic at any
+output. The run record Hand-off views: timing models and abstracts has the
+figures. The typical corner was not compared.
 
 Test
 ----
 
-* ``shift`` mode: ``test_mode`` and ``scan_en`` high and ``clk`` at 10 ns. The APB
-  registers are clocked from ``clk`` through a test clock mux.
-* 20 scan chains. ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` belong to
-  partition p, ``scan_in[19:16]`` and ``scan_out[19:16]`` to the stripe. The APB
-  registers sit at the end of the stripe's chains.
+* ``shift`` mode: ``test_mode`` and ``scan_en`` high and ``clk`` at 10 ns
+  (100 MHz). The APB registers are clocked from ``clk`` through a test clock
+  mux, so ``pclk`` may stop. Each reset comes straight from its pin, and the
+  chip holds both high while it shifts.
+* In function the chip holds ``test_mode`` and ``scan_en`` low.
 * Every clock gate passes the clock while ``scan_en`` is high.
+* Scan inputs and outputs have 4 ns outside the block each way in shift, at
+  10 ns. They are not timed in function.
+
+Scan chains on ``clean_1``, traced and shifted through the final netlists
+(``make scan-shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Where
+     - Flops a chain
+   * - 0 to 15
+     - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
+     - four in partition p, the odd ones inverting
+     - 1,122 and 1,123
+   * - 16 to 19
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - stripe, APB registers last
+     - 790
+
+All 21,120 scan flops sit on a chain, and random bits shifted through all 20
+chains came out intact. A chain of 1,123 flops takes 11.2 us to load at
+100 MHz. The flat timing of ``clean_1`` in shift leaves 8.6 ps of hold slack
+at FF and over 5 ns of setup slack.

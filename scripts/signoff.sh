@@ -30,6 +30,7 @@ own="TOP_SIGNOFF=${top_signoff} PART_SIGNOFF=${part_signoff}"
 step scan-shift make --no-print-directory scan-shift
 step flat-timing make --no-print-directory top-flat-timing ${own}
 step port-skew make --no-print-directory top-port-skew ${own}
+step clock-latency make --no-print-directory top-clock-latency ${own}
 step ir-map make --no-print-directory top-ir-map ${own}
 step power make --no-print-directory top-power ${own}
 step four-state make --no-print-directory four-state
