@@ -310,6 +310,19 @@ top-clock-latency:
 	  echo "$$corner"; grep -E '^Clock |latency$$|^TRANSITION' $(LATENCY_OUT)/$$corner.log; \
 	done
 
+# INSTANCES AND SLVT SHARE
+# Instances of each level's final DEF without fill, the block's total, and each level's SLVT share
+# against 32%. COUNT_PART_DEF may name another partition DEF, to see the check fail.
+COUNT_OUT ?= $(BUILD)/signoff-top/instance_count.rpt
+COUNT_PART_DEF ?= $(PART_SIGNOFF)/layout/final.def
+COUNT_LEFS = $(foreach kind,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(TOP_ABSTRACT)/pnc_part.lef
+
+.PHONY: instance-count
+instance-count:
+	python3 scripts/instance_count.py --part-def $(COUNT_PART_DEF) --top-def $(TOP_SIGNOFF)/layout/final.def \
+	  $(foreach lef,$(COUNT_LEFS),--lef $(lef)) --out $(COUNT_OUT)
+
 # PORT SKEW ACROSS LEVELS
 # Clock arrival at the port registers of the stripe and of each partition copy, flat as above, one
 # laypnr session a corner; fails where any lies more than SKEW_LIMIT_PS from the mean of all registers.
