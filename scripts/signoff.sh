@@ -33,6 +33,7 @@ step port-skew make --no-print-directory top-port-skew ${own}
 step clock-latency make --no-print-directory top-clock-latency ${own}
 step ir-map make --no-print-directory top-ir-map ${own}
 step power make --no-print-directory top-power ${own}
+step instances make --no-print-directory instance-count ${own}
 step four-state make --no-print-directory four-state
 step views make --no-print-directory views ${own}
 step model-check make --no-print-directory model-check ${own}

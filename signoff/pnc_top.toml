@@ -117,7 +117,7 @@ names = ["pready"]
 reason = "the interface specification gives pready high in every cycle, so no transfer waits"
 
 # BUMPS
-# Supply enters only at the 24 bumps, 12 a rail, each a 16 um M9 pad. Five points a pad, at its centre
+# Supply enters only at the 24 bumps, 12 a rail, each a 14 x 16 um M9 pad of five strips. Five points a pad, at its centre
 # and 2 um in from each corner, stand for the bump's contact.
 [power]
 sources.VDD = [

@@ -12,8 +12,8 @@ foreach obstruction [$block getObstructions] {
 }
 
 # BUMP PADS
-# Column c and row r count from the south-west bump. Each pad is a 16 um square on its rail, drawn as
-# five M9 strips 2 um wide and 1 um apart, since M9 may be 2 um wide at most (M9.W.5, seen by the deck
+# Column c and row r count from the south-west bump. Each pad is 16 um tall and 14 um wide on its rail,
+# drawn as five M9 strips 2 um wide and 1 um apart, since M9 may be 2 um wide at most (M9.W.5, seen by the deck
 # on the solid pads). Each strip has a V8 array down to every M8 strap of that rail that lies wholly
 # under the pad. The strips stand 3 um apart from the pad's centre, so the centre and the points 6 um
 # out, which sign-off takes as the bump's contact, lie on metal.

@@ -53,7 +53,7 @@ export GRID_M7_PITCH = 4.32
 export GRID_M7_WIDTH = 0.544
 export GRID_M7_OFFSET = 2.16
 
-# M8 may be 2 um wide at most, and straps that wide keep 1 um apart. At a 6 um pitch every 16 um pad
+# M8 may be 2 um wide at most, and straps that wide keep 1 um apart. At a 6 um pitch every pad, 16 um tall,
 # lies over two or three whole M8 straps of its rail, wherever the 50 um bump rows fall.
 export GRID_M8_PITCH = 6.0
 export GRID_M8_WIDTH = 2.0
