@@ -7,6 +7,8 @@ a case that fails on the plan as it stood. The plan and the interface
 specification were then fixed, and each finding names the test or run that
 covers it. A second reading of the plan gave DR11 to DR16. Covering runs are
 the testbench's cases (named by their ``+test=`` argument) unless stated.
+Built figures come from the flows' settings and from the clean-checkout
+sign-off run ``clean_1`` (``make signoff`` at commit 68570c2).
 
 .. list-table::
    :header-rows: 1
@@ -72,14 +74,19 @@ the testbench's cases (named by their ``+test=`` argument) unless stated.
        core of 82 to 83 um.
      - medium
      - Core height 86.4 um from the column and its keep-outs, width from 54%;
-       single-macro columns if the aspect ratio leaves 1.5 to 1.7.
-     - floorplan check in CI
+       single-macro columns if the aspect ratio leaves 1.5 to 1.7. Built
+       138.24 x 86.4 um with a 72 nm seam and a 1.128 um north keep-out. At
+       1.60:1 the columns stayed pairs, and ``clean_1`` placed it at 52.6%
+       utilization.
+     - floorplan check in CI and in ``clean_1``
    * - DR8
      - With the bump array anchored at a corner, the north 45 um had no bumps
        and one bump fed a far larger area, dropping twice as much.
      - medium
      - Array centred on the die with outer rows within 35 um of the edges; the
-       mesh sized from the worst corner.
+       mesh sized from the worst corner. Built as three columns by eight rows,
+       the outer ones 23.44 um from the west and east edges and 32.36 um from
+       the south and north.
      - own flat IR map; sign-off IR at both levels with the bumps as sources
    * - DR9
      - Partition M6 pins under an M7 signal corridor over a derotator gap got

@@ -56,15 +56,15 @@ Each partition holds N identical subband slices and a little shared control.
   adders. The N phasors go to the stripe together on ``pil_phasor``.
 * **Delay line.** One single-port 256x34 macro per subband. A word holds two
   symbols with an even parity bit each. Writes and reads alternate by cycle,
-  and the read address trails the write address by a fixed count that makes
-  the port-to-port latency exactly 208 cycles. About 100 of the 256 words are
-  in use.
+  and the read address trails the write address by a fixed count, 98 words,
+  that makes the port-to-port latency exactly 208 cycles. So 98 of the 256
+  words are in use.
 * **Interpolator.** A two-entry queue of surface points, an accumulator with
   six fraction bits and a slope for each subband. At each epoch start the
   accumulator loads S(k) and the slope S(k+1) - S(k), and every symbol adds the
   slope, which gives S(k) + n (S(k+1) - S(k)) / 64 exactly.
 * **Derotator.** The delayed symbol times the conjugate of the interpolated
-  phasor, rounded and saturated to 8 bits, in about four stages with the
+  phasor, rounded and saturated to 8 bits, in four stages with the
   multipliers split over two of them. Bypass passes the symbol with the same
   latency.
 
@@ -178,47 +178,73 @@ west end.
    :header-rows: 1
 
    * - Item
-     - Size
+     - Plan
+     - Built
    * - Partition core
      - 86.4 um tall (a column of two 42 um macros with 1.2 um keep-outs),
        138.24 um wide from 54% utilization counting cells, taps and macros,
        1.6:1
+     - 138.24 x 86.4 um, 11,944 um2 against a goal of at most 11,950 um2,
+       1.60:1. The column is a 1.2 um keep-out, two 42 um macros 72 nm apart
+       and a 1.128 um keep-out. 52.6% at global placement and 54.9% routed in
+       ``clean_1``
    * - Stripe
      - about 137 x 36 um
+     - 146.88 x 34.56 um, the whole die width
    * - Channels
      - at most 12 um, between P0 and P1, P1 and the stripe, the stripe and P2,
        P2 and P3
+     - 8.64 um, and 8.616 um between the stripe and P2, since the mirrored
+       copies stand 24 nm north of the plan
    * - Die
      - about 141 x 425 um, P0 at the north edge and P3 at the south
+     - 146.88 x 414.72 um, 60,914 um2 against a goal of at most 60,920 um2,
+       with 4.32 um beside the partitions on each side for the port buffers
+
+The plan column is the floorplan as fixed after the design review (the design
+review record, DR7). The built column is what the flows draw from their
+floorplan settings, with the area goals of the sign-off limits. Utilization is
+as the clean-checkout sign-off run ``clean_1`` measured it.
 
 The northern partitions are placed R0 and the southern ones MX, so one LEF
-serves all four and every interface pin faces the stripe. Partition sizes are
-multiples of the row height and of the M5 and M6 pitches, so that mirrored
-copies keep their pins on track.
+serves all four and every interface pin faces the stripe. Partition sizes, the
+channels and the stripe are whole multiples of 8.64 um, which holds whole rows
+(0.27 um), sites (0.054 um) and the M5 and M6 tracks, so that mirrored copies
+keep their pins on track.
 
 Inside a partition the macros stand in four columns of two. The two macros of
 a column stand 72 nm apart, because the upper macro's pins would otherwise lie
 closer to the lower one's obstruction than M4 spacing allows. The seam comes
-off the north keep-out, which is 1.128 um. Each column's pins
-face a logic gap that holds the slices of its two subbands, so a slice's
-write, read, interpolator and derotator sit at its macro's pins. Symbol buses
-run west to east on M4 and M6, crossing the columns over the macros on M6. If
-synthesis gives an aspect ratio outside 1.5 to 1.7 at 86.4 um, the columns
-become single macros (42 um) and the height follows the area.
+off the north keep-out, which is 1.128 um. Each column's pins face a logic
+gap, 23.8 to 26.2 um wide, that holds the slices of its two subbands, so a
+slice's write, read, interpolator and derotator sit at its macro's pins.
+Symbol buses run west to east on M4 and M6, crossing the columns over the
+macros on M6. If synthesis gives an aspect ratio outside 1.5 to 1.7 at
+86.4 um, the columns become single macros (42 um) and the height follows the
+area.
 
 The stripe places the APB logic, crossings and reset synchronizers at its west
 end, the gather bank and the Wiener datapath in the middle with the register
 files beside them, and the output control at the east end. The outer
 partitions' ``pil_*``, ``srf_*`` and clock nets cross the inner partitions on M7
-in two corridors, each over a macro column rather than a derotator gap.
+in two corridors, over the first and the last macro column rather than a
+derotator gap. The two register files stand in the middle of the stripe,
+13.36 um apart, with keep-outs of 1.08 um at their sides and 0.54 um above and
+below.
 
 Power grid
 ----------
 
-Supply enters only at the package bumps over the block: centres on a 50 um
-grid, VDD where column plus row is even and VSS where it is odd, a 16 um
-landing pad each, alternating on M9. The array is centred on the die in both
-axes, and the outer rows and columns lie within 35 um of the die's edges.
+Supply enters only at the package bumps over the block. Their centres stand
+on a 50 um grid, three columns by eight rows, with VDD where column plus row
+is even and VSS where it is odd, 12 bumps a rail. The array is centred on the
+die in both axes. The plan asked for the outer rows and columns within 35 um
+of the die's edges, and they lie 23.44 um from the west and east edges and
+32.36 um from the south and north.
+
+The plan gave each bump a 16 um square landing pad on M9. M9 may be at most
+2 um wide, so the built pad is 14 x 16 um, five M9 strips 2 um wide and 1 um
+apart, each with V8 arrays down to the M8 straps of its rail beneath.
 
 .. list-table::
    :header-rows: 1
@@ -226,24 +252,30 @@ axes, and the outer rows and columns lie within 35 um of the die's edges.
    * - Layer
      - Use
    * - M1, M2
-     - cell rails
+     - Cell rails.
    * - M5, M6
-     - partition straps; the M6 straps are the partition's power pins, denser
-       over the derotator gaps, with bus corridors kept open
+     - Partition straps every 4.32 um, M6 0.544 um wide and M5 0.216 um. The
+       M6 straps are the partition's power pins. M5 has a second set in each
+       derotator gap, with a 2.4 um bus corridor kept open at each macro
+       edge.
    * - M7
-     - top straps on a fixed pitch and offset from each partition's origin,
-       landing on every partition M6 strap they cross; two signal corridors
-       over the inner partitions
+     - Top straps 0.544 um wide every 4.32 um, at a fixed offset from the
+       partitions' west edge, landing on every partition M6 strap they cross.
+       Two signal corridors over the inner partitions stay free of them.
    * - M8, M9
-     - top mesh, power only, VDD and VSS interleaved; each bump feeds the
-       straps of its rail under its pad
+     - Top mesh, power only, VDD and VSS interleaved, straps 2 um wide every
+       6 um. Each bump feeds the M8 straps of its rail under its pad, and M9
+       runs on between the pads of a bump column.
 
 The limit is 3% per rail at 1.25 times the workload's power. Static drop is
 linear in current, so that is 2.4% at the workload's power. The levels share
 it: 1.7% for the top from bump to partition pin and 0.5% inside a partition,
 which is fed only at the M7 landing points. The remaining 0.2% covers drop that
-neither level counts. Our own script draws the flat map at 1.25 times the
-workload's power and names the worst instance and its nearest bump.
+neither level counts. The workload's power here is the peak power with each
+memory at the figure of Memories above. Our own script draws the flat map at
+1.25 times that power and names each rail's worst instance and its nearest
+bump. It also judges the map at 1.25 times sign-off's power, which takes the
+memories' Liberty power and is the conservative case.
 
 Timing plan
 -----------

@@ -221,11 +221,13 @@ path would then go unchecked. We saw the check fail on a scratch copy of the RTL
 in which the output stream delay had its reset tied off: ``dout_valid`` and
 ``dout_frame`` were unknown from the first checked edge on, and the script
 exited with 1. The RTL as committed passes, with 193 of the 600 checked edges
-carrying valid output.
+carrying valid output, in the clean-checkout sign-off run ``clean_1``
+(``make signoff`` at commit 68570c2).
 
 With ``FOUR_STATE_CASES`` set to a list of case names, the script also runs the
 main bench on those cases in the four-state simulator, where its X and Z check
-has force. Every case passed there as well.
+has force. All ten cases at N = 8 passed there in a run on commit 4c68056,
+whose RTL and cases are those of ``clean_1``.
 
 Running
 -------
@@ -256,8 +258,12 @@ Results
 -------
 
 Every case passes on the committed RTL in Verilator, and the ten cases at
-N = 8 pass in four states as well. The times are the run alone, after a build of about 13 s with 4 jobs. The ten
-sign-off runs take 3.3 s together.
+N = 8 pass in four states as well. The ten cases at N = 8 are those that
+sign-off's bench ran in ``clean_1``, with the edges from its logs. The two
+sizes come from ``make bench-sizes`` on commit 4c68056, whose RTL and cases
+are those of ``clean_1``, after a build of about 11 s each with 4 jobs. The
+run time is the simulator's own for the run alone. The ten sign-off runs take
+3.0 s together.
 
 .. list-table::
    :header-rows: 1
@@ -267,49 +273,49 @@ sign-off runs take 3.3 s together.
      - Result
      - Run time
    * - ``workload``
-     - 4,298
+     - 4,320
      - pass
-     - 0.28 s
+     - 0.17 s
    * - ``start_stop``
      - 4,155
      - pass
-     - 0.26 s
+     - 0.28 s
    * - ``frames``
      - 3,471
      - pass
-     - 0.21 s
+     - 0.15 s
    * - ``pilots``
      - 4,052
      - pass
-     - 0.21 s
+     - 0.26 s
    * - ``config``
      - 4,518
      - pass
-     - 0.26 s
+     - 0.30 s
    * - ``core_reset``
-     - 3,464
+     - 3,550
      - pass
-     - 0.18 s
+     - 0.23 s
    * - ``apb_reset``
-     - 3,672
+     - 3,629
      - pass
-     - 0.22 s
+     - 0.24 s
    * - ``both_resets``
-     - 4,361
+     - 4,382
      - pass
-     - 0.26 s
+     - 0.27 s
    * - ``reset_sweep``
-     - 22,757
+     - 22,790
      - pass
-     - 1.26 s
+     - 0.86 s
    * - ``parity``
-     - 4,127
+     - 4,213
      - pass
-     - 0.19 s
+     - 0.29 s
    * - ``n6_workload``
-     - 1,498
+     - 1,541
      - pass
-     - 0.08 s
+     - 0.06 s
    * - ``n10_workload``
      - 1,520
      - pass
@@ -336,8 +342,10 @@ with one fault each. Every fault was caught by at least one run.
 
 The sign-off command's function checks run in CI on both levels: the top with
 its own draw of mutants, and the partition tested where it stands in the top's
-bench, with a draw from the partition's RTL. The figures below are from the
-runs on commit 1ec9575 (partition) and c1ea8de (top).
+bench, with a draw from the partition's RTL. Sign-off runs the same checks at
+both levels, and the figures below are from its runs in ``clean_1``. Its
+survivors are those that the CI runs on commits 1ec9575 (partition) and
+c1ea8de (top) left, listed further below.
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +354,11 @@ runs on commit 1ec9575 (partition) and c1ea8de (top).
      - ``pnc_top``
      - ``pnc_part``
    * - line coverage
-     - 99.3 % (551 of 555)
-     - 100 % (216 of 216)
+     - 99.3 % (547 of 551)
+     - 100 % (212 of 212)
    * - branch coverage
-     - 95.4 % (186 of 195)
-     - 98.6 % (68 of 69)
+     - 95.3 % (184 of 193)
+     - 98.5 % (66 of 67)
    * - mutants, all
      - 29 of 30 caught
      - 27 of 30 caught
@@ -446,6 +454,7 @@ Not covered
   still shows as wrong output data in every case.
 * Gate-level runs in this note's figures. The sign-off command runs every case
   on the synthesized and the final netlists of both levels, from three random
-  starts and from all ones, and those runs pass in the final sign-off.
+  starts and from all ones, and those runs pass at both levels in
+  ``clean_1``.
 * Memory output while a macro is not read. The models hold their last read data,
   so a design that relied on that would pass here.
