@@ -35,3 +35,5 @@ pnc_top_main,2026-12-25,9aac73b,pnc_top,global route,54.8,0.0,10.1,2,,,24964
 pnc_top_main,2026-12-25,9aac73b,pnc_top,final report,75.3,0.0,8.4,2,0,2666,70216
 pnc_part_final,2026-12-25,b6069bf,pnc_part,sign-off,11.1,0.0,8.5,2,0,3476,24334
 pnc_top_final,2026-12-25,b6069bf,pnc_top,sign-off,96.5,0.0,9.3,2,0,2623,69967
+clean_1,2026-12-25,68570c2,pnc_part,sign-off,11.1,0.0,8.5,,0,3476,24334
+clean_1,2026-12-25,68570c2,pnc_top,sign-off,76.5,0.0,3.5,,0,2610,24524

@@ -15,16 +15,16 @@ pnc_part,timed_endpoints,23797
 pnc_part,wire_length_um,114483
 pnc_top,bench_latency_cycles,208
 pnc_top,bench_symbols_per_cycle,32
-pnc_top,cell_area_um2,2622.94
+pnc_top,cell_area_um2,2610.45
 pnc_top,core_area_um2,60914.1
 pnc_top,die_area_um2,60914.1
 pnc_top,excepted_endpoints,5450
 pnc_top,exceptions,13
-pnc_top,hold_slack_ns,0.009288
+pnc_top,hold_slack_ns,0.003526
 pnc_top,max_delays_ns,0.93
 pnc_top,period_ns,0.93
-pnc_top,power_mw,226.29
-pnc_top,setup_slack_ns,0.096474
-pnc_top,synth_cells,11802
-pnc_top,timed_endpoints,18916
-pnc_top,wire_length_um,159039
+pnc_top,power_mw,226.301
+pnc_top,setup_slack_ns,0.07649
+pnc_top,synth_cells,11712
+pnc_top,timed_endpoints,18932
+pnc_top,wire_length_um,159533
