@@ -505,6 +505,30 @@ It ended with::
     miss din_data[7]: LEF pin shape misses the GDS pin shape
     ABSTRACT CHECK pnc_top FAIL
 
+Views, plan and manifest checks seen to fail
+--------------------------------------------
+
+``make views`` compares the strap and bump plan that it reads from the routed
+top with the integration notes' tables, and writes the manifest only where
+every view is there and not empty. On ``clean_1``'s plan, a copy of the notes
+with the M7 VDD pitch changed from 4.32 to 8.64 um failed::
+
+    python3 scripts/doc_tables.py --generated $CLEAN/views/pnc_top/pnc_top_grid_plan.rst \
+      --doc build/views_work/integration_bad_pitch.rst
+    -   M7, VDD, vertical, 0.544, 4.32, 8.64, 32, y 1.448 to 414.16, ...
+    +   M7, VDD, vertical, 0.544, 8.64, 8.64, 32, y 1.448 to 414.16, ...
+    miss table 'Supply straps of pnc_top' differs
+    DOC TABLES FAIL: 5 tables compared with build/views_work/integration_bad_pitch.rst
+
+A copy of ``clean_1``'s views with the top's fast model emptied and the
+partition's shift constraints taken out failed the manifest. The first line
+is right too, since ``clean_1``'s top sign-off had failed its record::
+
+    miss the top's sign-off in build/signoff/pnc_top gives FAIL
+    miss pnc_top/pnc_top_fast.lib is empty
+    miss pnc_part/pnc_part_shift.sdc is missing
+    VIEWS FAIL
+
 What failed and what was not compared
 -------------------------------------
 
