@@ -3,41 +3,10 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set report_stem $::env(OUT)/${mode}_$corner
 
-# LIBRARIES
-# One corner a session, as sign-off times them. The register files have a typical view alone.
-foreach flavour {LVT SLVT} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*] {
-    if {![string match *FAKE* $library]} {
-      read_liberty $library
-    }
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
-read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
-
 # BOTH LEVELS
-# The top's final netlist instantiates the partition's, so the partitions are timed through their own
-# cells and clock tree instead of their timing model.
-read_verilog $::env(PART_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design pnc_top
-
-set partitions [lsort [lmap cell [get_cells u_part*] {get_full_name $cell}]]
-if {[llength $partitions] != 4} {
-  error "Found [llength $partitions] partitions in the top's netlist, expected 4."
-}
-
-# PARASITICS
-read_spef $::env(TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(PART_SPEF)
-}
-
-# CONSTRAINTS
 # The top's constraints of the mode, against the built trees.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file dirname [info script]]/flat_block.tcl
+set partitions [read_flat_block $platform $corner]
 
 # SLACK
 proc slack_ps {kind} {

@@ -7,15 +7,8 @@ set table $::env(OUT)/${level}_${view}_${mode}_$corner.tsv
 
 # LIBRARIES
 # The cells drive the ports in both views, so they are read for the model as well.
-foreach flavour {LVT SLVT} {
-  foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*] {
-    if {![string match *FAKE* $library]} {
-      read_liberty $library
-    }
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
-read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+source [file dirname [info script]]/flat_block.tcl
+read_corner_libraries $platform $corner
 
 # DESIGN
 # The flat view is the routed netlist with its sign-off extraction, each partition copy's read at its
