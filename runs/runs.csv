@@ -37,3 +37,5 @@ pnc_part_final,2026-12-25,b6069bf,pnc_part,sign-off,11.1,0.0,8.5,2,0,3476,24334
 pnc_top_final,2026-12-25,b6069bf,pnc_top,sign-off,96.5,0.0,9.3,2,0,2623,69967
 clean_1,2026-12-25,68570c2,pnc_part,sign-off,11.1,0.0,8.5,,0,3476,24334
 clean_1,2026-12-25,68570c2,pnc_top,sign-off,76.5,0.0,3.5,,0,2610,24524
+release_1_0,2026-12-25,ab21ce6,pnc_part,sign-off,11.1,0.0,8.5,,0,3476,24334
+release_1_0,2026-12-25,ab21ce6,pnc_top,sign-off,76.5,0.0,3.5,,0,2610,24524
