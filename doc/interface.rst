@@ -335,6 +335,11 @@ addresses read zero and ignore writes, without error. Coefficients are signed,
      - R
      - 0
      - [15:0] frames that could not start a stream
+   * - 0x110
+     - COUNTER_CLEAR
+     - W
+     -
+     - [3:0] clear the counters at 0x100 + 4n; reads zero (release 1.1)
 
 Coefficient sets and their reset values (each set sums to 256):
 
@@ -370,9 +375,10 @@ until written with 1.
 Counters
 ~~~~~~~~
 
-The four counters saturate at 0xFFFF and clear only at a core reset. The core
-sends a snapshot of all four to the APB side continuously. A count reaches its
-register within 16 ``pclk`` cycles of the event.
+The four counters saturate at 0xFFFF and clear at a core reset and by
+COUNTER_CLEAR. The core sends a snapshot of all four to the APB side
+continuously. A count reaches its register within 16 ``pclk`` cycles of the
+event.
 
 * PARITY_ERRORS counts each symbol of an accepted stream whose parity fails
   when it is read from the delay line. Symbols outside a stream are not counted,
@@ -384,6 +390,32 @@ register within 16 ``pclk`` cycles of the event.
 * FRAME_ERRORS counts missing and misplaced frames.
 * REJECTED_FRAMES counts frames sampled with ``din_valid`` high in idle that
   could not start a stream, and every frame sampled in drain.
+
+Counter clear
+~~~~~~~~~~~~~
+
+Release 1.1 adds COUNTER_CLEAR, so that firmware can clear the counters without
+a core reset, which would also drop the stream and the active configuration.
+
+* A write with bit n set clears counter n. Any subset clears in one write, a
+  write of zero does nothing, and the register reads zero.
+* Call W the rising ``pclk`` edge that samples the write's access phase. Each
+  named counter is cleared in one ``clk`` cycle that ends at the third or
+  fourth rising ``clk`` edge after W, chosen for each bit alone, so two
+  counters of one write may clear one cycle apart. The clear acts as a
+  synchronous reset of that counter at that edge. The counter then counts
+  events from the next cycle on and saturates at 0xFFFF as before.
+* An event is applied when its counter takes it. Whether an event applied
+  within 32 ``clk`` cycles of W is counted depends on the crossing; events
+  applied earlier are cleared and events applied later are counted.
+* While neither reset is asserted between W and the read, a read whose setup
+  phase is sampled at the 17th rising ``pclk`` edge after W or later returns
+  only events applied after the clear. The clear reaches the core within one
+  ``pclk`` cycle, and the next snapshot reaches the register within 16 ``pclk``
+  cycles, as for any event. Earlier reads return the old count or the new one.
+* After a core reset the counters read as after any core reset. After an APB
+  reset the registers read zero, then possibly one snapshot taken before the
+  reset, then the core's counts.
 
 Memories and parity
 ~~~~~~~~~~~~~~~~~~~
@@ -427,7 +459,11 @@ Either may be asserted at any time, alone or with the other.
      - the core applies the reset values at its next apply point; the stream
        runs on
 
-The minimum lengths flush the synchronizers of the domain being reset.
+The minimum lengths flush the synchronizers of the domain being reset. The
+counter clear crossing of release 1.1 needs no longer reset. From power-up its
+random state may clear a counter once, at one of the first three ``clk``
+edges, which the first core reset covers, since counters are undefined until
+then.
 
 Core reset
 ~~~~~~~~~~
@@ -456,6 +492,7 @@ APB reset
   by itself. A COMMIT write before the core has acknowledged that commit is
   refused. Shadow writes from the first served transfer on are kept.
 * Counter registers read zero until the next snapshot, then the core's counts.
+* An APB reset clears no counter.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -472,6 +509,24 @@ Where requests meet
   cycles.
 * A counter event and a snapshot on the same edge: the event is in that
   snapshot.
+* A counter event in the cycle in which a clear of that counter is applied: the
+  clear wins and the event is not counted.
+* A second COUNTER_CLEAR write while the first is crossing: APB transfers are
+  at least two ``pclk`` cycles apart and a clear reaches the core within one,
+  so the first has been applied before the second arrives. Each is applied in
+  its own cycle, whether it names the same bits or others.
+* A clear applied in the cycle of a snapshot: that snapshot holds the count
+  before the clear, with the cycle's events; the next one holds the count after
+  it.
+* A clear and a core reset: the counter holds the events applied after the
+  later of the clear and the core's release, whichever order they come in. A
+  clear that lands while the core is in reset changes nothing.
+* An APB reset while a clear crosses: the clear still applies, since the
+  COUNTER_CLEAR pulse register takes its reset at a ``pclk`` edge, where the
+  pulse ends anyway. An APB reset never starts a clear.
+* A COUNTER_CLEAR write in the first transfer that is served after an APB reset,
+  or in the first ``pclk`` cycle after ``rst_n`` rises, is applied as in normal
+  operation.
 
 Partition interface
 -------------------
