@@ -1,4 +1,4 @@
-include = ["signoff/pnc_part.limits.toml", "signoff/pnc_part.sources.toml"]
+include = ["signoff/pnc_part.limits.toml", "signoff/pnc_part.sources.toml", "signoff/pnc_part.common.toml"]
 design = "designs/pnc_part.json"
 
 # A trial run of the flow is judged with -D run=NAME.
@@ -10,14 +10,6 @@ synth = "build/flow/pnc_part/$run/synth/pnc_part.v"
 def = "build/flow/pnc_part/$run/results/asap7/pnc_part/base/6_final.def"
 gds = "build/flow/pnc_part/$run/results/asap7/pnc_part/base/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/pnc_part.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pnc_part_shift.sdc"]
-
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
@@ -26,47 +18,3 @@ model = ["tb/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
-
-# PORT BUDGETS
-# West data from the top's pins (370 ps outside) and its port buffer and wire (40 ps).
-[[timing.port]]
-name = ["din_data*"]
-modes = ["func"]
-input_ns = [0.0, 0.410]
-
-# East data to the top's pins (420 ps outside) and its wire and port buffer (40 ps).
-[[timing.port]]
-name = ["dout_data*"]
-modes = ["func"]
-output_ns = [0.0, 0.460]
-
-# Stripe interface: the stripe and channel take 500 ps of the 700 ps between levels.
-[[timing.port]]
-name = ["din_valid", "din_frame", "srf_*", "cfg_*", "rst_n", "scan_en", "test_mode", "scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.620]
-
-[[timing.port]]
-name = ["pil_*", "sts_*", "scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.590]
-
-# Shift: the top's 4.0 ns at its pins and 0.5 ns of its wires.
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# Every input has the stripe's buffer behind it, clock included, and every output drives the channel
-# wire and the stripe's buffer.
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"

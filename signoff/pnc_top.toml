@@ -1,4 +1,4 @@
-include = "signoff/pnc_top.limits.toml"
+include = ["signoff/pnc_top.limits.toml", "signoff/pnc_top.common.toml"]
 design = "designs/pnc_top.json"
 
 # The partition's views are written from its routed database, copied into the top's run with its GDS.
@@ -13,14 +13,6 @@ synth = "build/flow/pnc_top/$run/synth/pnc_top.v"
 def = "build/flow/pnc_top/$run/results/asap7/pnc_top/base/6_final.def"
 gds = "build/flow/pnc_top/$run/results/asap7/pnc_top/base/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/pnc_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pnc_top_shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/pnc_fault_pkg.sv", "tb/models/fakeregfile_32x46.sv"]
@@ -34,117 +26,3 @@ name = "pnc_part"
 lef = "$views/pnc_part.lef"
 gds = "build/flow/pnc_part/main/results/asap7/pnc_part/base/6_final.gds"
 lib = { slow = "$views/pnc_part_slow.lib", typical = "$views/pnc_part_typical.lib", fast = "$views/pnc_part_fast.lib" }
-
-# TEST PORTS IN FUNCTION
-# The chains shift only in the shift mode. In function their ports keep the shift budget and are false
-# paths, and the scan enable, held low, is timed at 200 ps from the west pins.
-[[timing.port]]
-name = ["scan_en"]
-modes = ["func"]
-input_ns = [0.0, 0.2]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 4.0]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the stripe's scan flops are swapped in after the floorplan and its four chains stitched by location after global placement, with the pclk registers last"
-
-# CROSSINGS
-# Both resets release through two-stage synchronizers. In test mode each synchronizer's output mux passes
-# the pin straight on, and synthesis builds that mux with a consensus term (pin and second stage), so the
-# pin stays in the cone of every reset in function too, where the term changes nothing: the second stage
-# is low whenever the pin is.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
-modes = ["func"]
-reason = "the core reset's synchronizer, which asserts at once and releases on the second clk edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_reset.u_apb_sync.stage1", "u_reset.u_apb_sync.stage2"]
-modes = ["func"]
-reason = "the APB reset's synchronizer, which asserts at once and releases on the second pclk edge"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "the test-mode bypass of each reset synchronizer, whose consensus term holds the pin in every reset's cone; with test_mode low the synchronized reset alone decides"
-
-# Configuration requests and acknowledges cross as levels through two-stage synchronizers. The hold
-# register is copied into the active set, and the status snapshot into the APB counters, only once the
-# handshake's synchronized level has arrived, so both stay still while they are sampled.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config.request", "u_config.acknowledge", "u_config.fetch", "u_status.request", "u_status.acknowledge"]
-reason = "configuration and status handshakes, each a level through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.hold"]
-to = ["u_config.active"]
-reason = "the hold register is copied into the active set only after the synchronized request arrives, and stays still until it is acknowledged"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status.snapshot"]
-to = ["u_status.counters"]
-reason = "the status snapshot is copied into the APB counters only after the synchronized acknowledge arrives, and stays still until the next request"
-
-# APB PORTS
-# The interface specification ignores the byte offset of every address and never stretches a transfer.
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]"]
-reason = "the interface specification ignores address bits [1:0], since every register is a 32-bit word"
-
-[[allow]]
-what = "constant_output"
-names = ["pready"]
-reason = "the interface specification gives pready high in every cycle, so no transfer waits"
-
-# BUMPS
-# Supply enters only at the 24 bumps, 12 a rail, each a 14 x 16 um M9 pad of five strips. Five points a pad, at its centre
-# and 2 um in from each corner, stand for the bump's contact.
-[power]
-sources.VDD = [
-  ["M9", 23.44, 32.36], ["M9", 17.44, 26.36], ["M9", 29.44, 26.36], ["M9", 17.44, 38.36], ["M9", 29.44, 38.36],
-  ["M9", 23.44, 132.36], ["M9", 17.44, 126.36], ["M9", 29.44, 126.36], ["M9", 17.44, 138.36], ["M9", 29.44, 138.36],
-  ["M9", 23.44, 232.36], ["M9", 17.44, 226.36], ["M9", 29.44, 226.36], ["M9", 17.44, 238.36], ["M9", 29.44, 238.36],
-  ["M9", 23.44, 332.36], ["M9", 17.44, 326.36], ["M9", 29.44, 326.36], ["M9", 17.44, 338.36], ["M9", 29.44, 338.36],
-  ["M9", 73.44, 82.36], ["M9", 67.44, 76.36], ["M9", 79.44, 76.36], ["M9", 67.44, 88.36], ["M9", 79.44, 88.36],
-  ["M9", 73.44, 182.36], ["M9", 67.44, 176.36], ["M9", 79.44, 176.36], ["M9", 67.44, 188.36], ["M9", 79.44, 188.36],
-  ["M9", 73.44, 282.36], ["M9", 67.44, 276.36], ["M9", 79.44, 276.36], ["M9", 67.44, 288.36], ["M9", 79.44, 288.36],
-  ["M9", 73.44, 382.36], ["M9", 67.44, 376.36], ["M9", 79.44, 376.36], ["M9", 67.44, 388.36], ["M9", 79.44, 388.36],
-  ["M9", 123.44, 32.36], ["M9", 117.44, 26.36], ["M9", 129.44, 26.36], ["M9", 117.44, 38.36], ["M9", 129.44, 38.36],
-  ["M9", 123.44, 132.36], ["M9", 117.44, 126.36], ["M9", 129.44, 126.36], ["M9", 117.44, 138.36], ["M9", 129.44, 138.36],
-  ["M9", 123.44, 232.36], ["M9", 117.44, 226.36], ["M9", 129.44, 226.36], ["M9", 117.44, 238.36], ["M9", 129.44, 238.36],
-  ["M9", 123.44, 332.36], ["M9", 117.44, 326.36], ["M9", 129.44, 326.36], ["M9", 117.44, 338.36], ["M9", 129.44, 338.36],
-]
-sources.VSS = [
-  ["M9", 23.44, 82.36], ["M9", 17.44, 76.36], ["M9", 29.44, 76.36], ["M9", 17.44, 88.36], ["M9", 29.44, 88.36],
-  ["M9", 23.44, 182.36], ["M9", 17.44, 176.36], ["M9", 29.44, 176.36], ["M9", 17.44, 188.36], ["M9", 29.44, 188.36],
-  ["M9", 23.44, 282.36], ["M9", 17.44, 276.36], ["M9", 29.44, 276.36], ["M9", 17.44, 288.36], ["M9", 29.44, 288.36],
-  ["M9", 23.44, 382.36], ["M9", 17.44, 376.36], ["M9", 29.44, 376.36], ["M9", 17.44, 388.36], ["M9", 29.44, 388.36],
-  ["M9", 73.44, 32.36], ["M9", 67.44, 26.36], ["M9", 79.44, 26.36], ["M9", 67.44, 38.36], ["M9", 79.44, 38.36],
-  ["M9", 73.44, 132.36], ["M9", 67.44, 126.36], ["M9", 79.44, 126.36], ["M9", 67.44, 138.36], ["M9", 79.44, 138.36],
-  ["M9", 73.44, 232.36], ["M9", 67.44, 226.36], ["M9", 79.44, 226.36], ["M9", 67.44, 238.36], ["M9", 79.44, 238.36],
-  ["M9", 73.44, 332.36], ["M9", 67.44, 326.36], ["M9", 79.44, 326.36], ["M9", 67.44, 338.36], ["M9", 79.44, 338.36],
-  ["M9", 123.44, 82.36], ["M9", 117.44, 76.36], ["M9", 129.44, 76.36], ["M9", 117.44, 88.36], ["M9", 129.44, 88.36],
-  ["M9", 123.44, 182.36], ["M9", 117.44, 176.36], ["M9", 129.44, 176.36], ["M9", 117.44, 188.36], ["M9", 129.44, 188.36],
-  ["M9", 123.44, 282.36], ["M9", 117.44, 276.36], ["M9", 129.44, 276.36], ["M9", 117.44, 288.36], ["M9", 129.44, 288.36],
-  ["M9", 123.44, 382.36], ["M9", 117.44, 376.36], ["M9", 129.44, 376.36], ["M9", 117.44, 388.36], ["M9", 129.44, 388.36],
-]
