@@ -228,10 +228,12 @@ top-flat-timing:
 
 # HAND-OFF VIEWS
 # Both levels into build/views: GDS, LEF, Liberty per corner, netlist, SPEF per corner from sign-off, SDC
-# by mode, the grid's strap and bump plan and a manifest. The partition's GDS and netlist are its signed-off
-# results, and its Liberty the views that the top was built and signed off with. The top's Liberty comes
-# the same way, one laypnr session a corner and mode, from its final database and its sign-off SPEF, with
-# constraints that drop set_driving_cell.
+# by mode, the grid's strap and bump plan and a manifest. Release 1.1 takes the top's views from the
+# counter-clear ECO's results (VIEWS_TOP_RESULTS) and its sign-off run (VIEWS_TOP_SIGNOFF), and names the
+# ECO (VIEWS_ECO) in the manifest. The partition's are release 1.0's: its GDS and netlist are its
+# signed-off results, and its Liberty the views that the top was built and signed off with. The top's
+# Liberty comes the same way, one laypnr session a corner and mode, from its final database and its
+# sign-off SPEF, with constraints that drop set_driving_cell.
 # Both LEF abstracts are rewritten for the chip by scripts/handoff_lef.py: obstructions cut to the
 # outline, and the supply pins on the layer that the level above lands on, the top's M9 and the
 # partition's M6 straps. The top also blocks M8, whose mesh carries no pin but would short a chip wire.
@@ -242,16 +244,28 @@ top-flat-timing:
 VIEWS ?= $(BUILD)/views
 VIEWS_WORK ?= $(VIEWS)_logs
 VIEWS_DOC ?= doc/integration.rst
+VIEWS_TOP_RESULTS ?= $(ECO_RESULTS)
+VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/pnc_top_counter_clear
+VIEWS_ECO ?= eco/counter_clear.patch
 BUMP_CURRENTS ?= $(BUILD)/signoff-top/spec_drop/bump_currents.csv
 PART_VIEW_RESULTS ?= $(BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base
 CORNER_TAGS = slow:SS typical:TT fast:FF
-VIEW_SOURCES = $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(PART_VIEW_RESULTS)/6_final.def \
+VIEW_SOURCES = $(VIEWS_TOP_RESULTS)/6_final.def $(VIEWS_TOP_RESULTS)/6_final.gds $(PART_VIEW_RESULTS)/6_final.def \
   $(PART_VIEW_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
+
+# COMPARISON WITH RELEASE 1.0
+# The chip was planned on release 1.0's top, so the top's hand-off LEF (size, every pin's name,
+# direction, layers and shapes, the obstructions) and its strap and bump plan must be the release's.
+# Both are written again from the release's database in the same call, the way the views' own are.
+# VIEWS_COMPARE_LEF may name a changed copy of the views' LEF, to see the comparison fail.
+VIEWS_RELEASE_RESULTS ?= $(BUILD)/flow/pnc_top/main/results/asap7/pnc_top/base
+VIEWS_RELEASE = $(VIEWS_WORK)/release
+VIEWS_COMPARE_LEF ?= $(VIEWS)/pnc_top/pnc_top.lef
 
 .PHONY: views
 views:
 	rm -rf $(VIEWS) $(VIEWS_WORK)
-	mkdir -p $(VIEWS)/pnc_part $(VIEWS)/pnc_top $(VIEWS_WORK)
+	mkdir -p $(VIEWS)/pnc_part $(VIEWS)/pnc_top $(VIEWS_WORK) $(VIEWS_RELEASE)
 	cp $(PART_VIEW_RESULTS)/6_final.gds $(VIEWS)/pnc_part/pnc_part.gds
 	cp $(PART_VIEW_RESULTS)/6_final.v $(VIEWS)/pnc_part/pnc_part.v
 	python3 scripts/handoff_lef.py --lef $(TOP_ABSTRACT)/pnc_part.lef --out $(VIEWS)/pnc_part/pnc_part.lef \
@@ -265,31 +279,48 @@ views:
 	grep -v '^set_driving_cell' constraints/pnc_top.sdc > $(VIEWS_WORK)/pnc_top_func_views.sdc
 	grep -v '^set_driving_cell' constraints/pnc_top_shift.sdc > $(VIEWS_WORK)/pnc_top_shift_views.sdc
 	for pair in $(CORNER_TAGS); do corner=$${pair%%:*}; tag=$${pair##*:}; \
-	  cp $(TOP_SIGNOFF)/parasitics/$$tag.spef $(VIEWS)/pnc_top/pnc_top_$$corner.spef || exit 1; \
+	  cp $(VIEWS_TOP_SIGNOFF)/parasitics/$$tag.spef $(VIEWS)/pnc_top/pnc_top_$$corner.spef || exit 1; \
 	  for mode in func shift; do \
-	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode OUT=$(VIEWS)/pnc_top RESULTS=$(TOP_RESULTS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode OUT=$(VIEWS)/pnc_top RESULTS=$(VIEWS_TOP_RESULTS) \
 	      PART_VIEWS=$(TOP_ABSTRACT) VIEW_SDC=$(VIEWS_WORK)/pnc_top_$${mode}_views.sdc \
-	      ABSTRACT=$(VIEWS_WORK)/pnc_top_abstract.lef SPEF=$(VIEWS)/pnc_top/pnc_top_$$corner.spef \
+	      SPEF=$(VIEWS)/pnc_top/pnc_top_$$corner.spef \
 	      $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/views.tcl > $(VIEWS_WORK)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -5 $(VIEWS_WORK)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	  test -s $(VIEWS)/pnc_top/pnc_top_$$corner.lib || exit 1; \
 	  test -s $(VIEWS)/pnc_top/pnc_top_shift_$$corner.lib || exit 1; \
 	done
+	RESULTS=$(VIEWS_TOP_RESULTS) ABSTRACT=$(VIEWS_WORK)/pnc_top_abstract.lef \
+	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/abstract_lef.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/abstract.log; exit 1; }
 	python3 scripts/handoff_lef.py --lef $(VIEWS_WORK)/pnc_top_abstract.lef --out $(VIEWS)/pnc_top/pnc_top.lef \
-	  --obstruct M1-M8 --supply-layer M9 --def $(TOP_RESULTS)/6_final.def
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/pnc_top/pnc_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/pnc_top/pnc_top.v
+	  --obstruct M1-M8 --supply-layer M9 --def $(VIEWS_TOP_RESULTS)/6_final.def
+	cp $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS)/pnc_top/pnc_top.gds
+	cp $(VIEWS_TOP_RESULTS)/6_final.v $(VIEWS)/pnc_top/pnc_top.v
 	cp constraints/pnc_top.sdc $(VIEWS)/pnc_top/pnc_top_func.sdc
 	cp constraints/pnc_top_shift.sdc $(VIEWS)/pnc_top/pnc_top_shift.sdc
-	python3 scripts/grid_plan.py --def $(TOP_RESULTS)/6_final.def --part-lef $(TOP_ABSTRACT)/pnc_part.lef \
+	python3 scripts/grid_plan.py --def $(VIEWS_TOP_RESULTS)/6_final.def --part-lef $(TOP_ABSTRACT)/pnc_part.lef \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --currents $(BUMP_CURRENTS) \
 	  --rst $(VIEWS)/pnc_top/pnc_top_grid_plan.rst --bumps-csv $(VIEWS)/pnc_top/pnc_top_bumps.csv
+	RESULTS=$(VIEWS_RELEASE_RESULTS) ABSTRACT=$(VIEWS_RELEASE)/pnc_top_abstract.lef \
+	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/abstract_lef.tcl > $(VIEWS_RELEASE)/abstract.log 2>&1 \
+	  || { tail -5 $(VIEWS_RELEASE)/abstract.log; exit 1; }
+	python3 scripts/handoff_lef.py --lef $(VIEWS_RELEASE)/pnc_top_abstract.lef --out $(VIEWS_RELEASE)/pnc_top.lef \
+	  --obstruct M1-M8 --supply-layer M9 --def $(VIEWS_RELEASE_RESULTS)/6_final.def
+	python3 scripts/grid_plan.py --def $(VIEWS_RELEASE_RESULTS)/6_final.def --part-lef $(TOP_ABSTRACT)/pnc_part.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --currents $(BUMP_CURRENTS) \
+	  --rst $(VIEWS_RELEASE)/pnc_top_grid_plan.rst --bumps-csv $(VIEWS_RELEASE)/pnc_top_bumps.csv
+	python3 scripts/release_compare.py --lef $(VIEWS_RELEASE)/pnc_top.lef $(VIEWS_COMPARE_LEF) \
+	  --plan $(VIEWS_RELEASE)/pnc_top_grid_plan.rst $(VIEWS)/pnc_top/pnc_top_grid_plan.rst \
+	  --plan $(VIEWS_RELEASE)/pnc_top_bumps.csv $(VIEWS)/pnc_top/pnc_top_bumps.csv > $(VIEWS_WORK)/release_compare.rpt \
+	  || { cat $(VIEWS_WORK)/release_compare.rpt; exit 1; }
+	cat $(VIEWS_WORK)/release_compare.rpt
 	python3 scripts/doc_tables.py --generated $(VIEWS)/pnc_top/pnc_top_grid_plan.rst --doc $(VIEWS_DOC)
-	python3 scripts/views_manifest.py --views $(VIEWS) --top-results $(TOP_RESULTS) \
-	  --part-results $(PART_VIEW_RESULTS) --part-views $(TOP_ABSTRACT) --top-signoff $(TOP_SIGNOFF) \
+	python3 scripts/views_manifest.py --views $(VIEWS) --top-results $(VIEWS_TOP_RESULTS) \
+	  --part-results $(PART_VIEW_RESULTS) --part-views $(TOP_ABSTRACT) --top-signoff $(VIEWS_TOP_SIGNOFF) \
 	  --part-signoff $(PART_SIGNOFF) $(foreach source,$(VIEW_SOURCES),--source $(source)) --currents $(BUMP_CURRENTS) \
-	  --out $(VIEWS)/MANIFEST.txt
+	  $(if $(VIEWS_ECO),--eco $(VIEWS_ECO)) --release-results $(VIEWS_RELEASE_RESULTS) \
+	  --release-compare $(VIEWS_WORK)/release_compare.rpt --out $(VIEWS)/MANIFEST.txt
 
 # CLOCK LATENCY ACROSS LEVELS
 # Insertion delay from the clk and pclk pins to every clock pin of the flat block, and the transition at
