@@ -289,6 +289,9 @@ on the block's M9, which the LEF abstract gives as the VDD and VSS pins.
 * VDD where column plus row is even and VSS where it is odd, 12 bumps a rail.
 * Each pad is a group of M9 strips with V8 arrays down to every M8 strap of
   its rail beneath it.
+* From release 1.1 the GDS labels each pad with its net on M9's label layer
+  (GDS 90/2), at the pad's centre. Release 1.0's GDS labels VDD and VSS on
+  M1, M2, M6 and M8 only.
 * M9 and M8 form a power-only mesh. M9 fills the bands between the bump
   columns, and within a column each pad's strips run on towards the next pad
   of their rail.
@@ -449,6 +452,12 @@ then collects the hand-off views into ``build/views``. Every view comes from the
 routed database of its level. The chip needs those of ``pnc_top``. The
 partition's are there for the record of how the top was built.
 
+From release 1.1 the top's views come from the counter-clear ECO's routed
+database and its sign-off run, and the partition's stay release 1.0's. The
+chip keeps its 1.0 plan: ``make views`` fails where the top's LEF abstract or
+its strap and bump plan differ from those written from the 1.0 database in the
+same call.
+
 .. list-table::
    :header-rows: 1
 
@@ -457,7 +466,8 @@ partition's are there for the record of how the top was built.
      - Made by
    * - GDS
      - ``pnc_top`` with the partitions' cells merged, and ``pnc_part``
-     - the flow's stream-out and merge
+     - the flow's stream-out and merge, and for ``pnc_top`` from release 1.1
+       a supply label on each M9 pad (``scripts/supply_labels.py``)
    * - LEF abstract
      - ``pnc_top`` and ``pnc_part``
      - abstract writer of the router, from the routed database, rewritten by

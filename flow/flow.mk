@@ -39,3 +39,31 @@ part-check-clock-slew:
 	  done; \
 	done; \
 	exit $$status
+
+# TOP CLOCK SLEW CHECK
+# The same at every clock pin of a routed top, with the sign-off extraction of each corner and the
+# partition's views. The top's constraints set no clock-path limit, so sign-off's 60 ps binds at the
+# typical corner alone and the other corners are reported. TOP_SLEW_LIMIT in ps holds every corner to a
+# limit, as the partition's constraints do. TOP_SLEW_* name the layout, by default the release 1.1 ECO's.
+TOP_SLEW_DEF ?= $(ECO_RESULTS)/6_final.def
+TOP_SLEW_SIGNOFF ?= $(BUILD)/signoff/pnc_top_counter_clear
+TOP_SLEW_VIEWS ?= $(TOP_ABSTRACT)
+TOP_SLEW_LIMIT ?=
+TOP_SLEW_OUT ?= $(BUILD)/signoff-top/clock_slew
+
+.PHONY: top-check-clock-slew
+top-check-clock-slew:
+	mkdir -p $(TOP_SLEW_OUT)
+	status=0; \
+	for sdc in constraints/pnc_top.sdc constraints/pnc_top_shift.sdc; do \
+	  for pair in slow:SS fast:FF typical:TT; do corner=$${pair%%:*}; tag=$${pair##*:}; \
+	    log=$(TOP_SLEW_OUT)/$$corner-$$(basename $$sdc .sdc).log; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_SLEW_DEF) SPEF=$(TOP_SLEW_SIGNOFF)/parasitics/$$tag.spef SDC=$$sdc \
+	      CORNER=$$corner LIMIT=$(TOP_SLEW_LIMIT) \
+	      EXTRA_LEFS="$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(TOP_SLEW_VIEWS)/pnc_part.lef" \
+	      EXTRA_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(TOP_SLEW_VIEWS)/pnc_part_$$corner.lib" \
+	      openroad -no_init -no_splash -exit -threads 4 scripts/check_clock_slew.tcl > $$log 2>&1 || status=1; \
+	    grep -h '^\(PASS\|FAIL\|INFO\|OVER\)' $$log || { echo "FAIL $$corner $$sdc: no verdict"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status

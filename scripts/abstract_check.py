@@ -2,9 +2,10 @@
 
 Every signal port of the netlist must be a LEF pin and a labelled pin shape in the GDS, with the same
 direction, on the same layer and the same side of the die, and the LEF pin must overlap the GDS shape.
-The side is the die edge nearest to the pin shape. The LEF's size must equal the GDS die area, each
-supply pin must have a label in the GDS, and each of its LEF shapes must lie on the GDS's metal of that
-layer. Needs KLayout's Python module.
+The side is the die edge nearest to the pin shape. The LEF's size must equal the GDS die area, and
+each of a supply pin's LEF shapes must lie on the GDS's metal of that layer. On every layer of a supply
+pin, a GDS text of its net, on that layer's label or pin datatype, must lie inside or on one of the
+pin's shapes there, and no text of another supply may lie on them. Needs KLayout's Python module.
 """
 import argparse
 import re
@@ -88,8 +89,8 @@ def read_layer_names(lyt):
 
 
 def read_gds(path, cell_name, names):
-    """The die box in um, the labels {name: [(layer, point)]}, pin boxes {layer: [box]} and metal
-    {layer: Region} of the top cell."""
+    """The die box in um, the labels {name: [(layer, point)]}, the texts on label and pin datatypes
+    alike {name: [(layer, point)]}, pin boxes {layer: [box]} and metal {layer: Region} of the top cell."""
     layout = db.Layout()
     layout.read(str(path))
     cell = layout.cell(cell_name)
@@ -97,6 +98,7 @@ def read_gds(path, cell_name, names):
         raise SystemExit(f"{path}: no cell {cell_name}")
     die = None
     labels = {}
+    texts = {}
     boxes = {}
     metal = {}
     for index in layout.layer_indexes():
@@ -114,15 +116,21 @@ def read_gds(path, cell_name, names):
                 labels.setdefault(text.string, []).append((name[:-6], (text.x, text.y)))
         elif name.endswith(".PIN"):
             for shape in shapes.each():
+                if shape.is_text():
+                    continue
                 box = shape.dbbox()
                 boxes.setdefault(name[:-4], []).append((box.left, box.bottom, box.right, box.top))
+        if name.endswith((".LABEL", ".PIN")):
+            for shape in shapes.each(db.Shapes.STexts):
+                text = shape.dtext
+                texts.setdefault(text.string, []).append((name.rsplit(".", 1)[0], (text.x, text.y)))
         if name and "." not in name:
             metal.setdefault(name, db.Region()).insert(db.Region(shapes))
         elif name.endswith(".PIN"):
             metal.setdefault(name[:-4], db.Region()).insert(db.Region(shapes))
     if die is None:
         raise SystemExit(f"{path}: cell {cell_name} has no die area shape")
-    return (die.left, die.bottom, die.right, die.top), labels, boxes, metal, layout.dbu
+    return (die.left, die.bottom, die.right, die.top), labels, texts, boxes, metal, layout.dbu
 
 
 # CHECKS
@@ -158,7 +166,7 @@ def expand_ports(netlist, module):
 def check(arguments):
     names = read_layer_names(arguments.lyt)
     (width, height), pins = read_lef(arguments.lef, arguments.module)
-    die, labels, boxes, metal, dbu = read_gds(arguments.gds, arguments.module, names)
+    die, labels, texts, boxes, metal, dbu = read_gds(arguments.gds, arguments.module, names)
     ports = expand_ports(arguments.netlist, arguments.module)
     failures = []
 
@@ -224,6 +232,18 @@ def check(arguments):
         if not gds_layers:
             failures.append(f"supply {name} has no GDS label")
         for layer in lef_layers:
+            pin_boxes = [box for shape_layer, box in pins[name]["shapes"] if shape_layer == layer]
+            marking = [point for text_layer, point in texts.get(name, []) if text_layer == layer
+                       and any(contains(box, point) for box in pin_boxes)]
+            supply_lines.append(f"supply {name} on {layer}: {len(marking)} GDS labels of {name} on its "
+                                f"{len(pin_boxes)} LEF shapes")
+            if not marking:
+                failures.append(f"supply {name}: no GDS label of {name} on {layer} lies on its LEF shapes")
+            for other in sorted(supplies - {name}):
+                for text_layer, point in texts.get(other, []):
+                    if text_layer == layer and any(contains(box, point) for box in pin_boxes):
+                        failures.append(f"supply {name}: GDS label {other} on {layer} at "
+                                        f"{point[0]:.3f} {point[1]:.3f} lies on its LEF shapes")
             shapes = db.Region([db.Box(*(round(value / dbu) for value in box))
                                 for shape_layer, box in pins[name]["shapes"] if shape_layer == layer])
             bare = shapes.not_interacting(metal.get(layer, db.Region())).count()

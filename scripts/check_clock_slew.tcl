@@ -1,6 +1,7 @@
 # INPUTS
 # DEF, SPEF and SDC of one mode, CORNER (slow, fast or typical) and the kit's platform folder.
-# TYPICAL_LIMIT is sign-off's clock slew limit at the typical corner in ps (60 on ASAP7).
+# TYPICAL_LIMIT is sign-off's clock slew limit at the typical corner in ps (60 on ASAP7). A top adds its
+# blocks' views in EXTRA_LEFS and EXTRA_LIBS, and LIMIT in ps where its SDC sets no clock-path limit.
 foreach name {DEF SPEF SDC CORNER PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
@@ -36,6 +37,11 @@ foreach flavour {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_256x34.lef
+foreach name {EXTRA_LIBS EXTRA_LEFS} {
+  if {![info exists ::env($name)]} { set ::env($name) "" }
+}
+foreach library $::env(EXTRA_LIBS) { read_liberty $library }
+foreach lef $::env(EXTRA_LEFS) { read_lef $lef }
 read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -52,6 +58,9 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
+if {[info exists ::env(LIMIT)] && $::env(LIMIT) ne "" && ($limit eq "" || $::env(LIMIT) < $limit)} {
+  set limit $::env(LIMIT)
+}
 if {$corner eq "typical" && ($limit eq "" || $typical_limit < $limit)} {
   set limit $typical_limit
 }

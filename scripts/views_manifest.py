@@ -4,7 +4,8 @@ Every file in the views folder is listed with its level, kind, corner or mode, s
 level must hold its full set of views, none of them empty, and no file of a kind the manifest does not
 know. Both sign-off runs must have passed, and every layout and view file that a sign-off run recorded
 as its input must still be the file it judged: the manifest checks each given source against the
-sha256 in that run's report.
+sha256 in that run's report. A release built by an ECO names its change, with the sha256 of the
+patch, and the release results that its views were compared with, which must have passed.
 """
 import argparse
 import hashlib
@@ -78,6 +79,9 @@ def main():
     parser.add_argument("--part-signoff", required=True)
     parser.add_argument("--source", action="append", default=[], help="a file that the views were made from")
     parser.add_argument("--currents", required=True, help="the bump currents that the grid plan gives")
+    parser.add_argument("--eco", help="the patch of the ECO that the top's results come from")
+    parser.add_argument("--release-results", help="the earlier release's top results that the views were compared with")
+    parser.add_argument("--release-compare", help="the report of that comparison")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     failures = []
@@ -85,6 +89,7 @@ def main():
     # RUNS
     recorded = {}
     verdicts = {}
+    run_names = {}
     for label, folder in (("top", arguments.top_signoff), ("partition", arguments.part_signoff)):
         try:
             report = json.loads((Path(folder) / "report.json").read_text())
@@ -92,6 +97,7 @@ def main():
             print(f"FAIL no sign-off report for the {label}: {error}")
             return 1
         verdicts[label] = report.get("verdict", "none")
+        run_names[label] = report.get("name", "unnamed")
         if verdicts[label] != "PASS":
             failures.append(f"the {label}'s sign-off in {relative(folder)} gives {verdicts[label]}")
         for path, digest in report.get("inputs", {}).items():
@@ -126,6 +132,24 @@ def main():
         else:
             state = "as signed off (" + " and ".join(label for label, _ in runs) + ")"
         sources.append((name, digest, state))
+
+    # ECO AND RELEASE
+    eco = None
+    if arguments.eco:
+        if Path(arguments.eco).is_file():
+            eco = f"{relative(arguments.eco)} (sha256 {sha256(arguments.eco)})"
+        else:
+            failures.append(f"no ECO patch {relative(arguments.eco)}")
+            eco = f"{relative(arguments.eco)} (missing)"
+    comparison = None
+    if arguments.release_results:
+        try:
+            verdict = Path(arguments.release_compare).read_text().strip().splitlines()[-1]
+        except (OSError, IndexError, TypeError):
+            verdict = "no comparison report"
+        if not verdict.startswith("RELEASE COMPARE PASS"):
+            failures.append(f"the comparison with {relative(arguments.release_results)} gives {verdict}")
+        comparison = f"{relative(arguments.release_results)} ({verdict})"
 
     # VIEWS
     views = Path(arguments.views)
@@ -162,11 +186,20 @@ def main():
         "",
         f"commit              {commit}" + (f", tree dirty ({len(changed)} files changed or new)" if changed else
                                                ", tree clean"),
+    ]
+    if eco:
+        lines.append(f"top ECO             {eco}")
+    lines += [
         f"top flow results    {relative(arguments.top_results)}",
-        f"top sign-off        {relative(arguments.top_signoff)} ({verdicts['top']})",
+        f"top sign-off        {relative(arguments.top_signoff)} (run {run_names['top']}, {verdicts['top']})",
+    ]
+    if comparison:
+        lines.append(f"compared with       {comparison}")
+    lines += [
         f"partition results   {relative(arguments.part_results)}",
         f"partition views     {relative(arguments.part_views)} (as the top was built and signed off with)",
-        f"partition sign-off  {relative(arguments.part_signoff)} ({verdicts['partition']})",
+        f"partition sign-off  {relative(arguments.part_signoff)} (run {run_names['partition']}, "
+        f"{verdicts['partition']})",
         f"bump currents       {relative(arguments.currents)} ({currents})",
         "",
     ]

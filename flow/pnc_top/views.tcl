@@ -30,10 +30,3 @@ read_spef $::env(SPEF)
 set_clock_latency -source 0 [all_clocks]
 set model [expr {$mode eq "func" ? "pnc_top_$corner" : "pnc_top_${mode}_$corner"}]
 write_timing_model -library_name $model -cell_name pnc_top $out/$model.lib
-
-# LAYOUT VIEW
-# The abstract blocks every layer in use and gives the supply pins as the rails' and straps' ends at the
-# edge. scripts/handoff_lef.py rewrites it for the chip.
-if {$corner eq "slow" && $mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
-}

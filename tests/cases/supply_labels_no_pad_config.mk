@@ -1,0 +1,6 @@
+# PADS THAT THE LAYOUT DOES NOT HOLD
+export BUMP_PITCH = 50
+export BUMP_COLUMNS = 3
+export BUMP_ROWS = 8
+export BUMP_PAD = 20
+export GRID_M9_WIDTH = 2.0
