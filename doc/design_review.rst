@@ -143,3 +143,104 @@ sign-off run ``clean_1`` (``make signoff`` at commit 68570c2).
      - Count delay-line mismatches only for accepted symbols and history
        mismatches only for slots written in the current stream.
      - ``parity`` (memory models start random)
+
+Counter clear, release 1.1
+--------------------------
+
+The plan of COUNTER_CLEAR was reviewed before its RTL was written, by a
+reviewer with no part in the change who read only the requirements, the
+interface specification and the plan. The reviewer worked each meeting case,
+both resets at their minimum length from a random start, and the crossing at
+both ends of its window, with a two-clock cycle model of the plan. No finding
+was of high severity. The specification and the plan were fixed before the
+RTL and the ECO were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR17
+     - The plan gave the pulse register the APB reset without saying that it
+       acts at a ``pclk`` edge. With the block's asynchronous assertion,
+       ``presetn`` falling 0.3 ns after the write cleared the pulse before the
+       first ``clk`` edge, and the clear was lost in a quarter of such runs.
+     - medium
+     - The register takes its reset synchronously, at the next ``pclk`` edge,
+       where the pulse ends anyway. The specification says the clear still
+       applies.
+     - ``clear_resets`` (``presetn`` falling just after the write)
+   * - DR18
+     - The 17-edge read bound made no exception for resets. A core reset kept
+       the old count readable until the first snapshot after it, and an APB
+       reset held back the handshake, so a pre-clear snapshot could load at
+       edge 104.
+     - medium
+     - The bound holds while neither reset is asserted between the write and
+       the read. After either reset the counters read as the Resets section
+       says.
+     - ``clear_resets``
+   * - DR19
+     - The plan asked that ``rst_n`` stay low from power-up until a ``pclk``
+       edge had passed with ``presetn`` low. A random start can clear a counter
+       only at the first three ``clk`` edges, inside any core reset, so the
+       rule was not needed and took away the resets' independence.
+     - medium
+     - The rule is gone. The specification says the crossing may clear a
+       counter once from power-up, which the first core reset covers.
+     - sign-off's gate-level runs from random and all-ones starts
+   * - DR20
+     - The specification gave no delay from an event to its counter, so a
+       test could not tell which events near the clear must count.
+     - medium
+     - Events applied within 32 ``clk`` cycles of the write may count or not.
+       Earlier ones are cleared and later ones counted.
+     - ``counter_clear``
+   * - DR21
+     - The bits of one write cross alone and may clear one cycle apart, while
+       the specification said "in one cycle".
+     - low
+     - The specification says each counter clears at the third or fourth edge
+       on its own.
+     - ``counter_clear`` (all four cleared by one write)
+   * - DR22
+     - Two rules for a clear meeting a core reset overlapped, and one said the
+       clear "changes nothing" where it could erase the first events after
+       the release.
+     - low
+     - One rule: the counter holds the events applied after the later of the
+       clear and the core's release.
+     - ``clear_resets``
+   * - DR23
+     - The plan's snapshot arithmetic counted the handshake loop twice and
+       put the cleared count in the register by the 14th edge, where the
+       sixth is the worst case.
+     - low
+     - The derivation is corrected. The stated bound stays at 17 edges, the
+       16 of any event plus one for the crossing.
+     - ``counter_clear`` (reads at the 17th edge)
+   * - DR24
+     - The plan did not say that the clear is a synchronous reset of the
+       counter. As an asynchronous clear, the snapshot in the clear's cycle
+       would have held only that cycle's events.
+     - low
+     - The clear is a synchronous reset taken at its clock edge, in the
+       counter's register and in its clock gate's enable.
+     - ``counter_clear`` (snapshot in the clear's cycle), sign-off ``equiv``
+   * - DR25
+     - The plan wrote "word 0x044", which reads as byte offset 0x044, the
+       register FREQUENCY_0_1.
+     - low
+     - The plan gives byte offset 0x110, ``paddr[11:2]`` = 0x044.
+     - ``counter_clear`` (writes at 0x110, coefficients read back)
+   * - DR26
+     - The plan's cell table counted 24 cells for the synchronizers where the
+       reviewer counted 16.
+     - low
+     - The row names its 12 flops and 12 inverters, since the scan flops give
+       only QN.
+     - sign-off ``frozen`` (cells added)
