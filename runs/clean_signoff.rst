@@ -7,11 +7,12 @@ The run is ``clean_1``.
 
 .. code-block:: sh
 
-   git clone /work/main /work/clean1 && cd /work/clean1     # commit 68570c2
-   mkdir -p /var/cache/pnc/clean1 && ln -s /var/cache/pnc/clean1 build
+   git clone . ../clean1 && cd ../clean1 && git checkout 68570c2   # from a checkout
+   mkdir -p ../clean1-build && ln -s ../clean1-build build          # empty build folder
    NUM_CORES=8 make signoff
 
-``NUM_CORES=8`` pins the flows of both levels, both sign-off runs (``-j 8``) and
+The clone stands beside the checkout, where sign-off finds the locked limits
+it compares. ``NUM_CORES=8`` pins the flows of both levels, both sign-off runs (``-j 8``) and
 the partition's equivalence proof. The own checks run at their fixed count of
 four threads (``TOP_CORES``). The whole run took 29 min 41 s of wall time.
 

@@ -10,13 +10,14 @@ sign-off with the release bars on both levels. The run is ``release_1_0``.
 
 .. code-block:: sh
 
-   git clone /work/main /work/release && cd /work/release      # commit ab21ce6
-   mkdir -p /var/cache/pnc/release && ln -s /var/cache/pnc/release build
+   git clone . ../release && cd ../release && git checkout ab21ce6   # from a checkout
+   mkdir -p ../release-build && ln -s ../release-build build           # empty build folder
    NUM_CORES=8 make signoff                                     # make views is its last steps
    signoff run signoff/pnc_part.toml --release -j 6 --out build/signoff/pnc_part_release
    signoff run signoff/pnc_top.toml --release -j 8 --out build/signoff/pnc_top_release
 
-``NUM_CORES=8`` pins both flows, both sign-off runs and the equivalence proof.
+The clone stands beside the checkout, where sign-off finds the locked limits
+it compares, and the build folder may lie on any disk. ``NUM_CORES=8`` pins both flows, both sign-off runs and the equivalence proof.
 The own checks run at four threads. ``make signoff`` took 30 min 49 s of wall
 time, and the two release runs ran side by side after it, the partition's at
 six threads and the top's at eight, in about 17 minutes. With an empty pending
