@@ -244,3 +244,14 @@ RTL and the ECO were written.
      - The row names its 12 flops and 12 inverters, since the scan flops give
        only QN.
      - sign-off ``frozen`` (cells added)
+   * - DR27
+     - Found by the release 1.1 cases, not by the review: the specification
+       served APB transfers from the third ``pclk`` edge after ``presetn``
+       rises, while the design, since release 1.0, also serves in part a
+       transfer whose setup phase is sampled at the second. A COUNTER_CLEAR or
+       TIME write there took effect.
+     - low
+     - The specification now states the design's behaviour: at the second edge
+       writes to registers that load at the access phase take effect, a COMMIT
+       write is ignored and a read returns zero. The design is unchanged.
+     - ``clear_resets`` (transfers at the first, second and third edges)

@@ -488,6 +488,10 @@ APB reset
   setup phase is sampled at the third such edge or later. Earlier transfers,
   and every transfer while ``presetn`` is low, have no effect, read zero and
   give ``pslverr`` low. ``pready`` is always high.
+* A transfer whose setup phase is sampled at the second edge is served in part,
+  as since release 1.0: a write to a register that loads at the access phase
+  (CONTROL, PILOT, FREQUENCY, TIME, STATUS.BUSY and COUNTER_CLEAR) takes effect,
+  while a COMMIT write is ignored with ``pslverr`` low and a read returns zero.
 * After release, the block commits the reset values (not the shadow registers)
   by itself. A COMMIT write before the core has acknowledged that commit is
   refused. Shadow writes from the first served transfer on are kept.
