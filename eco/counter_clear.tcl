@@ -89,6 +89,25 @@ if {![llength $core_high] || ![llength $core_low] || ![llength $apb_high]} {
   utl::error ECO 3 "A reset net was not found."
 }
 
+# Of a reset's nets, the one whose driver is nearest, other than the test mux's own output, whose load
+# is on the reset's path into the APB read data.
+proc nearest_reset {nets x y} {
+  set best ""
+  set distance 1e18
+  foreach net $nets {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match OA222* [[$driver getMaster] getName]]} continue
+    lassign [centre $driver] dx dy
+    set d [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $net
+    }
+  }
+  if {$best eq ""} { utl::error ECO 8 "No buffered reset net among [llength $nets]." }
+  return $best
+}
+
 # The sequential cells reached from a net through logic.
 proc sinks {net} {
   set found {}
@@ -152,7 +171,8 @@ set ::eco_cells {}
 # Word 0x044 is paddr[11:2] = 0001000100: paddr[8] and paddr[4] high, the other eight low.
 set apb_leaf [$block findNet clknet_leaf_0__04320_]
 lassign [centre [[$apb_leaf getFirstOutput] getInst]] apb_x apb_y
-set apb_reset [lindex $apb_high 0]
+set apb_reset [nearest_reset $apb_high $apb_x $apb_y]
+utl::info ECO 9 "APB reset taken from [$apb_reset getName]"
 
 set high_bits [cell eco_decode_high OR5x1_ASAP7_75t_L $apb_x $apb_y]
 foreach pin {A B C D E} bit {11 10 9 7 6} { hook $high_bits $pin [port_net paddr\[$bit\]] }
@@ -190,7 +210,6 @@ for {set n 0} {$n < 4} {incr n} {
 # Two synchronizer stages and the edge register for each counter, with inverters since the scan flops
 # give QN alone. The new reset of counter n is core_reset_n and not (stage2 and not seen), one AOI21 on
 # the inverted core reset.
-set core_low_net [lindex $core_low 0]
 estimate_parasitics -placement
 set clk_mean [mean_arrival clk]
 for {set n 0} {$n < 4} {incr n} {
@@ -229,7 +248,7 @@ for {set n 0} {$n < 4} {incr n} {
   set gate [cell eco_counter_reset_$n AOI21x1_ASAP7_75t_L $x $y]
   hook $gate A1 $seen_low
   hook $gate A2 $stage2_net
-  hook $gate B $core_low_net
+  hook $gate B [nearest_reset $core_low $x $y]
   hook $gate Y [set reset_net($n) [wire eco_counter_reset_$n]]
 
   set core_flops($n) [list $stage1 $stage2 $seen]

@@ -67,3 +67,15 @@ top-check-clock-slew:
 	  done; \
 	done; \
 	exit $$status
+
+# ECO PICTURE
+# The stripe of the release 1.1 ECO's routed top, with the new cells drawn over the released ones.
+ECO_PICTURE ?= runs/eco_counter_clear.png
+
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_RESULTS)/6_final.def NEW_CELLS=$(ECO_RESULTS)/eco_new_cells.txt \
+	  LEFS="$(foreach kind,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(TOP_ABSTRACT)/pnc_part.lef" IMAGE=$(ECO_PICTURE) WIDTH=900 \
+	  klayout -z -r flow/pnc_top/eco_picture.py
+	test -s $(ECO_PICTURE)

@@ -1,0 +1,146 @@
+import os
+import re
+import sys
+
+import pya
+
+COMPONENT = re.compile(r"- (\S+) (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
+
+
+def fail(message):
+    print(f"eco picture: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# LEF SIZES
+sizes = {}
+for path in os.environ["LEFS"].split():
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+
+# NEW CELLS
+added = {}
+with open(os.environ["NEW_CELLS"]) as listing:
+    for line in listing:
+        words = line.split()
+        if words:
+            added[words[0].strip("{}").replace("\\", "")] = words[1]
+if not added:
+    fail("no new cells listed")
+
+# PLACEMENTS
+units = None
+cells = []
+partitions = []
+die = None
+section = None
+with open(os.environ["DEF"]) as text:
+    for number, line in enumerate(text, 1):
+        line = line.strip()
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            units = float(words[3])
+        elif words[0] == "DIEAREA":
+            values = [float(value) / units for value in re.findall(r"-?\d+", line)]
+            die = pya.DBox(*values)
+        elif words[0] == "COMPONENTS":
+            section = "COMPONENTS"
+        elif words[0] == "END":
+            section = None
+        elif section == "COMPONENTS" and words[0] == "-":
+            match = COMPONENT.match(line)
+            if not match:
+                continue
+            name, master, x, y, _ = match.groups()
+            if master not in sizes:
+                fail(f"{number}: no LEF size of {master}")
+            width, height = sizes[master]
+            box = pya.DBox(float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + height)
+            if master == "pnc_part":
+                partitions.append(box)
+            elif not master.startswith(("FILLER", "DECAP", "TAPCELL")):
+                cells.append((name.replace("\\", ""), master, box))
+if die is None or len(partitions) != 4:
+    fail("no die or not four partitions")
+missing = set(added) - {name for name, _, _ in cells}
+if missing:
+    fail(f"{len(missing)} new cells are not in the DEF, such as {sorted(missing)[0]}")
+
+# STRIPE
+partitions.sort(key=lambda box: box.bottom)
+gaps = [(upper.bottom - lower.top, lower.top, upper.bottom) for lower, upper in zip(partitions, partitions[1:])]
+_, bottom, top = max(gaps)
+view = pya.DBox(die.left, bottom, die.right, top)
+
+# DRAWING
+scale = float(os.environ.get("WIDTH", "900")) / view.width()
+margin = 10
+title = 24
+legend = 24
+width = int(view.width() * scale) + 2 * margin
+height = int(view.height() * scale) + title + legend + margin
+image = pya.QImage(width, height, pya.QImage.Format_RGB32)
+image.fill(pya.QColor(255, 255, 255))
+painter = pya.QPainter(image)
+painter.setRenderHint(pya.QPainter.Antialiasing, True)
+
+
+def area(box):
+    return pya.QRectF(margin + (box.left - view.left) * scale, title + (view.top - box.top) * scale,
+                      max(box.width() * scale, 1.5), max(box.height() * scale, 1.5))
+
+
+def draw(box, rgb, outline=None):
+    painter.setBrush(pya.QBrush(pya.QColor((rgb >> 16) & 255, (rgb >> 8) & 255, rgb & 255)))
+    if outline is None:
+        painter.setPen(pya.QPen(pya.Qt.NoPen))
+    else:
+        stroke = pya.QPen(pya.QColor((outline >> 16) & 255, (outline >> 8) & 255, outline & 255))
+        stroke.setWidthF(1.2)
+        painter.setPen(stroke)
+    painter.drawRect(area(box))
+
+
+def text(words, x, y, rgb=0x202020, size=13, bold=False):
+    font = pya.QFont("DejaVu Sans")
+    font.setPixelSize(size)
+    font.setBold(bold)
+    painter.setFont(font)
+    painter.setPen(pya.QPen(pya.QColor((rgb >> 16) & 255, (rgb >> 8) & 255, rgb & 255)))
+    painter.drawText(pya.QPointF(x, y), words)
+
+
+draw(view, 0xf7ecd2, 0x806040)
+KINDS = [("released cells", 0xb8b8b8), ("new logic", 0xc0392b), ("new flops", 0x1f5fa8), ("new buffers", 0xe08a1e)]
+for name, master, box in cells:
+    if box.top <= view.bottom or box.bottom >= view.top or name in added:
+        continue
+    draw(box, KINDS[0][1])
+shown = 0
+for name, master, box in cells:
+    if name not in added:
+        continue
+    kind = 2 if master.startswith("SDF") else 3 if name.startswith(("hold", "load_slew", "rebuffer")) else 1
+    draw(box.enlarged(0.6, 0.3), KINDS[kind][1], 0x000000)
+    shown += 1
+text(f"Release 1.1 counter-clear ECO: the stripe, {view.width():.1f} x {view.height():.1f} um, "
+     f"{shown} new cells", margin, 17, bold=True)
+x = margin
+for label, rgb in KINDS:
+    draw_box = pya.QRectF(x, height - legend + 4, 12, 12)
+    painter.setBrush(pya.QBrush(pya.QColor((rgb >> 16) & 255, (rgb >> 8) & 255, rgb & 255)))
+    painter.setPen(pya.QPen(pya.Qt.NoPen))
+    painter.drawRect(draw_box)
+    text(label, x + 16, height - legend + 15)
+    x += 24 + 8 * len(label)
+painter.end()
+image.save(os.environ["IMAGE"])
+print(f"eco picture: {shown} new cells of {len(added)} drawn in the stripe, {os.environ['IMAGE']}")
