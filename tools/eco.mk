@@ -11,6 +11,8 @@ ECO_REPORTS = $(ECO_DIR)/reports/asap7/pnc_top/base
 ECO_NETLIST = $(ECO_DIR)/synth/pnc_top.v
 
 # PATCHED COPY
+ECO_CASES = counter_clear clear_resets
+
 # The released tree's RTL, model, testbench, cases and design files, with the patch on top. The copy's
 # design files name the copy's files, and its runs read their cases from it.
 .PHONY: eco-source
@@ -19,7 +21,7 @@ eco-source:
 	mkdir -p $(ECO_SOURCE)
 	tar -c rtl tb model tests designs | tar -x -C $(ECO_SOURCE)
 	patch -p1 -s -d $(ECO_SOURCE) < eco/counter_clear.patch
-	python3 scripts/eco_source.py --source $(ECO_SOURCE) --root $(ROOT)
+	python3 scripts/eco_source.py --source $(ECO_SOURCE) --root $(ROOT) --cases $(ECO_CASES)
 
 # SYNTHESIS
 # The patched top, synthesized as the release's top was, against the same partition views.
@@ -82,12 +84,12 @@ eco-labels:
 # OWN CHECKS ON THE PATCHED COPY
 # The four-state reset check on the patched RTL and testbench, and the interpolator's queue assertions,
 # each seen to fire on a planted queue fault.
-ECO_CHECKS = $(BUILD)/signoff-eco
+ECO_CHECK_OUT = $(BUILD)/signoff-eco
 
 .PHONY: eco-four-state eco-queue-assertions
 eco-four-state:
-	FOUR_STATE_BUILD=$(ECO_CHECKS)/four_state FOUR_STATE_TB=$(ECO_SOURCE)/tb bash tools/four_state.sh $(ECO_SOURCE)/rtl
+	FOUR_STATE_BUILD=$(ECO_CHECK_OUT)/four_state FOUR_STATE_TB=$(ECO_SOURCE)/tb bash tools/four_state.sh $(ECO_SOURCE)/rtl
 
 eco-queue-assertions:
-	QUEUE_ASSERTIONS_SOURCE=$(ECO_SOURCE) QUEUE_ASSERTIONS_BUILD=$(ECO_CHECKS)/queue_assertions \
+	QUEUE_ASSERTIONS_SOURCE=$(ECO_SOURCE) QUEUE_ASSERTIONS_BUILD=$(ECO_CHECK_OUT)/queue_assertions \
 	  bash scripts/queue_assertions.sh
