@@ -405,7 +405,7 @@ top-spec-drop:
 	rm -rf $(SPEC_DROP_OUT)
 	python3 scripts/spec_drop.py setup --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) \
 	  --top-limits signoff/pnc_top.limits.toml --part-limits signoff/pnc_part.limits.toml \
-	  --top-config signoff/pnc_top.toml --part-sources signoff/pnc_part.sources.toml \
+	  --top-config signoff/pnc_top.common.toml --part-sources signoff/pnc_part.sources.toml \
 	  --bump-pad 16 --point-size 2 --landing-size 0.544 --out $(SPEC_DROP_OUT)
 	$(call spec_drop_level,top,$(TOP_SIGNOFF)/layout/final.def,spec,$(TOP_ABSTRACT)/pnc_part.lef)
 	$(call spec_drop_level,part,$(PART_SIGNOFF)/layout/final.def,,)
@@ -425,7 +425,7 @@ IR_SPEC_TOP_TABLES ?=
 .PHONY: top-ir-map
 top-ir-map: top-spec-drop
 	rm -rf $(IR_OUT)
-	python3 scripts/ir_map.py --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) --config signoff/pnc_top.toml \
+	python3 scripts/ir_map.py --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) --config signoff/pnc_top.common.toml \
 	  --spec $(SPEC_DROP_OUT) --lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(if $(IR_TOP_TABLES),--top-ir $(IR_TOP_TABLES)) \
 	  $(if $(IR_SPEC_TOP_TABLES),--spec-top-ir $(IR_SPEC_TOP_TABLES)) --out $(IR_OUT)
@@ -454,7 +454,7 @@ top-power:
 # KLayout lays out text only in its Qt application, so the script runs under -z on the offscreen
 # platform. Under -zz it crashes at the first label.
 PICTURE_DEF ?= $(TOP_RESULTS)/6_final.def
-PICTURE_BUMPS ?= signoff/pnc_top.toml
+PICTURE_BUMPS ?= signoff/pnc_top.common.toml
 PICTURE_OUT ?= doc/layout.png
 PICTURE_LEFS = $(TOP_ABSTRACT)/pnc_part.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
