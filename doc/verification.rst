@@ -447,14 +447,205 @@ Not covered
 * Other ``clk`` periods. The cases are written for 930 ps. The bench warns when
   run at another period, and crossings may then land elsewhere.
 * The mutant survivors above, which no legal stimulus reaches.
-* The interpolator's point queue has no assertion of its own. Its checks for
-  an arrival into a full queue and a load from an empty one fired on the
-  state that a gate-level run starts from, in the two cycles before the
-  partition's pipelined reset arrives, and were taken out. A queue fault
-  still shows as wrong output data in every case.
+* In release 1.0, the interpolator's point queue has no assertion of its own.
+  Its checks for an arrival into a full queue and a load from an empty one
+  fired on the state that a gate-level run starts from, in the two cycles
+  before the partition's pipelined reset arrives, and were taken out. A queue
+  fault still shows as wrong output data in every case. Release 1.1 has the
+  checks again, as the next section says.
 * Gate-level runs in this note's figures. The sign-off command runs every case
   on the synthesized and the final netlists of both levels, from three random
   starts and from all ones, and those runs pass at both levels in
   ``clean_1``.
 * Memory output while a macro is not read. The models hold their last read data,
   so a design that relied on that would pass here.
+
+Release 1.1
+-----------
+
+Release 1.1 adds COUNTER_CLEAR at offset 0x110 as a functional ECO. We check
+it on the patched copy of the released tree (``make eco-source``), whose
+model, generator and bench carry the change. Two new runs bring the bench to
+the sign-off limit of twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Exercises
+     - Covers
+   * - ``counter_clear``
+     - each counter cleared alone and all four in one write, writes that clear
+       nothing (zero, upper bits only, other registers with low bits set),
+       frames at every edge around a clear's window, a second clear while the
+       first crosses with the same and with other bits, nine reads back to
+       back up to the read bound after each of six clears, a saturated
+       PARITY_ERRORS cleared, HISTORY_ERRORS cleared at byte address 0x112
+     - DR20, DR21, DR23, DR24, DR25
+   * - ``clear_resets``
+     - a clear while ``rst_n`` is low, ``rst_n`` falling and rising while a
+       clear crosses, ``presetn`` falling a quarter cycle after a clear's
+       write, both resets at minimum length while a clear crosses, a clear as
+       the first served transfer after each reset, transfers while ``presetn``
+       is low and at the first, second and third ``pclk`` edge after it rises
+     - DR17, DR18, DR22, DR27
+
+Counter reads
+~~~~~~~~~~~~~
+
+The specification does not say in which cycle a counter takes its event. It
+lets a clear apply at either of two edges and a count take 16 ``pclk`` cycles
+to reach its register. In the two new runs a counter read is therefore checked
+against the set of counts that a snapshot may hold over every placement of
+each event and clear. The model gives each event a window of ``clk`` edges
+around the edge at which it sees the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event window
+   * - FRAME_ERRORS, REJECTED_FRAMES
+     - 0 to 4 edges after the frame
+   * - PARITY_ERRORS
+     - 32 edges before to 16 after the symbol leaves the delay line
+   * - HISTORY_ERRORS
+     - 0 to 72 edges after the grid edge of the pass
+
+A read whose setup phase is sampled 17 ``pclk`` edges or more after the edge
+that samples a clear's write must show the clear, so its set holds no count
+from before it. ``counter_clear`` reads each cleared counter at that bound,
+and after eight of its clears also before it. In ``apb.txt`` a set is written
+as values and ``LOW:HIGH`` ranges joined by commas, and the bench accepts any
+value in it. The new action ``Q LEN`` is the ``P`` pulse without holding the
+bus, so that the following transfers meet ``presetn`` low and the edges after
+it. The model's note gives both formats
+(Reference model, sections Counter reads and Case files).
+
+Resets and the second edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clear_resets`` holds the reset cases of the change.
+
+* ``rst_n`` low for twelve edges around a clear's whole window, falling two
+  edges before the window, and rising inside it, where the frames rejected
+  after the release may count or not.
+* ``presetn`` falling a quarter cycle after the write, where the clear still
+  applies and starts no other (DR17).
+* Both resets at their minimum length while a clear crosses, and a core reset
+  alone, which takes every counter to zero.
+* A clear as the first served transfer after an APB reset, and after a core
+  reset with its access phase at the first ``pclk`` edge after ``rst_n``
+  rises, once early and once late in that ``pclk`` cycle.
+* Clears and reads while ``presetn`` is low and at the first edge after it
+  rises, which have no effect and read zero, and a read at the third edge,
+  which is served.
+
+The release 1.1 cases found that the design serves in part a transfer whose
+setup phase is sampled at the second ``pclk`` edge after ``presetn`` rises,
+where the specification then said the third. The APB logic leaves reset at
+that edge, so the registers that load at the access phase take the write
+while ``pslverr``, the COMMIT decision and the read data, all registered at the
+setup phase, are still held. Release 1.0 behaves the same. The specification
+now states it (Interface specification, APB reset), the design review record
+lists it as DR27, and the design is unchanged. ``clear_resets`` checks it with
+four ``presetn`` pulses in idle, each with one transfer at the second edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer at the second edge
+     - Checked by
+   * - COUNTER_CLEAR of REJECTED_FRAMES
+     - REJECTED_FRAMES reads zero after it and FRAME_ERRORS keeps its count
+   * - TIME_1 write
+     - TIME_1 reads back the written value
+   * - COMMIT
+     - ``pslverr`` low, and STATUS.BUSY clear after it, where a served COMMIT
+       would be refused while the reset values are pending
+   * - read of TIME_1
+     - zero, and the same read right after it gives the reset value 0x040
+
+The model tests run each of the four transfers at the first, second and third
+edge. We saw the case fail on two bad copies of it. One was written by a model
+that serves nothing at the second edge, and five of its reads failed. The other
+held the values of a transfer served in full, and the COMMIT's ``pslverr``,
+the STATUS read and the TIME_1 read failed.
+
+Interpolator queue assertions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL has the two checks on the interpolator's point queue again. A
+point may not arrive into a full queue that does not shift, and an epoch may
+not load from an empty queue. They are armed once the partition's pipelined
+reset has arrived, by a flag that ``reset_n`` low sets, which only the checks
+read and synthesis removes. The start state before that no longer fires them.
+``scripts/queue_assertions.sh`` builds the bench from an all-ones start, runs
+``frames`` on the RTL as it is, and runs it again on two copies with a planted
+queue fault, each of which must fail at its own assertion. ``make signoff``
+and CI run it on the patched copy (``make eco-queue-assertions``). In our run
+the clean copy passed, a load that leaves the queue counted full fired the
+full-queue check, and a first point that is not counted fired the empty-queue
+check.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the patched copy with the model and cases above. The top
+was run with ``signoff run signoff/pnc_top.toml --only
+lock,design,bench,coverage,mutants -j 4``, which draws its mutants with the
+default seed (no ``--seed``), and the partition with ``signoff run
+signoff/pnc_part.toml --only lock,design,bench -j 4``. Both end in ``SIGNOFF
+PARTIAL`` with every check that ran passing. ``python3 -m pytest -q model``
+gives 37 passed. All twelve runs pass, ``counter_clear`` with 8,853 edges
+checked and ``clear_resets`` with 9,357, each in about 0.5 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on ``pnc_top``
+     - Release 1.0 (``clean_1``)
+     - Release 1.1, patched copy
+   * - line coverage
+     - 99.3 % (547 of 551)
+     - 99.3 % (562 of 566)
+   * - branch coverage
+     - 95.3 % (184 of 193)
+     - 96.0 % (193 of 201)
+   * - mutants, all
+     - 29 of 30 caught
+     - 29 of 30 caught
+   * - mutants in control logic
+     - 17 of 20 caught
+     - 17 of 20 caught
+
+Three survivors (17, 98 and 102) are release 1.0's, listed above. Survivor 104
+is in the changed logic. It holds ``counter_reset_n`` at 0 inside
+``!counter_reset_n`` in the clock-gate enable of counter 2 (FRAME_ERRORS), so
+the gate is always on. The register then also loads in cycles without an
+event, where ``count_next`` equals the count, and no output changes. Sign-off's
+proof of that did not finish in time, so it stays a survivor that no test can
+show, and the design is left as it is.
+
+We also made 29 faults by hand on scratch copies of the patched RTL, each one
+edit to a changed line of the pulse register (enable, data bits, reset and idle
+value) or of the counters (edge detect, synchronized bits, reset and
+clock-gate enable), and ran all twelve runs on each. 28 were caught, each by at
+least one of the two new runs. The 29th holds counter 1's clock-gate enable on
+through its reset term, the same always-on enable as survivor 104.
+
+Not covered in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Survivor 104 and the 29th hand-made fault, which change no output.
+* Where an event or a clear lands inside its window. A read accepts every
+  count that the windows allow, so a counter that took its events at another
+  edge inside the window would pass.
+* The clear's crossing at more than one point. Each case runs at one ``pclk``
+  phase, as the other crossings do.
+* At the second edge after ``presetn`` rises, writes to CONTROL, PILOT,
+  FREQUENCY and STATUS.BUSY. The runs write TIME_1 there as the one shadow
+  register, and run the four transfers there only in idle.
+* A COMMIT while ``presetn`` is low or at the first edge after it rises.
+* The partition's coverage and mutants, and the gate-level and four-state
+  runs of the patched design, which these figures do not include.
