@@ -4,8 +4,6 @@
 # released cell locked. Timing is repaired on new cells and on the nets that touch them alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_SCRIPTS)/eco_common.tcl
-# The port budgets follow the built tree's mean arrival only once this is set.
-set ::clock_tree_built 1
 load_design eco_start.odb eco_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -160,6 +158,24 @@ proc hook {inst pin net} {
   attach [$inst findITerm $pin] $net
 }
 
+# An inverter and a scan flop, each with its output net. The flops give QN alone.
+proc inverter {name input output x y} {
+  set inst [cell $name INVx1_ASAP7_75t_L $x $y]
+  hook $inst A $input
+  set net [wire $output]
+  hook $inst Y $net
+  return $net
+}
+
+proc register {name clock data output x y} {
+  set inst [cell $name SDFHx1_ASAP7_75t_L $x $y]
+  hook $inst CLK $clock
+  hook $inst D $data
+  set net [wire $output]
+  hook $inst QN $net
+  return [list $inst $net]
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -199,11 +215,8 @@ for {set n 0} {$n < 4} {incr n} {
   hook $data D $apb_reset
   hook $data Y [set data_net($n) [wire eco_counter_clear_data_$n]]
 
-  set flop [cell "u_apb.counter_clear\\\[$n\\\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_L $apb_x $apb_y]
-  hook $flop CLK $apb_leaf
-  hook $flop D $data_net($n)
-  hook $flop QN [set clear_low($n) [wire eco_counter_clear_low_$n]]
-  set apb_flop($n) $flop
+  lassign [register "u_apb.counter_clear\\\[$n\\\]\$_SDFF_PP0_" $apb_leaf $data_net($n) eco_counter_clear_low_$n \
+    $apb_x $apb_y] apb_flop($n) clear_low($n)
 }
 
 # CORE SIDE
@@ -218,32 +231,14 @@ for {set n 0} {$n < 4} {incr n} {
 
   set leaf [nearest_leaf $x $y clk $clk_mean 10]
 
-  set in [cell eco_clear_in_$n INVx1_ASAP7_75t_L $x $y]
-  hook $in A $clear_low($n)
-  hook $in Y [set in_net [wire eco_clear_in_$n]]
-
-  set stage1 [cell "u_status.u_clear_sync.stage1\\\[$n\\\]\$_DFF_P_" SDFHx1_ASAP7_75t_L $x $y]
-  hook $stage1 CLK $leaf
-  hook $stage1 D $in_net
-  hook $stage1 QN [set stage1_low [wire eco_clear_stage1_low_$n]]
-
-  set between [cell eco_clear_between_$n INVx1_ASAP7_75t_L $x $y]
-  hook $between A $stage1_low
-  hook $between Y [set between_net [wire eco_clear_between_$n]]
-
-  set stage2 [cell "u_status.u_clear_sync.stage2\\\[$n\\\]\$_DFF_P_" SDFHx1_ASAP7_75t_L $x $y]
-  hook $stage2 CLK $leaf
-  hook $stage2 D $between_net
-  hook $stage2 QN [set stage2_low [wire eco_clear_stage2_low_$n]]
-
-  set out [cell eco_clear_out_$n INVx1_ASAP7_75t_L $x $y]
-  hook $out A $stage2_low
-  hook $out Y [set stage2_net [wire eco_clear_stage2_$n]]
-
-  set seen [cell "u_status.clear_seen\\\[$n\\\]\$_DFF_P_" SDFHx1_ASAP7_75t_L $x $y]
-  hook $seen CLK $leaf
-  hook $seen D $stage2_net
-  hook $seen QN [set seen_low [wire eco_clear_seen_low_$n]]
+  set in_net [inverter eco_clear_in_$n $clear_low($n) eco_clear_in_$n $x $y]
+  lassign [register "u_status.u_clear_sync.stage1\\\[$n\\\]\$_DFF_P_" $leaf $in_net eco_clear_stage1_low_$n $x $y] \
+    stage1 stage1_low
+  set between_net [inverter eco_clear_between_$n $stage1_low eco_clear_between_$n $x $y]
+  lassign [register "u_status.u_clear_sync.stage2\\\[$n\\\]\$_DFF_P_" $leaf $between_net eco_clear_stage2_low_$n $x $y] \
+    stage2 stage2_low
+  set stage2_net [inverter eco_clear_out_$n $stage2_low eco_clear_stage2_$n $x $y]
+  lassign [register "u_status.clear_seen\\\[$n\\\]\$_DFF_P_" $leaf $stage2_net eco_clear_seen_low_$n $x $y] seen seen_low
 
   set gate [cell eco_counter_reset_$n AOI21x1_ASAP7_75t_L $x $y]
   hook $gate A1 $seen_low

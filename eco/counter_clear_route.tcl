@@ -3,8 +3,6 @@
 # Every other wire stays as released.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_SCRIPTS)/eco_common.tcl
-# The port budgets follow the built tree's mean arrival only once this is set.
-set ::clock_tree_built 1
 load_design eco_shift.odb eco_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

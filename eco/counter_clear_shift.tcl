@@ -3,8 +3,6 @@
 # there on the new cells and their nets, as in the edit session.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_SCRIPTS)/eco_common.tcl
-# The port budgets follow the built tree's mean arrival only once this is set.
-set ::clock_tree_built 1
 file copy -force $::env(SHIFT_SDC) $::env(RESULTS_DIR)/eco_shift.sdc
 load_design eco_placed.odb eco_shift.sdc
 set_propagated_clock [all_clocks]

@@ -1,3 +1,6 @@
+# The port budgets follow the built tree's mean arrival only once this is set.
+set ::clock_tree_built 1
+
 # RECORDS
 # One line a net: its name and its sorted pins, to find later which nets the ECO changed.
 proc net_signature {net} {

@@ -1,28 +1,10 @@
 import os
-import re
 import sys
 
 import pya
 
-COMPONENT = re.compile(r"- (\S+) (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
-
-
-def fail(message):
-    print(f"eco picture: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
-# LEF SIZES
-sizes = {}
-for path in os.environ["LEFS"].split():
-    name = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                name = words[1]
-            elif words[:1] == ["SIZE"] and name:
-                sizes[name] = (float(words[1]), float(words[3]))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import fail, macro_sizes, placed, read_def  # noqa: E402
 
 # NEW CELLS
 added = {}
@@ -35,41 +17,19 @@ if not added:
     fail("no new cells listed")
 
 # PLACEMENTS
-units = None
-cells = []
+sizes = macro_sizes(os.environ["LEFS"].split())
+masters = {name for name in sizes if not name.startswith(("FILLER", "DECAP", "TAPCELL"))}
+die, places, _ = read_def(os.environ["DEF"], masters, set())
 partitions = []
-die = None
-section = None
-with open(os.environ["DEF"]) as text:
-    for number, line in enumerate(text, 1):
-        line = line.strip()
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "UNITS":
-            units = float(words[3])
-        elif words[0] == "DIEAREA":
-            values = [float(value) / units for value in re.findall(r"-?\d+", line)]
-            die = pya.DBox(*values)
-        elif words[0] == "COMPONENTS":
-            section = "COMPONENTS"
-        elif words[0] == "END":
-            section = None
-        elif section == "COMPONENTS" and words[0] == "-":
-            match = COMPONENT.match(line)
-            if not match:
-                continue
-            name, master, x, y, _ = match.groups()
-            if master not in sizes:
-                fail(f"{number}: no LEF size of {master}")
-            width, height = sizes[master]
-            box = pya.DBox(float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + height)
-            if master == "pnc_part":
-                partitions.append(box)
-            elif not master.startswith(("FILLER", "DECAP", "TAPCELL")):
-                cells.append((name.replace("\\", ""), master, box))
-if die is None or len(partitions) != 4:
-    fail("no die or not four partitions")
+cells = []
+for name, master, x, y, orientation in places:
+    box = placed(sizes[master], x, y, orientation) * sizes[master]
+    if master == "pnc_part":
+        partitions.append(box)
+    else:
+        cells.append((name.replace("\\", ""), master, box))
+if len(partitions) != 4:
+    fail(f"{len(partitions)} partitions, not four")
 missing = set(added) - {name for name, _, _ in cells}
 if missing:
     fail(f"{len(missing)} new cells are not in the DEF, such as {sorted(missing)[0]}")
