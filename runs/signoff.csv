@@ -13,6 +13,20 @@ pnc_part,setup_slack_ns,0.011127
 pnc_part,synth_cells,17610
 pnc_part,timed_endpoints,23797
 pnc_part,wire_length_um,114483
+pnc_part_counter_clear,bench_latency_cycles,208
+pnc_part_counter_clear,bench_symbols_per_cycle,32
+pnc_part_counter_clear,cell_area_um2,3476.31
+pnc_part_counter_clear,core_area_um2,11943.9
+pnc_part_counter_clear,die_area_um2,11943.9
+pnc_part_counter_clear,excepted_endpoints,8
+pnc_part_counter_clear,exceptions,4
+pnc_part_counter_clear,hold_slack_ns,0.008546
+pnc_part_counter_clear,period_ns,0.93
+pnc_part_counter_clear,power_mw,52.1532
+pnc_part_counter_clear,setup_slack_ns,0.011127
+pnc_part_counter_clear,synth_cells,17610
+pnc_part_counter_clear,timed_endpoints,23797
+pnc_part_counter_clear,wire_length_um,114483
 pnc_top,bench_latency_cycles,208
 pnc_top,bench_symbols_per_cycle,32
 pnc_top,cell_area_um2,2610.45
@@ -28,3 +42,18 @@ pnc_top,setup_slack_ns,0.07649
 pnc_top,synth_cells,11712
 pnc_top,timed_endpoints,18932
 pnc_top,wire_length_um,159533
+pnc_top_counter_clear,bench_latency_cycles,208
+pnc_top_counter_clear,bench_symbols_per_cycle,32
+pnc_top_counter_clear,cell_area_um2,2618.47
+pnc_top_counter_clear,core_area_um2,60914.1
+pnc_top_counter_clear,die_area_um2,60914.1
+pnc_top_counter_clear,excepted_endpoints,5482
+pnc_top_counter_clear,exceptions,13
+pnc_top_counter_clear,hold_slack_ns,0.006093
+pnc_top_counter_clear,max_delays_ns,0.93
+pnc_top_counter_clear,period_ns,0.93
+pnc_top_counter_clear,power_mw,226.324
+pnc_top_counter_clear,setup_slack_ns,0.076292
+pnc_top_counter_clear,synth_cells,11872
+pnc_top_counter_clear,timed_endpoints,19012
+pnc_top_counter_clear,wire_length_um,160522
