@@ -345,9 +345,10 @@ final DEF and the partition LEF that the top was built with. ``make views``
 writes them into ``build/views/pnc_top/pnc_top_grid_plan.rst`` and fails where
 they differ from this note. Offsets and extents count from the die origin, a
 partition's pins from its own origin. Each bump's current is at 1.25 times the
-specification's peak power, from the top's drop analysis
-(``build/signoff-top/spec_drop/bump_currents.rpt``), and adds up to P/V on
-each rail.
+specification's peak power, from the drop analysis of release 1.1's top
+(``build/signoff-eco/spec_drop/bump_currents.rpt``), and adds up to P/V on
+each rail. The 45 cells of the ECO moved one bump's current by 0.1 mA from
+release 1.0's, bump (1, 4) from 20.7 to 20.8 mA.
 
 .. csv-table:: Bumps of pnc_top
    :header: "Column", "Row", "Net", "x (um)", "y (um)", "Pad (um)", "M9 strips", "Current (mA)"
@@ -365,7 +366,7 @@ each rail.
    1, 1, VDD, 73.44, 82.36, 14 x 16, 5, 34.7
    1, 2, VSS, 73.44, 132.36, 14 x 16, 5, 25.9
    1, 3, VDD, 73.44, 182.36, 14 x 16, 5, 27.5
-   1, 4, VSS, 73.44, 232.36, 14 x 16, 5, 20.7
+   1, 4, VSS, 73.44, 232.36, 14 x 16, 5, 20.8
    1, 5, VDD, 73.44, 282.36, 14 x 16, 5, 30.5
    1, 6, VSS, 73.44, 332.36, 14 x 16, 5, 30.9
    1, 7, VDD, 73.44, 382.36, 14 x 16, 5, 35.8
