@@ -11,7 +11,10 @@ the interface specification.
 
 Every measured figure below comes from the clean-checkout sign-off run
 ``clean_1`` (``make signoff`` at commit 68570c2), which rebuilt both levels
-from RTL and ran sign-off and our own checks on them.
+from RTL and ran sign-off and our own checks on them. The release run
+``release_1_1`` gave the same figures for the 1.1 block, whose counter-clear
+ECO left the pins, outline, grid and bumps as they were, except where a line
+says otherwise.
 
 Pins and placement
 ------------------

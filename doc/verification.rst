@@ -591,21 +591,23 @@ check.
 Results of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the patched copy with the model and cases above. The top
-was run with ``signoff run signoff/pnc_top.toml --only
-lock,design,bench,coverage,mutants -j 4``, which draws its mutants with the
-default seed (no ``--seed``), and the partition with ``signoff run
-signoff/pnc_part.toml --only lock,design,bench -j 4``. Both end in ``SIGNOFF
-PARTIAL`` with every check that ran passing. ``python3 -m pytest -q model``
-gives 37 passed. All twelve runs pass, ``counter_clear`` with 8,853 edges
-checked and ``clear_resets`` with 9,357, each in about 0.5 s.
+The figures come from the release run ``release_1_1`` (``runs/release_1_1.rst``),
+whose ``make signoff`` ran ``signoff/pnc_top_counter_clear.toml`` and
+``signoff/pnc_part_counter_clear.toml`` on the patched copy with the model and
+cases above, drawing mutants with the default seed (no ``--seed``). Both end
+in ``SIGNOFF PASS``. The patched model's tests give 37 passed. All twelve runs
+pass, on the RTL and on the synthesized and final netlists from three random
+starts and from all ones, ``counter_clear`` with 8,853 edges checked and
+``clear_resets`` with 9,357, each in about 0.5 s. The partition's figures on
+the patched copy are 100% of lines, 98.6% of branches, 27 of 30 and 17 of 20
+mutants.
 
 .. list-table::
    :header-rows: 1
 
    * - Check on ``pnc_top``
-     - Release 1.0 (``clean_1``)
-     - Release 1.1, patched copy
+     - Release 1.0 (``release_1_0``)
+     - Release 1.1 (``release_1_1``)
    * - line coverage
      - 99.3 % (547 of 551)
      - 99.3 % (562 of 566)
@@ -647,5 +649,6 @@ Not covered in release 1.1
   FREQUENCY and STATUS.BUSY. The runs write TIME_1 there as the one shadow
   register, and run the four transfers there only in idle.
 * A COMMIT while ``presetn`` is low or at the first edge after it rises.
-* The partition's coverage and mutants, and the gate-level and four-state
-  runs of the patched design, which these figures do not include.
+* Gate-level runs with cell delays. Sign-off's gate-level runs of the
+  patched design have none, and ``make eco-four-state`` runs the four-state
+  bench only, not the new cases.

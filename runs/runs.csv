@@ -39,3 +39,8 @@ clean_1,2026-12-25,68570c2,pnc_part,sign-off,11.1,0.0,8.5,,0,3476,24334
 clean_1,2026-12-25,68570c2,pnc_top,sign-off,76.5,0.0,3.5,,0,2610,24524
 release_1_0,2026-12-25,ab21ce6,pnc_part,sign-off,11.1,0.0,8.5,,0,3476,24334
 release_1_0,2026-12-25,ab21ce6,pnc_top,sign-off,76.5,0.0,3.5,,0,2610,24524
+eco_trial_1,2026-12-25,3690b85 with edits,pnc_top_counter_clear,ECO sign-off timing,57.4,0.0,6.2,,,2618,24569
+release_1_1,2026-12-25,6351106,pnc_part,sign-off,11.1,0.0,8.5,,0,3476,24334
+release_1_1,2026-12-25,6351106,pnc_top,sign-off,76.5,0.0,3.5,,0,2610,24524
+release_1_1,2026-12-25,6351106,pnc_part_counter_clear,sign-off,11.1,0.0,8.5,,0,3476,24334
+release_1_1,2026-12-25,6351106,pnc_top_counter_clear,ECO sign-off,76.3,0.0,6.1,,0,2618,24569
