@@ -52,8 +52,9 @@ to the patched RTL.
 The edit against the plan
 -------------------------
 
-The goals were set from the plan before the first ECO run and stand in
-``signoff/pnc_top_counter_clear.toml``.
+The goals come from the plan's estimate and stand in
+``signoff/pnc_top_counter_clear.toml``. They were written before sign-off
+first measured an ECO layout, and were not changed afterwards.
 
 .. list-table::
    :header-rows: 1
