@@ -73,7 +73,9 @@
       "+test=apb_reset",
       "+test=both_resets",
       "+test=reset_sweep",
-      "+test=parity"
+      "+test=parity",
+      "+test=counter_clear",
+      "+test=clear_resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,5 @@
 import argparse
+import functools
 import heapq
 import itertools
 import math
@@ -13,10 +14,11 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from pnc_model import (  # noqa: E402
-    COMMIT, CONTROL, COUNTER_ADDRESSES, DRAIN_CYCLES, EPOCH_CYCLES, FRAME_ERRORS, HISTORY_ERRORS,
-    LATENCY_CYCLES, PARITY_ERRORS, REJECTED_FRAMES, RESET_FREQUENCY, STATUS, Configuration, Core,
-    RegisterFile, frequency_address, pack_bus, pilot_address, pilot_register_count,
-    pilot_signs, time_address,
+    CLEAR_EDGES, CLEAR_MASK, COMMIT, CONTROL, COUNTER_ADDRESSES, COUNTER_CLEAR, DRAIN_CYCLES,
+    EPOCH_CYCLES, FRAME, FRAME_ERRORS, HISTORY, HISTORY_ERRORS, LATENCY_CYCLES, PARITY,
+    PARITY_ERRORS, REJECTED, REJECTED_FRAMES, RESET_FREQUENCY, STATUS, Configuration, Core,
+    RegisterFile, frequency_address, pack_bus, pilot_address, pilot_register_count, pilot_signs,
+    time_address,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -38,6 +40,19 @@ COPY_EDGES = 8
 COPY_PCLK_CYCLES = 4
 REJECT_WINDOW = 8
 ACCEPT_AFTER = 200
+
+# COUNTER READ TIMING
+# A count reaches its register within 16 pclk cycles of the event, and a read
+# whose setup phase comes 17 pclk edges after a clear's write sees the clear.
+COUNT_CYCLES = 16
+CLEAR_READ_CYCLES = 17
+
+# APB RESET
+# Counted in pclk edges after presetn rises, the edge that samples a transfer's
+# setup phase. From the second edge only the access phase is served, from the
+# third the whole transfer.
+ACCESS_SERVED_EDGE = 2
+SETUP_SERVED_EDGE = 3
 
 # Every case is simulated with each uncertain crossing at these points of its
 # window; an output line that differs between them is written as open.
@@ -61,6 +76,7 @@ WIDE_FREQUENCY = (
 SHARP_TIME = (-16, 80, 144, 48)
 STEP_TIME = (0, 0, 256, 0)
 SLOW_TIME = (32, 64, 96, 64)
+ODD_TIME = (-15, 79, 145, 47)
 
 QAM_LEVELS = np.array([-96, -32, 32, 96])
 
@@ -156,8 +172,9 @@ class Tag:
 
 
 class Scenario:
-    def __init__(self, name, seed, pclk_offset, subbands_per_part=8, purpose=""):
+    def __init__(self, name, seed, pclk_offset, subbands_per_part=8, purpose="", counter_sets=False):
         self.name = name
+        self.counter_sets = counter_sets
         self.seed = seed
         self.purpose = purpose
         self.rng = np.random.default_rng(seed)
@@ -207,12 +224,15 @@ class Scenario:
             if previous.kind in "FC":
                 assert requested > previous.start, (self.name, action)
         action.start = max(requested, self.apb_free)
-        cycles = {"W": 2, "R": 2, "P": action.length, "F": 0, "C": 0}[action.kind]
+        cycles = {"W": 2, "R": 2, "P": action.length, "Q": action.length, "F": 0, "C": 0}[action.kind]
         action.end = action.start + cycles * APB_PERIOD_PS
         self.apb_free = action.end
         if action.kind == "P":
             # The APB logic leaves reset two pclk edges after presetn rises.
             self.apb_free += 2 * APB_PERIOD_PS
+        if action.kind == "Q":
+            # the pulse leaves the bus to the next actions at once
+            self.apb_free = action.start
         self.actions.append(action)
         return action
 
@@ -225,9 +245,17 @@ class Scenario:
     def commit(self, edge):
         return self.write(edge, COMMIT, 1)
 
+    def clear_counters(self, edge, bits):
+        return self.write(edge, COUNTER_CLEAR, bits)
+
     def apb_reset(self, edge, length=4):
         self.shadow = Configuration()
         return self._add(Action(edge, "P", length=length))
+
+    def apb_reset_under_transfers(self, edge, length=4):
+        """presetn pulse that leaves the bus free, so that the following transfers meet it."""
+        self.shadow = Configuration()
+        return self._add(Action(edge, "Q", length=length))
 
     def inject(self, edge, delay_line_period, history_period):
         return self._add(Action(edge, "F", address=delay_line_period, data=history_period))
@@ -302,11 +330,12 @@ class Scenario:
 # SIMULATION WITH THE BENCH'S TIMING
 
 class Run:
-    def __init__(self, outputs, results, core, commit_windows):
+    def __init__(self, outputs, results, core, commit_windows, clears=()):
         self.outputs = outputs
         self.results = results
         self.core = core
         self.commit_windows = commit_windows
+        self.clears = list(clears)
 
 
 def simulate(scenario, fraction):
@@ -320,10 +349,12 @@ def simulate(scenario, fraction):
     def push(time, kind, payload=None):
         heapq.heappush(events, (time, next(sequence), kind, payload))
 
+    pulses = []
     for index, action in enumerate(scenario.actions):
-        if action.kind == "P":
+        if action.kind in "PQ":
             push(action.start, "assert", index)
             push(action.end, "release", index)
+            pulses.append((action.start, action.end))
         elif action.kind in "WR":
             push(action.end, action.kind, index)
 
@@ -333,6 +364,9 @@ def simulate(scenario, fraction):
     uncertain = []
     commit_windows = []
     state = {"in_reset": True, "generation": 0, "release": None}
+    clears = []
+    counter_reads = []
+    apb_resets = []
 
     def counter_value(time, index):
         value = 0
@@ -352,13 +386,28 @@ def simulate(scenario, fraction):
             return 0 if stable_zero else None
         return None if changed else value
 
-    def read_value(time, address):
+    def service(action):
+        """The phases of a transfer that the APB logic serves: 'both', 'access' or None."""
+        setup = action.start + APB_PERIOD_PS
+        served = "both"
+        for low, high in pulses:
+            if action.end > low and setup < high + SETUP_SERVED_EDGE * APB_PERIOD_PS:
+                if setup != high + ACCESS_SERVED_EDGE * APB_PERIOD_PS:
+                    return None
+                served = "access"
+        return served
+
+    def read_value(time, address, payload):
         address &= 0xFFC
         if address == STATUS:
             if any(low <= time <= high for low, high in uncertain):
                 return None
             return registers.read(STATUS)
         if address in COUNTER_ADDRESSES:
+            if scenario.counter_sets:
+                # judged once the whole run is known, since events land after the read's edge
+                counter_reads.append((payload, COUNTER_ADDRESSES.index(address)))
+                return None
             return counter_value(time, COUNTER_ADDRESSES.index(address))
         return registers.read(address)
 
@@ -371,16 +420,29 @@ def simulate(scenario, fraction):
                 if clocks.edge_time(edge) > time:
                     del receives[edge]
             registers.reset()
+            apb_resets.append([time, None])
         elif kind == "release":
+            apb_resets[-1][1] = time
             state["in_reset"] = False
             state["release"] = time
             registers.reset()
             seen = between(clocks.edge_after(time), clocks.edge_after(time + AUTOMATIC_COMMIT_PS), fraction)
             receives[seen].append((Configuration(), Tag(state["generation"], "automatic")))
+        elif kind in "WR" and service(scenario.actions[payload]) is None:
+            results[payload] = 0
+        elif kind == "R" and service(scenario.actions[payload]) == "access":
+            results[payload] = registers.read(scenario.actions[payload].address, setup_served=False)
         elif kind == "W":
             action = scenario.actions[payload]
-            error, configuration = registers.write(action.address, action.data)
+            error, configuration = registers.write(action.address, action.data,
+                                                   setup_served=service(action) == "both")
             results[payload] = int(error)
+            if registers.cleared:
+                after = clocks.edge_after(time)
+                first, last = (after + count - 1 for count in CLEAR_EDGES)
+                core.clear(registers.cleared, first, last, time + CLEAR_READ_CYCLES * APB_PERIOD_PS,
+                           between(first, last, fraction))
+                clears.append((time, first, last))
             if configuration is not None:
                 # an accepted COMMIT shows that the last acknowledge has arrived
                 uncertain[:] = [(low, min(high, time)) for low, high in uncertain]
@@ -390,7 +452,7 @@ def simulate(scenario, fraction):
                     (configuration, Tag(state["generation"], "commit")))
                 commit_windows.append((low, high, payload))
         elif kind == "R":
-            results[payload] = read_value(time, scenario.actions[payload].address)
+            results[payload] = read_value(time, scenario.actions[payload].address, payload)
         elif kind == "ack":
             if payload.generation == state["generation"]:
                 registers.acknowledge()
@@ -428,7 +490,31 @@ def simulate(scenario, fraction):
     while events:
         time, _, kind, payload = heapq.heappop(events)
         process(time, kind, payload)
-    return Run(outputs, results, core, commit_windows)
+    for payload, index in counter_reads:
+        results[payload] = counter_set(scenario, core, apb_resets, scenario.actions[payload], index)
+    return Run(outputs, results, core, commit_windows, clears)
+
+
+def counter_set(scenario, core, apb_resets, action, index):
+    """Every count that a read may return, or None near a reset.
+
+    The snapshot that the read returns holds every event from 16 pclk cycles
+    or more before the edge that samples the setup phase.
+    """
+    clocks = scenario.clocks
+    setup = action.start + APB_PERIOD_PS
+    settle = action.end - SETTLE_PS
+    first = clocks.edge_after(setup - COUNT_CYCLES * APB_PERIOD_PS)
+    last = clocks.edge_after(action.end) - 1
+    resets = core.trace.resets
+    if any(clocks.edge_after(settle) <= edge <= last for edge in resets):
+        return None
+    if any(start <= action.end and (end is None or end >= settle) for start, end in apb_resets):
+        return None
+    values = core.trace.values(index, first, last, first - 1, setup)
+    if not values:
+        raise CaseError(f"{scenario.name}: read at edge {action.edge} has no possible count")
+    return frozenset(values)
 
 
 # CHECKS AND FILES
@@ -450,6 +536,9 @@ def check_schedule(scenario, run):
                 rst_n, valid, frame, _ = scenario.rows[edge]
                 if rst_n and valid and frame:
                     raise CaseError(f"{scenario.name}: frame at {edge}, {edge - release} edges after release")
+    for write, first, last in run.clears:
+        if (write - CLOCK_PERIOD_PS // 2) % CLOCK_PERIOD_PS == 0:
+            raise CaseError(f"{scenario.name}: clear written at clk edge {first - CLEAR_EDGES[0]}")
     last = scenario.clocks.edge_time(len(scenario.rows) + TAIL_EDGES - 1)
     if scenario.actions and scenario.actions[-1].end >= last:
         raise CaseError(f"{scenario.name}: APB actions run past the end of the case")
@@ -480,6 +569,17 @@ def merge(scenario, runs):
             if len(values) != 1:
                 raise CaseError(f"{scenario.name}: pslverr of action {index} depends on timing")
             apb.append(values.pop())
+        elif action.kind == "R" and any(isinstance(value, frozenset) for value in values):
+            # every crossing point of the variants is allowed, and so is each of their counts
+            if None in values:
+                if action.check:
+                    raise CaseError(f"{scenario.name}: read {index} at edge {action.edge} "
+                                    f"of {action.address:03x} is too close to a reset")
+                apb.append(None)
+                unchecked += 1
+            else:
+                allowed = frozenset().union(*values)
+                apb.append(next(iter(allowed)) if len(allowed) == 1 else allowed)
         elif action.kind == "R":
             if len(values) == 1 and None not in values:
                 apb.append(values.pop())
@@ -492,6 +592,19 @@ def merge(scenario, runs):
         else:
             apb.append(None)
     return expected, apb, {"reset_open": reset_open, "crossing_open": crossing_open, "unchecked": unchecked}
+
+
+def read_text(value):
+    """A read's DATA field: '-', one value, or values and LOW:HIGH ranges joined by commas."""
+    if value is None:
+        return "-"
+    if not isinstance(value, frozenset):
+        return f"{value:08x}"
+    items = []
+    for _, group in itertools.groupby(enumerate(sorted(value)), lambda pair: pair[1] - pair[0]):
+        run = [number for _, number in group]
+        items.append(f"{run[0]:08x}" if len(run) == 1 else f"{run[0]:08x}:{run[-1]:08x}")
+    return ",".join(items)
 
 
 def write_case(scenario, expected, apb, folder):
@@ -514,10 +627,9 @@ def write_case(scenario, expected, apb, folder):
             if action.kind == "W":
                 actions.write(f"{action.edge} W {action.address:03x} {action.data:08x} {value}\n")
             elif action.kind == "R":
-                data = "-" if value is None else f"{value:08x}"
-                actions.write(f"{action.edge} R {action.address:03x} {data}\n")
-            elif action.kind == "P":
-                actions.write(f"{action.edge} P {action.length}\n")
+                actions.write(f"{action.edge} R {action.address:03x} {read_text(value)}\n")
+            elif action.kind in "PQ":
+                actions.write(f"{action.edge} {action.kind} {action.length}\n")
             else:
                 actions.write(f"{action.edge} {action.kind} {action.address} {action.data}\n")
     with open(folder / "README", "w") as readme:
@@ -793,14 +905,14 @@ def build_config():
     return scenario
 
 
-def core_reset_in_traffic(scenario, sender, grid, release, frames_after):
-    """rst_n low for four edges before `release` while the sender keeps streaming on `grid`.
+def core_reset_in_traffic(scenario, sender, grid, release, frames_after, length=4):
+    """rst_n low for `length` edges before `release` while the sender keeps streaming on `grid`.
 
     Grid frames that would fall where acceptance is open are dropped; returns the
     grid edge of the first stream after the copy.
     """
-    scenario.send_until(release - 4, sender, grid=grid)
-    scenario.send(4, sender, grid=grid, rst_n=0)
+    scenario.send_until(release - length, sender, grid=grid)
+    scenario.send(length, sender, grid=grid, rst_n=0)
     accepted = grid_after(grid, release + ACCEPT_AFTER)
     skip = set(range(release + REJECT_WINDOW, accepted))
     extra = {release + offset for offset in frames_after}
@@ -1047,6 +1159,100 @@ def split_writes(width):
     return None
 
 
+def history_flips(subbands, first_epoch, last_epoch, period):
+    if not period:
+        return []
+    # slots 0 and 1 sit in the first macro of the pair, 2 and 3 in the second
+    writes = {0: [], 1: []}
+    for epoch in range(first_epoch, last_epoch):
+        writes[(epoch % 4) // 2].extend([epoch] * subbands)
+    flips = []
+    for macro_writes in writes.values():
+        assert len(macro_writes) % period == 0
+        flips.extend(macro_writes[period - 1::period])
+    return flips
+
+
+def fault_window(scenario, start, injected, first_epoch, last_epoch, delay_line, history_period, shifts=8):
+    """Parity faults over whole epochs of the stream on grid `start`; returns the last epoch.
+
+    `injected` holds the running delay-line and history flip counts that the C action checks.
+    """
+    subbands = scenario.subbands
+
+    def grid(epoch):
+        return start + EPOCH_CYCLES * epoch
+
+    if delay_line == "split":
+        accept = lambda width: split_writes(width) is not None
+    elif delay_line:
+        accept = lambda width: width % 2 == 0
+    else:
+        accept = lambda width: True
+    for shift, stretch in itertools.product(range(shifts), range(shifts)):
+        placed = place_window(scenario, grid(first_epoch + shift),
+                              grid(last_epoch + shift + stretch), accept)
+        if placed:
+            first_epoch += shift
+            last_epoch += shift + stretch
+            break
+    else:
+        raise CaseError(f"{scenario.name}: no injection window from epoch {first_epoch}")
+    on, first, off, last = placed
+    period = split_writes(last - first) if delay_line == "split" else int(delay_line)
+    scenario.inject(on, period, history_period)
+    close_faults(scenario, start, injected, (first_epoch, first, period, history_period), last_epoch, off, last)
+    return last_epoch
+
+
+def close_faults(scenario, start, injected, opened, last_epoch, off, last):
+    """Fault bookkeeping of a window opened as `opened`, and its closing and check actions."""
+    first_epoch, first, period, history_period = opened
+    subbands = scenario.subbands
+    if period:
+        writes = (last - first) // 2
+        for flip in range(writes // period):
+            scenario.delay_line_faults[first + 2 * period * (flip + 1) - 1] += subbands
+        injected[0] += subbands * (writes // period)
+    flips = history_flips(subbands, first_epoch, last_epoch, history_period)
+    for epoch in flips:
+        scenario.history_faults[start + EPOCH_CYCLES * epoch] += 1
+    injected[1] += len(flips)
+    scenario.inject(off, 0, 0)
+    scenario.check_injected(off + 12, *injected)
+
+
+class OpenFaults:
+    """A fault window that stays open while other APB actions run.
+
+    It opens and closes near grid edges as `fault_window` does, with a whole
+    number of delay-line periods.
+    """
+
+    def __init__(self, scenario, start, injected, epoch, period, history_period):
+        self.scenario = scenario
+        self.start = start
+        self.injected = injected
+        for shift in range(8):
+            choices = injection_edges(scenario, start + EPOCH_CYCLES * (epoch + shift))
+            if choices:
+                on, first = choices[0]
+                break
+        else:
+            raise CaseError(f"{scenario.name}: no injection start from epoch {epoch}")
+        self.opened = (epoch + shift, first, period, history_period)
+        scenario.inject(on, period, history_period)
+
+    def close(self, epoch):
+        _, first, period, _ = self.opened
+        for shift in range(8):
+            for off, last in injection_edges(self.scenario, self.start + EPOCH_CYCLES * (epoch + shift)):
+                if (last - first) % (2 * period) == 0:
+                    close_faults(self.scenario, self.start, self.injected, self.opened, epoch + shift, off, last)
+                    return epoch + shift
+        raise CaseError(f"{self.scenario.name}: no injection stop from epoch {epoch}")
+
+
 def build_parity():
     scenario = Scenario("parity", 110, 5170, 8,
                         "parity bits inverted in delay-line and history writes inside a stream, "
@@ -1062,48 +1268,7 @@ def build_parity():
     def grid(epoch):
         return start + EPOCH_CYCLES * epoch
 
-    def history_flips(first_epoch, last_epoch, period):
-        # slots 0 and 1 sit in the first macro of the pair, 2 and 3 in the second
-        writes = {0: [], 1: []}
-        for epoch in range(first_epoch, last_epoch):
-            writes[(epoch % 4) // 2].extend([epoch] * subbands)
-        flips = []
-        for macro_writes in writes.values():
-            assert len(macro_writes) % period == 0
-            flips.extend(macro_writes[period - 1::period])
-        return flips
-
-    def window(first_epoch, last_epoch, delay_line, history_period, shifts=8):
-        if delay_line == "split":
-            accept = lambda width: split_writes(width) is not None
-        elif delay_line:
-            accept = lambda width: width % 2 == 0
-        else:
-            accept = lambda width: True
-        for shift, stretch in itertools.product(range(shifts), range(shifts)):
-            placed = place_window(scenario, grid(first_epoch + shift),
-                                  grid(last_epoch + shift + stretch), accept)
-            if placed:
-                first_epoch += shift
-                last_epoch += shift + stretch
-                break
-        else:
-            raise CaseError(f"{scenario.name}: no injection window from epoch {first_epoch}")
-        on, first, off, last = placed
-        period = split_writes(last - first) if delay_line == "split" else int(delay_line)
-        if period:
-            writes = (last - first) // 2
-            for flip in range(writes // period):
-                scenario.delay_line_faults[first + 2 * period * (flip + 1) - 1] += subbands
-            injected[0] += subbands * (writes // period)
-        flips = history_flips(first_epoch, last_epoch, history_period)
-        for epoch in flips:
-            scenario.history_faults[grid(epoch)] += 1
-        injected[1] += len(flips)
-        scenario.inject(on, period, history_period)
-        scenario.inject(off, 0, 0)
-        scenario.check_injected(off + 12, *injected)
-        return last_epoch
+    window = functools.partial(fault_window, scenario, start, injected)
 
     scenario.read(grid(3), PARITY_ERRORS)
     scenario.read(grid(3), HISTORY_ERRORS)
@@ -1137,6 +1302,403 @@ def build_parity():
     return scenario
 
 
+# COUNTER CLEAR CASES
+
+def clear_window(scenario, action):
+    """First and last clk edge at which a COUNTER_CLEAR write may be applied."""
+    after = scenario.clocks.edge_after(action.end)
+    return after + CLEAR_EDGES[0] - 1, after + CLEAR_EDGES[1] - 1
+
+
+def cleared_first(index):
+    address = COUNTER_ADDRESSES[index]
+    return [address] + [other for other in COUNTER_ADDRESSES if other != address]
+
+
+def read_at_bound(scenario, clear, addresses):
+    """Reads from the 17th pclk edge after the clear's write on, the first one at that edge."""
+    bound = clear.end + CLEAR_READ_CYCLES * APB_PERIOD_PS
+    edge = scenario.edge_before_pclk(bound - APB_PERIOD_PS)
+    reads = [scenario.read(edge, address) for address in addresses]
+    assert reads[0].start + APB_PERIOD_PS == bound, (scenario.name, clear)
+    return reads
+
+
+class Traffic:
+    """One stream on a fixed grid, with its misplaced and missing frames."""
+
+    def __init__(self, scenario, sender, start):
+        self.scenario = scenario
+        self.sender = sender
+        self.start = start
+        self.extra = set()
+        self.skip = set()
+
+    def grid(self, epoch):
+        return self.start + EPOCH_CYCLES * epoch
+
+    def epoch_after(self, edge):
+        return (edge - self.start) // EPOCH_CYCLES + 1
+
+    def misplaced(self, *edges):
+        for edge in edges:
+            self.extra.add(edge + 1 if (edge - self.start) % EPOCH_CYCLES == 0 else edge)
+
+    def missing(self, *epochs):
+        self.skip.update(self.grid(epoch) for epoch in epochs)
+
+    def send_until(self, edge):
+        self.scenario.send_until(edge, self.sender, grid=self.start, skip=self.skip, extra=self.extra)
+
+
+def quiet_reads(scenario, traffic, epochs=7):
+    """Counter reads late enough after the last fault window that every count has settled."""
+    read_counters(scenario, max(scenario.free_edge(), traffic.grid(epochs)))
+
+
+def build_counter_clear():
+    scenario = Scenario("counter_clear", 113, 4470, 8,
+                        "COUNTER_CLEAR in traffic: each counter alone and all four, writes that clear "
+                        "nothing, events in the clear's cycle, back-to-back clears, reads up to the read "
+                        "bound, a saturated counter cleared", counter_sets=True)
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    configuration = Configuration(0, random_pattern(scenario), SHARP_FREQUENCY, SLOW_TIME)
+    start = max(ready, configure(scenario, configuration))
+    scenario.read(scenario.free_edge(), COUNTER_CLEAR)
+    scenario.idle_until(start)
+    sender = Sender(scenario.rng, subbands, configuration.pilot, drifting_phase(subbands), noise=1.0)
+
+    # REJECTED FRAMES ALONE
+    # A short stream, then frames through its drain and a clear among them.
+    # The frames around the clear's window put one in its cycle.
+    traffic = Traffic(scenario, sender, start)
+    traffic.misplaced(traffic.grid(1) + 30)
+    stop = traffic.grid(2) + 50
+    traffic.send_until(stop)
+    scenario.idle(3)
+    scenario.send(24, sender, extra=set(range(scenario.now, scenario.now + 24)))
+    clear = scenario.clear_counters(stop + 90, 1 << REJECTED)
+    first, last = clear_window(scenario, clear)
+    assert last + 5 < stop + DRAIN_CYCLES
+    scenario.idle_until(first - 12)
+    scenario.send(last + 5 - scenario.now, sender, extra=set(range(first - 12, last + 5)))
+    read_at_bound(scenario, clear, cleared_first(REJECTED))
+    scenario.idle_until(stop + DRAIN_CYCLES + 20)
+
+    # SATURATION
+    # Every delay-line write is inverted for 70 epochs, which overflows
+    # PARITY_ERRORS, while the frame counter is cleared in the ways below.
+    begin = max(scenario.now, scenario.free_edge()) + 40
+    scenario.idle_until(begin)
+    traffic = Traffic(scenario, sender, begin)
+    grid = traffic.grid
+    injected = [0, 0]
+    traffic.missing(4, 11)
+    traffic.misplaced(grid(1) + 17, grid(3) + 40)
+    saturation = OpenFaults(scenario, begin, injected, 2, 1, 16)
+    saturated = saturation.opened[0] + 70
+
+    # FRAME ERRORS ALONE
+    # Upper data bits are random.
+    clear = scenario.clear_counters(grid(5), with_upper_bits(scenario, 1 << FRAME, CLEAR_MASK))
+    first, last = clear_window(scenario, clear)
+    traffic.misplaced(last + 3)
+    read_at_bound(scenario, clear, [FRAME_ERRORS, REJECTED_FRAMES])
+
+    # SECOND CLEAR WHILE THE FIRST CROSSES, OTHER BITS
+    # The frame between the two clears stays.
+    edge = scenario.free_edge() + 30
+    first_clear = scenario.clear_counters(edge, 1 << FRAME)
+    second_clear = scenario.clear_counters(edge, 1 << REJECTED)
+    assert second_clear.end == first_clear.end + 2 * APB_PERIOD_PS
+    traffic.misplaced(clear_window(scenario, first_clear)[1] + 6)
+    read_at_bound(scenario, second_clear, [REJECTED_FRAMES, FRAME_ERRORS])
+
+    # WRITES THAT CLEAR NOTHING
+    # Other registers take writes with low bits set while the counters are in use.
+    edge = scenario.free_edge() + 30
+    scenario.clear_counters(edge, 0)
+    scenario.clear_counters(edge, 0xFFFFFFF0)
+    scenario.read(edge, COUNTER_CLEAR)
+    scenario.write(edge, CONTROL, 0xFFFFFFFE)
+    scenario.write(edge, STATUS, 0xF)
+    changed = Configuration(0, configuration.pilot, SHARP_FREQUENCY, ODD_TIME)
+    scenario.write_configuration(edge, changed)
+    _, applied = scenario.place_commit(scenario.free_edge(), begin)
+    traffic.misplaced(applied + 20)
+    scenario.read(applied + 2 * EPOCH_CYCLES, FRAME_ERRORS)
+    scenario.read(scenario.free_edge(), CONTROL)
+    scenario.read(scenario.free_edge(), time_address(1))
+    scenario.read(applied + 300, STATUS)
+
+    # EVENTS IN THE CLEAR'S CYCLE
+    # A misplaced frame at every edge around the window, so that one always
+    # meets the clear.
+    clear = scenario.clear_counters(scenario.free_edge() + 20, 1 << FRAME)
+    first, last = clear_window(scenario, clear)
+    traffic.misplaced(*range(first - 12, last + 5))
+    read_at_bound(scenario, clear, [FRAME_ERRORS])
+
+    # SECOND CLEAR WHILE THE FIRST CROSSES, SAME BITS
+    # Frames between the two clears go with the second.
+    edge = scenario.free_edge() + 30
+    first_clear = scenario.clear_counters(edge, 1 << FRAME)
+    second_clear = scenario.clear_counters(edge, with_upper_bits(scenario, 1 << FRAME, CLEAR_MASK))
+    _, last = clear_window(scenario, first_clear)
+    first, last_second = clear_window(scenario, second_clear)
+    traffic.misplaced(last + 2, last + 9, first - 5, last_second + 3)
+    read_at_bound(scenario, second_clear, [FRAME_ERRORS])
+
+    # READS UP TO THE BOUND
+    # Nine reads follow each clear back to back, the last at the 17th pclk
+    # edge, so that reads before the bound see the old count or the new one.
+    # Each clear lands 1.5 pclk cycles later against the snapshot loop, and a
+    # frame comes at the clear's window each time.
+    for step in range(6):
+        edge = scenario.free_edge()
+        traffic.misplaced(*range(edge + 2, edge + 10, 2))
+        clear = scenario.clear_counters(edge + 20 + 16 * step, 1 << FRAME)
+        first, last = clear_window(scenario, clear)
+        traffic.misplaced(first - step % 3, last + 3)
+        reads = [scenario.read(clear.edge, FRAME_ERRORS) for _ in range(9)]
+        assert reads[-1].start == clear.end + (CLEAR_READ_CYCLES - 1) * APB_PERIOD_PS
+    assert grid(saturated) > scenario.free_edge()
+
+    # SATURATED COUNTER ALONE
+    # PARITY_ERRORS is read while the last inverted symbols still leave.
+    end = saturation.close(saturated)
+    scenario.read(scenario.free_edge() + 60, PARITY_ERRORS)
+    read_counters(scenario, grid(end + 6))
+
+    # PARITY AND HISTORY ERRORS ALONE
+    # HISTORY_ERRORS is cleared at byte address 0x112. Reads of the cleared
+    # counter fill the time up to the bound.
+    edge = scenario.free_edge()
+    for index, address in ((PARITY, COUNTER_CLEAR), (HISTORY, COUNTER_CLEAR | 2)):
+        clear = scenario.write(edge, address, with_upper_bits(scenario, 1 << index, CLEAR_MASK))
+        for _ in range(CLEAR_READ_CYCLES // 2):
+            scenario.read(edge, COUNTER_ADDRESSES[index])
+        read_at_bound(scenario, clear, cleared_first(index))
+        edge = scenario.free_edge() + 20
+        traffic.misplaced(edge - 10)
+
+    # COUNTING AGAIN FROM ZERO
+    epoch = traffic.epoch_after(scenario.free_edge())
+    end = fault_window(scenario, begin, injected, epoch + 1, epoch + 4, "split", 16)
+    read_counters(scenario, grid(end + 6))
+
+    # ALL FOUR AT ONCE
+    # In the drain of the stream, after a few rejected frames.
+    stop = scenario.free_edge() + 20
+    traffic.send_until(stop)
+    scenario.idle(10)
+    scenario.send(5, sender, extra=set(range(scenario.now, scenario.now + 5, 2)))
+    read_counters(scenario, stop + 190)
+    clear = scenario.clear_counters(scenario.free_edge(), 0xF)
+    read_at_bound(scenario, clear, COUNTER_ADDRESSES)
+    scenario.read(scenario.free_edge(), COUNTER_CLEAR)
+    scenario.idle_until(max(scenario.now, scenario.free_edge()) + 20)
+    read_counters(scenario, scenario.now)
+    scenario.read(scenario.now, STATUS)
+    scenario.idle(40)
+    return scenario
+
+
+def build_clear_resets():
+    scenario = Scenario("clear_resets", 114, 7230, 8,
+                        "COUNTER_CLEAR against the resets: a clear while rst_n is low, rst_n falling "
+                        "and rising while a clear crosses, presetn after a clear, both resets at minimum "
+                        "length, a clear first after each reset, a clear, a shadow write, a COMMIT and "
+                        "a read at the second pclk edge after presetn rises", counter_sets=True)
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    committed = Configuration(0, random_pattern(scenario), WIDE_FREQUENCY, SHARP_TIME)
+    start = max(ready, configure(scenario, committed))
+    scenario.idle_until(start)
+    sender = Sender(scenario.rng, subbands, committed.pilot, drifting_phase(subbands), noise=1.0)
+    traffic = Traffic(scenario, sender, start)
+    grid = traffic.grid
+    traffic.misplaced(grid(1) + 20, grid(2) + 7)
+    traffic.missing(3)
+
+    def clear_in_reset(edge, before, length, frames_after=(0, 3, 7)):
+        """A clear whose window starts `before` edges after rst_n falls; returns the grid after."""
+        clear = scenario.clear_counters(edge, 0xF)
+        first, _ = clear_window(scenario, clear)
+        release = first - before + length
+        traffic.send_until(release - length)
+        return core_reset_in_traffic(scenario, sender, start, release, frames_after, length), release
+
+    # CLEAR WHILE RST_N IS LOW
+    # rst_n is low for twelve edges around the whole window, and the frames
+    # rejected after release all count.
+    read_counters(scenario, grid(5))
+    accepted, release = clear_in_reset(grid(6), 5, 12)
+    read_counters(scenario, release + 260)
+    traffic.misplaced(accepted + 70, accepted + 100)
+
+    # RST_N FALLS WHILE A CLEAR CROSSES
+    # rst_n falls two edges before the window and stays low through it.
+    accepted, release = clear_in_reset(scenario.free_edge() + 20, 2, 4)
+    read_counters(scenario, release + 260)
+    traffic.misplaced(accepted + 70)
+
+    # RST_N RISES WHILE A CLEAR CROSSES
+    # The window holds the first two edges after release, so the frames
+    # there may go either way and those after it count.
+    accepted, release = clear_in_reset(scenario.free_edge() + 20, 4, 4, (0, 1, 5, 7))
+    read_counters(scenario, release + 260)
+
+    # CLEAR FIRST AFTER A CORE RESET
+    # The write's access phase is sampled at the first pclk edge after rst_n
+    # rises, once early in that pclk cycle and once late, where the frames
+    # rejected after release come before the clear.
+    for late in (False, True):
+        traffic.misplaced(accepted + 40)
+        release = scenario.free_edge() + 2 * EPOCH_CYCLES
+        while True:
+            rise = scenario.clocks.edge_time(release - 1) + CLOCK_PERIOD_PS // 4
+            access = scenario.clocks.pclk_after(rise)
+            if (access - rise > 7 * CLOCK_PERIOD_PS) == late:
+                break
+            release += 1
+        scenario.read(release - 120, FRAME_ERRORS)
+        clear = scenario.write(scenario.edge_before_pclk(access - 2 * APB_PERIOD_PS), COUNTER_CLEAR,
+                               (1 << REJECTED) | (1 << FRAME))
+        assert clear.end == access, (clear, access)
+        accepted = core_reset_in_traffic(scenario, sender, start, release, (0, 3) if late else (0, 5, 7))
+        read_counters(scenario, release + 260)
+
+    # PRESETN WHILE A CLEAR CROSSES
+    # Parity faults first give every counter a count. In the drain of the
+    # stream, presetn falls a quarter cycle after the write. The clear still
+    # applies and the APB reset starts none.
+    traffic.misplaced(accepted + 30, accepted + 90)
+    epoch = traffic.epoch_after(accepted)
+    end = fault_window(scenario, start, [0, 0], epoch, epoch + 3, "split", 16)
+    stop = grid(end + 7) + 10
+    traffic.send_until(stop)
+    read_counters(scenario, stop - 20)
+    scenario.idle(5)
+    scenario.send(4, sender, extra={scenario.now, scenario.now + 2})
+    clear = scenario.clear_counters(stop + 40, 1 << REJECTED)
+    reset = scenario.apb_reset(clear.edge)
+    assert reset.start == clear.end
+    first, last = clear_window(scenario, clear)
+    scenario.idle_until(last + 5)
+    scenario.send(4, sender, extra={last + 5, last + 8})
+    scenario.idle_until(stop + DRAIN_CYCLES + 20)
+    read_counters(scenario, scenario.release_edge(reset) + 250)
+    # the automatic commit waits for the end of the drain
+    scenario.read(stop + DRAIN_CYCLES + 300, STATUS)
+    scenario.read(scenario.free_edge(), time_address(0))
+
+    # TRANSFERS WHILE PRESETN IS LOW
+    # Clears written while presetn is low and with the setup phase at the
+    # first pclk edge after it rises are not served. Reads there give zero,
+    # and the read after them, the first one served, a reset value.
+    pulse = scenario.apb_reset_under_transfers(scenario.free_edge())
+    scenario.clear_counters(pulse.edge, 0xF)
+    scenario.read(pulse.edge, time_address(1))
+    scenario.clear_counters(pulse.edge, 0xF)
+    served = scenario.read(pulse.edge, time_address(1))
+    assert served.start + APB_PERIOD_PS == pulse.end + 3 * APB_PERIOD_PS
+    read_counters(scenario, scenario.release_edge(pulse) + 250)
+    scenario.read(scenario.free_edge(), STATUS)
+
+    # CLEAR IN THE FIRST SERVED TRANSFER AFTER AN APB RESET
+    begin = max(scenario.now, scenario.free_edge()) + 20
+    scenario.idle_until(begin)
+    traffic = Traffic(scenario, Sender(scenario.rng, subbands, 0, drifting_phase(subbands), noise=1.0), begin)
+    traffic.misplaced(traffic.grid(1) + 9)
+    stop = traffic.grid(2) + 30
+    traffic.send_until(stop)
+    scenario.idle(5)
+    scenario.send(4, sender, extra={scenario.now + 1, scenario.now + 3})
+    reset = scenario.apb_reset(stop + 20)
+    clear = scenario.clear_counters(stop + 20, 1 << REJECTED)
+    assert clear.start == reset.end + 2 * APB_PERIOD_PS
+    first, last = clear_window(scenario, clear)
+    scenario.idle_until(last + 5)
+    scenario.send(4, sender, extra={last + 5, last + 7})
+    scenario.idle_until(stop + DRAIN_CYCLES + 20)
+    read_counters(scenario, scenario.release_edge(reset) + 250)
+    scenario.read(stop + DRAIN_CYCLES + 300, STATUS)
+
+    # CORE RESET WITHOUT A CLEAR
+    # Every counter holds a count, and the reset alone takes all four to zero.
+    release = max(scenario.now, scenario.free_edge()) + 40
+    scenario.idle_until(release - 4)
+    scenario.idle(4, rst_n=0)
+    scenario.send(4, sender, extra={release, release + 3})
+    read_counters(scenario, release + 260)
+
+    # BOTH RESETS AT MINIMUM LENGTH WHILE A CLEAR CROSSES
+    # presetn falls a quarter cycle after the write and rst_n two edges
+    # before the window, each for its minimum length.
+    begin = max(scenario.now, scenario.free_edge()) + 20
+    scenario.idle_until(begin)
+    traffic = Traffic(scenario, traffic.sender, begin)
+    traffic.misplaced(traffic.grid(1) + 33)
+    clear = scenario.clear_counters(traffic.grid(3), 0xF)
+    reset = scenario.apb_reset(clear.edge)
+    first, last = clear_window(scenario, clear)
+    release = first + 2
+    traffic.send_until(release - 4)
+    scenario.send(4, traffic.sender, grid=begin, rst_n=0)
+    accepted = grid_after(begin, max(release, scenario.release_edge(reset) + 100) + ACCEPT_AFTER)
+    skip = set(range(release + REJECT_WINDOW, accepted))
+    scenario.send_until(accepted, traffic.sender, grid=begin, skip=skip, extra={release, release + 4})
+    read_counters(scenario, max(release, scenario.release_edge(reset)) + 260)
+    scenario.read(scenario.free_edge(), STATUS)
+    traffic.start = accepted
+    traffic.misplaced(accepted + 50)
+    traffic.send_until(accepted + 3 * EPOCH_CYCLES + 20)
+    scenario.idle(LATENCY_CYCLES + 20)
+    read_counters(scenario, max(scenario.now - 10, scenario.free_edge()))
+
+    # TRANSFERS AT THE SECOND PCLK EDGE AFTER PRESETN RISES
+    # Each of four pulses in idle has one transfer whose setup phase is
+    # sampled at the second edge, where only the access phase is served. A
+    # clear of REJECTED_FRAMES and a TIME_1 write take effect. A COMMIT is
+    # ignored with pslverr low, where a served one would be refused and set
+    # BUSY. A read gives zero, and the same read right after it the reset value.
+    def second_edge():
+        scenario.idle_until(max(scenario.now, scenario.free_edge()) + 20)
+        pulse = scenario.apb_reset_under_transfers(scenario.now)
+        edge = scenario.edge_before_pclk(pulse.end + (ACCESS_SERVED_EDGE - 1) * APB_PERIOD_PS)
+        return pulse, edge
+
+    def settle(pulse):
+        read_counters(scenario, scenario.release_edge(pulse) + 250)
+        scenario.read(scenario.release_edge(pulse) + 300, STATUS)
+        scenario.idle_until(scenario.free_edge())
+
+    pulse, edge = second_edge()
+    clear = scenario.clear_counters(edge, 1 << REJECTED)
+    assert clear.start + APB_PERIOD_PS == pulse.end + ACCESS_SERVED_EDGE * APB_PERIOD_PS
+    settle(pulse)
+
+    pulse, edge = second_edge()
+    taps = list(Configuration().time)
+    taps[1] = ODD_TIME[1]
+    scenario.write_configuration(edge, Configuration(time=tuple(taps)))
+    scenario.read(edge, time_address(1))
+    settle(pulse)
+
+    pulse, edge = second_edge()
+    scenario.commit(edge)
+    settle(pulse)
+
+    pulse, edge = second_edge()
+    scenario.read(edge, time_address(1))
+    scenario.read(edge, time_address(1))
+    settle(pulse)
+    scenario.idle(120)
+    return scenario
+
+
 def build_n6_workload():
     return build_workload("n6_workload", 111, 6, 400)
 
@@ -1156,6 +1718,8 @@ BUILDERS = {
     "both_resets": build_both_resets,
     "reset_sweep": build_reset_sweep,
     "parity": build_parity,
+    "counter_clear": build_counter_clear,
+    "clear_resets": build_clear_resets,
     "n6_workload": build_n6_workload,
     "n10_workload": build_n10_workload,
 }

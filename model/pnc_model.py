@@ -1,3 +1,5 @@
+import bisect
+import itertools
 from dataclasses import dataclass
 
 import numpy as np
@@ -7,6 +9,11 @@ EPOCH_CYCLES = 64
 LATENCY_CYCLES = 208
 DRAIN_CYCLES = 208
 COUNTER_LIMIT = 0xFFFF
+
+# COUNTER CLEAR TIMING
+# The clear is applied in the cycle that ends at the third or fourth clk edge
+# after the pclk edge W that samples the write.
+CLEAR_EDGES = (3, 4)
 
 # FIXED-POINT LIMITS
 PHASOR_LIMIT = 255
@@ -38,9 +45,24 @@ PARITY_ERRORS = 0x100
 HISTORY_ERRORS = 0x104
 FRAME_ERRORS = 0x108
 REJECTED_FRAMES = 0x10C
+COUNTER_CLEAR = 0x110
 COUNTER_ADDRESSES = (PARITY_ERRORS, HISTORY_ERRORS, FRAME_ERRORS, REJECTED_FRAMES)
 PARITY, HISTORY, FRAME, REJECTED = range(4)
 COEFFICIENT_MASK = 0x3FF
+CLEAR_MASK = 0xF
+
+# EVENT TIMING
+# The model counts an event at one edge: a frame event at its own edge, a
+# parity error when its symbol leaves, a history error at the grid edge of its
+# pass. The specification does not say in which cycle the counter takes it, so
+# each counter has a window of edges, relative to that edge, in which the event
+# may be applied. A frame event is applied at its edge or up to four edges
+# later. A parity error is found when the symbol is read, before it leaves. A
+# pass reads the history up to 60 edges after its grid edge.
+EVENT_WINDOW = {PARITY: (-32, 16), HISTORY: (0, 72), FRAME: (0, 4), REJECTED: (0, 4)}
+# Latest edge, from the model's edge, at which the event itself happens. The
+# 16 pclk cycles in which a count reaches its register run from there.
+EVENT_LATEST = {PARITY: 0, HISTORY: 60, FRAME: 0, REJECTED: 0}
 
 
 # ARITHMETIC
@@ -198,6 +220,7 @@ class RegisterFile:
         self.pending = True
         self.busy = False
         self.counters = [0, 0, 0, 0]
+        self.cleared = 0
 
     def shadow(self):
         pilot = 0
@@ -209,9 +232,17 @@ class RegisterFile:
         time = tuple(signed_coefficient(self.fields[time_address(t)]) for t in range(4))
         return Configuration(self.fields[CONTROL] & 1, pilot, frequency, time)
 
-    def write(self, address, data):
-        """Return (pslverr, configuration sent to the core or None)."""
+    def write(self, address, data, setup_served=True):
+        """Return (pslverr, configuration sent to the core or None).
+
+        The bits of a COUNTER_CLEAR write stay in `cleared` until the next write.
+        Without `setup_served`, the setup phase fell in the APB reset and only
+        the access phase is served, so a COMMIT is ignored with pslverr low.
+        """
         address &= 0xFFC
+        self.cleared = data & CLEAR_MASK if address == COUNTER_CLEAR else 0
+        if address == COMMIT and not setup_served:
+            return False, None
         if address == COMMIT:
             if self.pending:
                 self.busy = True
@@ -227,7 +258,10 @@ class RegisterFile:
             self.fields[address] = data & self.masks[address]
         return False, None
 
-    def read(self, address):
+    def read(self, address, setup_served=True):
+        """Read data, registered at the setup phase and so zero if that phase fell in the APB reset."""
+        if not setup_served:
+            return 0
         address &= 0xFFC
         if address == STATUS:
             return int(self.pending) | (int(self.busy) << 1)
@@ -244,6 +278,116 @@ class RegisterFile:
 
     def snapshot(self, counters):
         self.counters = list(counters)
+
+
+# COUNTER TRACE
+
+@dataclass(frozen=True)
+class Clear:
+    first: int
+    last: int
+    bound: int
+
+
+class CounterTrace:
+    """Events, clears and core resets of the four counters, and the counts a snapshot may hold.
+
+    An event may be applied anywhere in its counter's EVENT_WINDOW. A clear is
+    applied at one edge of its window: a snapshot at that edge holds the count
+    before the clear with that cycle's events, and the count after it holds only
+    events applied later. A core reset drops every event before it.
+    """
+
+    def __init__(self):
+        self.edges = [[] for _ in range(4)]
+        self.amounts = [[] for _ in range(4)]
+        self.totals = [[0] for _ in range(4)]
+        self.clears = [[] for _ in range(4)]
+        self.resets = []
+
+    def event(self, index, edge, amount=1):
+        assert not self.edges[index] or edge >= self.edges[index][-1]
+        self.edges[index].append(edge)
+        self.amounts[index].append(amount)
+        self.totals[index].append(self.totals[index][-1] + amount)
+
+    def clear(self, index, first, last, bound):
+        self.clears[index].append(Clear(first, last, bound))
+
+    def reset(self, edge):
+        if not self.resets or self.resets[-1] != edge:
+            self.resets.append(edge)
+
+    def values(self, index, first, last, forced_until, setup):
+        """Counts that a snapshot taken at an edge from `first` to `last` may hold.
+
+        Events whose own edge is at or before `forced_until` are in the snapshot.
+        A clear whose bound is at or before `setup` is applied before it.
+        """
+        clears = self.clears[index]
+        certain = [c.first for c in clears if c.last < first]
+        floor = max(certain) if certain else None
+        relevant = [c for c in clears
+                    if (floor is None or c.last >= floor) and (c.first <= last or c.bound <= setup)]
+        results = set()
+        for choice in itertools.product(*(range(c.first, c.last + 1) for c in relevant)):
+            for snapshot in range(first, last + 1):
+                if any(edge >= snapshot and c.bound <= setup for c, edge in zip(relevant, choice)):
+                    continue
+                before = [edge for edge in choice if edge < snapshot]
+                sums = self._snapshot(index, snapshot, max(before) if before else None, forced_until)
+                if sums is not None:
+                    results |= sums
+        return results
+
+    def _snapshot(self, index, snapshot, cleared, forced_until):
+        low, high = EVENT_WINDOW[index]
+        edges = self.edges[index]
+        reset_at = bisect.bisect_right(self.resets, snapshot)
+        reset = self.resets[reset_at - 1] if reset_at else None
+        if reset == snapshot:
+            return {0}
+        if cleared is None or (reset is not None and reset >= cleared):
+            # events after the reset count once applied
+            zero, start = None, (reset + 1 if reset is not None else -(1 << 60))
+        else:
+            zero = cleared
+            start = max(cleared - high + 1, reset + 1 if reset is not None else -(1 << 60))
+        stop = snapshot - low
+        if start > stop:
+            return {0}
+        middle_low = start if zero is None else max(start, zero - low + 1)
+        middle_high = snapshot - high
+        certain = 0
+        if middle_low <= middle_high:
+            a = bisect.bisect_left(edges, middle_low)
+            b = bisect.bisect_right(edges, middle_high)
+            certain = self.totals[index][b] - self.totals[index][a]
+        else:
+            middle_low, middle_high = 0, -1
+        uncertain = []
+        first_event = bisect.bisect_left(edges, start)
+        last_event = bisect.bisect_right(edges, stop)
+        for position in range(first_event, last_event):
+            edge = edges[position]
+            if middle_low <= edge <= middle_high:
+                continue
+            applied_low, applied_high = edge + low, edge + high
+            if edge + EVENT_LATEST[index] <= forced_until:
+                applied_high = min(applied_high, snapshot)
+                if applied_low > applied_high:
+                    return None
+            floor = zero if zero is not None else -(1 << 60)
+            can_count = max(applied_low, floor + 1) <= min(applied_high, snapshot)
+            can_miss = applied_low <= floor or applied_high > snapshot
+            if can_count and can_miss:
+                uncertain.append(self.amounts[index][position])
+            elif can_count:
+                certain += self.amounts[index][position]
+        sums = {certain}
+        for amount in uncertain:
+            sums |= {value + amount for value in sums}
+        return {min(value, COUNTER_LIMIT) for value in sums}
 
 
 # CORE
@@ -294,10 +438,24 @@ class Core:
         self.idle_frames = []
         self.drain_ends = []
         self.releases = []
+        self.trace = CounterTrace()
+        self.clearing = {}
 
     # inputs from the APB side
     def receive(self, configuration, tag=None):
         self.incoming.append((configuration, tag))
+
+    def clear(self, bits, first, last, bound, applied=None):
+        """COUNTER_CLEAR bits applied at one edge from `first` to `last`.
+
+        The trace keeps the whole window. The model's own counters take the
+        clear at `applied`, or at `first`.
+        """
+        for index in range(4):
+            if bits >> index & 1:
+                self.trace.clear(index, first, last, bound)
+        edge = first if applied is None else applied
+        self.clearing[edge] = self.clearing.get(edge, 0) | bits
 
     def corrupt_symbol(self, edge, count):
         self.delay_line_faults[edge] = self.delay_line_faults.get(edge, 0) + count
@@ -322,6 +480,8 @@ class Core:
                 else:
                     self.open_edges.update(range(c + 1, c + 4))
             self._reset()
+            self.trace.reset(c)
+            self.clearing.pop(c, None)
             self.previous_rst_n = 0
             return output
         if self.previous_rst_n == 0:
@@ -360,6 +520,11 @@ class Core:
                 self._active(c, valid, frame, data)
             else:
                 self._count(REJECTED)
+        # the clear wins over this cycle's events
+        bits = self.clearing.pop(c, 0)
+        for index in range(4):
+            if bits >> index & 1:
+                self.counters[index] = 0
         return output
 
     # internals
@@ -384,6 +549,7 @@ class Core:
 
     def _count(self, index, amount=1):
         self.counters[index] = min(COUNTER_LIMIT, self.counters[index] + amount)
+        self.trace.event(index, self.edge_index - 1, amount)
 
     def _active(self, c, valid, frame, data):
         stream = self.stream

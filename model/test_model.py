@@ -2,13 +2,17 @@ import pathlib
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import generate_cases as cases  # noqa: E402
+
 from pnc_model import (  # noqa: E402
-    COMMIT, CONTROL, FRAME, STATUS, Configuration, Core, RegisterFile, derotate,
-    frequency_address, frequency_pass, interpolate, pack_bus, pilot_address,
-    remove_pilot, round_shift, time_address, time_pass, unpack_bus,
+    COMMIT, CONTROL, COUNTER_CLEAR, COUNTER_LIMIT, FRAME, HISTORY, PARITY, REJECTED, STATUS,
+    Configuration, Core, CounterTrace, RegisterFile, derotate, frequency_address, frequency_pass,
+    interpolate, pack_bus, pilot_address, remove_pilot, round_shift, time_address, time_pass,
+    unpack_bus,
 )
 
 SUBBANDS_PER_PART = 2
@@ -121,6 +125,72 @@ def test_registers_masks_commit_and_status():
     assert registers.read(STATUS) == 1
 
 
+def test_setup_phase_in_the_apb_reset_serves_the_access_phase_only():
+    registers = RegisterFile(SUBBANDS)
+    assert registers.write(COMMIT, 1, setup_served=False) == (False, None)
+    assert registers.read(STATUS) == 1
+    registers.write(time_address(1), 0x3AB, setup_served=False)
+    assert registers.read(time_address(1)) == 0x3AB
+    assert registers.read(time_address(1), setup_served=False) == 0
+    registers.write(COUNTER_CLEAR, 0x6, setup_served=False)
+    assert registers.cleared == 0x6
+    # served in full, the same COMMIT is refused while the reset values are pending
+    assert registers.write(COMMIT, 1) == (True, None)
+    assert registers.read(STATUS) == 3
+
+
+# TRANSFERS AFTER PRESETN RISES
+
+def transfer_after_presetn(setup_edge, transfer, fraction=0.5):
+    """One transfer whose setup phase is sampled `setup_edge` pclk edges after presetn rises.
+
+    Returns the run, the transfer's result, and TIME_1 and STATUS read once the
+    automatic commit has settled.
+    """
+    scenario = cases.Scenario("after_presetn", 1, 7230, SUBBANDS_PER_PART)
+    scenario.apb_reset(0)
+    pulse = scenario.apb_reset_under_transfers(200)
+    edge = scenario.edge_before_pclk(pulse.end + (setup_edge - 1) * cases.APB_PERIOD_PS)
+    index = len(scenario.actions)
+    action = transfer(scenario, edge)
+    assert action.start + cases.APB_PERIOD_PS == pulse.end + setup_edge * cases.APB_PERIOD_PS
+    later = scenario.release_edge(pulse) + 400
+    scenario.read(later, time_address(1))
+    scenario.read(later, STATUS)
+    scenario.idle_until(scenario.free_edge() + 40)
+    run = cases.simulate(scenario, fraction)
+    return run, run.results[index], run.results[-2:]
+
+
+@pytest.mark.parametrize("setup_edge, value", [(1, 0x40), (2, 0x4F), (3, 0x4F)])
+def test_shadow_write_after_presetn_rises(setup_edge, value):
+    _, error, (time_1, _) = transfer_after_presetn(setup_edge, lambda s, e: s.write(e, time_address(1), 0x4F))
+    assert error == 0
+    assert time_1 == value
+
+
+@pytest.mark.parametrize("setup_edge, clears", [(1, 0), (2, 1), (3, 1)])
+def test_counter_clear_after_presetn_rises(setup_edge, clears):
+    run, error, _ = transfer_after_presetn(setup_edge, lambda s, e: s.clear_counters(e, 1 << REJECTED))
+    assert error == 0
+    assert len(run.clears) == clears
+    assert len(run.core.trace.clears[REJECTED]) == clears
+
+
+@pytest.mark.parametrize("setup_edge, value", [(1, 0), (2, 0), (3, 0x40)])
+def test_read_after_presetn_rises(setup_edge, value):
+    _, read, _ = transfer_after_presetn(setup_edge, lambda s, e: s.read(e, time_address(1)))
+    assert read == value
+
+
+@pytest.mark.parametrize("setup_edge, refused", [(1, 0), (2, 0), (3, 1)])
+def test_commit_after_presetn_rises(setup_edge, refused):
+    # the automatic commit arrives late, so a served COMMIT finds it pending
+    _, error, (_, status) = transfer_after_presetn(setup_edge, lambda s, e: s.commit(e), fraction=1.0)
+    assert error == refused
+    assert status == 2 * refused
+
+
 # CORE
 
 def pilot_symbol(angle=0.0):
@@ -219,3 +289,140 @@ def test_frames_rejected_until_the_copy_is_applied():
     core.edge(1, 0, 0, 0)
     core.edge(1, 1, 1, pilot_symbol())
     assert core.state == "active"
+
+
+# COUNTER CLEAR
+
+def test_counter_clear_register_reads_zero_and_keeps_four_bits():
+    registers = RegisterFile(SUBBANDS)
+    assert registers.write(COUNTER_CLEAR, 0xFFFFFFF5) == (False, None)
+    assert registers.cleared == 0x5
+    assert registers.read(COUNTER_CLEAR) == 0
+    registers.write(COUNTER_CLEAR | 3, 0xA)
+    assert registers.cleared == 0xA
+    registers.write(COUNTER_CLEAR, 0xFFFFFFF0)
+    assert registers.cleared == 0
+    registers.write(COUNTER_CLEAR, 0x3)
+    registers.write(CONTROL, 0xF)
+    assert registers.cleared == 0
+    registers.write(COUNTER_CLEAR, 0x3)
+    registers.reset()
+    assert registers.cleared == 0
+
+
+def misplaced_rows(rng, count, frames):
+    return [(1, 1, int(edge % 64 == 0 or edge in frames),
+             pilot_symbol() if edge % 64 == 0 else data_symbol(rng)) for edge in range(count)]
+
+
+def test_clear_wins_over_an_event_in_its_cycle():
+    rng = np.random.default_rng(5)
+    core = ready_core()
+    start = core.edge_index
+    rows = misplaced_rows(rng, 3 * 64, {10, 11, 12, 13, 40})
+    for edge, row in enumerate(rows):
+        if edge == 12:
+            core.clear(1 << FRAME, start + 12, start + 13, 0)
+        core.edge(*row)
+    # frames at 10 and 11 are cleared, the one at 12 is lost, 13 and 40 count
+    assert core.counters[FRAME] == 2
+
+
+def test_clear_of_a_saturated_counter_then_counts_again():
+    core = ready_core()
+    core.counters[REJECTED] = COUNTER_LIMIT
+    core.edge(1, 1, 1, pilot_symbol())
+    assert core.counters[REJECTED] == COUNTER_LIMIT
+    core.counters[REJECTED] = COUNTER_LIMIT
+    core.clear(1 << REJECTED, core.edge_index, core.edge_index, 0)
+    core.edge(1, 0, 0, 0)
+    assert core.counters[REJECTED] == 0
+
+
+def test_clear_while_core_reset_is_low_changes_nothing():
+    core = Core(SUBBANDS_PER_PART)
+    for _ in range(4):
+        core.edge(0, 0, 0, 0)
+    core.clear(0xF, 5, 6, 0)
+    for _ in range(4):
+        core.edge(0, 0, 0, 0)
+    for _ in range(3):
+        core.edge(1, 1, 1, pilot_symbol())
+    assert core.counters[REJECTED] == 3
+    trace = core.trace
+    assert trace.values(REJECTED, 30, 40, 29, 0) == {3}
+
+
+def frame_trace(edges, clears=(), resets=()):
+    trace = CounterTrace()
+    for edge in resets:
+        trace.reset(edge)
+    for edge in edges:
+        trace.event(FRAME, edge)
+    for first, last, bound in clears:
+        trace.clear(FRAME, first, last, bound)
+    return trace
+
+
+def test_trace_without_clear_gives_the_running_count():
+    trace = frame_trace([10, 20, 30])
+    assert trace.values(FRAME, 100, 120, 99, 0) == {3}
+    # the event at 30 may be applied up to four edges later
+    assert trace.values(FRAME, 25, 32, 24, 0) == {2, 3}
+    assert trace.values(FRAME, 5, 40, 4, 0) == {0, 1, 2, 3}
+    # an event before the forced edge is in every snapshot
+    assert trace.values(FRAME, 30, 31, 30, 0) == {3}
+
+
+def test_trace_event_near_the_clear_goes_either_way():
+    clear = (100, 101, 1000)
+    far = frame_trace([50, 60, 150, 160], [clear])
+    assert far.values(FRAME, 200, 220, 199, 1000) == {2}
+    near = frame_trace([50, 60, 98, 150], [clear])
+    # applied from 98 to 102 against a clear at 100 or 101
+    assert near.values(FRAME, 200, 220, 199, 1000) == {1, 2}
+    late = frame_trace([50, 102], [clear])
+    assert late.values(FRAME, 200, 220, 199, 1000) == {1}
+    early = frame_trace([50, 95], [clear])
+    assert early.values(FRAME, 200, 220, 199, 1000) == {0}
+
+
+def test_trace_snapshot_at_the_clear_holds_the_old_count():
+    trace = frame_trace([40, 50, 60], [(100, 100, 1000)])
+    assert trace.values(FRAME, 99, 100, 98, 0) == {3}
+    assert trace.values(FRAME, 99, 101, 98, 0) == {0, 3}
+    # from the read bound on, the old count is gone
+    assert trace.values(FRAME, 99, 101, 98, 1000) == {0}
+    assert trace.values(FRAME, 90, 110, 89, 999) == {0, 3}
+
+
+def test_trace_second_clear_drops_events_between_the_two():
+    trace = frame_trace([50, 110, 120, 140], [(100, 101, 500), (130, 131, 600)])
+    assert trace.values(FRAME, 300, 320, 299, 700) == {1}
+    assert trace.values(FRAME, 125, 126, 124, 550) == {2}
+
+
+def test_trace_core_reset_drops_earlier_events_and_clears():
+    trace = frame_trace([10, 20, 60, 61], [(45, 46, 100)], resets=range(40, 50))
+    assert trace.values(FRAME, 200, 210, 199, 100) == {2}
+    trace = frame_trace([10, 20, 52, 53, 70], [(58, 59, 100)], resets=range(40, 50))
+    # the release is at 50; the clear comes after it and drops the frames at 52 and 53
+    assert trace.values(FRAME, 200, 210, 199, 100) == {1}
+    trace = frame_trace([10, 20, 52, 53, 70], [(54, 55, 100)], resets=range(40, 50))
+    assert trace.values(FRAME, 200, 210, 199, 100) == {1, 2, 3}
+    assert trace.values(FRAME, 45, 45, 44, 0) == {0}
+
+
+def test_trace_saturates_and_uses_each_window():
+    trace = CounterTrace()
+    trace.event(PARITY, 100, 40000)
+    trace.event(PARITY, 200, 40000)
+    trace.clear(PARITY, 300, 301, 1000)
+    trace.event(PARITY, 400, 32)
+    assert trace.values(PARITY, 250, 260, 249, 0) == {COUNTER_LIMIT}
+    assert trace.values(PARITY, 500, 510, 499, 1000) == {32}
+    # a parity error may be applied up to 32 edges before the model's edge
+    assert trace.values(PARITY, 370, 371, 300, 1000) == {0, 32}
+    trace.event(HISTORY, 600, 3)
+    assert trace.values(HISTORY, 650, 650, 500, 0) == {0, 3}
+    assert trace.values(HISTORY, 672, 680, 500, 0) == {3}

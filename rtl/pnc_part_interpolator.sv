@@ -66,6 +66,26 @@ module pnc_part_interpolator
     pending_point <= point;
   end
 
+  // QUEUE CHECKS
+  // The partition's reset arrives through registers, so for the first edges
+  // the queue holds its start state. The checks wait until reset_n has been
+  // low. reset_seen takes its start from the declaration, not from a random
+  // or all-ones start, and synthesis removes it since only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && reset_n && !queue_clear) begin
+      assert (!(append && count == 2'd2 && !shift));
+      assert (!(epoch_load && count == 2'd0));
+    end
+  end
+
   // SLOPE
   // A single queued point is the last of the stream and is held flat.
   // Bypass holds its unit phasor flat too.

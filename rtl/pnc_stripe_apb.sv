@@ -18,7 +18,8 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   output logic                                   commit_coming,
   output logic                                   commit,
   input  logic                                   pending,
-  input  logic [3:0][COUNTER_WIDTH-1:0]          counters
+  input  logic [3:0][COUNTER_WIDTH-1:0]          counters,
+  output logic [3:0]                             counter_clear
 );
 
   localparam int FREQUENCY_WORDS = COEFFICIENT_SETS * FREQUENCY_TAPS;
@@ -34,6 +35,7 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   localparam logic [9:0] FREQUENCY_WORD = 10'h010;
   localparam logic [9:0] TIME_WORD = 10'h030;
   localparam logic [9:0] COUNTER_WORD = 10'h040;
+  localparam logic [9:0] COUNTER_CLEAR_WORD = 10'h044;
 
   logic [9:0] word;
   logic       setup;
@@ -174,6 +176,17 @@ module pnc_stripe_apb import pnc_pkg::*; #(
       busy <= refused || (busy && !clear_busy);
       pslverr <= refused;
       commit <= commit_setup && !pending;
+    end
+  end
+
+  // COUNTER CLEAR
+  // A write holds its bits for one pclk cycle, which the core samples at
+  // least ten times. An APB reset ends a pulse without starting one.
+  always_ff @(posedge apb_clk) begin
+    if (!register_reset_n) begin
+      counter_clear <= '0;
+    end else begin
+      counter_clear <= (write_access && word == COUNTER_CLEAR_WORD) ? pwdata[3:0] : 4'd0;
     end
   end
 

@@ -9,6 +9,7 @@ module pnc_stripe_status import pnc_pkg::*; (
   input  logic                                          rejected_frame,
   input  logic                                          apb_clk,
   input  logic                                          apb_reset_n,
+  input  logic [3:0]                                    counter_clear,
   output logic [3:0][COUNTER_WIDTH-1:0]                 counters
 );
 
@@ -30,7 +31,28 @@ module pnc_stripe_status import pnc_pkg::*; (
                 + PARITY_SUM_WIDTH'(parity_registered[2]) + PARITY_SUM_WIDTH'(parity_registered[3]);
   end
 
+  // COUNTER CLEAR
+  // Each APB pulse is synchronized and its rising edge clears its counter
+  // in one cycle. The edge register has no reset, so that a core reset
+  // neither starts nor repeats a clear.
+  logic [3:0] clear_sync;
+  logic [3:0] clear_seen;
+  logic [3:0] clear;
+
+  pnc_sync #(.WIDTH(4)) u_clear_sync (
+    .clk      (clk),
+    .async_in (counter_clear),
+    .sync_out (clear_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    clear_seen <= clear_sync;
+  end
+
+  assign clear = clear_sync & ~clear_seen;
+
   // SATURATING COUNTERS
+  // A clear acts as the counter's reset, so an event in its cycle is lost.
   logic [3:0][PARITY_SUM_WIDTH-1:0] increment;
   logic [3:0][COUNTER_WIDTH-1:0]    count;
   logic [3:0][COUNTER_WIDTH-1:0]    count_next;
@@ -43,19 +65,22 @@ module pnc_stripe_status import pnc_pkg::*; (
   for (genvar n = 0; n < 4; n++) begin : g_counter
     logic [COUNTER_WIDTH:0] sum;
     logic                   counter_clk;
+    logic                   counter_reset_n;
+
+    assign counter_reset_n = core_reset_n && !clear[n];
 
     assign sum = {1'b0, count[n]} + (COUNTER_WIDTH + 1)'(increment[n]);
     assign count_next[n] = sum[COUNTER_WIDTH] ? COUNTER_WIDTH'(COUNTER_MAX) : sum[COUNTER_WIDTH-1:0];
 
     pnc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (!core_reset_n || increment[n] != '0),
+      .enable    (!counter_reset_n || increment[n] != '0),
       .scan_en   (scan_en),
       .gated_clk (counter_clk)
     );
 
     always_ff @(posedge counter_clk) begin
-      if (!core_reset_n) begin
+      if (!counter_reset_n) begin
         count[n] <= '0;
       end else begin
         count[n] <= count_next[n];

@@ -116,6 +116,7 @@ module pnc_top import pnc_pkg::*; (
   logic                          commit;
   logic                          pending;
   logic [3:0][COUNTER_WIDTH-1:0] counters;
+  logic [3:0]                    counter_clear;
 
   pnc_stripe_apb #(
     .CONFIG_BITS  (CONFIG_BITS),
@@ -136,7 +137,8 @@ module pnc_top import pnc_pkg::*; (
     .commit_coming (commit_coming),
     .commit        (commit),
     .pending       (pending),
-    .counters      (counters)
+    .counters      (counters),
+    .counter_clear (counter_clear)
   );
 
   // CONFIGURATION CROSSING
@@ -387,6 +389,7 @@ module pnc_top import pnc_pkg::*; (
     .rejected_frame (rejected_frame),
     .apb_clk        (apb_clk),
     .apb_reset_n    (apb_reset_n),
+    .counter_clear  (counter_clear),
     .counters       (counters)
   );
 

@@ -38,6 +38,9 @@ module pnc_tb;
     logic [31:0] address;
     logic [31:0] data;
     bit check_data;
+    int first_range;
+    int range_count;
+    string data_text;
     int expected_error;
     int length;
     int delay_line_count;
@@ -46,6 +49,8 @@ module pnc_tb;
   } apb_action_t;
 
   apb_action_t actions[$];
+  logic [31:0] range_low[$];
+  logic [31:0] range_high[$];
   bit apb_done = 1'b0;
   bit apb_released = 1'b0;
 
@@ -230,10 +235,14 @@ module pnc_tb;
           if (words.size() != 4) case_error("apb.txt", line_number, "a read needs EDGE R ADDR DATA");
           action.address = parse_hex(words[2], line_number);
           action.check_data = words[3] != "-";
-          if (action.check_data) action.data = parse_hex(words[3], line_number);
+          action.data_text = words[3];
+          if (action.check_data) begin
+            action.first_range = range_low.size();
+            action.range_count = parse_values(words[3], line_number);
+          end
         end
-        "P": begin
-          if (words.size() != 3) case_error("apb.txt", line_number, "a reset needs EDGE P LEN");
+        "P", "Q": begin
+          if (words.size() != 3) case_error("apb.txt", line_number, "a reset needs EDGE P|Q LEN");
           action.length = words[2].atoi();
           if (action.length < 1) case_error("apb.txt", line_number, "reset length below one cycle");
         end
@@ -268,6 +277,54 @@ module pnc_tb;
         start = i;
       end
     end
+  endfunction
+
+  // A read's DATA is one value, or values and LOW:HIGH ranges joined by
+  // commas where the specification allows more than one count. The ranges
+  // join the shared lists; the count of them is returned.
+  function automatic int parse_values(string text, int line_number);
+    int start = 0;
+    int colon;
+    string item;
+    logic [31:0] low;
+    logic [31:0] high;
+    int count = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i == start) case_error("apb.txt", line_number, {"empty item in ", text});
+        item = text.substr(start, i - 1);
+        colon = -1;
+        for (int k = 0; k < item.len(); k++) begin
+          if (item[k] == ":") colon = k;
+        end
+        if (colon < 0) begin
+          low = parse_hex(item, line_number);
+          high = low;
+        end else begin
+          if (colon == 0 || colon == item.len() - 1) case_error("apb.txt", line_number, {"unreadable range ", item});
+          low = parse_hex(item.substr(0, colon - 1), line_number);
+          high = parse_hex(item.substr(colon + 1, item.len() - 1), line_number);
+          if (high < low) case_error("apb.txt", line_number, {"range runs backwards: ", item});
+        end
+        range_low.push_back(low);
+        range_high.push_back(high);
+        count++;
+        start = i + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit read_allowed(apb_action_t action, logic [31:0] value);
+    if ($isunknown(value)) begin
+      return 1'b0;
+    end
+    for (int i = action.first_range; i < action.first_range + action.range_count; i++) begin
+      if (value >= range_low[i] && value <= range_high[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic logic [31:0] parse_hex(string text, int line_number);
@@ -443,9 +500,9 @@ module pnc_tb;
     if (action.kind == "R" && pslverr !== 1'b0) begin
       report_error($sformatf("apb.txt line %0d: read %03h gave pslverr %b", action.line_number, action.address[11:0], pslverr));
     end
-    if (action.kind == "R" && action.check_data && prdata !== action.data) begin
-      report_error($sformatf("apb.txt line %0d: read %03h expected %08h, actual %08h",
-                             action.line_number, action.address[11:0], action.data, prdata));
+    if (action.kind == "R" && action.check_data && !read_allowed(action, prdata)) begin
+      report_error($sformatf("apb.txt line %0d: read %03h expected %s, actual %08h",
+                             action.line_number, action.address[11:0], action.data_text, prdata));
     end
 
     wait_until_ps(start_ps + 2 * PCLK_PERIOD_PS + APB_DRIVE_PS);
@@ -454,6 +511,17 @@ module pnc_tb;
     pwrite = 1'b0;
     paddr = '0;
     pwdata = '0;
+  endtask
+
+  task automatic drive_apb_reset(longint start_ps, int length);
+    fork
+      begin
+        wait_until_ps(start_ps + APB_DRIVE_PS);
+        presetn = 1'b0;
+        wait_until_ps(start_ps + length * PCLK_PERIOD_PS + APB_DRIVE_PS);
+        presetn = 1'b1;
+      end
+    join_none
   endtask
 
   task automatic apb_master();
@@ -478,6 +546,12 @@ module pnc_tb;
           // The APB logic leaves reset at the second pclk edge after presetn rises,
           // so the next transfer has its setup phase at the third.
           free_ps = start_ps + (actions[i].length + 2) * PCLK_PERIOD_PS;
+        end
+        // The same pulse, while the following actions go on, so that
+        // transfers meet presetn low and the two edges after it.
+        "Q": begin
+          drive_apb_reset(start_ps, actions[i].length);
+          free_ps = start_ps;
         end
         // Fault settings act at the pclk edge itself, so the first write they
         // reach is at the first clk edge after it, as the model counts.
