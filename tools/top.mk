@@ -161,6 +161,27 @@ top-route: top-cts
 # (TOP_PART_GDS), as the flow's KLayout merge does it.
 top-final: top-cts
 	$(TOP_FLOW_ON) finish
+	$(MAKE) --no-print-directory top-labels
+
+# SUPPLY LABELS
+# The merge labels VDD and VSS on M1, M2, M6 and M8 only. The chip lands on the M9 pads, where the top's
+# LEF puts its supply pins, so each pad gets a label of the net that the final DEF gives its strips. The
+# merge stays as 6_1_merged.gds, and a stamp keeps a second call from labelling the labelled file.
+TOP_LABEL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_LABEL_STAMP = $(TOP_RESULTS)/6_2_supply_labels.done
+
+.PHONY: top-labels
+top-labels:
+	test -s $(TOP_RESULTS)/6_final.gds
+	if [ ! -e $(TOP_LABEL_STAMP) ] || [ $(TOP_RESULTS)/6_final.gds -nt $(TOP_LABEL_STAMP) ]; then \
+	  mv $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_1_merged.gds && \
+	  $(TOP_LABEL_PYTHON) scripts/supply_labels.py --gds $(TOP_RESULTS)/6_1_merged.gds --def $(TOP_RESULTS)/6_final.def \
+	    --config flow/pnc_top/config.mk --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(TOP_RESULTS)/6_final.gds \
+	    > $(TOP_LOGS)/6_2_supply_labels.log 2>&1 || { tail -3 $(TOP_LOGS)/6_2_supply_labels.log; exit 1; }; \
+	  tail -1 $(TOP_LOGS)/6_2_supply_labels.log; \
+	  touch $(TOP_LABEL_STAMP); \
+	fi
+	test -s $(TOP_RESULTS)/6_final.gds
 
 # FLOORPLAN CHECK
 # TOP_CHECK_CONFIG may name a broken configuration, to see the check fail.
@@ -228,9 +249,7 @@ top-flat-timing:
 
 # HAND-OFF VIEWS
 # Both levels into build/views: GDS, LEF, Liberty per corner, netlist, SPEF per corner from sign-off, SDC
-# by mode, the grid's strap and bump plan and a manifest. Release 1.1 takes the top's views from the
-# counter-clear ECO's results (VIEWS_TOP_RESULTS) and its sign-off run (VIEWS_TOP_SIGNOFF), and names the
-# ECO (VIEWS_ECO) in the manifest. The partition's are release 1.0's: its GDS and netlist are its
+# by mode, the grid's strap and bump plan and a manifest. The partition's GDS and netlist are its
 # signed-off results, and its Liberty the views that the top was built and signed off with. The top's
 # Liberty comes the same way, one laypnr session a corner and mode, from its final database and its
 # sign-off SPEF, with constraints that drop set_driving_cell.
@@ -244,9 +263,9 @@ top-flat-timing:
 VIEWS ?= $(BUILD)/views
 VIEWS_WORK ?= $(VIEWS)_logs
 VIEWS_DOC ?= doc/integration.rst
-VIEWS_TOP_RESULTS ?= $(ECO_RESULTS)
-VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/pnc_top_counter_clear
-VIEWS_ECO ?= eco/counter_clear.patch
+VIEWS_TOP_RESULTS ?= $(TOP_RESULTS)
+VIEWS_TOP_SIGNOFF ?= $(BUILD)/signoff/pnc_top
+VIEWS_ECO ?=
 BUMP_CURRENTS ?= $(BUILD)/signoff-top/spec_drop/bump_currents.csv
 PART_VIEW_RESULTS ?= $(BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base
 CORNER_TAGS = slow:SS typical:TT fast:FF
