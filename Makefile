@@ -27,4 +27,3 @@ cases:
 -include tb/bench.mk
 -include tools/top.mk
 -include tools/model_check.mk
--include tools/eco.mk

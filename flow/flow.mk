@@ -44,9 +44,9 @@ part-check-clock-slew:
 # The same at every clock pin of a routed top, with the sign-off extraction of each corner and the
 # partition's views. The top's constraints set no clock-path limit, so sign-off's 60 ps binds at the
 # typical corner alone and the other corners are reported. TOP_SLEW_LIMIT in ps holds every corner to a
-# limit, as the partition's constraints do. TOP_SLEW_* name the layout, by default the release 1.1 ECO's.
-TOP_SLEW_DEF ?= $(ECO_RESULTS)/6_final.def
-TOP_SLEW_SIGNOFF ?= $(BUILD)/signoff/pnc_top_counter_clear
+# limit, as the partition's constraints do. TOP_SLEW_* name the layout.
+TOP_SLEW_DEF ?= $(TOP_RESULTS)/6_final.def
+TOP_SLEW_SIGNOFF ?= $(BUILD)/signoff/pnc_top
 TOP_SLEW_VIEWS ?= $(TOP_ABSTRACT)
 TOP_SLEW_LIMIT ?=
 TOP_SLEW_OUT ?= $(BUILD)/signoff-top/clock_slew
@@ -67,15 +67,3 @@ top-check-clock-slew:
 	  done; \
 	done; \
 	exit $$status
-
-# ECO PICTURE
-# The stripe of the release 1.1 ECO's routed top, with the new cells drawn over the released ones.
-ECO_PICTURE ?= runs/eco_counter_clear.png
-
-.PHONY: eco-picture
-eco-picture:
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_RESULTS)/6_final.def NEW_CELLS=$(ECO_RESULTS)/eco_new_cells.txt \
-	  LEFS="$(foreach kind,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
-	  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(TOP_ABSTRACT)/pnc_part.lef" IMAGE=$(ECO_PICTURE) WIDTH=900 \
-	  klayout -z -r flow/pnc_top/eco_picture.py
-	test -s $(ECO_PICTURE)

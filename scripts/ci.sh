@@ -19,13 +19,9 @@ step model-tests python3 -m pytest -q model
 step part-function signoff_step build/ci/part_function signoff/pnc_part.toml -j 8 --only "${PART_CHECKS:-lock,design,bench,coverage,mutants}"
 step top-function signoff_step build/ci/top_function signoff/pnc_top.toml -j 8 --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}"
 
-# RELEASE 1.1 PATCHED COPY
-# The counter-clear ECO's RTL, model, bench and cases, applied to a copy, with the ECO configuration's
-# lock, design and bench checks and the interpolator's queue assertions.
-step eco-source make --no-print-directory eco-source
-step eco-model-tests python3 -m pytest -q build/eco/source/model
-step eco-function signoff_step build/ci/eco_function signoff/pnc_top_counter_clear.toml -j 8 --only "${ECO_FUNCTION_CHECKS:-lock,design,bench}"
-step eco-queue-assertions make --no-print-directory eco-queue-assertions
+# QUEUE ASSERTIONS
+# The interpolator's queue assertions, each seen to fire on a planted fault.
+step queue-assertions bash scripts/queue_assertions.sh
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 # Synthesis, floorplan, grid and global placement from an empty folder, the

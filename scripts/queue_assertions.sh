@@ -1,8 +1,7 @@
 #!/bin/bash
 set -u
 
-# QUEUE_ASSERTIONS_SOURCE names the tree whose RTL, testbench and queue faults are taken, such as the
-# patched copy of release 1.1. Cases are read from there too.
+# QUEUE_ASSERTIONS_SOURCE names the tree whose RTL, testbench, queue faults and cases are taken.
 root=$(cd "$(dirname "$0")/.." && pwd)
 source=$(cd "${QUEUE_ASSERTIONS_SOURCE:-$root}" && pwd) || exit 1
 work=${QUEUE_ASSERTIONS_BUILD:-$root/build/queue_assertions}

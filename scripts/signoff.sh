@@ -8,8 +8,6 @@ cores=${NUM_CORES:-8}
 part_results=build/flow/pnc_part/main/results/asap7/pnc_part/base
 part_signoff=build/signoff/pnc_part
 top_signoff=build/signoff/pnc_top
-eco_part_signoff=build/signoff/pnc_part_counter_clear
-eco_signoff=build/signoff/pnc_top_counter_clear
 
 # PARTITION
 # Its sign-off run stands where the top's levels check looks for it.
@@ -20,14 +18,15 @@ step part-floorplan make --no-print-directory part-check-floorplan
 step part-clock-slew make --no-print-directory part-check-clock-slew
 step part-proof make --no-print-directory part-proof NUM_CORES="${cores}"
 
-# TOP, RELEASE 1.0
+# TOP
 rm -rf build/flow/pnc_top/main "${top_signoff}"
 step top-flow make --no-print-directory top-final TOP_PART_RESULTS="$PWD/${part_results}" \
   TOP_PART_SIGNOFF="$PWD/${part_signoff}" TOP_CORES="${cores}"
 step top-signoff signoff run signoff/pnc_top.toml -j "${cores}" --out "${top_signoff}"
 step top-floorplan make --no-print-directory top-check-floorplan
+step top-clock-slew make --no-print-directory top-check-clock-slew
 
-# ACROSS LEVELS, RELEASE 1.0
+# ACROSS LEVELS
 own="TOP_SIGNOFF=${top_signoff} PART_SIGNOFF=${part_signoff}"
 step scan-shift make --no-print-directory scan-shift
 step flat-timing make --no-print-directory top-flat-timing ${own}
@@ -37,37 +36,11 @@ step ir-map make --no-print-directory top-ir-map ${own}
 step power make --no-print-directory top-power ${own}
 step instances make --no-print-directory instance-count ${own}
 step four-state make --no-print-directory four-state
+step queue-assertions bash scripts/queue_assertions.sh
 
-# COUNTER CLEAR ECO, RELEASE 1.1
-# The patched copy, its synthesis and the ECO on the release's routed top, then the partition's layout
-# judged with the patched copy and the ECO's own configuration.
-rm -rf build/eco build/flow/pnc_top/counter_clear "${eco_part_signoff}" "${eco_signoff}"
-step eco-source make --no-print-directory eco-source
-step eco-synth make --no-print-directory eco-synth TOP_CORES="${cores}"
-step eco-layout make --no-print-directory eco-layout TOP_CORES="${cores}"
-step eco-part-signoff signoff run signoff/pnc_part_counter_clear.toml -j "${cores}" --out "${eco_part_signoff}"
-step eco-signoff signoff run signoff/pnc_top_counter_clear.toml -j "${cores}" --out "${eco_signoff}"
-
-# ACROSS LEVELS, RELEASE 1.1
-eco="TOP_SIGNOFF=${eco_signoff} PART_SIGNOFF=${part_signoff}"
-eco_out=build/signoff-eco
-step eco-floorplan make --no-print-directory top-check-floorplan \
-  TOP_CHECK_DEF=build/flow/pnc_top/counter_clear/results/asap7/pnc_top/base/6_final.def
-step eco-clock-slew make --no-print-directory top-check-clock-slew TOP_SLEW_OUT="${eco_out}/clock_slew"
-step eco-scan-shift make --no-print-directory scan-shift BLOCK_SHIFT="$PWD/${eco_out}/scan_shift" \
-  BLOCK_SHIFT_NETLIST="$PWD/build/flow/pnc_top/counter_clear/results/asap7/pnc_top/base/6_final.v"
-step eco-flat-timing make --no-print-directory top-flat-timing ${eco} FLAT_OUT="${eco_out}/flat_timing"
-step eco-port-skew make --no-print-directory top-port-skew ${eco} SKEW_OUT="${eco_out}/port_skew"
-step eco-ir-map make --no-print-directory top-ir-map ${eco} SPEC_DROP_OUT="${eco_out}/spec_drop" \
-  IR_OUT="${eco_out}/ir_map"
-step eco-power make --no-print-directory top-power ${eco} POWER_OUT="${eco_out}/power_breakdown.rpt"
-step eco-instances make --no-print-directory instance-count ${eco} COUNT_OUT="${eco_out}/instance_count.rpt"
-step eco-four-state make --no-print-directory eco-four-state
-step eco-queue-assertions make --no-print-directory eco-queue-assertions
-
-# HAND-OFF VIEWS, RELEASE 1.1
-step views make --no-print-directory views ${eco} BUMP_CURRENTS="${eco_out}/spec_drop/bump_currents.csv"
-step model-check make --no-print-directory model-check ${eco}
-step abstract-check make --no-print-directory abstract-check ${eco}
+# HAND-OFF VIEWS
+step views make --no-print-directory views ${own}
+step model-check make --no-print-directory model-check ${own}
+step abstract-check make --no-print-directory abstract-check ${own}
 
 summary

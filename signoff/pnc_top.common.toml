@@ -75,6 +75,14 @@ from = ["u_status.snapshot"]
 to = ["u_status.counters"]
 reason = "the status snapshot is copied into the APB counters only after the synchronized acknowledge arrives, and stays still until the next request"
 
+# COUNTER_CLEAR crosses from pclk to clk as a pulse of one pclk cycle, which the core's synchronizer
+# turns into an edge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.counter_clear"]
+to = ["u_status.u_clear_sync.stage1"]
+reason = "each COUNTER_CLEAR bit is a pclk register that holds its pulse for one pclk cycle, about ten clk cycles, and crosses alone through a two-stage synchronizer; the core acts on its rising edge"
+
 # APB PORTS
 # The interface specification ignores the byte offset of every address and never stretches a transfer.
 [[allow]]
