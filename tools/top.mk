@@ -272,19 +272,24 @@ CORNER_TAGS = slow:SS typical:TT fast:FF
 VIEW_SOURCES = $(VIEWS_TOP_RESULTS)/6_final.def $(VIEWS_TOP_RESULTS)/6_final.gds $(PART_VIEW_RESULTS)/6_final.def \
   $(PART_VIEW_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
 
-# COMPARISON WITH RELEASE 1.0
-# The chip was planned on release 1.0's top, so the top's hand-off LEF (size, every pin's name,
-# direction, layers and shapes, the obstructions) and its strap and bump plan must be the release's.
-# Both are written again from the release's database in the same call, the way the views' own are.
-# VIEWS_COMPARE_LEF may name a changed copy of the views' LEF, to see the comparison fail.
-VIEWS_RELEASE_RESULTS ?= $(BUILD)/flow/pnc_top/main/results/asap7/pnc_top/base
-VIEWS_RELEASE = $(VIEWS_WORK)/release
+# COMPARISON WITH RELEASE 1.1
+# Release 1.2 is a new layout and must stay a drop-in for release 1.1, so the views' top LEF (size, every
+# pin's name, order, direction, layers and shapes, the obstructions), the partition's LEF, the strap and
+# bump plan and the bump table must equal 1.1's hand-off views, kept in VIEWS_REFERENCE. Only the bump
+# currents may differ, in the columns of VIEWS_FREE_COLUMNS: each bump's current and each rail's total,
+# highest and lowest. The VIEWS_COMPARE variables may name a changed copy of a view, to see the
+# comparison fail.
+VIEWS_REFERENCE ?= tests/cases/release_1_1
+VIEWS_FREE_COLUMNS = current_ma "Current (mA)" "Total (mA)" "Highest (mA)" "Lowest (mA)"
 VIEWS_COMPARE_LEF ?= $(VIEWS)/pnc_top/pnc_top.lef
+VIEWS_COMPARE_PART_LEF ?= $(VIEWS)/pnc_part/pnc_part.lef
+VIEWS_COMPARE_PLAN ?= $(VIEWS)/pnc_top/pnc_top_grid_plan.rst
+VIEWS_COMPARE_BUMPS ?= $(VIEWS)/pnc_top/pnc_top_bumps.csv
 
 .PHONY: views
 views:
 	rm -rf $(VIEWS) $(VIEWS_WORK)
-	mkdir -p $(VIEWS)/pnc_part $(VIEWS)/pnc_top $(VIEWS_WORK) $(VIEWS_RELEASE)
+	mkdir -p $(VIEWS)/pnc_part $(VIEWS)/pnc_top $(VIEWS_WORK)
 	cp $(PART_VIEW_RESULTS)/6_final.gds $(VIEWS)/pnc_part/pnc_part.gds
 	cp $(PART_VIEW_RESULTS)/6_final.v $(VIEWS)/pnc_part/pnc_part.v
 	python3 scripts/handoff_lef.py --lef $(TOP_ABSTRACT)/pnc_part.lef --out $(VIEWS)/pnc_part/pnc_part.lef \
@@ -321,25 +326,19 @@ views:
 	python3 scripts/grid_plan.py --def $(VIEWS_TOP_RESULTS)/6_final.def --part-lef $(TOP_ABSTRACT)/pnc_part.lef \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --currents $(BUMP_CURRENTS) \
 	  --rst $(VIEWS)/pnc_top/pnc_top_grid_plan.rst --bumps-csv $(VIEWS)/pnc_top/pnc_top_bumps.csv
-	RESULTS=$(VIEWS_RELEASE_RESULTS) ABSTRACT=$(VIEWS_RELEASE)/pnc_top_abstract.lef \
-	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/abstract_lef.tcl > $(VIEWS_RELEASE)/abstract.log 2>&1 \
-	  || { tail -5 $(VIEWS_RELEASE)/abstract.log; exit 1; }
-	python3 scripts/handoff_lef.py --lef $(VIEWS_RELEASE)/pnc_top_abstract.lef --out $(VIEWS_RELEASE)/pnc_top.lef \
-	  --obstruct M1-M8 --supply-layer M9 --def $(VIEWS_RELEASE_RESULTS)/6_final.def
-	python3 scripts/grid_plan.py --def $(VIEWS_RELEASE_RESULTS)/6_final.def --part-lef $(TOP_ABSTRACT)/pnc_part.lef \
-	  --lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef --currents $(BUMP_CURRENTS) \
-	  --rst $(VIEWS_RELEASE)/pnc_top_grid_plan.rst --bumps-csv $(VIEWS_RELEASE)/pnc_top_bumps.csv
-	python3 scripts/release_compare.py --lef $(VIEWS_RELEASE)/pnc_top.lef $(VIEWS_COMPARE_LEF) \
-	  --plan $(VIEWS_RELEASE)/pnc_top_grid_plan.rst $(VIEWS)/pnc_top/pnc_top_grid_plan.rst \
-	  --plan $(VIEWS_RELEASE)/pnc_top_bumps.csv $(VIEWS)/pnc_top/pnc_top_bumps.csv > $(VIEWS_WORK)/release_compare.rpt \
+	python3 scripts/release_compare.py --lef $(VIEWS_REFERENCE)/pnc_top.lef $(VIEWS_COMPARE_LEF) \
+	  --lef $(VIEWS_REFERENCE)/pnc_part.lef $(VIEWS_COMPARE_PART_LEF) \
+	  --plan $(VIEWS_REFERENCE)/pnc_top_grid_plan.rst $(VIEWS_COMPARE_PLAN) \
+	  --plan $(VIEWS_REFERENCE)/pnc_top_bumps.csv $(VIEWS_COMPARE_BUMPS) \
+	  --may-differ $(VIEWS_FREE_COLUMNS) > $(VIEWS_WORK)/release_compare.rpt \
 	  || { cat $(VIEWS_WORK)/release_compare.rpt; exit 1; }
 	cat $(VIEWS_WORK)/release_compare.rpt
 	python3 scripts/doc_tables.py --generated $(VIEWS)/pnc_top/pnc_top_grid_plan.rst --doc $(VIEWS_DOC)
 	python3 scripts/views_manifest.py --views $(VIEWS) --top-results $(VIEWS_TOP_RESULTS) \
 	  --part-results $(PART_VIEW_RESULTS) --part-views $(TOP_ABSTRACT) --top-signoff $(VIEWS_TOP_SIGNOFF) \
 	  --part-signoff $(PART_SIGNOFF) $(foreach source,$(VIEW_SOURCES),--source $(source)) --currents $(BUMP_CURRENTS) \
-	  $(if $(VIEWS_ECO),--eco $(VIEWS_ECO)) --release-results $(VIEWS_RELEASE_RESULTS) \
-	  --release-compare $(VIEWS_WORK)/release_compare.rpt --out $(VIEWS)/MANIFEST.txt
+	  $(if $(VIEWS_ECO),--eco $(VIEWS_ECO)) --reference $(VIEWS_REFERENCE) \
+	  --reference-compare $(VIEWS_WORK)/release_compare.rpt --out $(VIEWS)/MANIFEST.txt
 
 # CLOCK LATENCY ACROSS LEVELS
 # Insertion delay from the clk and pclk pins to every clock pin of the flat block, and the transition at
@@ -452,19 +451,25 @@ top-ir-map: top-spec-drop
 # PEAK POWER
 # The workload's power with the memories at the specification's figures (the limits' macro_mw), by
 # partition copy, stripe and macro type, beside sign-off's power_mw, which adds each memory's table power.
+# The logic power, every cell but the memories, by class and by unit at each level. The block's logic,
+# four partition copies and the stripe, must stay within POWER_LOGIC_LIMIT in mW, and the memories' table
+# power in sign-off's figures within 1% of POWER_MEMORY_TABLE, 109.21 mW at release 1.1's sign-off.
 # POWER_INSTANCES and POWER_PART_INSTANCES may name other instance tables of the top and the partition,
 # and POWER_PART_LIMITS another partition limits file, to see the check fail.
 POWER_OUT ?= $(BUILD)/signoff-top/power_breakdown.rpt
 POWER_INSTANCES ?=
 POWER_PART_INSTANCES ?=
 POWER_PART_LIMITS ?= signoff/pnc_part.limits.toml
+POWER_LOGIC_LIMIT ?= 58.2
+POWER_MEMORY_TABLE ?= 109.21
 
 .PHONY: top-power
 top-power:
 	python3 scripts/power_breakdown.py --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) \
 	  --top-limits signoff/pnc_top.limits.toml --part-limits $(POWER_PART_LIMITS) \
 	  $(if $(POWER_INSTANCES),--instances $(POWER_INSTANCES)) \
-	  $(if $(POWER_PART_INSTANCES),--part-instances $(POWER_PART_INSTANCES)) --out $(POWER_OUT)
+	  $(if $(POWER_PART_INSTANCES),--part-instances $(POWER_PART_INSTANCES)) \
+	  --logic-limit-mw $(POWER_LOGIC_LIMIT) --memory-table-mw $(POWER_MEMORY_TABLE) --out $(POWER_OUT)
 
 # LAYOUT PICTURE
 # The routed top's floorplan for the README, drawn from both levels' final DEF: partitions, macros, the M7
