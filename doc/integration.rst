@@ -448,6 +448,66 @@ release 1.0's, bump (1, 4) from 20.7 to 20.8 mA.
    u_part2, "4.32, 95.064", FS, 560, 540, 0
    u_part3, "4.32, 0.024", FS, 640, 640, 0
 
+Placing the two copies
+----------------------
+
+The package's bump array has a 50 um pitch, with VDD where column plus row is
+even, and both copies of the block land on it. The block's bumps follow the
+same rule, in all 24 rows of the bump table above and of the bump table in
+release 1.1's hand-off views. Its bump columns and rows lie symmetrically about
+the block's centre lines (23.44 + 123.44 = 146.88 um and 32.36 + 382.36 =
+414.72 um), so a mirrored copy still has its pads on the 50 um grid.
+
+We take the first copy at N. The second copy's lower-left corner lies dx
+pitches east and dy pitches north of the first's, in whole 50 um pitches. Its
+bump (c, r) then meets the package bump (c', r') counted from the first copy's
+bump (0, 0), and keeps its net only where c' + r' and c + r are both even or
+both odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation of the second copy
+     - Bump (c, r) meets package bump
+     - Rails kept when dx + dy is
+     - Rails swapped when dx + dy is
+   * - N (R0)
+     - (dx + c, dy + r)
+     - even
+     - odd
+   * - FN (MY, mirrored about the y axis)
+     - (dx + 2 - c, dy + r)
+     - even
+     - odd
+   * - FS (MX, mirrored about the x axis)
+     - (dx + c, dy + 7 - r)
+     - odd
+     - even
+   * - S (R180)
+     - (dx + 2 - c, dy + 7 - r)
+     - odd
+     - even
+
+Mirroring about the y axis maps column c to 2 - c, which keeps the parity of
+c + r. Mirroring about the x axis maps row r to 7 - r, which flips it, so an
+FS or S copy keeps its rails only at an odd dx + dy. A swapped copy puts all 12
+VSS pads on VDD bumps and all 12 VDD pads on VSS bumps.
+
+* Each copy is placed N or FN, with dx + dy even. The first copy may equally be
+  FN.
+* FN puts the pins of the west edge on the east edge and those of the east
+  edge on the west edge, in the same order from south to north.
+* FS and S are not used. They keep the rails at an odd dx + dy, but they move
+  the signal pins off the M4 tracks of an N copy. Every pin's centre lies
+  12 nm above a multiple of the 48 nm M4 pitch from the block's lower edge,
+  and 36 nm above one when mirrored. No whole number of 50 um pitches makes up
+  the 24 nm between them.
+* The turned orientations (E, W, FE, FW) are not used. They put the M4 signal
+  pins on the north and south edges, across M4's horizontal direction, and
+  make the 3 by 8 bump array 8 by 3.
+* Where one M4 track grid runs over both copies, dy is also a multiple of 3,
+  since 150 um is 3,125 tracks and 50 or 100 um is no whole number of them.
+
 Hand-off views
 --------------
 

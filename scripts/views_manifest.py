@@ -5,7 +5,8 @@ level must hold its full set of views, none of them empty, and no file of a kind
 know. Both sign-off runs must have passed, and every layout and view file that a sign-off run recorded
 as its input must still be the file it judged: the manifest checks each given source against the
 sha256 in that run's report. A release built by an ECO names its change, with the sha256 of the
-patch, and the release results that its views were compared with, which must have passed.
+patch. The manifest names the earlier release's views that these were compared with, and that
+comparison must have passed.
 """
 import argparse
 import hashlib
@@ -80,8 +81,8 @@ def main():
     parser.add_argument("--source", action="append", default=[], help="a file that the views were made from")
     parser.add_argument("--currents", required=True, help="the bump currents that the grid plan gives")
     parser.add_argument("--eco", help="the patch of the ECO that the top's results come from")
-    parser.add_argument("--release-results", help="the earlier release's top results that the views were compared with")
-    parser.add_argument("--release-compare", help="the report of that comparison")
+    parser.add_argument("--reference", help="the earlier release's views that these were compared with")
+    parser.add_argument("--reference-compare", help="the report of that comparison")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     failures = []
@@ -142,14 +143,16 @@ def main():
             failures.append(f"no ECO patch {relative(arguments.eco)}")
             eco = f"{relative(arguments.eco)} (missing)"
     comparison = None
-    if arguments.release_results:
+    if arguments.reference:
         try:
-            verdict = Path(arguments.release_compare).read_text().strip().splitlines()[-1]
+            verdict = Path(arguments.reference_compare).read_text().strip().splitlines()[-1]
         except (OSError, IndexError, TypeError):
             verdict = "no comparison report"
+        if not Path(arguments.reference).is_dir():
+            failures.append(f"no reference views in {relative(arguments.reference)}")
         if not verdict.startswith("RELEASE COMPARE PASS"):
-            failures.append(f"the comparison with {relative(arguments.release_results)} gives {verdict}")
-        comparison = f"{relative(arguments.release_results)} ({verdict})"
+            failures.append(f"the comparison with {relative(arguments.reference)} gives {verdict}")
+        comparison = f"{relative(arguments.reference)} ({verdict})"
 
     # VIEWS
     views = Path(arguments.views)
