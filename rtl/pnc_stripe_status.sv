@@ -62,6 +62,17 @@ module pnc_stripe_status import pnc_pkg::*; (
   assign increment[2] = PARITY_SUM_WIDTH'(frame_error);
   assign increment[3] = PARITY_SUM_WIDTH'(rejected_frame);
 
+  // The gate checks wait until core_reset_n has been low. reset_seen takes
+  // its start from the declaration, not from a random or all-ones start, and
+  // synthesis removes it since only the checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar n = 0; n < 4; n++) begin : g_counter
     logic [COUNTER_WIDTH:0] sum;
     logic                   counter_clk;
@@ -78,6 +89,18 @@ module pnc_stripe_status import pnc_pkg::*; (
       .scan_en   (scan_en),
       .gated_clk (counter_clk)
     );
+
+    // The gate check reads the enable at the cell's pin, so that a fault in
+    // the expression above reaches it. A gate that opens in a cycle without
+    // an event, a clear or the core reset only reloads the count, which no
+    // port shows. An unknown in the reference terms never fires it, but an
+    // unknown enable in a quiet cycle does.
+    always_ff @(posedge clk) begin
+      if (reset_seen) begin
+        assert (!(u_gate.u_icg.ENA !== 1'b0 && core_reset_n === 1'b1 && clear[n] === 1'b0
+                  && increment[n] === '0));
+      end
+    end
 
     always_ff @(posedge counter_clk) begin
       if (!counter_reset_n) begin

@@ -23,6 +23,10 @@ step top-function signoff_step build/ci/top_function signoff/pnc_top.toml -j 8 -
 # The interpolator's queue assertions, each seen to fire on a planted fault.
 step queue-assertions bash scripts/queue_assertions.sh
 
+# COUNTER GATE CHECK
+# The status counters' clock-gate check, seen to fire on a gate held open.
+step counter-gate bash scripts/counter_gate_check.sh
+
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT
 # Synthesis, floorplan, grid and global placement from an empty folder, the
 # flow-log check, the floorplan check and the equivalence proof.

@@ -37,6 +37,7 @@ step power make --no-print-directory top-power ${own}
 step instances make --no-print-directory instance-count ${own}
 step four-state make --no-print-directory four-state
 step queue-assertions bash scripts/queue_assertions.sh
+step counter-gate bash scripts/counter_gate_check.sh
 
 # HAND-OFF VIEWS
 step views make --no-print-directory views ${own}
