@@ -80,7 +80,28 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge [expr {abs($utilization - 54.0) <= 2.0}] [format "utilization %.1f%% (54 within 2 points), cells %.0f um2, macros %.0f um2" $utilization $cell_area $macro_area]
+set utilization_text [format "utilization %.1f%% (54 within 2 points), cells %.0f um2, macros %.0f um2" $utilization $cell_area $macro_area]
+
+# A miss of the band may stand as a row pnc_part:floorplan:utilization of the pending list, whose reason
+# gives the same figure. A row with another figure, or one under which nothing fails, fails the check.
+set listed ""
+if {[info exists ::env(PENDING)] && $::env(PENDING) ne ""} {
+  set channel [open $::env(PENDING)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^pnc_part:floorplan:utilization\s+(.*)$} $line -> reason]} {
+      set listed $reason
+    }
+  }
+  close $channel
+}
+set figure [format "%.1f%%" $utilization]
+if {abs($utilization - 54.0) <= 2.0} {
+  judge [expr {$listed eq ""}] "$utilization_text[expr {$listed eq "" ? "" : ", yet listed as pending"}]"
+} elseif {$listed ne "" && [string first $figure $listed] >= 0} {
+  puts "LISTED $utilization_text: $listed"
+} else {
+  judge 0 "$utilization_text[expr {$listed eq "" ? "" : ", listed with another figure"}]"
+}
 puts "INFO placed instances $instances (cells, taps, buffers and macros, no fill)"
 
 # THRESHOLD FLAVOURS

@@ -18,3 +18,10 @@ model = ["tb/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
+
+# POWER RECOVERY GOAL
+# The plan takes the whole cut in the partitions, 6.47 / 4 = 1.62 mW a copy, from release 1.1's
+# 52.15 mW (the power recovery plan, Goals).
+[[goal]]
+figure = "power_mw"
+max = 50.5

@@ -26,3 +26,10 @@ name = "pnc_part"
 lef = "$views/pnc_part.lef"
 gds = "build/flow/pnc_part/main/results/asap7/pnc_part/base/6_final.gds"
 lib = { slow = "$views/pnc_part_slow.lib", typical = "$views/pnc_part_typical.lib", fast = "$views/pnc_part_fast.lib" }
+
+# POWER RECOVERY GOAL
+# Release 1.2 removes at least 6.47 mW of logic power at the workload, so sign-off's power may read at
+# most release 1.1's 226.32 mW less that (the power recovery plan, Goals).
+[[goal]]
+figure = "power_mw"
+max = 219.8
