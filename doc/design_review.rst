@@ -255,3 +255,128 @@ RTL and the ECO were written.
        writes to registers that load at the access phase take effect, a COMMIT
        write is ignored and a read returns zero. The design is unchanged.
      - ``clear_resets`` (transfers at the first, second and third edges)
+
+Power recovery, release 1.2
+---------------------------
+
+The power recovery plan was reviewed by a reviewer with no part in it, who
+read only the requirements, the specification, the interface specification
+and the plan. A partition trial of the measure had been laid out before the
+review, and the plan's RTL did not change after it. The reviewer worked a
+gated register when a pilot arrives, a COMMIT and a COUNTER_CLEAR in a gated
+window, each reset at its minimum length and in the middle of a derotation,
+scan through the new flops, hold at FF after the trees change, latency and
+bypass, and the new stage's timing. The plan gates no register, so the gated
+cases had nothing to act on. Five numeric cases at the extremes (symbol -128,
+phasor components at -2047 and 2047, rounding at exactly one half) and 300,000
+random ones gave the same result in the old and the new stage arrangement. The
+reviewer recomputed the saving as 2.91 mW a copy and 11.65 mW for the block,
+which leaves 53.1 mW of logic against 58.2 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR28
+     - 330 um2 fewer cells take the partition from 52.6% to about 49.8% at
+       global placement, below the specification's 54% within 2 points, so
+       the plan's "every target still met" did not hold. The reviewer
+       proposed a narrower partition core.
+     - high
+     - The partition's outline is part of the hand-off views and stays, as
+       the 1.1 floorplan does. The miss stands in the pending list with its
+       figure and cause, the README states it, and the plan says so. The
+       floorplan check fails unless that row gives the measured figure.
+     - ``make part-check-floorplan`` (LISTED line), ``make signoff``
+   * - DR29
+     - The plan gave no SLVT share. With a tenth fewer instances, a baseline
+       above about 30% would pass 32%.
+     - medium
+     - The plan gives the baseline's 10.2% and the trial's 4.0%.
+     - floorplan check, ``make instance-count``
+   * - DR30
+     - The plan gave no slack for the new stage-201 path and did not say where
+       the path starts. Without a register after the interpolator's
+       accumulators, the path is accumulator, multiply and add.
+     - medium
+     - The plan names the start point (the accumulators) and the trial's
+       worst setup slack at SS, +27.3 ps.
+     - sign-off ``slack`` of both levels, flat timing
+   * - DR31
+     - 64.7 mW of logic and 109.21 mW of table power do not add up to
+       226.32 mW. The plan did not say how ``power_mw`` is made up.
+     - medium
+     - The plan gives the split: logic, each memory's table power, and the
+       specification's 52.4 mW of memory figures.
+     - ``make top-power`` (sums against sign-off's ``power_mw``)
+   * - DR32
+     - The plan said that a partition trial was laid out but gave none of its
+       figures.
+     - medium
+     - The plan gives the trial's logic power by class, slack, hold buffers,
+       SLVT share and utilization, and ``runs/power_recovery.rst`` records it.
+     - run ``derotator_trial``
+   * - DR33
+     - The plan allowed up to +0.1 mW for product glitches that now reach the
+       adders, with no basis. At +0.5 mW a copy the margin shrinks to 3 mW.
+     - medium
+     - Sign-off takes its activity from a run without cell delays, so glitch
+       power is in neither release's figures. The plan says so, and the
+       record lists it as not measured.
+     - not run: no power analysis with timed activity
+   * - DR34
+     - The plan did not list what can move in hold: the partition's tree
+       loses a quarter of its sinks, the stripe's tree gets more buffers, the
+       step from stage 203 to 204 is a new direct hop, and the short paths
+       across the partition's edge and the port registers' spread depend on
+       both trees.
+     - medium
+     - The plan lists them and the checks: both levels' hold, flat timing in
+       both modes at SS, TT and FF, port skew, clock slew at every corner and
+       mode of both levels, and the partition's timing views written again.
+     - ``make signoff`` (flat timing, port skew, clock slew, model check)
+   * - DR35
+     - Reserve measure: reading the delay line two cycles later moves the
+       interpolator's load window to 192 to 202 cycles, where S(k+2) can have
+       arrived at 200, and the two-entry queue overflows.
+     - medium
+     - The reserve note says it would need a third queue entry. The measure
+       is not taken.
+     - not taken
+   * - DR36
+     - Reserve measure: gating the stripe's filters by valid would hold a
+       valid flop at 1 after the last subband, miss a synchronous reset in
+       idle, skip the passes for a missing pilot and at the stream's end, and
+       the note said 1.2 mW where 728 flops at 1.45 uW give 1.06 mW.
+     - medium
+     - The reserve note keeps valid, reset and coefficient registers ungated
+       and gives 1.06 mW. The measure is not taken.
+     - not taken
+   * - DR37
+     - The plan did not say where the bypass and the output zero mask sit
+       against the new stage 204.
+     - low
+     - The plan says that bypass is the interpolator's unit phasor, which the
+       derotator passes unchanged, and that the mask is at the output register
+       at the east pins. Neither moves.
+     - ``pilots`` and ``config`` (bypass runs), ``core_reset``
+   * - DR38
+     - The plan said "8 by 4 bit" products where a zero-widened lower chunk
+       makes them 8 by 5, and gave no sum widths. A 12-bit top sum would wrap
+       at 2048 for symbol (-128, -128) and phasor (-2047, -2047).
+     - low
+     - The plan gives 8 by 5 bit products and sums of 13, 13 and 9 bits, the
+       lowest shifted with its sign.
+     - sign-off ``bench`` and ``equiv``, the reviewer's arithmetic
+   * - DR39
+     - Small slips: 0.08 mW of hold buffers where the arithmetic gives 0.07,
+       "about 49%" where 330 um2 gives 49.8%, and no word on whether release
+       1.2 is an ECO or a new layout.
+     - low
+     - Corrected. Release 1.2 is laid out again from RTL, not an ECO.
+     - this plan

@@ -11,8 +11,10 @@ stripe's 4.67 mW. The limit is 58.2 mW, a tenth below.
 
 This note is the plan. It gives the baseline's breakdown, the measure that we
 take and its saving estimated from that breakdown, its costs, the goals that
-sign-off holds, and the measures that we keep in reserve. The review of the
-plan is DR28 onwards in the design review record.
+sign-off holds, and the measures that we keep in reserve. Release 1.2 is a new
+implementation from RTL, both levels laid out again on release 1.1's
+floorplan, grid and bumps, not an ECO. The review of the plan is DR28 to DR39
+in the design review record.
 
 Baseline
 --------
@@ -138,9 +140,19 @@ where the path is narrowest. The derotated symbol still leaves at stage 204.
      - 252, 2,016
      - 124, 992
 
-The arithmetic is unchanged bit for bit: the same products, sums, rounding
-and clamp in the same order, so the reference model and every case stand as
-they are.
+Each component's three sums are 13, 13 and 9 bits wide. The lowest keeps its
+bits from 4 up, shifted with the sign (a floor), as in release 1.1. The upper
+chunks are signed 5-bit values and the lower ones unsigned 4-bit values
+widened to 5, so each product is 8 by 5 bits. The arithmetic is unchanged bit
+for bit: the same products, sums, rounding and clamp in the same order, so the
+reference model and every case stand as they are.
+
+The phasor is the upper bits of the interpolator's accumulators, with no
+register between, so the new stage-201 path runs from the accumulators through
+an 8 by 5 bit multiply and a 13-bit add. Bypass needs nothing here: in bypass
+the interpolator holds the unit phasor (1024, 0), which the derotator passes
+unchanged. The zero mask of invalid cycles sits at the output register at the
+east pins, after stage 206. Neither moves.
 
 Saving, estimated from the baseline's breakdown:
 
@@ -159,12 +171,14 @@ Saving, estimated from the baseline's breakdown:
      - 0.49
    * - Hold buffers
      - 0.82 mW, of which 966 buffers end at scan inputs, about one for every
-       4.6 flops; their share for 1,024 flops
-     - 0.08
+       4.6 flops; their share for 1,024 flops, 0.82 x 966 / 2,542 x 1,024 /
+       4,490
+     - 0.07
    * - Combinational
-     - the same adders, in one stage instead of two, so that glitches of the
-       products now reach the adders; none removed
-     - 0 (up to +0.1)
+     - the same adders, in one stage instead of two; none removed. Sign-off
+       takes its activity from a run without cell delays, so glitches of the
+       products that now reach the adders count in neither release
+     - 0
    * - Copy
      -
      - 2.9
@@ -176,22 +190,41 @@ From the baseline's 64.64 mW the measure gives about 53.0 mW, 5.2 mW under
 the limit of 58.2 mW. The cut needed from the baseline is 6.44 mW, so the
 estimate has 80% of margin.
 
+A partition trial of the measure (run ``derotator_trial``,
+``runs/power_recovery.rst``) read 11.79 mW of logic a copy against the
+baseline's 15.01 mW, 3.22 mW less. Flops fell by 2.55 mW, the clock tree by
+0.61 mW and the hold buffers by 0.15 mW (2,337 against 2,542). Setup at SS was
++27.3 ps and hold +6.7 ps in sign-off, against +11.1 and +8.5 ps. SLVT was
+4.0% of instances against 10.2%, and utilization at global placement 49.2%.
+
 Costs
 -----
 
 * **Timing.** Stage 201 now holds an 8 by 5 bit multiply and a 13-bit add,
   about 150 ps more at SS than the product alone. The paths of stage 202 lose
-  their adder. No path out of the derotator changes. The partition's worst
-  path at SS is the pilot phasor output, not the derotator.
-* **Hold.** Fewer flops mean fewer short paths and fewer scan hops. The
-  partition tree has fewer sinks, and its insertion delay may move by a few
-  ps, which the top's port budget and the flat timing absorb. Hold at FF is
-  checked at both levels and flat.
+  their adder. No path out of the derotator changes. In the baseline the
+  partition's worst path at SS is the pilot phasor output, and the trial's
+  worst setup slack was +27.3 ps.
+* **Hold.** Fewer flops mean fewer short paths and fewer scan hops, but the
+  step from stage 203 to 204 is a direct flop-to-flop hop, 128 a copy, which
+  may take about 28 hold buffers. The partition's tree loses a quarter of its
+  sinks and may lose a level, so its insertion delay can move by a buffer
+  stage. The stripe's tree gets more buffers on its gated branches. Short
+  paths across the partition's edge (``srf_*``, ``cfg_*``, ``din_valid``,
+  ``din_frame``, ``rst_n`` in, ``pil_*`` and ``sts_*`` out) and the port
+  registers' spread about the mean arrival are what can move. The partition's
+  timing views are written again from its new layout, and we check hold at
+  both levels and flat in both modes at SS, TT and FF, the port skew, and
+  clock slew at every corner and mode of both levels.
 * **Area.** About 1,024 flops and their hold buffers go, some 330 um2. At
   global placement the partition's utilization falls from 52.6% to about
-  49%, below the floorplan check's band (54% within 2 points). The outline
-  stays, and we neither pad the design nor move the outline. The item stands in
-  the pending list with its figure and cause.
+  49.8% (the trial read 49.2%), below the specification's 54% within 2 points.
+  The partition's outline is part of the hand-off views and stays, and we
+  neither pad the design nor move the outline. The miss stands in the pending
+  list with its figure and cause, and the floorplan check accepts it only with
+  that row.
+* **SLVT share.** Fewer instances raise the share of any SLVT cells left, but
+  the trial's 4.0% is far from the limit of 32%.
 * **Clock tree of the stripe.** Release 1.2 also builds the stripe's tree to
   60 ps at SS, which adds a few buffers on two gated branches; we count
   +0.05 mW for it.
@@ -231,6 +264,12 @@ block was measured.
      - the plan takes the whole cut in the partitions, 6.47 / 4 = 1.62 mW a
        copy, from 52.15 mW of ``release_1_1``
 
+Sign-off's ``power_mw`` is the logic power plus, for each memory, the kit's
+table power and the specification's figure. ``make top-power`` splits it so:
+64.64 mW of logic, 109.21 mW of table power and 52.4 mW of memory figures in
+the baseline. A memory's table power does not move with the logic, which the
+breakdown holds to release 1.1's within 1%.
+
 A partition trial of the measure was laid out and its power read before the
 goals were written. The goals rest on the target's share, not on that trial.
 ``make top-power`` holds the block's logic power to 58.2 mW and the
@@ -243,13 +282,16 @@ Each is chosen from the same breakdown and is not taken, since the measure
 above meets the target with margin.
 
 * **Gating the stripe's filter pipelines.** The frequency and time passes hold
-  728 flops at about 1.45 uW, mostly idle, for 1.2 mW. Gating each stage by its
-  valid would save about 0.4 mW, and changes what those registers hold outside
-  valid cycles.
+  728 flops at about 1.45 uW, mostly idle, for 1.06 mW. Gating each stage by
+  its valid would save about 0.4 mW. The valid and reset registers and the
+  active coefficient set would have to stay ungated, and the enable would have
+  to cover a reset in idle and every pass that runs, the passes for a missing
+  pilot and at the stream's end among them.
 * **Two partition stages into the delay line.** ``east_data`` and
   ``last_data`` carry the derotated symbols to the east pins, 256 busy flops,
   0.6 mW a copy. Reading the delay line two cycles later would drop them, but
-  moves the memories' read addresses and lengthens the wire from the slices to
-  the output register.
+  moves the interpolator's load window to 192 to 202 cycles, where S(k+2) can
+  already have arrived, so the two-entry queue would need a third entry. It
+  also lengthens the wire from the slices to the output register.
 * **Hold buffers at scan inputs.** About 0.2 mW a copy, by ordering the chains
   so that fewer hops need hold repair.
