@@ -64,9 +64,10 @@ Each partition holds N identical subband slices and a little shared control.
   accumulator loads S(k) and the slope S(k+1) - S(k), and every symbol adds the
   slope, which gives S(k) + n (S(k+1) - S(k)) / 64 exactly.
 * **Derotator.** The delayed symbol times the conjugate of the interpolated
-  phasor, rounded and saturated to 8 bits, in four stages with the
-  multipliers split over two of them. Bypass passes the symbol with the same
-  latency.
+  phasor, rounded and saturated to 8 bits, in four stages. The first
+  registers the six sums of 8 by 4 bit chunk products, the second rounds,
+  the third saturates and the fourth only holds the result (power recovery
+  plan of release 1.2). Bypass passes the symbol with the same latency.
 
 The stripe holds:
 

@@ -35,25 +35,23 @@ module pnc_part_derotator
     phasor_quadrature_chunk[CHUNKS-1] = {phasor[POINT_WIDTH-1], phasor[POINT_WIDTH-1 -: CHUNK_WIDTH]};
   end
 
-  // PRODUCTS AT STAGE 201
-  // Chunk 0 is the lowest. The names give the symbol component first.
-  logic signed [PRODUCT_WIDTH-1:0] in_in [CHUNKS];      // I times P_I
-  logic signed [PRODUCT_WIDTH-1:0] quad_quad [CHUNKS];  // Q times P_Q
-  logic signed [PRODUCT_WIDTH-1:0] quad_in [CHUNKS];    // Q times P_I
-  logic signed [PRODUCT_WIDTH-1:0] in_quad [CHUNKS];    // I times P_Q
+  // PARTIAL SUMS AT STAGE 201
+  // Chunk 0 is the lowest. Each sum adds the two 8 by 4 bit products of one
+  // chunk, so that only the six sums are registered, not the twelve products.
+  // The low sums keep only their bits from 4 up. The bits below can never
+  // carry into the rounded result, because the other sums are zero there.
+  logic signed [PARTIAL_WIDTH-1:0] in_phase_sum [CHUNKS];
+  logic signed [PARTIAL_WIDTH-1:0] quadrature_sum [CHUNKS];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int c = 0; c < CHUNKS; c++) begin
-      in_in[c] <= PRODUCT_WIDTH'(symbol_in_phase * phasor_in_phase_chunk[c]);
-      quad_quad[c] <= PRODUCT_WIDTH'(symbol_quadrature * phasor_quadrature_chunk[c]);
-      quad_in[c] <= PRODUCT_WIDTH'(symbol_quadrature * phasor_in_phase_chunk[c]);
-      in_quad[c] <= PRODUCT_WIDTH'(symbol_in_phase * phasor_quadrature_chunk[c]);
+      in_phase_sum[c] = PARTIAL_WIDTH'(symbol_in_phase * phasor_in_phase_chunk[c])
+                      + PARTIAL_WIDTH'(symbol_quadrature * phasor_quadrature_chunk[c]);
+      quadrature_sum[c] = PARTIAL_WIDTH'(symbol_quadrature * phasor_in_phase_chunk[c])
+                        - PARTIAL_WIDTH'(symbol_in_phase * phasor_quadrature_chunk[c]);
     end
   end
 
-  // PARTIAL SUMS AT STAGE 202
-  // The low sums keep only their bits from 4 up. The bits below can never
-  // carry into the rounded result, because the other sums are zero there.
   logic signed [PARTIAL_WIDTH-1:0] in_phase_high;
   logic signed [PARTIAL_WIDTH-1:0] in_phase_middle;
   logic signed [LOW_WIDTH-1:0]     in_phase_low;
@@ -62,15 +60,15 @@ module pnc_part_derotator
   logic signed [LOW_WIDTH-1:0]     quadrature_low;
 
   always_ff @(posedge clk) begin
-    in_phase_high <= PARTIAL_WIDTH'(in_in[2]) + PARTIAL_WIDTH'(quad_quad[2]);
-    in_phase_middle <= PARTIAL_WIDTH'(in_in[1]) + PARTIAL_WIDTH'(quad_quad[1]);
-    in_phase_low <= LOW_WIDTH'((PARTIAL_WIDTH'(in_in[0]) + PARTIAL_WIDTH'(quad_quad[0])) >>> CHUNK_WIDTH);
-    quadrature_high <= PARTIAL_WIDTH'(quad_in[2]) - PARTIAL_WIDTH'(in_quad[2]);
-    quadrature_middle <= PARTIAL_WIDTH'(quad_in[1]) - PARTIAL_WIDTH'(in_quad[1]);
-    quadrature_low <= LOW_WIDTH'((PARTIAL_WIDTH'(quad_in[0]) - PARTIAL_WIDTH'(in_quad[0])) >>> CHUNK_WIDTH);
+    in_phase_high <= in_phase_sum[2];
+    in_phase_middle <= in_phase_sum[1];
+    in_phase_low <= LOW_WIDTH'(in_phase_sum[0] >>> CHUNK_WIDTH);
+    quadrature_high <= quadrature_sum[2];
+    quadrature_middle <= quadrature_sum[1];
+    quadrature_low <= LOW_WIDTH'(quadrature_sum[0] >>> CHUNK_WIDTH);
   end
 
-  // SUM AND ROUNDING AT STAGE 203
+  // SUM AND ROUNDING AT STAGE 202
   // In units of 16, adding 32 and dropping 6 bits is round(v / 1024).
   logic signed [ROUNDED_WIDTH-1:0] in_phase_rounded;
   logic signed [ROUNDED_WIDTH-1:0] quadrature_rounded;
@@ -80,7 +78,7 @@ module pnc_part_derotator
     quadrature_rounded <= ROUNDED_WIDTH'(((SUM_WIDTH'(quadrature_high) <<< CHUNK_WIDTH) + SUM_WIDTH'(quadrature_middle) + SUM_WIDTH'(quadrature_low) + SUM_WIDTH'(32)) >>> 6);
   end
 
-  // CLAMP AT STAGE 204
+  // CLAMP
   function automatic logic [COMPONENT_WIDTH-1:0] clamp(input logic signed [ROUNDED_WIDTH-1:0] value);
     if (value > ROUNDED_WIDTH'(127)) begin
       return COMPONENT_WIDTH'(127);
@@ -91,8 +89,14 @@ module pnc_part_derotator
     end
   endfunction
 
+  // CLAMP AT STAGE 203, OUTPUT AT STAGE 204
+  // The last stage keeps the slice's latency. It sits where the path is
+  // narrowest, 16 bits against 70 in the partial sums.
+  logic [SYMBOL_WIDTH-1:0] clamped;
+
   always_ff @(posedge clk) begin
-    derotated <= {clamp(in_phase_rounded), clamp(quadrature_rounded)};
+    clamped <= {clamp(in_phase_rounded), clamp(quadrature_rounded)};
+    derotated <= clamped;
   end
 
 endmodule
