@@ -110,10 +110,14 @@ ci-top-synth:
 # LAYOUT
 # The flow copies the netlist and never synthesizes. Each stage runs in laypnr.
 # The stripe's register tree is built by laypnr's tree builder with the partition's buffers and slew aim
-# (36 ps, 4/5 of -max_sink_slew), below sign-off's 60 ps at SS. The skew bound keeps the stripe's port
+# (36 ps, 4/5 of -max_sink_slew), below the constraints' 60 ps. The skew bound keeps the stripe's port
 # registers within 30 ps of the mean. The partitions' branch and the balance are our own (clock_built.tcl).
+# In release 1.1 the builder let one buffer of a gated branch drive 14 leaf buffers over 161 um of M6 and
+# M7, up to 80 um away, and the far ones saw 66 ps at SS. -distance_between_buffers keeps every net of the
+# tree within 30 um, for some 27 more buffers and a tree 55 ps deeper at SS, which then takes two fewer
+# delay buffers in the balance.
 TOP_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -max_sink_slew 45 -max_skew 30
+  -max_sink_slew 45 -max_skew 30 -distance_between_buffers 30
 TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/pnc_top/config.mk WORK_HOME=$(TOP_DIR) PART_VIEWS=$(TOP_ABSTRACT) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(TOP_CORES) \
