@@ -4,6 +4,10 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Sign-off checks clock slew at the typical corner alone, so the top holds both trees to 60 ps at every
+# corner, as the partition does.
+set_max_transition 60 -clock_path [get_clocks {clk pclk}]
+
 # MODE
 # Function runs with test_mode low. Left free, the test clock mux would also give the APB registers the
 # core clock, and every APB input would be timed as a crossing into clk.

@@ -4,6 +4,10 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Sign-off checks clock slew at the typical corner alone, so the top holds both trees to 60 ps at every
+# corner, as the partition does.
+set_max_transition 60 -clock_path [get_clocks {clk pclk}]
+
 # MODE
 # Shift holds both test controls high: every clock gate is open, the test clock mux gives the APB
 # registers the core clock, and each reset comes straight from its pin.

@@ -15,9 +15,12 @@ $(PART_DIR)/pictures/%.png: $(PART_RESULTS)/%.def flow/picture.py
 part-pictures: $(foreach stage,2_floorplan 3_3_place_gp 3_place 4_cts 5_2_route 6_final,$(if $(wildcard $(PART_RESULTS)/$(stage).def),$(PART_DIR)/pictures/$(stage).png))
 
 # FLOORPLAN CHECK
+# PART_PENDING names the pending list, where a utilization outside the band may stand with its figure.
+PART_PENDING ?= signoff/pending
+
 .PHONY: part-check-floorplan
 part-check-floorplan:
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PART_RESULTS)/3_3_place_gp.def CONFIG=flow/pnc_part/config.mk \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PART_RESULTS)/3_3_place_gp.def CONFIG=flow/pnc_part/config.mk PENDING=$(PART_PENDING) \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 
 # CLOCK SLEW CHECK
@@ -42,9 +45,9 @@ part-check-clock-slew:
 
 # TOP CLOCK SLEW CHECK
 # The same at every clock pin of a routed top, with the sign-off extraction of each corner and the
-# partition's views. The top's constraints set no clock-path limit, so sign-off's 60 ps binds at the
-# typical corner alone and the other corners are reported. TOP_SLEW_LIMIT in ps holds every corner to a
-# limit, as the partition's constraints do. TOP_SLEW_* name the layout.
+# partition's views. Both modes' constraints hold the clock paths to 60 ps at every corner, as the
+# partition's do. TOP_SLEW_LIMIT in ps may set a tighter limit, to see the check fail. TOP_SLEW_* name
+# the layout.
 TOP_SLEW_DEF ?= $(TOP_RESULTS)/6_final.def
 TOP_SLEW_SIGNOFF ?= $(BUILD)/signoff/pnc_top
 TOP_SLEW_VIEWS ?= $(TOP_ABSTRACT)

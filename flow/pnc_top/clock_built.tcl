@@ -24,6 +24,35 @@ proc add_buffer {master name x y input loads} {
   return $inst
 }
 
+# GATED BRANCH ROOTS
+# The tree builder puts the root buffer of each gated branch amid the branch's leaves, 10 to 20 um from
+# its clock gate. The gates are ICGx1, which drove that wire and the buffer's 2.3 fF with 50 to 63 ps at
+# SS. A larger gate would do it, but the scan shift simulation models ICGx1 alone, so each root buffer
+# moves beside its gate, and the detailed placement below settles it. There they see 31 to 34 ps.
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set box [$gate getBBox]
+  [lindex $loads 0] setLocation [$box xMax] [$box yMin]
+  incr moved
+}
+utl::info FLW 100 "Root buffers moved beside their clock gates: $moved"
+
 # REGISTER FILE CLOCK PINS
 # Each register file clock pin gets a buffer of its own at the pin, driven from the same net as the
 # nearest leaf buffer of the ungated register tree, so that it is clocked at the level of the registers
@@ -243,7 +272,8 @@ utl::info FLW 95 [format "Balanced with %d delay buffers: partitions %+.1f ps sl
 # In shift the APB registers take clk through the test clock mux, whose clk input the tree builder hung
 # on a leaf. With the mux and the APB tree behind it they were clocked 130 ps after the stripe's mean
 # at SS, and inputs and scan hops into them missed hold. The mux's clk input moves to the net below the
-# stripe tree's root buffer, which puts them some 40 ps before the mean, where the chains end.
+# stripe tree's root buffer. That clocks them where the chains end, 40 to 95 ps before the mean at SS,
+# the more the deeper the stripe's tree.
 proc first_gate_on {net} {
   for {set level 0} {$level < 8} {incr level} {
     set next ""
@@ -288,8 +318,9 @@ foreach iterm [$mux getITerms] {
 # RESET REMOVAL IN SHIFT
 # In shift both resets are timed against clk, and their short paths from the pins reached the
 # synchronizers' reset pins a few ps inside the removal window. The flow repairs the functional
-# constraints alone, where resets have no hold check, so each pin's buffer gets four more behind it.
-# Two left rst_n 30 ps short at SS.
+# constraints alone, where resets have no hold check, so each pin's buffer gets five more behind it.
+# Two left rst_n 30 ps short at SS, and four left it 4 ps in hand at FF behind a tree whose nets are
+# held to 30 um.
 set reset_master [$database findMaster BUFx2_ASAP7_75t_L]
 foreach port {rst_n presetn} {
   set net [[$block findBTerm $port] getNet]
@@ -297,7 +328,7 @@ foreach port {rst_n presetn} {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  for {set stage 0} {$stage < 4} {incr stage} {
+  for {set stage 0} {$stage < 5} {incr stage} {
     set buffer [push_down $net $reset_master reset_delay_${port}_$stage NULL]
     $buffer setDoNotTouch 1
     set net [[$buffer findITerm Y] getNet]
