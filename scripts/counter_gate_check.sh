@@ -9,26 +9,7 @@ test_case=${COUNTER_GATE_CASE:-frames}
 check_text='assert (!(u_gate.u_icg.ENA'
 
 # BUILD ONE COPY
-build_copy() {
-  local name=$1 fault=$2
-  local copy=$work/$name
-  rm -rf "$copy"
-  mkdir -p "$copy"
-  cp -r "$source/rtl" "$copy/rtl"
-  if [ -n "$fault" ] && ! patch -p1 -d "$copy" --fuzz=0 --quiet < "$fault" > "$copy/patch.log" 2>&1; then
-    echo "$name: the fault does not apply, see $copy/patch.log"
-    return 1
-  fi
-  local sources=("$copy/rtl/pnc_pkg.sv")
-  sources+=($(ls "$copy"/rtl/*.sv | grep -v '/pnc_pkg\.sv$'))
-  sources+=("$source/tb/pnc_fault_pkg.sv" "$source"/tb/models/*.sv "$source/tb/pnc_tb.sv")
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --x-initial unique --x-assign unique -I"$source/tb" --top-module pnc_tb -Mdir "$copy/obj" \
-      "${sources[@]}" > "$copy/build.log" 2>&1; then
-    echo "$name: the bench does not build, see $copy/build.log"
-    return 1
-  fi
-}
+source "$root/scripts/bench_copy.sh"
 
 # RUN ONE START
 # reset is 1 for all ones, 2 for a random start from the given seed.
