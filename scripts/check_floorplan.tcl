@@ -82,13 +82,13 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set utilization_text [format "utilization %.1f%% (54 within 2 points), cells %.0f um2, macros %.0f um2" $utilization $cell_area $macro_area]
 
-# A miss of the band may stand as a row pnc_part:floorplan:utilization of the pending list, whose reason
+# A miss of the band may stand as a row floorplan:pnc_part:utilization of the pending list, whose reason
 # gives the same figure. A row with another figure, or one under which nothing fails, fails the check.
 set listed ""
 if {[info exists ::env(PENDING)] && $::env(PENDING) ne ""} {
   set channel [open $::env(PENDING)]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^pnc_part:floorplan:utilization\s+(.*)$} $line -> reason]} {
+    if {[regexp {^floorplan:pnc_part:utilization\s+(.*)$} $line -> reason]} {
       set listed $reason
     }
   }
