@@ -516,11 +516,12 @@ then collects the hand-off views into ``build/views``. Every view comes from the
 routed database of its level. The chip needs those of ``pnc_top``. The
 partition's are there for the record of how the top was built.
 
-From release 1.1 the top's views come from the counter-clear ECO's routed
-database and its sign-off run, and the partition's stay release 1.0's. The
-chip keeps its 1.0 plan: ``make views`` fails where the top's LEF abstract or
-its strap and bump plan differ from those written from the 1.0 database in the
-same call.
+From release 1.2 the top's views come from the main top's routed database and
+its sign-off run, and the partition's from its own routed database and sign-off
+run. The chip keeps release 1.1's plan. ``make views`` fails where the top's or the partition's LEF
+abstract, the strap and bump plan or the bump table differ from release 1.1's
+hand-off views, which the tree keeps in ``tests/cases/release_1_1``. Only the
+bump currents may differ.
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +531,9 @@ same call.
      - Made by
    * - GDS
      - ``pnc_top`` with the partitions' cells merged, and ``pnc_part``
-     - the flow's stream-out and merge, and for ``pnc_top`` from release 1.1
-       a supply label on each M9 pad (``scripts/supply_labels.py``)
+     - the flow's stream-out and merge, and for ``pnc_top`` a supply label on
+       each M9 pad, which the main flow adds after the merge
+       (``scripts/supply_labels.py``)
    * - LEF abstract
      - ``pnc_top`` and ``pnc_part``
      - abstract writer of the router, from the routed database, rewritten by

@@ -627,7 +627,8 @@ is in the changed logic. It holds ``counter_reset_n`` at 0 inside
 the gate is always on. The register then also loads in cycles without an
 event, where ``count_next`` equals the count, and no output changes. Sign-off's
 proof of that did not finish in time, so it stays a survivor that no test can
-show, and the design is left as it is.
+show, and the design is left as it is. Release 1.2 answers it with a check of
+its own (Release 1.2, Counter gate check).
 
 We also made 29 faults by hand on scratch copies of the patched RTL, each one
 edit to a changed line of the pulse register (enable, data bits, reset and idle
@@ -652,3 +653,78 @@ Not covered in release 1.1
 * Gate-level runs with cell delays. Sign-off's gate-level runs of the
   patched design have none, and ``make eco-four-state`` runs the four-state
   bench only, not the new cases.
+
+Release 1.2
+-----------
+
+Release 1.2 holds the counter clear in the tree's own RTL, model, cases and
+bench, and its derotator registers partial sums instead of products (the power
+recovery plan). The bench is the one that sign-off's lock holds, release 1.1's
+patched bench, with the same twelve runs.
+
+Counter gate check
+~~~~~~~~~~~~~~~~~~
+
+Each of the four status counters in ``pnc_stripe_status`` has its own clock
+gate, which may pass the clock only in a cycle with an event, a clear of that
+counter or the core reset. An assertion beside each gate reads the enable at
+the gate cell's pin (``u_gate.u_icg.ENA``), so that a fault in the enable's
+expression reaches it. It fails when that enable is not low in a cycle with
+``core_reset_n`` high, no clear of the counter and a zero increment. An
+unknown in those reference terms never fires it, but an unknown enable in such
+a cycle does.
+
+The assertion is armed once ``core_reset_n`` has been low, by a flag
+(``reset_seen``) that starts at zero from its declaration, whatever the
+simulator's start, and sets at the first reset cycle. Only the assertions read
+the flag, so synthesis removes it.
+
+``scripts/counter_gate_check.sh`` builds the bench on a copy of the RTL and
+runs ``frames`` from all ones and from a random start, and neither may fire a
+check or fail. It then builds a copy with counter 2's (FRAME_ERRORS) enable
+tied high (``tests/cases/counter_gate_faults``) and runs it from all ones.
+That run must fail at the assertion's line, in ``g_counter[2]``. CI and
+``make signoff`` run it. In our run on commit 85556a0 both clean starts
+passed, and the faulted copy failed at the gate assertion in
+``g_counter[2]``.
+
+This is the test for survivor 104, whose stuck reset term holds the same
+enable always on. Sign-off's mutant runs read the RTL without its assertions,
+so they cannot count a mutant that only this check catches.
+
+Queue assertions
+~~~~~~~~~~~~~~~~
+
+The interpolator's queue assertions of release 1.1 are now in the tree's RTL,
+and ``scripts/queue_assertions.sh`` runs on the tree itself, in CI and in
+``make signoff``, as the section Interpolator queue assertions describes. In
+our run on commit 85556a0 the clean copy passed and each planted fault fired
+its own assertion.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from sign-off's ``coverage`` and ``mutants`` in the release
+run of 1.2 (FIGURE_TBD).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``pnc_top``
+     - ``pnc_part``
+   * - line coverage
+     - FIGURE_TBD
+     - FIGURE_TBD
+   * - branch coverage
+     - FIGURE_TBD
+     - FIGURE_TBD
+   * - mutants, all
+     - FIGURE_TBD
+     - FIGURE_TBD
+   * - mutants in control logic
+     - FIGURE_TBD
+     - FIGURE_TBD
+
+Each survivor of release 1.2 is read against the specification and listed
+here (FIGURE_TBD).
