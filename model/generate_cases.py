@@ -14,11 +14,12 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from pnc_model import (  # noqa: E402
-    CLEAR_EDGES, CLEAR_MASK, COMMIT, CONTROL, COUNTER_ADDRESSES, COUNTER_CLEAR, DRAIN_CYCLES,
-    EPOCH_CYCLES, FRAME, FRAME_ERRORS, HISTORY, HISTORY_ERRORS, LATENCY_CYCLES, PARITY,
+    CLEAR_EDGES, CLEAR_MASK, COMMIT, CONTROL, COUNTER_ADDRESSES, COUNTER_CLEAR, DEROTATION_SHIFT,
+    DRAIN_CYCLES, EPOCH_CYCLES, FRAME, FRAME_ERRORS, HISTORY, HISTORY_ERRORS, LATENCY_CYCLES, PARITY,
     PARITY_ERRORS, REJECTED, REJECTED_FRAMES, RESET_FREQUENCY, STATUS, Configuration, Core,
-    RegisterFile, frequency_address, pack_bus, pilot_address, pilot_register_count, pilot_signs,
-    time_address,
+    RegisterFile, clamp, frequency_address, frequency_pass, pack_bus, pilot_address,
+    pilot_register_count, pilot_signs, remove_pilot, round_shift, time_address, time_pass,
+    unpack_bus,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -189,6 +190,7 @@ class Scenario:
         self.allowed_open = []
         self.delay_line_faults = defaultdict(int)
         self.history_faults = defaultdict(int)
+        self.audit = None
 
     @property
     def now(self):
@@ -641,6 +643,8 @@ def generate(scenario, output):
     runs = [simulate(scenario, fraction) for fraction in VARIANTS]
     check_schedule(scenario, runs[VARIANTS.index(0.5)])
     expected, apb, counts = merge(scenario, runs)
+    if scenario.audit is not None:
+        counts["audit"] = scenario.audit(expected)
     write_case(scenario, expected, apb, output / scenario.name)
     counts["edges"] = len(scenario.rows)
     counts["actions"] = len(scenario.actions)
@@ -767,7 +771,10 @@ def cycling_pattern(subbands, shift=0):
 def build_pilots():
     scenario = Scenario("pilots", 104, 1210, 8,
                         "all four pilot values, clipped pilots at -128 and +127, noise-free "
-                        "constant phase at 0, 90, 180, 270 and 30 degrees, bypass at 30 degrees")
+                        "constant phase at 0, 90, 180, 270 and 30 degrees, bypass at 30 degrees, "
+                        "then pilots of amplitude 65 at the same phases with data symbols whose "
+                        "rounded derotated components reach 125 to 127, -127, -128 and both clamps "
+                        "in every subband")
     subbands = scenario.subbands
     ready = boot(scenario)
     first = Configuration(pilot=cycling_pattern(subbands))
@@ -800,10 +807,25 @@ def build_pilots():
         scenario.idle_until(begin)
         sender = Sender(scenario.rng, subbands, configuration.pilot, constant_phase(angle))
         scenario.send(length, sender, grid=begin)
+
+    # clamp edges: pilots of amplitude 65 at 0, 90, 180, 270 and 30 degrees
+    configuration = Configuration(pilot=cycling_pattern(subbands, 2))
+    stop = scenario.now
+    scenario.write_configuration(scenario.free_edge(), configuration)
+    action = scenario.commit(max(stop + 215, scenario.free_edge()))
+    begin = scenario.commit_window(action)[1] + COMMIT_MARGIN + 4
+    streams = []
+    for angle in (0.0, np.pi / 2, np.pi, 1.5 * np.pi, np.pi / 6):
+        scenario.idle_until(begin)
+        sender = ClampSender(scenario.rng, configuration, subbands, angle)
+        scenario.send(4 * EPOCH_CYCLES, sender, grid=begin)
+        streams.append((begin, scenario.now, sender.phasor))
+        begin = scenario.now + DRAIN_CYCLES + 7
     scenario.idle(10)
     scenario.read(scenario.now, FRAME_ERRORS)
     scenario.read(scenario.now, STATUS)
     scenario.idle(LATENCY_CYCLES + 20)
+    scenario.audit = functools.partial(clamp_edge_audit, scenario, streams)
     return scenario
 
 
@@ -1707,6 +1729,115 @@ def build_n10_workload():
     return build_workload("n10_workload", 112, 10, 400)
 
 
+# CLAMP EDGES
+# Target ranges of the rounded derotated value before the clamp, and the
+# fewest hits of each reported range that every subband and component must see.
+CLAMP_TARGETS = ((125, 125), (126, 126), (127, 127), (128, 128), (129, 1 << 20),
+                 (-127, -127), (-128, -128), (-129, -129), (-(1 << 20), -130))
+CLAMP_REPORT = (("125", 125, 125), ("126", 126, 126), ("127", 127, 127),
+                ("clamped high", 128, 1 << 20), ("-127", -127, -127), ("-128", -128, -128),
+                ("clamped low", -(1 << 20), -129))
+CLAMP_MINIMUM = 10
+CLAMP_AMPLITUDE = 65
+
+
+def rounded_derotation(symbol_i, symbol_q, phasor_i, phasor_q):
+    """The derotator's two rounded components before the clamp."""
+    return (round_shift(symbol_i * phasor_i + symbol_q * phasor_q, DEROTATION_SHIFT),
+            round_shift(symbol_q * phasor_i - symbol_i * phasor_q, DEROTATION_SHIFT))
+
+
+def steady_phasor(configuration, pilot_i, pilot_q):
+    """Phasor of every symbol of a stream whose pilots are all the same.
+
+    Every filtered phasor of such a stream is equal, so the surface points and
+    the interpolated phasors between them equal the time pass of four copies.
+    """
+    a, b = pilot_signs(configuration.pilot, len(pilot_i))
+    filtered = frequency_pass(*remove_pilot(pilot_i, pilot_q, a, b), configuration.frequency)
+    return time_pass(filtered, filtered, filtered, filtered, configuration.time)
+
+
+@functools.lru_cache(maxsize=None)
+def clamp_edge_symbols(phasor_i, phasor_q):
+    """Every symbol, and for each component the indices of those in each reachable target range."""
+    symbol_i, symbol_q = (grid.ravel() for grid in np.meshgrid(np.arange(-128, 128), np.arange(-128, 128),
+                                                                indexing="ij"))
+    pools = []
+    for value in rounded_derotation(symbol_i, symbol_q, phasor_i, phasor_q):
+        ranges = (np.flatnonzero((value >= low) & (value <= high)) for low, high in CLAMP_TARGETS)
+        pools.append([pool for pool in ranges if len(pool)])
+    return symbol_i, symbol_q, pools
+
+
+class ClampSender:
+    """Noise-free pilots at one phase, and data symbols that derotate onto the clamp edges.
+
+    Each data symbol aims one component, alternating by edge and subband, at a
+    target range drawn at random, and the other component falls where it may.
+    """
+
+    def __init__(self, rng, configuration, subbands, angle, amplitude=CLAMP_AMPLITUDE):
+        self.rng = rng
+        a, b = pilot_signs(configuration.pilot, subbands)
+        pilot = amplitude * (a + 1j * b) * np.exp(1j * angle)
+        self.pilot_i = np.rint(pilot.real).astype(np.int64)
+        self.pilot_q = np.rint(pilot.imag).astype(np.int64)
+        self.phasor = steady_phasor(configuration, self.pilot_i, self.pilot_q)
+        self.choices = [clamp_edge_symbols(int(self.phasor[0][s]), int(self.phasor[1][s]))
+                        for s in range(subbands)]
+
+    def symbol(self, edge, pilot, values=None):
+        if pilot:
+            return pack_bus(self.pilot_i, self.pilot_q)
+        symbol_i = np.empty(len(self.choices), dtype=np.int64)
+        symbol_q = np.empty(len(self.choices), dtype=np.int64)
+        for s, (all_i, all_q, pools) in enumerate(self.choices):
+            ranges = pools[(edge + s) % 2]
+            pool = ranges[self.rng.integers(len(ranges))]
+            chosen = pool[self.rng.integers(len(pool))]
+            symbol_i[s], symbol_q[s] = all_i[chosen], all_q[chosen]
+        return pack_bus(symbol_i, symbol_q)
+
+
+def clamp_edge_audit(scenario, streams, expected):
+    """Counts of derotated values at the clamp edges per subband and component, from the first clamp stream on.
+
+    The phasor of each stream is derived here from the model's steps, and every
+    output is checked against the clamp of the value derived from it, so that
+    the counts rest on the expected output itself.
+    """
+    subbands = scenario.subbands
+    counts = np.zeros((len(CLAMP_REPORT), 2, subbands), dtype=np.int64)
+    checked = 0
+    for edge, value in enumerate(expected):
+        if value is None or not value[0]:
+            continue
+        source = edge - LATENCY_CYCLES
+        if source < streams[0][0]:
+            continue
+        phasor = next((p for first, stop, p in streams if first <= source < stop), None)
+        if phasor is None:
+            raise CaseError(f"{scenario.name}: output at edge {edge} comes from no clamp stream")
+        symbol_i, symbol_q = unpack_bus(scenario.rows[source][3], subbands)
+        rounded = rounded_derotation(symbol_i, symbol_q, *phasor)
+        output = unpack_bus(value[2], subbands)
+        for component in range(2):
+            if not np.array_equal(clamp(rounded[component], -128, 127), output[component]):
+                raise CaseError(f"{scenario.name}: output at edge {edge} differs from the derived derotation")
+            for index, (_, low, high) in enumerate(CLAMP_REPORT):
+                counts[index, component] += (rounded[component] >= low) & (rounded[component] <= high)
+        checked += 1
+    fewest = counts.min(axis=(1, 2))
+    if fewest.min() < CLAMP_MINIMUM:
+        short = [name for (name, _, _), number in zip(CLAMP_REPORT, fewest) if number < CLAMP_MINIMUM]
+        raise CaseError(f"{scenario.name}: fewer than {CLAMP_MINIMUM} hits of {', '.join(short)} "
+                        f"in a subband and component")
+    ranges = ", ".join(f"{name} {low}..{high}" for (name, _, _), low, high
+                       in zip(CLAMP_REPORT, fewest, counts.max(axis=(1, 2))))
+    return f"{checked} outputs derived, per subband and component: {ranges}"
+
+
 BUILDERS = {
     "workload": build_workload,
     "start_stop": build_start_stop,
@@ -1737,6 +1868,8 @@ def main():
         print(f"{name:14} {counts['edges']:6} edges {counts['actions']:4} APB actions "
               f"{counts['reset_open']:3} open after reset {counts['crossing_open']:4} open by crossing "
               f"{counts['unchecked']:2} unchecked reads: {scenario.purpose}")
+        if "audit" in counts:
+            print(f"{'':14} {counts['audit']}")
 
 
 if __name__ == "__main__":
