@@ -357,37 +357,37 @@ release 1.0's, bump (1, 4) from 20.7 to 20.8 mA.
    :header: "Column", "Row", "Net", "x (um)", "y (um)", "Pad (um)", "M9 strips", "Current (mA)"
    :widths: 8, 8, 8, 10, 10, 12, 8, 12
 
-   0, 0, VDD, 23.44, 32.36, 14 x 16, 5, 9.4
-   0, 1, VSS, 23.44, 82.36, 14 x 16, 5, 12.7
-   0, 2, VDD, 23.44, 132.36, 14 x 16, 5, 8.8
-   0, 3, VSS, 23.44, 182.36, 14 x 16, 5, 11.6
-   0, 4, VDD, 23.44, 232.36, 14 x 16, 5, 7.7
-   0, 5, VSS, 23.44, 282.36, 14 x 16, 5, 13.1
-   0, 6, VDD, 23.44, 332.36, 14 x 16, 5, 9.2
-   0, 7, VSS, 23.44, 382.36, 14 x 16, 5, 12.4
-   1, 0, VSS, 73.44, 32.36, 14 x 16, 5, 32.5
-   1, 1, VDD, 73.44, 82.36, 14 x 16, 5, 34.7
-   1, 2, VSS, 73.44, 132.36, 14 x 16, 5, 25.9
-   1, 3, VDD, 73.44, 182.36, 14 x 16, 5, 27.5
-   1, 4, VSS, 73.44, 232.36, 14 x 16, 5, 20.8
-   1, 5, VDD, 73.44, 282.36, 14 x 16, 5, 30.5
-   1, 6, VSS, 73.44, 332.36, 14 x 16, 5, 30.9
-   1, 7, VDD, 73.44, 382.36, 14 x 16, 5, 35.8
-   2, 0, VDD, 123.44, 32.36, 14 x 16, 5, 11.7
-   2, 1, VSS, 123.44, 82.36, 14 x 16, 5, 12.6
-   2, 2, VDD, 123.44, 132.36, 14 x 16, 5, 11.3
-   2, 3, VSS, 123.44, 182.36, 14 x 16, 5, 11.5
-   2, 4, VDD, 123.44, 232.36, 14 x 16, 5, 10.5
-   2, 5, VSS, 123.44, 282.36, 14 x 16, 5, 12.8
-   2, 6, VDD, 123.44, 332.36, 14 x 16, 5, 12.0
-   2, 7, VSS, 123.44, 382.36, 14 x 16, 5, 12.2
+   0, 0, VDD, 23.44, 32.36, 14 x 16, 5, 8.4
+   0, 1, VSS, 23.44, 82.36, 14 x 16, 5, 11.3
+   0, 2, VDD, 23.44, 132.36, 14 x 16, 5, 7.8
+   0, 3, VSS, 23.44, 182.36, 14 x 16, 5, 10.5
+   0, 4, VDD, 23.44, 232.36, 14 x 16, 5, 7.0
+   0, 5, VSS, 23.44, 282.36, 14 x 16, 5, 11.7
+   0, 6, VDD, 23.44, 332.36, 14 x 16, 5, 8.2
+   0, 7, VSS, 23.44, 382.36, 14 x 16, 5, 11.0
+   1, 0, VSS, 73.44, 32.36, 14 x 16, 5, 28.8
+   1, 1, VDD, 73.44, 82.36, 14 x 16, 5, 30.7
+   1, 2, VSS, 73.44, 132.36, 14 x 16, 5, 23.0
+   1, 3, VDD, 73.44, 182.36, 14 x 16, 5, 24.7
+   1, 4, VSS, 73.44, 232.36, 14 x 16, 5, 18.8
+   1, 5, VDD, 73.44, 282.36, 14 x 16, 5, 27.1
+   1, 6, VSS, 73.44, 332.36, 14 x 16, 5, 27.4
+   1, 7, VDD, 73.44, 382.36, 14 x 16, 5, 31.7
+   2, 0, VDD, 123.44, 32.36, 14 x 16, 5, 10.4
+   2, 1, VSS, 123.44, 82.36, 14 x 16, 5, 11.2
+   2, 2, VDD, 123.44, 132.36, 14 x 16, 5, 10.0
+   2, 3, VSS, 123.44, 182.36, 14 x 16, 5, 10.4
+   2, 4, VDD, 123.44, 232.36, 14 x 16, 5, 9.5
+   2, 5, VSS, 123.44, 282.36, 14 x 16, 5, 11.4
+   2, 6, VDD, 123.44, 332.36, 14 x 16, 5, 10.6
+   2, 7, VSS, 123.44, 382.36, 14 x 16, 5, 10.8
 
 .. csv-table:: Bump current by rail
    :header: "Net", "Bumps", "Total (mA)", "Highest (mA)", "Lowest (mA)"
    :widths: 10, 10, 15, 15, 15
 
-   VDD, 12, 209.1, 35.8, 7.7
-   VSS, 12, 209.1, 32.5, 11.5
+   VDD, 12, 186.2, 31.7, 7.0
+   VSS, 12, 186.2, 28.8, 10.4
 
 .. csv-table:: Supply straps of pnc_top
    :header: "Layer", "Net", "Direction", "Width (um)", "Pitch (um)", "Offset (um)", "Count", "Extent (um)", "Left out (um)"
