@@ -297,7 +297,8 @@ which leaves 53.1 mW of logic against 58.2 mW.
      - The plan gave no SLVT share. With a tenth fewer instances, a baseline
        above about 30% would pass 32%.
      - medium
-     - The plan gives the baseline's 10.2% and the trial's 4.0%.
+     - The plan gives the baseline's 10.2% routed, and 3.6% against the trial's
+       4.0% at global placement.
      - floorplan check, ``make instance-count``
    * - DR30
      - The plan gave no slack for the new stage-201 path and did not say where

@@ -195,7 +195,8 @@ A partition trial of the measure (run ``derotator_trial``,
 baseline's 15.01 mW, 3.22 mW less. Flops fell by 2.55 mW, the clock tree by
 0.61 mW and the hold buffers by 0.15 mW (2,337 against 2,542). Setup at SS was
 +27.3 ps and hold +6.7 ps in sign-off, against +11.1 and +8.5 ps. SLVT was
-4.0% of instances against 10.2%, and utilization at global placement 49.2%.
+4.0% of instances at global placement against the baseline's 3.6%, and
+utilization at global placement 49.2%.
 
 Costs
 -----
@@ -223,8 +224,8 @@ Costs
   neither pad the design nor move the outline. The miss stands in the pending
   list with its figure and cause, and the floorplan check accepts it only with
   that row.
-* **SLVT share.** Fewer instances raise the share of any SLVT cells left, but
-  the trial's 4.0% is far from the limit of 32%.
+* **SLVT share.** Fewer instances raise the share of any SLVT cells left. The
+  baseline's routed partition holds 10.2% SLVT, far from the limit of 32%.
 * **Clock tree of the stripe.** Release 1.2 also builds the stripe's tree to
   60 ps at SS, which adds a few buffers on two gated branches; we count
   +0.05 mW for it.
