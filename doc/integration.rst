@@ -9,12 +9,19 @@ of the block, one per polarization. This note says what the block needs from
 the chip around it and what it hands over. The behaviour at the ports is in
 the interface specification.
 
-Every measured figure below comes from the clean-checkout sign-off run
-``clean_1`` (``make signoff`` at commit 68570c2), which rebuilt both levels
-from RTL and ran sign-off and our own checks on them. The release run
-``release_1_1`` gave the same figures for the 1.1 block, whose counter-clear
-ECO left the pins, outline, grid and bumps as they were, except where a line
-says otherwise.
+Every measured figure below comes from a run of ``make signoff``, which
+rebuilds both levels from RTL and runs sign-off and our own checks on them.
+Release 1.2, which the note Power recovery, release 1.2 describes, keeps the
+outline, pins, grid, straps and bump places of release 1.1. Their figures come
+from the clean-checkout run ``clean_1`` (commit 68570c2), and the release run
+``release_1_1`` gave the same. Release 1.2 changes the power, the bump
+currents, the drop, the clock latency, the timing models and the scan chains.
+Those figures come from the release run ``release_1_2`` (commit 9315afb,
+``runs/release_1_2.rst``). Its LEF abstracts of both levels and its strap and
+bump plan equal release 1.1's hand-off views but for the bump currents
+(``make views``). Every step of its ``make signoff`` passed but one item of
+``make top-ir-map``, the agreement of our drop analysis with sign-off's at one
+partition node (see Power).
 
 Pins and placement
 ------------------
@@ -136,9 +143,9 @@ to north. The span is the pins' centres, from the die's south edge.
      -
 
 That makes 1,155 signal pins, 641 on the west edge and 514 on the east edge.
-On ``clean_1``, ``make abstract-check`` found every port of the final netlist
-as a LEF pin and a GDS label on the same side and layer
-(``build/signoff-top/abstract_check/pnc_top.rpt``).
+On ``clean_1``, and again on ``release_1_2``, ``make abstract-check`` found
+every port of the final netlist as a LEF pin and a GDS label on the same side
+and layer (``build/signoff-top/abstract_check/pnc_top.rpt``).
 
 Clocks
 ------
@@ -147,26 +154,27 @@ Clocks
   10 ns in shift. Its tree starts at the stripe's west end and reaches the
   four partitions with equal latency, balanced against their own insertion
   delay. Port registers in the stripe and in every partition copy lie within
-  19 ps of the mean arrival at every corner on ``clean_1``, against a limit of
-  30 ps (``make top-port-skew``).
+  19 ps of the mean arrival at every corner on ``release_1_2``, against a limit
+  of 30 ps (``make top-port-skew``).
 * ``pclk`` clocks the APB registers only, at 10 ns, asynchronous to ``clk``.
-  On ``clean_1`` it reaches them 89 to 245 ps after its pin at SS
+  On ``release_1_2`` it reaches them 91 to 256 ps after its pin at SS
   (``make top-clock-latency``).
 * The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input
   (``set_driving_cell`` in the constraints, and no ``set_input_transition``),
   and sign-off's port settings give every input that driver and every output
-  a 10 fF load. On the flat netlists of ``clean_1`` this gives a 37.0 ps
-  transition at ``clk`` at SS, 25.4 ps at TT and 19.5 ps at FF, and 6 to
-  53 ps at the other inputs, the most at ``test_mode``
+  a 10 fF load. On the flat netlists of ``release_1_2`` this gives a 37.9 ps
+  transition at ``clk`` at SS, 26.1 ps at TT and 20.0 ps at FF, and 6 to
+  68 ps at the other inputs, the most at ``test_mode``
   (``make top-clock-latency``). The Liberty models were written without the
   driving cell, so their arcs take the transition of the chip's own driver.
 
-Insertion delay from the ``clk`` pin on ``clean_1``, rising edge, from the
+Insertion delay from the ``clk`` pin on ``release_1_2``, rising edge, from the
 final netlists of both levels with sign-off's extraction. The mean is over the
-20,304 registers on ``clk`` (``make top-port-skew``). The earliest and latest
+16,220 registers on ``clk`` (``make top-port-skew``). The earliest and latest
 are over every clock pin, memories included, with the 0.95 and 1.05 derates,
-as ``make top-clock-latency`` reports them. The latest is a delay-line
-memory's clock pin.
+as ``make top-clock-latency`` reports them. At every corner the earliest is a
+status counter register in the stripe and the latest a register in
+``u_part2``.
 
 .. list-table::
    :header-rows: 1
@@ -176,17 +184,17 @@ memory's clock pin.
      - Mean at the registers (ps)
      - Earliest to latest (ps)
    * - SS
-     - 37.0
-     - 302.2
-     - 263.6 to 343.8
+     - 37.9
+     - 288.6
+     - 253.3 to 332.1
    * - TT
-     - 25.4
-     - 227.3
-     - 194.8 to 257.3
+     - 26.1
+     - 216.2
+     - 186.2 to 245.9
    * - FF
-     - 19.5
-     - 185.2
-     - 153.4 to 211.3
+     - 20.0
+     - 175.8
+     - 147.8 to 199.1
 
 The port budgets count from the mean arrival at the block's registers, so
 the chip's tree sees them after the insertion delay above.
@@ -268,7 +276,7 @@ Alignment of the two copies
 
 Each copy hands every symbol on exactly 208 cycles after it was sampled, in
 both modes of ``cfg_bypass`` and in every state (the interface specification,
-Conventions). Sign-off's workload run of ``clean_1`` measured 208 cycles.
+Conventions). Sign-off's workload run of ``release_1_2`` measured 208 cycles.
 Since the latency never depends on data or state, the X and Y outputs stay
 aligned as long as both copies sample their inputs on the same ``clk`` edge.
 The chip feeds both from the same core clock, and its tree reaches both
@@ -302,7 +310,7 @@ on the block's M9, which the LEF abstract gives as the VDD and VSS pins.
   Two signal corridors over the inner partitions and the stripe keep M7 free
   of straps.
 
-Supply current and peak power on ``clean_1``, at the workload's activity
+Supply current and peak power on ``release_1_2``, at the workload's activity
 (``make top-power``, ``build/signoff-top/power_breakdown.rpt``), with each
 rail's current at 1.25 times that power and 0.7 V. The specification's figures
 count each 256x34 memory at 1.6 mW and each 32x46 register file at 0.6 mW.
@@ -317,41 +325,48 @@ the memories' figures and are estimates.
      - By the specification's memory figures
      - By sign-off's power (conservative)
    * - Each partition copy (mW)
-     - 27.81, of it 12.80 memories
-     - 52.15
+     - 24.59, of it 12.80 memories
+     - 48.94
    * - Stripe (mW)
-     - 5.85, of it 1.20 register files
-     - 17.69
+     - 5.90, of it 1.20 register files
+     - 17.74
    * - Block, peak (mW)
-     - 117.09
-     - 226.30
+     - 104.27
+     - 213.52
    * - Block at 1.25 times (mW)
-     - 146.36
-     - 282.88
+     - 130.33
+     - 266.90
    * - Current a rail at 1.25 times (mA)
-     - 209.1
-     - 404.1
+     - 186.2
+     - 381.3
 
-The bumps of the middle column carry most of it, up to 35.8 mA at the VDD
-bump at (73.44, 382.36), against 7.7 to 13.1 mA at the outer columns. Bump
+The bumps of the middle column carry most of it, up to 31.7 mA at the VDD
+bump at (73.44, 382.36), against 7.0 to 11.7 mA at the outer columns. Bump
 currents were drawn at the specification's figures alone. At sign-off's power
-each rail carries 1.93 times as much.
+each rail carries 2.05 times as much.
 
 The static drop budget is 3% per rail at 1.25 times the workload's power,
 shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back. At
-the specification's figures the flat drop of both levels on ``clean_1`` is
-0.70% on VDD and 0.94% on VSS, and at sign-off's power 1.74% and 2.07%, at the
-history register files (``make top-ir-map``).
+the specification's figures the flat drop of both levels on ``release_1_2`` is
+0.86% on VDD and 0.82% on VSS, and at sign-off's power 1.72% and 2.04%, at the
+history register files (``make top-ir-map``,
+``build/signoff-top/ir_map/ir_map.rpt``).
+
+On ``release_1_2`` that check failed where it holds our drop analysis against
+sign-off's, both at sign-off's power. The worst drops of both levels differed
+by at most 0.071 mV. Inside the partition, though, a single instance differed
+by up to 0.158 mV on VDD and 0.147 mV on VSS, over the check's limit of 5% of
+sign-off's worst drop there (0.133 and 0.128 mV). The drops and bump currents
+in this section come from that analysis.
 
 The tables below are written by ``scripts/grid_plan.py`` from the routed top's
 final DEF and the partition LEF that the top was built with. ``make views``
 writes them into ``build/views/pnc_top/pnc_top_grid_plan.rst`` and fails where
 they differ from this note. Offsets and extents count from the die origin, a
 partition's pins from its own origin. Each bump's current is at 1.25 times the
-specification's peak power, from the drop analysis of release 1.1's top
-(``build/signoff-eco/spec_drop/bump_currents.rpt``), and adds up to P/V on
-each rail. The 45 cells of the ECO moved one bump's current by 0.1 mA from
-release 1.0's, bump (1, 4) from 20.7 to 20.8 mA.
+specification's peak power, from the drop analysis of release 1.2's own
+layout on ``release_1_2`` (``build/signoff-top/spec_drop/bump_currents.rpt``),
+and adds up to P/V on each rail.
 
 .. csv-table:: Bumps of pnc_top
    :header: "Column", "Row", "Net", "x (um)", "y (um)", "Pad (um)", "M9 strips", "Current (mA)"
@@ -518,10 +533,10 @@ partition's are there for the record of how the top was built.
 
 From release 1.2 the top's views come from the main top's routed database and
 its sign-off run, and the partition's from its own routed database and sign-off
-run. The chip keeps release 1.1's plan. ``make views`` fails where the top's or the partition's LEF
-abstract, the strap and bump plan or the bump table differ from release 1.1's
-hand-off views, which the tree keeps in ``tests/cases/release_1_1``. Only the
-bump currents may differ.
+run. The chip keeps release 1.1's plan. ``make views`` fails where the top's
+or the partition's LEF abstract, the strap and bump plan or the bump table
+differ from release 1.1's hand-off views, which the tree keeps in
+``tests/cases/release_1_1``. Only the bump currents may differ.
 
 .. list-table::
    :header-rows: 1
@@ -601,11 +616,12 @@ insertion delay in its arcs from ``clk`` and ``pclk``.
 
 ``make model-check`` compares each model with the flat timing of the routed
 netlists, port by port, and fails where a model is more than 5 ps optimistic
-or leaves untimed a path that the netlist times. On ``clean_1`` it passed,
-in both modes at SS and FF. The top's model was at most 4.5 ps optimistic, in
-hold at the stream inputs at SS, and at most 1.9 ps pessimistic at any
-output. The run record Hand-off views: timing models and abstracts has the
-figures. The typical corner was not compared.
+or leaves untimed a path that the netlist times. On ``release_1_2`` it passed,
+in both modes at SS and FF, with the views' Liberty models of both levels. The
+top's model was at most 1.4 ps optimistic, in hold at the scan inputs in shift
+at FF, and at most 2.05 ps pessimistic at any output, at ``scan_out`` in shift
+at SS (``build/signoff-top/model_check/model_check.rpt``). The typical corner
+was not compared.
 
 Test
 ----
@@ -619,7 +635,7 @@ Test
 * Scan inputs and outputs have 4 ns outside the block each way in shift, at
   10 ns. They are not timed in function.
 
-Scan chains on ``clean_1``, traced and shifted through the final netlists
+Scan chains on ``release_1_2``, traced and shifted through the final netlists
 (``make scan-shift``):
 
 .. list-table::
@@ -632,13 +648,13 @@ Scan chains on ``clean_1``, traced and shifted through the final netlists
    * - 0 to 15
      - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
      - four in partition p, the odd ones inverting
-     - 1,122 and 1,123
+     - 866 and 867
    * - 16 to 19
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - stripe, APB registers last
-     - 790
+     - 794
 
-All 21,120 scan flops sit on a chain, and random bits shifted through all 20
-chains came out intact. A chain of 1,123 flops takes 11.2 us to load at
-100 MHz. The flat timing of ``clean_1`` in shift leaves 8.6 ps of hold slack
+All 17,040 scan flops sit on a chain, and random bits shifted through all 20
+chains came out intact. A chain of 867 flops takes 8.7 us to load at
+100 MHz. The flat timing of ``release_1_2`` in shift leaves 6.5 ps of hold slack
 at FF and over 5 ns of setup slack.

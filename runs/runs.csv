@@ -44,3 +44,10 @@ release_1_1,2026-12-25,6351106,pnc_part,sign-off,11.1,0.0,8.5,,0,3476,24334
 release_1_1,2026-12-25,6351106,pnc_top,sign-off,76.5,0.0,3.5,,0,2610,24524
 release_1_1,2026-12-25,6351106,pnc_part_counter_clear,sign-off,11.1,0.0,8.5,,0,3476,24334
 release_1_1,2026-12-25,6351106,pnc_top_counter_clear,ECO sign-off,76.3,0.0,6.1,,0,2618,24569
+baseline_1_2,2026-12-25,92dc715,pnc_part,final report,6.5,0.0,8.1,1,0,6551,24334
+baseline_1_2,2026-12-25,92dc715,pnc_top,final report,71.0,0.0,9.5,2,0,2617,69933
+derotator_trial,2026-12-25,92dc715 with edits,pnc_part,final report,27.8,0.0,4.9,4,0,6071,22396
+trial_1_2,2026-12-25,41c2994,pnc_part,final report,27.8,0.0,4.9,4,0,6071,22396
+trial_1_2,2026-12-25,41c2994,pnc_top,final report,49.8,0.0,8.8,1,0,2651,70211
+release_1_2,2026-12-25,9315afb,pnc_part,final report,27.8,0.0,4.9,4,0,6071,22396
+release_1_2,2026-12-25,9315afb,pnc_top,final report,49.8,0.0,8.8,1,0,2651,70211
