@@ -20,3 +20,20 @@ build_copy() {
     return 1
   fi
 }
+
+# clean_run LABEL LOG STATUS passes when the run exited 0, ended on BENCH PASS and fired no check.
+clean_run() {
+  local label=$1 log=$2 status=$3
+  if [ ! -s "$log" ]; then
+    echo "$label: no log"
+    return 1
+  fi
+  local last
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$(cat "$status")" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|Assertion failed' "$log"; then
+    echo "$label: fails, see $log"
+    grep -m 3 'Error\|BENCH FAIL' "$log"
+    return 1
+  fi
+  echo "$label: passes"
+}

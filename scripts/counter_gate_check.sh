@@ -26,20 +26,7 @@ run_start() {
 # a check before or after reset.
 clean_passes() {
   local start=$1
-  local log=$work/clean/$start.log
-  if [ ! -s "$log" ]; then
-    echo "clean, $start: no log"
-    return 1
-  fi
-  local last
-  last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ "$(cat "$work/clean/$start.status")" -ne 0 ] || [ "$last" != "BENCH PASS" ] \
-      || grep -q 'BENCH FAIL\|Assertion failed' "$log"; then
-    echo "clean, $start: fails, see $log"
-    grep -m 3 'Error\|BENCH FAIL' "$log"
-    return 1
-  fi
-  echo "clean, $start: passes"
+  clean_run "clean, $start" "$work/clean/$start.log" "$work/clean/$start.status"
 }
 
 # FAULTED RUN

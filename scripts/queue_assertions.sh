@@ -23,19 +23,7 @@ run_copy() {
 
 # CLEAN RUN
 clean_passes() {
-  local copy=$work/clean
-  if [ ! -s "$copy/run.log" ]; then
-    echo "clean: no log"
-    return 1
-  fi
-  local last
-  last=$(grep -v '^- ' "$copy/run.log" | tail -n 1)
-  if [ "$(cat "$copy/status")" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|Assertion failed' "$copy/run.log"; then
-    echo "clean: fails, see $copy/run.log"
-    grep -m 3 'Error\|BENCH FAIL' "$copy/run.log"
-    return 1
-  fi
-  echo "clean: passes"
+  clean_run clean "$work/clean/run.log" "$work/clean/status"
 }
 
 # FAULTED RUN
