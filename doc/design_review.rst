@@ -381,3 +381,136 @@ which leaves 53.1 mW of logic against 58.2 mW.
      - low
      - Corrected. Release 1.2 is laid out again from RTL, not an ECO.
      - this plan
+
+Area recovery, release 1.3
+--------------------------
+
+The area recovery plan was reviewed by a reviewer with no part in it, who read
+only the requirements, the specification, the plan and the kit's LEFs and
+track definitions. The reviewer recomputed the utilization at every stage, the
+width bounds, the gap widths and fills, the routing usage, the pin pitches,
+the strap totals, the bump positions and the nearest bump to the register
+files, the stripe's utilization, the scan chain lengths and the latency, and
+worked the M7 landings, the M5 straps of each gap, the drop at the new density,
+the placement of two copies on the package's array and the hand-off list.
+Most figures matched. The findings below were fixed in the plan before any
+layout of the new outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR40
+     - The top's drop estimate, 1.2's plus 3%, is no bound. A middle-column
+       bump draws from an area that lies inside both dies, where the
+       partitions' current density rises by 1.067, so VSS reaches 12.19 mV if
+       the whole drop lies on the shared path, over the limit of 11.9 mV once
+       that share passes 62%. The fallback named, M7 at half pitch over the
+       register files, does not act on that path.
+     - high
+     - The plan gives the bound and has the first routed trial's sign-off
+       drop decide. The fallback acts on the shared path: the middle column's
+       M9 strips between rows 3 and 4 split three to VSS and two to VDD.
+     - sign-off ``ir`` on ``pnc_top``, ``make top-ir-map``, the area recovery
+       record
+   * - DR41
+     - 129.6 / 86.4 in floating point is 1.4999999999999998, so a check of
+       "at least 1.5" fails on the plan's own outline. The ratio is exactly
+       the lower edge of the accepted range.
+     - high
+     - The floorplan check takes the ratio in database units. The plan states
+       that 1.5 is accepted at the range's edge.
+     - ``make part-check-floorplan``, seen to fail one site narrower
+   * - DR42
+     - The utilization margin is 0.47 points, 52.8 um2 of cells, and every
+       effect of the narrower core lowers the cell area. No other width on the
+       grid is legal.
+     - medium
+     - The plan states the floor and that a miss stands in the pending list
+       with its cause, at 129.6 um.
+     - ``make part-check-floorplan`` on the first global placement
+   * - DR43
+     - Congestion was scaled over the whole core, but every cell lies in the
+       gaps, which narrow by about 10%. The east gap's south pins, 113% in
+       1.2, reach about 125%.
+     - medium
+     - The macro plan shares the gaps equally (see DR50), which gives the east
+       gap 0.86 um back (about 120%). The first trial's global route is judged
+       gap by gap.
+     - trial global route, ``runs/area_recovery.rst``
+   * - DR44
+     - The partition drop took the mildest factor, 32/30. The west gap loses
+       two M5 pairs for the same current (1.22), and "a pair every 2.16 um is
+       kept" contradicts the strap table.
+     - medium
+     - The plan gives the estimate per gap, 2.88 mV where 1.2 was worst and a
+       bound of 3.26 mV against 3.5 mV, and a fallback for the west gap.
+     - sign-off ``ir`` on ``pnc_part``
+   * - DR45
+     - The first and last columns move by odd multiples of half the M7 pitch,
+       so the M7 straps left out over the corridors change rail. The inner
+       partitions' landings were not counted per rail.
+     - medium
+     - Counted from the column positions: 26 VSS and 25 VDD a strap row (27
+       and 27 in 1.2). The partition estimate uses 1.08.
+     - the landing points in the partition's sign-off sources, sign-off ``ir``
+   * - DR46
+     - The rule for two copies is wrong for N side by side: at dx = 3, dy = 0
+       every VDD bump meets a package VSS bump, and the rule ignored the
+       orientation.
+     - medium
+     - The plan gives the rule by orientation and the side-by-side cases that
+       keep the rails (dx = 3 with dy = 1, or dx = 4).
+     - integration notes, bump table of the views
+   * - DR47
+     - The bumps do not move, so the die does: in the chip's frame the west
+       pins move 4.32 um east, which the hand-off did not say.
+     - medium
+     - The plan and the integration notes give the block origin's offset on
+       the array.
+     - integration notes
+   * - DR48
+     - The timing models were missing from the hand-off list.
+     - medium
+     - Listed with what changes and what stays. The views comparison does not
+       read them, the model and abstract checks do.
+     - ``make views`` (model check)
+   * - DR49
+     - Flat hold at FF and the partition's clock slew lie a few ps from their
+       limits, and the plan named no fallback for either.
+     - medium
+     - Fallbacks named: a 15 ps hold margin in the partition, and a buffer
+       every 30 um in its tree.
+     - sign-off ``timing``, ``make top-flat-timing``, clock slew checks of
+       both levels
+   * - DR50
+     - The gap table summed to 85.51 um against the 86.68 um said to be
+       shared equally, and the east gap's fill was 40.6%, not 38%.
+     - low
+     - Derived again from the seven keep-outs, with the gaps equal and the
+       fill of each.
+     - ``make part-check-floorplan`` (gaps)
+   * - DR51
+     - The top table dropped the 24 nm offset of the mirrored copies, without
+       which their M4 pins lie half a track off.
+     - low
+     - The plan keeps it (8.616 um between the stripe and P2).
+     - ``make top-check-floorplan``
+   * - DR52
+     - Slips: die areas of 57,330.9 and 60,914.1 um2, 8.64 um of wire saved a
+       crossing, and south pin pitches compared unsnapped.
+     - low
+     - Corrected.
+     - this plan
+   * - DR53
+     - The memories' 109.21 mW does not follow from the specification's
+       figures (52.4 mW).
+     - low
+     - The plan names it as sign-off's Liberty table power of the memories at
+       the workload in release 1.1.
+     - ``make top-power``

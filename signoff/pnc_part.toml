@@ -25,3 +25,10 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 [[goal]]
 figure = "power_mw"
 max = 50.5
+
+# AREA RECOVERY GOAL
+# Release 1.3's core, 129.6 x 86.4 um, the one width on the 8.64 um grid that meets the utilization band
+# and the aspect ratio at one macro column's height (the area recovery plan, Partition outline).
+[[goal]]
+figure = "die_area_um2"
+max = 11197.5

@@ -33,3 +33,10 @@ lib = { slow = "$views/pnc_part_slow.lib", typical = "$views/pnc_part_typical.li
 [[goal]]
 figure = "power_mw"
 max = 219.8
+
+# AREA RECOVERY GOAL
+# Release 1.3's die, 138.24 x 414.72 um, four partitions of 129.6 um with 4.32 um on each side (the area
+# recovery plan, Top outline).
+[[goal]]
+figure = "die_area_um2"
+max = 57331.5
