@@ -46,11 +46,12 @@ proc um {value} {
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set aspect [expr {$core_width / $core_height}]
+# The ratio is taken in database units, where 129.6 by 86.4 um is exactly 1.5. In microns it reads
+# 1.4999999999999998.
+set aspect [expr {double([$core dx]) / [$core dy]}]
 judge [expr {abs($core_height - [dict get $settings CORE_HEIGHT]) < 0.001 && abs($core_height - 86.4) < 0.001}] \
   [format "core height %.3f um (86.4)" $core_height]
-set aspect [expr {round($aspect * 1000) / 1000.0}]
-judge [expr {$aspect >= 1.5 && $aspect <= 1.7}] [format "aspect ratio %.3f (1.5 to 1.7), core %.2f x %.2f um" $aspect $core_width $core_height]
+judge [expr {$aspect >= 1.5 && $aspect <= 1.7}] [format "aspect ratio %.4f (1.5 to 1.7), core %.2f x %.2f um" $aspect $core_width $core_height]
 
 # UTILIZATION
 # Cells, taps and macros count; fill and decap do not.
@@ -82,13 +83,13 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set utilization_text [format "utilization %.1f%% (54 within 2 points), cells %.0f um2, macros %.0f um2" $utilization $cell_area $macro_area]
 
-# A miss of the band may stand as a row floorplan:pnc_part:utilization of the pending list, whose reason
+# A miss of the band may stand as a row partition_utilization of the pending list, whose reason
 # gives the same figure. A row with another figure, or one under which nothing fails, fails the check.
 set listed ""
 if {[info exists ::env(PENDING)] && $::env(PENDING) ne ""} {
   set channel [open $::env(PENDING)]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^floorplan:pnc_part:utilization\s+(.*)$} $line -> reason]} {
+    if {[regexp {^partition_utilization\s+(.*)$} $line -> reason]} {
       set listed $reason
     }
   }

@@ -100,30 +100,30 @@ reason = "the interface specification gives pready high in every cycle, so no tr
 # and 2 um in from each corner, stand for the bump's contact.
 [power]
 sources.VDD = [
-  ["M9", 23.44, 32.36], ["M9", 17.44, 26.36], ["M9", 29.44, 26.36], ["M9", 17.44, 38.36], ["M9", 29.44, 38.36],
-  ["M9", 23.44, 132.36], ["M9", 17.44, 126.36], ["M9", 29.44, 126.36], ["M9", 17.44, 138.36], ["M9", 29.44, 138.36],
-  ["M9", 23.44, 232.36], ["M9", 17.44, 226.36], ["M9", 29.44, 226.36], ["M9", 17.44, 238.36], ["M9", 29.44, 238.36],
-  ["M9", 23.44, 332.36], ["M9", 17.44, 326.36], ["M9", 29.44, 326.36], ["M9", 17.44, 338.36], ["M9", 29.44, 338.36],
-  ["M9", 73.44, 82.36], ["M9", 67.44, 76.36], ["M9", 79.44, 76.36], ["M9", 67.44, 88.36], ["M9", 79.44, 88.36],
-  ["M9", 73.44, 182.36], ["M9", 67.44, 176.36], ["M9", 79.44, 176.36], ["M9", 67.44, 188.36], ["M9", 79.44, 188.36],
-  ["M9", 73.44, 282.36], ["M9", 67.44, 276.36], ["M9", 79.44, 276.36], ["M9", 67.44, 288.36], ["M9", 79.44, 288.36],
-  ["M9", 73.44, 382.36], ["M9", 67.44, 376.36], ["M9", 79.44, 376.36], ["M9", 67.44, 388.36], ["M9", 79.44, 388.36],
-  ["M9", 123.44, 32.36], ["M9", 117.44, 26.36], ["M9", 129.44, 26.36], ["M9", 117.44, 38.36], ["M9", 129.44, 38.36],
-  ["M9", 123.44, 132.36], ["M9", 117.44, 126.36], ["M9", 129.44, 126.36], ["M9", 117.44, 138.36], ["M9", 129.44, 138.36],
-  ["M9", 123.44, 232.36], ["M9", 117.44, 226.36], ["M9", 129.44, 226.36], ["M9", 117.44, 238.36], ["M9", 129.44, 238.36],
-  ["M9", 123.44, 332.36], ["M9", 117.44, 326.36], ["M9", 129.44, 326.36], ["M9", 117.44, 338.36], ["M9", 129.44, 338.36],
+  ["M9", 19.12, 32.36], ["M9", 13.12, 26.36], ["M9", 25.12, 26.36], ["M9", 13.12, 38.36], ["M9", 25.12, 38.36],
+  ["M9", 19.12, 132.36], ["M9", 13.12, 126.36], ["M9", 25.12, 126.36], ["M9", 13.12, 138.36], ["M9", 25.12, 138.36],
+  ["M9", 19.12, 232.36], ["M9", 13.12, 226.36], ["M9", 25.12, 226.36], ["M9", 13.12, 238.36], ["M9", 25.12, 238.36],
+  ["M9", 19.12, 332.36], ["M9", 13.12, 326.36], ["M9", 25.12, 326.36], ["M9", 13.12, 338.36], ["M9", 25.12, 338.36],
+  ["M9", 69.12, 82.36], ["M9", 63.12, 76.36], ["M9", 75.12, 76.36], ["M9", 63.12, 88.36], ["M9", 75.12, 88.36],
+  ["M9", 69.12, 182.36], ["M9", 63.12, 176.36], ["M9", 75.12, 176.36], ["M9", 63.12, 188.36], ["M9", 75.12, 188.36],
+  ["M9", 69.12, 282.36], ["M9", 63.12, 276.36], ["M9", 75.12, 276.36], ["M9", 63.12, 288.36], ["M9", 75.12, 288.36],
+  ["M9", 69.12, 382.36], ["M9", 63.12, 376.36], ["M9", 75.12, 376.36], ["M9", 63.12, 388.36], ["M9", 75.12, 388.36],
+  ["M9", 119.12, 32.36], ["M9", 113.12, 26.36], ["M9", 125.12, 26.36], ["M9", 113.12, 38.36], ["M9", 125.12, 38.36],
+  ["M9", 119.12, 132.36], ["M9", 113.12, 126.36], ["M9", 125.12, 126.36], ["M9", 113.12, 138.36], ["M9", 125.12, 138.36],
+  ["M9", 119.12, 232.36], ["M9", 113.12, 226.36], ["M9", 125.12, 226.36], ["M9", 113.12, 238.36], ["M9", 125.12, 238.36],
+  ["M9", 119.12, 332.36], ["M9", 113.12, 326.36], ["M9", 125.12, 326.36], ["M9", 113.12, 338.36], ["M9", 125.12, 338.36],
 ]
 sources.VSS = [
-  ["M9", 23.44, 82.36], ["M9", 17.44, 76.36], ["M9", 29.44, 76.36], ["M9", 17.44, 88.36], ["M9", 29.44, 88.36],
-  ["M9", 23.44, 182.36], ["M9", 17.44, 176.36], ["M9", 29.44, 176.36], ["M9", 17.44, 188.36], ["M9", 29.44, 188.36],
-  ["M9", 23.44, 282.36], ["M9", 17.44, 276.36], ["M9", 29.44, 276.36], ["M9", 17.44, 288.36], ["M9", 29.44, 288.36],
-  ["M9", 23.44, 382.36], ["M9", 17.44, 376.36], ["M9", 29.44, 376.36], ["M9", 17.44, 388.36], ["M9", 29.44, 388.36],
-  ["M9", 73.44, 32.36], ["M9", 67.44, 26.36], ["M9", 79.44, 26.36], ["M9", 67.44, 38.36], ["M9", 79.44, 38.36],
-  ["M9", 73.44, 132.36], ["M9", 67.44, 126.36], ["M9", 79.44, 126.36], ["M9", 67.44, 138.36], ["M9", 79.44, 138.36],
-  ["M9", 73.44, 232.36], ["M9", 67.44, 226.36], ["M9", 79.44, 226.36], ["M9", 67.44, 238.36], ["M9", 79.44, 238.36],
-  ["M9", 73.44, 332.36], ["M9", 67.44, 326.36], ["M9", 79.44, 326.36], ["M9", 67.44, 338.36], ["M9", 79.44, 338.36],
-  ["M9", 123.44, 82.36], ["M9", 117.44, 76.36], ["M9", 129.44, 76.36], ["M9", 117.44, 88.36], ["M9", 129.44, 88.36],
-  ["M9", 123.44, 182.36], ["M9", 117.44, 176.36], ["M9", 129.44, 176.36], ["M9", 117.44, 188.36], ["M9", 129.44, 188.36],
-  ["M9", 123.44, 282.36], ["M9", 117.44, 276.36], ["M9", 129.44, 276.36], ["M9", 117.44, 288.36], ["M9", 129.44, 288.36],
-  ["M9", 123.44, 382.36], ["M9", 117.44, 376.36], ["M9", 129.44, 376.36], ["M9", 117.44, 388.36], ["M9", 129.44, 388.36],
+  ["M9", 19.12, 82.36], ["M9", 13.12, 76.36], ["M9", 25.12, 76.36], ["M9", 13.12, 88.36], ["M9", 25.12, 88.36],
+  ["M9", 19.12, 182.36], ["M9", 13.12, 176.36], ["M9", 25.12, 176.36], ["M9", 13.12, 188.36], ["M9", 25.12, 188.36],
+  ["M9", 19.12, 282.36], ["M9", 13.12, 276.36], ["M9", 25.12, 276.36], ["M9", 13.12, 288.36], ["M9", 25.12, 288.36],
+  ["M9", 19.12, 382.36], ["M9", 13.12, 376.36], ["M9", 25.12, 376.36], ["M9", 13.12, 388.36], ["M9", 25.12, 388.36],
+  ["M9", 69.12, 32.36], ["M9", 63.12, 26.36], ["M9", 75.12, 26.36], ["M9", 63.12, 38.36], ["M9", 75.12, 38.36],
+  ["M9", 69.12, 132.36], ["M9", 63.12, 126.36], ["M9", 75.12, 126.36], ["M9", 63.12, 138.36], ["M9", 75.12, 138.36],
+  ["M9", 69.12, 232.36], ["M9", 63.12, 226.36], ["M9", 75.12, 226.36], ["M9", 63.12, 238.36], ["M9", 75.12, 238.36],
+  ["M9", 69.12, 332.36], ["M9", 63.12, 326.36], ["M9", 75.12, 326.36], ["M9", 63.12, 338.36], ["M9", 75.12, 338.36],
+  ["M9", 119.12, 82.36], ["M9", 113.12, 76.36], ["M9", 125.12, 76.36], ["M9", 113.12, 88.36], ["M9", 125.12, 88.36],
+  ["M9", 119.12, 182.36], ["M9", 113.12, 176.36], ["M9", 125.12, 176.36], ["M9", 113.12, 188.36], ["M9", 125.12, 188.36],
+  ["M9", 119.12, 282.36], ["M9", 113.12, 276.36], ["M9", 125.12, 276.36], ["M9", 113.12, 288.36], ["M9", 125.12, 288.36],
+  ["M9", 119.12, 382.36], ["M9", 113.12, 376.36], ["M9", 125.12, 376.36], ["M9", 113.12, 388.36], ["M9", 125.12, 388.36],
 ]

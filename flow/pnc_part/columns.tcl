@@ -9,7 +9,9 @@ set keep_out $::env(MACRO_KEEP_OUT)
 set macro_width 8.93
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 
-set columns_width [expr {4 * $macro_width + 5 * $keep_out}]
+# The four gaps share what the columns and their seven keep-outs leave. Releases up to 1.2 left one
+# keep-out out, so the east gap, where global routing was tightest, came out 1.2 um narrower.
+set columns_width [expr {4 * $macro_width + 6 * $keep_out}]
 set gap_width [expr {($core_width - $columns_width - $keep_out) / 4.0}]
 
 proc on_sites {value site} {

@@ -17,11 +17,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # FLOORPLAN
-# The core is one macro column tall, 2 x 42 um plus a 1.2 um keep-out at each end. The width gives
-# 54% utilization of cells, taps and macros, and is a whole number of 8.64 um, which holds whole rows
+# The core is one macro column tall, 2 x 42 um plus a 1.2 um keep-out at each end. The width is the
+# one whole number of 8.64 um that gives both 52 to 56% utilization of cells, taps and macros at global
+# placement and an aspect ratio of 1.5 to 1.7 (the area recovery plan). 8.64 um holds whole rows
 # (0.27 um), sites (0.054 um) and M5 and M6 tracks (0.048 and 0.064 um).
 export CORE_HEIGHT = 86.4
-export CORE_WIDTH = 138.24
+export CORE_WIDTH = 129.6
 export DIE_AREA = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 export CORE_AREA = 0 0 $(CORE_WIDTH) $(CORE_HEIGHT)
 export MACRO_KEEP_OUT = 1.2

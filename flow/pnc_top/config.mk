@@ -19,15 +19,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/pn
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Four partitions of 138.24 x 86.4 um stand in one column with 4.32 um beside them on each side for the
+# Four partitions of 129.6 x 86.4 um stand in one column with 4.32 um beside them on each side for the
 # west and east port buffers. From south to north: P3, channel, P2, channel, stripe, channel, P1,
 # channel, P0. Every size is a whole number of 8.64 um, which holds whole rows (0.27 um), sites
 # (0.054 um) and tracks of M1 to M9, so partition pins and grid straps stay on track.
 export SIDE_MARGIN = 4.32
 export CHANNEL = 8.64
 export STRIPE_HEIGHT = 34.56
-export DIE_AREA = 0 0 146.88 414.72
-export CORE_AREA = 0 0 146.88 414.72
+export DIE_AREA = 0 0 138.24 414.72
+export CORE_AREA = 0 0 138.24 414.72
 export FOOTPRINT_TCL = $(FLOW_ROOT)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -62,7 +62,7 @@ export GRID_M9_PITCH = 6.0
 export GRID_M9_WIDTH = 2.0
 
 # BUMPS
-# Centres on a 50 um grid, centred on the die: 3 columns and 8 rows, whose outer ones lie 23.44 um and
+# Centres on a 50 um grid, centred on the die: 3 columns and 8 rows, whose outer ones lie 19.12 um and
 # 32.36 um inside the edges. VDD where column plus row is even.
 export BUMP_PITCH = 50
 export BUMP_COLUMNS = 3

@@ -12,5 +12,6 @@ read_def $::env(DEF)
 # IMAGES
 # One of the whole die, and one of the stripe and its channels with the grid hidden, where the cells show.
 save_image -width 700 $::env(IMAGE)
-save_image -width 1400 -area {0 170 146.88 245} -display_option {Nets/Power false} \
+set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+save_image -width 1400 -area [list 0 170 $die_width 245] -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} [string map {.png _stripe.png} $::env(IMAGE)]

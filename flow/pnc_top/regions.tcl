@@ -9,11 +9,13 @@ set stripe_top [expr {$stripe_bottom + $::env(STRIPE_HEIGHT)}]
 # the crossings, the status counters, the reset synchronizers and the stream control beside their
 # pins. The middle takes the gather bank, both Wiener passes, the history between its register files,
 # the return and the active configuration, which feeds the coefficient products. The east end takes
-# the output control beside dout_valid and dout_frame.
+# the output control beside dout_valid and dout_frame. The west end is 30.24 um wide and the east end
+# 17.28 um, so the middle takes what the die's width leaves.
+set east_from [expr {$die_width - 17.28}]
 set plans [dict create \
   west [list 0.0 30.24 {u_apb.* u_config.hold* u_config.request* u_config.acknowledge* u_config.fetch* u_config.automatic_pending* u_config.u_request_sync.* u_config.u_acknowledge_sync.* u_config.u_fetch_sync.* u_config.u_hold_gate.* u_status.* u_reset.* u_stream.*}] \
-  middle [list 30.24 129.6 {u_gather.* u_frequency.* u_history.* u_time.* u_pass.* u_return.* u_config.active* u_config.u_active_gate.*}] \
-  east [list 129.6 $die_width {u_output.*}]]
+  middle [list 30.24 $east_from {u_gather.* u_frequency.* u_history.* u_time.* u_pass.* u_return.* u_config.active* u_config.u_active_gate.*}] \
+  east [list $east_from $die_width {u_output.*}]]
 
 set owner [dict create]
 set free {}
