@@ -3,7 +3,7 @@
 setup writes each level's instance powers and sources for two cases:
   spec     1.25 times the peak power with the memories at the specification's figures (macro_mw), every
            other cell at its sign-off power, each partition copy at its own level's total. The top is
-           fed over each bump's whole pad, the partition at its M7 landing points.
+           fed over each bump's whole pad, the partition over a box at each M7 landing point.
   signoff  sign-off's own power (table power plus macro_mw) and sources, once, to compare our analysis
            with sign-off's voltage tables.
 The memory counts are checked as the power breakdown checks them.
@@ -15,6 +15,7 @@ The bumps of a rail must carry the rail's whole current, P/V, within 3%.
 import argparse
 import csv
 import json
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -49,6 +50,22 @@ def write_sources(path, points, size, volts):
     with open(path, "w") as table:
         for _, x, y in points:
             table.write(f"{x}, {y}, {size}, {volts}\n")
+
+
+def write_boxes(path, points, width, height, die):
+    """One box a landing point, on the point's layer, in um, cut at the die's edge."""
+    with open(path, "w") as table:
+        for layer, x, y in points:
+            left, bottom = max(x - width / 2, die[0]), max(y - height / 2, die[1])
+            right, top = min(x + width / 2, die[2]), min(y + height / 2, die[3])
+            table.write(f"{layer} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}\n")
+
+
+def die_area(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    corners = re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", text).groups()
+    return [float(value) / units for value in corners]
 
 
 def setup(arguments):
@@ -87,11 +104,13 @@ def setup(arguments):
     # SOURCES
     bumps = sources(arguments.top_config)
     landing = sources(arguments.part_sources)
+    part_die = die_area(Path(arguments.part) / "layout" / "final.def")
     for net, volts in NETS.items():
         write_sources(out / "setup" / "top" / f"spec_{net}.vsrc", bumps[net][::5], arguments.bump_pad, volts)
         write_sources(out / "setup" / "top" / f"signoff_{net}.vsrc", bumps[net], arguments.point_size, volts)
         for case in ("spec", "signoff"):
-            write_sources(out / "setup" / "part" / f"{case}_{net}.vsrc", landing[net], arguments.landing_size, volts)
+            write_boxes(out / "setup" / "part" / f"{case}_{net}.boxes", landing[net], arguments.landing_width,
+                        arguments.landing_height, part_die)
     (out / "setup" / "totals.json").write_text(json.dumps({"scale": SCALE, "watts": totals}, indent=1) + "\n")
     for case, levels in totals.items():
         print(f"{case}: top {1e3 * levels['top']:.2f} mW, partition {1e3 * levels['part']:.2f} mW")
@@ -175,7 +194,8 @@ def main():
     first.add_argument("--part-sources", required=True, help="the partition's landing points")
     first.add_argument("--bump-pad", type=float, required=True, help="side of a bump's pad, um")
     first.add_argument("--point-size", type=float, required=True, help="side of each of sign-off's bump points, um")
-    first.add_argument("--landing-size", type=float, required=True, help="side of a landing point, um")
+    first.add_argument("--landing-width", type=float, required=True, help="a landing box along the M6 strap, um")
+    first.add_argument("--landing-height", type=float, required=True, help="a landing box across the M6 strap, um")
     first.add_argument("--out", required=True)
     second = commands.add_parser("currents")
     second.add_argument("--setup", required=True, help="the setup folder")

@@ -56,7 +56,37 @@ foreach case $::env(CASES) {
   file mkdir $out/$case
   foreach {net volts} {VDD 0.7 VSS 0.0} {
     set_pdnsim_net_voltage -net $net -voltage $volts
-    set options [list -net $net -vsrc $setup/${case}_$net.vsrc -voltage_file $out/$case/$net.voltage.csv]
+    set options [list -net $net -voltage_file $out/$case/$net.voltage.csv]
+
+    # SOURCES
+    # The partition's landing boxes become its net's one pin, which the solver meshes into the M6 strap
+    # beneath, as sign-off takes its sources. A source file ties each point to the one nearest node of
+    # the top layer instead, which put our partition up to 0.16 mV off sign-off's tables in release 1.2.
+    # The net's own pins lie on its straps and are dropped.
+    if {[file exists $setup/${case}_$net.boxes]} {
+      set supply [$block findNet $net]
+      set term [lindex [$supply getBTerms] 0]
+      if {$term eq ""} {
+        puts "Error: $net has no pin to take the sources"
+        exit 1
+      }
+      foreach other [$supply getBTerms] {
+        foreach pin [$other getBPins] {
+          odb::dbBPin_destroy $pin
+        }
+      }
+      set pin [odb::dbBPin_create $term]
+      set boxes [open $setup/${case}_$net.boxes]
+      while {[gets $boxes line] >= 0} {
+        lassign $line layer x0 y0 x1 y1
+        odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+      }
+      close $boxes
+      $pin setPlacementStatus FIRM
+      puts "$case $net: [llength [$pin getBoxes]] source boxes"
+    } else {
+      lappend options -vsrc $setup/${case}_$net.vsrc
+    }
     if {$case in $currents} {
       lappend options -enable_em -em_outfile $out/$case/$net.current.csv
     }
