@@ -276,14 +276,19 @@ CORNER_TAGS = slow:SS typical:TT fast:FF
 VIEW_SOURCES = $(VIEWS_TOP_RESULTS)/6_final.def $(VIEWS_TOP_RESULTS)/6_final.gds $(PART_VIEW_RESULTS)/6_final.def \
   $(PART_VIEW_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
 
-# COMPARISON WITH RELEASE 1.1
-# Release 1.2 is a new layout and must stay a drop-in for release 1.1, so the views' top LEF (size, every
-# pin's name, order, direction, layers and shapes, the obstructions), the partition's LEF, the strap and
-# bump plan and the bump table must equal 1.1's hand-off views, kept in VIEWS_REFERENCE. Only the bump
-# currents may differ, in the columns of VIEWS_FREE_COLUMNS: each bump's current and each rail's total,
-# highest and lowest. The VIEWS_COMPARE variables may name a changed copy of a view, to see the
-# comparison fail.
-VIEWS_REFERENCE ?= tests/cases/release_1_1
+# COMPARISON WITH RELEASE 1.2
+# Release 1.3 is release 1.2 on a narrower outline. The views' top LEF, the partition's LEF, the strap and
+# bump plan and the bump table are compared with 1.2's hand-off views, kept in VIEWS_REFERENCE, and may
+# differ only as the plan lists (Area recovery, release 1.3, Hand-off figures that change), which
+# VIEWS_CHANGES writes out. The east pins of both levels stand 8.64 um further west, and the bumps and the
+# top's M9 supply shapes 4.32 um, but for the straps beside the outer bump columns, one pair a band where
+# 1.2 has two. The partition's south pins may move along the edge and its M6 supply pins end at the new
+# edge. Strap rows keep layer, net, width and pitch, the M7 rows every 4.32 um their offset too, and only
+# single straps and M9 rows may come or go. Sizes are the plan's and obstructions are free. Every other
+# pin, line and cell must equal 1.2's, the bump currents aside (VIEWS_FREE_COLUMNS). The VIEWS_COMPARE
+# variables may name a changed copy of a view, and VIEWS_CHANGES a changed list, to see the comparison fail.
+VIEWS_REFERENCE ?= tests/cases/release_1_2
+VIEWS_CHANGES ?= tests/cases/release_1_2/changes_1_3.toml
 VIEWS_FREE_COLUMNS = current_ma "Current (mA)" "Total (mA)" "Highest (mA)" "Lowest (mA)"
 VIEWS_COMPARE_LEF ?= $(VIEWS)/pnc_top/pnc_top.lef
 VIEWS_COMPARE_PART_LEF ?= $(VIEWS)/pnc_part/pnc_part.lef
@@ -334,7 +339,7 @@ views:
 	  --lef $(VIEWS_REFERENCE)/pnc_part.lef $(VIEWS_COMPARE_PART_LEF) \
 	  --plan $(VIEWS_REFERENCE)/pnc_top_grid_plan.rst $(VIEWS_COMPARE_PLAN) \
 	  --plan $(VIEWS_REFERENCE)/pnc_top_bumps.csv $(VIEWS_COMPARE_BUMPS) \
-	  --may-differ $(VIEWS_FREE_COLUMNS) > $(VIEWS_WORK)/release_compare.rpt \
+	  --may-differ $(VIEWS_FREE_COLUMNS) --changes $(VIEWS_CHANGES) > $(VIEWS_WORK)/release_compare.rpt \
 	  || { cat $(VIEWS_WORK)/release_compare.rpt; exit 1; }
 	cat $(VIEWS_WORK)/release_compare.rpt
 	python3 scripts/doc_tables.py --generated $(VIEWS)/pnc_top/pnc_top_grid_plan.rst --doc $(VIEWS_DOC)
@@ -399,8 +404,11 @@ top-port-skew:
 # SPEC-POWER DROP
 # Our own static drop of each level's signed-off layout, scripts/static_drop.tcl, one session a level.
 # Case spec is 1.25 times the peak power with the memories at the specification's figures (macro_mw),
-# the top fed over each bump's 16 um pad and the partition at its 0.544 um landing points. Case signoff
+# the top fed over each bump's 16 um pad and the partition over a box at each landing point. Case signoff
 # is sign-off's power with its sources (five 2 um points a bump), to compare with its voltage tables.
+# The solver's nodes lie 0.64 um apart along the partition's M6 straps, and a landing box that holds
+# none feeds nothing, without a warning. So each box is 0.642 um along the strap, over the 0.544 um
+# crossing with the top's M7, and holds the node or the two nodes nearest its landing point.
 # The analysis runs in openroad. laypnr's solver meshes the grid more coarsely: with the same script at
 # sign-off's power and sources it read the top's worst VDD drop as 10.5 mV against sign-off's 9.74, and
 # single cells up to 5.8 mV apart, where openroad came within 0.07 mV of the worst and 0.33 mV at any cell.
@@ -428,7 +436,7 @@ top-spec-drop:
 	python3 scripts/spec_drop.py setup --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) \
 	  --top-limits signoff/pnc_top.limits.toml --part-limits signoff/pnc_part.limits.toml \
 	  --top-config signoff/pnc_top.common.toml --part-sources signoff/pnc_part.sources.toml \
-	  --bump-pad 16 --point-size 2 --landing-size 0.544 --out $(SPEC_DROP_OUT)
+	  --bump-pad 16 --point-size 2 --landing-width 0.642 --landing-height 0.544 --out $(SPEC_DROP_OUT)
 	$(call spec_drop_level,top,$(TOP_SIGNOFF)/layout/final.def,spec,$(TOP_ABSTRACT)/pnc_part.lef)
 	$(call spec_drop_level,part,$(PART_SIGNOFF)/layout/final.def,,)
 	python3 scripts/spec_drop.py currents --setup $(SPEC_DROP_OUT)/setup \
