@@ -753,3 +753,32 @@ check above catches outside sign-off. In the
 partition they are the epoch counter's compare (11), the first adder of
 ``mismatch_count`` (12), the ring write input (20), the queue's ``!append``
 (93) and ``count == 2`` (95), and the reset value of ``write_cycle`` (107).
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's RTL and bench on a narrower outline (Area
+recovery, release 1.3).
+
+Views compared with release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` compares the views with release 1.2's hand-off views in
+``tests/cases/release_1_2`` and allows only the differences that the plan
+lists (Area recovery, release 1.3, Hand-off figures that change), written out
+in ``changes_1_3.toml`` beside them. No 1.3 layout exists yet, so we ran
+``scripts/release_compare.py`` by hand on commit 6744b0f with these changes
+uncommitted.
+
+* 1.2's own views fail with 694 differences, since nothing has moved. They are
+  both sizes, the 642 east pins, both M9 supply pins and the x of the 24 bumps
+  in both plan files.
+* A copy of 1.2's views moved as the plan says passes with 0 differences.
+* That copy with the top's ``din_data[0]`` moved 0.048 um north::
+
+      miss pnc_top pin din_data[0] on M4: 1 shapes in the release, 1 in the views, release only 0 329.856 0.084 329.88, views only 0 329.904 0.084 329.928
+      RELEASE COMPARE FAIL: 1 differences from the release
+
+* The copy fails on that pin alone with the partition's ``din_data[64]`` moved
+  0.048 um east, and with the top's ``dout_valid`` moved 8.60 um west instead
+  of 8.64 um.
