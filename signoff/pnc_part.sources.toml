@@ -403,46 +403,46 @@ VDD = [
   ["M6", 95.040, 75.160],
   ["M6", 95.040, 79.480],
   ["M6", 95.040, 83.800],
-  ["M6", 99.360, 1.720],
-  ["M6", 99.360, 6.040],
-  ["M6", 99.360, 10.360],
-  ["M6", 99.360, 14.680],
-  ["M6", 99.360, 19.000],
-  ["M6", 99.360, 23.320],
-  ["M6", 99.360, 27.640],
-  ["M6", 99.360, 31.960],
-  ["M6", 99.360, 36.280],
-  ["M6", 99.360, 40.600],
-  ["M6", 99.360, 44.920],
-  ["M6", 99.360, 49.240],
-  ["M6", 99.360, 53.560],
-  ["M6", 99.360, 57.880],
-  ["M6", 99.360, 62.200],
-  ["M6", 99.360, 66.520],
-  ["M6", 99.360, 70.840],
-  ["M6", 99.360, 75.160],
-  ["M6", 99.360, 79.480],
-  ["M6", 99.360, 83.800],
-  ["M6", 103.680, 1.720],
-  ["M6", 103.680, 6.040],
-  ["M6", 103.680, 10.360],
-  ["M6", 103.680, 14.680],
-  ["M6", 103.680, 19.000],
-  ["M6", 103.680, 23.320],
-  ["M6", 103.680, 27.640],
-  ["M6", 103.680, 31.960],
-  ["M6", 103.680, 36.280],
-  ["M6", 103.680, 40.600],
-  ["M6", 103.680, 44.920],
-  ["M6", 103.680, 49.240],
-  ["M6", 103.680, 53.560],
-  ["M6", 103.680, 57.880],
-  ["M6", 103.680, 62.200],
-  ["M6", 103.680, 66.520],
-  ["M6", 103.680, 70.840],
-  ["M6", 103.680, 75.160],
-  ["M6", 103.680, 79.480],
-  ["M6", 103.680, 83.800],
+  ["M6", 108.000, 1.720],
+  ["M6", 108.000, 6.040],
+  ["M6", 108.000, 10.360],
+  ["M6", 108.000, 14.680],
+  ["M6", 108.000, 19.000],
+  ["M6", 108.000, 23.320],
+  ["M6", 108.000, 27.640],
+  ["M6", 108.000, 31.960],
+  ["M6", 108.000, 36.280],
+  ["M6", 108.000, 40.600],
+  ["M6", 108.000, 44.920],
+  ["M6", 108.000, 49.240],
+  ["M6", 108.000, 53.560],
+  ["M6", 108.000, 57.880],
+  ["M6", 108.000, 62.200],
+  ["M6", 108.000, 66.520],
+  ["M6", 108.000, 70.840],
+  ["M6", 108.000, 75.160],
+  ["M6", 108.000, 79.480],
+  ["M6", 108.000, 83.800],
+  ["M6", 112.320, 1.720],
+  ["M6", 112.320, 6.040],
+  ["M6", 112.320, 10.360],
+  ["M6", 112.320, 14.680],
+  ["M6", 112.320, 19.000],
+  ["M6", 112.320, 23.320],
+  ["M6", 112.320, 27.640],
+  ["M6", 112.320, 31.960],
+  ["M6", 112.320, 36.280],
+  ["M6", 112.320, 40.600],
+  ["M6", 112.320, 44.920],
+  ["M6", 112.320, 49.240],
+  ["M6", 112.320, 53.560],
+  ["M6", 112.320, 57.880],
+  ["M6", 112.320, 62.200],
+  ["M6", 112.320, 66.520],
+  ["M6", 112.320, 70.840],
+  ["M6", 112.320, 75.160],
+  ["M6", 112.320, 79.480],
+  ["M6", 112.320, 83.800],
   ["M6", 116.640, 1.720],
   ["M6", 116.640, 6.040],
   ["M6", 116.640, 10.360],
@@ -523,46 +523,6 @@ VDD = [
   ["M6", 129.600, 75.160],
   ["M6", 129.600, 79.480],
   ["M6", 129.600, 83.800],
-  ["M6", 133.920, 1.720],
-  ["M6", 133.920, 6.040],
-  ["M6", 133.920, 10.360],
-  ["M6", 133.920, 14.680],
-  ["M6", 133.920, 19.000],
-  ["M6", 133.920, 23.320],
-  ["M6", 133.920, 27.640],
-  ["M6", 133.920, 31.960],
-  ["M6", 133.920, 36.280],
-  ["M6", 133.920, 40.600],
-  ["M6", 133.920, 44.920],
-  ["M6", 133.920, 49.240],
-  ["M6", 133.920, 53.560],
-  ["M6", 133.920, 57.880],
-  ["M6", 133.920, 62.200],
-  ["M6", 133.920, 66.520],
-  ["M6", 133.920, 70.840],
-  ["M6", 133.920, 75.160],
-  ["M6", 133.920, 79.480],
-  ["M6", 133.920, 83.800],
-  ["M6", 138.240, 1.720],
-  ["M6", 138.240, 6.040],
-  ["M6", 138.240, 10.360],
-  ["M6", 138.240, 14.680],
-  ["M6", 138.240, 19.000],
-  ["M6", 138.240, 23.320],
-  ["M6", 138.240, 27.640],
-  ["M6", 138.240, 31.960],
-  ["M6", 138.240, 36.280],
-  ["M6", 138.240, 40.600],
-  ["M6", 138.240, 44.920],
-  ["M6", 138.240, 49.240],
-  ["M6", 138.240, 53.560],
-  ["M6", 138.240, 57.880],
-  ["M6", 138.240, 62.200],
-  ["M6", 138.240, 66.520],
-  ["M6", 138.240, 70.840],
-  ["M6", 138.240, 75.160],
-  ["M6", 138.240, 79.480],
-  ["M6", 138.240, 83.800],
 ]
 VSS = [
   ["M6", 2.160, 1.080],
@@ -665,26 +625,26 @@ VSS = [
   ["M6", 19.440, 74.520],
   ["M6", 19.440, 78.840],
   ["M6", 19.440, 83.160],
-  ["M6", 23.760, 1.080],
-  ["M6", 23.760, 5.400],
-  ["M6", 23.760, 9.720],
-  ["M6", 23.760, 14.040],
-  ["M6", 23.760, 18.360],
-  ["M6", 23.760, 22.680],
-  ["M6", 23.760, 27.000],
-  ["M6", 23.760, 31.320],
-  ["M6", 23.760, 35.640],
-  ["M6", 23.760, 39.960],
-  ["M6", 23.760, 44.280],
-  ["M6", 23.760, 48.600],
-  ["M6", 23.760, 52.920],
-  ["M6", 23.760, 57.240],
-  ["M6", 23.760, 61.560],
-  ["M6", 23.760, 65.880],
-  ["M6", 23.760, 70.200],
-  ["M6", 23.760, 74.520],
-  ["M6", 23.760, 78.840],
-  ["M6", 23.760, 83.160],
+  ["M6", 32.400, 1.080],
+  ["M6", 32.400, 5.400],
+  ["M6", 32.400, 9.720],
+  ["M6", 32.400, 14.040],
+  ["M6", 32.400, 18.360],
+  ["M6", 32.400, 22.680],
+  ["M6", 32.400, 27.000],
+  ["M6", 32.400, 31.320],
+  ["M6", 32.400, 35.640],
+  ["M6", 32.400, 39.960],
+  ["M6", 32.400, 44.280],
+  ["M6", 32.400, 48.600],
+  ["M6", 32.400, 52.920],
+  ["M6", 32.400, 57.240],
+  ["M6", 32.400, 61.560],
+  ["M6", 32.400, 65.880],
+  ["M6", 32.400, 70.200],
+  ["M6", 32.400, 74.520],
+  ["M6", 32.400, 78.840],
+  ["M6", 32.400, 83.160],
   ["M6", 36.720, 1.080],
   ["M6", 36.720, 5.400],
   ["M6", 36.720, 9.720],
@@ -985,26 +945,46 @@ VSS = [
   ["M6", 97.200, 74.520],
   ["M6", 97.200, 78.840],
   ["M6", 97.200, 83.160],
-  ["M6", 101.520, 1.080],
-  ["M6", 101.520, 5.400],
-  ["M6", 101.520, 9.720],
-  ["M6", 101.520, 14.040],
-  ["M6", 101.520, 18.360],
-  ["M6", 101.520, 22.680],
-  ["M6", 101.520, 27.000],
-  ["M6", 101.520, 31.320],
-  ["M6", 101.520, 35.640],
-  ["M6", 101.520, 39.960],
-  ["M6", 101.520, 44.280],
-  ["M6", 101.520, 48.600],
-  ["M6", 101.520, 52.920],
-  ["M6", 101.520, 57.240],
-  ["M6", 101.520, 61.560],
-  ["M6", 101.520, 65.880],
-  ["M6", 101.520, 70.200],
-  ["M6", 101.520, 74.520],
-  ["M6", 101.520, 78.840],
-  ["M6", 101.520, 83.160],
+  ["M6", 110.160, 1.080],
+  ["M6", 110.160, 5.400],
+  ["M6", 110.160, 9.720],
+  ["M6", 110.160, 14.040],
+  ["M6", 110.160, 18.360],
+  ["M6", 110.160, 22.680],
+  ["M6", 110.160, 27.000],
+  ["M6", 110.160, 31.320],
+  ["M6", 110.160, 35.640],
+  ["M6", 110.160, 39.960],
+  ["M6", 110.160, 44.280],
+  ["M6", 110.160, 48.600],
+  ["M6", 110.160, 52.920],
+  ["M6", 110.160, 57.240],
+  ["M6", 110.160, 61.560],
+  ["M6", 110.160, 65.880],
+  ["M6", 110.160, 70.200],
+  ["M6", 110.160, 74.520],
+  ["M6", 110.160, 78.840],
+  ["M6", 110.160, 83.160],
+  ["M6", 114.480, 1.080],
+  ["M6", 114.480, 5.400],
+  ["M6", 114.480, 9.720],
+  ["M6", 114.480, 14.040],
+  ["M6", 114.480, 18.360],
+  ["M6", 114.480, 22.680],
+  ["M6", 114.480, 27.000],
+  ["M6", 114.480, 31.320],
+  ["M6", 114.480, 35.640],
+  ["M6", 114.480, 39.960],
+  ["M6", 114.480, 44.280],
+  ["M6", 114.480, 48.600],
+  ["M6", 114.480, 52.920],
+  ["M6", 114.480, 57.240],
+  ["M6", 114.480, 61.560],
+  ["M6", 114.480, 65.880],
+  ["M6", 114.480, 70.200],
+  ["M6", 114.480, 74.520],
+  ["M6", 114.480, 78.840],
+  ["M6", 114.480, 83.160],
   ["M6", 118.800, 1.080],
   ["M6", 118.800, 5.400],
   ["M6", 118.800, 9.720],
@@ -1065,44 +1045,4 @@ VSS = [
   ["M6", 127.440, 74.520],
   ["M6", 127.440, 78.840],
   ["M6", 127.440, 83.160],
-  ["M6", 131.760, 1.080],
-  ["M6", 131.760, 5.400],
-  ["M6", 131.760, 9.720],
-  ["M6", 131.760, 14.040],
-  ["M6", 131.760, 18.360],
-  ["M6", 131.760, 22.680],
-  ["M6", 131.760, 27.000],
-  ["M6", 131.760, 31.320],
-  ["M6", 131.760, 35.640],
-  ["M6", 131.760, 39.960],
-  ["M6", 131.760, 44.280],
-  ["M6", 131.760, 48.600],
-  ["M6", 131.760, 52.920],
-  ["M6", 131.760, 57.240],
-  ["M6", 131.760, 61.560],
-  ["M6", 131.760, 65.880],
-  ["M6", 131.760, 70.200],
-  ["M6", 131.760, 74.520],
-  ["M6", 131.760, 78.840],
-  ["M6", 131.760, 83.160],
-  ["M6", 136.080, 1.080],
-  ["M6", 136.080, 5.400],
-  ["M6", 136.080, 9.720],
-  ["M6", 136.080, 14.040],
-  ["M6", 136.080, 18.360],
-  ["M6", 136.080, 22.680],
-  ["M6", 136.080, 27.000],
-  ["M6", 136.080, 31.320],
-  ["M6", 136.080, 35.640],
-  ["M6", 136.080, 39.960],
-  ["M6", 136.080, 44.280],
-  ["M6", 136.080, 48.600],
-  ["M6", 136.080, 52.920],
-  ["M6", 136.080, 57.240],
-  ["M6", 136.080, 61.560],
-  ["M6", 136.080, 65.880],
-  ["M6", 136.080, 70.200],
-  ["M6", 136.080, 74.520],
-  ["M6", 136.080, 78.840],
-  ["M6", 136.080, 83.160],
 ]
