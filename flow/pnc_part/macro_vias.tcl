@@ -49,4 +49,46 @@ foreach via [$block getVias] {
 }
 utl::info FLW 60 "Replaced $replaced macro rail vias with odd-height M4 enclosures."
 
+# VIAS AT THE PIN EDGE
+# A macro's signal pins lie on M4 in its outer 24 nm at the pin edge, and its supply rails start 24 nm
+# further in. Where an M5 strap crosses a macro within 0.1 um of that edge, the via onto the rail's end
+# leaves 29 nm to the wire on the pin, against 40 nm along an M4 track (M4.S.2). On the 1.3 outline a
+# VDD strap crossed column 2 there. Such vias are removed, and the strap's other crossings feed the rails.
+set edge_band [ord::microns_to_dbu 0.1]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x34"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] in {R0 MX} ? [$box xMin] : [$box xMax]}]
+  lappend pin_edges [list $edge [$box yMin] [$box yMax]]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      foreach box [$shape getViaBoxes] {
+        if {[$box getTechLayer] ne $m4} {
+          continue
+        }
+        foreach pin_edge $pin_edges {
+          lassign $pin_edge edge bottom top
+          if {[$box yMin] >= $bottom && [$box yMax] <= $top
+              && min(abs([$box xMin] - $edge), abs([$box xMax] - $edge)) < $edge_band} {
+            odb::dbSBox_destroy $shape
+            incr removed
+            break
+          }
+        }
+        break
+      }
+    }
+  }
+}
+utl::info FLW 61 "Removed $removed supply vias within 0.1 um of a macro's pin edge."
+
 source $::env(FLOW_ROOT)/save_floorplan.tcl
