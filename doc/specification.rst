@@ -185,13 +185,13 @@ west end.
      - 86.4 um tall (a column of two 42 um macros with 1.2 um keep-outs),
        138.24 um wide from 54% utilization counting cells, taps and macros,
        1.6:1
-     - 138.24 x 86.4 um, 11,944 um2 against a goal of at most 11,950 um2,
-       1.60:1. The column is a 1.2 um keep-out, two 42 um macros 72 nm apart
-       and a 1.128 um keep-out. 52.6% at global placement and 54.9% routed in
-       ``clean_1``
+     - 129.6 x 86.4 um, 11,197 um2 against a goal of at most 11,197.5 um2,
+       1.50:1 (138.24 um and 1.60:1 up to release 1.2). The column is a 1.2 um
+       keep-out, two 42 um macros 72 nm apart and a 1.128 um keep-out. 52.4%
+       at global placement and 54.1% routed in ``trial_1_3``
    * - Stripe
      - about 137 x 36 um
-     - 146.88 x 34.56 um, the whole die width
+     - 138.24 x 34.56 um, the whole die width
    * - Channels
      - at most 12 um, between P0 and P1, P1 and the stripe, the stripe and P2,
        P2 and P3
@@ -199,13 +199,15 @@ west end.
        copies stand 24 nm north of the plan
    * - Die
      - about 141 x 425 um, P0 at the north edge and P3 at the south
-     - 146.88 x 414.72 um, 60,914 um2 against a goal of at most 60,920 um2,
+     - 138.24 x 414.72 um, 57,331 um2 against a goal of at most 57,331.5 um2,
        with 4.32 um beside the partitions on each side for the port buffers
 
 The plan column is the floorplan as fixed after the design review (the design
 review record, DR7). The built column is what the flows draw from their
-floorplan settings, with the area goals of the sign-off limits. Utilization is
-as the clean-checkout sign-off run ``clean_1`` measured it.
+floorplan settings since release 1.3, whose partition width the note Area
+recovery, release 1.3 derives again from the cell area, with the area goals of
+the sign-off configurations. Utilization is as the run ``trial_1_3``
+measured it.
 
 The northern partitions are placed R0 and the southern ones MX, so one LEF
 serves all four and every interface pin faces the stripe. Partition sizes, the
@@ -217,7 +219,7 @@ Inside a partition the macros stand in four columns of two. The two macros of
 a column stand 72 nm apart, because the upper macro's pins would otherwise lie
 closer to the lower one's obstruction than M4 spacing allows. The seam comes
 off the north keep-out, which is 1.128 um. Each column's pins face a logic
-gap, 23.8 to 26.2 um wide, that holds the slices of its two subbands, so a
+gap, 21.4 um wide between keep-outs, that holds the slices of its two subbands, so a
 slice's write, read, interpolator and derotator sit at its macro's pins.
 Symbol buses run west to east on M4 and M6, crossing the columns over the
 macros on M6. If synthesis gives an aspect ratio outside 1.5 to 1.7 at
@@ -240,7 +242,7 @@ Supply enters only at the package bumps over the block. Their centres stand
 on a 50 um grid, three columns by eight rows, with VDD where column plus row
 is even and VSS where it is odd, 12 bumps a rail. The array is centred on the
 die in both axes. The plan asked for the outer rows and columns within 35 um
-of the die's edges, and they lie 23.44 um from the west and east edges and
+of the die's edges, and they lie 19.12 um from the west and east edges and
 32.36 um from the south and north.
 
 The plan gave each bump a 16 um square landing pad on M9. M9 may be at most
