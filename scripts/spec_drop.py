@@ -5,7 +5,8 @@ setup writes each level's instance powers and sources for two cases:
            other cell at its sign-off power, each partition copy at its own level's total. The top is
            fed over each bump's whole pad, the partition over a box at each M7 landing point.
   signoff  sign-off's own power (table power plus macro_mw) and sources, once, to compare our analysis
-           with sign-off's voltage tables.
+           with sign-off's voltage tables. Its sources are boxes that become each net's pin, a 2 um square
+           at each of the top's contact points and a box at each partition landing point.
 The memory counts are checked as the power breakdown checks them.
 
 currents sums the current that enters the grid at each bump: every M9 node inside a pad is held at the
@@ -105,9 +106,11 @@ def setup(arguments):
     bumps = sources(arguments.top_config)
     landing = sources(arguments.part_sources)
     part_die = die_area(Path(arguments.part) / "layout" / "final.def")
+    top_die = die_area(Path(arguments.top) / "layout" / "final.def")
     for net, volts in NETS.items():
         write_sources(out / "setup" / "top" / f"spec_{net}.vsrc", bumps[net][::5], arguments.bump_pad, volts)
-        write_sources(out / "setup" / "top" / f"signoff_{net}.vsrc", bumps[net], arguments.point_size, volts)
+        write_boxes(out / "setup" / "top" / f"signoff_{net}.boxes", bumps[net], arguments.point_size,
+                    arguments.point_size, top_die)
         for case in ("spec", "signoff"):
             write_boxes(out / "setup" / "part" / f"{case}_{net}.boxes", landing[net], arguments.landing_width,
                         arguments.landing_height, part_die)

@@ -59,10 +59,10 @@ foreach case $::env(CASES) {
     set options [list -net $net -voltage_file $out/$case/$net.voltage.csv]
 
     # SOURCES
-    # The partition's landing boxes become its net's one pin, which the solver meshes into the M6 strap
-    # beneath, as sign-off takes its sources. A source file ties each point to the one nearest node of
-    # the top layer instead, which put our partition up to 0.16 mV off sign-off's tables in release 1.2.
-    # The net's own pins lie on its straps and are dropped.
+    # Source boxes become the net's one pin, which the solver meshes into the metal beneath, as sign-off
+    # takes its sources. A source file ties each point to the one nearest node of the top layer instead,
+    # which put our partition up to 0.16 mV off sign-off's tables in release 1.2, and the top 0.69 mV off
+    # in release 1.3. The net's own pins lie on its straps and pads and are dropped.
     if {[file exists $setup/${case}_$net.boxes]} {
       set supply [$block findNet $net]
       set term [lindex [$supply getBTerms] 0]
