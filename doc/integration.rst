@@ -372,96 +372,94 @@ and adds up to P/V on each rail.
    :header: "Column", "Row", "Net", "x (um)", "y (um)", "Pad (um)", "M9 strips", "Current (mA)"
    :widths: 8, 8, 8, 10, 10, 12, 8, 12
 
-   0, 0, VDD, 23.44, 32.36, 14 x 16, 5, 8.4
-   0, 1, VSS, 23.44, 82.36, 14 x 16, 5, 11.3
-   0, 2, VDD, 23.44, 132.36, 14 x 16, 5, 7.8
-   0, 3, VSS, 23.44, 182.36, 14 x 16, 5, 10.5
-   0, 4, VDD, 23.44, 232.36, 14 x 16, 5, 7.0
-   0, 5, VSS, 23.44, 282.36, 14 x 16, 5, 11.7
-   0, 6, VDD, 23.44, 332.36, 14 x 16, 5, 8.2
-   0, 7, VSS, 23.44, 382.36, 14 x 16, 5, 11.0
-   1, 0, VSS, 73.44, 32.36, 14 x 16, 5, 28.8
-   1, 1, VDD, 73.44, 82.36, 14 x 16, 5, 30.7
-   1, 2, VSS, 73.44, 132.36, 14 x 16, 5, 23.0
-   1, 3, VDD, 73.44, 182.36, 14 x 16, 5, 24.7
-   1, 4, VSS, 73.44, 232.36, 14 x 16, 5, 18.8
-   1, 5, VDD, 73.44, 282.36, 14 x 16, 5, 27.1
-   1, 6, VSS, 73.44, 332.36, 14 x 16, 5, 27.4
-   1, 7, VDD, 73.44, 382.36, 14 x 16, 5, 31.7
-   2, 0, VDD, 123.44, 32.36, 14 x 16, 5, 10.4
-   2, 1, VSS, 123.44, 82.36, 14 x 16, 5, 11.2
-   2, 2, VDD, 123.44, 132.36, 14 x 16, 5, 10.0
-   2, 3, VSS, 123.44, 182.36, 14 x 16, 5, 10.4
-   2, 4, VDD, 123.44, 232.36, 14 x 16, 5, 9.5
-   2, 5, VSS, 123.44, 282.36, 14 x 16, 5, 11.4
-   2, 6, VDD, 123.44, 332.36, 14 x 16, 5, 10.6
-   2, 7, VSS, 123.44, 382.36, 14 x 16, 5, 10.8
+   0, 0, VDD, 19.12, 32.36, 14 x 16, 5, 8.4
+   0, 1, VSS, 19.12, 82.36, 14 x 16, 5, 11.5
+   0, 2, VDD, 19.12, 132.36, 14 x 16, 5, 8.0
+   0, 3, VSS, 19.12, 182.36, 14 x 16, 5, 10.3
+   0, 4, VDD, 19.12, 232.36, 14 x 16, 5, 6.9
+   0, 5, VSS, 19.12, 282.36, 14 x 16, 5, 12.0
+   0, 6, VDD, 19.12, 332.36, 14 x 16, 5, 8.1
+   0, 7, VSS, 19.12, 382.36, 14 x 16, 5, 11.3
+   1, 0, VSS, 69.12, 32.36, 14 x 16, 5, 27.7
+   1, 1, VDD, 69.12, 82.36, 14 x 16, 5, 29.2
+   1, 2, VSS, 69.12, 132.36, 14 x 16, 5, 22.2
+   1, 3, VDD, 69.12, 182.36, 14 x 16, 5, 23.6
+   1, 4, VSS, 69.12, 232.36, 14 x 16, 5, 17.8
+   1, 5, VDD, 69.12, 282.36, 14 x 16, 5, 26.1
+   1, 6, VSS, 69.12, 332.36, 14 x 16, 5, 26.1
+   1, 7, VDD, 69.12, 382.36, 14 x 16, 5, 30.3
+   2, 0, VDD, 119.12, 32.36, 14 x 16, 5, 11.2
+   2, 1, VSS, 119.12, 82.36, 14 x 16, 5, 11.5
+   2, 2, VDD, 119.12, 132.36, 14 x 16, 5, 10.9
+   2, 3, VSS, 119.12, 182.36, 14 x 16, 5, 10.6
+   2, 4, VDD, 119.12, 232.36, 14 x 16, 5, 9.9
+   2, 5, VSS, 119.12, 282.36, 14 x 16, 5, 12.1
+   2, 6, VDD, 119.12, 332.36, 14 x 16, 5, 11.6
+   2, 7, VSS, 119.12, 382.36, 14 x 16, 5, 11.1
 
 .. csv-table:: Bump current by rail
    :header: "Net", "Bumps", "Total (mA)", "Highest (mA)", "Lowest (mA)"
    :widths: 10, 10, 15, 15, 15
 
-   VDD, 12, 186.2, 31.7, 7.0
-   VSS, 12, 186.2, 28.8, 10.4
+   VDD, 12, 184.2, 30.3, 6.9
+   VSS, 12, 184.2, 27.7, 10.3
 
 .. csv-table:: Supply straps of pnc_top
    :header: "Layer", "Net", "Direction", "Width (um)", "Pitch (um)", "Offset (um)", "Count", "Extent (um)", "Left out (um)"
    :widths: 6, 6, 10, 7, 7, 8, 6, 16, 34
 
-   M1, VDD, horizontal, 0.018, 0.54, 0.27, 768, x 0 to 146.88, over 2 fakeregfile_32x46 and 4 pnc_part
-   M1, VSS, horizontal, 0.018, 0.54, 0, 769, x 0 to 146.88, over 2 fakeregfile_32x46 and 4 pnc_part
-   M2, VDD, horizontal, 0.018, 0.54, 0.27, 768, x 0 to 146.88, over 2 fakeregfile_32x46 and 4 pnc_part
-   M2, VSS, horizontal, 0.018, 0.54, 0, 769, x 0 to 146.88, over 2 fakeregfile_32x46 and 4 pnc_part
-   M5, VDD, vertical, 0.12, 4.32, 0.792, 34, y 0.247 to 414.473, over 2 fakeregfile_32x46 and 4 pnc_part
-   M5, VDD, vertical, 0.12, 1.08, 61.212, 5, y 199.5 to 214.992, none
-   M5, VDD, vertical, 0.12, 1.08, 80.652, 5, y 199.5 to 214.992, none
-   M5, VDD, vertical, 0.12, single, 145.164, 1, y 0.247 to 414.473, "from y 87.233 to 94.207, 182.273 to 232.447 and 320.513 to 327.487"
-   M5, VSS, vertical, 0.12, 4.32, 0.6, 34, y -0.023 to 414.743, over 2 fakeregfile_32x46 and 4 pnc_part
-   M5, VSS, vertical, 0.12, 1.08, 61.02, 6, y 198.768 to 215.604, none
-   M5, VSS, vertical, 0.12, 1.08, 80.46, 6, y 198.768 to 215.604, none
-   M5, VSS, vertical, 0.12, single, 145.356, 1, y -0.023 to 414.743, "from y 87.503 to 94.477, 182.543 to 232.717 and 320.499 to 327.757"
-   M6, VDD, horizontal, 0.544, 4.32, 1.72, 96, x 0 to 146.88, over 2 fakeregfile_32x46 and 4 pnc_part
-   M6, VDD, horizontal, 0.288, 1.08, 199.644, 15, x 60.208 to 85.032, every strap from x 65.592 to 80.592
-   M6, VSS, horizontal, 0.544, 4.32, 1.08, 96, x 0 to 146.88, over 2 fakeregfile_32x46 and 4 pnc_part
-   M6, VSS, horizontal, 0.288, 1.08, 199.26, 16, x 60.96 to 85.92, every strap from x 66.48 to 79.648
+   M1, VDD, horizontal, 0.018, 0.54, 0.27, 768, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
+   M1, VSS, horizontal, 0.018, 0.54, 0, 769, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
+   M2, VDD, horizontal, 0.018, 0.54, 0.27, 768, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
+   M2, VSS, horizontal, 0.018, 0.54, 0, 769, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
+   M5, VDD, vertical, 0.12, 4.32, 0.792, 32, y 0.247 to 414.473, over 2 fakeregfile_32x46 and 4 pnc_part
+   M5, VDD, vertical, 0.12, 1.08, 56.892, 5, y 199.5 to 214.992, none
+   M5, VDD, vertical, 0.12, 1.08, 76.332, 5, y 199.5 to 214.992, none
+   M5, VDD, vertical, 0.12, single, 136.524, 1, y 0.247 to 414.473, "from y 87.233 to 94.207, 182.273 to 232.447 and 320.513 to 327.487"
+   M5, VSS, vertical, 0.12, 4.32, 0.6, 32, y -0.023 to 414.743, over 2 fakeregfile_32x46 and 4 pnc_part
+   M5, VSS, vertical, 0.12, 1.08, 56.7, 6, y 198.768 to 215.604, none
+   M5, VSS, vertical, 0.12, 1.08, 76.14, 6, y 198.768 to 215.604, none
+   M5, VSS, vertical, 0.12, single, 136.716, 1, y -0.023 to 414.743, "from y 87.503 to 94.477, 182.543 to 232.717 and 320.499 to 327.757"
+   M6, VDD, horizontal, 0.544, 4.32, 1.72, 96, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
+   M6, VDD, horizontal, 0.288, 1.08, 199.644, 15, x 55.888 to 80.712, every strap from x 61.272 to 76.272
+   M6, VSS, horizontal, 0.544, 4.32, 1.08, 96, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
+   M6, VSS, horizontal, 0.288, 1.08, 199.26, 16, x 56.64 to 81.6, every strap from x 62.16 to 75.328
    M7, VDD, vertical, 0.544, single, 0.976, 1, y 230.408 to 414.16, from y 321.672 to 325.448
    M7, VDD, vertical, 0.544, single, 1.04, 1, y 1.448 to 183.432, from y 88.392 to 92.168
-   M7, VDD, vertical, 0.544, 4.32, 8.64, 32, y 1.448 to 414.16, "x = 30.24, 34.56, 112.32, 116.64 from y 94.968 to 321.128"
+   M7, VDD, vertical, 0.544, 4.32, 8.64, 30, y 1.448 to 414.16, "x = 30.24, 34.56, 103.68, 108 from y 94.968 to 321.128"
    M7, VSS, vertical, 0.544, single, 3.152, 1, y 229.768 to 411.752, from y 321.16 to 324.808
    M7, VSS, vertical, 0.544, single, 3.216, 1, y 0.808 to 183.16, from y 87.752 to 91.528
-   M7, VSS, vertical, 0.544, 4.32, 6.48, 33, y 0.808 to 411.752, "x = 32.4, 36.72, 110.16, 114.48, 118.8 from y 93.16 to 319.752"
-   M8, VDD, horizontal, 2, 6, 5.16, 69, x 0 to 146.88, none
-   M8, VSS, horizontal, 2, 6, 2.16, 69, x 0 to 146.88, none
-   M9, VDD, vertical, 2, 6, 4.68, 2, y 4.16 to 414.16, none
-   M9, VDD, vertical, 2, 6, 17.44, 3, y 40.36 to 373.36, at 6 bump pads
-   M9, VDD, vertical, 2, 6, 36.92, 5, y 4.16 to 414.16, none
-   M9, VDD, vertical, 2, 6, 67.44, 3, y 41.36 to 374.36, at 6 bump pads
-   M9, VDD, vertical, 2, 6, 86.92, 5, y 4.16 to 414.16, none
-   M9, VDD, vertical, 2, 6, 117.44, 3, y 40.36 to 373.36, at 6 bump pads
-   M9, VDD, vertical, 2, 6, 137.16, 2, y 4.16 to 414.16, none
-   M9, VSS, vertical, 2, 6, 1.68, 2, y 1.16 to 411.16, none
-   M9, VSS, vertical, 2, 6, 20.44, 2, y 41.36 to 374.36, at 6 bump pads
-   M9, VSS, vertical, 2, 6, 33.92, 5, y 1.16 to 411.16, none
-   M9, VSS, vertical, 2, 6, 70.44, 2, y 40.36 to 373.36, at 6 bump pads
-   M9, VSS, vertical, 2, 6, 83.92, 5, y 1.16 to 411.16, none
-   M9, VSS, vertical, 2, 6, 120.44, 2, y 41.36 to 374.36, at 6 bump pads
-   M9, VSS, vertical, 2, 6, 134.16, 2, y 1.16 to 411.16, none
+   M7, VSS, vertical, 0.544, 4.32, 6.48, 31, y 0.808 to 411.752, "x = 28.08, 32.4, 105.84, 110.16 from y 93.16 to 319.752"
+   M8, VDD, horizontal, 2, 6, 5.16, 69, x 0 to 138.24, none
+   M8, VSS, horizontal, 2, 6, 2.16, 69, x 0 to 138.24, none
+   M9, VDD, vertical, 2, 128.16, 5.56, 2, y 4.16 to 414.16, none
+   M9, VDD, vertical, 2, 6, 13.12, 3, y 40.36 to 373.36, at 6 bump pads
+   M9, VDD, vertical, 2, 6, 32.6, 5, y 4.16 to 414.16, none
+   M9, VDD, vertical, 2, 6, 63.12, 3, y 41.36 to 374.36, at 6 bump pads
+   M9, VDD, vertical, 2, 6, 82.6, 5, y 4.16 to 414.16, none
+   M9, VDD, vertical, 2, 6, 113.12, 3, y 40.36 to 373.36, at 6 bump pads
+   M9, VSS, vertical, 2, 128.16, 2.56, 2, y 1.16 to 411.16, none
+   M9, VSS, vertical, 2, 6, 16.12, 2, y 41.36 to 374.36, at 6 bump pads
+   M9, VSS, vertical, 2, 6, 29.6, 5, y 1.16 to 411.16, none
+   M9, VSS, vertical, 2, 6, 66.12, 2, y 40.36 to 373.36, at 6 bump pads
+   M9, VSS, vertical, 2, 6, 79.6, 5, y 1.16 to 411.16, none
+   M9, VSS, vertical, 2, 6, 116.12, 2, y 41.36 to 374.36, at 6 bump pads
 
 .. csv-table:: Supply pins of pnc_part
    :header: "Layer", "Net", "Direction", "Width (um)", "Pitch (um)", "Offset (um)", "Count", "Extent (um)"
    :widths: 8, 8, 12, 10, 10, 10, 8, 20
 
-   M6, VDD, horizontal, 0.544, 4.32, 1.72, 20, x 0 to 138.24
-   M6, VSS, horizontal, 0.544, 4.32, 1.08, 20, x 0 to 138.24
+   M6, VDD, horizontal, 0.544, 4.32, 1.72, 20, x 0 to 129.6
+   M6, VSS, horizontal, 0.544, 4.32, 1.08, 20, x 0 to 129.6
 
 .. csv-table:: M7 landing points on the partitions
    :header: "Copy", "Origin (um)", "Orientation", "VDD", "VSS", "Crossings without a via"
    :widths: 12, 18, 12, 12, 12, 20
 
-   u_part0, "4.32, 328.32", N, 640, 640, 0
-   u_part1, "4.32, 233.28", N, 560, 540, 0
-   u_part2, "4.32, 95.064", FS, 560, 540, 0
-   u_part3, "4.32, 0.024", FS, 640, 640, 0
+   u_part0, "4.32, 328.32", N, 600, 600, 0
+   u_part1, "4.32, 233.28", N, 520, 520, 0
+   u_part2, "4.32, 95.064", FS, 520, 520, 0
+   u_part3, "4.32, 0.024", FS, 600, 600, 0
 
 Placing the two copies
 ----------------------
