@@ -11,26 +11,30 @@ the interface specification.
 
 Every measured figure below comes from a run of ``make signoff``, which
 rebuilds both levels from RTL and runs sign-off and our own checks on them.
-Release 1.2, which the note Power recovery, release 1.2 describes, keeps the
-outline, pins, grid, straps and bump places of release 1.1. Their figures come
-from the clean-checkout run ``clean_1`` (commit 68570c2), and the release run
-``release_1_1`` gave the same. Release 1.2 changes the power, the bump
-currents, the drop, the clock latency, the timing models and the scan chains.
-Those figures come from the release run ``release_1_2`` (commit 9315afb,
-``runs/release_1_2.rst``). Its LEF abstracts of both levels and its strap and
-bump plan equal release 1.1's hand-off views but for the bump currents
-(``make views``). Every step of its ``make signoff`` passed but one item of
-``make top-ir-map``, the agreement of our drop analysis with sign-off's at one
-partition node (see Power).
+Release 1.3, which the note Area recovery, release 1.3 describes, puts release
+1.2's function on a narrower outline. Its RTL, latency and the pins' order and
+heights are release 1.2's. Release 1.2 (the note Power recovery, release 1.2)
+kept release 1.1's outline and cut its power.
+
+The figures of release 1.3 come from the release run ``release_1_3`` (commit
+c959371, ``runs/release_1_3.rst``). Its hand-off views differ from release
+1.2's only as the plan lists (the note Area recovery, release 1.3, Hand-off
+figures that change). ``make views`` compares them with release 1.2's views,
+which the tree keeps in ``tests/cases/release_1_2``, and on ``release_1_3`` it
+found no other difference (RELEASE COMPARE PASS).
 
 Pins and placement
 ------------------
 
-* Die 146.88 x 414.72 um, with the partitions from north to south P0, P1, the
-  stripe, P2 and P3. The northern partitions are placed R0 and the southern
-  ones MX.
+* Die 138.24 x 414.72 um (146.88 um wide in release 1.2), with the partitions
+  from north to south P0, P1, the stripe, P2 and P3. Each partition is
+  129.6 x 86.4 um and stands 4.32 um from the west edge. The northern
+  partitions are placed R0 and the southern ones MX.
 * Every signal pin is on M4 at the west or the east edge. The north and south
   edges have none.
+* The west pins span x 0 to 0.084 um and the east pins x 138.156 to
+  138.24 um, 8.64 um further west than in release 1.2. Every pin keeps its
+  height.
 * ``din_data[128p+127:128p]`` enters on the west edge level with partition p,
   and ``dout_data`` leaves on the east edge in the same order. Bit 0 of each
   group lies at the group's end nearer the stripe.
@@ -38,8 +42,9 @@ Pins and placement
   its supply mesh. The LEF abstract blocks M1 to M8 over the whole outline, and
   M9 holds the supply pins, so the chip routes nothing across the block.
 
-Pins of ``pnc_top`` from the hand-off LEF of ``clean_1``, each edge from south
-to north. The span is the pins' centres, from the die's south edge.
+Pins of ``pnc_top`` from the hand-off LEF of ``release_1_3``, each edge from
+south to north. The span is the pins' centres, from the die's south edge.
+Every span is the same as in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +148,18 @@ to north. The span is the pins' centres, from the die's south edge.
      -
 
 That makes 1,155 signal pins, 641 on the west edge and 514 on the east edge.
-On ``clean_1``, and again on ``release_1_2``, ``make abstract-check`` found
-every port of the final netlist as a LEF pin and a GDS label on the same side
-and layer (``build/signoff-top/abstract_check/pnc_top.rpt``).
+On ``release_1_3`` ``make abstract-check`` found every port of the final
+netlist as a LEF pin and a GDS label on the same side and layer, on a LEF and a
+GDS die of 138.24 x 414.72 um
+(``build/signoff-top/abstract_check/pnc_top.rpt``).
+
+The block lands on the package's 50 um bump array with its bump (0, 0) at
+(19.12, 32.36) um from its origin. The origin therefore lies 19.12 um west and
+32.36 um south of the package bump under that pad. In release 1.2 it lay
+23.44 um west, so the origin now sits 4.32 um further east on the array, and
+the die stays centred on it. With the bumps where they were, the chip sees the
+west pins 4.32 um further east and the east pins 4.32 um further west than
+release 1.2's.
 
 Clocks
 ------
@@ -154,27 +168,27 @@ Clocks
   10 ns in shift. Its tree starts at the stripe's west end and reaches the
   four partitions with equal latency, balanced against their own insertion
   delay. Port registers in the stripe and in every partition copy lie within
-  19 ps of the mean arrival at every corner on ``release_1_2``, against a limit
-  of 30 ps (``make top-port-skew``).
+  16.1 ps of the mean arrival at every corner on ``release_1_3``, against a
+  limit of 30 ps (``make top-port-skew``).
 * ``pclk`` clocks the APB registers only, at 10 ns, asynchronous to ``clk``.
-  On ``release_1_2`` it reaches them 91 to 256 ps after its pin at SS
+  On ``release_1_3`` it reaches them 92 to 259 ps after its pin at SS
   (``make top-clock-latency``).
 * The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input
   (``set_driving_cell`` in the constraints, and no ``set_input_transition``),
   and sign-off's port settings give every input that driver and every output
-  a 10 fF load. On the flat netlists of ``release_1_2`` this gives a 37.9 ps
-  transition at ``clk`` at SS, 26.1 ps at TT and 20.0 ps at FF, and 6 to
-  68 ps at the other inputs, the most at ``test_mode``
+  a 10 fF load. On the flat netlists of ``release_1_3`` this gives a 28.7 ps
+  transition at ``clk`` at SS, 19.9 ps at TT and 15.4 ps at FF, and 6 to
+  60 ps at the other inputs, the most at ``test_mode``
   (``make top-clock-latency``). The Liberty models were written without the
   driving cell, so their arcs take the transition of the chip's own driver.
 
-Insertion delay from the ``clk`` pin on ``release_1_2``, rising edge, from the
+Insertion delay from the ``clk`` pin on ``release_1_3``, rising edge, from the
 final netlists of both levels with sign-off's extraction. The mean is over the
 16,220 registers on ``clk`` (``make top-port-skew``). The earliest and latest
 are over every clock pin, memories included, with the 0.95 and 1.05 derates,
 as ``make top-clock-latency`` reports them. At every corner the earliest is a
-status counter register in the stripe and the latest a register in
-``u_part2``.
+status counter register in the stripe and the latest the clock pin of a
+delay-line memory in ``u_part2``.
 
 .. list-table::
    :header-rows: 1
@@ -184,17 +198,17 @@ status counter register in the stripe and the latest a register in
      - Mean at the registers (ps)
      - Earliest to latest (ps)
    * - SS
-     - 37.9
-     - 288.6
-     - 253.3 to 332.1
+     - 28.7
+     - 278.4
+     - 244.4 to 323.7
    * - TT
-     - 26.1
-     - 216.2
-     - 186.2 to 245.9
+     - 19.9
+     - 209.4
+     - 180.1 to 241.8
    * - FF
-     - 20.0
-     - 175.8
-     - 147.8 to 199.1
+     - 15.4
+     - 170.0
+     - 143.0 to 195.3
 
 The port budgets count from the mean arrival at the block's registers, so
 the chip's tree sees them after the insertion delay above.
@@ -276,7 +290,7 @@ Alignment of the two copies
 
 Each copy hands every symbol on exactly 208 cycles after it was sampled, in
 both modes of ``cfg_bypass`` and in every state (the interface specification,
-Conventions). Sign-off's workload run of ``release_1_2`` measured 208 cycles.
+Conventions). Sign-off's workload run of ``release_1_3`` measured 208 cycles.
 Since the latency never depends on data or state, the X and Y outputs stay
 aligned as long as both copies sample their inputs on the same ``clk`` edge.
 The chip feeds both from the same core clock, and its tree reaches both
@@ -305,12 +319,13 @@ on the block's M9, which the LEF abstract gives as the VDD and VSS pins.
   M1, M2, M6 and M8 only.
 * M9 and M8 form a power-only mesh. M9 fills the bands between the bump
   columns, and within a column each pad's strips run on towards the next pad
-  of their rail.
+  of their rail. Beside each outer column M9 has one strap a rail, where
+  release 1.2 had two.
 * M7 straps land on every M6 supply pin of the partitions that they cross.
   Two signal corridors over the inner partitions and the stripe keep M7 free
   of straps.
 
-Supply current and peak power on ``release_1_2``, at the workload's activity
+Supply current and peak power on ``release_1_3``, at the workload's activity
 (``make top-power``, ``build/signoff-top/power_breakdown.rpt``), with each
 rail's current at 1.25 times that power and 0.7 V. The specification's figures
 count each 256x34 memory at 1.6 mW and each 32x46 register file at 0.6 mW.
@@ -325,47 +340,99 @@ the memories' figures and are estimates.
      - By the specification's memory figures
      - By sign-off's power (conservative)
    * - Each partition copy (mW)
-     - 24.59, of it 12.80 memories
-     - 48.94
+     - 24.34, of it 12.80 memories
+     - 48.67
    * - Stripe (mW)
-     - 5.90, of it 1.20 register files
-     - 17.74
+     - 5.79, of it 1.20 register files
+     - 17.63
    * - Block, peak (mW)
-     - 104.27
-     - 213.52
+     - 103.15
+     - 212.32
    * - Block at 1.25 times (mW)
-     - 130.33
-     - 266.90
+     - 128.93
+     - 265.40
    * - Current a rail at 1.25 times (mA)
-     - 186.2
-     - 381.3
+     - 184.2
+     - 379.1
 
-The bumps of the middle column carry most of it, up to 31.7 mA at the VDD
-bump at (73.44, 382.36), against 7.0 to 11.7 mA at the outer columns. Bump
+The bumps of the middle column carry most of it, up to 30.3 mA at the VDD
+bump at (69.12, 382.36), against 6.9 to 12.1 mA at the outer columns. Bump
 currents were drawn at the specification's figures alone. At sign-off's power
-each rail carries 2.05 times as much.
+each rail carries 2.06 times as much.
 
 The static drop budget is 3% per rail at 1.25 times the workload's power,
 shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back. At
-the specification's figures the flat drop of both levels on ``release_1_2`` is
-0.86% on VDD and 0.82% on VSS, and at sign-off's power 1.72% and 2.04%, at the
+the specification's figures the flat drop of both levels on ``release_1_3`` is
+0.80% on VDD and 1.01% on VSS, and at sign-off's power 1.70% and 2.03%, at the
 history register files (``make top-ir-map``,
-``build/signoff-top/ir_map/ir_map.rpt``).
+``build/signoff-top/ir_map/ir_map.rpt``). Release 1.2 read 0.86% and 0.82%,
+and 1.72% and 2.04%.
 
-On ``release_1_2`` that check failed where it holds our drop analysis against
-sign-off's, both at sign-off's power. The worst drops of both levels differed
-by at most 0.071 mV. Inside the partition, though, a single instance differed
-by up to 0.158 mV on VDD and 0.147 mV on VSS, over the check's limit of 5% of
-sign-off's worst drop there (0.133 and 0.128 mV). The drops and bump currents
-in this section come from that analysis.
+Worst instance of each flat drop on ``release_1_3``, with the nearest bump of
+its rail. Places count from the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power
+     - Net
+     - Drop
+     - Instance
+     - At (um)
+     - Nearest bump (um)
+     - Distance (um)
+   * - Specification's figures
+     - VDD
+     - 0.80%, 5.63 mV
+     - a logic cell of ``u_part3``
+     - 80.35, 2.99
+     - 119.12, 32.36
+     - 48.6
+   * - Specification's figures
+     - VSS
+     - 1.01%, 7.08 mV
+     - clock buffer ``clkbuf_leaf_34_clk`` of ``u_part0``
+     - 25.06, 406.08
+     - 19.12, 382.36
+     - 24.5
+   * - Sign-off's power
+     - VDD
+     - 1.70%, 11.90 mV
+     - register file ``u_history.g_pair[0].g_half[1]``
+     - 78.64, 207.26
+     - 69.12, 182.36
+     - 26.7
+   * - Sign-off's power
+     - VSS
+     - 2.03%, 14.19 mV
+     - register file ``u_history.g_pair[0].g_half[0]``
+     - 59.20, 206.50
+     - 69.12, 232.36
+     - 27.7
+
+Sign-off holds each level to its share at sign-off's power. On
+``release_1_3`` the top reads 9.52 mV (1.36%) on VDD and 11.35 mV (1.62%) on
+VSS against 1.7%, where release 1.2 read 9.63 and 11.43 mV. The partition reads
+2.46 mV (0.35%) and 2.88 mV (0.41%) against 0.5%. The middle column's M9
+strips between its pads therefore stay three on VDD and two on VSS, and the
+swap that the note Area recovery, release 1.3 (Drop at the new density) held
+ready was not needed.
+
+The check also holds our drop analysis against sign-off's, both at sign-off's
+power. Our analysis now feeds both levels over the same source boxes as
+sign-off, and on ``release_1_3`` this item passed, where it failed on
+``release_1_2``. The worst drops of both levels agree to the microvolt, and no
+single instance differs by more than 0.107 mV, on the partition's VDD, against
+the check's limit of 5% of sign-off's worst drop there (0.123 mV). The drops
+and bump currents in this section come from that analysis.
 
 The tables below are written by ``scripts/grid_plan.py`` from the routed top's
 final DEF and the partition LEF that the top was built with. ``make views``
 writes them into ``build/views/pnc_top/pnc_top_grid_plan.rst`` and fails where
 they differ from this note. Offsets and extents count from the die origin, a
 partition's pins from its own origin. Each bump's current is at 1.25 times the
-specification's peak power, from the drop analysis of release 1.2's own
-layout on ``release_1_2`` (``build/signoff-top/spec_drop/bump_currents.rpt``),
+specification's peak power, from the drop analysis of release 1.3's own
+layout on ``release_1_3`` (``build/signoff-top/spec_drop/bump_currents.rpt``),
 and adds up to P/V on each rail.
 
 .. csv-table:: Bumps of pnc_top
@@ -467,8 +534,8 @@ Placing the two copies
 The package's bump array has a 50 um pitch, with VDD where column plus row is
 even, and both copies of the block land on it. The block's bumps follow the
 same rule, in all 24 rows of the bump table above and of the bump table in
-release 1.1's hand-off views. Its bump columns and rows lie symmetrically about
-the block's centre lines (23.44 + 123.44 = 146.88 um and 32.36 + 382.36 =
+release 1.2's hand-off views. Its bump columns and rows lie symmetrically about
+the block's centre lines (19.12 + 119.12 = 138.24 um and 32.36 + 382.36 =
 414.72 um), so a mirrored copy still has its pads on the 50 um grid.
 
 We take the first copy at N. The second copy's lower-left corner lies dx
@@ -521,6 +588,43 @@ VSS pads on VDD bumps and all 12 VDD pads on VSS bumps.
 * Where one M4 track grid runs over both copies, dy is also a multiple of 3,
   since 150 um is 3,125 tracks and 50 or 100 um is no whole number of them.
 
+The die is 138.24 um wide and 414.72 um high, so a second copy needs dx of at
+least 3 beside the first or dy of at least 9 above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second copy, N or FN
+     - dx
+     - dy
+     - Between the dies (um)
+     - Rails
+   * - beside, same height
+     - 3
+     - 0
+     - 11.76
+     - swapped, not used
+   * - beside, 50 um higher
+     - 3
+     - 1
+     - 11.76
+     - kept
+   * - beside, same height
+     - 4
+     - 0
+     - 61.76
+     - kept
+   * - above, 50 um east
+     - 1
+     - 9
+     - 35.28
+     - kept
+
+At dx = 3 and dy = 1 the copies stand staggered by 50 um, which puts their M4
+tracks on different grids. Where one M4 track grid runs over both, the copies
+stand dx = 4 apart at the same height. Stacked, dy = 9 needs dx = 1 or another
+odd step, and keeps the M4 grid.
+
 Hand-off views
 --------------
 
@@ -531,10 +635,20 @@ partition's are there for the record of how the top was built.
 
 From release 1.2 the top's views come from the main top's routed database and
 its sign-off run, and the partition's from its own routed database and sign-off
-run. The chip keeps release 1.1's plan. ``make views`` fails where the top's
-or the partition's LEF abstract, the strap and bump plan or the bump table
-differ from release 1.1's hand-off views, which the tree keeps in
-``tests/cases/release_1_1``. Only the bump currents may differ.
+run. ``make views`` compares the top's and the partition's LEF abstracts, the
+strap and bump plan and the bump table with release 1.2's hand-off views,
+which the tree keeps in ``tests/cases/release_1_2``. It fails on any
+difference but the bump currents and the changes that the note Area recovery,
+release 1.3 lists under Hand-off figures that change. On ``release_1_3`` it
+found only those.
+
+* Both levels have their new size and their east pins 8.64 um further west.
+* The top's M9 supply pins and every bump lie 4.32 um further west.
+* The partition's south pins and the lengths of its M6 supply pins change.
+* The strap plan's counts and extents change, and so do the bump currents.
+
+The comparison leaves out the Liberty models, which ``make model-check``
+reads.
 
 .. list-table::
    :header-rows: 1
@@ -614,12 +728,12 @@ insertion delay in its arcs from ``clk`` and ``pclk``.
 
 ``make model-check`` compares each model with the flat timing of the routed
 netlists, port by port, and fails where a model is more than 5 ps optimistic
-or leaves untimed a path that the netlist times. On ``release_1_2`` it passed,
+or leaves untimed a path that the netlist times. On ``release_1_3`` it passed,
 in both modes at SS and FF, with the views' Liberty models of both levels. The
-top's model was at most 1.4 ps optimistic, in hold at the scan inputs in shift
-at FF, and at most 2.05 ps pessimistic at any output, at ``scan_out`` in shift
-at SS (``build/signoff-top/model_check/model_check.rpt``). The typical corner
-was not compared.
+top's model was at most 3.10 ps optimistic, in hold at the scan inputs in shift
+at SS, and at most 1.85 ps pessimistic at any output, at ``dout_data`` in both
+modes at SS (``build/signoff-top/model_check/model_check.rpt``). Release 1.2's
+model was at most 1.4 ps optimistic. The typical corner was not compared.
 
 Test
 ----
@@ -633,7 +747,7 @@ Test
 * Scan inputs and outputs have 4 ns outside the block each way in shift, at
   10 ns. They are not timed in function.
 
-Scan chains on ``release_1_2``, traced and shifted through the final netlists
+Scan chains on ``release_1_3``, traced and shifted through the final netlists
 (``make scan-shift``):
 
 .. list-table::
@@ -654,5 +768,6 @@ Scan chains on ``release_1_2``, traced and shifted through the final netlists
 
 All 17,040 scan flops sit on a chain, and random bits shifted through all 20
 chains came out intact. A chain of 867 flops takes 8.7 us to load at
-100 MHz. The flat timing of ``release_1_2`` in shift leaves 6.5 ps of hold slack
-at FF and over 5 ns of setup slack.
+100 MHz. The flat timing of ``release_1_3`` in shift leaves 1.4 ps of hold slack
+at FF, at the APB output ``prdata[28]`` (6.5 ps in release 1.2), and over 5 ns
+of setup slack (``make top-flat-timing``).

@@ -766,9 +766,9 @@ Views compared with release 1.2
 ``make views`` compares the views with release 1.2's hand-off views in
 ``tests/cases/release_1_2`` and allows only the differences that the plan
 lists (Area recovery, release 1.3, Hand-off figures that change), written out
-in ``changes_1_3.toml`` beside them. No 1.3 layout exists yet, so we ran
-``scripts/release_compare.py`` by hand on commit 6744b0f with these changes
-uncommitted.
+in ``changes_1_3.toml`` beside them. Before any 1.3 layout existed we ran
+``scripts/release_compare.py`` by hand on commit 6744b0f, on 1.2's views and
+on copies of them.
 
 * 1.2's own views fail with 694 differences, since nothing has moved. They are
   both sizes, the 642 east pins, both M9 supply pins and the x of the 24 bumps
@@ -782,3 +782,10 @@ uncommitted.
 * The copy fails on that pin alone with the partition's ``din_data[64]`` moved
   0.048 um east, and with the top's ``dout_valid`` moved 8.60 um west instead
   of 8.64 um.
+
+On the views of ``trial_1_3`` (commit 2a8645d) ``make views`` passed with
+``RELEASE COMPARE PASS: 0 differences from the release``. The same views with
+the top's ``din_data[0]`` moved 0.048 um north fail on that pin alone::
+
+    miss pnc_top pin din_data[0] on M4: 1 shapes in the release, 1 in the views, release only 0 329.856 0.084 329.88, views only 0 329.904 0.084 329.928
+    RELEASE COMPARE FAIL: 1 differences from the release
