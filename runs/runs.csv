@@ -53,3 +53,5 @@ release_1_2,2026-12-25,9315afb,pnc_part,final report,27.8,0.0,4.9,4,0,6071,22396
 release_1_2,2026-12-25,9315afb,pnc_top,final report,49.8,0.0,8.8,1,0,2651,70211
 trial_1_3,2026-12-25,2a8645d,pnc_part,final report,20.4,0.0,8.2,16,0,6059,22099
 trial_1_3,2026-12-25,2a8645d,pnc_top,final report,45.2,0.0,10.0,2,0,2632,67074
+release_1_3,2026-12-25,c959371,pnc_part,final report,20.4,0.0,8.2,16,0,6059,22099
+release_1_3,2026-12-25,c959371,pnc_top,final report,45.2,0.0,10.0,2,0,2632,67074
