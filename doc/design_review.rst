@@ -514,3 +514,111 @@ layout of the new outline.
      - The plan names it as sign-off's Liberty table power of the memories at
        the workload in release 1.1.
      - ``make top-power``
+
+Speed grade 1.2 GHz, release 1.4
+--------------------------------
+
+The speed grade plan was reviewed by a reviewer with no part in it, who read
+only the requirements, the specification with the interface specification,
+and the plan. The reviewer worked the retimed derotator against the 208-cycle
+latency at every port, the stripe and partition budgets at both periods, hold
+after the tree and retiming, the drop at 1.2 GHz with the new grid, and the
+SLVT share and power at both grades, and recomputed the plan's tables. The
+latency, the scan counts, the failing classes, the clock ratio, the scaled
+memory figures, the top's drop scaling and the M7 landings matched. The
+findings below were fixed in the plan before the first layout at 833 ps,
+except where the fix column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR54
+     - The partition's drop was scaled by 1.085, a ratio between two 1.4
+       figures, against a drop measured at 1.3's power (1.110 is right, and
+       VSS reads 3.20 mV). Scaled by logic power alone, a worst node in a
+       derotator gap would reach 3.51 to 3.59 mV against 3.5 mV. The plan
+       never named the worst node.
+     - high
+     - The plan names the node (a leaf clock buffer in the west gap, fed
+       sideways beside the corridor) and scales by 1.116. Sign-off's drop of
+       1.3's partition at 1.2 GHz with the new landing points read 3.20 mV
+       there before the first layout, and the plan names a fallback above
+       3.4 mV.
+     - sign-off ``ir`` of ``pnc_part_1200`` on 1.3's partition and on the
+       1.4 layout
+   * - DR55
+     - If bypass or a control select acted inside the derotator, the removed
+       stage would make it act one cycle early, at an epoch boundary.
+     - medium
+     - None needed: the derotator has no control input, and bypass holds the
+       phasor at (1024, 0) in the interpolator, so it crosses the new stage
+       with the data. The plan says so.
+     - sign-off's bench, ``+test=config`` (commits that switch bypass during
+       traffic), on RTL and netlists
+   * - DR56
+     - Sign-off counts the memories' fixed power unscaled at 1.2 GHz, 6.1 mW
+       low for the block and 1.49 mW for a partition, so its drop and power
+       at that grade are not the conservative case, and the goals of 56.4
+       and 245.4 mW leave room that the scaled figures would take.
+     - medium
+     - Goals stay as set. Our own breakdown and drop map at 1.2 GHz count the
+       scaled figures (1.786 and 0.670 mW), and the plan gives both bases and
+       names the one the bump currents use.
+     - ``make top-power`` and ``make top-ir-map`` at 1.2 GHz
+       (``MEMORY_SCALE``)
+   * - DR57
+     - The partition's power at 1.075 GHz was 49.8 mW. The plan's own terms
+       add up to 50.1 mW, so the goal of 50.5 mW has 0.4 mW of room, not 0.7,
+       before the SLVT share's leakage.
+     - medium
+     - Corrected, with the top at 218.1 mW. The first routed partition's
+       ``power_mw`` decides whether the synthesis aim stays.
+     - sign-off ``goals`` of ``pnc_part``
+   * - DR58
+     - With the trial layout's growth from synthesis (1.22 to 1.24), the
+       partition reads 54.4 to 54.8% at global placement and about 56 to 57%
+       routed. The plan did not say at which stage the band applies.
+     - medium
+     - The plan says the band holds at global placement, where the floorplan
+       check measures it, and gives the routed estimate.
+     - ``make part-check-floorplan``; the run record's routed figure
+   * - DR59
+     - Flat timing failed 786 endpoints at 833 ps against 780 for the levels
+       alone. Six fail flat only.
+     - low
+     - Named in the plan (4.7 ps at most). The flow repairs setup to a 5 ps
+       margin at both levels.
+     - ``make top-flat-timing`` at both grades
+   * - DR60
+     - ``presetn`` to the APB read data is bounded by one core cycle, which
+       at 833 ps spends repair on a path whose ends are both in the APB
+       domain.
+     - low
+     - Kept: the bound is the reset's, as for ``rst_n``, and the flow's
+       repair meets it. The plan says so.
+     - sign-off ``timing`` of ``pnc_top_1200``
+   * - DR61
+     - The partition was said to keep 200 ps between levels, which the table
+       of input and output delays does not show (310 and 340 ps).
+     - low
+     - Stated in the table's terms.
+     - sign-off ``sdc`` of both partition configurations
+   * - DR62
+     - Slips: the top's estimates did not add up (216.8 and 235.8 mW), the
+       VDD layer column summed to 9.54 mV, the top's VSS at 1.075 GHz is
+       about 9.6 mV, and the flat map scales by 1.16, to about 1.2%.
+     - low
+     - Corrected.
+     - this plan
+   * - DR63
+     - The specification still gave 0.930 ns alone, the derotator's fourth
+       stage as a hold, and 750 and 700 ps a stage.
+     - low
+     - The plan lists the edits, made with the RTL change.
+     - the specification and interface specification of release 1.4

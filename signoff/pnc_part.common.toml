@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/pnc_part.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pnc_part_shift.sdc"]
-
 # PORT BUDGETS
 # West data from the top's pins (370 ps outside) and its port buffer and wire (40 ps).
 [[timing.port]]
@@ -18,17 +10,6 @@ input_ns = [0.0, 0.410]
 name = ["dout_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.460]
-
-# Stripe interface: the stripe and channel take 500 ps of the 700 ps between levels.
-[[timing.port]]
-name = ["din_valid", "din_frame", "srf_*", "cfg_*", "rst_n", "scan_en", "test_mode", "scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.620]
-
-[[timing.port]]
-name = ["pil_*", "sts_*", "scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.590]
 
 # Shift: the top's 4.0 ns at its pins and 0.5 ns of its wires.
 [[timing.port]]

@@ -10,6 +10,27 @@ synth = "build/flow/pnc_part/$run/synth/pnc_part.v"
 def = "build/flow/pnc_part/$run/results/asap7/pnc_part/base/6_final.def"
 gds = "build/flow/pnc_part/$run/results/asap7/pnc_part/base/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pnc_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnc_part_shift.sdc"]
+
+# STRIPE INTERFACE
+# The stripe and channel take 500 ps of the 700 ps between levels at 930 ps.
+[[timing.port]]
+name = ["din_valid", "din_frame", "srf_*", "cfg_*", "rst_n", "scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = ["pil_*", "sts_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.590]
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]

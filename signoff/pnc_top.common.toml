@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/pnc_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pnc_top_shift.sdc"]
-
 # TEST PORTS IN FUNCTION
 # The chains shift only in the shift mode. In function their ports keep the shift budget and are false
 # paths, and the scan enable, held low, is timed at 200 ps from the west pins.

@@ -13,6 +13,15 @@ synth = "build/flow/pnc_top/$run/synth/pnc_top.v"
 def = "build/flow/pnc_top/$run/results/asap7/pnc_top/base/6_final.def"
 gds = "build/flow/pnc_top/$run/results/asap7/pnc_top/base/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pnc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnc_top_shift.sdc"]
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/pnc_fault_pkg.sv", "tb/models/fakeregfile_32x46.sv"]
