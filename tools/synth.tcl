@@ -31,6 +31,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# LAYOUT ESTIMATE
+# The estimate leaves out the constraints' 5% derate, and the routed partition came out about 50 ps
+# slower than estimated, so synthesis counts the derate and aims at 95% of the period.
+set_layout_estimate -figures {derate 0.05 aim 0.95}
+
 # DESIGN
 read_rtl -top $top -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc

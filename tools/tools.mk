@@ -7,6 +7,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 8
 
+# LAYOUT PERIOD
+# Both levels are synthesized, laid out and given views for the 1.2 GHz grade. The constraints read
+# CLOCK_PERIOD and without it give the specification's 930 ps, so checks run at the caller's grade.
+LAYOUT_PERIOD ?= 833
+
 # PARTITION
 PART_RUN ?= main
 PART_DIR = $(BUILD)/flow/pnc_part/$(PART_RUN)
@@ -32,7 +37,7 @@ PART_LIBS = $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 # mean arrival.
 PART_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -max_sink_slew 45 -max_skew 30
-PART_FLOW = $(MAKE) --no-print-directory -C $(PART_DIR) -f $(FLOW_HOME)/Makefile \
+PART_FLOW = CLOCK_PERIOD=$(LAYOUT_PERIOD) $(MAKE) --no-print-directory -C $(PART_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/pnc_part/config.mk WORK_HOME=$(PART_DIR) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(PART_NETLIST) NUM_CORES=$(NUM_CORES) \
   CTS_ARGS='$(PART_CTS_ARGS)'
@@ -49,7 +54,7 @@ $(PART_DIR)/source/%.sv:
 
 $(PART_NETLIST): $(PART_RTL) constraints/pnc_part.sdc tools/synth.tcl
 	mkdir -p $(PART_DIR)/synth
-	PLATFORM_DIR=$(PLATFORM_DIR) MACROS=fakeram7_256x34 NUM_CORES=$(NUM_CORES) \
+	CLOCK_PERIOD=$(LAYOUT_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) MACROS=fakeram7_256x34 NUM_CORES=$(NUM_CORES) \
 	  $(GATESYN) --run-record $(PART_DIR)/synth/run.json tools/synth.tcl \
 	  pnc_part $(PART_DIR)/synth constraints/pnc_part.sdc $(PART_RTL) 2>&1 | tee $(PART_DIR)/synth/synth.log
 	test -s $@
@@ -92,7 +97,7 @@ $(PART_VIEW_SDC): constraints/pnc_part.sdc
 .PHONY: part-views
 part-views: $(PART_VIEW_SDC)
 	for corner in slow fast; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner RESULTS=$(PART_RESULTS) VIEW_SDC=$(PART_VIEW_SDC) \
+	  CLOCK_PERIOD=$(LAYOUT_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner RESULTS=$(PART_RESULTS) VIEW_SDC=$(PART_VIEW_SDC) \
 	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/pnc_part/views.tcl > $(PART_DIR)/views/$$corner.log 2>&1 \
 	    || { tail -5 $(PART_DIR)/views/$$corner.log; exit 1; }; \
 	  test -s $(PART_RESULTS)/pnc_part_$$corner.lib || exit 1; \

@@ -46,7 +46,7 @@ $(TOP_ABSTRACT)/pnc_part_views.sdc: constraints/pnc_part.sdc
 	test $$(grep -c '^set_false_path -setup' $@) -eq 0
 
 $(TOP_ABSTRACT)/pnc_part_%.lib: $(TOP_ABSTRACT)/pnc_part.odb $(TOP_ABSTRACT)/pnc_part_views.sdc flow/pnc_top/abstract.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* OUT=$(TOP_ABSTRACT) PART_DB=$(TOP_ABSTRACT)/pnc_part.odb \
+	CLOCK_PERIOD=$(LAYOUT_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* OUT=$(TOP_ABSTRACT) PART_DB=$(TOP_ABSTRACT)/pnc_part.odb \
 	  PART_SDC=$(TOP_ABSTRACT)/pnc_part_views.sdc PART_SPEF=$(TOP_PART_SPEF) \
 	  $(LAYPNR) -threads $(TOP_CORES) -exit flow/pnc_top/abstract.tcl > $(TOP_ABSTRACT)/$*.log 2>&1
 	test -s $@
@@ -72,7 +72,7 @@ TOP_PART_LIB ?= $(TOP_ABSTRACT)/pnc_part_slow.lib
 
 define top_synthesize
 	mkdir -p $(2)
-	$(GATESYN) --run-record $(2)/run.json -e \
+	CLOCK_PERIOD=$(LAYOUT_PERIOD) $(GATESYN) --run-record $(2)/run.json -e \
 	  'foreach library {$(TOP_CELL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(1)} { read_liberty $$library }' \
 	  'read_lef -tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef' \
 	  'read_lef -library $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef' \
@@ -82,6 +82,7 @@ define top_synthesize
 	  'set_register_policy keep' \
 	  'set_keep_registers' \
 	  'set_design_rules -same_polarity' \
+	  'set_layout_estimate -figures {derate 0.05 aim 0.95}' \
 	  'read_rtl -top pnc_top -blackbox pnc_part -ignore_assertions $(TOP_FILES)' \
 	  'read_sdc -read_dir /opt/signoff constraints/pnc_top.sdc' \
 	  'set_false_path -from [get_clocks pclk] -to [get_clocks clk]' \
@@ -118,7 +119,7 @@ ci-top-synth:
 # delay buffers in the balance.
 TOP_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -max_sink_slew 45 -max_skew 30 -distance_between_buffers 30
-TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = CLOCK_PERIOD=$(LAYOUT_PERIOD) $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/pnc_top/config.mk WORK_HOME=$(TOP_DIR) PART_VIEWS=$(TOP_ABSTRACT) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(TOP_CORES) \
   CTS_ARGS='$(TOP_CTS_ARGS)' PART_GDS=$(TOP_PART_GDS) PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/top_global_route.tcl
@@ -415,6 +416,8 @@ top-port-skew:
 # The bumps' currents of a rail must add up to P/V. BUMP_TABLES may name other current tables of the top,
 # to see that check fail.
 SPEC_DROP_OUT ?= $(BUILD)/signoff-top/spec_drop
+# At the 1.2 GHz grade the memories' specification figures scale with the clock, 930 / 833 = 1.11645.
+MEMORY_SCALE ?= 1
 SPEC_DROP_EXE ?= openroad -no_init -no_splash
 SPEC_DROP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach kind,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(kind)_1x_220121a.lef) \
@@ -436,7 +439,8 @@ top-spec-drop:
 	python3 scripts/spec_drop.py setup --top $(TOP_SIGNOFF) --part $(PART_SIGNOFF) \
 	  --top-limits signoff/pnc_top.limits.toml --part-limits signoff/pnc_part.limits.toml \
 	  --top-config signoff/pnc_top.common.toml --part-sources signoff/pnc_part.sources.toml \
-	  --bump-pad 16 --point-size 2 --landing-width 0.642 --landing-height 0.544 --out $(SPEC_DROP_OUT)
+	  --bump-pad 16 --point-size 2 --landing-width 0.642 --landing-height 0.544 \
+	  --memory-scale $(MEMORY_SCALE) --out $(SPEC_DROP_OUT)
 	$(call spec_drop_level,top,$(TOP_SIGNOFF)/layout/final.def,spec,$(TOP_ABSTRACT)/pnc_part.lef)
 	$(call spec_drop_level,part,$(PART_SIGNOFF)/layout/final.def,,)
 	python3 scripts/spec_drop.py currents --setup $(SPEC_DROP_OUT)/setup \
@@ -481,7 +485,8 @@ top-power:
 	  --top-limits signoff/pnc_top.limits.toml --part-limits $(POWER_PART_LIMITS) \
 	  $(if $(POWER_INSTANCES),--instances $(POWER_INSTANCES)) \
 	  $(if $(POWER_PART_INSTANCES),--part-instances $(POWER_PART_INSTANCES)) \
-	  --logic-limit-mw $(POWER_LOGIC_LIMIT) --memory-table-mw $(POWER_MEMORY_TABLE) --out $(POWER_OUT)
+	  --logic-limit-mw $(POWER_LOGIC_LIMIT) --memory-table-mw $(POWER_MEMORY_TABLE) \
+	  --memory-scale $(MEMORY_SCALE) --out $(POWER_OUT)
 
 # LAYOUT PICTURE
 # The routed top's floorplan for the README, drawn from both levels' final DEF: partitions, macros, the M7
