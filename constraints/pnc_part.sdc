@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name clk -period 930 [get_ports clk]
+# The layout is built for the 1.2 GHz grade (CLOCK_PERIOD 833) and signed off at both grades. Without
+# the variable the constraints are the specification's 1.075 GHz grade.
+set period 930
+if {[info exists ::env(CLOCK_PERIOD)]} {
+  set period $::env(CLOCK_PERIOD)
+}
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -42,17 +48,20 @@ set_output_delay {*}$outside -max 460 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # STRIPE INTERFACE
-# Of the 700 ps between levels the stripe and channel take 500 ps and we keep 200 ps.
-# Inputs add the stripe's clock-to-output and 50 ps of port register skew, outputs its setup and the same skew.
-set_input_delay {*}$outside -max 620 $stripe_inputs
+# Of the 700 ps between levels at 930 ps the stripe and channel take 500 ps and we keep 200 ps.
+# Inputs add the stripe's clock-to-output and 50 ps of port register skew, outputs its setup and the same
+# skew. At a shorter period the stripe's share shrinks and ours stays.
+set stripe_input_delay [expr {$period - 310}]
+set stripe_output_delay [expr {$period - 340}]
+set_input_delay {*}$outside -max $stripe_input_delay $stripe_inputs
 set_input_delay {*}$outside -min 0 $stripe_inputs
-set_output_delay {*}$outside -max 590 $stripe_outputs
+set_output_delay {*}$outside -max $stripe_output_delay $stripe_outputs
 set_output_delay {*}$outside -min 0 $stripe_outputs
 
 # SCAN CHAINS
-set_input_delay {*}$outside -max 620 $scan_inputs
+set_input_delay {*}$outside -max $stripe_input_delay $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 590 $scan_outputs
+set_output_delay {*}$outside -max $stripe_output_delay $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # Chains only shift at 100 MHz, which the shift mode times. Their hold check is the same in both modes

@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name clk -period 930 [get_ports clk]
+# The layout is built for the 1.2 GHz grade (CLOCK_PERIOD 833) and signed off at both grades. Without
+# the variable the constraints are the specification's 1.075 GHz grade.
+set period 930
+if {[info exists ::env(CLOCK_PERIOD)]} {
+  set period $::env(CLOCK_PERIOD)
+}
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -93,13 +99,13 @@ set_input_delay {*}$core -min 0 $resets
 
 # Both resets assert asynchronously and release through synchronizers, so they are bounded to one core
 # cycle and have no hold check.
-set_max_delay 930 -ignore_clock_latency -from $resets
+set_max_delay $period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CROSSINGS
 # Configuration and status cross between clk and pclk through handshakes and synchronizers. Each path is
 # bounded to one core cycle, so a crossing settles before the far side samples it, and has no hold check.
-set_max_delay 930 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 930 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -38,7 +38,8 @@ Top-level ports
      - in
      - 1
      -
-     - Core clock, 1.075 GHz; 100 MHz scan shift in test
+     - Core clock, 1.075 GHz, or 1.2 GHz at the faster grade; 100 MHz scan
+       shift in test
    * - ``rst_n``
      - in
      - 1

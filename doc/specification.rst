@@ -10,7 +10,8 @@ and hands the symbols to the MIMO equalizer exactly 208 cycles after they
 arrived. The chip holds two copies, one per polarization, and the equalizer
 needs them aligned, so the latency never depends on data or state.
 
-The block is built in ASAP7 at 1.075 GHz (34.4 GBd over 32 subbands). It has
+The block is built in ASAP7 at 1.075 GHz (34.4 GBd over 32 subbands), and the
+same layout is also signed off as a faster grade at 1.2 GHz (38.4 GBd). It has
 a stripe top level ``pnc_top`` and four identical hardened partitions
 ``pnc_part``. What is seen at the ports and registers is in the interface
 specification. This note covers the structure, the clocks, the floorplan and
@@ -31,7 +32,8 @@ Names
    * - Sizing parameter N, never overridden at instantiation
      - ``pnc_pkg::SUBBANDS_PER_PART`` = 8, accepted from 6 to 10
    * - Core clock, port and timing clock
-     - ``clk``, 0.930 ns in ``func``, 10 ns in ``shift``
+     - ``clk``, 0.930 ns in ``func`` (0.833 ns at the 1.2 GHz grade), 10 ns
+       in ``shift``
    * - APB clock
      - ``pclk``, 10 ns, asynchronous to ``clk``
    * - Resets, both active low
@@ -65,9 +67,11 @@ Each partition holds N identical subband slices and a little shared control.
   slope, which gives S(k) + n (S(k+1) - S(k)) / 64 exactly.
 * **Derotator.** The delayed symbol times the conjugate of the interpolated
   phasor, rounded and saturated to 8 bits, in four stages. The first
-  registers the six sums of 8 by 4 bit chunk products, the second rounds,
-  the third saturates and the fourth only holds the result (power recovery
-  plan of release 1.2). Bypass passes the symbol with the same latency.
+  registers the operands beside the products, the second the six sums of 8 by
+  4 bit chunk products (power recovery plan of release 1.2), the third rounds
+  and the fourth saturates into the output (speed grade plan of release 1.4).
+  Bypass holds the phasor at (1024, 0), which passes the symbol with the same
+  latency.
 
 The stripe holds:
 
@@ -286,7 +290,8 @@ Timing plan
 * Setup at SS 0.63 V 100 C and hold at FF, both timed at both corners, with
   30 ps setup and 8 ps hold uncertainty and 5% derate. After flop clock to
   output and setup, a stage has about 750 ps of logic and wire inside a level
-  and 700 ps between levels.
+  and 700 ps between levels at 930 ps, and 653 and 603 ps at the 1.2 GHz
+  grade's 833 ps.
 * West inputs have 370 ps outside, so each goes straight into a flop at its
   pin. East outputs leave from flops at their pins, with 420 ps outside. APB
   has 4.5 ns each way at 10 ns.

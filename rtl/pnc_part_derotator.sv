@@ -18,24 +18,36 @@ module pnc_part_derotator
   localparam int SUM_WIDTH = PARTIAL_WIDTH + CHUNK_WIDTH;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - 6;
 
+  // INPUTS AT STAGE 201
+  // Both operands are registered beside the products. Their sources, the
+  // accumulators and the delay line's output register, each feed a dozen
+  // products, and at 833 ps that load and wire did not fit in front of them.
+  logic [SYMBOL_WIDTH-1:0]  symbol_registered;
+  logic [2*POINT_WIDTH-1:0] phasor_registered;
+
+  always_ff @(posedge clk) begin
+    symbol_registered <= symbol;
+    phasor_registered <= phasor;
+  end
+
   logic signed [COMPONENT_WIDTH-1:0] symbol_in_phase;
   logic signed [COMPONENT_WIDTH-1:0] symbol_quadrature;
   logic signed [CHUNK_WIDTH:0]       phasor_in_phase_chunk [CHUNKS];
   logic signed [CHUNK_WIDTH:0]       phasor_quadrature_chunk [CHUNKS];
 
-  assign symbol_in_phase = symbol[SYMBOL_WIDTH-1:COMPONENT_WIDTH];
-  assign symbol_quadrature = symbol[COMPONENT_WIDTH-1:0];
+  assign symbol_in_phase = symbol_registered[SYMBOL_WIDTH-1:COMPONENT_WIDTH];
+  assign symbol_quadrature = symbol_registered[COMPONENT_WIDTH-1:0];
 
   always_comb begin
     for (int c = 0; c < CHUNKS - 1; c++) begin
-      phasor_in_phase_chunk[c] = {1'b0, phasor[POINT_WIDTH+CHUNK_WIDTH*c +: CHUNK_WIDTH]};
-      phasor_quadrature_chunk[c] = {1'b0, phasor[CHUNK_WIDTH*c +: CHUNK_WIDTH]};
+      phasor_in_phase_chunk[c] = {1'b0, phasor_registered[POINT_WIDTH+CHUNK_WIDTH*c +: CHUNK_WIDTH]};
+      phasor_quadrature_chunk[c] = {1'b0, phasor_registered[CHUNK_WIDTH*c +: CHUNK_WIDTH]};
     end
-    phasor_in_phase_chunk[CHUNKS-1] = {phasor[2*POINT_WIDTH-1], phasor[2*POINT_WIDTH-1 -: CHUNK_WIDTH]};
-    phasor_quadrature_chunk[CHUNKS-1] = {phasor[POINT_WIDTH-1], phasor[POINT_WIDTH-1 -: CHUNK_WIDTH]};
+    phasor_in_phase_chunk[CHUNKS-1] = {phasor_registered[2*POINT_WIDTH-1], phasor_registered[2*POINT_WIDTH-1 -: CHUNK_WIDTH]};
+    phasor_quadrature_chunk[CHUNKS-1] = {phasor_registered[POINT_WIDTH-1], phasor_registered[POINT_WIDTH-1 -: CHUNK_WIDTH]};
   end
 
-  // PARTIAL SUMS AT STAGE 201
+  // PARTIAL SUMS AT STAGE 202
   // Chunk 0 is the lowest. Each sum adds the two 8 by 4 bit products of one
   // chunk, so that only the six sums are registered, not the twelve products.
   // The low sums keep only their bits from 4 up. The bits below can never
@@ -68,7 +80,7 @@ module pnc_part_derotator
     quadrature_low <= LOW_WIDTH'(quadrature_sum[0] >>> CHUNK_WIDTH);
   end
 
-  // SUM AND ROUNDING AT STAGE 202
+  // SUM AND ROUNDING AT STAGE 203
   // In units of 16, adding 32 and dropping 6 bits is round(v / 1024).
   logic signed [ROUNDED_WIDTH-1:0] in_phase_rounded;
   logic signed [ROUNDED_WIDTH-1:0] quadrature_rounded;
@@ -89,14 +101,9 @@ module pnc_part_derotator
     end
   endfunction
 
-  // CLAMP AT STAGE 203, OUTPUT AT STAGE 204
-  // The last stage keeps the slice's latency. It sits where the path is
-  // narrowest, 16 bits against 70 in the partial sums.
-  logic [SYMBOL_WIDTH-1:0] clamped;
-
+  // CLAMP AT STAGE 204
   always_ff @(posedge clk) begin
-    clamped <= {clamp(in_phase_rounded), clamp(quadrature_rounded)};
-    derotated <= clamped;
+    derotated <= {clamp(in_phase_rounded), clamp(quadrature_rounded)};
   end
 
 endmodule

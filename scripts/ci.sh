@@ -40,4 +40,8 @@ step top-synthesis make --no-print-directory ci-top-synth NUM_CORES=8
 step part-early signoff_step build/ci/part_early signoff/pnc_part.toml -j 8 --early "${part_def}"
 step top-early signoff_step build/ci/top_early signoff/pnc_top.toml -j 8 --early build/ci/pnc_top/synth.v
 
+# EARLY SIGN-OFF AT 1.2 GHZ
+step part-early-1200 signoff_step build/ci/part_early_1200 signoff/pnc_part_1200.toml -j 8 --early "${part_def}"
+step top-early-1200 signoff_step build/ci/top_early_1200 signoff/pnc_top_1200.toml -j 8 --early build/ci/pnc_top/synth.v
+
 summary

@@ -165,7 +165,7 @@ def logic_power(rows, registers):
     return classes, units
 
 
-def level_power(rows, figures, expected):
+def level_power(rows, figures, expected, memory_scale=1.0):
     """Groups (cells, mW) of a level's cells, and its memories by type at table and at figure power."""
     groups = defaultdict(lambda: [0, 0.0])
     memories = defaultdict(lambda: {"count": 0, "table_mw": 0.0})
@@ -187,6 +187,7 @@ def level_power(rows, figures, expected):
         if cell not in figures:
             failures.append(f"the limits give no macro_mw for {cell}")
         entry["figure_mw"] = figures.get(cell, 0.0)
+        entry["spec_mw"] = entry["figure_mw"] * memory_scale
     if memories.get(name, {}).get("count", 0) != count:
         failures.append(f"{memories.get(name, {}).get('count', 0)} {name}, expected {count}")
     return groups, memories, failures
@@ -216,6 +217,8 @@ def main():
                         help="most logic power of the block, four partition copies and the stripe")
     parser.add_argument("--memory-table-mw", type=float, required=True,
                         help="reference for the memories' table power in sign-off's figures")
+    parser.add_argument("--memory-scale", type=float, default=1.0,
+                        help="factor on the specification's memory figures, the clock's ratio to 1.075 GHz")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -231,9 +234,10 @@ def main():
     top_report = json.loads((Path(arguments.top) / "report.json").read_text())["figures"]
 
     # PARTITION
-    part_groups, part_memories, failures = level_power(part_rows, part_figures, PARTITION_MEMORY)
+    scale = arguments.memory_scale
+    part_groups, part_memories, failures = level_power(part_rows, part_figures, PARTITION_MEMORY, scale)
     part_logic = sum(power for _, power in part_groups.values())
-    part_spec = part_logic + sum(entry["count"] * entry["figure_mw"] for entry in part_memories.values())
+    part_spec = part_logic + sum(entry["count"] * entry["spec_mw"] for entry in part_memories.values())
     part_sum = part_logic + sum(entry["table_mw"] + entry["count"] * entry["figure_mw"]
                                 for entry in part_memories.values())
     if abs(part_sum - part_signoff) > TOLERANCE * part_signoff:
@@ -241,7 +245,7 @@ def main():
                         f"its power_mw is {part_signoff:.2f} mW")
 
     # STRIPE
-    stripe_groups, stripe_memories, stripe_failures = level_power(top_rows, top_figures, STRIPE_MEMORY)
+    stripe_groups, stripe_memories, stripe_failures = level_power(top_rows, top_figures, STRIPE_MEMORY, scale)
     failures += stripe_failures
     copies = sorted(instance for instance, cell, _ in top_rows if cell == "pnc_part")
     if copies != PARTITIONS:
@@ -254,14 +258,14 @@ def main():
         for cell, entry in sorted(memories.items()):
             count = entry["count"] * copies_of
             table_mw = entry["table_mw"] * copies_of
-            macros.append((cell, level, count, entry["figure_mw"], count * entry["figure_mw"], table_mw,
+            macros.append((cell, level, count, entry["spec_mw"], count * entry["spec_mw"], table_mw,
                            table_mw + count * entry["figure_mw"]))
     fakerams = sum(macro[2] for macro in macros if macro[0] == PARTITION_MEMORY[0])
     if fakerams != len(PARTITIONS) * PARTITION_MEMORY[1]:
         failures.append(f"{fakerams} {PARTITION_MEMORY[0]} in all, expected {len(PARTITIONS) * PARTITION_MEMORY[1]}")
 
     # BLOCK
-    register_spec = sum(entry["count"] * entry["figure_mw"] for entry in stripe_memories.values())
+    register_spec = sum(entry["count"] * entry["spec_mw"] for entry in stripe_memories.values())
     register_signoff = sum(entry["table_mw"] + entry["count"] * entry["figure_mw"]
                            for entry in stripe_memories.values())
     block = [(name, part_spec, part_signoff) for name in copies]
@@ -273,13 +277,17 @@ def main():
     if abs(signoff_total - top_signoff) > TOLERANCE * top_signoff:
         failures.append(f"the parts add up to {signoff_total:.2f} mW at sign-off's power, "
                         f"the top's power_mw is {top_signoff:.2f} mW")
-    if abs((top_signoff - spec_total) - memory_table) > EXACT_MW:
+    # Sign-off adds the limits' figures unscaled, so at a faster clock it holds less than the specification.
+    scaled_gap = sum(macro[4] for macro in macros) * (1.0 - 1.0 / scale)
+    if abs((top_signoff - spec_total) - (memory_table - scaled_gap)) > EXACT_MW:
         failures.append(f"sign-off's power_mw less the specification's total is {top_signoff - spec_total:.4f} mW, "
-                        f"the memories' table power {memory_table:.4f} mW")
+                        f"the memories' table power less the scaled figures' gain {memory_table - scaled_gap:.4f} mW")
     part_table = sum(entry["table_mw"] for entry in part_memories.values())
-    if abs((part_signoff - part_spec) - part_table) > EXACT_MW:
+    part_gap = sum(entry["count"] * (entry["spec_mw"] - entry["figure_mw"]) for entry in part_memories.values())
+    if abs((part_signoff - part_spec) - (part_table - part_gap)) > EXACT_MW:
         failures.append(f"the partition's power_mw less its specification's total is "
-                        f"{part_signoff - part_spec:.4f} mW, its memories' table power {part_table:.4f} mW")
+                        f"{part_signoff - part_spec:.4f} mW, its memories' table power less the scaled figures' "
+                        f"gain {part_table - part_gap:.4f} mW")
 
     # LOGIC POWER
     part_classes, part_units = logic_power(part_rows, "partition port and stage registers")
@@ -327,22 +335,23 @@ def main():
 
     lines = ["PEAK POWER AT THE WORKLOAD'S ACTIVITY",
              "Cells at sign-off's gate-level power of the workload run. Memories at the specification's figures "
-             "(the limits' macro_mw): " + ", ".join(f"{cell} {value:.3f} mW" for cell, value in
-                                                 sorted({**part_figures, **top_figures}.items())) + ".",
+             "(the limits' macro_mw" + (f" times {scale:g} for the clock" if scale != 1.0 else "") + "): " +
+             ", ".join(f"{cell} {value * scale:.3f} mW" for cell, value in
+                       sorted({**part_figures, **top_figures}.items())) + ".",
              "Sign-off's power adds each memory's table power to that figure.", ""]
     rows = [[group, cells, mw(power)] for group, (cells, power) in
             sorted(part_groups.items(), key=lambda item: -item[1][1]) if cells and power > 0]
     for cell, entry in sorted(part_memories.items()):
-        rows.append([f"memories {cell} ({entry['count']} x {entry['figure_mw']:.3f})", entry["count"],
-                     mw(entry["count"] * entry["figure_mw"])])
+        rows.append([f"memories {cell} ({entry['count']} x {entry['spec_mw']:.3f})", entry["count"],
+                     mw(entry["count"] * entry["spec_mw"])])
     rows.append(["partition copy", "", mw(part_spec)])
     lines += table(f"PARTITION COPY (each of {', '.join(PARTITIONS)}), specification's figures",
                    ["group", "cells", "power_mw"], rows)
     rows = [[group, cells, mw(power)] for group, (cells, power) in
             sorted(stripe_groups.items(), key=lambda item: -item[1][1]) if cells and power > 0]
     for cell, entry in sorted(stripe_memories.items()):
-        rows.append([f"register files {cell} ({entry['count']} x {entry['figure_mw']:.3f})", entry["count"],
-                     mw(entry["count"] * entry["figure_mw"])])
+        rows.append([f"register files {cell} ({entry['count']} x {entry['spec_mw']:.3f})", entry["count"],
+                     mw(entry["count"] * entry["spec_mw"])])
     rows.append(["stripe", "", mw(stripe_logic + register_spec)])
     lines += table("STRIPE, specification's figures", ["group", "cells", "power_mw"], rows)
     rows = [[cell, level, count, mw(each), mw(spec), mw(table_mw / count if count else 0.0), mw(signoff),

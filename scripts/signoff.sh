@@ -10,21 +10,27 @@ part_signoff=build/signoff/pnc_part
 top_signoff=build/signoff/pnc_top
 
 # PARTITION
-# Its sign-off run stands where the top's levels check looks for it.
-rm -rf build/flow/pnc_part/main "${part_signoff}"
+# One layout, built for the 1.2 GHz grade and signed off at both grades. Its sign-off runs stand where
+# the top's levels check looks for them.
+rm -rf build/flow/pnc_part/main "${part_signoff}" "${part_signoff}_1200"
 step part-flow make --no-print-directory part-final part-views NUM_CORES="${cores}"
 step part-signoff signoff run signoff/pnc_part.toml -j "${cores}" --out "${part_signoff}"
+step part-signoff-1200 signoff run signoff/pnc_part_1200.toml -j "${cores}" --out "${part_signoff}_1200"
 step part-floorplan make --no-print-directory part-check-floorplan
 step part-clock-slew make --no-print-directory part-check-clock-slew
+step part-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory part-check-clock-slew
 step part-proof make --no-print-directory part-proof NUM_CORES="${cores}"
 
 # TOP
-rm -rf build/flow/pnc_top/main "${top_signoff}"
+rm -rf build/flow/pnc_top/main "${top_signoff}" "${top_signoff}_1200"
 step top-flow make --no-print-directory top-final TOP_PART_RESULTS="$PWD/${part_results}" \
   TOP_PART_SIGNOFF="$PWD/${part_signoff}" TOP_CORES="${cores}"
 step top-signoff signoff run signoff/pnc_top.toml -j "${cores}" --out "${top_signoff}"
+step top-signoff-1200 signoff run signoff/pnc_top_1200.toml -j "${cores}" --out "${top_signoff}_1200"
 step top-floorplan make --no-print-directory top-check-floorplan
 step top-clock-slew make --no-print-directory top-check-clock-slew
+step top-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-check-clock-slew \
+  TOP_SLEW_SIGNOFF="${top_signoff}_1200" TOP_SLEW_OUT=build/signoff-top/clock_slew_1200
 
 # ACROSS LEVELS
 own="TOP_SIGNOFF=${top_signoff} PART_SIGNOFF=${part_signoff}"
@@ -34,6 +40,20 @@ step port-skew make --no-print-directory top-port-skew ${own}
 step clock-latency make --no-print-directory top-clock-latency ${own}
 step ir-map make --no-print-directory top-ir-map ${own}
 step power make --no-print-directory top-power ${own}
+
+# ACROSS LEVELS AT 1.2 GHZ
+# The constraints at 833 ps, each level's sign-off at that grade, the memories' specification figures
+# scaled with the clock, and the logic power goal of the grade. The memories' table power scales with
+# the clock as well, from 109.21 mW to 121.93 mW.
+fast="TOP_SIGNOFF=${top_signoff}_1200 PART_SIGNOFF=${part_signoff}_1200 MEMORY_SCALE=1.11645"
+fast_out=build/signoff-top-1200
+step flat-timing-1200 env CLOCK_PERIOD=833 make --no-print-directory top-flat-timing ${fast} FLAT_OUT=${fast_out}/flat_timing
+step port-skew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-port-skew ${fast} SKEW_OUT=${fast_out}/port_skew
+step clock-latency-1200 env CLOCK_PERIOD=833 make --no-print-directory top-clock-latency ${fast} \
+  LATENCY_OUT=${fast_out}/clock_latency
+step ir-map-1200 make --no-print-directory top-ir-map ${fast} SPEC_DROP_OUT=${fast_out}/spec_drop IR_OUT=${fast_out}/ir_map
+step power-1200 make --no-print-directory top-power ${fast} POWER_LOGIC_LIMIT=65.0 POWER_MEMORY_TABLE=121.93 \
+  POWER_OUT=${fast_out}/power_breakdown.rpt
 step instances make --no-print-directory instance-count ${own}
 step four-state make --no-print-directory four-state
 step queue-assertions bash scripts/queue_assertions.sh

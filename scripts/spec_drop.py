@@ -1,9 +1,10 @@
 """Inputs and bump currents of our own static drop analysis of both levels (scripts/static_drop.tcl).
 
 setup writes each level's instance powers and sources for two cases:
-  spec     1.25 times the peak power with the memories at the specification's figures (macro_mw), every
-           other cell at its sign-off power, each partition copy at its own level's total. The top is
-           fed over each bump's whole pad, the partition over a box at each M7 landing point.
+  spec     1.25 times the peak power with the memories at the specification's figures (macro_mw, scaled
+           with the clock at a faster grade), every other cell at its sign-off power, each partition
+           copy at its own level's total. The top is fed over each bump's whole pad, the partition over
+           a box at each M7 landing point.
   signoff  sign-off's own power (table power plus macro_mw) and sources, once, to compare our analysis
            with sign-off's voltage tables. Its sources are boxes that become each net's pin, a 2 um square
            at each of the top's contact points and a box at each partition landing point.
@@ -75,12 +76,13 @@ def setup(arguments):
     part_rows = read_instances(Path(arguments.part) / "power" / "instances.tsv")
     top_figures = macro_mw(arguments.top_limits)
     part_figures = macro_mw(arguments.part_limits)
+    spec_figures = {cell: value * arguments.memory_scale for cell, value in {**top_figures, **part_figures}.items()}
     failures = level_power(part_rows, part_figures, PARTITION_MEMORY)[2]
     failures += level_power(top_rows, top_figures, STRIPE_MEMORY)[2]
     if failures:
         raise SystemExit("\n".join(failures))
     part_signoff = figure(Path(arguments.part) / "report.json", "power_mw")
-    part_spec = sum(part_figures[cell] if is_memory(cell) else power for _, cell, power in part_rows)
+    part_spec = sum(spec_figures[cell] if is_memory(cell) else power for _, cell, power in part_rows)
 
     # POWER
     def power_of(case, figures, copy_mw):
@@ -88,7 +90,7 @@ def setup(arguments):
             if cell == "pnc_part":
                 own = copy_mw
             elif is_memory(cell):
-                own = figures[cell] + (table_mw if case == "signoff" else 0.0)
+                own = figures[cell] + table_mw if case == "signoff" else spec_figures[cell]
             else:
                 own = table_mw
             return own * (SCALE if case == "spec" else 1.0)
@@ -199,6 +201,8 @@ def main():
     first.add_argument("--point-size", type=float, required=True, help="side of each of sign-off's bump points, um")
     first.add_argument("--landing-width", type=float, required=True, help="a landing box along the M6 strap, um")
     first.add_argument("--landing-height", type=float, required=True, help="a landing box across the M6 strap, um")
+    first.add_argument("--memory-scale", type=float, default=1.0,
+                       help="factor on the specification's memory figures, the clock's ratio to 1.075 GHz")
     first.add_argument("--out", required=True)
     second = commands.add_parser("currents")
     second.add_argument("--setup", required=True, help="the setup folder")

@@ -80,7 +80,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/clock_built.tcl
 export PART_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Flat timing at 833 ps read up to 4.7 ps worse than each level alone (the speed grade plan, Release 1.3
+# at 833 ps), so repair aims 5 ps above the period.
+export SETUP_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # ROUTING

@@ -1,9 +1,10 @@
 # SCAN ENABLE TREE
-# scan_en reaches every scan flop and clock gate, 620 ps into a 930 ps cycle in function, and the scan
-# enable's setup is 82 ps at SS. It gets a tree of its own, all SLVT, below the port buffer: a trunk
-# buffer in the middle of the core, a branch buffer for each group of at most 14 leaves and a leaf
-# buffer for each cluster of at most 32 enables. The clock gates sit high in the clock tree and see
-# their edge earliest, so their enables hang on leaves of their own, straight from the port buffer.
+# scan_en reaches every scan flop and clock gate 310 ps before the end of the cycle in function (523 ps
+# into 833 ps at the 1.2 GHz grade), and the scan enable's setup is 82 ps at SS. It gets a tree of its
+# own, all SLVT, below the port buffer: a trunk buffer in the middle of the core, a branch buffer for
+# each group of at most 14 leaves and a leaf buffer for each cluster of at most 32 enables. The clock
+# gates sit high in the clock tree and see their edge earliest, so their enables hang on leaves of their
+# own, straight from the port buffer.
 set block [ord::get_db_block]
 set database [ord::get_db]
 set leaf_master [$database findMaster BUFx4f_ASAP7_75t_SL]

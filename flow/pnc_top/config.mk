@@ -49,7 +49,9 @@ export GRID_M6_OFFSET = 1.08
 
 # M7 is held to 0.544 um by the kit's width table, so the drop is met by pitch: at 8.64 um the
 # estimated drop was 2.8%, at 4.32 um with the wider mesh above it 1.5%, against 1.7% for the top.
-export GRID_M7_PITCH = 4.32
+# At 1.2 GHz the top draws 11% more, and 2.88 um with the register files' denser straps takes the worst
+# VSS drop from 11.35 to 9.39 mV at release 1.3's power (the speed grade plan, Power grid and drop).
+export GRID_M7_PITCH = 2.88
 export GRID_M7_WIDTH = 0.544
 export GRID_M7_OFFSET = 2.16
 
@@ -100,7 +102,9 @@ export TOP_SDC = $(SDC_FILE)
 # placement estimate on which the tree is balanced, and some 8 ps at FF.
 export CLOCK_ROUTE_DRIFT_PS = 15
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Flat timing at 833 ps read up to 4.7 ps worse than each level alone (the speed grade plan, Release 1.3
+# at 833 ps), so repair aims 5 ps above the period.
+export SETUP_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # ROUTING

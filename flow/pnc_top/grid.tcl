@@ -90,10 +90,12 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # REGISTER FILE GRID
 # Each register file draws about 6.5 mW at sign-off, through M4 rails 6 um long that the stripe's M5
 # straps, every 4.32 um, crossed once or twice: its pins read 16.9 mV of VDD drop against 7 mV around
-# it. Its own M5 and M6 straps every 1.08 um land on every rail and feed it from the top's M7.
+# it. Its own M5 and M6 straps land on every rail and feed it from the top's M7. Sign-off feeds each
+# register file at the middle of its rails, and with M5 every 1.08 um the rails and their vias still
+# took 2.7 mV of the top's worst VSS drop, so M5 runs every 0.54 um.
 define_pdn_grid -name history -voltage_domains CORE -macro -cells fakeregfile_32x46 \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_stripe -grid history -layer M5 -width $::env(GRID_M5_WIDTH) -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid history -layer M5 -width $::env(GRID_M5_WIDTH) -spacing 0.072 -pitch 0.54 -offset 0.54
 add_pdn_stripe -grid history -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid history -layers {M4 M5}
 add_pdn_connect -grid history -layers {M5 M6}
