@@ -35,6 +35,9 @@ name = "pnc_part"
 lef = "$views/pnc_part.lef"
 gds = "build/flow/pnc_part/main/results/asap7/pnc_part/base/6_final.gds"
 lib = { slow = "$views/pnc_part_slow.lib", typical = "$views/pnc_part_typical.lib", fast = "$views/pnc_part_fast.lib" }
+# Each copy counts with the partition's power at this grade. Its 1.2 GHz run reads the same layout, so
+# the run is named.
+report = "build/signoff/pnc_part/report.json"
 
 # POWER RECOVERY GOAL
 # Release 1.2 removes at least 6.47 mW of logic power at the workload, so sign-off's power may read at

@@ -38,7 +38,8 @@ name = "pnc_part"
 lef = "$views/pnc_part.lef"
 gds = "build/flow/pnc_part/main/results/asap7/pnc_part/base/6_final.gds"
 lib = { slow = "$views/pnc_part_slow.lib", typical = "$views/pnc_part_typical.lib", fast = "$views/pnc_part_fast.lib" }
-# Each copy counts with the partition's power at this grade.
+# Each copy counts with the partition's power at this grade. Its 1.075 GHz run reads the same layout,
+# so the run is named.
 report = "build/signoff/pnc_part_1200/report.json"
 
 # WORKLOAD
