@@ -97,9 +97,12 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 set_input_delay {*}$core -max 0 $resets
 set_input_delay {*}$core -min 0 $resets
 
-# Both resets assert asynchronously and release through synchronizers, so they are bounded to one core
-# cycle and have no hold check.
-set_max_delay $period -ignore_clock_latency -from $resets
+# Both resets assert asynchronously and release through synchronizers, so they have no hold check.
+# rst_n is bounded to one core cycle. presetn reaches only registers on pclk, through its synchronizer and
+# the consensus term of that synchronizer's test bypass, so it is bounded as an APB input is. At one core
+# cycle of 833 ps its fanout to the APB registers missed by up to 7 ps after repair.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 4500 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from $resets
 
 # CROSSINGS

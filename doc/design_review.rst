@@ -600,8 +600,9 @@ except where the fix column says otherwise.
        at 833 ps spends repair on a path whose ends are both in the APB
        domain.
      - low
-     - Kept: the bound is the reset's, as for ``rst_n``, and the flow's
-       repair meets it. The plan says so.
+     - Kept at first and left to the flow's repair. The second top layout
+       at 833 ps missed it by 7.1 ps, and every endpoint of ``presetn`` is
+       on ``pclk``, so ``presetn`` is now bounded as an APB input, 4.5 ns.
      - sign-off ``timing`` of ``pnc_top_1200``
    * - DR61
      - The partition was said to keep 200 ps between levels, which the table

@@ -68,10 +68,14 @@ the stripe and channel give up the whole 97 ps. Release 1.3 timed flat at
 least 48.8 ps of slack there (``rst_n`` into the partition's reset
 pipeline), so no boundary path needs work at either level.
 
-The bound on ``presetn`` stays one core cycle at each grade, as for
-``rst_n``. It reaches the APB read data through the test-mode bypass of its
-synchronizer, and at 833 ps that path misses by 19 ps on 1.3's layout. The
-flow's repair times it at 833 ps and buffers it.
+The bound on ``presetn`` was one core cycle, as for ``rst_n``. It reaches
+the APB read data through the test-mode bypass of its synchronizer, and at
+833 ps that path misses by 19 ps on 1.3's layout. The plan kept the bound and
+left it to the flow's repair. The first top laid out at 833 ps met it, and
+the second, with more hold buffers in shift, missed it by 7.1 ps after
+repair. Every one of the 498 endpoints that ``presetn`` reaches is on
+``pclk`` (1.3's top, timed at 833 ps), so ``presetn`` is now bounded as an
+APB input is, to 4.5 ns, at both grades. ``rst_n`` keeps one core cycle.
 
 Release 1.3 at 833 ps
 ---------------------
