@@ -11,12 +11,14 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# APB OUTPUTS
+# STRIPE OUTPUTS
 # Flat, the block's mean clock arrival counts the partitions' registers at the end of their deeper trees,
 # and at FF it lies about 37 ps later than the stripe's own mean, from which these constraints count.
-# The top alone then held 33 ps of hold at prdata in shift while the flat block missed it by 3.2 ps, so
-# the APB outputs are repaired here to 45 ps past the stripe's reference.
-set_output_delay {*}[at_mean_arrival clk] -min -45 [get_ports {prdata[*] pslverr}]
+# The top alone then held 33 ps of hold at prdata in shift while the flat block missed it by 3.2 ps, and
+# the stripe's scan chains, which end on the same pclk registers, missed by 1.1 ps. So the outputs that
+# stripe registers drive are repaired here to 45 ps past the stripe's reference.
+set stripe_outputs [get_ports {prdata[*] pslverr scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay {*}[at_mean_arrival clk] -min -45 $stripe_outputs
 
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
