@@ -11,30 +11,37 @@ the interface specification.
 
 Every measured figure below comes from a run of ``make signoff``, which
 rebuilds both levels from RTL and runs sign-off and our own checks on them.
-Release 1.3, which the note Area recovery, release 1.3 describes, puts release
-1.2's function on a narrower outline. Its RTL, latency and the pins' order and
-heights are release 1.2's. Release 1.2 (the note Power recovery, release 1.2)
-kept release 1.1's outline and cut its power.
+Release 1.4, which the note Speed grade 1.2 GHz, release 1.4 describes, is a
+faster speed grade of release 1.3. One layout is signed off at two grades, the
+specification's 1.075 GHz (930 ps) and 1.2 GHz (833 ps), so one die serves
+both. Function, ports, outline, pins, bumps and latency are release 1.3's.
+Release 1.3 (the note Area recovery, release 1.3) put release 1.2's function
+on a narrower outline.
 
-The figures of release 1.3 come from the release run ``release_1_3`` (commit
-c959371, ``runs/release_1_3.rst``). Its hand-off views differ from release
-1.2's only as the plan lists (the note Area recovery, release 1.3, Hand-off
-figures that change). ``make views`` compares them with release 1.2's views,
-which the tree keeps in ``tests/cases/release_1_2``, and on ``release_1_3`` it
-found no other difference (RELEASE COMPARE PASS).
+The figures of release 1.4 come from the main build run ``trial_1_4`` (the
+run record Speed grade 1.2 GHz of release 1.4), which the release run
+rebuilds. Where a figure depends on the grade, we give it at both. Release
+1.3's figures come from its release run ``release_1_3`` (commit c959371).
+
+The hand-off views of ``trial_1_4`` differ from release 1.3's only as the plan
+lists (the note Speed grade 1.2 GHz, release 1.4, Hand-off figures that
+change). ``make views`` compares them with release 1.3's views, which the tree
+keeps in ``tests/cases/release_1_3``, allowing only the changes that
+``tests/cases/release_1_3/changes_1_4.toml`` lists. On ``trial_1_4`` it found
+no other difference (RELEASE COMPARE PASS, 0 differences).
 
 Pins and placement
 ------------------
 
-* Die 138.24 x 414.72 um (146.88 um wide in release 1.2), with the partitions
+* Die 138.24 x 414.72 um, as in release 1.3, with the partitions
   from north to south P0, P1, the stripe, P2 and P3. Each partition is
   129.6 x 86.4 um and stands 4.32 um from the west edge. The northern
   partitions are placed R0 and the southern ones MX.
 * Every signal pin is on M4 at the west or the east edge. The north and south
   edges have none.
 * The west pins span x 0 to 0.084 um and the east pins x 138.156 to
-  138.24 um, 8.64 um further west than in release 1.2. Every pin keeps its
-  height.
+  138.24 um. Release 1.3 moved the east pins 8.64 um west of release 1.2's,
+  and release 1.4 keeps every pin where release 1.3 had it.
 * ``din_data[128p+127:128p]`` enters on the west edge level with partition p,
   and ``dout_data`` leaves on the east edge in the same order. Bit 0 of each
   group lies at the group's end nearer the stripe.
@@ -42,9 +49,9 @@ Pins and placement
   its supply mesh. The LEF abstract blocks M1 to M8 over the whole outline, and
   M9 holds the supply pins, so the chip routes nothing across the block.
 
-Pins of ``pnc_top`` from the hand-off LEF of ``release_1_3``, each edge from
+Pins of ``pnc_top`` from the hand-off LEF of ``trial_1_4``, each edge from
 south to north. The span is the pins' centres, from the die's south edge.
-Every span is the same as in release 1.2.
+Every span is the same as in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -148,47 +155,55 @@ Every span is the same as in release 1.2.
      -
 
 That makes 1,155 signal pins, 641 on the west edge and 514 on the east edge.
-On ``release_1_3`` ``make abstract-check`` found every port of the final
-netlist as a LEF pin and a GDS label on the same side and layer, on a LEF and a
-GDS die of 138.24 x 414.72 um
-(``build/signoff-top/abstract_check/pnc_top.rpt``).
+On ``trial_1_4`` the release comparison read the same abstract as release
+1.3's, 138.24 x 414.72 um with 1,157 pins, 1,155 of them signal
+(``build/views_logs/release_compare.rpt``). On ``release_1_3``
+``make abstract-check`` found every port of the final netlist as a LEF pin and
+a GDS label on the same side and layer, on a LEF and a GDS die of
+138.24 x 414.72 um, and so it did on ``trial_1_4`` for both levels (ABSTRACT
+CHECK PASS).
 
 The block lands on the package's 50 um bump array with its bump (0, 0) at
 (19.12, 32.36) um from its origin. The origin therefore lies 19.12 um west and
-32.36 um south of the package bump under that pad. In release 1.2 it lay
-23.44 um west, so the origin now sits 4.32 um further east on the array, and
-the die stays centred on it. With the bumps where they were, the chip sees the
-west pins 4.32 um further east and the east pins 4.32 um further west than
-release 1.2's.
+32.36 um south of the package bump under that pad, as in release 1.3. In
+release 1.2 it lay 23.44 um west, so from release 1.3 the origin sits 4.32 um
+further east on the array, and the die stays centred on it. With the bumps
+where they were, the chip sees the west pins 4.32 um further east and the east
+pins 4.32 um further west than release 1.2's.
 
 Clocks
 ------
 
-* ``clk`` clocks the whole datapath, at 930 ps (1.075 GHz) in function and
-  10 ns in shift. Its tree starts at the stripe's west end and reaches the
-  four partitions with equal latency, balanced against their own insertion
-  delay. Port registers in the stripe and in every partition copy lie within
-  16.1 ps of the mean arrival at every corner on ``release_1_3``, against a
-  limit of 30 ps (``make top-port-skew``).
-* ``pclk`` clocks the APB registers only, at 10 ns, asynchronous to ``clk``.
-  On ``release_1_3`` it reaches them 92 to 259 ps after its pin at SS
-  (``make top-clock-latency``).
+* ``clk`` clocks the whole datapath, in function at 930 ps (1.075 GHz) or
+  833 ps (1.2 GHz) by grade, and at 10 ns in shift. The constraints take the
+  period from ``CLOCK_PERIOD`` and read 930 ps without it. Its tree starts at
+  the stripe's west end and reaches the four partitions with equal latency,
+  balanced against their own insertion delay. Port registers in the stripe
+  and in every partition copy lie within 15.6 ps of the mean arrival at every
+  corner on ``trial_1_4`` (16.1 ps on ``release_1_3``), against a limit of
+  30 ps (``make top-port-skew``).
+* ``pclk`` clocks the APB registers only, at 10 ns at both grades,
+  asynchronous to ``clk``. On ``trial_1_4`` it reaches them 92 to 260 ps
+  after its pin at SS (``make top-clock-latency``).
 * The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input
   (``set_driving_cell`` in the constraints, and no ``set_input_transition``),
   and sign-off's port settings give every input that driver and every output
-  a 10 fF load. On the flat netlists of ``release_1_3`` this gives a 28.7 ps
-  transition at ``clk`` at SS, 19.9 ps at TT and 15.4 ps at FF, and 6 to
-  60 ps at the other inputs, the most at ``test_mode``
-  (``make top-clock-latency``). The Liberty models were written without the
-  driving cell, so their arcs take the transition of the chip's own driver.
+  a 10 fF load. On the flat netlists of ``trial_1_4`` this gives a 38.0 ps
+  transition at ``clk`` at SS, 25.9 ps at TT and 19.8 ps at FF (28.7, 19.9
+  and 15.4 ps on ``release_1_3``), and 6 to 49 ps at the other inputs, the
+  most at ``test_mode`` (``make top-clock-latency``). The Liberty models were
+  written without the driving cell, so their arcs take the transition of the
+  chip's own driver.
 
-Insertion delay from the ``clk`` pin on ``release_1_3``, rising edge, from the
-final netlists of both levels with sign-off's extraction. The mean is over the
-16,220 registers on ``clk`` (``make top-port-skew``). The earliest and latest
-are over every clock pin, memories included, with the 0.95 and 1.05 derates,
-as ``make top-clock-latency`` reports them. At every corner the earliest is a
-status counter register in the stripe and the latest the clock pin of a
-delay-line memory in ``u_part2``.
+The tree and its delays are the same at both grades, since one layout serves
+both. Insertion delay from the ``clk`` pin on ``trial_1_4``, rising edge, from
+the final netlists of both levels with sign-off's extraction. The mean is over
+the 16,988 registers on ``clk`` (``make top-port-skew``). The earliest and
+latest are over every clock pin, memories included, with the 0.95 and 1.05
+derates, as ``make top-clock-latency`` reports them. At every corner the
+earliest is a status snapshot register in the stripe. The latest is the clock
+pin of a delay-line memory, in ``u_part2`` at SS and TT and in ``u_part3`` at
+FF.
 
 .. list-table::
    :header-rows: 1
@@ -198,47 +213,95 @@ delay-line memory in ``u_part2``.
      - Mean at the registers (ps)
      - Earliest to latest (ps)
    * - SS
-     - 28.7
-     - 278.4
-     - 244.4 to 323.7
+     - 38.0
+     - 289.0
+     - 246.7 to 338.2
    * - TT
-     - 19.9
-     - 209.4
-     - 180.1 to 241.8
+     - 25.9
+     - 216.0
+     - 181.4 to 251.7
    * - FF
-     - 15.4
-     - 170.0
-     - 143.0 to 195.3
+     - 19.8
+     - 175.1
+     - 144.6 to 204.4
 
-The port budgets count from the mean arrival at the block's registers, so
-the chip's tree sees them after the insertion delay above.
+Release 1.3 read a mean of 278.4, 209.4 and 170.0 ps. The port budgets count
+from the mean arrival at the block's registers, so the chip's tree sees them
+after the insertion delay above.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block, in function
+     - Outside the block at 1.075 GHz (930 ps)
+     - Outside the block at 1.2 GHz (833 ps)
    * - ``din_data``, ``din_valid``, ``din_frame``
      - ``clk``
-     - 370 ps of the 930 ps cycle before the register at the pin, hold 0
+     - 370 ps before the register at the pin, hold 0
+     - 370 ps before the register at the pin, hold 0
    * - ``dout_data``, ``dout_valid``, ``dout_frame``
      - ``clk``
+     - 420 ps after the register at the pin, hold 0
      - 420 ps after the register at the pin, hold 0
    * - ``scan_en``, ``test_mode``
      - ``clk``
      - 200 ps, static in function
+     - 200 ps, static in function
    * - APB inputs and outputs
      - ``pclk``
      - 4.5 ns of the 10 ns cycle each way, hold 0
-   * - ``rst_n``, ``presetn``
+     - 4.5 ns of the 10 ns cycle each way, hold 0
+   * - ``rst_n``
      - ``clk``
-     - asynchronous, see Resets
+     - asynchronous, released within 930 ps, see Resets
+     - asynchronous, released within 833 ps, see Resets
+   * - ``presetn``
+     - ``clk``
+     - asynchronous, released within 4.5 ns, see Resets
+     - asynchronous, released within 4.5 ns, see Resets
    * - ``scan_in``, ``scan_out``
      - ``clk``
      - not timed in function, see Test
+     - not timed in function, see Test
+
+The budgets at the block's pins are the specification's and do not scale with
+the period. At 1.2 GHz the chip keeps the same time outside the block, and the
+block gives up the 97 ps inside it. Of the pins, only the release of ``rst_n``
+follows the core cycle.
 
 Both clocks carry 30 ps setup and 8 ps hold uncertainty.
+
+Inside the block the partition's constraints, which its hand-off SDC holds,
+share each cycle with the stripe. The partition keeps 310 ps after its stripe
+input delay and 340 ps before its stripe output delay at both grades, so only
+the stripe interface's budgets move with the period. Its west and east budgets
+are the top's 370 and 420 ps plus 40 ps for the top's port buffer and wire.
+Every budget counts from the partition's mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of ``pnc_part``
+     - Budget
+     - 1.075 GHz (930 ps)
+     - 1.2 GHz (833 ps)
+   * - ``din_data`` (west)
+     - input delay, not scaled
+     - 410 ps
+     - 410 ps
+   * - ``dout_data`` (east)
+     - output delay, not scaled
+     - 460 ps
+     - 460 ps
+   * - Stripe inputs and ``scan_in``
+     - input delay, the period less 310 ps
+     - 620 ps
+     - 523 ps
+   * - Stripe outputs and ``scan_out``
+     - output delay, the period less 340 ps
+     - 590 ps
+     - 493 ps
 
 Resets
 ------
@@ -262,12 +325,20 @@ Resets, gives their minimum lengths, which flush the synchronizers.
      - at the second rising edge of ``pclk`` after the pin rises, with
        transfers served from the third
 
-The release is bounded to one core cycle from the pin (930 ps), with no hold
-check. In the Liberty models that bound is an ordinary setup check of each
-reset against its clock (see Timing models). After ``rst_n`` falls the stream
-outputs read zero from the fifth ``clk`` edge on. In shift, with
-``test_mode`` high, each reset bypasses its synchronizer and comes straight
-from the pin.
+The release of ``rst_n`` is bounded to one core cycle from the pin, 930 ps or
+833 ps by grade. The release of ``presetn`` is bounded to 4.5 ns, as an APB
+input is, at both grades. In release 1.3 it had one core cycle as well, but
+every register it reaches is on ``pclk``. Neither reset has a hold check. In
+the Liberty models each bound is an ordinary setup check of the reset against
+its clock (see Timing models).
+
+Flat timing of ``trial_1_4`` at SS meets the ``rst_n`` bound with 101.1 ps to
+spare at 930 ps and 4.1 ps at 833 ps, at the ``valid`` and ``frame``
+registers of ``u_part3`` (``make top-flat-timing``).
+
+After ``rst_n`` falls the stream outputs read zero from the fifth ``clk`` edge
+on. In shift, with ``test_mode`` high, each reset bypasses its synchronizer and
+comes straight from the pin.
 
 APB
 ---
@@ -284,14 +355,22 @@ from the block's outputs to the master's flops.
   a refused commit.
 * A commit reaches the core within 40 ns. The configuration and status
   crossings lie inside the block.
+* The core cycle at which a write takes effect depends on the ratio of the two
+  clocks, so it differs between the grades. Our bench's APB cases are written
+  for 930 ps, and at 833 ps three of them (``config``, ``counter_clear`` and
+  ``clear_resets``) fail for that reason alone, on release 1.3's RTL as on
+  release 1.4's.
 
 Alignment of the two copies
 ---------------------------
 
 Each copy hands every symbol on exactly 208 cycles after it was sampled, in
 both modes of ``cfg_bypass`` and in every state (the interface specification,
-Conventions). Sign-off's workload run of ``release_1_3`` measured 208 cycles.
-Since the latency never depends on data or state, the X and Y outputs stay
+Conventions). Sign-off's workload run of ``trial_1_4`` measured 208 cycles.
+The derotator now registers its operands and has lost its plain output stage,
+so its four stages and every port's latency are release 1.3's. The latency is
+counted in cycles, about 193 ns at 1.075 GHz and 173 ns at 1.2 GHz. Since the
+latency never depends on data or state, the X and Y outputs stay
 aligned as long as both copies sample their inputs on the same ``clk`` edge.
 The chip feeds both from the same core clock, and its tree reaches both
 copies' ``clk`` pins with equal latency. Both copies then add the same
@@ -321,109 +400,199 @@ on the block's M9, which the LEF abstract gives as the VDD and VSS pins.
   columns, and within a column each pad's strips run on towards the next pad
   of their rail. Beside each outer column M9 has one strap a rail, where
   release 1.2 had two.
-* M7 straps land on every M6 supply pin of the partitions that they cross.
-  Two signal corridors over the inner partitions and the stripe keep M7 free
-  of straps.
+* M7 straps stand every 2.88 um, 46 a rail (every 4.32 um in release 1.3), at
+  the same offset from the partitions' west edge. They land on every M6 supply
+  pin of the partitions that they cross, about one and a half times as often
+  as in release 1.3. Two signal corridors over the inner partitions and the
+  stripe keep M7 free of straps.
+* Over the two history register files the top's own M5 straps stand every
+  0.54 um (1.08 um in release 1.3).
 
-Supply current and peak power on ``release_1_3``, at the workload's activity
-(``make top-power``, ``build/signoff-top/power_breakdown.rpt``), with each
-rail's current at 1.25 times that power and 0.7 V. The specification's figures
-count each 256x34 memory at 1.6 mW and each 32x46 register file at 0.6 mW.
-Sign-off's power adds each memory's table power from its typical-only view,
-which is heavier and the conservative case for the chip's supply. Both rest on
-the memories' figures and are estimates.
+Supply current and peak power on ``trial_1_4`` at each grade, at the
+workload's activity (``make top-power``, ``build/signoff-top/power_breakdown.rpt``
+and ``build/signoff-top-1200/power_breakdown.rpt``), with each rail's current
+at 1.25 times that power and 0.7 V. The specification's figures count each
+256x34 memory at 1.6 mW and each 32x46 register file at 0.6 mW at 1.075 GHz,
+and at 1.786 and 0.670 mW, scaled with the clock, at 1.2 GHz. Sign-off's power
+adds each memory's table power from its typical-only view, which is heavier
+and the conservative case for the chip's supply. At 1.2 GHz sign-off counts
+the memories' fixed power unscaled, at 1.6 and 0.6 mW, as its locked limits
+hold them, so its figures at that grade are 6.1 mW short of the scaled figures
+over the block. All of these rest on the memories' figures and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - By the specification's memory figures
-     - By sign-off's power (conservative)
+     - 1.075 GHz, by the specification's memory figures
+     - 1.075 GHz, by sign-off's power (conservative)
+     - 1.2 GHz, by the specification's memory figures, scaled
+     - 1.2 GHz, by sign-off's power (fixed memory power unscaled)
    * - Each partition copy (mW)
-     - 24.34, of it 12.80 memories
-     - 48.67
+     - 24.94, of it 12.80 memories
+     - 49.27
+     - 27.82, of it 14.29 memories
+     - 53.34
    * - Stripe (mW)
-     - 5.79, of it 1.20 register files
-     - 17.63
+     - 6.23, of it 1.20 register files
+     - 18.07
+     - 6.94, of it 1.34 register files
+     - 19.98
    * - Block, peak (mW)
-     - 103.15
-     - 212.32
+     - 106.00
+     - 215.13
+     - 118.24
+     - 233.33
    * - Block at 1.25 times (mW)
-     - 128.93
-     - 265.40
+     - 132.49
+     - 268.91
+     - 147.80
+     - 291.66
    * - Current a rail at 1.25 times (mA)
-     - 184.2
-     - 379.1
+     - 189.3
+     - 384.2
+     - 211.1
+     - 416.7
 
-The bumps of the middle column carry most of it, up to 30.3 mA at the VDD
-bump at (69.12, 382.36), against 6.9 to 12.1 mA at the outer columns. Bump
-currents were drawn at the specification's figures alone. At sign-off's power
-each rail carries 2.06 times as much.
+Release 1.3 read 103.15 and 212.32 mW for the block at 1.075 GHz. The bumps of
+the middle column carry most of the current. At 1.075 GHz they carry up to
+30.1 mA, at the VSS bump at (69.12, 32.36), against 8.4 to 12.4 mA at the
+outer columns, and at 1.2 GHz up to 33.6 mA at the same bump, against 9.4 to
+13.8 mA. Bump currents were drawn at the specification's figures alone. At
+sign-off's power each rail carries 2.03 times as much at 1.075 GHz, and 1.97
+times at 1.2 GHz with the memories' fixed power unscaled.
+
+Bump currents at 1.2 GHz on ``trial_1_4``, at 1.25 times the grade's peak
+power by the scaled memory figures, from the same drop analysis
+(``build/signoff-top-1200/spec_drop/bump_currents.csv``). Each rail adds up
+to 211.1 mA, with VDD from 9.4 to 32.9 mA and VSS from 10.5 to 33.6 mA. The
+currents at 1.075 GHz are in the table Bumps of pnc_top below.
+
+.. list-table:: Bump current at 1.2 GHz (mA)
+   :header-rows: 1
+
+   * - Row
+     - y (um)
+     - Column 0, x 19.12 um
+     - Column 1, x 69.12 um
+     - Column 2, x 119.12 um
+   * - 0
+     - 32.36
+     - VDD, 11.8
+     - VSS, 33.6
+     - VDD, 13.3
+   * - 1
+     - 82.36
+     - VSS, 11.1
+     - VDD, 31.6
+     - VSS, 12.7
+   * - 2
+     - 132.36
+     - VDD, 11.1
+     - VSS, 27.3
+     - VDD, 12.5
+   * - 3
+     - 182.36
+     - VSS, 10.5
+     - VDD, 24.6
+     - VSS, 12.3
+   * - 4
+     - 232.36
+     - VDD, 9.4
+     - VSS, 21.8
+     - VDD, 11.0
+   * - 5
+     - 282.36
+     - VSS, 12.1
+     - VDD, 27.8
+     - VSS, 13.8
+   * - 6
+     - 332.36
+     - VDD, 11.8
+     - VSS, 32.0
+     - VDD, 13.3
+   * - 7
+     - 382.36
+     - VSS, 11.3
+     - VDD, 32.9
+     - VSS, 12.5
 
 The static drop budget is 3% per rail at 1.25 times the workload's power,
-shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back. At
-the specification's figures the flat drop of both levels on ``release_1_3`` is
-0.80% on VDD and 1.01% on VSS, and at sign-off's power 1.70% and 2.03%, at the
-history register files (``make top-ir-map``,
-``build/signoff-top/ir_map/ir_map.rpt``). Release 1.2 read 0.86% and 0.82%,
-and 1.72% and 2.04%.
+shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back. On
+``trial_1_4`` the flat drop of both levels at the specification's figures is
+0.79% on VDD and 0.78% on VSS at 1.075 GHz, and 0.88% and 0.87% at 1.2 GHz.
+At sign-off's power it is 1.47% and 1.54% at 1.075 GHz, and 1.59% and 1.69% at
+1.2 GHz, where sign-off's power counts the memories' fixed power unscaled
+(``make top-ir-map``, ``build/signoff-top/ir_map/ir_map.rpt`` and
+``build/signoff-top-1200/ir_map/ir_map.rpt``). Release 1.3 read 0.80% and
+1.01%, and 1.70% and 2.03%, at 1.075 GHz.
 
-Worst instance of each flat drop on ``release_1_3``, with the nearest bump of
-its rail. Places count from the die origin.
+Worst instance of each flat drop on ``trial_1_4``, with the nearest bump of
+its rail. Places count from the die origin. The same instances are the worst
+at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Power
      - Net
-     - Drop
+     - Drop at 1.075 GHz
+     - Drop at 1.2 GHz
      - Instance
      - At (um)
      - Nearest bump (um)
      - Distance (um)
    * - Specification's figures
      - VDD
-     - 0.80%, 5.63 mV
-     - a logic cell of ``u_part3``
-     - 80.35, 2.99
-     - 119.12, 32.36
-     - 48.6
+     - 0.79%, 5.52 mV
+     - 0.88%, 6.15 mV
+     - clock buffer ``clkbuf_4_0__f_clk`` of ``u_part3``
+     - 25.06, 74.27
+     - 19.12, 32.36
+     - 42.3
    * - Specification's figures
      - VSS
-     - 1.01%, 7.08 mV
-     - clock buffer ``clkbuf_leaf_34_clk`` of ``u_part0``
-     - 25.06, 406.08
+     - 0.78%, 5.46 mV
+     - 0.87%, 6.09 mV
+     - clock buffer ``clkbuf_leaf_46_clk`` of ``u_part0``
+     - 24.25, 397.44
      - 19.12, 382.36
-     - 24.5
+     - 15.9
    * - Sign-off's power
      - VDD
-     - 1.70%, 11.90 mV
-     - register file ``u_history.g_pair[0].g_half[1]``
-     - 78.64, 207.26
-     - 69.12, 182.36
-     - 26.7
+     - 1.47%, 10.29 mV
+     - 1.59%, 11.11 mV
+     - delay-line memory ``g_slice[7].u_slice.u_delay_line`` of ``u_part3``
+     - 106.90, 22.32
+     - 119.12, 32.36
+     - 15.8
    * - Sign-off's power
      - VSS
-     - 2.03%, 14.19 mV
+     - 1.54%, 10.79 mV
+     - 1.69%, 11.85 mV
      - register file ``u_history.g_pair[0].g_half[0]``
      - 59.20, 206.50
      - 69.12, 232.36
      - 27.7
 
-Sign-off holds each level to its share at sign-off's power. On
-``release_1_3`` the top reads 9.52 mV (1.36%) on VDD and 11.35 mV (1.62%) on
-VSS against 1.7%, where release 1.2 read 9.63 and 11.43 mV. The partition reads
-2.46 mV (0.35%) and 2.88 mV (0.41%) against 0.5%. The middle column's M9
-strips between its pads therefore stay three on VDD and two on VSS, and the
-swap that the note Area recovery, release 1.3 (Drop at the new density) held
-ready was not needed.
+Sign-off holds each level to its share at sign-off's power. On ``trial_1_4``
+the top reads 7.71 mV (1.10%) on VDD and 8.63 mV (1.23%) on VSS at 1.075 GHz,
+and 8.47 mV (1.21%) and 9.48 mV (1.35%) at 1.2 GHz, against 1.7%. Both rails
+are worst at the register file ``u_history.g_pair[0].g_half[0]``. Release 1.3
+read 9.52 and 11.35 mV at 1.075 GHz. The partition reads 2.26 mV (0.32%) and
+2.08 mV (0.30%) at 1.075 GHz, and 2.43 mV (0.35%) and 2.31 mV (0.33%) at
+1.2 GHz, against 0.5%. The figures at 1.2 GHz rest on sign-off's power, which
+counts the memories' fixed power unscaled. The denser M7 straps and the register files' M5 straps
+(the note Speed grade 1.2 GHz, release 1.4, Power grid and drop) took the top's
+VSS from 11.35 to 8.63 mV at the same grade. The middle column's M9 strips
+between its pads stay three on VDD and two on VSS, and neither fallback of the
+plan (M7 back at 4.32 um, or doubled M5 straps in the partition's west gap)
+was needed.
 
 The check also holds our drop analysis against sign-off's, both at sign-off's
-power. Our analysis now feeds both levels over the same source boxes as
-sign-off, and on ``release_1_3`` this item passed, where it failed on
-``release_1_2``. The worst drops of both levels agree to the microvolt, and no
-single instance differs by more than 0.107 mV, on the partition's VDD, against
-the check's limit of 5% of sign-off's worst drop there (0.123 mV). The drops
+power and over the same source boxes. On ``trial_1_4`` this item passed at both
+grades, and every instance of both levels agrees with sign-off's to the
+microvolt, against the check's limit of 5% of sign-off's worst drop. The drops
 and bump currents in this section come from that analysis.
 
 The tables below are written by ``scripts/grid_plan.py`` from the routed top's
@@ -431,45 +600,45 @@ final DEF and the partition LEF that the top was built with. ``make views``
 writes them into ``build/views/pnc_top/pnc_top_grid_plan.rst`` and fails where
 they differ from this note. Offsets and extents count from the die origin, a
 partition's pins from its own origin. Each bump's current is at 1.25 times the
-specification's peak power, from the drop analysis of release 1.3's own
-layout on ``release_1_3`` (``build/signoff-top/spec_drop/bump_currents.rpt``),
+specification's peak power at 1.075 GHz, from the drop analysis of release
+1.4's layout on ``trial_1_4`` (``build/signoff-top/spec_drop/bump_currents.rpt``),
 and adds up to P/V on each rail.
 
 .. csv-table:: Bumps of pnc_top
    :header: "Column", "Row", "Net", "x (um)", "y (um)", "Pad (um)", "M9 strips", "Current (mA)"
    :widths: 8, 8, 8, 10, 10, 12, 8, 12
 
-   0, 0, VDD, 19.12, 32.36, 14 x 16, 5, 8.4
-   0, 1, VSS, 19.12, 82.36, 14 x 16, 5, 11.5
-   0, 2, VDD, 19.12, 132.36, 14 x 16, 5, 8.0
-   0, 3, VSS, 19.12, 182.36, 14 x 16, 5, 10.3
-   0, 4, VDD, 19.12, 232.36, 14 x 16, 5, 6.9
-   0, 5, VSS, 19.12, 282.36, 14 x 16, 5, 12.0
-   0, 6, VDD, 19.12, 332.36, 14 x 16, 5, 8.1
-   0, 7, VSS, 19.12, 382.36, 14 x 16, 5, 11.3
-   1, 0, VSS, 69.12, 32.36, 14 x 16, 5, 27.7
-   1, 1, VDD, 69.12, 82.36, 14 x 16, 5, 29.2
-   1, 2, VSS, 69.12, 132.36, 14 x 16, 5, 22.2
-   1, 3, VDD, 69.12, 182.36, 14 x 16, 5, 23.6
-   1, 4, VSS, 69.12, 232.36, 14 x 16, 5, 17.8
-   1, 5, VDD, 69.12, 282.36, 14 x 16, 5, 26.1
-   1, 6, VSS, 69.12, 332.36, 14 x 16, 5, 26.1
-   1, 7, VDD, 69.12, 382.36, 14 x 16, 5, 30.3
-   2, 0, VDD, 119.12, 32.36, 14 x 16, 5, 11.2
-   2, 1, VSS, 119.12, 82.36, 14 x 16, 5, 11.5
-   2, 2, VDD, 119.12, 132.36, 14 x 16, 5, 10.9
-   2, 3, VSS, 119.12, 182.36, 14 x 16, 5, 10.6
+   0, 0, VDD, 19.12, 32.36, 14 x 16, 5, 10.6
+   0, 1, VSS, 19.12, 82.36, 14 x 16, 5, 10.0
+   0, 2, VDD, 19.12, 132.36, 14 x 16, 5, 10.0
+   0, 3, VSS, 19.12, 182.36, 14 x 16, 5, 9.4
+   0, 4, VDD, 19.12, 232.36, 14 x 16, 5, 8.4
+   0, 5, VSS, 19.12, 282.36, 14 x 16, 5, 10.8
+   0, 6, VDD, 19.12, 332.36, 14 x 16, 5, 10.6
+   0, 7, VSS, 19.12, 382.36, 14 x 16, 5, 10.1
+   1, 0, VSS, 69.12, 32.36, 14 x 16, 5, 30.1
+   1, 1, VDD, 69.12, 82.36, 14 x 16, 5, 28.3
+   1, 2, VSS, 69.12, 132.36, 14 x 16, 5, 24.5
+   1, 3, VDD, 69.12, 182.36, 14 x 16, 5, 22.1
+   1, 4, VSS, 69.12, 232.36, 14 x 16, 5, 19.6
+   1, 5, VDD, 69.12, 282.36, 14 x 16, 5, 24.9
+   1, 6, VSS, 69.12, 332.36, 14 x 16, 5, 28.7
+   1, 7, VDD, 69.12, 382.36, 14 x 16, 5, 29.5
+   2, 0, VDD, 119.12, 32.36, 14 x 16, 5, 11.9
+   2, 1, VSS, 119.12, 82.36, 14 x 16, 5, 11.4
+   2, 2, VDD, 119.12, 132.36, 14 x 16, 5, 11.2
+   2, 3, VSS, 119.12, 182.36, 14 x 16, 5, 11.0
    2, 4, VDD, 119.12, 232.36, 14 x 16, 5, 9.9
-   2, 5, VSS, 119.12, 282.36, 14 x 16, 5, 12.1
-   2, 6, VDD, 119.12, 332.36, 14 x 16, 5, 11.6
-   2, 7, VSS, 119.12, 382.36, 14 x 16, 5, 11.1
+   2, 5, VSS, 119.12, 282.36, 14 x 16, 5, 12.4
+   2, 6, VDD, 119.12, 332.36, 14 x 16, 5, 11.9
+   2, 7, VSS, 119.12, 382.36, 14 x 16, 5, 11.2
 
 .. csv-table:: Bump current by rail
    :header: "Net", "Bumps", "Total (mA)", "Highest (mA)", "Lowest (mA)"
    :widths: 10, 10, 15, 15, 15
 
-   VDD, 12, 184.2, 30.3, 6.9
-   VSS, 12, 184.2, 27.7, 10.3
+   VDD, 12, 189.3, 29.5, 8.4
+   VSS, 12, 189.3, 30.1, 9.4
 
 .. csv-table:: Supply straps of pnc_top
    :header: "Layer", "Net", "Direction", "Width (um)", "Pitch (um)", "Offset (um)", "Count", "Extent (um)", "Left out (um)"
@@ -480,23 +649,21 @@ and adds up to P/V on each rail.
    M2, VDD, horizontal, 0.018, 0.54, 0.27, 768, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
    M2, VSS, horizontal, 0.018, 0.54, 0, 769, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
    M5, VDD, vertical, 0.12, 4.32, 0.792, 32, y 0.247 to 414.473, over 2 fakeregfile_32x46 and 4 pnc_part
-   M5, VDD, vertical, 0.12, 1.08, 56.892, 5, y 199.5 to 214.992, none
-   M5, VDD, vertical, 0.12, 1.08, 76.332, 5, y 199.5 to 214.992, none
+   M5, VDD, vertical, 0.12, 0.54, 56.892, 10, y 199.5 to 214.992, none
+   M5, VDD, vertical, 0.12, 0.54, 76.332, 10, y 199.5 to 214.992, none
    M5, VDD, vertical, 0.12, single, 136.524, 1, y 0.247 to 414.473, "from y 87.233 to 94.207, 182.273 to 232.447 and 320.513 to 327.487"
    M5, VSS, vertical, 0.12, 4.32, 0.6, 32, y -0.023 to 414.743, over 2 fakeregfile_32x46 and 4 pnc_part
-   M5, VSS, vertical, 0.12, 1.08, 56.7, 6, y 198.768 to 215.604, none
-   M5, VSS, vertical, 0.12, 1.08, 76.14, 6, y 198.768 to 215.604, none
+   M5, VSS, vertical, 0.12, 0.54, 56.7, 11, y 198.768 to 215.604, none
+   M5, VSS, vertical, 0.12, 0.54, 76.14, 11, y 198.768 to 215.604, none
    M5, VSS, vertical, 0.12, single, 136.716, 1, y -0.023 to 414.743, "from y 87.503 to 94.477, 182.543 to 232.717 and 320.499 to 327.757"
    M6, VDD, horizontal, 0.544, 4.32, 1.72, 96, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
-   M6, VDD, horizontal, 0.288, 1.08, 199.644, 15, x 55.888 to 80.712, every strap from x 61.272 to 76.272
+   M6, VDD, horizontal, 0.288, 1.08, 199.644, 15, x 56.608 to 81.252, every strap from x 61.812 to 76.272
    M6, VSS, horizontal, 0.544, 4.32, 1.08, 96, x 0 to 138.24, over 2 fakeregfile_32x46 and 4 pnc_part
-   M6, VSS, horizontal, 0.288, 1.08, 199.26, 16, x 56.64 to 81.6, every strap from x 62.16 to 75.328
-   M7, VDD, vertical, 0.544, single, 0.976, 1, y 230.408 to 414.16, from y 321.672 to 325.448
-   M7, VDD, vertical, 0.544, single, 1.04, 1, y 1.448 to 183.432, from y 88.392 to 92.168
-   M7, VDD, vertical, 0.544, 4.32, 8.64, 30, y 1.448 to 414.16, "x = 30.24, 34.56, 103.68, 108 from y 94.968 to 321.128"
-   M7, VSS, vertical, 0.544, single, 3.152, 1, y 229.768 to 411.752, from y 321.16 to 324.808
-   M7, VSS, vertical, 0.544, single, 3.216, 1, y 0.808 to 183.16, from y 87.752 to 91.528
-   M7, VSS, vertical, 0.544, 4.32, 6.48, 31, y 0.808 to 411.752, "x = 28.08, 32.4, 105.84, 110.16 from y 93.16 to 319.752"
+   M6, VSS, horizontal, 0.288, 1.08, 199.26, 16, x 56.64 to 81.632, every strap from x 62.16 to 75.328
+   M7, VDD, vertical, 0.544, single, 1.36, 1, y 1.448 to 414.16, "from y 88.392 to 92.168, 183.432 to 230.408 and 321.672 to 325.448"
+   M7, VDD, vertical, 0.544, 2.88, 7.92, 46, y 1.448 to 414.16, "x = 28.08, 30.96, 33.84, 102.96, 105.84, 108.72, 111.6 from y 94.968 to 321.128"
+   M7, VSS, vertical, 0.544, single, 2.832, 1, y 0.808 to 411.752, "from y 87.752 to 91.528, 183.16 to 229.768 and 321.16 to 324.808"
+   M7, VSS, vertical, 0.544, 2.88, 6.48, 46, y 0.808 to 411.752, "x = 26.64, 29.52, 32.4, 35.28, 104.4, 107.28, 110.16 from y 93.16 to 319.752"
    M8, VDD, horizontal, 2, 6, 5.16, 69, x 0 to 138.24, none
    M8, VSS, horizontal, 2, 6, 2.16, 69, x 0 to 138.24, none
    M9, VDD, vertical, 2, 128.16, 5.56, 2, y 4.16 to 414.16, none
@@ -523,10 +690,10 @@ and adds up to P/V on each rail.
    :header: "Copy", "Origin (um)", "Orientation", "VDD", "VSS", "Crossings without a via"
    :widths: 12, 18, 12, 12, 12, 20
 
-   u_part0, "4.32, 328.32", N, 600, 600, 0
-   u_part1, "4.32, 233.28", N, 520, 520, 0
-   u_part2, "4.32, 95.064", FS, 520, 520, 0
-   u_part3, "4.32, 0.024", FS, 600, 600, 0
+   u_part0, "4.32, 328.32", N, 880, 900, 0
+   u_part1, "4.32, 233.28", N, 740, 760, 0
+   u_part2, "4.32, 95.064", FS, 740, 760, 0
+   u_part3, "4.32, 0.024", FS, 880, 900, 0
 
 Placing the two copies
 ----------------------
@@ -534,7 +701,7 @@ Placing the two copies
 The package's bump array has a 50 um pitch, with VDD where column plus row is
 even, and both copies of the block land on it. The block's bumps follow the
 same rule, in all 24 rows of the bump table above and of the bump table in
-release 1.2's hand-off views. Its bump columns and rows lie symmetrically about
+release 1.3's hand-off views. Its bump columns and rows lie symmetrically about
 the block's centre lines (19.12 + 119.12 = 138.24 um and 32.36 + 382.36 =
 414.72 um), so a mirrored copy still has its pads on the 50 um grid.
 
@@ -636,16 +803,25 @@ partition's are there for the record of how the top was built.
 From release 1.2 the top's views come from the main top's routed database and
 its sign-off run, and the partition's from its own routed database and sign-off
 run. ``make views`` compares the top's and the partition's LEF abstracts, the
-strap and bump plan and the bump table with release 1.2's hand-off views,
-which the tree keeps in ``tests/cases/release_1_2``. It fails on any
-difference but the bump currents and the changes that the note Area recovery,
-release 1.3 lists under Hand-off figures that change. On ``release_1_3`` it
-found only those.
+strap and bump plan and the bump table with release 1.3's hand-off views,
+which the tree keeps in ``tests/cases/release_1_3``. It fails on any
+difference but the bump currents and the changes that
+``tests/cases/release_1_3/changes_1_4.toml`` allows, which are those the note
+Speed grade 1.2 GHz, release 1.4 lists under Hand-off figures that change. On
+``trial_1_4`` it found only those (RELEASE COMPARE PASS, 0 differences,
+``build/views_logs/release_compare.rpt``).
 
-* Both levels have their new size and their east pins 8.64 um further west.
-* The top's M9 supply pins and every bump lie 4.32 um further west.
-* The partition's south pins and the lengths of its M6 supply pins change.
-* The strap plan's counts and extents change, and so do the bump currents.
+* Both LEF abstracts are release 1.3's, with the same outline, pins and pin
+  order.
+* In the strap plan the top's M7 rows change, with straps every 2.88 um, and
+  so do the register files' M5 rows, with straps every 0.54 um, and the ends
+  of the M6 straps above them. Twelve rows went and ten came.
+* Each partition copy has about one and a half times the M7 landing points.
+* Every bump current changes, and no bump moves.
+
+The views hold one set of models, SDC and parasitics for both grades. The SDC
+takes the period from ``CLOCK_PERIOD``, 930 ps when it is unset and 833 ps at
+the fast grade.
 
 The comparison leaves out the Liberty models, which ``make model-check``
 reads.
@@ -708,7 +884,9 @@ The chip times ``pnc_top`` from its Liberty models, the functional one in
 function and the shift one in shift, one of each a corner. In shift the test
 clock mux moves the APB registers onto ``clk`` and the scan ports are timed,
 which the functional model cannot show. Each model keeps the block's own
-insertion delay in its arcs from ``clk`` and ``pclk``.
+insertion delay in its arcs from ``clk`` and ``pclk``. One set of models serves
+both grades, and the chip times it at its own period. Its arcs are new in
+release 1.4, from the new layout.
 
 * The constraints' 0.95 and 1.05 derates are already in the model's setup and
   hold checks, but not in its clock-to-output arcs. The chip must derate the
@@ -728,12 +906,13 @@ insertion delay in its arcs from ``clk`` and ``pclk``.
 
 ``make model-check`` compares each model with the flat timing of the routed
 netlists, port by port, and fails where a model is more than 5 ps optimistic
-or leaves untimed a path that the netlist times. On ``release_1_3`` it passed,
-in both modes at SS and FF, with the views' Liberty models of both levels. The
-top's model was at most 3.10 ps optimistic, in hold at the scan inputs in shift
-at SS, and at most 1.85 ps pessimistic at any output, at ``dout_data`` in both
-modes at SS (``build/signoff-top/model_check/model_check.rpt``). Release 1.2's
-model was at most 1.4 ps optimistic. The typical corner was not compared.
+or leaves untimed a path that the netlist times. On ``trial_1_4`` it passed,
+in both modes at SS and FF, with the views' Liberty models of both levels
+(MODEL CHECK PASS). The top's model was at most 3.08 ps optimistic, in hold at
+the scan inputs in shift at SS, and the partition's at most 3.55 ps, in hold at
+``srf_point`` in function at SS. Release 1.3's top model was at most 3.10 ps
+optimistic. The typical corner was not compared, and the check reads the
+specification's grade; the models hold no period, so they serve both.
 
 Test
 ----
@@ -747,8 +926,9 @@ Test
 * Scan inputs and outputs have 4 ns outside the block each way in shift, at
   10 ns. They are not timed in function.
 
-Scan chains on ``release_1_3``, traced and shifted through the final netlists
-(``make scan-shift``):
+Scan chains on ``trial_1_4``, traced and shifted through the final netlists
+(``make scan-shift``). The derotator's operand registers lengthen each
+partition's chains by 48 flops from release 1.3's 866 and 867.
 
 .. list-table::
    :header-rows: 1
@@ -760,14 +940,17 @@ Scan chains on ``release_1_3``, traced and shifted through the final netlists
    * - 0 to 15
      - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
      - four in partition p, the odd ones inverting
-     - 866 and 867
+     - 914 and 915
    * - 16 to 19
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - stripe, APB registers last
      - 794
 
-All 17,040 scan flops sit on a chain, and random bits shifted through all 20
-chains came out intact. A chain of 867 flops takes 8.7 us to load at
-100 MHz. The flat timing of ``release_1_3`` in shift leaves 1.4 ps of hold slack
-at FF, at the APB output ``prdata[28]`` (6.5 ps in release 1.2), and over 5 ns
-of setup slack (``make top-flat-timing``).
+All 17,808 scan flops sit on a chain, 3,658 in each partition copy and 3,176
+in the stripe (17,040 in release 1.3), and random bits shifted through all 20
+chains came out intact. A chain of 915 flops takes 9.15 us to load at
+100 MHz. Shift runs at 10 ns at both grades, so its timing is the same at
+both. The flat timing of ``trial_1_4`` in shift leaves 7.2 ps of hold slack at
+FF, at the scan input of ``u_history.g_pair[0].read_held[48]`` in the stripe,
+and 4.96 ns of setup slack at SS (``make top-flat-timing``). On
+``release_1_3`` the worst hold was 1.4 ps, at the APB output ``prdata[28]``.

@@ -487,8 +487,9 @@ Hand-off figures that change
    * - Instance counts, SLVT share
      - new figures
    * - Strap and bump plan
-     - M7 straps every 2.88 um, register file M5 straps every 0.54 um,
-       bumps unmoved
+     - M7 straps every 2.88 um, register file M5 straps every 0.54 um
+       (with them the ends of the register files' M6 straps), bumps
+       unmoved
    * - LEF abstracts
      - outline, pins and their order as 1.3
 
