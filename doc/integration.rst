@@ -19,8 +19,9 @@ Release 1.3 (the note Area recovery, release 1.3) put release 1.2's function
 on a narrower outline.
 
 The figures of release 1.4 come from the main build run ``trial_1_4`` (the
-run record Speed grade 1.2 GHz of release 1.4), which the release run
-rebuilds. Where a figure depends on the grade, we give it at both. Release
+run record Speed grade 1.2 GHz of release 1.4). The release run
+``release_1_4`` (commit 708db05, the run record Release 1.4) rebuilt it from a
+fresh clone with the same layouts, sign-off figures and views. Where a figure depends on the grade, we give it at both. Release
 1.3's figures come from its release run ``release_1_3`` (commit c959371).
 
 The hand-off views of ``trial_1_4`` differ from release 1.3's only as the plan

@@ -58,3 +58,5 @@ release_1_3,2026-12-25,c959371,pnc_top,final report,45.2,0.0,10.0,2,0,2632,67074
 trial_1_4_part,2026-12-25,e4ee319,pnc_part,final report,12.6,0.0,8.7,13,0,6125,23341
 trial_1_4,2026-12-25,d921722,pnc_part,final report,29.5,0.0,9.2,1,0,6225,23549
 trial_1_4,2026-12-25,a4c8e77,pnc_top,final report,104.3,0.0,7.6,3,0,2807,68285
+release_1_4,2026-12-25,708db05,pnc_part,final report,29.5,0.0,9.2,1,0,6225,23549
+release_1_4,2026-12-25,708db05,pnc_top,final report,104.3,0.0,7.6,3,0,2807,68285
