@@ -78,6 +78,17 @@ export POST_PDN_TCL = $(FLOW_ROOT)/bumps.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/pnc_part/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 
+# SPARE CELLS
+# Groups of tied LVT spares for ECOs on metal alone (the spare cells note): a grid over the stripe's band
+# between the second and third partition, and two groups beside each of the APB, configuration and status
+# blocks. The stripe's kit holds four flops, since its changes are mostly registers.
+export SPARE_KIT = INVx2 2 BUFx4 1 NAND2xp5 2 NOR2xp33 2 NAND3xp33 1 NOR3xp33 1 AOI21xp5 1 OAI21xp5 1 \
+  AO21x1 1 AO22x1 1 OR4x1 1 AND4x1 1 XOR2xp5 1 XNOR2xp5 1 SDFHx1 4 TIEHIx1 1
+export SPARE_COLUMNS = 11.52 34.56 57.6 80.64 103.68 126.72
+export SPARE_ROWS = 194.4 220.3
+export SPARE_CENTRES = u_apb. u_config. u_status.
+export SPARE_CENTRE_OFFSETS = -3 3
+
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/regions.tcl
 export PLACE_DENSITY = 0.57

@@ -235,4 +235,5 @@ puts [read $channel]
 close $channel
 
 source $::env(FLOW_ROOT)/scan_enable.tcl
+source $::env(PROJECT_ROOT)/flow/common/spares.tcl
 source $::env(FLOW_ROOT)/save_global_place.tcl
