@@ -13,9 +13,10 @@ set ::site_width [expr {round(0.054 * $dbu)}]
 set ::group_width [expr {round(4.0 * $dbu)}]
 
 # BLOCKED AREAS
-# Macros and their row halo, in database units.
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+# Macros and their row halo, in database units. The flow does not pass its own halo variables to this
+# stage, so the configuration repeats them.
+set halo_x [expr {round($::env(SPARE_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(SPARE_HALO_Y) * $dbu)}]
 set ::blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -67,6 +67,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 # interpolator. They are made after scan stitching, so no chain takes a spare flop.
 export SPARE_KIT = INVx2 2 BUFx4 1 NAND2xp5 2 NOR2xp33 2 NAND3xp33 1 NOR3xp33 1 AOI21xp5 1 OAI21xp5 1 \
   AO21x1 1 AO22x1 1 OR4x1 1 AND4x1 1 XOR2xp5 1 XNOR2xp5 1 SDFHx1 1 TIEHIx1 1
+export SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
 export SPARE_COLUMNS = 10.8 43.2 86.4 118.8
 export SPARE_ROWS = 10.8 32.4 54.0 75.6
 export SPARE_CENTRES = $(foreach slice,0 1 2 3 4 5 6 7,g_slice[$(slice)].u_slice.u_derotator.derotated \

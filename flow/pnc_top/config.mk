@@ -84,6 +84,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 # blocks. The stripe's kit holds four flops, since its changes are mostly registers.
 export SPARE_KIT = INVx2 2 BUFx4 1 NAND2xp5 2 NOR2xp33 2 NAND3xp33 1 NOR3xp33 1 AOI21xp5 1 OAI21xp5 1 \
   AO21x1 1 AO22x1 1 OR4x1 1 AND4x1 1 XOR2xp5 1 XNOR2xp5 1 SDFHx1 4 TIEHIx1 1
+export SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
 export SPARE_COLUMNS = 11.52 34.56 57.6 80.64 103.68 126.72
 export SPARE_ROWS = 194.4 220.3
 export SPARE_CENTRES = u_apb. u_config. u_status.
