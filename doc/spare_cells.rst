@@ -338,7 +338,8 @@ Sign-off and our own checks
   apart. A spare flop that is not tied fails the check.
 * Instances and SLVT. The instance count reports spares by level and kind.
   The SLVT share counts them as instances (all LVT).
-* Power by class. The breakdown reports spares as a class of their own.
+* Power by class. The breakdown reports spares as a unit of their own,
+  within the classes that sign-off uses (flops, combinational, tie).
 * Spare check. A new own check reads each level's final DEF and fails
   unless every group is complete, every spare input is on its group's tie
   net, no spare output drives a net, every spare flop is tied, and the

@@ -291,12 +291,19 @@ proc next_stop {net {depth 0}} {
   return [list end {}]
 }
 
+# Spare flops are tied and on no chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_group* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+puts "INFO $spare_flops spare flops left out of the chains"
 set visited [dict create]
 set lengths {}
 for {set chain 0} {$chain < 4} {incr chain} {

@@ -130,6 +130,8 @@ def class_of(instance, cell):
 
 
 def unit_of(instance, cell_class, registers):
+    if instance.startswith("spare_group"):
+        return "spare cells"
     path = [re.sub(r"\[[^]]*\]", "", part) for part in instance.lstrip("\\").split(".")]
     if len(path) > 1 and path[0].startswith("g_"):
         return ".".join([path[0] + "[*]"] + [part for part in path[1:-1] if part.startswith("u_")][:2])

@@ -6,6 +6,7 @@ import sys
 
 USAGE = "usage: scan_shift.py NETLIST OUT_DIR [PARTITION_NETLIST] (PLATFORM_DIR set)"
 PARTITION = "pnc_part"
+SPARE_PREFIX = "spare_group"
 CHAINS = {"pnc_part": 4, "pnc_top": 20}
 EXTRA_CYCLES = 64
 
@@ -80,8 +81,16 @@ def trace_chains(instances, aliases, chain_count, segments=None):
     segments = segments or []
     drivers = {}
     sinks = {}
+    spares = 0
+    # Spare flops are on no chain. Each must have every input on a tie-low net.
+    low_nets = {pins.get("L", "") for cell, _, pins in instances if cell.startswith("TIELO")}
     for cell, name, pins in instances:
-        if cell.startswith("SDFH"):
+        if cell.startswith("SDFH") and name.startswith(SPARE_PREFIX):
+            for pin in ("CLK", "D", "SE", "SI"):
+                if pins.get(pin, "") not in low_nets:
+                    fail(f"spare flop {name} has {pin} on {pins.get(pin, 'nothing')}, not on a tie-low net")
+            spares += 1
+        elif cell.startswith("SDFH"):
             drivers[pins.get("QN", "")] = ("flop", name)
             sinks[name] = pins.get("SI", "")
         elif cell == PARTITION:
@@ -153,7 +162,7 @@ def trace_chains(instances, aliases, chain_count, segments=None):
     if missing:
         fail(f"{missing} of {len(sinks)} scan flops and partition chains are on no chain")
     flops = sum(1 for name in sinks if "/" not in name) + sum(weight(("segment", name)) for name in sinks if "/" in name)
-    return chains, flops
+    return chains, flops, spares
 
 
 # CELL MODELS
@@ -252,14 +261,16 @@ def main():
         name, instances, aliases = read_netlist(partition_netlist)
         if name != PARTITION:
             fail(f"{partition_netlist} holds {name}, not {PARTITION}")
-        segments, _ = trace_chains(instances, aliases, CHAINS[PARTITION])
+        segments, _, part_spares = trace_chains(instances, aliases, CHAINS[PARTITION])
+        print(f"spare flops of each partition {part_spares}, tied and on no chain")
     top, instances, aliases = read_netlist(netlist)
     if top not in CHAINS:
         fail(f"no chain count for {top}")
-    chains, flops = trace_chains(instances, aliases, CHAINS[top], segments)
+    chains, flops, spares = trace_chains(instances, aliases, CHAINS[top], segments)
     for chain, (length, inverted) in enumerate(chains):
         print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}")
     print(f"scan flops {flops}, all on chains")
+    print(f"spare flops of {top} {spares}, tied and on no chain")
 
     cells = write_cells(out_dir)
     bench = write_bench(out_dir, top, chains)
