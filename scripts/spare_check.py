@@ -3,7 +3,8 @@
 Reads the level's final DEF and the LEFs of its cells. Fails unless there are GROUPS complete groups of the
 kit (pairs of cell and count, plus one TIELOx1 a group), every input of a spare is on its group's tie-low
 net and that net reaches no other cell, no spare output is on a net, and every register of the level lies
-within MAX_DISTANCE um of a group's centre (the mean of its cells' lower left corners).
+within MAX_DISTANCE um of a group's centre (the mean of its cells' lower left corners). Spares that an ECO
+has taken (USED) count in their group's kit, but must have every input off the tie net and drive a net.
 """
 import argparse
 import math
@@ -47,6 +48,7 @@ def main():
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--max-distance", type=float, required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--used", help="a file naming the spares that an ECO has taken, one a line")
     arguments = parser.parse_args()
 
     if arguments.config:
@@ -57,6 +59,9 @@ def main():
         arguments.kit = found.group(1)
     if not arguments.kit:
         raise SystemExit("give --kit or --config")
+    used = set()
+    if arguments.used:
+        used = {line.split()[0] for line in Path(arguments.used).read_text().splitlines() if line.strip()}
     directions = pin_directions(arguments.lef)
     text = Path(arguments.def_path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -120,11 +125,22 @@ def main():
         for instance, pin in pins:
             net_of[(instance, pin)] = net_name
     tied = 0
+    for name in sorted(used - set(spares)):
+        failures.append(f"{name} is listed as used but is not in the DEF")
     for name, (master, _) in spares.items():
         group = re.match(rf"({PREFIX}\d+)_", name).group(1)
         low = f"{group}_low"
         if master not in directions:
             failures.append(f"{name}: no LEF for {master}")
+            continue
+        if name in used:
+            # A used spare has no input left on its tie net and drives a net of the function.
+            for pin, direction in directions[master].items():
+                where = net_of.get((name, pin))
+                if direction == "INPUT" and where in (None, low):
+                    failures.append(f"used spare {name}/{pin} is on {where or 'no net'}")
+                if direction == "OUTPUT" and where is None:
+                    failures.append(f"used spare {name}/{pin} drives nothing")
             continue
         for pin, direction in directions[master].items():
             where = net_of.get((name, pin))
@@ -154,7 +170,9 @@ def main():
 
     kinds = Counter(master.split("_ASAP7")[0] for master, _ in spares.values())
     print(f"level {arguments.level}")
-    print(f"groups {len(groups)} spares {len(spares)} inputs_tied {tied} registers {len(registers)}")
+    print(f"groups {len(groups)} spares {len(spares)} used {len(used)} inputs_tied {tied} registers {len(registers)}")
+    left = Counter(master.split("_ASAP7")[0] for name, (master, _) in spares.items() if name not in used)
+    print("left " + " ".join(f"{kind} {number}" for kind, number in sorted(left.items())))
     print("kinds " + " ".join(f"{kind} {number}" for kind, number in sorted(kinds.items())))
     print(f"farthest_register_um {farthest[0]:.1f} {farthest[1]} nearest {farthest[2]}")
     for failure in failures[:40]:

@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set flavour _ASAP7_75t_L
 set ::row_height [expr {round(0.27 * $dbu)}]
 set ::site_width [expr {round(0.054 * $dbu)}]
-set ::group_width [expr {round(4.0 * $dbu)}]
+
 
 # BLOCKED AREAS
 # Macros and their row halo, in database units. The flow does not pass its own halo variables to this
@@ -81,6 +81,13 @@ foreach {cell count} $::env(SPARE_KIT) {
   }
 }
 set tie_master [$database findMaster TIELOx1$flavour]
+
+# A group stands in two rows, each half the kit's width.
+set kit_width [$tie_master getWidth]
+foreach entry $kit {
+  set kit_width [expr {$kit_width + [[lindex $entry 0] getWidth]}]
+}
+set ::group_width [expr {($kit_width + 1) / 2}]
 
 # Rows are 0.27 um apart and alternate N and FS from the core's lower edge.
 proc place_cell {inst x y} {

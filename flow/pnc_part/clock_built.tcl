@@ -75,6 +75,41 @@ foreach entry $::macro_clock_pins {
     [$leaf_buffer getName] [ord::dbu_to_microns $distance]]
 }
 
+# CLOCK BUFFERS OUT OF THE CORRIDORS
+# The grid leaves its second set of M5 straps out of the corridor at each macro edge. A BUFx12f of the
+# tree placed there, with hold buffers beside it, dropped 3.75 mV on VSS at 833 ps (0.536%, against
+# 0.5%), so tree buffers in a corridor move just past it, into the fully strapped part of the gap.
+source $::env(FLOW_ROOT)/columns.tcl
+set corridors {}
+foreach gap $gaps {
+  lassign $gap from to
+  if {$from != $core_left} {
+    lappend corridors [list $from [expr {$from + $::env(GRID_CORRIDOR)}] right]
+  }
+  if {$to != $core_left + $core_width} {
+    lappend corridors [list [expr {$to - $::env(GRID_CORRIDOR)}] $to left]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clock_macro_)} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  foreach corridor $corridors {
+    lassign $corridor left right side
+    if {$x1 > $left && $x0 < $right} {
+      set x [expr {$side eq "right" ? $right : $left - ($x1 - $x0)}]
+      $inst setLocation [ord::microns_to_dbu $x] [$box yMin]
+      incr moved
+      break
+    }
+  }
+}
+utl::info FLW 63 "Clock buffers moved out of the macro corridors: $moved"
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1

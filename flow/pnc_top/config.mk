@@ -81,9 +81,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 # SPARE CELLS
 # Groups of tied LVT spares for ECOs on metal alone (the spare cells note): a grid over the stripe's band
 # between the second and third partition, and two groups beside each of the APB, configuration and status
-# blocks. The stripe's kit holds four flops, since its changes are mostly registers.
+# blocks. The stripe's kit holds four flops and two selects, since its changes are mostly registers.
 export SPARE_KIT = INVx2 2 BUFx4 1 NAND2xp5 2 NOR2xp33 2 NAND3xp33 1 NOR3xp33 1 AOI21xp5 1 OAI21xp5 1 \
-  AO21x1 1 AO22x1 1 OR4x1 1 AND4x1 1 XOR2xp5 1 XNOR2xp5 1 SDFHx1 4 TIEHIx1 1
+  AO21x1 1 AO22x1 2 OR4x1 1 AND4x1 1 XOR2xp5 1 XNOR2xp5 1 SDFHx1 4 TIEHIx1 1
 export SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
 export SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
 export SPARE_COLUMNS = 11.52 34.56 57.6 80.64 103.68 126.72
