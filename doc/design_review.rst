@@ -623,3 +623,135 @@ except where the fix column says otherwise.
      - low
      - The plan lists the edits, made with the RTL change.
      - the specification and interface specification of release 1.4
+
+Spare cells, release 1.5
+------------------------
+
+The spare cell plan was reviewed by a reviewer with no part in it, who read
+only the requirements, the specification and the plan, with the kit's
+Liberty and LEF. The reviewer recomputed the plan's figures and worked four
+cases at 833 ps: a gate and a flop beside the farthest stage-204 register,
+and a gate and a flop in the stripe's APB logic. A gate there adds 71 to
+90 ps (about +330 ps of slack left from +419.2) in a partition and 96 to
+127 ps on ``pclk``, and needs nothing the plan lacks. A flop needed clock
+rules that the plan did not give. No finding was high. All were fixed in the
+plan before the layouts that the release 1.5 record measures. A first
+partition layout with spares ran after the plan's commit and before the
+review came back. Its sign-off found the drop of DR78.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR64
+     - Leakage averaged the kit's VSS entries, which are all zero, so the
+       spares' leakage was half the kit's: 17.1 / 165.0 nW a partition group
+       at TT / SS, not 8.5 / 82.5.
+     - low
+     - VDD entries only. The power conclusions stand.
+     - sign-off ``power`` of release 1.5, spares as a unit in the breakdown
+   * - DR65
+     - The stripe's cell area came to 2,815 um2, where 18 groups add
+       53.5 um2 to 2,807.
+     - low
+     - Corrected, with the second select (DR72).
+     - instance and area report of release 1.5
+   * - DR66
+     - The stripe kit is 11.0 um of row, but two rows of about 4 um hold 8.
+     - medium
+     - Each row is half the kit's width, 3.5 um in a partition and 5.8 um
+       in the stripe, computed by the flow from the cells.
+     - spare check (groups complete, distance) on release 1.5
+   * - DR67
+     - A centre was not defined, and subband 0's and 3's groups could land
+       on a memory column and move 30 um from their westmost registers.
+     - medium
+     - A centre is the mean of the cells' lower left corners at global
+       placement. The plan says which subband's group moves and that the
+       base grid serves its far registers.
+     - spare groups report of the partition flow
+   * - DR68
+     - A spare flop's clock is tied, and the plan gave no rule for joining
+       it to a clock net: which leaf, how far, ``pclk`` after the test clock
+       mux, what runs again.
+     - medium
+     - A section on using a spare flop. No rehearsal was run. Release 1.6
+       takes gates only.
+     - listed as not run
+   * - DR69
+     - After the first ECO the checks fail: a taken spare is neither tied
+       nor in a complete group.
+     - medium
+     - The ECO lists the spares it takes. The check holds listed spares to
+       driving a net with no input left tied, and counts the spares left.
+     - ``tests/cases/spare_check`` (a taken gate passes with the list and
+       fails without it)
+   * - DR70
+     - One ``TIELOx1`` drives 46 pins (58 in the stripe), about 26 fF
+       (34 fF), and repair cannot split the net.
+     - medium
+     - Kept, with the reason in the plan: the output is constant, the pin
+       has no capacitance limit and the specification no fanout limit.
+     - sign-off ``electrical`` of every release 1.5 configuration
+   * - DR71
+     - The requirements ask that every cell serve the function and for
+       full scan. The plan named neither.
+     - medium
+     - The specification states the spares as the ECO provision and as
+       the only flops off a chain. The floorplan check fails on any other
+       flop off a chain.
+     - ``make part-check-floorplan``, scan shift check
+   * - DR72
+     - Capacity was counted in cells. The stripe's APB groups hold six
+       selects, too few for a 16-bit register, and 24 flops, 1.5 times
+       release 1.1's 16, not more than twice.
+     - medium
+     - A second ``AO22x1`` in the stripe kit, and the plan counts by kind
+       and says what the kits lack.
+     - spare check of the stripe
+   * - DR73
+     - The block total came from other counts than the levels' 20,981 and
+       19,855.
+     - low
+     - All counts are our own instance report's, without fill.
+     - ``make instance-count``
+   * - DR74
+     - The plan's stripe band of 51.84 um is the stripe and both channels.
+     - low
+     - Said so, since 1.4's stripe registers stand in all of it.
+     - spare check of the stripe (farthest register)
+   * - DR75
+     - A gate that drives a hop back takes 44 to 114 ps, not 20 to 40, and
+       wires run across and up, 21.6 and 24.5 um for the goals' 15.3 and
+       17.4 um.
+     - low
+     - Both stated.
+     - this plan
+   * - DR76
+     - The view goal cannot hold for netlists, SPEF and GDS, which change
+       by design and cannot be kept in the repository.
+     - low
+     - The compare names the LEFs, strap and bump plan and bump table.
+     - ``make views`` against release 1.4's views
+   * - DR77
+     - The CI flow now places spares: unclocked flops could fail its
+       unconstrained endpoint check, and its proof could stop on unmatched
+       registers.
+     - low
+     - Both were run on the first partition layout with spares and pass.
+     - CI at the first landing with spares
+   * - DR78
+     - Found by sign-off, not by the review. The first partition layout
+       with spares dropped 3.75 mV on VSS at 833 ps (0.536%, limit 0.5%),
+       at a ``BUFx12f`` of the clock tree with hold buffers beside it in
+       the corridor at a macro edge, where the grid has no second M5 set.
+       Release 1.4's worst was 2.31 mV.
+     - high
+     - After the tree, its buffers in a corridor move just past it into
+       the fully strapped part of the gap.
+     - sign-off ``ir`` of ``pnc_part_1200``

@@ -75,8 +75,8 @@ AND and OR of two to four inputs, their inverting forms, a two-way select
      - gating a term, an enable
    * - ``AO22x1``
      - 1
-     - 1
-     - two-way select
+     - 2
+     - two-way select, a hold select
    * - ``OR4x1``, ``AND4x1``
      - 1 each
      - 1 each
@@ -99,7 +99,7 @@ AND and OR of two to four inputs, their inverting forms, a two-way select
      - a constant one for the ECO
    * - Cells a group
      - 20
-     - 23
+     - 24
      -
 
 * All spares are LVT. LVT gives every register and the clock tree and most
@@ -124,26 +124,34 @@ How many
      - Share
      - Flops
    * - Partition, each copy
-     - 20,981
+     - 23,549
      - 32
      - 640
-     - 3.1%
+     - 2.7%
      - 32
    * - Stripe
-     - 19,855
+     - 26,382
      - 18
-     - 414
-     - 2.1%
+     - 432
+     - 1.6%
      - 72
 
-* The block gains 4 x 640 + 414 = 2,974 instances, from 120,574 to about
-  123,550.
+* Instances are our own count without fill (taps, macros and the
+  partitions' copies among them), from 1.4's instance report. The block
+  gains 4 x 640 + 432 = 2,992 instances, from 120,574 to about 123,566.
 * A partition can take a 16-copy datapath fix of up to 3 gates a copy twice
   over near the derotators, or an 8-copy fix of up to 4 gates a copy near
   the interpolators, and keeps the base grid for control fixes.
 * The stripe's six groups at its APB, configuration and status logic hold
-  24 flops and 102 gates, more than twice release 1.1's 45 cells. The base
-  grid adds 48 flops and 204 gates.
+  24 flops, 1.5 times release 1.1's 16, 12 selects and 102 other gates. A
+  16-bit register with a hold select takes 16 selects and spills into the
+  base grid, which adds 48 flops, 24 selects and 204 other gates.
+* By kind, a partition group holds one ``XOR2`` and one ``XNOR2``. A fix
+  of one compare a copy at 16 copies takes the derotator groups' pairs and
+  then the base grid's.
+* The kits have no clock gate, no delay cell and no flop with an
+  asynchronous reset. A new enabled register uses a hold select, and hold
+  repair after an ECO uses ``BUFx4`` or a pair of inverters.
 
 Where they stand
 ----------------
@@ -164,9 +172,10 @@ regions, each about 21.4 um wide.
 * Near the interpolators. One group at the centre of each subband's
   interpolator cells, 8 groups.
 
-Stripe, the band of 138.24 x 51.84 um between the second and third
-partition (y = 181.5 to 233.3 um), where all 3,180 of the stripe's registers
-stand in 1.4.
+Stripe. Its logic stands in the band between the second and third
+partition, y = 181.5 to 233.3 um, which is the stripe's 34.56 um and the two
+channels beside it. All 3,180 of the stripe's registers stand in that band
+in 1.4, so the groups do too.
 
 * Base grid. Six columns at x = 11.52 um and every 23.04 um, and two rows at
   y = 194.4 and 220.3 um: 12 groups.
@@ -210,14 +219,21 @@ base grid, whichever is nearer.
      - 113.7 to 126.6
      - 68.3 to 77.0
 
-A group's cells are put in two rows about 4 um wide around its point, and
-the detailed placer legalizes them with the rest. A point that falls on a
-memory or its keep-out moves sideways to the nearest free edge.
+A centre is the mean of the lower left corners of the cells whose names
+begin with the prefix, at global placement. A group's cells are put in two
+rows, each half the kit's width (3.5 um in a partition, 5.8 um in the
+stripe), around its point, and the detailed placer legalizes them with the
+rest. A point that falls on a memory or its halo moves sideways to the
+nearest free edge. Subband 0's stage-204 registers straddle a memory
+column, so its group stands east of the column, up to about 30 um from its
+westmost registers, which the base grid serves instead.
 
-The flow reports the farthest distance from any register of the level to
-the nearest group's centre (straight line). The estimate from 1.4's
-placement is 15.3 um in a partition (half a grid cell's diagonal: 10.7 um
-across, 10.8 um up) and 17.4 um in the stripe (11.5 um across, 13.0 um up).
+The spare check reports the farthest distance from any register of the
+level to the nearest group's centre, in a straight line. The estimate from
+1.4's placement is 15.3 um in a partition (half a grid cell's diagonal:
+10.7 um across, 10.8 um up) and 17.4 um in the stripe (11.5 um across,
+13.0 um up). Wires run across and up, so the wire to a group is up to
+21.6 um and 24.5 um.
 
 Ties, clocks and scan
 ---------------------
@@ -232,9 +248,13 @@ Ties, clocks and scan
 * Names say what a cell is: ``spare_group07_nand2_1``,
   ``spare_group07_tie_low``, and the tie net ``spare_group07_low``.
 * The gates and tie cells are set dont_touch, and so are the tie nets, so
-  that repair neither removes, resizes nor buffers them. The flops are not:
-  the tree builder stops on a dont_touch flop. We check after routing that
-  every spare is there, unchanged, with its inputs still tied.
+  that repair neither removes, resizes nor buffers them. The flops are not,
+  since the tree builder stops on a dont_touch flop even when its clock is
+  tied. The spare check finds a resized or missing spare after routing.
+* One ``TIELOx1`` holds a group's 46 inputs (58 in the stripe), about 26 fF
+  and 34 fF with the wire. Its output is constant, its Liberty pin has no
+  capacitance limit, and the specification sets no fanout limit, so one tie
+  a group serves. Sign-off's electrical check judges it on every layout.
 
 The flow
 --------
@@ -265,16 +285,16 @@ Cost
      - 56.5%
    * - Stripe cell area
      - 2,807 um2
-     - 2,815 um2 (18 x 2.97 um2)
+     - 2,862 um2 (18 x 3.11 um2)
    * - Signal wire, partition
      - 98.2 mm
      - 98.9 mm (a tie net of about 20 um a group)
    * - Leakage, spares of one partition (TT / SS)
      - none
-     - 0.27 / 2.6 uW
+     - 0.55 / 5.28 uW
    * - Leakage, spares of the stripe (TT / SS)
      - none
-     - 0.22 / 2.2 uW
+     - 0.47 / 4.52 uW
    * - Switching and clock power of spares
      - none
      - none, nothing toggles
@@ -291,8 +311,9 @@ Cost
      - partition +27.3 ps, top +103.2 ps
      - within 10 ps of 1.4, from legalizing round the groups
 
-Leakage is the kit's mean over input states from the kit's Liberty (8.5 nW a
-partition group at TT, 82.5 nW at SS), and does not depend on the grade.
+Leakage is the kit's mean over input states of the VDD entries of its
+Liberty (17.1 nW a partition group at TT, 165.0 nW at SS, and 25.9 and
+251.3 nW a stripe group), and does not depend on the grade.
 Leakage is the only power a spare draws, and it is below a thousandth of a
 level's.
 
@@ -302,7 +323,8 @@ Timing of an ECO
 A spare gate adds its own delay and the wire to and from its group. From
 the kit's Liberty and the platform's wire figures (32 ohm and 0.17 fF a um),
 a 20 um hop on M2 or M3 costs about 15 to 20 ps at SS into an ``xp33`` or
-``xp5`` gate, and each gate 20 to 40 ps.
+``xp5`` gate. A gate costs 20 to 40 ps inside its group, and 45 to 115 ps
+when it drives a hop of 16 to 22 um back to a register.
 
 .. list-table::
    :header-rows: 1
@@ -326,9 +348,10 @@ Sign-off and our own checks
 ---------------------------
 
 * Structure. A spare drives nothing, and its inputs are tied. Sign-off's
-  notes for ASAP7 say that neither tied spare gates nor tied spare flops need
-  an ``allow`` entry. We add none. If ``structure`` lists them, each entry
-  gets its reason in the configuration.
+  own notes (its help on closing, the ECO section) say that neither tied
+  spare gates nor tied spare flops need an ``allow`` entry. We add none. If
+  ``structure`` lists them, each entry gets its reason in the
+  configuration.
 * Equivalence. The spares reach no output and no register, so ``equiv`` and
   ``rtl`` compare release 1.4's function. A tied flop is a constant
   register outside every cone.
@@ -344,6 +367,43 @@ Sign-off and our own checks
   unless every group is complete, every spare input is on its group's tie
   net, no spare output drives a net, every spare flop is tied, and the
   farthest distance from a register to a group is within the goal below.
+  An ECO lists the spares it takes. A listed spare still counts in its
+  group's kit, but must have no input left on the tie net and must drive a
+  net. The check then reports the spares left by kind.
+* CI. The flow through global placement now holds the spares. The flow's
+  check for unconstrained endpoints and the equivalence proof of the placed
+  netlist (spare flops are registers that reach nothing) both pass on the
+  first layout with spares. The floorplan check names the tied spare flops
+  as the only flops off a chain and fails on any other.
+
+The requirements ask that every cell serve the function and for full scan.
+The spares are the ECO provision that the function's later changes need,
+and the specification states them as an exception: they are on no chain
+until an ECO takes one.
+
+Using a spare flop
+------------------
+
+A spare flop's clock is tied, so an ECO that takes one joins it to a clock
+net by metal. The rules:
+
+* ``clk`` in a partition: a leaf net of the register tree, not behind a
+  clock gate unless the new bit shares that gate's enable, whose arrival at
+  SS lies within 10 ps of the tree's mean, the nearest such leaf, with a
+  stub of at most 15 um. A 15 um stub adds about 1 to 4 ps to that leaf's
+  other sinks.
+* ``pclk`` in the stripe: a leaf of the APB tree after the test clock mux,
+  so that the bit shifts with the stripe's chains.
+* Reset and enable come from spare gates, a hold select from an ``AO22x1``
+  and an ``INVx2`` (the flop has only ``QN``).
+* Scan: the flop joins a chain of its clock between two flops, by moving
+  one ``SI`` net, and never next to a synchronizer's first stage. The scan
+  shift check then counts it on the chain.
+* After the edit, clock slew at every clock pin, port register spread, hold
+  at FF in both modes and the scan shift run again.
+
+No ECO rehearsal with a spare flop has been run. The symmetric clamp of
+release 1.6 takes gates only.
 
 Goals
 -----
@@ -362,7 +422,7 @@ four. The spares add these of our own.
    * - Spare cells, each partition
      - 640 in 32 complete groups
    * - Spare cells, stripe
-     - 414 in 18 complete groups
+     - 432 in 18 complete groups
    * - Farthest register from a group, partition
      - at most 18 um
    * - Farthest register from a group, stripe
@@ -373,7 +433,12 @@ four. The spares add these of our own.
      - no differences but the bump currents, which the compare already
        leaves free
 
-Release 1.5's views are compared with release 1.4's, kept as the new
-reference in the test cases. We expect no planned difference: the spares
-are inside the partition's outline and under its obstructions, and its pins,
-straps and the top's bumps do not move.
+The goals on spares count them at release 1.5. An ECO's configuration
+counts the spares it takes apart.
+
+The view compare reads the hand-off LEFs of both levels, the strap and bump
+plan and the bump table, and release 1.4's copies of these are kept as the
+new reference in the test cases. We expect no planned difference: the
+spares are inside the partition's outline and under its obstructions, and
+its pins, straps and the top's bumps do not move. The netlists, SPEF, GDS
+and Liberty change by design and are not compared.

@@ -169,6 +169,10 @@ Clocks, resets and modes
   registers go at the end of their chains. Every clock gate
   (``pnc_clock_gate``, an integrated gate with its test enable on ``scan_en``)
   passes the clock in shift.
+* From release 1.5 each level holds tied spare cells for ECOs on metal alone
+  (the spare cells note). They serve no function until an ECO takes them.
+  Their flops have clock, data and scan pins tied low and are the only flops
+  off the chains.
 
 Floorplan
 ---------
