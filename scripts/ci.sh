@@ -19,6 +19,10 @@ step model-tests python3 -m pytest -q model
 step part-function signoff_step build/ci/part_function signoff/pnc_part.toml -j 8 --only "${PART_CHECKS:-lock,design,bench,coverage,mutants}"
 step top-function signoff_step build/ci/top_function signoff/pnc_top.toml -j 8 --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}"
 
+# APB CASES AT 1.2 GHZ
+# Sign-off's bench runs its cases at 930 ps. These are written for 833 ps.
+step bench-833 make --no-print-directory bench-833 BENCH_BUILD=build/ci/bench_833
+
 # QUEUE ASSERTIONS
 # The interpolator's queue assertions, each seen to fire on a planted fault.
 step queue-assertions bash scripts/queue_assertions.sh

@@ -1,6 +1,8 @@
 BENCH_BUILD := $(BUILD)/bench
 BENCH_JOBS := 4
 BENCH_PERIOD_NS := 0.93
+# Cases named p833_ are written for the 1.2 GHz grade and always run at its period.
+BENCH_GRADE_PERIOD_NS := 0.833
 BENCH_PLUSARGS ?=
 
 BENCH_PACKAGE := rtl/pnc_pkg.sv
@@ -9,10 +11,11 @@ BENCH_MODELS := tb/pnc_fault_pkg.sv $(sort $(wildcard tb/models/*.sv))
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) tb/pnc_tb.sv
 BENCH_CASES = $(patsubst tests/cases/%/stimulus.txt,%,$(wildcard tests/cases/*/stimulus.txt))
 BENCH_TESTS ?= $(sort $(filter-out n6_% n10_%,$(BENCH_CASES)))
+BENCH_GRADE_TESTS = $(sort $(filter p833_%,$(BENCH_CASES)))
 
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb --top-module pnc_tb
 
-.PHONY: bench bench-sizes four-state
+.PHONY: bench bench-833 bench-sizes four-state
 
 # BUILD ONE BENCH
 # $(1) is the build folder, $(2) the sizing package to compile with.
@@ -29,8 +32,10 @@ define bench_run
 	@mkdir -p $(1)/logs
 	@failed=""; \
 	for test in $(2); do \
+	  period=$(BENCH_PERIOD_NS); \
+	  case $$test in p833_*) period=$(BENCH_GRADE_PERIOD_NS);; esac; \
 	  start=$$(date +%s%N); \
-	  timeout 300 $(1)/obj/Vpnc_tb +test=$$test $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(1)/logs/$$test.log 2>&1; \
+	  timeout 300 $(1)/obj/Vpnc_tb +test=$$test $(BENCH_PLUSARGS) +period_ns=$$period > $(1)/logs/$$test.log 2>&1; \
 	  status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v '^- ' $(1)/logs/$$test.log | tail -n 1); \
@@ -41,7 +46,7 @@ define bench_run
 	    failed="$$failed $$test"; \
 	  fi; \
 	done; \
-	grep -h '^FIGURE' $(1)/logs/*.log 2>/dev/null || true; \
+	(cd $(1)/logs && grep -h '^FIGURE' $(addsuffix .log,$(2))) 2>/dev/null || true; \
 	if [ -z "$(strip $(2))" ]; then echo "no cases to run"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
@@ -49,6 +54,12 @@ endef
 bench:
 	$(call bench_build,$(BENCH_BUILD),$(BENCH_PACKAGE))
 	$(call bench_run,$(BENCH_BUILD),$(BENCH_TESTS))
+
+# 1.2 GHZ GRADE
+# The APB cases written for 833 ps, which sign-off's bench at 930 ps does not run.
+bench-833:
+	$(call bench_build,$(BENCH_BUILD),$(BENCH_PACKAGE))
+	$(call bench_run,$(BENCH_BUILD),$(BENCH_GRADE_TESTS))
 
 # SIZES
 # The package is copied with another SUBBANDS_PER_PART, and the sed is checked to have matched.
