@@ -755,3 +755,100 @@ review came back. Its sign-off found the drop of DR78.
      - After the tree, its buffers in a corridor move just past it into
        the fully strapped part of the gap.
      - sign-off ``ir`` of ``pnc_part_1200``
+
+Symmetric clamp, release 1.6
+----------------------------
+
+The ECO plan for the symmetric clamp was reviewed by a reviewer with no part
+in it, who read only the requirements, the specification, the spare cell
+plan and the ECO plan, with the kit's Liberty and LEF. The reviewer proved
+the three-spare network against the new clamp for all 256 old outputs and
+every rounded value from -1024 to 1023, bypass included, checked the cells'
+functions and pins, the bit ranges, the counts and the 192 nets, and timed
+the worst new path at +197 ps (833 ps) and +294 ps (930 ps) with ``xp5``
+drivers, +139 and +236 ps with ``xp33``. The findings below were fixed in the
+plan before the ECO ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR79
+     - The edit assumes each stage-204 register holds its bit as named. The
+       scan flop has only ``QN``. An inverted bit 0 would make -127 read
+       -128, an inverted sign would make 0 read 1.
+     - high
+     - The plan states why polarity holds (synthesis keeps it) and which
+       checks fail if it does not.
+     - sign-off ``equiv`` and ``gatesim`` of ``pnc_part_clamp``
+   * - DR80
+     - The drivers of ``d1`` to ``d7`` were taken as ``xp5``. Most are
+       ``xp33``, and a 49 um branch on one gives about 350 ps of slew,
+       over the Liberty's 320 ps.
+     - medium
+     - Drivers read from release 1.5 and listed. The longest branch is now
+       32 um.
+     - sign-off ``electrical`` of ``pnc_part_clamp``
+   * - DR81
+     - The slew fallback took a ``BUFx4`` from the same group, at the far
+       end of the long wire.
+     - medium
+     - From the group nearest the driver.
+     - second attempt, if the first fails ``electrical``
+   * - DR82
+     - Groups were chosen by total wire, which gave 49.3 and 43.6 um
+       branches.
+     - medium
+     - Chosen by the longest branch to the nearest pin of each net, then by
+       total wire. The longest is now 32 um (45 um for the ``AO21x1``'s own
+       output).
+     - the ECO's spare list and its run record
+   * - DR83
+     - The top's frozen table frees no layer while its GDS changes, and the
+       plan said only the GDS changes, though the partition's netlist and
+       SPEF change too.
+     - medium
+     - The plan says the top's DEF is frozen and its GDS differs only
+       inside the partition copies, and which partition views the checks
+       read.
+     - sign-off ``frozen`` of ``pnc_top_clamp``
+   * - DR84
+     - The timing estimate had no derate and started from release 1.4's
+       slack.
+     - low
+     - Release 1.5's +430.3 ps and the 5% derate.
+     - sign-off ``slack`` of both partition ECO configurations
+   * - DR85
+     - "Only longer paths" missed the new path from ``d7`` through the
+       ``AO21x1`` into bit 0.
+     - low
+     - Stated, with why its hold is no worse than ``d7``'s.
+     - sign-off ``slack`` hold at FF
+   * - DR86
+     - Unmeasured claims: the port arcs of the new views, whether new nets
+       count as rerouted, clock nets left to the router.
+     - low
+     - Each says where it is measured, and the goal counts new nets.
+     - top ECO sign-off, flat timing, ``nets_rerouted``
+   * - DR87
+     - The spare plan's goals were missing from the ECO.
+     - low
+     - The spare check reads the list of spares taken.
+     - ``make spare-check`` on the ECO's layout
+   * - DR88
+     - "Signed off at 930 ps with the 833 ps miss listed" left the README's
+       status open.
+     - low
+     - The README then says plainly that 1.6 is not signed off at 1.2 GHz.
+     - README
+   * - DR89
+     - No test named the values that catch a miswired spare input.
+     - low
+     - The cases reach -126, -124, -120, -112, -96, -64 and 0 besides the
+       clamp edges, in I and Q of every subband.
+     - the patched copy's case checker and bench
