@@ -13,6 +13,11 @@ The memory counts are checked as the power breakdown checks them.
 currents sums the current that enters the grid at each bump: every M9 node inside a pad is held at the
 rail's voltage, so a bump's current is what crosses the edge of its pad on M9 and goes down its vias.
 The bumps of a rail must carry the rail's whole current, P/V, within 3%.
+
+pads checks that the specification's case holds every M9 node of each bump's pad, 14 x 16 um about the
+bump's centre, at the rail's voltage, as currents assumes. The current tables give no node voltages, so a
+node counts as held when M9 edges that carry no current join it to a node whose only current leaves it
+on one edge, which only a source can feed.
 """
 import argparse
 import csv
@@ -28,6 +33,8 @@ from power_breakdown import (PARTITION_MEMORY, STRIPE_MEMORY, figure, is_memory,
 SCALE = 1.25
 NETS = {"VDD": 0.7, "VSS": 0.0}
 CURRENT_TOLERANCE = 0.03
+# An edge inside a pad carries no current when it carries less than this share of the pad's current.
+QUIET_SHARE = 1e-6
 
 
 def sources(path):
@@ -187,6 +194,88 @@ def currents(arguments):
     return 1 if failures else 0
 
 
+def pad_nodes(table_path, centres, width, height):
+    """Each pad's M9 nodes and every edge that touches one of them, from a current table."""
+    def pad_of(layer, x, y):
+        if layer != "M9":
+            return None
+        for index, (centre_x, centre_y) in enumerate(centres):
+            if abs(x - centre_x) <= width / 2 + 1e-6 and abs(y - centre_y) <= height / 2 + 1e-6:
+                return index
+        return None
+
+    nodes = [set() for _ in centres]
+    edges = [[] for _ in centres]
+    count = 0
+    with open(table_path, newline="") as table:
+        for row in csv.reader(table):
+            if row[0] == "Node0 Layer":
+                continue
+            count += 1
+            first, second = (row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5]))
+            first_pad, second_pad = pad_of(*first), pad_of(*second)
+            for index in {first_pad, second_pad} - {None}:
+                inner = first_pad == second_pad
+                nodes[index].update(node for node, pad in ((first, first_pad), (second, second_pad)) if pad == index)
+                edges[index].append((first, second, float(row[6]), inner))
+    return count, nodes, edges
+
+
+def held_nodes(nodes, edges):
+    """The pad's nodes joined by quiet edges to a node that a source feeds, and the pad's current."""
+    current = sum(amps for _, _, amps, inner in edges if not inner)
+    quiet = QUIET_SHARE * current
+    group = {node: node for node in nodes}
+
+    def root(node):
+        while group[node] != node:
+            group[node] = group[group[node]]
+            node = group[node]
+        return node
+
+    carrying = {node: 0 for node in nodes}
+    for first, second, amps, inner in edges:
+        if inner and amps <= quiet:
+            group[root(first)] = root(second)
+        for node in (first, second):
+            if node in carrying and amps > quiet:
+                carrying[node] += 1
+    # A node whose current leaves on one edge alone has a source of its own, since M9 draws no load.
+    fed = {root(node) for node, count in carrying.items() if count == 1}
+    return {node for node in nodes if root(node) in fed}, current
+
+
+def pads(arguments):
+    bumps = sources(arguments.top_config)
+    lines = ["BUMP PADS held at the rail's voltage in the specification's case",
+             f"{'net':4} {'x_um':>7} {'y_um':>7} {'nodes':>6} {'held':>6} {'untied':>6} {'current_ma':>10}"]
+    failures = []
+    for net in NETS:
+        centres = [(x, y) for _, x, y in bumps[net][::5]]
+        table_path = Path(arguments.tables) / f"{net}.current.csv"
+        count, nodes, edges = pad_nodes(table_path, centres, arguments.pad_width, arguments.pad_height)
+        if not count:
+            failures.append(f"{net}: {table_path} holds no currents")
+        untied_pads = 0
+        for (x, y), pad, touching in zip(centres, nodes, edges):
+            held, current = held_nodes(pad, touching)
+            untied = len(pad) - len(held)
+            lines.append(f"{net:4} {x:7.2f} {y:7.2f} {len(pad):6d} {len(held):6d} {untied:6d} {1e3 * current:10.3f}")
+            if not pad:
+                failures.append(f"{net} pad at ({x:.2f}, {y:.2f}) has no M9 node in the tables")
+            elif untied:
+                untied_pads += 1
+                failures.append(f"{net} pad at ({x:.2f}, {y:.2f}): {untied} of {len(pad)} M9 nodes untied")
+        lines.append(f"{net} pads {len(centres)}, nodes {sum(len(pad) for pad in nodes)}, "
+                     f"pads with untied nodes {untied_pads}")
+    for failure in failures:
+        lines.append(f"miss {failure}")
+    lines.append("BUMP PADS " + ("FAIL" if failures else "PASS"))
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -208,8 +297,14 @@ def main():
     second.add_argument("--setup", required=True, help="the setup folder")
     second.add_argument("--tables", required=True, help="folder of the top's current tables of the spec case")
     second.add_argument("--out", required=True, help="the CSV to write")
+    third = commands.add_parser("pads")
+    third.add_argument("--top-config", required=True, help="the top's sign-off configuration, for its bumps")
+    third.add_argument("--tables", required=True, help="folder of the top's current tables of the spec case")
+    third.add_argument("--pad-width", type=float, required=True, help="a bump pad's width, um")
+    third.add_argument("--pad-height", type=float, required=True, help="a bump pad's height, um")
+    third.add_argument("--out", required=True, help="the report to write")
     arguments = parser.parse_args()
-    return setup(arguments) if arguments.command == "setup" else currents(arguments)
+    return {"setup": setup, "currents": currents, "pads": pads}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
