@@ -13,7 +13,7 @@ top_signoff=build/signoff/pnc_top
 # One layout, built for the 1.2 GHz grade and signed off at both grades. Its sign-off runs stand where
 # the top's levels check looks for them.
 rm -rf build/flow/pnc_part/main "${part_signoff}" "${part_signoff}_1200"
-step part-flow make --no-print-directory part-final part-views NUM_CORES="${cores}"
+step part-flow make --no-print-directory part-final NUM_CORES="${cores}"
 step part-signoff signoff run signoff/pnc_part.toml -j "${cores}" --out "${part_signoff}"
 step part-signoff-1200 signoff run signoff/pnc_part_1200.toml -j "${cores}" --out "${part_signoff}_1200"
 step part-floorplan make --no-print-directory part-check-floorplan
