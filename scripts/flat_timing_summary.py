@@ -5,7 +5,8 @@ from pathlib import Path
 MODES = ["func", "shift"]
 CORNERS = ["SS", "TT", "FF"]
 FIGURES = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "crossing_setup_wns_ps",
-           "crossing_hold_wns_ps"]
+           "crossing_hold_wns_ps", "output_hold_wns_ps"]
+CHECKED = ["setup_wns_ps", "hold_wns_ps", "output_hold_wns_ps"]
 
 
 def read_summary(path):
@@ -29,7 +30,7 @@ def main():
             values = read_summary(path)
             row = [values.get(name, "") for name in FIGURES]
             print(" ".join([mode, corner] + row))
-            for name in ("setup_wns_ps", "hold_wns_ps"):
+            for name in CHECKED:
                 value = values.get(name, "")
                 if value == "":
                     failures.append(f"{mode} {corner}: no {name}")

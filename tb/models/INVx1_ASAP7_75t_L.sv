@@ -1,0 +1,9 @@
+// Behavioral model of the kit's inverter, for simulating the RTL.
+module INVx1_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = !A;
+
+endmodule
