@@ -86,23 +86,9 @@ part-final: $(PART_NETLIST)
 	$(PART_FLOW_FROM) finish
 
 # PARTITION VIEWS
-# One laypnr session for each corner, from the routed database and its extraction. The views' SDC drops
-# set_driving_cell. They go where the top's sign-off configuration names them.
-PART_VIEW_SDC = $(PART_DIR)/views/pnc_part_views.sdc
-
-$(PART_VIEW_SDC): constraints/pnc_part.sdc
-	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
-
-.PHONY: part-views
-part-views: $(PART_VIEW_SDC)
-	for corner in slow fast; do \
-	  CLOCK_PERIOD=$(LAYOUT_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner RESULTS=$(PART_RESULTS) VIEW_SDC=$(PART_VIEW_SDC) \
-	    $(LAYPNR) -threads $(NUM_CORES) -exit flow/pnc_part/views.tcl > $(PART_DIR)/views/$$corner.log 2>&1 \
-	    || { tail -5 $(PART_DIR)/views/$$corner.log; exit 1; }; \
-	  test -s $(PART_RESULTS)/pnc_part_$$corner.lib || exit 1; \
-	done
-	test -s $(PART_RESULTS)/pnc_part.lef
+# The partition's timing views and LEF abstract are written only for the top, from the routed database
+# and sign-off's extraction (top.mk, PARTITION VIEWS). Views from the flow's own extraction put the
+# outputs late and left the scan inputs' setup untimed.
 
 # SCAN SHIFT
 # scripts/scan_shift.py traces the four chains of the final netlist and writes a bench that shifts a

@@ -11,18 +11,21 @@ TOP_REPORTS = $(TOP_DIR)/reports/asap7/pnc_top/base
 # PARTITION VIEWS
 # Until the partition is routed, its views come from its latest placed database, copied here so that
 # a rerun of the partition cannot change them under a top run. TOP_PART_RESULTS names a routed
-# partition's results instead: its database, SPEF, GDS and netlist are copied together, and the views
-# keep its clock tree.
-# TOP_PART_SIGNOFF names the partition's sign-off folder, whose extraction then times the views. The
-# flow's own extraction holds 8% more capacitance, and views timed from it were up to 12 ps optimistic
-# in hold at the partition's outputs against sign-off's parasitics. Sign-off's rules give the same RC at
-# SS, TT and FF, so its SS extraction serves every corner.
+# partition's results instead: its database, GDS and netlist are copied together, and the views keep
+# its clock tree.
+# A routed partition's views are timed from the extraction of its sign-off run, which TOP_PART_SIGNOFF
+# names, and the top refuses one without it. Sign-off's rules give the same RC at SS, TT and FF, so its
+# SS extraction serves every corner. The flow's own extraction holds 8% more capacitance, and views timed
+# from it put the outputs up to 7 ps late at SS, which read 7 ps optimistic in hold against flat timing.
 TOP_ABSTRACT = $(TOP_DIR)/abstract
 TOP_PART_DB ?= $(BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base/3_place.odb
 TOP_PART_RESULTS ?=
 TOP_PART_SIGNOFF ?=
 TOP_VIEWS = $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
 ifneq ($(TOP_PART_RESULTS),)
+ifeq ($(TOP_PART_SIGNOFF),)
+$(error TOP_PART_RESULTS names a routed partition: name its sign-off folder in TOP_PART_SIGNOFF too)
+endif
 TOP_PART_DB = $(TOP_PART_RESULTS)/6_final.odb
 TOP_PART_SPEF = $(TOP_ABSTRACT)/pnc_part.spef
 TOP_PART_GDS = $(TOP_ABSTRACT)/pnc_part.gds
@@ -31,7 +34,7 @@ endif
 $(TOP_ABSTRACT)/pnc_part.odb: $(TOP_PART_DB)
 	mkdir -p $(TOP_ABSTRACT)
 	cp $< $@
-	$(if $(TOP_PART_RESULTS),cp $(if $(TOP_PART_SIGNOFF),$(TOP_PART_SIGNOFF)/parasitics/SS.spef,$(TOP_PART_RESULTS)/6_final.spef) $(TOP_ABSTRACT)/pnc_part.spef)
+	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_SIGNOFF)/parasitics/SS.spef $(TOP_ABSTRACT)/pnc_part.spef)
 	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.gds)
 	$(if $(TOP_PART_RESULTS),cp $(TOP_PART_RESULTS)/6_final.v $(TOP_ABSTRACT)/pnc_part.v)
 
@@ -229,7 +232,9 @@ top-drop:
 # FLAT TIMING
 # Both levels' final netlists and sign-off SPEFs, each partition copy's read with -path, one laypnr
 # session for each mode and corner. scripts/flat_timing_summary.py fails on a negative slack or a
-# missing session. FLAT_SDC_func and FLAT_SDC_shift may name other constraints, to see the check fail.
+# missing session. It also gives the hold slack at the outputs, which flow/pnc_top/shift_hold.tcl repairs
+# against the flat block's mean clock arrival. FLAT_SDC_func and FLAT_SDC_shift may name other
+# constraints, to see the check fail.
 TOP_SIGNOFF ?= $(BUILD)/signoff-top/full
 PART_SIGNOFF ?= $(BUILD)/signoff-part/full2
 FLAT_OUT ?= $(BUILD)/signoff-top/flat_timing
@@ -412,7 +417,12 @@ top-port-skew:
 # single cells up to 5.8 mV apart, where openroad came within 0.07 mV of the worst and 0.33 mV at any cell.
 # The bumps' currents of a rail must add up to P/V. BUMP_TABLES may name other current tables of the top,
 # to see that check fail.
+# Those currents count every M9 node of a pad as held at the rail's voltage, so each pad's nodes are
+# checked in the top's current tables, 14 x 16 um about each bump of the sign-off configuration, before
+# the partition runs. SPEC_SOURCES may name a folder of other source files for the top's spec case, to
+# see that check fail.
 SPEC_DROP_OUT ?= $(BUILD)/signoff-top/spec_drop
+SPEC_SOURCES ?=
 # At the 1.2 GHz grade the memories' specification figures scale with the clock, 930 / 833 = 1.11645.
 MEMORY_SCALE ?= 1
 SPEC_DROP_EXE ?= openroad -no_init -no_splash
@@ -438,7 +448,10 @@ top-spec-drop:
 	  --top-config signoff/pnc_top.common.toml --part-sources signoff/pnc_part.sources.toml \
 	  --bump-pad 16 --point-size 2 --landing-width 0.642 --landing-height 0.544 \
 	  --memory-scale $(MEMORY_SCALE) --out $(SPEC_DROP_OUT)
+	$(if $(SPEC_SOURCES),cp $(SPEC_SOURCES)/spec_VDD.vsrc $(SPEC_SOURCES)/spec_VSS.vsrc $(SPEC_DROP_OUT)/setup/top/)
 	$(call spec_drop_level,top,$(TOP_SIGNOFF)/layout/final.def,spec,$(TOP_ABSTRACT)/pnc_part.lef)
+	python3 scripts/spec_drop.py pads --top-config signoff/pnc_top.common.toml --tables $(SPEC_DROP_OUT)/top/spec \
+	  --pad-width 14 --pad-height 16 --out $(SPEC_DROP_OUT)/bump_pads.rpt
 	$(call spec_drop_level,part,$(PART_SIGNOFF)/layout/final.def,,)
 	python3 scripts/spec_drop.py currents --setup $(SPEC_DROP_OUT)/setup \
 	  --tables $(or $(BUMP_TABLES),$(SPEC_DROP_OUT)/top/spec) --out $(SPEC_DROP_OUT)/bump_currents.csv
@@ -503,3 +516,18 @@ top-layout-picture:
 	  LEFS="$(PICTURE_LEFS)" POWER_CONFIG=$(PICTURE_BUMPS) IMAGE=$(PICTURE_OUT) WIDTH=360 \
 	  klayout -z -r flow/pnc_top/picture.py
 	test -s $(PICTURE_OUT)
+
+# ROUTED PICTURE
+# The routed top drawn from both levels' final DEF, turned a quarter to the left with north at the left:
+# placed cells in grey (filler, tap and decap cells left out), signal wires by layer, the grid's M5 to M7
+# straps solid, the M8 and M9 mesh in a sparse tint, macros by master, and the bump pads' M9 strips in
+# red (VDD) and blue (VSS). The partition's own DEF fills each partition copy.
+ROUTED_PICTURE_OUT ?= doc/top_routed.png
+
+.PHONY: top-routed-picture
+top-routed-picture:
+	mkdir -p $(dir $(ROUTED_PICTURE_OUT))
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/6_final.def PART_DEF=$(PART_RESULTS)/6_final.def \
+	  PART_LEF=$(TOP_ABSTRACT)/pnc_part.lef LEFS="$(SPEC_DROP_LEFS)" BUMP_PAD=16 IMAGE=$(ROUTED_PICTURE_OUT) \
+	  WIDTH=1600 klayout -zz -r flow/pnc_top/routed_picture.py
+	test -s $(ROUTED_PICTURE_OUT)
