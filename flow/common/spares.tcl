@@ -27,7 +27,11 @@ foreach inst [$block getInsts] {
 }
 set ::core [$block getCoreArea]
 
-# A point on a macro or its halo moves sideways to the nearer free edge, then into the core.
+# SPARE_EDGE (um) keeps groups out of a band along the core's west and east edges.
+set ::edge [expr {[info exists ::env(SPARE_EDGE)] && $::env(SPARE_EDGE) ne "" ? round($::env(SPARE_EDGE) * $dbu) : 0}]
+
+# A point on a macro or its halo moves sideways to the nearer free edge, then into the core and out of
+# the edge bands.
 proc free_point {x y} {
   foreach box $::blocked {
     lassign $box x0 y0 x1 y1
@@ -35,9 +39,31 @@ proc free_point {x y} {
       set x [expr {($x - $x0 < $x1 - $x) ? $x0 - $::group_width / 2 : $x1 + $::group_width / 2}]
     }
   }
-  set x [expr {max([$::core xMin] + $::group_width / 2, min([$::core xMax] - $::group_width / 2, $x))}]
+  set x [expr {max([$::core xMin] + $::edge + $::group_width / 2, min([$::core xMax] - $::edge - $::group_width / 2, $x))}]
   set y [expr {max([$::core yMin] + $::row_height, min([$::core yMax] - 2 * $::row_height, $y))}]
   return [list $x $y]
+}
+
+# PLACEMENT REGIONS
+# Where a level keeps its logic in placement regions, the placer keeps every other cell out of them, so a
+# spare joins the region that holds its group's point.
+set ::regions {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} continue
+  foreach box [$region getBoundaries] {
+    lappend ::regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc region_group {x y} {
+  foreach entry $::regions {
+    lassign $entry group x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $group
+    }
+  }
+  return ""
 }
 
 # GROUP POINTS
@@ -101,7 +127,7 @@ proc place_cell {inst x y} {
 # GROUPS
 set group 0
 set report [open $::env(REPORTS_DIR)/3_3_spares.rpt w]
-puts $report "group centre x_um y_um cells"
+puts $report "group centre x_um y_um cells region"
 foreach point $points {
   lassign $point source x y
   lassign [free_point $x $y] x y
@@ -109,7 +135,7 @@ foreach point $points {
   set tie [odb::dbInst_create $block $tie_master ${name}_tie_low]
   set low [odb::dbNet_create $block ${name}_low]
   [$tie findITerm L] connect $low
-  set cells [concat [list $tie] {}]
+  set cells [list $tie]
   foreach entry $kit {
     lassign $entry master suffix
     set inst [odb::dbInst_create $block $master ${name}_$suffix]
@@ -121,6 +147,13 @@ foreach point $points {
       }
     }
     lappend cells $inst
+  }
+
+  set region [region_group $x $y]
+  if {$region ne ""} {
+    foreach inst $cells {
+      $region addInst $inst
+    }
   }
 
   # Two rows around the point, left to right.
@@ -138,8 +171,8 @@ foreach point $points {
     incr index
   }
   $low setDoNotTouch 1
-  puts $report [format "%s %s %.2f %.2f %d" $name $source [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    [llength $cells]]
+  puts $report [format "%s %s %.2f %.2f %d %s" $name $source [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [llength $cells] [expr {$region eq "" ? "-" : [$region getName]}]]
   incr group
 }
 close $report

@@ -90,6 +90,8 @@ export SPARE_COLUMNS = 11.52 34.56 57.6 80.64 103.68 126.72
 export SPARE_ROWS = 194.4 220.3
 export SPARE_CENTRES = u_apb. u_config. u_status.
 export SPARE_CENTRE_OFFSETS = -3 3
+# The 4.32 um side margins carry the port buffers and the wires between the pins and the partitions.
+export SPARE_EDGE = 4.32
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/regions.tcl
