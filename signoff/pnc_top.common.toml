@@ -41,12 +41,6 @@ to = ["u_reset.u_apb_sync.stage1", "u_reset.u_apb_sync.stage2"]
 modes = ["func"]
 reason = "the APB reset's synchronizer, which asserts at once and releases on the second pclk edge"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "the test-mode bypass of each reset synchronizer, whose consensus term holds the pin in every reset's cone; with test_mode low the synchronized reset alone decides"
-
 # Configuration requests and acknowledges cross as levels through two-stage synchronizers. The hold
 # register is copied into the active set, and the status snapshot into the APB counters, only once the
 # handshake's synchronized level has arrived, so both stay still while they are sampled.
