@@ -55,6 +55,7 @@ step ir-map-1200 make --no-print-directory top-ir-map ${fast} SPEC_DROP_OUT=${fa
 step power-1200 make --no-print-directory top-power ${fast} POWER_LOGIC_LIMIT=65.0 POWER_MEMORY_TABLE=121.93 \
   POWER_OUT=${fast_out}/power_breakdown.rpt
 step instances make --no-print-directory instance-count ${own}
+step spare-check make --no-print-directory spare-check
 step four-state make --no-print-directory four-state
 step queue-assertions bash scripts/queue_assertions.sh
 step counter-gate bash scripts/counter_gate_check.sh
