@@ -283,15 +283,14 @@ VIEW_SOURCES = $(VIEWS_TOP_RESULTS)/6_final.def $(VIEWS_TOP_RESULTS)/6_final.gds
   $(PART_VIEW_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
 
 # COMPARISON WITH THE LAST RELEASE
-# Release 1.4 is release 1.3's outline, pins and bumps with a grid drawn for 1.2 GHz. The views' top LEF,
-# the partition's LEF, the strap and bump plan and the bump table are compared with 1.3's hand-off views,
-# kept in VIEWS_REFERENCE, and may differ only as the plan lists (Speed grade 1.2 GHz, release 1.4,
-# Hand-off figures that change), which VIEWS_CHANGES writes out: the top's M7 straps every 2.88 um and
-# the register files' M5 straps every 0.54 um, with the landing points that follow. Every other pin, line
-# and cell must equal 1.3's, the bump currents aside (VIEWS_FREE_COLUMNS). The VIEWS_COMPARE variables
-# may name a changed copy of a view, and VIEWS_CHANGES a changed list, to see the comparison fail.
-VIEWS_REFERENCE ?= tests/cases/release_1_3
-VIEWS_CHANGES ?= tests/cases/release_1_3/changes_1_4.toml
+# Release 1.5 is release 1.4 with spare cells inside both levels. The views' top LEF, the partition's
+# LEF, the strap and bump plan and the bump table are compared with 1.4's hand-off views, kept in
+# VIEWS_REFERENCE, and may differ only as VIEWS_CHANGES lists, which for 1.5 is nothing (Spare cells,
+# release 1.5, Goals). Every pin, line and cell must equal 1.4's, the bump currents aside
+# (VIEWS_FREE_COLUMNS). The VIEWS_COMPARE variables may name a changed copy of a view, and VIEWS_CHANGES
+# a changed list, to see the comparison fail.
+VIEWS_REFERENCE ?= tests/cases/release_1_4
+VIEWS_CHANGES ?= tests/cases/release_1_4/changes_1_5.toml
 VIEWS_FREE_COLUMNS = current_ma "Current (mA)" "Total (mA)" "Highest (mA)" "Lowest (mA)"
 VIEWS_COMPARE_LEF ?= $(VIEWS)/pnc_top/pnc_top.lef
 VIEWS_COMPARE_PART_LEF ?= $(VIEWS)/pnc_part/pnc_part.lef
