@@ -268,6 +268,68 @@ while {$added < 16} {
 utl::info FLW 95 [format "Balanced with %d delay buffers: partitions %+.1f ps slow, %+.1f ps fast from the stripe" \
   $added {*}$gaps]
 
+# EARLY GATED BRANCHES
+# The tree builder balances a gated branch against the free tree coarsely. In release 1.5 the gated
+# branches of u_return's partitions 2 and 3 had one buffer level below their gates where others had
+# four, and their 54 registers reached the flat block 25 to 36 ps before its mean at SS, past the 30 ps
+# that port registers may lie from it. A gated branch whose registers come more than 12 ps before the
+# stripe's mean at SS takes a BUFx4 delay buffer at its gate's output, one at a time, at most three.
+proc gated_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [string map {\\ {}} [$inst getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc stripe_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [stripe_clock_pins] {
+    set arrival [clock_at $pin slow]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+    }
+  }
+  return $arrivals
+}
+
+set early_limit 12.0
+set gate_delays 0
+set arrivals [stripe_arrivals]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  for {set round 0} {$round < 3} {incr round} {
+    set mean [mean_of [dict values $arrivals]]
+    set times {}
+    foreach sink [gated_sinks $output] {
+      if {[dict exists $arrivals $sink]} {
+        lappend times [dict get $arrivals $sink]
+      }
+    }
+    if {[llength $times] == 0 || [mean_of $times] >= $mean - $early_limit} break
+    utl::info FLW 116 [format "%s: %d registers %.1f ps before the stripe's mean at SS" [$gate getName] \
+      [llength $times] [expr {$mean - [mean_of $times]}]]
+    set buffer [push_down $output $delay_master clock_gate_delay_$gate_delays NULL]
+    set output [[$buffer findITerm Y] getNet]
+    incr gate_delays
+    estimate_parasitics -placement
+    set arrivals [stripe_arrivals]
+  }
+}
+utl::info FLW 117 "Delay buffers below early clock gates: $gate_delays"
+
 # APB CLOCK IN SHIFT
 # In shift the APB registers take clk through the test clock mux, whose clk input the tree builder hung
 # on a leaf. With the mux and the APB tree behind it they were clocked 130 ps after the stripe's mean
