@@ -43,34 +43,34 @@ pnc_part_counter_clear,timed_endpoints,23797
 pnc_part_counter_clear,wire_length_um,114483
 pnc_top,bench_latency_cycles,208
 pnc_top,bench_symbols_per_cycle,32
-pnc_top,cell_area_um2,2806.53
+pnc_top,cell_area_um2,2750.2
 pnc_top,core_area_um2,57330.9
 pnc_top,die_area_um2,57330.9
-pnc_top,excepted_endpoints,5482
+pnc_top,excepted_endpoints,2642
 pnc_top,exceptions,14
-pnc_top,hold_slack_ns,0.007226
+pnc_top,hold_slack_ns,0.008456
 pnc_top,max_delays_ns,5.43
 pnc_top,period_ns,0.93
-pnc_top,power_mw,215.132
-pnc_top,setup_slack_ns,0.200185
-pnc_top,synth_cells,12851
-pnc_top,timed_endpoints,19012
-pnc_top,wire_length_um,156539
+pnc_top,power_mw,214.972
+pnc_top,setup_slack_ns,0.180738
+pnc_top,synth_cells,12166
+pnc_top,timed_endpoints,19007
+pnc_top,wire_length_um,166493
 pnc_top_1200,bench_latency_cycles,208
 pnc_top_1200,bench_symbols_per_cycle,32
-pnc_top_1200,cell_area_um2,2806.53
+pnc_top_1200,cell_area_um2,2750.2
 pnc_top_1200,core_area_um2,57330.9
 pnc_top_1200,die_area_um2,57330.9
-pnc_top_1200,excepted_endpoints,5482
+pnc_top_1200,excepted_endpoints,2642
 pnc_top_1200,exceptions,14
-pnc_top_1200,hold_slack_ns,0.007226
+pnc_top_1200,hold_slack_ns,0.008456
 pnc_top_1200,max_delays_ns,5.333
 pnc_top_1200,period_ns,0.833
-pnc_top_1200,power_mw,233.329
-pnc_top_1200,setup_slack_ns,0.103185
-pnc_top_1200,synth_cells,12851
-pnc_top_1200,timed_endpoints,19012
-pnc_top_1200,wire_length_um,156539
+pnc_top_1200,power_mw,233.151
+pnc_top_1200,setup_slack_ns,0.083738
+pnc_top_1200,synth_cells,12166
+pnc_top_1200,timed_endpoints,19007
+pnc_top_1200,wire_length_um,166493
 pnc_top_counter_clear,bench_latency_cycles,208
 pnc_top_counter_clear,bench_symbols_per_cycle,32
 pnc_top_counter_clear,cell_area_um2,2618.47

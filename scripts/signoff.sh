@@ -61,7 +61,7 @@ step queue-assertions bash scripts/queue_assertions.sh
 step counter-gate bash scripts/counter_gate_check.sh
 
 # HAND-OFF VIEWS
-step views make --no-print-directory views ${own}
+step views make --no-print-directory views ${own} VIEWS_DOC=doc/handoff_1_5.rst
 step model-check make --no-print-directory model-check ${own}
 step abstract-check make --no-print-directory abstract-check ${own}
 
