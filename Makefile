@@ -27,3 +27,4 @@ cases:
 -include tb/bench.mk
 -include tools/top.mk
 -include tools/model_check.mk
+-include tools/eco.mk

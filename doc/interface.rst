@@ -177,7 +177,8 @@ Output
   captured pilots) delayed by 208 cycles. Missing and misplaced frames give no
   ``dout_frame``.
 * ``dout_data`` is the derotated symbol (or the symbol itself in bypass) when
-  ``dout_valid`` is high, and zero in every other cycle.
+  ``dout_valid`` is high, and zero in every other cycle. From release 1.6 no
+  component reads -128 (Derotation).
 
 Pilot removal
 ~~~~~~~~~~~~~
@@ -246,6 +247,18 @@ For a symbol x = (x_I, x_Q) and P = (P_I, P_Q):
 The output gain is \|P\| / 1024. A noise-free pilot of amplitude 64 per
 component with unit-gain filters gives \|P\| = 1024, so the output equals the
 input derotated by θ. With ``cfg_bypass`` set, y = x.
+
+From release 1.6 both components saturate symmetrically, and bypass symbols
+pass the same clamp:
+
+* y_I = sat(round((x_I·P_I + x_Q·P_Q) / 2^10), 127)
+* y_Q = sat(round((x_Q·P_I - x_I·P_Q) / 2^10), 127)
+* in bypass, y = (sat(x_I, 127), sat(x_Q, 127))
+
+The MIMO equalizer negates each component, and an 8-bit -128 has no positive
+counterpart. A rounded value of -128 or below therefore reads -127, and so does
+a bypass component of -128. Every other value is unchanged. Release 1.5 and
+earlier clamp to [-128, 127] and pass bypass symbols as they are.
 
 Configuration
 -------------

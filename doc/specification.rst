@@ -71,7 +71,10 @@ Each partition holds N identical subband slices and a little shared control.
   4 bit chunk products (power recovery plan of release 1.2), the third rounds
   and the fourth saturates into the output (speed grade plan of release 1.4).
   Bypass holds the phasor at (1024, 0), which passes the symbol with the same
-  latency.
+  latency. Up to release 1.5 the output saturates to [-128, 127]. From release
+  1.6 it saturates to [-127, 127], bypass symbols included, because the MIMO
+  equalizer negates each component and -128 has no positive counterpart. The
+  change is a metal-only ECO on the spare cells.
 
 The stripe holds:
 

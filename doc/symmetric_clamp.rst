@@ -7,7 +7,7 @@ the spare cells of release 1.5. Every derotated component saturates to
 below -128 reads -127, where release 1.5 gives -128. Bypass passes its
 symbols through the same clamp. Latency, throughput, pilots, parity,
 counters, registers, ports and pins are release 1.5's (the specification,
-Derotator, and the interface specification, Data output).
+Derotator, and the interface specification, Output).
 
 This note is the ECO's plan. It gives the gate-level edit, the spares it
 takes, its timing at both grades, what the router will touch, and the goals
