@@ -62,7 +62,7 @@ foreach slice {0 1 2 3 4 5 6 7} {
 # A group is free while its OR4x1, NOR3xp33 and AO21x1 are all on its tie net.
 set groups [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_group\d+)_} [$inst getName]] -> group]} {
+  if {[regexp {^(spare_group\d+)_} [$inst getName] -> group]} {
     lassign [$inst getLocation] x y
     dict lappend groups $group [list $x $y]
   }
@@ -156,12 +156,23 @@ while {[llength $pending]} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Spares, their tie nets and some released nets are dont_touch, which odb also holds against a new
+# connection, so each flag is lifted for the one edit and set again.
 proc hook {inst pin net} {
   set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_held
   }
   $iterm connect $net
+  $inst setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -242,3 +253,4 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -65,4 +65,66 @@ step views make --no-print-directory views ${own} VIEWS_DOC=doc/handoff_1_5.rst
 step model-check make --no-print-directory model-check ${own}
 step abstract-check make --no-print-directory abstract-check ${own}
 
+# SYMMETRIC CLAMP ECO, RELEASE 1.6
+# The patched copy and its own checks, the patched partition's synthesis, the edit on metal of the routed
+# partition above, sign-off of both levels at both grades, and every own check on the ECO's layout.
+eco_part=build/signoff/pnc_part_clamp
+eco_top=build/signoff/pnc_top_clamp
+eco_out=build/signoff-eco
+eco_runs="PART_RUN=clamp TOP_RUN=clamp"
+rm -rf build/eco build/flow/pnc_part/clamp build/flow/pnc_top/clamp "${eco_part}" "${eco_part}_1200" "${eco_top}" \
+  "${eco_top}_1200" "${eco_out}" "${eco_out}-1200" build/views-clamp build/views-clamp_logs
+step eco-source make --no-print-directory eco-source
+step eco-model make --no-print-directory eco-model
+step eco-clamp-cases make --no-print-directory eco-clamp-cases
+step eco-bench make --no-print-directory eco-bench
+step eco-clamp-faults make --no-print-directory eco-clamp-faults
+step eco-four-state make --no-print-directory eco-four-state
+step eco-part-synth make --no-print-directory eco-part-synth NUM_CORES="${cores}"
+step eco-part-layout make --no-print-directory eco-part-layout NUM_CORES="${cores}"
+step eco-part-signoff signoff run signoff/pnc_part_clamp.toml -j "${cores}" --out "${eco_part}"
+step eco-part-signoff-1200 signoff run signoff/pnc_part_clamp_1200.toml -j "${cores}" --out "${eco_part}_1200"
+step eco-part-clock-slew make --no-print-directory part-check-clock-slew ${eco_runs}
+step eco-part-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory part-check-clock-slew ${eco_runs}
+step eco-top make --no-print-directory eco-top TOP_CORES="${cores}"
+step eco-top-signoff signoff run signoff/pnc_top_clamp.toml -j "${cores}" --out "${eco_top}"
+step eco-top-signoff-1200 signoff run signoff/pnc_top_clamp_1200.toml -j "${cores}" --out "${eco_top}_1200"
+step eco-top-clock-slew make --no-print-directory top-check-clock-slew ${eco_runs} TOP_SLEW_SIGNOFF="${eco_top}" \
+  TOP_SLEW_OUT="${eco_out}/clock_slew"
+step eco-top-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-check-clock-slew ${eco_runs} \
+  TOP_SLEW_SIGNOFF="${eco_top}_1200" TOP_SLEW_OUT="${eco_out}-1200/clock_slew"
+
+eco_own="${eco_runs} TOP_SIGNOFF=${eco_top} PART_SIGNOFF=${eco_part}"
+step eco-scan-shift make --no-print-directory scan-shift ${eco_runs} BLOCK_SHIFT="${eco_out}/scan_shift"
+step eco-flat-timing make --no-print-directory top-flat-timing ${eco_own} FLAT_OUT="${eco_out}/flat_timing"
+step eco-port-skew make --no-print-directory top-port-skew ${eco_own} SKEW_OUT="${eco_out}/port_skew"
+step eco-clock-latency make --no-print-directory top-clock-latency ${eco_own} LATENCY_OUT="${eco_out}/clock_latency"
+step eco-ir-map make --no-print-directory top-ir-map ${eco_own} SPEC_DROP_OUT="${eco_out}/spec_drop" \
+  IR_OUT="${eco_out}/ir_map"
+step eco-power make --no-print-directory top-power ${eco_own} POWER_OUT="${eco_out}/power_breakdown.rpt"
+
+eco_fast="${eco_runs} TOP_SIGNOFF=${eco_top}_1200 PART_SIGNOFF=${eco_part}_1200 MEMORY_SCALE=1.11645"
+step eco-flat-timing-1200 env CLOCK_PERIOD=833 make --no-print-directory top-flat-timing ${eco_fast} \
+  FLAT_OUT="${eco_out}-1200/flat_timing"
+step eco-port-skew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-port-skew ${eco_fast} \
+  SKEW_OUT="${eco_out}-1200/port_skew"
+step eco-clock-latency-1200 env CLOCK_PERIOD=833 make --no-print-directory top-clock-latency ${eco_fast} \
+  LATENCY_OUT="${eco_out}-1200/clock_latency"
+step eco-ir-map-1200 make --no-print-directory top-ir-map ${eco_fast} SPEC_DROP_OUT="${eco_out}-1200/spec_drop" \
+  IR_OUT="${eco_out}-1200/ir_map"
+step eco-power-1200 make --no-print-directory top-power ${eco_fast} POWER_LOGIC_LIMIT=65.0 POWER_MEMORY_TABLE=121.93 \
+  POWER_OUT="${eco_out}-1200/power_breakdown.rpt"
+step eco-instances make --no-print-directory instance-count ${eco_own} COUNT_OUT="${eco_out}/instance_count.rpt"
+step eco-spare-check make --no-print-directory spare-check ${eco_runs} SPARE_OUT="${eco_out}/spare_check" \
+  SPARE_USED=build/flow/pnc_part/clamp/results/asap7/pnc_part/base/eco_spares_taken.txt
+step eco-views-reference make --no-print-directory eco-views-reference
+step eco-views make --no-print-directory views ${eco_own} VIEWS=build/views-clamp VIEWS_TOP_SIGNOFF="${eco_top}" \
+  PART_VIEW_RESULTS=build/flow/pnc_part/clamp/results/asap7/pnc_part/base VIEWS_ECO=eco/symmetric_clamp.patch \
+  BUMP_CURRENTS="${eco_out}/spec_drop/bump_currents.csv" VIEWS_REFERENCE=build/eco/views_reference \
+  VIEWS_CHANGES=tests/cases/clamp_views/changes.toml
+step eco-model-check make --no-print-directory model-check ${eco_own} MODEL_VIEWS=build/views-clamp \
+  MODEL_OUT="${eco_out}/model_check"
+step eco-abstract-check make --no-print-directory abstract-check ${eco_own} MODEL_VIEWS=build/views-clamp \
+  ABSTRACT_OUT="${eco_out}/abstract_check"
+
 summary
