@@ -133,3 +133,24 @@ eco-top:
 	$(ECO_TOP_FLOW) do-gds
 	$(MAKE) --no-print-directory top-labels TOP_RUN=$(ECO_RUN)
 	cmp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+
+# FOUR STATES ON THE PATCHED COPY
+.PHONY: eco-four-state
+eco-four-state:
+	FOUR_STATE_BUILD=$(BUILD)/eco/four_state FOUR_STATE_TB=$(ECO_SOURCE)/tb bash tools/four_state.sh $(ECO_SOURCE)/rtl
+
+# VIEWS OF THE ECO
+# The ECO's views are compared with release 1.5's of the same run (VIEWS_RELEASE), copied here without the
+# writer's comment line at the head of each LEF, under the ECO's list of planned differences.
+VIEWS_RELEASE ?= $(BUILD)/views
+ECO_VIEWS_REFERENCE = $(BUILD)/eco/views_reference
+
+.PHONY: eco-views-reference
+eco-views-reference:
+	rm -rf $(ECO_VIEWS_REFERENCE)
+	mkdir -p $(ECO_VIEWS_REFERENCE)
+	tail -n +2 $(VIEWS_RELEASE)/pnc_top/pnc_top.lef > $(ECO_VIEWS_REFERENCE)/pnc_top.lef
+	tail -n +2 $(VIEWS_RELEASE)/pnc_part/pnc_part.lef > $(ECO_VIEWS_REFERENCE)/pnc_part.lef
+	cp $(VIEWS_RELEASE)/pnc_top/pnc_top_grid_plan.rst $(VIEWS_RELEASE)/pnc_top/pnc_top_bumps.csv $(ECO_VIEWS_REFERENCE)/
+	grep -q '^VERSION' $(ECO_VIEWS_REFERENCE)/pnc_top.lef
+	grep -q '^VERSION' $(ECO_VIEWS_REFERENCE)/pnc_part.lef
