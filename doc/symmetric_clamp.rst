@@ -278,11 +278,13 @@ release 1.4's goals at its grade: ``pnc_part_clamp``, ``pnc_part_clamp_1200``,
 design and bench, and ``files.synth`` the patched RTL's synthesis.
 
 * Partition ``[frozen]``: start at release 1.5's routed partition; keep
-  ports, placement, base layers, clock tree, pins, pin order and outline;
-  layers M1 to M6 and V1 to V5 free.
+  ports, placement, base layers, clock tree, pins, pin order and outline.
+  Sign-off's ``layers`` list names the layers it holds, so it names none:
+  M1 to M6 and their vias are free.
 * Top ``[frozen]``: start at release 1.5's routed top; keep ports, netlist,
-  placement, clock tree, base layers, pins, pin order and outline; no layer
-  free. Its partition macro takes the ECO's views, GDS and sign-off report.
+  placement, clock tree, base layers, pins, pin order and outline, and hold
+  every routing layer and via in ``layers``, so none is free. Its partition
+  macro takes the ECO's views, GDS and sign-off report.
 
 .. list-table::
    :header-rows: 1

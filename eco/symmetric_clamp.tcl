@@ -68,6 +68,7 @@ foreach inst [$block getInsts] {
   }
 }
 set centres [dict create]
+set all_centres [dict create]
 dict for {group points} $groups {
   set sum_x 0.0
   set sum_y 0.0
@@ -75,6 +76,7 @@ dict for {group points} $groups {
     set sum_x [expr {$sum_x + [lindex $point 0]}]
     set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
+  dict set all_centres $group [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
   set low [$block findNet ${group}_low]
   set free 1
   foreach kind {or4_0 nor3_0 ao21_0} {
@@ -176,6 +178,7 @@ proc hook {inst pin net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set branches {}
 set taken [open $::env(RESULTS_DIR)/eco_spares_taken.txt w]
 set record [open $::env(REPORTS_DIR)/eco_choices.rpt w]
 puts $record "component group longest_um total_um"
@@ -188,6 +191,13 @@ foreach choice $choices {
   set select [$block findInst ${group}_ao21_0]
   foreach inst [list $any $none $select] {
     puts $taken [$inst getName]
+  }
+
+  # Branch lengths from the group to each released net, for the far branches below.
+  lassign [dict get $all_centres $group] x y
+  foreach net $nets bit {0 1 2 3 4 5 6 7} pins [list [list $select B] [list $none C] [list $none B] \
+      [list $any D] [list $any C] [list $any B] [list $any A] [list $select A2]] {
+    lappend branches [list $net $name $bit $pins [branch $net $x $y]]
   }
 
   # Any of d6 to d3, none of d6 to d1, then d7 and that, or d0.
@@ -210,6 +220,43 @@ foreach choice $choices {
   hook $register D $clamped
   puts $record [format "%s %s %.1f %.1f" $name $group [expr {double([lindex $cost 0]) / $dbu}] \
     [expr {double([lindex $cost 1]) / $dbu}]]
+}
+
+# FAR BRANCHES
+# A weak driver (an xp33, xp5 or xp67 cell) that reaches its spare over more than 25 um gets the BUFx4 of
+# the group nearest to it, which then drives the spare's pin. The first edit without it gave 337 ps of
+# slew on subband 0's in-phase sign, against Liberty's 320 ps (the symmetric clamp note, Timing).
+set limit [expr {25 * $dbu}]
+foreach entry $branches {
+  lassign $entry net name bit pins length
+  if {$length <= $limit} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![regexp {xp(33|5|67)_ASAP7} [[$driver_inst getMaster] getName]]} continue
+  lassign [$driver_inst getLocation] dx dy
+  set best ""
+  dict for {group centre} $all_centres {
+    set buffer [$block findInst ${group}_buf_0]
+    if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] ne "NULL"} continue
+    lassign $centre gx gy
+    set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $buffer $distance]
+    }
+  }
+  if {$best eq ""} {
+    utl::error ECO 8 "No spare BUFx4 is left for $name bit $bit."
+  }
+  set buffer [lindex $best 0]
+  set far [odb::dbNet_create $block eco_clamp_${name}_bit${bit}_far]
+  hook $buffer A $net
+  hook $buffer Y $far
+  lassign $pins inst pin
+  hook $inst $pin $far
+  puts $taken [$buffer getName]
+  puts $record [format "%s bit %d: %s, %.1f um from %s, %.1f um branch" $name $bit [$buffer getName] \
+    [expr {double([lindex $best 1]) / $dbu}] [[$driver_inst getMaster] getName] [expr {double($length) / $dbu}]]
 }
 close $taken
 close $record

@@ -46,11 +46,11 @@ model = ["$source/tb/models/fakeregfile_32x46.sv"]
 
 # FROZEN LAYOUT
 # Only metal changes: ports, placement, the base layers with fill, the clock tree, pins, pin order and
-# outline are release 1.5's, and only the routing layers and their vias are free.
+# outline are release 1.5's. The layers list names the layers whose wires, vias and fill are held, so it
+# names none: every routing layer and via is free.
 [frozen]
 start = "$release/6_final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 reason = "metal-only ECO of release 1.6 on the spare cells of release 1.5"
 
 # ECO GOALS

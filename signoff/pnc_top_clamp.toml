@@ -42,10 +42,13 @@ report = "build/signoff/pnc_part_clamp/report.json"
 
 # FROZEN LAYOUT
 # The top's own layout is release 1.5's: ports, netlist, placement, clock tree, base layers, pins, pin
-# order and outline, and no layer is free. Only the partition inside it changes.
+# order and outline, and no layer is free: the layers list holds the wires, vias and fill of every
+# routing layer. Only the partition inside it changes.
 [frozen]
 start = "$release/results/asap7/pnc_top/base/6_final.def"
 keep = ["ports", "netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8",
+          "V9", "Pad"]
 reason = "metal-only ECO of release 1.6 inside the partitions; the top is release 1.5's"
 
 # ECO GOALS
