@@ -989,3 +989,155 @@ Not checked
 * Sign-off's bench, its gate-level runs and the four-state check run none of
   the ``p833_`` cases.
 * Phases other than the two in the repository, outside our run by hand.
+
+Release 1.6
+-----------
+
+Release 1.6 saturates every output component to [-127, 127], bypass symbols
+included (Interface specification, Derotation). As in release 1.1 we check it
+on a patched copy of the tree (``make eco-source``). ``eco/symmetric_clamp.patch``
+changes the derotator's clamp, the model, the case generator and its tests,
+and adds the clamp faults. The generator in the copy then writes every case
+again. The bench code is unchanged and sign-off keeps its twelve runs. Only
+the expected outputs of ``config``, ``p833_config`` and
+``p833_config_shifted`` change, where bypass symbols at -128 now read -127.
+``pilots`` changes as described below. Every other case, the locked
+``workload`` among them, is written again byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make eco-source``
+     - copies RTL, testbench, model, cases and design files to
+       ``build/eco/source``, applies the patch and writes the cases again
+   * - ``make eco-model``
+     - the patched model's tests
+   * - ``make eco-bench``
+     - ``make bench`` inside the copy, on its RTL and cases
+   * - ``make eco-clamp-cases``
+     - the clamp case check on the copy's cases
+   * - ``make eco-clamp-faults``
+     - each clamp fault on its own copy of the patched RTL, all runs
+
+Clamp cases
+~~~~~~~~~~~
+
+The bench already runs the twelve runs that sign-off allows, so ``pilots``
+grows instead of adding a run. Before its clamp streams it now sends three
+epochs in bypass. Their data components cycle through -128, -127, 127, the
+values of the layout ECO's edit (-126, -124, -120, -112, -96, -64 and 0, as
+the symmetric clamp plan's section Tests asks) and a random value, on I and Q
+of every subband. The clamp streams now also aim at -125 and -126, so that a
+lower bound moved by one shows. The generator derives each of these outputs
+again and fails below 10 hits of a value in any subband and component. The
+first part of the case is unchanged.
+
+Clamp case check
+~~~~~~~~~~~~~~~~
+
+``scripts/clamp_cases.py`` reads a folder of cases and proves the coverage
+from the case files alone. It imports the model's arithmetic up to the
+derotator, not its clamp.
+
+* No output line of any case has a component at -128.
+* A steady stream has equal pilots at every grid edge, frames nowhere else,
+  and no COMMIT, APB reset or core reset near it. Its phasor follows from the
+  pilot and the set last committed in ``apb.txt``, or is (1024, 0) in bypass.
+  Every output of it must equal the rounded value clamped to [-127, 127].
+* Over the cases with 32 subbands, each rounded value -129, -128, -127, -126,
+  126, 127 and 128 of a derotated stream, each bypass value -128, -127 and
+  127, and each output -126, -124, -120, -112, -96, -64 and 0 must come at
+  least 10 times in every subband on I and on Q.
+
+Results
+~~~~~~~
+
+The figures come from our run on the tree of commit 1eb3aae with the patch
+(``make eco-source eco-model eco-clamp-cases eco-bench eco-clamp-faults``).
+
+* The patched model's tests give 45 passed. The same tests on release 1.5's
+  model give 4 failed, the derotation and bypass tests at -128 and -129.
+* The clamp case check passes on the copy's 20 cases, with 2,532 outputs of
+  ``pilots``, 40 of ``start_stop`` and 36 of ``reset_sweep`` derived. On the
+  checkout's cases of release 1.5 it fails with 16,861 problems. They are
+  outputs at -128 and outputs that are not the clamped value in ``config``,
+  both ``p833_config`` cases and ``pilots``, and values missing in 942
+  subband components.
+* ``make eco-bench`` passes all 18 runs, the twelve of sign-off and the six
+  at 833 ps, with 208 cycles of latency and 32 symbols a cycle. The n6 and n10
+  workloads pass too.
+* Release 1.5's RTL on the copy's bench and cases fails ``config``, both
+  ``p833_config`` runs and ``pilots``, and passes the other 14. The first
+  miss in ``pilots`` is subband 31 expected 5781 (87, -127), actual 5780
+  (87, -128).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Fewest hits in a subband and component
+   * - derotated, before the clamp, -129, -128, -127, -126
+     - 45, 50, 42, 43
+   * - derotated, before the clamp, 126, 127, 128
+     - 42, 42, 35
+   * - bypass -128, -127, 127
+     - 19, 16, 23
+   * - output -126, -124, -120, -112
+     - 60, 17, 17, 17
+   * - output -96, -64, 0
+     - 1,982, 56, 18
+
+Clamp faults
+~~~~~~~~~~~~
+
+The faults in ``tests/cases/clamp_faults`` of the patched copy each change
+the new clamp on a copy of its RTL. Three follow the layout ECO's plan, which
+keeps release 1.5's clamp and sets bit 0 where it gives 0x80, and get that
+edit's terms wrong. All 14 are caught, each by ``config``, both
+``p833_config`` runs and ``pilots``, and ``edit_without_bit_4`` also by
+``workload`` and the three counter clear runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+   * - ``low_compare_minus_128``
+     - lower bound compared with -128
+   * - ``low_compare_minus_125``
+     - lower bound compared with -125, so -126 reads -127
+   * - ``low_return_minus_128``, ``low_return_minus_126``, ``low_return_plus_127``
+     - lower clamp returns -128, -126 or +127
+   * - ``in_phase_old_clamp``, ``quadrature_old_clamp``
+     - I or Q keeps release 1.5's clamp in every subband
+   * - ``part2_subband5_in_phase_old_clamp``
+     - I of subband 21 alone keeps release 1.5's clamp
+   * - ``part0_subband0_quadrature_old_clamp``, ``part3_subband7_quadrature_old_clamp``
+     - Q of subband 0 or of subband 31 alone keeps it
+   * - ``bypass_old_clamp``
+     - symbols under the unit phasor of bypass keep it
+   * - ``edit_without_bit_1``, ``edit_without_bit_4``
+     - bit-0 edit without bit 1 or bit 4, so -126 reads -125 or -112 reads -111
+   * - ``edit_without_sign``
+     - bit-0 edit without the sign, so 0 reads 1
+
+Four more in ``tests/cases/clamp_equivalent_faults`` change no output for any
+rounded value, which we checked over all 2,048 values of the 11-bit input.
+They are the lower bound compared with ``< -126``, ``<= -127`` and
+``<= -128``, and the planned bit-0 edit itself. ``make eco-clamp-faults
+ECO_FAULTS=build/eco/source/tests/cases/clamp_equivalent_faults`` reports
+each as surviving and fails, which shows that the check fails on a fault
+that no run sees. That the planned edit passes every run is a check of the
+plan's function, not of its layout.
+
+Not covered in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's bench, coverage and mutants on the patched copy. No sign-off
+  configuration of the ECO exists yet, so none ran.
+* Gate-level runs of the ECO's netlist, and the four-state check on the
+  patched RTL.
+* The three equivalent bound faults and the planned edit, which no test can
+  tell from the design.
