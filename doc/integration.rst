@@ -11,25 +11,40 @@ the interface specification.
 
 Every measured figure below comes from a run of ``make signoff``, which
 rebuilds both levels from RTL and runs sign-off and our own checks on them.
-Release 1.4, which the note Speed grade 1.2 GHz, release 1.4 describes, is a
-faster speed grade of release 1.3. One layout is signed off at two grades, the
-specification's 1.075 GHz (930 ps) and 1.2 GHz (833 ps), so one die serves
-both. Function, ports, outline, pins, bumps and latency are release 1.3's.
-Release 1.3 (the note Area recovery, release 1.3) put release 1.2's function
-on a narrower outline.
+Release 1.6 is the hand-off: release 1.5's layout with the derotator's clamp
+made symmetric ([-127, 127]) by a metal-only ECO on spare cells inside the
+partition (the notes Spare cells, release 1.5 and Symmetric clamp, release
+1.6). Release 1.5 added the spare cells to release 1.4, the 1.2 GHz speed
+grade, whose one layout is signed off at the specification's 1.075 GHz
+(930 ps) and at 1.2 GHz (833 ps). Outline, pins, bumps, ports and latency are
+release 1.4's.
 
-The figures of release 1.4 come from the main build run ``trial_1_4`` (the
-run record Speed grade 1.2 GHz of release 1.4). The release run
-``release_1_4`` (commit 708db05, the run record Release 1.4) rebuilt it from a
-fresh clone with the same layouts, sign-off figures and views. Where a figure depends on the grade, we give it at both. Release
-1.3's figures come from its release run ``release_1_3`` (commit c959371).
+Figures marked 1.6 come from the release run ``release_1_6`` (the run record
+Release 1.6), figures marked 1.5 from ``release_1_5``. Figures of earlier
+releases name their run. Where a figure depends on the grade, we give it at
+both. The bump tables below are release 1.6's, which ``make views`` checks
+line for line, and release 1.5's stand in the note Hand-off tables of release
+1.5.
 
-The hand-off views of ``trial_1_4`` differ from release 1.3's only as the plan
-lists (the note Speed grade 1.2 GHz, release 1.4, Hand-off figures that
-change). ``make views`` compares them with release 1.3's views, which the tree
-keeps in ``tests/cases/release_1_3``, allowing only the changes that
-``tests/cases/release_1_3/changes_1_4.toml`` lists. On ``trial_1_4`` it found
-no other difference (RELEASE COMPARE PASS, 0 differences).
+``make views`` compares release 1.5's views with release 1.4's, which the
+tree keeps in ``tests/cases/release_1_4``, and allows no planned difference
+(``tests/cases/release_1_4/changes_1_5.toml``): RELEASE COMPARE PASS, 0
+differences. It compares release 1.6's views with release 1.5's of the same
+run, again with none planned (``tests/cases/clamp_views/changes.toml``).
+
+The floorplan, as drawn by ``make top-layout-picture`` (north at the top):
+
+.. image:: layout.png
+   :width: 376
+
+The README opens with the routed top, drawn by ``make top-routed-picture``
+(``flow/pnc_top/routed_picture.py``) from the final DEF of the top and of the
+partition. It is turned a quarter to the left, with north at the left and
+the west edge at the bottom. Placed logic cells are grey, signal wires take
+one colour a layer from M2 to M7, the grid's M5 and M6 straps are grey and
+the top's M7 straps violet. The M8 and M9 mesh is a light stipple, the
+delay-line memories are green and the history register files orange, and the
+bump pads' M9 strips are red for VDD and blue for VSS.
 
 Pins and placement
 ------------------
@@ -695,6 +710,41 @@ and adds up to P/V on each rail.
    u_part1, "4.32, 233.28", N, 740, 760, 0
    u_part2, "4.32, 95.064", FS, 740, 760, 0
    u_part3, "4.32, 0.024", FS, 880, 900, 0
+
+Source of the specification's drop case
+---------------------------------------
+
+In the specification's case our drop analysis feeds each bump of the top as a
+16 um square on its pad, and the bump currents above count every M9 node of
+the pad as held at the rail's voltage. ``make top-spec-drop`` now checks this
+in the top's current tables before the partition runs (``scripts/spec_drop.py
+pads``, report ``bump_pads.rpt``). The tables give no node voltages, so a node
+counts as held when M9 edges that carry no current join it to a node whose
+only current leaves on one edge, which only a source can feed. On release
+1.4's layout (the ``release_1_4`` build) every M9 node of all 24 pads is held,
+8,000 nodes with 300 or 400 a pad, at 1.075 GHz through ``make top-spec-drop``
+and at 1.2 GHz on that build's own tables. The bump currents and drops above
+therefore stand, and every ``make signoff`` runs the check at both grades.
+The source files in ``tests/cases/spec_sources_small_pads``
+shrink one VDD source to 2 um and move one VSS source 5 um east, and the check
+fails with 383 of 400 nodes untied at (69.12, 82.36) and 110 of 400 at
+(69.12, 32.36).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources (``release_1_4`` layout, 1.075 GHz)
+     - Pads with untied nodes
+     - Untied M9 nodes
+     - Result
+   * - 16 um square a bump
+     - 0 of 24
+     - 0 of 8,000
+     - pass
+   * - ``spec_sources_small_pads``
+     - 2 of 24
+     - 493 of 8,000
+     - fail
 
 Placing the two copies
 ----------------------
