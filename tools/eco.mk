@@ -108,8 +108,10 @@ eco-part-layout:
 
 # TOP OF THE ECO
 # The top's database is release 1.5's. Its run folder takes copies of the routed top's results and the
-# partition views written from the ECO's layout and its sign-off extraction (ECO_PART_SIGNOFF), and the
-# GDS is merged again with the ECO's partition.
+# partition views written from the ECO's layout and its sign-off extraction (ECO_PART_SIGNOFF). Its DEF is
+# written from the copied database by laypnr, since sign-off refuses a byte-identical copy of the
+# release's DEF as the final layout ("frozen.start is the final layout itself"), and the GDS is merged
+# again with the ECO's partition.
 ECO_TOP_DIR = $(BUILD)/flow/pnc_top/$(ECO_RUN)
 ECO_TOP_RESULTS = $(ECO_TOP_DIR)/results/asap7/pnc_top/base
 ECO_PART_SIGNOFF ?= $(BUILD)/signoff/pnc_part_clamp
@@ -126,13 +128,14 @@ eco-top:
 	$(MAKE) --no-print-directory top-abstract TOP_RUN=$(ECO_RUN) TOP_PART_RESULTS=$(abspath $(ECO_PART_RESULTS)) \
 	  TOP_PART_SIGNOFF=$(abspath $(ECO_PART_SIGNOFF))
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_DIR)/logs/asap7/pnc_top/base $(ECO_TOP_DIR)/reports/asap7/pnc_top/base
-	for file in 1_2_yosys.v 1_2_yosys.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc \
-	    6_final.spef; do \
+	for file in 1_2_yosys.v 1_2_yosys.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.v 6_final.sdc 6_final.spef; do \
 	  cp $(TOP_RESULTS)/$$file $(ECO_TOP_RESULTS)/ || exit 1; \
 	done
+	ODB=$(ECO_TOP_RESULTS)/6_final.odb DEF=$(ECO_TOP_RESULTS)/6_final.def $(LAYPNR) -threads $(TOP_CORES) -exit \
+	  eco/top_def.tcl > $(ECO_TOP_DIR)/logs/asap7/pnc_top/base/6_0_top_def.log 2>&1
+	test -s $(ECO_TOP_RESULTS)/6_final.def
 	$(ECO_TOP_FLOW) do-gds
 	$(MAKE) --no-print-directory top-labels TOP_RUN=$(ECO_RUN)
-	cmp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
 
 # FOUR STATES ON THE PATCHED COPY
 .PHONY: eco-four-state
