@@ -27,6 +27,34 @@ pnc_part_1200,setup_slack_ns,0.027342
 pnc_part_1200,synth_cells,17635
 pnc_part_1200,timed_endpoints,19637
 pnc_part_1200,wire_length_um,98223
+pnc_part_clamp,bench_latency_cycles,208
+pnc_part_clamp,bench_symbols_per_cycle,32
+pnc_part_clamp,cell_area_um2,3206.97
+pnc_part_clamp,core_area_um2,11197.4
+pnc_part_clamp,die_area_um2,11197.4
+pnc_part_clamp,excepted_endpoints,8
+pnc_part_clamp,exceptions,4
+pnc_part_clamp,hold_slack_ns,0.006607
+pnc_part_clamp,period_ns,0.93
+pnc_part_clamp,power_mw,49.2876
+pnc_part_clamp,setup_slack_ns,0.013141
+pnc_part_clamp,synth_cells,17645
+pnc_part_clamp,timed_endpoints,19637
+pnc_part_clamp,wire_length_um,100335
+pnc_part_clamp_1200,bench_latency_cycles,208
+pnc_part_clamp_1200,bench_symbols_per_cycle,32
+pnc_part_clamp_1200,cell_area_um2,3206.97
+pnc_part_clamp_1200,core_area_um2,11197.4
+pnc_part_clamp_1200,die_area_um2,11197.4
+pnc_part_clamp_1200,excepted_endpoints,8
+pnc_part_clamp_1200,exceptions,4
+pnc_part_clamp_1200,hold_slack_ns,0.006607
+pnc_part_clamp_1200,period_ns,0.833
+pnc_part_clamp_1200,power_mw,53.3629
+pnc_part_clamp_1200,setup_slack_ns,0.013141
+pnc_part_clamp_1200,synth_cells,17645
+pnc_part_clamp_1200,timed_endpoints,19637
+pnc_part_clamp_1200,wire_length_um,100335
 pnc_part_counter_clear,bench_latency_cycles,208
 pnc_part_counter_clear,bench_symbols_per_cycle,32
 pnc_part_counter_clear,cell_area_um2,3476.31
@@ -71,6 +99,36 @@ pnc_top_1200,setup_slack_ns,0.083738
 pnc_top_1200,synth_cells,12166
 pnc_top_1200,timed_endpoints,19007
 pnc_top_1200,wire_length_um,166493
+pnc_top_clamp,bench_latency_cycles,208
+pnc_top_clamp,bench_symbols_per_cycle,32
+pnc_top_clamp,cell_area_um2,2750.2
+pnc_top_clamp,core_area_um2,57330.9
+pnc_top_clamp,die_area_um2,57330.9
+pnc_top_clamp,excepted_endpoints,2642
+pnc_top_clamp,exceptions,14
+pnc_top_clamp,hold_slack_ns,0.008456
+pnc_top_clamp,max_delays_ns,5.43
+pnc_top_clamp,period_ns,0.93
+pnc_top_clamp,power_mw,215.109
+pnc_top_clamp,setup_slack_ns,0.180738
+pnc_top_clamp,synth_cells,12166
+pnc_top_clamp,timed_endpoints,19007
+pnc_top_clamp,wire_length_um,166493
+pnc_top_clamp_1200,bench_latency_cycles,208
+pnc_top_clamp_1200,bench_symbols_per_cycle,32
+pnc_top_clamp_1200,cell_area_um2,2750.2
+pnc_top_clamp_1200,core_area_um2,57330.9
+pnc_top_clamp_1200,die_area_um2,57330.9
+pnc_top_clamp_1200,excepted_endpoints,2642
+pnc_top_clamp_1200,exceptions,14
+pnc_top_clamp_1200,hold_slack_ns,0.008456
+pnc_top_clamp_1200,max_delays_ns,5.333
+pnc_top_clamp_1200,period_ns,0.833
+pnc_top_clamp_1200,power_mw,233.304
+pnc_top_clamp_1200,setup_slack_ns,0.083738
+pnc_top_clamp_1200,synth_cells,12166
+pnc_top_clamp_1200,timed_endpoints,19007
+pnc_top_clamp_1200,wire_length_um,166493
 pnc_top_counter_clear,bench_latency_cycles,208
 pnc_top_counter_clear,bench_symbols_per_cycle,32
 pnc_top_counter_clear,cell_area_um2,2618.47
