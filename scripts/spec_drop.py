@@ -156,17 +156,14 @@ def currents(arguments):
 
         table_path = Path(arguments.tables) / f"{net}.current.csv"
         count = 0
-        with open(table_path, newline="") as table:
-            for row in csv.reader(table):
-                if row[0] == "Node0 Layer":
-                    continue
-                count += 1
-                first = pad_of(row[0], float(row[1]), float(row[2]))
-                second = pad_of(row[3], float(row[4]), float(row[5]))
-                if first != second:
-                    for index in (first, second):
-                        if index is not None:
-                            flow[index] += float(row[6])
+        for first_node, second_node, current in current_edges(table_path):
+            count += 1
+            first = pad_of(*first_node)
+            second = pad_of(*second_node)
+            if first != second:
+                for index in (first, second):
+                    if index is not None:
+                        flow[index] += current
         if not count:
             failures.append(f"{net}: {table_path} holds no currents")
         for (x, y, _), current in zip(pads, flow):
@@ -194,6 +191,15 @@ def currents(arguments):
     return 1 if failures else 0
 
 
+def current_edges(table_path):
+    """Each edge of a current table as its two nodes (layer, x, y) and its current in amperes."""
+    with open(table_path, newline="") as table:
+        for row in csv.reader(table):
+            if row[0] == "Node0 Layer":
+                continue
+            yield (row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5])), float(row[6])
+
+
 def pad_nodes(table_path, centres, width, height):
     """Each pad's M9 nodes and every edge that touches one of them, from a current table."""
     def pad_of(layer, x, y):
@@ -207,17 +213,13 @@ def pad_nodes(table_path, centres, width, height):
     nodes = [set() for _ in centres]
     edges = [[] for _ in centres]
     count = 0
-    with open(table_path, newline="") as table:
-        for row in csv.reader(table):
-            if row[0] == "Node0 Layer":
-                continue
-            count += 1
-            first, second = (row[0], float(row[1]), float(row[2])), (row[3], float(row[4]), float(row[5]))
-            first_pad, second_pad = pad_of(*first), pad_of(*second)
-            for index in {first_pad, second_pad} - {None}:
-                inner = first_pad == second_pad
-                nodes[index].update(node for node, pad in ((first, first_pad), (second, second_pad)) if pad == index)
-                edges[index].append((first, second, float(row[6]), inner))
+    for first, second, current in current_edges(table_path):
+        count += 1
+        first_pad, second_pad = pad_of(*first), pad_of(*second)
+        for index in {first_pad, second_pad} - {None}:
+            inner = first_pad == second_pad
+            nodes[index].update(node for node, pad in ((first, first_pad), (second, second_pad)) if pad == index)
+            edges[index].append((first, second, current, inner))
     return count, nodes, edges
 
 
