@@ -60,3 +60,12 @@ trial_1_4,2026-12-25,d921722,pnc_part,final report,29.5,0.0,9.2,1,0,6225,23549
 trial_1_4,2026-12-25,a4c8e77,pnc_top,final report,104.3,0.0,7.6,3,0,2807,68285
 release_1_4,2026-12-25,708db05,pnc_part,final report,29.5,0.0,9.2,1,0,6225,23549
 release_1_4,2026-12-25,708db05,pnc_top,final report,104.3,0.0,7.6,3,0,2807,68285
+spares_first_part,2026-12-26,f52a2ef,pnc_part,final report,21.3,0.0,9.1,,0,,
+spares_stripe_outside_regions,2026-12-26,36a360c,pnc_top,global route,,,,12390,,,
+trial_1_5,2026-12-26,51f565a,pnc_part,final report,12.7,0.0,6.1,5,0,6207,24209
+trial_1_5_port_skew,2026-12-26,36a360c,pnc_top,final report,77.6,0.0,8.4,1,0,2742,25617
+trial_1_5,2026-12-26,e782aa0,pnc_top,final report,77.5,0.0,8.4,1,0,2750,25751
+eco_clamp_first,2026-12-26,1b3240c,pnc_part,eco route,12.7,0.0,6.0,,0,6207,24209
+eco_clamp,2026-12-26,c619dcc,pnc_part,final report,12.7,0.0,6.0,,0,6207,24209
+release_1_5,2026-12-26,1d65f23,pnc_part,final report,12.7,0.0,6.1,5,0,6207,24209
+release_1_5,2026-12-26,1d65f23,pnc_top,final report,77.5,0.0,8.4,1,0,2750,25751
