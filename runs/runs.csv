@@ -69,3 +69,5 @@ eco_clamp_first,2026-12-26,1b3240c,pnc_part,eco route,12.7,0.0,6.0,,0,6207,24209
 eco_clamp,2026-12-26,c619dcc,pnc_part,final report,12.7,0.0,6.0,,0,6207,24209
 release_1_5,2026-12-26,1d65f23,pnc_part,final report,12.7,0.0,6.1,5,0,6207,24209
 release_1_5,2026-12-26,1d65f23,pnc_top,final report,77.5,0.0,8.4,1,0,2750,25751
+release_1_6,2026-12-26,bb46b28,pnc_part,eco final report,12.7,0.0,6.0,,0,6207,24209
+release_1_6,2026-12-26,bb46b28,pnc_top,final report,77.5,0.0,8.4,1,0,2750,25751
