@@ -128,7 +128,7 @@ same path group as in release 1.4. We did not trace it to the change.
 Function
 --------
 
-* eqcheck proves the new top's synthesized netlist equal to the new RTL and
+* Our equivalence checker proves the new top's synthesized netlist equal to the new RTL and
   to release 1.4's RTL, with ``scan_en`` at 0 and both clocks listed. A
   reference with the bypass arms swapped fails at ``u_part*.rst_n``.
 * The bench passes all 12 cases, the reset runs among them, the four-state
