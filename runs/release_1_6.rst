@@ -129,4 +129,5 @@ CI
 CI passed in a fresh clone with an empty home folder at 9b58c9d, one commit
 after bb46b28 that changes only the drop case script's reader (12 steps,
 11 min 23 s, among them the 833 ps APB runs and the early sign-off of both
-grades). Later commits change only records and documents.
+grades), and again at 26c357e, which adds this record and the README (12
+steps, 8 min 35 s). Later commits change only records and documents.
