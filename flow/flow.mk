@@ -74,7 +74,7 @@ top-check-clock-slew:
 # SPARE CHECK
 # Each level's spare groups in its final DEF against the spare cell plan: the kit from the level's
 # configuration, the number of groups and the farthest register from a group. SPARE_USED names the
-# partition's spares that an ECO has taken.
+# lists of the partition's spares that ECOs have taken, SPARE_TOP_USED the stripe's.
 SPARE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SPARE_PART_DEF ?= $(PART_RESULTS)/6_final.def
 SPARE_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
@@ -85,10 +85,10 @@ spare-check:
 	mkdir -p $(SPARE_OUT)
 	status=0; \
 	python3 scripts/spare_check.py --def $(SPARE_PART_DEF) $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
-	  --config flow/pnc_part/config.mk --groups 32 --max-distance 18 --level pnc_part $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  --config flow/pnc_part/config.mk --groups 32 --max-distance 18 --level pnc_part $(foreach list,$(SPARE_USED),--used $(list)) \
 	  > $(SPARE_OUT)/pnc_part.rpt || status=1; \
 	python3 scripts/spare_check.py --def $(SPARE_TOP_DEF) $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
 	  --config flow/pnc_top/config.mk --groups 18 --max-distance 20 --level pnc_top \
-	  > $(SPARE_OUT)/pnc_top.rpt || status=1; \
-	grep -h "^level\|^groups\|^farthest\|^miss\|SPARE CHECK" $(SPARE_OUT)/pnc_part.rpt $(SPARE_OUT)/pnc_top.rpt; \
+	  $(foreach list,$(SPARE_TOP_USED),--used $(list)) > $(SPARE_OUT)/pnc_top.rpt || status=1; \
+	grep -h "^level\|^groups\|^held_low\|^farthest\|^miss\|SPARE CHECK" $(SPARE_OUT)/pnc_part.rpt $(SPARE_OUT)/pnc_top.rpt; \
 	exit $$status

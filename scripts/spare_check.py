@@ -48,7 +48,8 @@ def main():
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--max-distance", type=float, required=True)
     parser.add_argument("--level", required=True)
-    parser.add_argument("--used", help="a file naming the spares that an ECO has taken, one a line")
+    parser.add_argument("--used", action="append", default=[],
+                        help="a file naming the spares that an ECO has taken, one a line (once for each ECO)")
     arguments = parser.parse_args()
 
     if arguments.config:
@@ -60,8 +61,8 @@ def main():
     if not arguments.kit:
         raise SystemExit("give --kit or --config")
     used = set()
-    if arguments.used:
-        used = {line.split()[0] for line in Path(arguments.used).read_text().splitlines() if line.strip()}
+    for path in arguments.used:
+        used |= {line.split()[0] for line in Path(path).read_text().splitlines() if line.strip()}
     directions = pin_directions(arguments.lef)
     text = Path(arguments.def_path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -125,6 +126,7 @@ def main():
         for instance, pin in pins:
             net_of[(instance, pin)] = net_name
     tied = 0
+    held_low = []
     for name in sorted(used - set(spares)):
         failures.append(f"{name} is listed as used but is not in the DEF")
     for name, (master, _) in spares.items():
@@ -134,12 +136,19 @@ def main():
             failures.append(f"{name}: no LEF for {master}")
             continue
         if name in used:
-            # A used spare has no input left on its tie net and drives a net of the function.
+            # A used spare drives a net of the function and has an input on one. An input may stay on the
+            # tie net where the edit holds it low, as an AO21 used as an AND2.
+            inputs = [pin for pin, direction in directions[master].items() if direction == "INPUT"]
+            moved = [pin for pin in inputs if net_of.get((name, pin)) not in (None, low)]
+            for pin in inputs:
+                if net_of.get((name, pin)) is None:
+                    failures.append(f"used spare {name}/{pin} is on no net")
+                elif net_of.get((name, pin)) == low:
+                    held_low.append(f"{name}/{pin}")
+            if inputs and not moved:
+                failures.append(f"used spare {name} has every input on {low}")
             for pin, direction in directions[master].items():
-                where = net_of.get((name, pin))
-                if direction == "INPUT" and where in (None, low):
-                    failures.append(f"used spare {name}/{pin} is on {where or 'no net'}")
-                if direction == "OUTPUT" and where is None:
+                if direction == "OUTPUT" and net_of.get((name, pin)) is None:
                     failures.append(f"used spare {name}/{pin} drives nothing")
             continue
         for pin, direction in directions[master].items():
@@ -171,6 +180,7 @@ def main():
     kinds = Counter(master.split("_ASAP7")[0] for master, _ in spares.values())
     print(f"level {arguments.level}")
     print(f"groups {len(groups)} spares {len(spares)} used {len(used)} inputs_tied {tied} registers {len(registers)}")
+    print("held_low " + (" ".join(held_low) if held_low else "none"))
     left = Counter(master.split("_ASAP7")[0] for name, (master, _) in spares.items() if name not in used)
     print("left " + " ".join(f"{kind} {number}" for kind, number in sorted(left.items())))
     print("kinds " + " ".join(f"{kind} {number}" for kind, number in sorted(kinds.items())))

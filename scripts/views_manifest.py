@@ -80,7 +80,8 @@ def main():
     parser.add_argument("--part-signoff", required=True)
     parser.add_argument("--source", action="append", default=[], help="a file that the views were made from")
     parser.add_argument("--currents", required=True, help="the bump currents that the grid plan gives")
-    parser.add_argument("--eco", help="the patch of the ECO that the top's results come from")
+    parser.add_argument("--eco", action="append", default=[],
+                        help="a patch of the ECOs that the top's results come from, once for each in order")
     parser.add_argument("--reference", help="the earlier release's views that these were compared with")
     parser.add_argument("--reference-compare", help="the report of that comparison")
     parser.add_argument("--out", required=True)
@@ -135,13 +136,13 @@ def main():
         sources.append((name, digest, state))
 
     # ECO AND RELEASE
-    eco = None
-    if arguments.eco:
-        if Path(arguments.eco).is_file():
-            eco = f"{relative(arguments.eco)} (sha256 {sha256(arguments.eco)})"
+    ecos = []
+    for patch in arguments.eco:
+        if Path(patch).is_file():
+            ecos.append(f"{relative(patch)} (sha256 {sha256(patch)})")
         else:
-            failures.append(f"no ECO patch {relative(arguments.eco)}")
-            eco = f"{relative(arguments.eco)} (missing)"
+            failures.append(f"no ECO patch {relative(patch)}")
+            ecos.append(f"{relative(patch)} (missing)")
     comparison = None
     if arguments.reference:
         try:
@@ -190,7 +191,7 @@ def main():
         f"commit              {commit}" + (f", tree dirty ({len(changed)} files changed or new)" if changed else
                                                ", tree clean"),
     ]
-    if eco:
+    for eco in ecos:
         lines.append(f"top ECO             {eco}")
     lines += [
         f"top flow results    {relative(arguments.top_results)}",
