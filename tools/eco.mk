@@ -35,26 +35,23 @@ eco-model:
 eco-clamp-cases:
 	python3 scripts/clamp_cases.py --cases $(ECO_SOURCE)/tests/cases
 
-# CLAMP FAULTS
-# Each fault changes the new clamp, on a copy of the patched RTL that runs every case of the
-# copy. A fault passes the check when a run fails. One that does not apply, or whose bench does not
-# build, fails it, as does an empty folder.
-ECO_FAULTS ?= $(ECO_SOURCE)/tests/cases/clamp_faults
-ECO_FAULT_BUILD = $(BUILD)/eco/faults
-
-.PHONY: eco-clamp-faults
-eco-clamp-faults:
-	@faults=$$(ls $(ECO_FAULTS)/*.patch 2>/dev/null); \
-	if [ -z "$$faults" ]; then echo "no faults in $(ECO_FAULTS)"; echo "CLAMP FAULTS FAIL"; exit 1; fi; \
+# FAULTS ON A PATCHED COPY
+# Each fault changes the new logic, on a copy of the patched RTL that runs every case of the copy. A
+# fault passes the check when a run fails. One that does not apply, or whose bench does not build, fails
+# it, as does an empty folder. $(1) is the patched copy, $(2) the folder of faults, $(3) the build folder
+# and $(4) the verdict's name.
+define fault_runs
+	@faults=$$(ls $(2)/*.patch 2>/dev/null); \
+	if [ -z "$$faults" ]; then echo "no faults in $(2)"; echo "$(4) FAIL"; exit 1; fi; \
 	total=0; missed=""; \
 	for fault in $$faults; do \
 	  name=$$(basename $$fault .patch); \
-	  copy=$(abspath $(ECO_FAULT_BUILD))/$$name; \
+	  copy=$(abspath $(3))/$$name; \
 	  total=$$((total + 1)); \
 	  rm -rf $$copy; \
 	  mkdir -p $$copy; \
-	  cp -r $(abspath $(ECO_SOURCE))/rtl $$copy/rtl; \
-	  ln -s $(abspath $(ECO_SOURCE))/tb $(abspath $(ECO_SOURCE))/tests $$copy/; \
+	  cp -r $(abspath $(1))/rtl $$copy/rtl; \
+	  ln -s $(abspath $(1))/tb $(abspath $(1))/tests $$copy/; \
 	  if ! patch -p1 --fuzz=0 -d $$copy < $$fault > $$copy/patch.log 2>&1; then \
 	    echo "$$name: does not apply, see $$copy/patch.log"; missed="$$missed $$name"; continue; \
 	  fi; \
@@ -68,8 +65,17 @@ eco-clamp-faults:
 	    echo "$$name: caught by$$(sed -n 's/^failed://p' $$copy/bench.log)"; \
 	  fi; \
 	done; \
-	if [ -n "$$missed" ]; then echo "CLAMP FAULTS FAIL:$$missed"; exit 1; fi; \
-	echo "CLAMP FAULTS PASS: $$total of $$total caught"
+	if [ -n "$$missed" ]; then echo "$(4) FAIL:$$missed"; exit 1; fi; \
+	echo "$(4) PASS: $$total of $$total caught"
+endef
+
+# CLAMP FAULTS
+ECO_FAULTS ?= $(ECO_SOURCE)/tests/cases/clamp_faults
+ECO_FAULT_BUILD = $(BUILD)/eco/faults
+
+.PHONY: eco-clamp-faults
+eco-clamp-faults:
+	$(call fault_runs,$(ECO_SOURCE),$(ECO_FAULTS),$(ECO_FAULT_BUILD),CLAMP FAULTS)
 
 # PATCHED SYNTHESIS
 # The patched partition, synthesized as the release's partition is, into the ECO's run folder. It is the
@@ -157,3 +163,74 @@ eco-views-reference:
 	cp $(VIEWS_RELEASE)/pnc_top/pnc_top_grid_plan.rst $(VIEWS_RELEASE)/pnc_top/pnc_top_bumps.csv $(ECO_VIEWS_REFERENCE)/
 	grep -q '^VERSION' $(ECO_VIEWS_REFERENCE)/pnc_top.lef
 	grep -q '^VERSION' $(ECO_VIEWS_REFERENCE)/pnc_part.lef
+
+# REGISTER LOCK ECO
+# Release 1.7 adds CONTROL.LOCK as a metal-only ECO on the stripe's spare cells of release 1.6's routed
+# top. Its copy takes the clamp's patch and then eco/register_lock.patch, on a fresh copy of the tree.
+LOCK_SOURCE = $(BUILD)/lock/source
+LOCK_PATCH = eco/register_lock.patch
+LOCK_RUN = lock
+
+.PHONY: lock-source lock-model lock-bench lock-faults lock-four-state
+lock-source:
+	rm -rf $(LOCK_SOURCE)
+	mkdir -p $(LOCK_SOURCE)
+	tar -c rtl tb model tests designs | tar -x -C $(LOCK_SOURCE)
+	patch -p1 -s --fuzz=0 -d $(LOCK_SOURCE) < $(ECO_PATCH)
+	patch -p1 -s --fuzz=0 -d $(LOCK_SOURCE) < $(LOCK_PATCH)
+	python3 scripts/eco_source.py --source $(LOCK_SOURCE) --root $(ROOT)
+
+lock-model:
+	python3 -m pytest -q $(LOCK_SOURCE)/model
+
+lock-bench:
+	test -s $(LOCK_SOURCE)/designs/pnc_top.json
+	$(ECO_BENCH) -C $(LOCK_SOURCE) BENCH_BUILD=$(BUILD)/lock/bench bench
+
+lock-faults:
+	$(call fault_runs,$(LOCK_SOURCE),$(LOCK_SOURCE)/tests/cases/lock_faults,$(BUILD)/lock/faults,LOCK FAULTS)
+
+lock-four-state:
+	FOUR_STATE_BUILD=$(BUILD)/lock/four_state FOUR_STATE_TB=$(LOCK_SOURCE)/tb bash tools/four_state.sh $(LOCK_SOURCE)/rtl
+
+# PATCHED SYNTHESIS OF THE TOP
+# The patched top, synthesized as the release's top is, with release 1.6's partition views. It is the
+# lock configurations' files.synth.
+LOCK_TOP_DIR = $(BUILD)/flow/pnc_top/$(LOCK_RUN)
+LOCK_TOP_RESULTS = $(LOCK_TOP_DIR)/results/asap7/pnc_top/base
+LOCK_TOP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LOCK_SOURCE)/designs/pnc_top.json"))["files"]))' 2>/dev/null)
+
+.PHONY: lock-top-synth
+lock-top-synth:
+	test -s $(LOCK_SOURCE)/designs/pnc_top.json
+	test -s $(ECO_TOP_DIR)/abstract/pnc_part_slow.lib
+	rm -rf $(LOCK_TOP_DIR)/abstract $(LOCK_TOP_DIR)/synth
+	mkdir -p $(LOCK_TOP_DIR)
+	cp -r $(ECO_TOP_DIR)/abstract $(LOCK_TOP_DIR)/abstract
+	$(MAKE) --no-print-directory top-synth TOP_RUN=$(LOCK_RUN) TOP_FILES="$(LOCK_TOP_FILES)" \
+	  TOP_PART_LIB=$(LOCK_TOP_DIR)/abstract/pnc_part_slow.lib
+
+# EDIT ON METAL
+# One laypnr session on a copy of release 1.6's routed top takes the spares and routes the changed nets
+# (eco/register_lock.tcl). The flow's final report, GDS merge with release 1.6's partitions and supply
+# labels then run from its 6_1_fill.odb.
+LOCK_TOP_FLOW = CLOCK_PERIOD=$(LAYOUT_PERIOD) $(MAKE) --no-print-directory -C $(LOCK_TOP_DIR) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/pnc_top/config.mk WORK_HOME=$(LOCK_TOP_DIR) PART_VIEWS=$(LOCK_TOP_DIR)/abstract \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(LOCK_TOP_DIR)/synth/pnc_top.v NUM_CORES=$(TOP_CORES) \
+  PART_GDS=$(LOCK_TOP_DIR)/abstract/pnc_part.gds
+
+.PHONY: lock-top-layout
+lock-top-layout:
+	test -s $(ECO_TOP_RESULTS)/6_final.odb
+	test -s $(LOCK_TOP_DIR)/synth/pnc_top.v
+	test -s $(LOCK_TOP_DIR)/abstract/pnc_part.gds
+	rm -rf $(LOCK_TOP_DIR)/results $(LOCK_TOP_DIR)/logs $(LOCK_TOP_DIR)/reports $(LOCK_TOP_DIR)/objects
+	mkdir -p $(LOCK_TOP_RESULTS) $(LOCK_TOP_DIR)/logs/asap7/pnc_top/base $(LOCK_TOP_DIR)/reports/asap7/pnc_top/base
+	cp $(ECO_TOP_RESULTS)/6_final.odb $(LOCK_TOP_RESULTS)/eco_start.odb
+	cp $(ECO_TOP_RESULTS)/6_final.sdc $(LOCK_TOP_RESULTS)/eco_start.sdc
+	cp $(ECO_TOP_RESULTS)/1_2_yosys.v $(ECO_TOP_RESULTS)/1_2_yosys.sdc $(LOCK_TOP_RESULTS)/
+	$(LOCK_TOP_FLOW) run RUN_SCRIPT=$(ROOT)/eco/register_lock.tcl RUN_LOG_NAME_STEM=6_0_eco_lock
+	test -s $(LOCK_TOP_RESULTS)/6_1_fill.odb
+	$(LOCK_TOP_FLOW) do-6_final.sdc do-6_report do-gds
+	test -s $(LOCK_TOP_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory top-labels TOP_RUN=$(LOCK_RUN)

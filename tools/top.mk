@@ -348,7 +348,7 @@ views:
 	python3 scripts/views_manifest.py --views $(VIEWS) --top-results $(VIEWS_TOP_RESULTS) \
 	  --part-results $(PART_VIEW_RESULTS) --part-views $(TOP_ABSTRACT) --top-signoff $(VIEWS_TOP_SIGNOFF) \
 	  --part-signoff $(PART_SIGNOFF) $(foreach source,$(VIEW_SOURCES),--source $(source)) --currents $(BUMP_CURRENTS) \
-	  $(if $(VIEWS_ECO),--eco $(VIEWS_ECO)) --reference $(VIEWS_REFERENCE) \
+	  $(foreach patch,$(VIEWS_ECO),--eco $(patch)) --reference $(VIEWS_REFERENCE) \
 	  --reference-compare $(VIEWS_WORK)/release_compare.rpt --out $(VIEWS)/MANIFEST.txt
 
 # CLOCK LATENCY ACROSS LEVELS
