@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser(description="Point a patched copy's design file
 parser.add_argument("--source", required=True)
 parser.add_argument("--root", required=True)
 parser.add_argument("--cases", nargs="*", default=[], help="cases to write (default: every case the copy holds)")
+parser.add_argument("--new-cases", nargs="*", default=[], help="cases that the patch adds, written besides")
 arguments = parser.parse_args()
 
 source = os.path.relpath(os.path.abspath(arguments.source), os.path.abspath(arguments.root))
@@ -44,4 +45,8 @@ cases = arguments.cases or sorted(os.path.basename(os.path.dirname(path)) for pa
                                   glob.glob(os.path.join(arguments.source, "tests", "cases", "*", "stimulus.txt")))
 if not cases:
     sys.exit(f"no cases in {arguments.source}")
+cases += [case for case in arguments.new_cases if case not in cases]
 subprocess.run([sys.executable, "model/generate_cases.py", *cases], cwd=arguments.source, check=True)
+for case in arguments.new_cases:
+    if not os.path.isfile(os.path.join(arguments.source, "tests", "cases", case, "stimulus.txt")):
+        sys.exit(f"the generator wrote no case {case}")
