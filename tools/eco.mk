@@ -170,6 +170,7 @@ eco-views-reference:
 LOCK_SOURCE = $(BUILD)/lock/source
 LOCK_PATCH = eco/register_lock.patch
 LOCK_RUN = lock
+LOCK_CASES = lock p833_lock p833_lock_shifted
 
 .PHONY: lock-source lock-model lock-bench lock-faults lock-four-state
 lock-source:
@@ -178,7 +179,7 @@ lock-source:
 	tar -c rtl tb model tests designs | tar -x -C $(LOCK_SOURCE)
 	patch -p1 -s --fuzz=0 -d $(LOCK_SOURCE) < $(ECO_PATCH)
 	patch -p1 -s --fuzz=0 -d $(LOCK_SOURCE) < $(LOCK_PATCH)
-	python3 scripts/eco_source.py --source $(LOCK_SOURCE) --root $(ROOT)
+	python3 scripts/eco_source.py --source $(LOCK_SOURCE) --root $(ROOT) --new-cases $(LOCK_CASES)
 
 lock-model:
 	python3 -m pytest -q $(LOCK_SOURCE)/model
