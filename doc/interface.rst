@@ -109,7 +109,8 @@ Top-level ports
      - out
      - 1
      - pclk
-     - High only for a refused commit
+     - High only for a refused commit and, from release 1.7, a locked write
+       (Register lock)
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -277,7 +278,8 @@ hold register into its active set:
 The core then acknowledges. A frame sampled while a commit waits in idle is
 rejected. A COMMIT write while a request is pending completes with ``pslverr``
 high and sets STATUS.BUSY; the set is not sent. Shadow registers can be written
-at any time.
+at any time, except that from release 1.7 LOCK refuses writes to the pilots,
+the coefficients and COMMIT (Register lock).
 
 The crossing takes between 2 and 3 ``pclk`` cycles plus 2 to 3 ``clk`` cycles
 each way. A commit therefore reaches the core within 40 ns, and STATUS.PENDING
@@ -287,7 +289,8 @@ Registers
 ~~~~~~~~~
 
 Registers are 32 bits wide. Unused bits read zero and ignore writes. Unmapped
-addresses read zero and ignore writes, without error. Coefficients are signed,
+addresses read zero and ignore writes, without error, whether LOCK is set or
+not. Coefficients are signed,
 10 bits, with 8 fraction bits (256 is 1.0), and read back as written in bits
 [9:0].
 
@@ -301,9 +304,10 @@ addresses read zero and ignore writes, without error. Coefficients are signed,
      - Fields
    * - 0x000
      - CONTROL
-     - RW
+     - RW, bit 1 set only
      - 0
-     - [0] BYPASS
+     - [0] BYPASS, [1] LOCK from release 1.7, set by writing 1 and cleared
+       only by an APB reset (Register lock)
    * - 0x004
      - COMMIT
      - W
@@ -385,6 +389,46 @@ Coefficient sets and their reset values (each set sums to 256):
 STATUS.PENDING is high from a COMMIT write, a core request or an APB reset until
 the core has acknowledged. STATUS.BUSY is set by a refused commit and stays set
 until written with 1.
+
+Register lock
+~~~~~~~~~~~~~
+
+From release 1.7 firmware can lock the pilots and coefficients after writing
+them at start-up, so that a stray write can't change them until the next APB
+reset. Release 1.6 and earlier have no LOCK, so CONTROL bit 1 reads zero and
+ignores writes.
+
+* A CONTROL write with bit 1 set sets LOCK. A write with bit 1 clear leaves it
+  as it is, and BYPASS takes bit 0 of every CONTROL write, locked or not.
+  CONTROL bit 1 reads LOCK.
+* While LOCK is set, a write to COMMIT, PILOT_i, FREQUENCY_c_t or TIME_t
+  changes nothing and completes with ``pslverr`` high. A locked COMMIT sends
+  no set and leaves STATUS.PENDING and STATUS.BUSY as they are, whether a
+  request is pending or not.
+* The write that sets LOCK completes as any CONTROL write. The next transfer
+  is the first that LOCK refuses.
+* Reads of every register, and writes to CONTROL, STATUS, the counters,
+  COUNTER_CLEAR and unmapped addresses, are served as without LOCK.
+* Only an APB reset clears LOCK. A core reset leaves it set.
+
+``pslverr`` is decided at the setup phase. It is high in two cases only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - ``pslverr``
+     - Effect
+   * - COMMIT write while a request is pending, LOCK clear
+     - high
+     - no set sent, STATUS.BUSY set
+   * - COMMIT, PILOT_i, FREQUENCY_c_t or TIME_t write while LOCK is set
+       (release 1.7)
+     - high
+     - nothing changes
+   * - every other transfer, unmapped addresses included
+     - low
+     - as described above
 
 Counters
 ~~~~~~~~
@@ -468,8 +512,8 @@ Either may be asserted at any time, alone or with the other.
        values until the first snapshot after the reset, then zero
    * - ``presetn``
      - 4 ``pclk`` cycles, ``pclk`` running
-     - every APB register, the commit handshake; then an automatic commit of the
-       reset values
+     - every APB register, LOCK included, the commit handshake; then an
+       automatic commit of the reset values
      - the core applies the reset values at its next apply point; the stream
        runs on
 
@@ -509,6 +553,9 @@ APB reset
 * After release, the block commits the reset values (not the shadow registers)
   by itself. A COMMIT write before the core has acknowledged that commit is
   refused. Shadow writes from the first served transfer on are kept.
+* From release 1.7 an APB reset clears LOCK, so the first served transfer can
+  write every register again. A core reset does not clear LOCK. A CONTROL write
+  with bit 1 set at the second edge loads at its access phase and sets LOCK.
 * Counter registers read zero until the next snapshot, then the core's counts.
 * An APB reset clears no counter.
 

@@ -89,7 +89,12 @@ The stripe holds:
   pilot k+1 has arrived.
 * **Return.** One surface point a cycle to each partition on ``srf_*``.
 * **Control.** APB register file, clock-domain crossings, reset synchronizers,
-  stream control, output control and the status counters.
+  stream control, output control and the status counters. From release 1.7
+  the register file holds LOCK, CONTROL bit 1, which firmware sets after
+  start-up. While it is set, writes to COMMIT, the pilots and the
+  coefficients change nothing and complete with ``pslverr`` high, and only an
+  APB reset clears it (interface specification, Register lock). Release 1.6
+  and earlier have no LOCK, and CONTROL bit 1 reads zero.
 
 Latency budget
 --------------
@@ -166,6 +171,8 @@ Clocks, resets and modes
   Datapath flops have no reset. Only the synchronizer flops reset
   asynchronously, and they stay off the scan chains. The partitions get the
   core reset through one stripe register and one register at their own pin.
+  LOCK of release 1.7 is a ``pclk`` register, so the APB reset clears it and
+  a core reset does not.
 * ``func``: ``test_mode`` and ``scan_en`` low. ``shift``: both high, ``clk`` at
   10 ns.
 * Full scan: 20 chains, four per partition and four in the stripe. The ``pclk``
