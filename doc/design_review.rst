@@ -852,3 +852,115 @@ plan before the ECO ran.
      - The cases reach -126, -124, -120, -112, -96, -64 and 0 besides the
        clamp edges, in I and Q of every subband.
      - the patched copy's case checker and bench
+
+Register lock, release 1.7
+--------------------------
+
+The register lock plan was reviewed by a reviewer with no part in it, who
+read only the requirements, the specification and interface specification
+of release 1.6, the plan and the spare cell rules it cites, with the kit's
+Liberty. The reviewer built the edited nets from the cells' functions and
+compared ten next-state functions with the required behaviour over all 1024
+words and every value of the APB controls, LOCK, the reset, a pending
+request and the data bits (262,016 combinations, in eight variants for the
+three release 1.6 functions that the plan left unstated, 2,096,128 in all),
+worked a cycle model of a locked write right after the one that set LOCK,
+of unmapped words and of a minimum-length APB reset from either power-up
+state, and estimated hold from the FF tables. The reviewer had no layout and
+no timing run. The plan was corrected before the ECO ran. DR90 and DR91 rest
+on a function of release 1.6 that the plan had not given, and the netlist
+shows the edit right as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR90
+     - LOCK set, nothing pending, COMMIT written. If ``_13700_`` were
+       ``_04995_ | !(COMMIT at setup)``, the gated decision would read as a
+       refused COMMIT and set STATUS.BUSY.
+     - high
+     - On release 1.6's netlist ``_13700_`` is an ``OR2`` of the inverted
+       COMMIT decision and a term that is low while a request is pending, so
+       with the gated decision ``refused`` stays low while LOCK is set. The
+       plan now gives that function. No change to the edit.
+     - lock case (locked COMMIT with and without a pending request, STATUS
+       read after), lock fault ``locked_commit_sets_busy``, sign-off
+       ``equiv`` on ``busy``
+   * - DR91
+     - A locked COMMIT while a request is pending. If the RTL's ``refused``
+       took the ungated decision, RTL and netlist would both set STATUS.BUSY
+       and ``equiv`` would not show it.
+     - high
+     - The RTL builds ``refused`` from the gated decision
+       (``commit_setup`` holds ``!lock``), so a locked COMMIT sets no BUSY
+       in RTL and netlist. The plan now says so.
+     - lock case, lock fault ``locked_commit_sets_busy``
+   * - DR92
+     - ``prdata[1]``'s new term has no ``psel`` or ``!penable``. If
+       ``prdata`` loaded in an idle cycle with ``paddr`` 0 and LOCK set, bit
+       1 would change where the RTL holds it.
+     - medium
+     - ``prdata`` is clocked by the read clock gate, whose enable is the
+       setup phase or the reset, so it loads at a read's setup phase alone,
+       as ``prdata[0]``'s ``BYPASS`` term does. The plan now says so. No
+       change to the edit.
+     - sign-off ``equiv`` (clock gates proved as enables) on
+       ``prdata[1]``, lock case
+   * - DR93
+     - The plan left the interface specification as release 1.6's, whose
+       ``pslverr`` row, CONTROL row, Configuration, APB reset and Where
+       requests meet are wrong with LOCK.
+     - medium
+     - The interface specification and the specification state LOCK, its
+       reset and every case of ``pslverr`` (Register lock).
+     - the interface specification, Register lock
+   * - DR94
+     - Decode faults that only some words show: word 0x028, aliases of
+       locked words in ``paddr[11:10]`` (word 0x104, byte 0x410), a STATUS
+       read after a locked COMMIT.
+     - medium
+     - The lock case writes all 31 locked words and COMMIT, and reads
+       STATUS after each locked COMMIT. Its unmapped words now include the
+       aliases 0x101, 0x104, 0x128, 0x210 and 0x333. A 33rd lock fault,
+       ``error_for_pilot_alias``, drops the upper bits from the pilot
+       decode.
+     - ``make lock-faults``
+   * - DR95
+     - Chain 17 grows to 795 flops, all ``QN`` to ``SI``, so its output
+       polarity flips. A shift check that keeps release 1.6's polarity fails
+       and one that takes either passes a wrong chain.
+     - low
+     - Our shift check traces every chain in the final netlist and expects
+       its length and inversions from that trace. The plan now states 795
+       flops and the inverted polarity.
+     - ``make scan-shift`` on release 1.7's layout
+   * - DR96
+     - Counts: the decode nets are nine, not eleven, so 40 nets change by
+       script, and ``_03117_``'s role was not given.
+     - low
+     - Corrected: 11 new nets and 29 existing, ``_03117_`` is ``bypass``'s
+       ``QN``, which the new flop's ``SI`` joins. The goal of 60 stands.
+     - the ECO's list of changed nets, sign-off ``nets_rerouted``
+   * - DR97
+     - Hold table: ``bypass``'s ``D`` and ``SI`` gain the stub's 1 to 2 ps,
+       the ``prdata[1]`` estimate left out the 8 ps hold uncertainty and
+       used too low a clock to ``QN``, and ``lock``'s ``SI`` (about +23 ps)
+       had no figure, nor had shift mode.
+     - low
+     - The table now gives the reviewer's estimates (``prdata[1]`` about
+       +47 ps, ``lock`` ``SI`` about +23 ps) and says that shift mode is
+       measured by sign-off and flat timing.
+     - sign-off ``slack`` hold at FF in both modes, flat timing
+   * - DR98
+     - ``_22688_`` and ``_14954_`` stay with inputs connected and outputs
+       open, serve no function and are in no spare list.
+     - low
+     - The plan and the ECO's record name both. They stay placed, as no
+       cell may be removed.
+     - the ECO's record

@@ -76,7 +76,8 @@ functions over every address and control value):
      - ``commit``, ``refused`` (through ``_13700_``), ``commit_coming``
    * - ``_13700_``
      - ``OR2x2``
-     - ``!refused``
+     - ``!refused``, the inverted COMMIT decision or a term that is low
+       while a request is pending
      - ``pslverr``, ``busy``
    * - ``_13760_``
      - ``NOR2xp33`` ``_22688_``
@@ -195,11 +196,17 @@ the decode holds. Two ``AO22`` and an ``OR4`` build them from the decode above.
 * ``_22688_`` and ``_14954_`` lose their outputs' net and stay in place with
   their inputs connected, as a spare's output stays open.
 * The old ``pslverr`` term stays on ``_13700_``, which now carries the gated
-  COMMIT, so ``busy`` and ``pslverr`` see a locked COMMIT as no COMMIT.
+  COMMIT, so ``busy`` and ``pslverr`` see a locked COMMIT as no COMMIT. The
+  RTL builds ``refused`` from the gated decision in the same way, so a locked
+  COMMIT sets no BUSY in either (DR90, DR91).
+* ``prdata`` is clocked by the read clock gate, whose enable is the setup
+  phase or the reset, so the new term needs no ``psel`` or ``penable``, as
+  ``BYPASS``'s term in bit 0 has none (DR92).
 * ``AO22`` B2 repeats ``rst_n``, since ``_05304_`` already holds it.
 
-The edit takes 12 gates and a flop, 13 spares, and leaves two cells without
-a load on their outputs.
+The edit takes 12 gates and a flop, 13 spares. It leaves ``_22688_`` and
+``_14954_`` placed with their inputs connected and their outputs open, as a
+spare's output is, since no cell may be removed (DR98).
 
 Which spares
 ------------
@@ -258,7 +265,9 @@ Against the spare cells note's rules (Using a spare flop):
   position 732 of 794. Its ``SI`` takes ``bypass``'s ``QN`` net, and
   ``hold5641``, which led ``bypass`` to ``g_frequency[11].value[0]``, moves
   to ``lock_n``. The chain grows from 794 to 795 flops, and gains one
-  inversion. ``SE`` takes ``bypass``'s enable leaf. In test mode the gate's
+  inversion, so its output polarity flips. Our shift check traces each chain
+  in the final netlist and expects the length and inversions it finds
+  (DR95). ``SE`` takes ``bypass``'s enable leaf. In test mode the gate's
   ``SE`` opens the clock, so the bit shifts with its chain.
 * No synchronizer stage is next to it on the chain.
 
@@ -279,7 +288,7 @@ adds:
      - Edit
    * - ``bypass`` ``D`` (``pwdata[0]``)
      - 37.6
-     - unchanged
+     - the stub's 1 to 2 ps on its clock
    * - ``lock`` ``D``
      - new
      - ``pwdata[1]`` through ``_05304_`` and the ``AO22``, one gate more than
@@ -287,7 +296,8 @@ adds:
    * - ``prdata[1]`` ``D``
      - 41.2
      - ``lock`` launches at 75.4 ps (early) through the ``INVx2``, ``NAND2``
-       and ``OAI21`` into a capture at 109.6 ps (late)
+       and ``OAI21`` into a capture at 109.6 ps (late), about +47 ps with
+       the 8 ps hold uncertainty (DR97)
    * - ``pslverr`` ``D``
      - 59.0
      - ``lock`` through two gates into a clock at 76.7 ps
@@ -296,17 +306,17 @@ adds:
      - one ``AO21`` more on the write access
    * - ``bypass`` ``SI``
      - 17.0
-     - unchanged
+     - the stub's 1 to 2 ps on its clock
    * - ``lock`` ``SI``
      - new
-     - from ``bypass`` on the same buffer, no skew
+     - from ``bypass`` on the same buffer, no skew, about +23 ps, the
+       tightest new hop
    * - ``g_frequency[11].value[0]`` ``SI``
      - 25.4
      - now from ``lock`` on ``bypass``'s clock, so as before
 
-The ``prdata[1]`` path is the tightest we expect: about 25 ps of clock to
-``QN`` and three gates against 34 ps of skew and the flop's hold, some 10 to
-20 ps of slack. If the ECO's timing misses hold there or on a chain hop, the
+The review's estimates from the FF tables put ``lock``'s ``SI`` lowest, at
+about +23 ps, and ``prdata[1]`` at about +47 ps. If the ECO's timing misses hold there or on a chain hop, the
 fix stays on metal: a spare ``BUFx4`` or an ``INVx2`` pair of group 00 in
 series. No cell is added. Shift mode clocks the APB logic from ``clk`` through
 the test clock mux and is judged by sign-off's shift mode and our flat timing.
@@ -339,15 +349,16 @@ Nets whose pins change lose their wires and are routed again on M2 to M7:
 * 11 new nets: ``lock_n``, ``lock``, the next state, the open write access,
   the open COMMIT decision, four in the ``pslverr`` term and two in the read
   of ``lock``.
-* 31 existing nets gain or lose a pin: ``_04349_``, ``net1862``,
+* 29 existing nets gain or lose a pin: ``_04349_``, ``net1862``,
   ``_04995_``, ``_13700_``, ``_13760_``, ``_05027_``, ``_05026_``,
-  ``_04594_``, ``_04592_``, ``_05304_``, ``_04344_``, ``_04345_``, the eleven
-  decode nets, ``net539``, ``net572``, ``_04341_``, ``_03117_``,
-  ``scan_enable_leaf_19``, ``clknet_0__03920_``, and the two groups' tie nets.
+  ``_04594_``, ``_04592_``, ``_05304_``, ``_04344_``, ``_04345_``, the nine
+  decode nets, ``net539``, ``net572``, ``_04341_``, ``_03117_`` (``bypass``'s
+  ``QN``, which the flop's ``SI`` joins), ``scan_enable_leaf_19``,
+  ``clknet_0__03920_``, and the two groups' tie nets (DR96).
 * Neighbours that the detailed router reroutes: release 1.6's ECO moved 5
   beside its 195.
 
-That is 42 by script and about 50 with neighbours. The goal is 60.
+That is 40 by script and about 45 with neighbours. The goal is 60.
 
 Sign-off configurations and goals
 ---------------------------------
@@ -388,7 +399,12 @@ Tests
   bit 1 clear; unmapped words inside and beside the locked ranges; an APB
   reset alone in mid-traffic with an access in the first cycle after it;
   a core reset alone.
-* Lock faults: each a small edit of the new logic that a case must catch.
+* Lock faults: 33 small edits of the new logic, each caught by a case
+  (``make lock-faults``), among them the decode's ranges one word off at
+  each end and a pilot decode that ignores the upper address bits (DR94).
+* The lock case writes all 31 locked words and COMMIT, reads STATUS after
+  each locked COMMIT, and writes unmapped words including the aliases of
+  locked words in the upper address bits (DR94).
 * The bench on the routed top through sign-off's ``gatesim``, and our scan
   shift, four-state run, spare check, flat timing, port skew, clock slew,
   drop and power on the edited layout at both grades.
