@@ -9,122 +9,99 @@ part_results=build/flow/pnc_part/main/results/asap7/pnc_part/base
 part_signoff=build/signoff/pnc_part
 top_signoff=build/signoff/pnc_top
 
-# PARTITION
-# One layout, built for the 1.2 GHz grade and signed off at both grades. Its sign-off runs stand where
-# the top's levels check looks for them.
+# RELEASE 1.5 LAYOUTS
+# Release 1.7 is built in three steps on metal alone: release 1.5's layouts, release 1.6's clamp ECO in
+# the partition, then the lock ECO in the stripe. Release 1.5's partition is signed off at 1.075 GHz for
+# the extraction that the top's partition views are timed from. Release 1.5's and 1.6's other sign-off
+# configurations are signed off at their release commits, not here.
 rm -rf build/flow/pnc_part/main "${part_signoff}" "${part_signoff}_1200"
 step part-flow make --no-print-directory part-final NUM_CORES="${cores}"
 step part-signoff signoff run signoff/pnc_part.toml -j "${cores}" --out "${part_signoff}"
-step part-signoff-1200 signoff run signoff/pnc_part_1200.toml -j "${cores}" --out "${part_signoff}_1200"
-step part-floorplan make --no-print-directory part-check-floorplan
-step part-clock-slew make --no-print-directory part-check-clock-slew
-step part-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory part-check-clock-slew
-step part-proof make --no-print-directory part-proof NUM_CORES="${cores}"
-
-# TOP
 rm -rf build/flow/pnc_top/main "${top_signoff}" "${top_signoff}_1200"
 step top-flow make --no-print-directory top-final TOP_PART_RESULTS="$PWD/${part_results}" \
   TOP_PART_SIGNOFF="$PWD/${part_signoff}" TOP_CORES="${cores}"
-step top-signoff signoff run signoff/pnc_top.toml -j "${cores}" --out "${top_signoff}"
-step top-signoff-1200 signoff run signoff/pnc_top_1200.toml -j "${cores}" --out "${top_signoff}_1200"
-step top-floorplan make --no-print-directory top-check-floorplan
-step top-clock-slew make --no-print-directory top-check-clock-slew
-step top-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-check-clock-slew \
-  TOP_SLEW_SIGNOFF="${top_signoff}_1200" TOP_SLEW_OUT=build/signoff-top/clock_slew_1200
 
-# ACROSS LEVELS
-own="TOP_SIGNOFF=${top_signoff} PART_SIGNOFF=${part_signoff}"
-step scan-shift make --no-print-directory scan-shift
-step flat-timing make --no-print-directory top-flat-timing ${own}
-step port-skew make --no-print-directory top-port-skew ${own}
-step clock-latency make --no-print-directory top-clock-latency ${own}
-step ir-map make --no-print-directory top-ir-map ${own}
-step power make --no-print-directory top-power ${own}
+# SYMMETRIC CLAMP ECO, RELEASE 1.6
+# The patched copy, the patched partition's synthesis, the edit on metal of the routed partition and the
+# top around it. The partition's two configurations are release 1.7's.
+eco_part=build/signoff/pnc_part_clamp
+eco_runs="PART_RUN=clamp TOP_RUN=clamp"
+rm -rf build/eco build/flow/pnc_part/clamp build/flow/pnc_top/clamp "${eco_part}" "${eco_part}_1200"
+step eco-source make --no-print-directory eco-source
+step eco-part-synth make --no-print-directory eco-part-synth NUM_CORES="${cores}"
+step eco-part-layout make --no-print-directory eco-part-layout NUM_CORES="${cores}"
+step eco-part-signoff signoff run signoff/pnc_part_clamp.toml -j "${cores}" --out "${eco_part}"
+step eco-part-signoff-1200 signoff run signoff/pnc_part_clamp_1200.toml -j "${cores}" --out "${eco_part}_1200"
+step eco-part-floorplan make --no-print-directory part-check-floorplan PART_RUN=clamp
+step eco-part-clock-slew make --no-print-directory part-check-clock-slew ${eco_runs}
+step eco-part-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory part-check-clock-slew ${eco_runs}
+step eco-top make --no-print-directory eco-top TOP_CORES="${cores}"
 
-# ACROSS LEVELS AT 1.2 GHZ
+# REGISTER LOCK ECO, RELEASE 1.7
+# The patched copy and its checks, the patched top's synthesis, the edit on metal of release 1.6's routed
+# top, sign-off of the top at both grades, and every own check on release 1.7's layout at both grades.
+lock_top=build/signoff/pnc_top_lock
+lock_out=build/signoff-lock
+lock_runs="PART_RUN=clamp TOP_RUN=lock"
+rm -rf build/lock build/flow/pnc_top/lock "${lock_top}" "${lock_top}_1200" "${lock_out}" "${lock_out}-1200" \
+  build/views-lock build/views-lock_logs
+step lock-source make --no-print-directory lock-source
+step lock-model make --no-print-directory lock-model
+step lock-bench make --no-print-directory lock-bench
+step lock-faults make --no-print-directory lock-faults
+step lock-four-state make --no-print-directory lock-four-state
+step lock-top-synth make --no-print-directory lock-top-synth TOP_CORES="${cores}"
+step lock-top-layout make --no-print-directory lock-top-layout TOP_CORES="${cores}"
+step lock-top-signoff signoff run signoff/pnc_top_lock.toml -j "${cores}" --out "${lock_top}"
+step lock-top-signoff-1200 signoff run signoff/pnc_top_lock_1200.toml -j "${cores}" --out "${lock_top}_1200"
+step lock-top-floorplan make --no-print-directory top-check-floorplan TOP_RUN=lock
+step lock-top-clock-slew make --no-print-directory top-check-clock-slew ${lock_runs} TOP_SLEW_SIGNOFF="${lock_top}" \
+  TOP_SLEW_OUT="${lock_out}/clock_slew"
+step lock-top-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-check-clock-slew ${lock_runs} \
+  TOP_SLEW_SIGNOFF="${lock_top}_1200" TOP_SLEW_OUT="${lock_out}-1200/clock_slew"
+
+lock_own="${lock_runs} TOP_SIGNOFF=${lock_top} PART_SIGNOFF=${eco_part}"
+step lock-scan-shift make --no-print-directory scan-shift ${lock_runs} BLOCK_SHIFT="${lock_out}/scan_shift"
+step lock-flat-timing make --no-print-directory top-flat-timing ${lock_own} FLAT_OUT="${lock_out}/flat_timing"
+step lock-port-skew make --no-print-directory top-port-skew ${lock_own} SKEW_OUT="${lock_out}/port_skew"
+step lock-clock-latency make --no-print-directory top-clock-latency ${lock_own} LATENCY_OUT="${lock_out}/clock_latency"
+step lock-ir-map make --no-print-directory top-ir-map ${lock_own} SPEC_DROP_OUT="${lock_out}/spec_drop" \
+  IR_OUT="${lock_out}/ir_map"
+step lock-power make --no-print-directory top-power ${lock_own} POWER_OUT="${lock_out}/power_breakdown.rpt"
+
 # The constraints at 833 ps, each level's sign-off at that grade, the memories' specification figures
 # scaled with the clock, and the logic power goal of the grade. The memories' table power scales with
 # the clock as well, from 109.21 mW to 121.93 mW.
-fast="TOP_SIGNOFF=${top_signoff}_1200 PART_SIGNOFF=${part_signoff}_1200 MEMORY_SCALE=1.11645"
-fast_out=build/signoff-top-1200
-step flat-timing-1200 env CLOCK_PERIOD=833 make --no-print-directory top-flat-timing ${fast} FLAT_OUT=${fast_out}/flat_timing
-step port-skew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-port-skew ${fast} SKEW_OUT=${fast_out}/port_skew
-step clock-latency-1200 env CLOCK_PERIOD=833 make --no-print-directory top-clock-latency ${fast} \
-  LATENCY_OUT=${fast_out}/clock_latency
-step ir-map-1200 make --no-print-directory top-ir-map ${fast} SPEC_DROP_OUT=${fast_out}/spec_drop IR_OUT=${fast_out}/ir_map
-step power-1200 make --no-print-directory top-power ${fast} POWER_LOGIC_LIMIT=65.0 POWER_MEMORY_TABLE=121.93 \
-  POWER_OUT=${fast_out}/power_breakdown.rpt
-step instances make --no-print-directory instance-count ${own}
-step spare-check make --no-print-directory spare-check
+lock_fast="${lock_runs} TOP_SIGNOFF=${lock_top}_1200 PART_SIGNOFF=${eco_part}_1200 MEMORY_SCALE=1.11645"
+step lock-flat-timing-1200 env CLOCK_PERIOD=833 make --no-print-directory top-flat-timing ${lock_fast} \
+  FLAT_OUT="${lock_out}-1200/flat_timing"
+step lock-port-skew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-port-skew ${lock_fast} \
+  SKEW_OUT="${lock_out}-1200/port_skew"
+step lock-clock-latency-1200 env CLOCK_PERIOD=833 make --no-print-directory top-clock-latency ${lock_fast} \
+  LATENCY_OUT="${lock_out}-1200/clock_latency"
+step lock-ir-map-1200 make --no-print-directory top-ir-map ${lock_fast} SPEC_DROP_OUT="${lock_out}-1200/spec_drop" \
+  IR_OUT="${lock_out}-1200/ir_map"
+step lock-power-1200 make --no-print-directory top-power ${lock_fast} POWER_LOGIC_LIMIT=65.0 POWER_MEMORY_TABLE=121.93 \
+  POWER_OUT="${lock_out}-1200/power_breakdown.rpt"
+step lock-instances make --no-print-directory instance-count ${lock_own} COUNT_OUT="${lock_out}/instance_count.rpt"
+step lock-spare-check make --no-print-directory spare-check ${lock_runs} SPARE_OUT="${lock_out}/spare_check" \
+  SPARE_USED=build/flow/pnc_part/clamp/results/asap7/pnc_part/base/eco_spares_taken.txt \
+  SPARE_TOP_USED=build/flow/pnc_top/lock/results/asap7/pnc_top/base/eco_spares_taken.txt
+
+# RTL CHECKS OF THE TREE
 step four-state make --no-print-directory four-state
 step queue-assertions bash scripts/queue_assertions.sh
 step counter-gate bash scripts/counter_gate_check.sh
 
 # HAND-OFF VIEWS
-step views make --no-print-directory views ${own} VIEWS_DOC=doc/handoff_1_5.rst
-step model-check make --no-print-directory model-check ${own}
-step abstract-check make --no-print-directory abstract-check ${own}
-
-# SYMMETRIC CLAMP ECO, RELEASE 1.6
-# The patched copy and its own checks, the patched partition's synthesis, the edit on metal of the routed
-# partition above, sign-off of both levels at both grades, and every own check on the ECO's layout.
-eco_part=build/signoff/pnc_part_clamp
-eco_top=build/signoff/pnc_top_clamp
-eco_out=build/signoff-eco
-eco_runs="PART_RUN=clamp TOP_RUN=clamp"
-rm -rf build/eco build/flow/pnc_part/clamp build/flow/pnc_top/clamp "${eco_part}" "${eco_part}_1200" "${eco_top}" \
-  "${eco_top}_1200" "${eco_out}" "${eco_out}-1200" build/views-clamp build/views-clamp_logs
-step eco-source make --no-print-directory eco-source
-step eco-model make --no-print-directory eco-model
-step eco-clamp-cases make --no-print-directory eco-clamp-cases
-step eco-bench make --no-print-directory eco-bench
-step eco-clamp-faults make --no-print-directory eco-clamp-faults
-step eco-four-state make --no-print-directory eco-four-state
-step eco-part-synth make --no-print-directory eco-part-synth NUM_CORES="${cores}"
-step eco-part-layout make --no-print-directory eco-part-layout NUM_CORES="${cores}"
-step eco-part-signoff signoff run signoff/pnc_part_clamp.toml -j "${cores}" --out "${eco_part}"
-step eco-part-signoff-1200 signoff run signoff/pnc_part_clamp_1200.toml -j "${cores}" --out "${eco_part}_1200"
-step eco-part-clock-slew make --no-print-directory part-check-clock-slew ${eco_runs}
-step eco-part-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory part-check-clock-slew ${eco_runs}
-step eco-top make --no-print-directory eco-top TOP_CORES="${cores}"
-step eco-top-signoff signoff run signoff/pnc_top_clamp.toml -j "${cores}" --out "${eco_top}"
-step eco-top-signoff-1200 signoff run signoff/pnc_top_clamp_1200.toml -j "${cores}" --out "${eco_top}_1200"
-step eco-top-clock-slew make --no-print-directory top-check-clock-slew ${eco_runs} TOP_SLEW_SIGNOFF="${eco_top}" \
-  TOP_SLEW_OUT="${eco_out}/clock_slew"
-step eco-top-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-check-clock-slew ${eco_runs} \
-  TOP_SLEW_SIGNOFF="${eco_top}_1200" TOP_SLEW_OUT="${eco_out}-1200/clock_slew"
-
-eco_own="${eco_runs} TOP_SIGNOFF=${eco_top} PART_SIGNOFF=${eco_part}"
-step eco-scan-shift make --no-print-directory scan-shift ${eco_runs} BLOCK_SHIFT="${eco_out}/scan_shift"
-step eco-flat-timing make --no-print-directory top-flat-timing ${eco_own} FLAT_OUT="${eco_out}/flat_timing"
-step eco-port-skew make --no-print-directory top-port-skew ${eco_own} SKEW_OUT="${eco_out}/port_skew"
-step eco-clock-latency make --no-print-directory top-clock-latency ${eco_own} LATENCY_OUT="${eco_out}/clock_latency"
-step eco-ir-map make --no-print-directory top-ir-map ${eco_own} SPEC_DROP_OUT="${eco_out}/spec_drop" \
-  IR_OUT="${eco_out}/ir_map"
-step eco-power make --no-print-directory top-power ${eco_own} POWER_OUT="${eco_out}/power_breakdown.rpt"
-
-eco_fast="${eco_runs} TOP_SIGNOFF=${eco_top}_1200 PART_SIGNOFF=${eco_part}_1200 MEMORY_SCALE=1.11645"
-step eco-flat-timing-1200 env CLOCK_PERIOD=833 make --no-print-directory top-flat-timing ${eco_fast} \
-  FLAT_OUT="${eco_out}-1200/flat_timing"
-step eco-port-skew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-port-skew ${eco_fast} \
-  SKEW_OUT="${eco_out}-1200/port_skew"
-step eco-clock-latency-1200 env CLOCK_PERIOD=833 make --no-print-directory top-clock-latency ${eco_fast} \
-  LATENCY_OUT="${eco_out}-1200/clock_latency"
-step eco-ir-map-1200 make --no-print-directory top-ir-map ${eco_fast} SPEC_DROP_OUT="${eco_out}-1200/spec_drop" \
-  IR_OUT="${eco_out}-1200/ir_map"
-step eco-power-1200 make --no-print-directory top-power ${eco_fast} POWER_LOGIC_LIMIT=65.0 POWER_MEMORY_TABLE=121.93 \
-  POWER_OUT="${eco_out}-1200/power_breakdown.rpt"
-step eco-instances make --no-print-directory instance-count ${eco_own} COUNT_OUT="${eco_out}/instance_count.rpt"
-step eco-spare-check make --no-print-directory spare-check ${eco_runs} SPARE_OUT="${eco_out}/spare_check" \
-  SPARE_USED=build/flow/pnc_part/clamp/results/asap7/pnc_part/base/eco_spares_taken.txt
-step eco-views-reference make --no-print-directory eco-views-reference
-step eco-views make --no-print-directory views ${eco_own} VIEWS=build/views-clamp VIEWS_TOP_SIGNOFF="${eco_top}" \
-  PART_VIEW_RESULTS=build/flow/pnc_part/clamp/results/asap7/pnc_part/base VIEWS_ECO=eco/symmetric_clamp.patch \
-  BUMP_CURRENTS="${eco_out}/spec_drop/bump_currents.csv" VIEWS_REFERENCE=build/eco/views_reference \
-  VIEWS_CHANGES=tests/cases/clamp_views/changes.toml
-step eco-model-check make --no-print-directory model-check ${eco_own} MODEL_VIEWS=build/views-clamp \
-  MODEL_OUT="${eco_out}/model_check"
-step eco-abstract-check make --no-print-directory abstract-check ${eco_own} MODEL_VIEWS=build/views-clamp \
-  ABSTRACT_OUT="${eco_out}/abstract_check"
+# Release 1.7's views against release 1.6's, kept in tests/cases/release_1_6.
+step lock-views make --no-print-directory views ${lock_own} VIEWS=build/views-lock VIEWS_TOP_SIGNOFF="${lock_top}" \
+  PART_VIEW_RESULTS=build/flow/pnc_part/clamp/results/asap7/pnc_part/base \
+  VIEWS_ECO="eco/symmetric_clamp.patch eco/register_lock.patch" BUMP_CURRENTS="${lock_out}/spec_drop/bump_currents.csv" \
+  VIEWS_REFERENCE=tests/cases/release_1_6 VIEWS_CHANGES=tests/cases/release_1_6/changes_1_7.toml
+step lock-model-check make --no-print-directory model-check ${lock_own} MODEL_VIEWS=build/views-lock \
+  MODEL_OUT="${lock_out}/model_check"
+step lock-abstract-check make --no-print-directory abstract-check ${lock_own} MODEL_VIEWS=build/views-lock \
+  ABSTRACT_OUT="${lock_out}/abstract_check"
 
 summary
