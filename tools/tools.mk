@@ -108,6 +108,7 @@ part-scan-shift:
 
 # WHOLE-BLOCK SCAN SHIFT
 # All twenty chains of the top's final netlist, each partition's four through its own final netlist.
+# SHIFT_SPARES_TAKEN names the lists of spares that ECOs have taken, whose flops then shift on a chain.
 BLOCK_SHIFT = $(BUILD)/scan_shift
 BLOCK_SHIFT_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
@@ -115,7 +116,8 @@ BLOCK_SHIFT_NETLIST ?= $(TOP_RESULTS)/6_final.v
 scan-shift:
 	rm -rf $(BLOCK_SHIFT)
 	mkdir -p $(BLOCK_SHIFT)
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py $(BLOCK_SHIFT_NETLIST) $(BLOCK_SHIFT) $(PART_SHIFT_NETLIST)
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARES_TAKEN="$(SHIFT_SPARES_TAKEN)" python3 scripts/scan_shift.py $(BLOCK_SHIFT_NETLIST) \
+	  $(BLOCK_SHIFT) $(PART_SHIFT_NETLIST)
 	$(POPPY) sim -f $(BLOCK_SHIFT)/files.f --top scan_shift_tb -nospecify --seed 1 > $(BLOCK_SHIFT)/sim.log 2>&1; \
 	  status=$$?; grep -h "SCAN SHIFT\|^chain" $(BLOCK_SHIFT)/sim.log; \
 	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(BLOCK_SHIFT)/sim.log
