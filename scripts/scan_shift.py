@@ -4,7 +4,8 @@ import re
 import subprocess
 import sys
 
-USAGE = "usage: scan_shift.py NETLIST OUT_DIR [PARTITION_NETLIST] (PLATFORM_DIR set)"
+USAGE = ("usage: scan_shift.py NETLIST OUT_DIR [PARTITION_NETLIST] (PLATFORM_DIR set; SPARES_TAKEN may name the "
+         "lists of spares that ECOs have taken)")
 PARTITION = "pnc_part"
 SPARE_PREFIX = "spare_group"
 CHAINS = {"pnc_part": 4, "pnc_top": 20}
@@ -75,6 +76,16 @@ def net_name(text):
     return text.strip()
 
 
+def taken_spares():
+    names = set()
+    for path in os.environ.get("SPARES_TAKEN", "").split():
+        try:
+            names |= {line.split()[0] for line in open(path) if line.strip()}
+        except OSError as error:
+            fail(error)
+    return names
+
+
 def trace_chains(instances, aliases, chain_count, segments=None):
     """Chains of (length, inversion) from scan_in[c] to scan_out[c]. A partition instance stands in
     for its own chains, whose lengths and inversions `segments` gives."""
@@ -82,10 +93,10 @@ def trace_chains(instances, aliases, chain_count, segments=None):
     drivers = {}
     sinks = {}
     spares = 0
-    # Spare flops are on no chain. Each must have every input on a tie-low net.
+    # Spare flops are on no chain, unless an ECO took one. Each must have every input on a tie-low net.
     low_nets = {pins.get("L", "") for cell, _, pins in instances if cell.startswith("TIELO")}
     for cell, name, pins in instances:
-        if cell.startswith("SDFH") and name.startswith(SPARE_PREFIX):
+        if cell.startswith("SDFH") and name.startswith(SPARE_PREFIX) and name not in taken_spares():
             for pin in ("CLK", "D", "SE", "SI"):
                 if pins.get(pin, "") not in low_nets:
                     fail(f"spare flop {name} has {pin} on {pins.get(pin, 'nothing')}, not on a tie-low net")
@@ -271,6 +282,8 @@ def main():
         print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}")
     print(f"scan flops {flops}, all on chains")
     print(f"spare flops of {top} {spares}, tied and on no chain")
+    taken = sorted(name for cell, name, _ in instances if cell.startswith("SDFH") and name in taken_spares())
+    print(f"spare flops of {top} taken by an ECO {len(taken)}, on chains: {' '.join(taken) or 'none'}")
 
     cells = write_cells(out_dir)
     bench = write_bench(out_dir, top, chains)

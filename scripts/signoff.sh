@@ -21,6 +21,10 @@ rm -rf build/flow/pnc_top/main "${top_signoff}" "${top_signoff}_1200"
 step top-flow make --no-print-directory top-final TOP_PART_RESULTS="$PWD/${part_results}" \
   TOP_PART_SIGNOFF="$PWD/${part_signoff}" TOP_CORES="${cores}"
 
+# Both ECOs keep release 1.5's floorplans, which these checks read from its placed databases.
+step part-floorplan make --no-print-directory part-check-floorplan
+step top-floorplan make --no-print-directory top-check-floorplan
+
 # SYMMETRIC CLAMP ECO, RELEASE 1.6
 # The patched copy, the patched partition's synthesis, the edit on metal of the routed partition and the
 # top around it. The partition's two configurations are release 1.7's.
@@ -32,7 +36,6 @@ step eco-part-synth make --no-print-directory eco-part-synth NUM_CORES="${cores}
 step eco-part-layout make --no-print-directory eco-part-layout NUM_CORES="${cores}"
 step eco-part-signoff signoff run signoff/pnc_part_clamp.toml -j "${cores}" --out "${eco_part}"
 step eco-part-signoff-1200 signoff run signoff/pnc_part_clamp_1200.toml -j "${cores}" --out "${eco_part}_1200"
-step eco-part-floorplan make --no-print-directory part-check-floorplan PART_RUN=clamp
 step eco-part-clock-slew make --no-print-directory part-check-clock-slew ${eco_runs}
 step eco-part-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory part-check-clock-slew ${eco_runs}
 step eco-top make --no-print-directory eco-top TOP_CORES="${cores}"
@@ -54,14 +57,14 @@ step lock-top-synth make --no-print-directory lock-top-synth TOP_CORES="${cores}
 step lock-top-layout make --no-print-directory lock-top-layout TOP_CORES="${cores}"
 step lock-top-signoff signoff run signoff/pnc_top_lock.toml -j "${cores}" --out "${lock_top}"
 step lock-top-signoff-1200 signoff run signoff/pnc_top_lock_1200.toml -j "${cores}" --out "${lock_top}_1200"
-step lock-top-floorplan make --no-print-directory top-check-floorplan TOP_RUN=lock
 step lock-top-clock-slew make --no-print-directory top-check-clock-slew ${lock_runs} TOP_SLEW_SIGNOFF="${lock_top}" \
   TOP_SLEW_OUT="${lock_out}/clock_slew"
 step lock-top-clock-slew-1200 env CLOCK_PERIOD=833 make --no-print-directory top-check-clock-slew ${lock_runs} \
   TOP_SLEW_SIGNOFF="${lock_top}_1200" TOP_SLEW_OUT="${lock_out}-1200/clock_slew"
 
 lock_own="${lock_runs} TOP_SIGNOFF=${lock_top} PART_SIGNOFF=${eco_part}"
-step lock-scan-shift make --no-print-directory scan-shift ${lock_runs} BLOCK_SHIFT="${lock_out}/scan_shift"
+step lock-scan-shift make --no-print-directory scan-shift ${lock_runs} BLOCK_SHIFT="${lock_out}/scan_shift" \
+  SHIFT_SPARES_TAKEN=build/flow/pnc_top/lock/results/asap7/pnc_top/base/eco_spares_taken.txt
 step lock-flat-timing make --no-print-directory top-flat-timing ${lock_own} FLAT_OUT="${lock_out}/flat_timing"
 step lock-port-skew make --no-print-directory top-port-skew ${lock_own} SKEW_OUT="${lock_out}/port_skew"
 step lock-clock-latency make --no-print-directory top-clock-latency ${lock_own} LATENCY_OUT="${lock_out}/clock_latency"
