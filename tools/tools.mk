@@ -130,6 +130,42 @@ part-congestion:
 	  REPORT=$(PART_REPORTS)/3_3_congestion.rpt \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit tools/congestion.tcl 2>&1 | tee $(PART_REPORTS)/3_3_congestion.log
 
+# CLOCK TREE DEPTH
+# The register tree of the partition in TREE_BUILD level by level at SS, with TREE_SPEF or the placement
+# estimate, and the groups of TREE_POINTS (that build's own spare report without it).
+TREE_BUILD ?= $(BUILD)
+TREE_STAGE ?= 4_cts
+TREE_SPEF ?=
+TREE_POINTS ?=
+TREE_THREADS ?= 4
+TREE_OUT ?= $(BUILD)/clock_tree/$(notdir $(abspath $(TREE_BUILD)))_$(TREE_STAGE).rpt
+
+.PHONY: part-clock-depth
+part-clock-depth:
+	mkdir -p $(dir $(TREE_OUT))
+	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PERIOD=$(LAYOUT_PERIOD) TREE_BUILD=$(abspath $(TREE_BUILD)) TREE_STAGE=$(TREE_STAGE) \
+	  TREE_SPEF=$(TREE_SPEF) TREE_POINTS=$(TREE_POINTS) TREE_OUT=$(TREE_OUT) \
+	  $(LAYPNR) -threads $(TREE_THREADS) -exit scripts/clock_tree_depth.tcl > $(TREE_OUT).log 2>&1; \
+	  status=$$?; grep -h "CLOCK TREE DEPTH" $(TREE_OUT).log; \
+	  test $$status -eq 0 && grep -q "^CLOCK TREE DEPTH DONE" $(TREE_OUT).log
+
+# CLOCK TREE TRIAL
+# The tree step alone on TREE_BUILD's placed partition, in memory, with PART_CTS_ARGS or TRIAL_ARGS.
+# TRIAL_SHIFT moves the registers that many sites first, TRIAL_WITHOUT_SPARES=1 takes the groups out.
+TRIAL_ARGS ?= $(PART_CTS_ARGS)
+TRIAL_SHIFT ?= 0
+TRIAL_WITHOUT_SPARES ?= 0
+TRIAL_OUT ?= $(BUILD)/clock_tree/trial_$(notdir $(abspath $(TREE_BUILD)))_$(TRIAL_SHIFT).log
+
+.PHONY: part-clock-trial
+part-clock-trial:
+	mkdir -p $(dir $(TRIAL_OUT))
+	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PERIOD=$(LAYOUT_PERIOD) TRIAL_BUILD=$(abspath $(TREE_BUILD)) \
+	  TRIAL_SHIFT=$(TRIAL_SHIFT) TRIAL_WITHOUT_SPARES=$(TRIAL_WITHOUT_SPARES) TRIAL_ARGS='$(TRIAL_ARGS)' \
+	  $(LAYPNR) -threads $(TREE_THREADS) -exit scripts/clock_tree_trial.tcl > $(TRIAL_OUT) 2>&1; \
+	  status=$$?; grep -h "^TRIAL\|CLOCK TREE TRIAL\|CTS-0901" $(TRIAL_OUT); \
+	  test $$status -eq 0 && grep -q "^TRIAL build" $(TRIAL_OUT)
+
 # EQUIVALENCE
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder with
 # the inputs one level below. The RTL ties scan_out low and the stitched chains drive it, so the port
