@@ -28,3 +28,4 @@ cases:
 -include tools/top.mk
 -include tools/model_check.mk
 -include tools/eco.mk
+-include tools/timed_sim.mk
