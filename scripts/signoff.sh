@@ -97,8 +97,10 @@ step queue-assertions bash scripts/queue_assertions.sh
 step counter-gate bash scripts/counter_gate_check.sh
 
 # HAND-OFF VIEWS
-# Release 1.7's views against release 1.6's, kept in tests/cases/release_1_6.
+# Release 1.7's views against release 1.6's, kept in tests/cases/release_1_6. The partition views are
+# release 1.6's, which sign-off reads from the clamp's top folder.
 step lock-views make --no-print-directory views ${lock_own} VIEWS=build/views-lock VIEWS_TOP_SIGNOFF="${lock_top}" \
+  TOP_ABSTRACT=build/flow/pnc_top/clamp/abstract \
   PART_VIEW_RESULTS=build/flow/pnc_part/clamp/results/asap7/pnc_part/base \
   VIEWS_ECO="eco/symmetric_clamp.patch eco/register_lock.patch" BUMP_CURRENTS="${lock_out}/spec_drop/bump_currents.csv" \
   VIEWS_REFERENCE=tests/cases/release_1_6 VIEWS_CHANGES=tests/cases/release_1_6/changes_1_7.toml
