@@ -11,26 +11,34 @@ the interface specification.
 
 Every measured figure below comes from a run of ``make signoff``, which
 rebuilds both levels from RTL and runs sign-off and our own checks on them.
-Release 1.6 is the hand-off: release 1.5's layout with the derotator's clamp
-made symmetric ([-127, 127]) by a metal-only ECO on spare cells inside the
-partition (the notes Spare cells, release 1.5 and Symmetric clamp, release
-1.6). Release 1.5 added the spare cells to release 1.4, the 1.2 GHz speed
-grade, whose one layout is signed off at the specification's 1.075 GHz
+Release 1.7 is the hand-off: release 1.6's layout with CONTROL.LOCK added by a
+metal-only ECO on the stripe's spare cells (the note Register lock, release
+1.7, and the interface specification, Register lock). Release 1.6 made the
+derotator's clamp symmetric ([-127, 127]) by a metal-only ECO on spare cells
+inside the partition (the notes Spare cells, release 1.5 and Symmetric clamp,
+release 1.6). Release 1.5 added the spare cells to release 1.4, the 1.2 GHz
+speed grade, whose one layout is signed off at the specification's 1.075 GHz
 (930 ps) and at 1.2 GHz (833 ps). Outline, pins, bumps, ports and latency are
 release 1.4's.
 
-Figures marked 1.6 come from the release run ``release_1_6`` (the run record
-Release 1.6), figures marked 1.5 from ``release_1_5``. Figures of earlier
-releases name their run. Where a figure depends on the grade, we give it at
-both. The bump tables below are release 1.6's, which ``make views`` checks
-line for line, and release 1.5's stand in the note Hand-off tables of release
-1.5.
+For integration, release 1.7 changes one thing: firmware that writes CONTROL
+must keep bit 1 clear until it means to lock the pilots, the coefficients and
+COMMIT, since bit 1, unused and ignored up to release 1.6, now sets LOCK until
+the next APB reset. Its views equal release 1.6's.
 
-``make views`` compares release 1.5's views with release 1.4's, which the
-tree keeps in ``tests/cases/release_1_4``, and allows no planned difference
-(``tests/cases/release_1_4/changes_1_5.toml``): RELEASE COMPARE PASS, 0
-differences. It compares release 1.6's views with release 1.5's of the same
-run, again with none planned (``tests/cases/clamp_views/changes.toml``).
+Figures marked 1.7 come from the release run ``release_1_7`` (the run record
+Release 1.7), figures marked 1.6 from ``release_1_6`` and 1.5 from
+``release_1_5``. Figures of earlier releases name their run. Where a figure
+depends on the grade, we give it at both. The bump tables below are release
+1.6's, which release 1.7's ``make views`` checks line for line, and release
+1.5's stand in the note Hand-off tables of release 1.5.
+
+``make views`` compares release 1.7's views with release 1.6's, which the
+tree keeps in ``tests/cases/release_1_6``, and allows no planned difference
+(``tests/cases/release_1_6/changes_1_7.toml``). Release 1.6's views were
+compared with release 1.5's of the same run, and release 1.5's with release
+1.4's in ``tests/cases/release_1_4``, each with no difference planned or
+found.
 
 The floorplan, as drawn by ``make top-layout-picture`` (north at the top):
 

@@ -144,3 +144,33 @@ pnc_top_counter_clear,setup_slack_ns,0.076292
 pnc_top_counter_clear,synth_cells,11872
 pnc_top_counter_clear,timed_endpoints,19012
 pnc_top_counter_clear,wire_length_um,160522
+pnc_top_lock,bench_latency_cycles,208
+pnc_top_lock,bench_symbols_per_cycle,32
+pnc_top_lock,cell_area_um2,2750.2
+pnc_top_lock,core_area_um2,57330.9
+pnc_top_lock,die_area_um2,57330.9
+pnc_top_lock,excepted_endpoints,2644
+pnc_top_lock,exceptions,14
+pnc_top_lock,hold_slack_ns,0.008456
+pnc_top_lock,max_delays_ns,5.43
+pnc_top_lock,period_ns,0.93
+pnc_top_lock,power_mw,215.109
+pnc_top_lock,setup_slack_ns,0.180739
+pnc_top_lock,synth_cells,12164
+pnc_top_lock,timed_endpoints,19012
+pnc_top_lock,wire_length_um,166937
+pnc_top_lock_1200,bench_latency_cycles,208
+pnc_top_lock_1200,bench_symbols_per_cycle,32
+pnc_top_lock_1200,cell_area_um2,2750.2
+pnc_top_lock_1200,core_area_um2,57330.9
+pnc_top_lock_1200,die_area_um2,57330.9
+pnc_top_lock_1200,excepted_endpoints,2644
+pnc_top_lock_1200,exceptions,14
+pnc_top_lock_1200,hold_slack_ns,0.008456
+pnc_top_lock_1200,max_delays_ns,5.333
+pnc_top_lock_1200,period_ns,0.833
+pnc_top_lock_1200,power_mw,233.304
+pnc_top_lock_1200,setup_slack_ns,0.083739
+pnc_top_lock_1200,synth_cells,12164
+pnc_top_lock_1200,timed_endpoints,19012
+pnc_top_lock_1200,wire_length_um,166937
