@@ -108,11 +108,14 @@ timed-apb: timed-models
 # SCAN SHIFT
 # scripts/scan_shift.py traces all twenty chains and writes the bench, which shifts at 100 MHz, the shift
 # mode's clock. Its cells from Liberty are left out here for the timed models.
+# TIMED_SPARES_TAKEN names the lists of spares that ECOs have taken, as SHIFT_SPARES_TAKEN does.
+TIMED_SPARES_TAKEN ?=
 timed-scan-shift: timed-models
 	test -s $(TIMED_SDF)/shift/top.sdf
 	rm -rf $(TIMED_OUT)/shift
 	mkdir -p $(TIMED_OUT)/shift
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py $(TIMED_TOP_NETLIST) $(TIMED_OUT)/shift $(TIMED_PART_NETLIST)
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARES_TAKEN="$(TIMED_SPARES_TAKEN)" python3 scripts/scan_shift.py $(TIMED_TOP_NETLIST) \
+	  $(TIMED_OUT)/shift $(TIMED_PART_NETLIST)
 	printf '%s\n' $(TIMED_MODELS) $(TIMED_OUT)/shift/scan_shift_tb.sv > $(TIMED_OUT)/shift/timed.f
 	@start=$$(date +%s); \
 	timeout 1800 $(call timed_poppy,scan_shift_tb.dut,shift) -f $(TIMED_OUT)/shift/timed.f --top scan_shift_tb \
