@@ -45,7 +45,8 @@ The floorplan, as drawn by ``make top-layout-picture`` (north at the top):
 .. image:: layout.png
    :width: 376
 
-The README opens with the routed top, drawn by ``make top-routed-picture``
+The README opens with release 1.7's routed top, drawn by ``make
+top-routed-picture TOP_RUN=lock PART_RUN=clamp``
 (``flow/pnc_top/routed_picture.py``) from the final DEF of the top and of the
 partition. It is turned a quarter to the left, with north at the left and
 the west edge at the bottom. Placed logic cells are grey, signal wires take

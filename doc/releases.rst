@@ -5,7 +5,8 @@ Mauritius-PNC, the pilot-aided phase noise corrector, is released as a commit
 that ``make signoff`` builds from RTL to GDS in a fresh clone with an empty
 build folder. Each release has a run record of that build, named after the
 release. This note gives each release, the results of releases 1.5 and 1.6
-against the targets, and how each release is built again. The section
+against the targets, and how each release is built again. The README gives
+release 1.7's results. The section
 Status of `Mauritius-PNC <../README.rst>`__ gives the release that is handed
 off now.
 
@@ -54,6 +55,13 @@ Release history
      - bb46b28
      - `Release 1.6 <../runs/release_1_6.rst>`__
      - the symmetric clamp as a metal-only ECO on release 1.5, as below
+   * - 1.7
+     - bf01012
+     - `Release 1.7 <../runs/release_1_7.rst>`__
+     - CONTROL.LOCK as a metal-only ECO on release 1.6's stripe, with a spare
+       flop (the note "Register lock, release 1.7", its review DR90 to DR98,
+       the record `Register lock ECO of release 1.7
+       <../runs/eco_register_lock.rst>`__)
 
 Releases 1.5 and 1.6
 --------------------
@@ -245,6 +253,17 @@ At both grades:
 
 Building a release
 ------------------
+
+Release 1.7 is built at commit bf01012, as the run record Release 1.7 gives.
+Its ``make signoff`` builds release 1.5, the clamp ECO and the lock ECO on
+them, and the run then signs off release 1.7's four configurations with
+``--release``:
+
+.. code-block:: sh
+
+   git clone . ../release_1_7 && cd ../release_1_7 && git checkout bf01012
+   mkdir -p ../release17-build && ln -s ../release17-build build
+   NUM_CORES=8 make signoff
 
 Release 1.6 is built at commit bb46b28, as the run record Release 1.6 gives.
 Its ``make signoff`` builds release 1.5 and the ECO on it, and the run then

@@ -1141,3 +1141,98 @@ Not covered in release 1.6
   patched RTL.
 * The three equivalent bound faults and the planned edit, which no test can
   tell from the design.
+
+Release 1.7
+-----------
+
+Release 1.7 adds CONTROL.LOCK (interface specification, Register lock). As
+for release 1.6 we check it on a patched copy, ``make lock-source``, which
+applies ``eco/symmetric_clamp.patch`` and then ``eco/register_lock.patch``
+to a fresh copy of the tree. The lock patch changes the APB register file,
+the model, the case generator and its tests, and adds the lock faults. The
+bench code and the sign-off bench's list of twelve runs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make lock-source``
+     - copies RTL, testbench, model, cases and design files to
+       ``build/lock/source``, applies both patches and writes every case
+       again, the three lock cases too
+   * - ``make lock-model``
+     - the patched model's tests (82)
+   * - ``make lock-bench``
+     - ``make bench`` inside the copy, every case
+   * - ``make lock-faults``
+     - each lock fault on its own copy of the patched RTL, all runs
+   * - ``make lock-four-state``
+     - the four-state bench on the copy
+
+Lock cases
+~~~~~~~~~~
+
+``lock`` (930 ps), ``p833_lock`` and ``p833_lock_shifted`` (833 ps, the
+second with ``pclk`` half a cycle later, as release 1.5's ``p833_`` cases)
+run the same steps:
+
+* LOCK set while a commit waits for the end of a drain, a refused COMMIT
+  having set BUSY. The next access is a locked COMMIT. BUSY is cleared while
+  locked, and a locked COMMIT while the commit is pending leaves it clear.
+* Every field bit of all 31 pilot, frequency and time words written inverted
+  while locked, each with ``pslverr`` high and read back unchanged, and
+  COMMIT refused with PENDING low.
+* BYPASS written, CONTROL written with bit 1 clear (LOCK stays), COUNTER_CLEAR,
+  the counters and STATUS's write-one-to-clear, all served as without LOCK.
+* Unmapped words inside, beside and above the locked ranges, and aliases of
+  locked words in the upper address bits (0x003, 0x006, 0x00F, 0x029, 0x02F,
+  0x034, 0x03F, 0x045, 0x046, 0x0FF, 0x3FF, 0x101, 0x104, 0x128, 0x210,
+  0x333), with no error and reading zero.
+* A core reset of 16 cycles in traffic, which leaves LOCK set.
+* An APB reset in traffic, which clears LOCK, with a pilot written in the
+  first served transfer.
+* LOCK set by a CONTROL write whose setup phase falls at the second ``pclk``
+  edge after ``presetn`` rises, where only the access phase is served.
+
+The sign-off bench already holds twelve runs, its limit, so ``config`` goes
+on with the same steps after its own (the generator's ``lock_steps``), at
+930 ps and in ``p833_config`` and ``p833_config_shifted``. Sign-off's bench,
+its gate-level runs on the synthesized and the edited netlist, coverage and
+mutants therefore run the lock.
+
+Two builders of release 1.6 wrote CONTROL with bit 1 set (``0x595fd6fe`` in
+``config`` and ``0xfffffffe`` in ``counter_clear``), an unused bit then. With
+LOCK that write locks every later write of the case, so both now keep bit 1
+clear (``...fc``). ``counter_clear`` and its two ``p833_`` forms differ from
+release 1.6's by that one line, ``config`` and its forms by that line and the
+lock's steps. Every other case is written again byte for byte.
+
+Lock faults
+~~~~~~~~~~~
+
+33 faults in ``tests/cases/lock_faults`` of the copy, each a small edit of
+the new logic: LOCK never set, set by bit 0, cleared by a CONTROL write with
+bit 1 clear or by the core reset; each kind of locked write and COMMIT not
+blocked; no error for each kind; an error for CONTROL, STATUS,
+COUNTER_CLEAR, the counters, reads, one cycle late, and for the words one
+before and one beyond each locked range; a pilot decode that ignores the
+upper address bits; LOCK not read back, read on COMMIT or on bit 2; BYPASS,
+STATUS's clear and COUNTER_CLEAR blocked by LOCK; a locked COMMIT that sets
+BUSY or commits. Run ``trial_1_7``: ``LOCK FAULTS PASS: 33 of 33 caught``,
+each by ``config``, ``lock`` and their ``p833_`` forms.
+
+Sign-off of the copy
+~~~~~~~~~~~~~~~~~~~~
+
+``pnc_top_lock`` (run ``trial_1_7``): bench 12 of 12 runs, gate-level runs
+from three random starts and all ones on both netlists, coverage 99.3% of
+lines and 96.6% of branches, mutants 29 of 30 and 17 of 20. Mutant 27, drawn
+in the locked-word decode (``word >= FREQUENCY_WORD`` stuck at 1), was caught
+by ``config``, and mutant 106 (``pending`` stuck at 1 in the COMMIT decision)
+by ``core_reset``. The survivors are release 1.6's four (17, 98, 102 and 104
+in that run's numbering), none in the lock's logic. The four-state bench
+passes on the copy, and fails when LOCK's reset is taken out.
+
+Not covered: simulation of the lock with cell delays is in the timed
+simulation record, and the lock cases run at N = 8 only.
