@@ -178,6 +178,71 @@ No miss points at the design. They stay in the list. Mending them belongs to
 the case generator (the 930 ps cases' acknowledge bound, and a margin of one
 memory clock depth around fault actions), not to this run.
 
+Release 1.7
+-----------
+
+The same targets on the main build ``trial_1_7``, with the lock's patched
+source, release 1.7's routed top and the spare list of its ECO
+(``TIMED_SPARES_TAKEN``), and the three lock cases added to
+``TIMED_CASES``. Every file again landed whole (105,498 cells, 840,355 paths,
+257,490 wires, 763,769 checks). At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Period
+     - Result
+     - Run time
+   * - ``config``, ``counter_clear``
+     - 930 ps
+     - miss, miss, at the same first errors as release 1.6
+     - 71 s, 145 s
+   * - ``clear_resets``, ``apb_reset``
+     - 930 ps
+     - pass, pass
+     - 84 s, 52 s
+   * - ``p833_config``, ``p833_config_shifted``, with the lock's steps
+     - 834 ps
+     - pass, pass
+     - 108 s, 104 s
+   * - ``p833_counter_clear``, ``p833_counter_clear_shifted``
+     - 834 ps
+     - pass, miss (same first error as release 1.6)
+     - 152 s, 136 s
+   * - ``p833_clear_resets``, ``p833_clear_resets_shifted``
+     - 834 ps
+     - miss (same first error), pass
+     - 84 s, 85 s
+   * - ``lock``
+     - 930 ps
+     - pass
+     - 26 s
+   * - ``p833_lock``, ``p833_lock_shifted``
+     - 834 ps
+     - pass, pass
+     - 28 s, 29 s
+
+::
+
+    lock                         pass    26 s, exit 0, annotated 105498 cells, 840355 paths,
+      257490 wires, 763769 checks from 5 files; violations 31 at the start, 14 at synchronizers, 0 elsewhere
+    TIMED APB FAIL: config counter_clear p833_counter_clear_shifted p833_clear_resets
+
+``config`` stops at its first error (line 144), before its lock steps, as in
+release 1.6. The lock's steps therefore ran with delays in the three lock
+cases and the two 833 ps configuration cases, all of which pass. At FF with
+the early derate (``TIMED_CORNER=FF TIMED_MTM=min``), the scan shift and the
+five cases with the lock's steps pass::
+
+    SCAN SHIFT PASS 1771 bits over 20 chains
+    TIMED SCAN SHIFT PASS
+    TIMED APB PASS
+
+The scan shift at SS passes too (``SCAN SHIFT PASS 1771 bits over 20
+chains``), through chain 17 with the lock's spare flop (795 flops). The four
+misses are release 1.6's and stay listed.
+
 Bad inputs
 ----------
 
