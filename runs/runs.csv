@@ -71,3 +71,6 @@ release_1_5,2026-12-26,1d65f23,pnc_part,final report,12.7,0.0,6.1,5,0,6207,24209
 release_1_5,2026-12-26,1d65f23,pnc_top,final report,77.5,0.0,8.4,1,0,2750,25751
 release_1_6,2026-12-26,bb46b28,pnc_part,eco final report,12.7,0.0,6.0,,0,6207,24209
 release_1_6,2026-12-26,bb46b28,pnc_top,final report,77.5,0.0,8.4,1,0,2750,25751
+eco_lock,2026-12-26,74366d8,pnc_top,eco final report,77.5,0.0,8.4,,0,2750,25751
+release_1_7,2026-12-26,bf01012,pnc_part,eco final report,12.7,0.0,6.0,,0,6207,24209
+release_1_7,2026-12-26,bf01012,pnc_top,eco final report,77.5,0.0,8.4,,0,2750,25751
