@@ -15,9 +15,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from pnc_model import (  # noqa: E402
     CLEAR_EDGES, CLEAR_MASK, COMMIT, CONTROL, COUNTER_ADDRESSES, COUNTER_CLEAR, DEROTATION_SHIFT,
-    DRAIN_CYCLES, EPOCH_CYCLES, FRAME, FRAME_ERRORS, HISTORY, HISTORY_ERRORS, LATENCY_CYCLES, PARITY,
-    PARITY_ERRORS, REJECTED, REJECTED_FRAMES, RESET_FREQUENCY, STATUS, Configuration, Core,
-    RegisterFile, clamp, frequency_address, frequency_pass, pack_bus, pilot_address,
+    DRAIN_CYCLES, EPOCH_CYCLES, FRAME, FRAME_ERRORS, HISTORY, HISTORY_ERRORS, LATENCY_CYCLES, LOCK_BIT,
+    OUTPUT_LIMIT, PARITY, PARITY_ERRORS, REJECTED, REJECTED_FRAMES, RESET_FREQUENCY, STATUS, Configuration,
+    Core, RegisterFile, clamp, frequency_address, frequency_pass, pack_bus, pilot_address,
     pilot_register_count, pilot_signs, remove_pilot, round_shift, time_address, time_pass,
     unpack_bus,
 )
@@ -791,9 +791,10 @@ def build_pilots():
     scenario = Scenario("pilots", 104, 1210, 8,
                         "all four pilot values, clipped pilots at -128 and +127, noise-free "
                         "constant phase at 0, 90, 180, 270 and 30 degrees, bypass at 30 degrees, "
-                        "then pilots of amplitude 65 at the same phases with data symbols whose "
-                        "rounded derotated components reach 125 to 127, -127, -128 and both clamps "
-                        "in every subband")
+                        "then bypass symbols at -128, -127, 127, -126, -124, -120, -112, -96, -64 and 0, "
+                        "and pilots of amplitude 65 at "
+                        "the same phases with data symbols whose rounded derotated components reach "
+                        "125 to 128, -125 to -129 and beyond both clamps in every subband")
     subbands = scenario.subbands
     ready = boot(scenario)
     first = Configuration(pilot=cycling_pattern(subbands))
@@ -827,18 +828,29 @@ def build_pilots():
         sender = Sender(scenario.rng, subbands, configuration.pilot, constant_phase(angle))
         scenario.send(length, sender, grid=begin)
 
-    # clamp edges: pilots of amplitude 65 at 0, 90, 180, 270 and 30 degrees
-    configuration = Configuration(pilot=cycling_pattern(subbands, 2))
+    # bypass symbols at -128, -127, 127 and the values of the ECO's edit on both components
+    streams = []
+    configuration = Configuration(1, cycling_pattern(subbands, 2))
     stop = scenario.now
     scenario.write_configuration(scenario.free_edge(), configuration)
     action = scenario.commit(max(stop + 215, scenario.free_edge()))
     begin = scenario.commit_window(action)[1] + COMMIT_MARGIN + 4
-    streams = []
+    scenario.idle_until(begin)
+    sender = BypassClampSender(scenario.rng, configuration, subbands)
+    scenario.send(3 * EPOCH_CYCLES, sender, grid=begin)
+    streams.append((begin, scenario.now, None, True))
+
+    # clamp edges: pilots of amplitude 65 at 0, 90, 180, 270 and 30 degrees
+    configuration = Configuration(pilot=configuration.pilot)
+    stop = scenario.now
+    scenario.write_configuration(scenario.free_edge(), configuration)
+    action = scenario.commit(max(stop + 215, scenario.free_edge()))
+    begin = scenario.commit_window(action)[1] + COMMIT_MARGIN + 4
     for angle in (0.0, np.pi / 2, np.pi, 1.5 * np.pi, np.pi / 6):
         scenario.idle_until(begin)
         sender = ClampSender(scenario.rng, configuration, subbands, angle)
         scenario.send(4 * EPOCH_CYCLES, sender, grid=begin)
-        streams.append((begin, scenario.now, sender.phasor))
+        streams.append((begin, scenario.now, sender.phasor, False))
         begin = scenario.now + DRAIN_CYCLES + 7
     scenario.idle(10)
     scenario.read(scenario.now, FRAME_ERRORS)
@@ -855,7 +867,8 @@ def with_upper_bits(scenario, value, mask):
 def build_config(name="config", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledge=ACKNOWLEDGE_PS):
     scenario = Scenario(name, 105, 5550 + pclk_shift, 8,
                         "every register read at reset and written back, commits idle and in "
-                        "traffic, refused commit, commit in drain and while idle, bypass switch",
+                        "traffic, refused commit, commit in drain and while idle, bypass switch, "
+                        "then the register lock's steps",
                         period=period, acknowledge=acknowledge)
     subbands = scenario.subbands
     ready = boot(scenario)
@@ -884,6 +897,10 @@ def build_config(name="config", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledg
             # byte-address bits [1:0] are ignored
             scenario.write(edge, address | 3, with_upper_bits(scenario, value, masks[address]))
             scenario.read(edge, address | 2)
+        elif address == CONTROL:
+            # the upper bits stay random but for LOCK, which would refuse every later write
+            scenario.write(edge, address, with_upper_bits(scenario, value, masks[address]) & ~LOCK_BIT)
+            scenario.read(edge, address)
         else:
             scenario.write(edge, address, with_upper_bits(scenario, value, masks[address]))
             scenario.read(edge, address)
@@ -944,6 +961,11 @@ def build_config(name="config", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledg
     scenario.read(scenario.free_edge(), REJECTED_FRAMES)
     scenario.read(scenario.free_edge(), FRAME_ERRORS)
     scenario.idle(LATENCY_CYCLES + 20)
+
+    # REGISTER LOCK
+    # From release 1.7 the case goes on with the register lock's steps, so
+    # that sign-off's bench, which holds twelve runs at most, runs them too.
+    lock_steps(scenario, scenario.free_edge() + 20)
     return scenario
 
 
@@ -1464,7 +1486,8 @@ def build_counter_clear(name="counter_clear", period=CLOCK_PERIOD_PS, pclk_shift
     scenario.clear_counters(edge, 0)
     scenario.clear_counters(edge, 0xFFFFFFF0)
     scenario.read(edge, COUNTER_CLEAR)
-    scenario.write(edge, CONTROL, 0xFFFFFFFE)
+    # LOCK stays clear, so that the configuration below is committed
+    scenario.write(edge, CONTROL, 0xFFFFFFFC)
     scenario.write(edge, STATUS, 0xF)
     changed = Configuration(0, configuration.pilot, SHARP_FREQUENCY, ODD_TIME)
     scenario.write_configuration(edge, changed)
@@ -1744,6 +1767,151 @@ def build_clear_resets(name="clear_resets", period=CLOCK_PERIOD_PS, pclk_shift=0
     return scenario
 
 
+# REGISTER LOCK
+# From release 1.7 CONTROL bit 1 locks the pilots, the coefficients and COMMIT
+# until the next APB reset. The unmapped words include aliases of locked words
+# that differ only in the upper address bits (0x101 to 0x333).
+UNMAPPED_WORDS = (0x003, 0x006, 0x00F, 0x029, 0x02F, 0x034, 0x03F, 0x045, 0x046, 0x0FF, 0x3FF,
+                  0x101, 0x104, 0x128, 0x210, 0x333)
+
+
+def build_lock(name="lock", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledge=ACKNOWLEDGE_PS):
+    scenario = Scenario(name, 115, 6180 + pclk_shift, 8,
+                        "LOCK set in a drain while a commit waits, a locked COMMIT in the next access "
+                        "and while pending, BUSY cleared while locked, every pilot, frequency and time "
+                        "word and COMMIT written while locked and read back, BYPASS written, CONTROL "
+                        "written with bit 1 clear, COUNTER_CLEAR, counters and unmapped words while "
+                        "locked, a core reset that keeps LOCK, an APB reset in traffic that clears it "
+                        "with a write in the first served transfer, LOCK set at the second pclk edge "
+                        "after presetn rises", period=period, acknowledge=acknowledge)
+    lock_steps(scenario, boot(scenario))
+    return scenario
+
+
+def lock_steps(scenario, ready):
+    """The register lock's steps from `ready`, an edge at which the block is out of both resets."""
+    subbands = scenario.subbands
+    registers = RegisterFile(subbands)
+    locked = sorted(registers.locked - {COMMIT})
+    committed = Configuration(0, random_pattern(scenario), SHARP_FREQUENCY, SHARP_TIME)
+    start = max(ready, configure(scenario, committed))
+    scenario.idle_until(start)
+    phase = drifting_phase(subbands)
+    sender = Sender(scenario.rng, subbands, committed.pilot, phase, noise=1.0)
+
+    def flipped(address, value):
+        return with_upper_bits(scenario, ~value, registers.masks[address])
+
+    # LOCK WHILE A COMMIT WAITS FOR THE END OF A DRAIN
+    # The reset values are committed in the drain and stay pending until it
+    # ends. A second COMMIT is refused and sets BUSY. LOCK is set, the next
+    # access is a locked COMMIT, BUSY is cleared, and a locked COMMIT while the
+    # commit is pending leaves BUSY clear.
+    traffic = Traffic(scenario, sender, start)
+    traffic.misplaced(traffic.grid(1) + 20, traffic.grid(2) + 41)
+    scenario.write_configuration(scenario.free_edge(), Configuration())
+    stop = traffic.grid(max(3, traffic.epoch_after(scenario.free_edge()))) + 37
+    traffic.send_until(stop)
+    scenario.commit(stop + 1)
+    scenario.commit(stop + 1)
+    scenario.write(stop + 1, CONTROL, LOCK_BIT)
+    scenario.commit(stop + 1)
+    scenario.write(stop + 1, STATUS, 2)
+    scenario.commit(stop + 1)
+    status = scenario.read(stop + 1, STATUS)
+    assert status.end < scenario.clocks.edge_time(stop + DRAIN_CYCLES), "the drain ends before the last read"
+
+    # LOCKED WRITES
+    # Every field bit of each locked register is written inverted, and each
+    # reads back as it was. COMMIT is refused whether the shadow BYPASS is
+    # set or not, and PENDING stays low.
+    edge = stop + DRAIN_CYCLES + scenario.wait_edges(300)
+    scenario.idle_until(edge)
+    scenario.read(edge, CONTROL)
+    scenario.read(edge, STATUS)
+    reset_values = Configuration().registers(subbands)
+    for address in locked:
+        if address == time_address(0):
+            scenario.write(edge, address | 3, flipped(address, reset_values[address]))
+            scenario.read(edge, address | 1)
+        else:
+            scenario.write(edge, address, flipped(address, reset_values[address]))
+            scenario.read(edge, address)
+    scenario.commit(edge)
+    scenario.read(edge, COMMIT)
+    scenario.read(edge, STATUS)
+    scenario.write(edge, CONTROL, with_upper_bits(scenario, 1, 1) & ~LOCK_BIT)
+    scenario.read(edge, CONTROL)
+    scenario.commit(edge)
+    scenario.read(edge, COMMIT)
+    scenario.read(edge, STATUS)
+
+    # WHAT LOCK LEAVES ALONE
+    # Unmapped words inside and beside the locked ranges, the counters,
+    # COUNTER_CLEAR, STATUS and CONTROL with bit 1 clear.
+    for word in UNMAPPED_WORDS:
+        scenario.write(edge, 4 * word, 0xFFFFFFFF)
+        scenario.read(edge, 4 * word)
+    scenario.read(edge, FRAME_ERRORS)
+    scenario.write(edge, FRAME_ERRORS, 0xFFFFFFFF)
+    scenario.write(edge, STATUS, 0xFFFFFFFF)
+    scenario.read(edge, STATUS)
+    clear = scenario.clear_counters(edge, 0xF)
+    scenario.read(edge, COUNTER_CLEAR)
+    scenario.write(edge, CONTROL, 0)
+    scenario.read(edge, CONTROL)
+    scenario.read(scenario.release_edge(clear) + scenario.wait_edges(260), FRAME_ERRORS)
+
+    # CORE RESET WHILE LOCKED
+    # rst_n low in traffic for longer than a pclk cycle, so that the APB side
+    # sees the core in reset at one of its edges. LOCK stays, and the stream
+    # after the copy runs on the set committed in the drain.
+    begin = max(scenario.now, scenario.free_edge()) + 20
+    scenario.idle_until(begin)
+    sender = Sender(scenario.rng, subbands, 0, phase, noise=1.0)
+    release = begin + 2 * EPOCH_CYCLES + 30
+    accepted = core_reset_in_traffic(scenario, sender, begin, release, (0, 4), length=16)
+    scenario.read(release + 40, CONTROL)
+    scenario.write(release + 40, time_address(2), flipped(time_address(2), reset_values[time_address(2)]))
+    scenario.read(release + 40, time_address(2))
+    scenario.read(release + 40, FRAME_ERRORS)
+    scenario.read(release + 40, COMMIT)
+
+    # APB RESET IN TRAFFIC
+    # The reset values are the set already applied, so the automatic commit
+    # leaves the stream as it was. The first served transfer writes a pilot.
+    traffic = Traffic(scenario, sender, begin)
+    traffic.send_until(accepted + 2 * EPOCH_CYCLES + 10)
+    reset = scenario.apb_reset(scenario.now)
+    pilot = flipped(pilot_address(1), 0)
+    write = scenario.write(reset.edge, pilot_address(1), pilot)
+    assert write.start + APB_PERIOD_PS == reset.end + SETUP_SERVED_EDGE * APB_PERIOD_PS
+    scenario.read(reset.edge, CONTROL)
+    scenario.read(reset.edge, pilot_address(1))
+    scenario.write(reset.edge, frequency_address(4, 2), 0x155)
+    scenario.read(reset.edge, frequency_address(4, 2))
+    stop = accepted + 6 * EPOCH_CYCLES + 21
+    traffic.send_until(stop)
+    # the automatic commit waits for a grid edge
+    scenario.read(scenario.release_edge(reset) + scenario.wait_edges(450), STATUS)
+
+    # LOCK AT THE SECOND PCLK EDGE AFTER PRESETN RISES
+    # Only the access phase is served there, and CONTROL loads at it, so LOCK
+    # is set and the next access is refused.
+    scenario.idle_until(max(stop + DRAIN_CYCLES + 20, scenario.free_edge()))
+    pulse = scenario.apb_reset_under_transfers(scenario.now)
+    edge = scenario.edge_before_pclk(pulse.end + (ACCESS_SERVED_EDGE - 1) * APB_PERIOD_PS)
+    action = scenario.write(edge, CONTROL, LOCK_BIT)
+    assert action.start + APB_PERIOD_PS == pulse.end + ACCESS_SERVED_EDGE * APB_PERIOD_PS
+    scenario.write(edge, pilot_address(0), flipped(pilot_address(0), 0))
+    scenario.read(edge, CONTROL)
+    scenario.read(edge, pilot_address(0))
+    scenario.read(scenario.release_edge(pulse) + scenario.wait_edges(400), STATUS)
+    scenario.commit(scenario.free_edge())
+    scenario.read(scenario.free_edge(), STATUS)
+    scenario.idle_until(scenario.free_edge() + 40)
+
+
 def build_n6_workload():
     return build_workload("n6_workload", 111, 6, 400)
 
@@ -1755,11 +1923,18 @@ def build_n10_workload():
 # CLAMP EDGES
 # Target ranges of the rounded derotated value before the clamp, and the
 # fewest hits of each reported range that every subband and component must see.
+# A bypass symbol reaches the clamp as it is.
 CLAMP_TARGETS = ((125, 125), (126, 126), (127, 127), (128, 128), (129, 1 << 20),
-                 (-127, -127), (-128, -128), (-129, -129), (-(1 << 20), -130))
-CLAMP_REPORT = (("125", 125, 125), ("126", 126, 126), ("127", 127, 127),
-                ("clamped high", 128, 1 << 20), ("-127", -127, -127), ("-128", -128, -128),
-                ("clamped low", -(1 << 20), -129))
+                 (-125, -125), (-126, -126), (-127, -127), (-128, -128), (-129, -129), (-(1 << 20), -130))
+CLAMP_REPORT = (("125", 125, 125), ("126", 126, 126), ("127", 127, 127), ("128", 128, 128),
+                ("above 128", 129, 1 << 20), ("-125", -125, -125), ("-126", -126, -126),
+                ("-127", -127, -127), ("-128", -128, -128), ("-129", -129, -129),
+                ("below -129", -(1 << 20), -130))
+# In bypass the stage-204 register also takes each value that differs from
+# -128 in one of bits 1 to 6 or in the sign, where a miswired input of the
+# layout ECO's bit-0 edit shows.
+BYPASS_LEVELS = (-128, -127, 127, -126, -124, -120, -112, -96, -64, 0)
+BYPASS_REPORT = tuple((str(level), level, level) for level in BYPASS_LEVELS)
 CLAMP_MINIMUM = 10
 CLAMP_AMPLITUDE = 65
 
@@ -1823,15 +1998,53 @@ class ClampSender:
         return pack_bus(symbol_i, symbol_q)
 
 
-def clamp_edge_audit(scenario, streams, expected):
-    """Counts of derotated values at the clamp edges per subband and component, from the first clamp stream on.
+class BypassClampSender:
+    """Pilots of amplitude 64, and data components that cycle through the bypass levels and any other value."""
 
-    The phasor of each stream is derived here from the model's steps, and every
-    output is checked against the clamp of the value derived from it, so that
-    the counts rest on the expected output itself.
+    def __init__(self, rng, configuration, subbands):
+        self.rng = rng
+        a, b = pilot_signs(configuration.pilot, subbands)
+        self.pilot_i = 64 * a
+        self.pilot_q = 64 * b
+
+    def symbol(self, edge, pilot, values=None):
+        if pilot:
+            return pack_bus(self.pilot_i, self.pilot_q)
+        subband = np.arange(len(self.pilot_i))
+        # the last slot of the cycle takes a random value
+        levels = np.array(BYPASS_LEVELS + (0,))
+        symbols = []
+        for step in (edge + subband, edge + 2 * subband + 1):
+            slot = step % len(levels)
+            other = self.rng.integers(-128, 128, len(subband))
+            symbols.append(np.where(slot == len(levels) - 1, other, levels[slot]))
+        return pack_bus(*symbols)
+
+
+def range_counts(report, values):
+    return np.array([(values >= low) & (values <= high) for _, low, high in report], dtype=np.int64)
+
+
+def short_ranges(report, counts):
+    return [name for (name, _, _), number in zip(report, counts.min(axis=(1, 2))) if number < CLAMP_MINIMUM]
+
+
+def count_ranges(report, counts):
+    return ", ".join(f"{name} {low}..{high}" for (name, _, _), low, high
+                     in zip(report, counts.min(axis=(1, 2)), counts.max(axis=(1, 2))))
+
+
+def clamp_edge_audit(scenario, streams, expected):
+    """Counts of values at the clamp edges per subband and component, from the first clamp stream on.
+
+    The phasor of each derotated stream is derived here from the model's
+    steps, and every output is checked against the clamp of the value derived
+    from it, so that the counts rest on the expected output itself. A bypass
+    stream's value before the clamp is its symbol.
     """
     subbands = scenario.subbands
     counts = np.zeros((len(CLAMP_REPORT), 2, subbands), dtype=np.int64)
+    bypass_counts = np.zeros((len(BYPASS_REPORT), 2, subbands), dtype=np.int64)
     checked = 0
     for edge, value in enumerate(expected):
         if value is None or not value[0]:
@@ -1839,26 +2052,28 @@ def clamp_edge_audit(scenario, streams, expected):
         source = edge - LATENCY_CYCLES
         if source < streams[0][0]:
             continue
-        phasor = next((p for first, stop, p in streams if first <= source < stop), None)
-        if phasor is None:
+        stream = next(((p, bypass) for first, stop, p, bypass in streams if first <= source < stop), None)
+        if stream is None:
             raise CaseError(f"{scenario.name}: output at edge {edge} comes from no clamp stream")
+        phasor, bypass = stream
         symbol_i, symbol_q = unpack_bus(scenario.rows[source][3], subbands)
-        rounded = rounded_derotation(symbol_i, symbol_q, *phasor)
+        rounded = (symbol_i, symbol_q) if bypass else rounded_derotation(symbol_i, symbol_q, *phasor)
         output = unpack_bus(value[2], subbands)
         for component in range(2):
-            if not np.array_equal(clamp(rounded[component], -128, 127), output[component]):
+            if not np.array_equal(clamp(rounded[component], -OUTPUT_LIMIT, OUTPUT_LIMIT), output[component]):
                 raise CaseError(f"{scenario.name}: output at edge {edge} differs from the derived derotation")
-            for index, (_, low, high) in enumerate(CLAMP_REPORT):
-                counts[index, component] += (rounded[component] >= low) & (rounded[component] <= high)
+            if bypass:
+                bypass_counts[:, component] += range_counts(BYPASS_REPORT, rounded[component])
+            else:
+                counts[:, component] += range_counts(CLAMP_REPORT, rounded[component])
         checked += 1
-    fewest = counts.min(axis=(1, 2))
-    if fewest.min() < CLAMP_MINIMUM:
-        short = [name for (name, _, _), number in zip(CLAMP_REPORT, fewest) if number < CLAMP_MINIMUM]
+    short = short_ranges(CLAMP_REPORT, counts)
+    short += [f"bypass {name}" for name in short_ranges(BYPASS_REPORT, bypass_counts)]
+    if short:
         raise CaseError(f"{scenario.name}: fewer than {CLAMP_MINIMUM} hits of {', '.join(short)} "
                         f"in a subband and component")
-    ranges = ", ".join(f"{name} {low}..{high}" for (name, _, _), low, high
-                       in zip(CLAMP_REPORT, fewest, counts.max(axis=(1, 2))))
-    return f"{checked} outputs derived, per subband and component: {ranges}"
+    return (f"{checked} outputs derived, per subband and component: {count_ranges(CLAMP_REPORT, counts)}; "
+            f"in bypass {count_ranges(BYPASS_REPORT, bypass_counts)}")
 
 
 BUILDERS = {
@@ -1874,6 +2089,7 @@ BUILDERS = {
     "parity": build_parity,
     "counter_clear": build_counter_clear,
     "clear_resets": build_clear_resets,
+    "lock": build_lock,
     "n6_workload": build_n6_workload,
     "n10_workload": build_n10_workload,
 }
@@ -1881,7 +2097,7 @@ BUILDERS = {
 # 1.2 GHZ GRADE
 # The APB cases again at the grade's period, at their own pclk phase and with
 # pclk half a clk period later, since the two clocks keep no fixed phase.
-for case in ("config", "counter_clear", "clear_resets"):
+for case in ("config", "counter_clear", "clear_resets", "lock"):
     for suffix, shift in (("", 0), ("_shifted", GRADE_PERIOD_PS // 2)):
         BUILDERS[f"p833_{case}{suffix}"] = functools.partial(
             BUILDERS[case], f"p833_{case}{suffix}", GRADE_PERIOD_PS, shift, HANDSHAKE_PS)

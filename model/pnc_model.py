@@ -19,6 +19,9 @@ CLEAR_EDGES = (3, 4)
 PHASOR_LIMIT = 255
 FILTERED_LIMIT = 1023
 POINT_LIMIT = 2047
+# Each output component saturates to [-127, 127], in bypass too, since the
+# equalizer negates it and -128 has no positive counterpart.
+OUTPUT_LIMIT = 127
 FREQUENCY_SHIFT = 6
 TIME_SHIFT = 7
 RAMP_SHIFT = 6
@@ -50,6 +53,8 @@ COUNTER_ADDRESSES = (PARITY_ERRORS, HISTORY_ERRORS, FRAME_ERRORS, REJECTED_FRAME
 PARITY, HISTORY, FRAME, REJECTED = range(4)
 COEFFICIENT_MASK = 0x3FF
 CLEAR_MASK = 0xF
+# CONTROL bit 1, LOCK, from release 1.7
+LOCK_BIT = 0x2
 
 # EVENT TIMING
 # The model counts an event at one edge: a frame event at its own edge, a
@@ -132,9 +137,13 @@ def interpolate(point, following, position):
 
 
 def derotate(symbol_i, symbol_q, phasor_i, phasor_q):
-    out_i = clamp(round_shift(symbol_i * phasor_i + symbol_q * phasor_q, DEROTATION_SHIFT), -128, 127)
-    out_q = clamp(round_shift(symbol_q * phasor_i - symbol_i * phasor_q, DEROTATION_SHIFT), -128, 127)
+    out_i = saturate(round_shift(symbol_i * phasor_i + symbol_q * phasor_q, DEROTATION_SHIFT), OUTPUT_LIMIT)
+    out_q = saturate(round_shift(symbol_q * phasor_i - symbol_i * phasor_q, DEROTATION_SHIFT), OUTPUT_LIMIT)
     return out_i, out_q
+
+
+def pass_through(symbol_i, symbol_q):
+    return saturate(symbol_i, OUTPUT_LIMIT), saturate(symbol_q, OUTPUT_LIMIT)
 
 
 # BUS PACKING
@@ -212,6 +221,8 @@ class RegisterFile:
                 self.masks[frequency_address(coefficient_set, tap)] = COEFFICIENT_MASK
         for tap in range(4):
             self.masks[time_address(tap)] = COEFFICIENT_MASK
+        # LOCK refuses writes to COMMIT and to every shadow register but CONTROL
+        self.locked = {COMMIT} | (set(self.masks) - {CONTROL})
         self.reset()
 
     def reset(self):
@@ -219,6 +230,7 @@ class RegisterFile:
         self.hold = Configuration()
         self.pending = True
         self.busy = False
+        self.lock = False
         self.counters = [0, 0, 0, 0]
         self.cleared = 0
 
@@ -238,11 +250,17 @@ class RegisterFile:
         The bits of a COUNTER_CLEAR write stay in `cleared` until the next write.
         Without `setup_served`, the setup phase fell in the APB reset and only
         the access phase is served, so a COMMIT is ignored with pslverr low.
+        While LOCK is set, a write to COMMIT or to a pilot or coefficient
+        register changes nothing, sets no BUSY and gives pslverr high.
         """
         address &= 0xFFC
         self.cleared = data & CLEAR_MASK if address == COUNTER_CLEAR else 0
         if address == COMMIT and not setup_served:
             return False, None
+        if self.lock and address in self.locked:
+            return True, None
+        if address == CONTROL:
+            self.lock = self.lock or bool(data & LOCK_BIT)
         if address == COMMIT:
             if self.pending:
                 self.busy = True
@@ -267,6 +285,8 @@ class RegisterFile:
             return int(self.pending) | (int(self.busy) << 1)
         if address in COUNTER_ADDRESSES:
             return self.counters[COUNTER_ADDRESSES.index(address)]
+        if address == CONTROL:
+            return self.fields[CONTROL] | (LOCK_BIT if self.lock else 0)
         return self.fields.get(address, 0)
 
     def request_copy(self):
@@ -613,7 +633,7 @@ class Core:
         stream, edge, epoch, position, data, captured = record
         symbol_i, symbol_q = unpack_bus(data, self.subbands)
         if stream.bypass[epoch]:
-            out_i, out_q = symbol_i, symbol_q
+            out_i, out_q = pass_through(symbol_i, symbol_q)
         else:
             if stream.grid_count > epoch + 1:
                 phasor = interpolate(stream.points[epoch], stream.points[epoch + 1], position)

@@ -9,7 +9,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import generate_cases as cases  # noqa: E402
 
 from pnc_model import (  # noqa: E402
-    COMMIT, CONTROL, COUNTER_CLEAR, COUNTER_LIMIT, FRAME, HISTORY, PARITY, REJECTED, STATUS,
+    COMMIT, CONTROL, COUNTER_CLEAR, COUNTER_LIMIT, FRAME, FRAME_ERRORS, HISTORY, PARITY, REJECTED, STATUS,
     Configuration, Core, CounterTrace, RegisterFile, derotate, frequency_address, frequency_pass,
     interpolate, pack_bus, pilot_address, remove_pilot, round_shift, time_address, time_pass,
     unpack_bus,
@@ -81,7 +81,30 @@ def test_derotation_gain_rounding_and_saturation():
     assert derotate(1, 0, 512, -512) == (1, 1)
     assert derotate(-1, 0, 512, 0) == (0, 0)
     assert derotate(127, 127, 2047, 2047) == (127, 0)
-    assert derotate(-128, 127, 2047, -2047) == (-128, -2)
+    assert derotate(-128, 127, 2047, -2047) == (-127, -2)
+
+
+# Symbol and phasor gain that round to each value around the clamp: a gain of
+# 1032 / 1024 takes 127 to 128 and -128 to -129.
+CLAMP_EDGES = (
+    (127, 1032, 128, 127),
+    (127, 1024, 127, 127),
+    (126, 1032, 127, 127),
+    (-126, 1032, -127, -127),
+    (-127, 1024, -127, -127),
+    (-128, 1024, -128, -127),
+    (-128, 1032, -129, -127),
+)
+
+
+@pytest.mark.parametrize("symbol, gain, rounded, output", CLAMP_EDGES)
+def test_derotation_clamp_is_symmetric(symbol, gain, rounded, output):
+    assert round_shift(symbol * gain, 10) == rounded
+    # each component at phase 0, then each turned onto the other
+    assert derotate(symbol, 0, gain, 0) == (output, 0)
+    assert derotate(0, symbol, gain, 0) == (0, output)
+    assert derotate(0, symbol, 0, gain) == (output, 0)
+    assert derotate(symbol, 0, 0, -gain) == (0, output)
 
 
 def test_bus_packing():
@@ -109,7 +132,7 @@ def test_registers_masks_commit_and_status():
     assert registers.read(pilot_address(1)) == 0xFFFF
     registers.write(0x800, 0xFFFFFFFF)
     assert registers.read(0x800) == 0
-    registers.write(CONTROL, 3)
+    registers.write(CONTROL, 0xFFFFFFFD)
     assert registers.read(CONTROL) == 1
     assert registers.read(COMMIT) == 0
 
@@ -137,6 +160,75 @@ def test_setup_phase_in_the_apb_reset_serves_the_access_phase_only():
     # served in full, the same COMMIT is refused while the reset values are pending
     assert registers.write(COMMIT, 1) == (True, None)
     assert registers.read(STATUS) == 3
+
+
+# LOCK
+
+LOCKED_ADDRESSES = ([pilot_address(0)] + [frequency_address(c, t) for c in range(5) for t in range(5)]
+                    + [time_address(t) for t in range(4)])
+
+
+def locked_registers():
+    registers = RegisterFile(SUBBANDS)
+    registers.acknowledge()
+    assert registers.write(CONTROL, 2) == (False, None)
+    return registers
+
+
+def test_lock_reads_back_and_stays_until_the_apb_reset():
+    registers = RegisterFile(SUBBANDS)
+    assert registers.read(CONTROL) == 0
+    registers.write(CONTROL, 0xFFFFFFFF)
+    assert registers.read(CONTROL) == 3
+    # a write with bit 1 clear leaves LOCK set and still writes BYPASS
+    registers.write(CONTROL, 0)
+    assert registers.read(CONTROL) == 2
+    registers.write(CONTROL, 1)
+    assert registers.read(CONTROL) == 3
+    registers.reset()
+    assert registers.read(CONTROL) == 0
+
+
+@pytest.mark.parametrize("address", LOCKED_ADDRESSES)
+def test_locked_write_changes_nothing_and_errs(address):
+    registers = locked_registers()
+    before = registers.read(address)
+    assert registers.write(address, 0x155) == (True, None)
+    assert registers.write(address | 3, 0x2AA) == (True, None)
+    assert registers.read(address) == before
+    assert registers.shadow() == Configuration()
+    registers.reset()
+    assert registers.write(address, 0x155) == (False, None)
+    assert registers.read(address) == 0x155
+
+
+def test_locked_commit_neither_commits_nor_sets_busy():
+    registers = locked_registers()
+    assert registers.write(COMMIT, 1) == (True, None)
+    assert registers.read(STATUS) == 0
+    # while a commit is pending a locked COMMIT is refused by the lock alone
+    registers.request_copy()
+    assert registers.write(COMMIT, 1) == (True, None)
+    assert registers.read(STATUS) == 1
+
+
+def test_lock_leaves_control_status_counters_and_unmapped_words():
+    registers = RegisterFile(SUBBANDS)
+    assert registers.write(COMMIT, 1) == (True, None)
+    registers.write(CONTROL, 2)
+    assert registers.read(STATUS) == 3
+    assert registers.write(STATUS, 2) == (False, None)
+    assert registers.read(STATUS) == 1
+    assert registers.write(CONTROL, 3) == (False, None)
+    assert registers.shadow().bypass == 1
+    assert registers.write(COUNTER_CLEAR, 0xF) == (False, None)
+    assert registers.cleared == 0xF
+    registers.snapshot([1, 2, 3, 4])
+    assert registers.write(FRAME_ERRORS, 0) == (False, None)
+    assert registers.read(FRAME_ERRORS) == 3
+    for word in (0x003, 0x006, 0x00F, 0x029, 0x02F, 0x034, 0x03F, 0x045, 0x200, 0x3FF):
+        assert registers.write(4 * word, 0xFFFFFFFF) == (False, None)
+        assert registers.read(4 * word) == 0
 
 
 # TRANSFERS AFTER PRESETN RISES
@@ -191,6 +283,39 @@ def test_commit_after_presetn_rises(setup_edge, refused):
     assert status == 2 * refused
 
 
+@pytest.mark.parametrize("setup_edge, locked", [(1, 0), (2, 1), (3, 1)])
+def test_lock_after_presetn_rises(setup_edge, locked):
+    # CONTROL loads at the access phase, so a write served from there sets LOCK
+    def lock_then_write(scenario, edge):
+        action = scenario.write(edge, CONTROL, 2)
+        scenario.write(edge, time_address(1), 0x4F)
+        scenario.read(edge, CONTROL)
+        return action
+
+    run, error, (time_1, _) = transfer_after_presetn(setup_edge, lock_then_write)
+    assert error == 0
+    assert run.results[-4:-2] == [locked, 2 * locked]
+    assert time_1 == (0x40 if locked else 0x4F)
+
+
+def test_apb_reset_clears_lock_and_core_reset_does_not():
+    scenario = cases.Scenario("lock_resets", 1, 7230, SUBBANDS_PER_PART)
+    scenario.apb_reset(0)
+    scenario.idle(16, rst_n=0)
+    scenario.write(300, CONTROL, 2)
+    scenario.idle_until(scenario.free_edge() + 10)
+    scenario.idle(4, rst_n=0)
+    scenario.write(scenario.now, time_address(1), 0x4F)
+    scenario.read(scenario.now, CONTROL)
+    scenario.apb_reset(scenario.free_edge())
+    scenario.read(scenario.free_edge(0), CONTROL)
+    scenario.write(scenario.free_edge(0), time_address(1), 0x4F)
+    scenario.read(scenario.free_edge(0), time_address(1))
+    scenario.idle_until(scenario.free_edge() + 40)
+    results = cases.simulate(scenario, 0.5).results
+    assert results[-6:] == [1, 2, None, 0, 0, 0x4F]
+
+
 # CORE
 
 def pilot_symbol(angle=0.0):
@@ -203,11 +328,11 @@ def data_symbol(rng):
     return pack_bus(rng.choice(levels, SUBBANDS), rng.choice(levels, SUBBANDS))
 
 
-def ready_core():
+def ready_core(configuration=Configuration()):
     core = Core(SUBBANDS_PER_PART)
     for _ in range(4):
         assert core.edge(0, 0, 0, 0) is None
-    core.receive(Configuration())
+    core.receive(configuration)
     assert core.edge(1, 0, 0, 0) == (0, 0, 0)
     return core
 
@@ -233,6 +358,20 @@ def test_stream_shorter_than_one_epoch():
     assert list(core.stream.points[0][0]) == [1024] * SUBBANDS
     assert list(core.stream.points[0][1]) == [0] * SUBBANDS
     assert core.counters == [0, 0, 0, 0]
+
+
+def test_bypass_reads_minus_128_as_minus_127():
+    core = ready_core(Configuration(bypass=1))
+    values = np.array([-128, -127, -126, -1, 0, 1, 126, 127])
+    symbols = [pack_bus(np.roll(values, k), np.roll(values, k + 3)) for k in range(2 * 64)]
+    rows = [(1, 1, int(k % 64 == 0), data) for k, data in enumerate(symbols)]
+    outputs = run(core, rows)
+    for k, data in enumerate(symbols):
+        symbol_i, symbol_q = unpack_bus(data, SUBBANDS)
+        clamped = pack_bus(np.maximum(symbol_i, -127), np.maximum(symbol_q, -127))
+        assert outputs[208 + k] == (1, int(k % 64 == 0), clamped)
+    data = [value[2].to_bytes(2 * SUBBANDS, "little") for value in outputs[208:208 + len(symbols)]]
+    assert not any(0x80 in value for value in data)
 
 
 def test_missing_frame_reuses_previous_epoch():

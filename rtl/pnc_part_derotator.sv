@@ -91,11 +91,13 @@ module pnc_part_derotator
   end
 
   // CLAMP
+  // The low bound is -127, not -128, since the equalizer negates each
+  // component. Bypass symbols pass through here too.
   function automatic logic [COMPONENT_WIDTH-1:0] clamp(input logic signed [ROUNDED_WIDTH-1:0] value);
     if (value > ROUNDED_WIDTH'(127)) begin
       return COMPONENT_WIDTH'(127);
-    end else if (value < -ROUNDED_WIDTH'(128)) begin
-      return COMPONENT_WIDTH'(-128);
+    end else if (value < -ROUNDED_WIDTH'(127)) begin
+      return COMPONENT_WIDTH'(-127);
     end else begin
       return value[COMPONENT_WIDTH-1:0];
     end

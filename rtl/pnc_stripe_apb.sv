@@ -1,4 +1,4 @@
-// APB register file: shadow configuration, commit, status and counter read-back.
+// APB register file: shadow configuration and its lock, commit, status and counter read-back.
 module pnc_stripe_apb import pnc_pkg::*; #(
   parameter int                       CONFIG_BITS = 1,
   parameter logic [CONFIG_BITS-1:0]   CONFIG_RESET = '0
@@ -55,10 +55,12 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   logic [TIME_BITS-1:0]      time_taps;
   logic [PILOT_BITS-1:0]     pilot;
   logic                      bypass;
+  logic                      lock;
 
   assign shadow = {bypass, pilot, time_taps, frequency};
 
   // Control
+  // LOCK is set by a CONTROL write with bit 1 and cleared only by the APB reset.
   logic control_clk;
 
   pnc_clock_gate u_control_gate (
@@ -71,8 +73,10 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   always_ff @(posedge control_clk) begin
     if (!register_reset_n) begin
       bypass <= CONFIG_RESET[CONFIG_BITS-1];
+      lock <= 1'b0;
     end else begin
       bypass <= pwdata[0];
+      lock <= lock || pwdata[1];
     end
   end
 
@@ -89,7 +93,7 @@ module pnc_stripe_apb import pnc_pkg::*; #(
 
     pnc_clock_gate u_gate (
       .clk       (apb_clk),
-      .enable    (!register_reset_n || (write_access && word == PILOT_WORD + 10'(i))),
+      .enable    (!register_reset_n || (write_access && !lock && word == PILOT_WORD + 10'(i))),
       .scan_en   (scan_en),
       .gated_clk (pilot_clk)
     );
@@ -114,7 +118,7 @@ module pnc_stripe_apb import pnc_pkg::*; #(
 
     pnc_clock_gate u_gate (
       .clk       (apb_clk),
-      .enable    (!register_reset_n || (write_access && word == FREQUENCY_WORD + 10'(k))),
+      .enable    (!register_reset_n || (write_access && !lock && word == FREQUENCY_WORD + 10'(k))),
       .scan_en   (scan_en),
       .gated_clk (frequency_clk)
     );
@@ -139,7 +143,7 @@ module pnc_stripe_apb import pnc_pkg::*; #(
 
     pnc_clock_gate u_gate (
       .clk       (apb_clk),
-      .enable    (!register_reset_n || (write_access && word == TIME_WORD + 10'(t))),
+      .enable    (!register_reset_n || (write_access && !lock && word == TIME_WORD + 10'(t))),
       .scan_en   (scan_en),
       .gated_clk (time_clk)
     );
@@ -159,13 +163,22 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   // between, so the decision still stands when the commit is sent.
   logic commit_setup;
   logic refused;
+  logic locked_word;
+  logic lock_refused;
   logic busy;
   logic clear_busy;
 
-  assign commit_setup = setup && pwrite && word == COMMIT_WORD;
+  assign commit_setup = setup && pwrite && !lock && word == COMMIT_WORD;
   assign commit_coming = commit_setup;
   assign refused = commit_setup && pending;
   assign clear_busy = write_access && word == STATUS_WORD && pwdata[1];
+
+  // Locked writes
+  assign locked_word = word == COMMIT_WORD
+                    || (word >= PILOT_WORD && word < PILOT_WORD + 10'(PILOT_REGISTERS))
+                    || (word >= FREQUENCY_WORD && word < FREQUENCY_WORD + 10'(FREQUENCY_WORDS))
+                    || (word >= TIME_WORD && word < TIME_WORD + 10'(TIME_TAPS));
+  assign lock_refused = setup && pwrite && lock && locked_word;
 
   always_ff @(posedge apb_clk) begin
     if (!register_reset_n) begin
@@ -174,7 +187,7 @@ module pnc_stripe_apb import pnc_pkg::*; #(
       commit <= 1'b0;
     end else begin
       busy <= refused || (busy && !clear_busy);
-      pslverr <= refused;
+      pslverr <= refused || lock_refused;
       commit <= commit_setup && !pending;
     end
   end
@@ -196,7 +209,7 @@ module pnc_stripe_apb import pnc_pkg::*; #(
   always_comb begin
     read_value = '0;
     if (word == CONTROL_WORD) begin
-      read_value[0] = bypass;
+      read_value[1:0] = {lock, bypass};
     end
     if (word == STATUS_WORD) begin
       read_value[1:0] = {busy, pending};
