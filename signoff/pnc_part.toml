@@ -1,6 +1,8 @@
 include = ["signoff/pnc_part.limits.toml", "signoff/pnc_part.sources.toml", "signoff/pnc_part.common.toml"]
 design = "designs/pnc_part.json"
 
+# Release 2.0: the partition laid out from main's RTL, which holds the clamp (the release 2.0 note).
+
 # A trial run of the flow is judged with -D run=NAME.
 [vars]
 run = "main"
@@ -40,16 +42,15 @@ model = ["tb/models/fakeram7_256x34.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
-# POWER RECOVERY GOAL
-# The plan takes the whole cut in the partitions, 6.47 / 4 = 1.62 mW a copy, from release 1.1's
-# 52.15 mW (the power recovery plan, Goals).
+# RELEASE 1.4 GOALS
+# Power. The power recovery plan takes the whole cut in the partitions, 6.47 / 4 = 1.62 mW a copy,
+# from release 1.1's 52.15 mW (the power recovery plan, Goals).
 [[goal]]
 figure = "power_mw"
 max = 50.5
 
-# AREA RECOVERY GOAL
-# Release 1.3's core, 129.6 x 86.4 um, the one width on the 8.64 um grid that meets the utilization band
-# and the aspect ratio at one macro column's height (the area recovery plan, Partition outline).
+# Area. Release 1.3's core, 129.6 x 86.4 um, the one width on the 8.64 um grid that meets the utilization
+# band and the aspect ratio at one macro column's height (the area recovery plan, Partition outline).
 [[goal]]
 figure = "die_area_um2"
 max = 11197.5

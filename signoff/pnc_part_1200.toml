@@ -1,7 +1,8 @@
 include = ["signoff/pnc_part.limits.toml", "signoff/pnc_part.sources.toml", "signoff/pnc_part.common.toml"]
 design = "designs/pnc_part.json"
 
-# The 1.2 GHz grade, judged on the same layout as the specification's grade (the speed grade plan).
+# Release 2.0 at the 1.2 GHz grade, judged on the same layout as the specification's grade (the speed
+# grade plan).
 # A trial run of the flow is judged with -D run=NAME.
 [vars]
 run = "main"
@@ -48,7 +49,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 [power]
 workload = "+test=workload +period_ns=0.833"
 
-# SPEED GRADE GOALS
+# RELEASE 1.4 GOALS
 # The speed grade plan, Goals: the period, and release 1.3's power goal scaled with the clock.
 [[goal]]
 figure = "period_ns"

@@ -1,6 +1,9 @@
 include = ["signoff/pnc_top.limits.toml", "signoff/pnc_top.common.toml"]
 design = "designs/pnc_top.json"
 
+# Release 2.0: the top laid out from main's RTL, which holds the lock, around release 2.0's partition
+# (the release 2.0 note).
+
 # The partition's views are written from its routed database, copied into the top's run with its GDS.
 # Its GDS is named where its own sign-off judged it.
 # A trial run of the flow is judged with -D run=NAME.
@@ -39,15 +42,14 @@ lib = { slow = "$views/pnc_part_slow.lib", typical = "$views/pnc_part_typical.li
 # the run is named.
 report = "build/signoff/pnc_part/report.json"
 
-# POWER RECOVERY GOAL
-# Release 1.2 removes at least 6.47 mW of logic power at the workload, so sign-off's power may read at
-# most release 1.1's 226.32 mW less that (the power recovery plan, Goals).
+# RELEASE 1.4 GOALS
+# Power. Release 1.2 removes at least 6.47 mW of logic power at the workload, so sign-off's power may
+# read at most release 1.1's 226.32 mW less that (the power recovery plan, Goals).
 [[goal]]
 figure = "power_mw"
 max = 219.8
 
-# AREA RECOVERY GOAL
-# Release 1.3's die, 138.24 x 414.72 um, four partitions of 129.6 um with 4.32 um on each side (the area
+# Area. Release 1.3's die, 138.24 x 414.72 um, four partitions of 129.6 um with 4.32 um on each side (the area
 # recovery plan, Top outline).
 [[goal]]
 figure = "die_area_um2"

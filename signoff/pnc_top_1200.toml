@@ -1,7 +1,7 @@
 include = ["signoff/pnc_top.limits.toml", "signoff/pnc_top.common.toml"]
 design = "designs/pnc_top.json"
 
-# The 1.2 GHz grade, judged on the same layout as the specification's grade (the speed grade plan).
+# Release 2.0 at the 1.2 GHz grade, judged on the same layout as the specification's grade (the speed grade plan).
 # The partition's views are written from its routed database, copied into the top's run with its GDS.
 # Its GDS is named where its own sign-off judged it.
 # A trial run of the flow is judged with -D run=NAME.
@@ -47,7 +47,7 @@ report = "build/signoff/pnc_part_1200/report.json"
 [power]
 workload = "+test=workload +period_ns=0.833"
 
-# SPEED GRADE GOALS
+# RELEASE 1.4 GOALS
 # The speed grade plan, Goals: the period, and release 1.3's power goal scaled with the clock.
 [[goal]]
 figure = "period_ns"
