@@ -109,8 +109,7 @@ Top-level ports
      - out
      - 1
      - pclk
-     - High only for a refused commit and, from release 1.7, a locked write
-       (Register lock)
+     - High only for a refused commit and a locked write (Register lock)
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -178,8 +177,8 @@ Output
   captured pilots) delayed by 208 cycles. Missing and misplaced frames give no
   ``dout_frame``.
 * ``dout_data`` is the derotated symbol (or the symbol itself in bypass) when
-  ``dout_valid`` is high, and zero in every other cycle. From release 1.6 no
-  component reads -128 (Derotation).
+  ``dout_valid`` is high, and zero in every other cycle. No component reads
+  -128 (Derotation).
 
 Pilot removal
 ~~~~~~~~~~~~~
@@ -242,24 +241,18 @@ Derotation
 
 For a symbol x = (x_I, x_Q) and P = (P_I, P_Q):
 
-* y_I = clamp(round((x_I·P_I + x_Q·P_Q) / 2^10), -128, 127)
-* y_Q = clamp(round((x_Q·P_I - x_I·P_Q) / 2^10), -128, 127)
+* y_I = sat(round((x_I·P_I + x_Q·P_Q) / 2^10), 127)
+* y_Q = sat(round((x_Q·P_I - x_I·P_Q) / 2^10), 127)
 
 The output gain is \|P\| / 1024. A noise-free pilot of amplitude 64 per
 component with unit-gain filters gives \|P\| = 1024, so the output equals the
-input derotated by θ. With ``cfg_bypass`` set, y = x.
+input derotated by θ. With ``cfg_bypass`` set, y = (sat(x_I, 127),
+sat(x_Q, 127)), the input through the same clamp.
 
-From release 1.6 both components saturate symmetrically, and bypass symbols
-pass the same clamp:
-
-* y_I = sat(round((x_I·P_I + x_Q·P_Q) / 2^10), 127)
-* y_Q = sat(round((x_Q·P_I - x_I·P_Q) / 2^10), 127)
-* in bypass, y = (sat(x_I, 127), sat(x_Q, 127))
-
-The MIMO equalizer negates each component, and an 8-bit -128 has no positive
-counterpart. A rounded value of -128 or below therefore reads -127, and so does
-a bypass component of -128. Every other value is unchanged. Release 1.5 and
-earlier clamp to [-128, 127] and pass bypass symbols as they are.
+Both components saturate symmetrically because the MIMO equalizer negates
+each component, and an 8-bit -128 has no positive counterpart. A rounded
+value of -128 or below therefore reads -127, and so does a bypass component
+of -128. Every other value is unchanged.
 
 Configuration
 -------------
@@ -278,8 +271,8 @@ hold register into its active set:
 The core then acknowledges. A frame sampled while a commit waits in idle is
 rejected. A COMMIT write while a request is pending completes with ``pslverr``
 high and sets STATUS.BUSY; the set is not sent. Shadow registers can be written
-at any time, except that from release 1.7 LOCK refuses writes to the pilots,
-the coefficients and COMMIT (Register lock).
+at any time, except that LOCK refuses writes to the pilots, the coefficients
+and COMMIT (Register lock).
 
 The crossing takes between 2 and 3 ``pclk`` cycles plus 2 to 3 ``clk`` cycles
 each way. A commit therefore reaches the core within 40 ns, and STATUS.PENDING
@@ -306,8 +299,8 @@ not. Coefficients are signed,
      - CONTROL
      - RW, bit 1 set only
      - 0
-     - [0] BYPASS, [1] LOCK from release 1.7, set by writing 1 and cleared
-       only by an APB reset (Register lock)
+     - [0] BYPASS, [1] LOCK, set by writing 1 and cleared only by an APB
+       reset (Register lock)
    * - 0x004
      - COMMIT
      - W
@@ -357,7 +350,7 @@ not. Coefficients are signed,
      - COUNTER_CLEAR
      - W
      -
-     - [3:0] clear the counters at 0x100 + 4n; reads zero (release 1.1)
+     - [3:0] clear the counters at 0x100 + 4n; reads zero
 
 Coefficient sets and their reset values (each set sums to 256):
 
@@ -393,10 +386,9 @@ until written with 1.
 Register lock
 ~~~~~~~~~~~~~
 
-From release 1.7 firmware can lock the pilots and coefficients after writing
-them at start-up, so that a stray write can't change them until the next APB
-reset. Release 1.6 and earlier have no LOCK, so CONTROL bit 1 reads zero and
-ignores writes.
+Firmware can lock the pilots and coefficients after writing them at
+start-up, so that a stray write can't change them until the next APB reset.
+LOCK is CONTROL bit 1, an APB register beside BYPASS with the same reset.
 
 * A CONTROL write with bit 1 set sets LOCK. A write with bit 1 clear leaves it
   as it is, and BYPASS takes bit 0 of every CONTROL write, locked or not.
@@ -423,7 +415,6 @@ ignores writes.
      - high
      - no set sent, STATUS.BUSY set
    * - COMMIT, PILOT_i, FREQUENCY_c_t or TIME_t write while LOCK is set
-       (release 1.7)
      - high
      - nothing changes
    * - every other transfer, unmapped addresses included
@@ -452,8 +443,8 @@ event.
 Counter clear
 ~~~~~~~~~~~~~
 
-Release 1.1 adds COUNTER_CLEAR, so that firmware can clear the counters without
-a core reset, which would also drop the stream and the active configuration.
+COUNTER_CLEAR lets firmware clear the counters without a core reset, which
+would also drop the stream and the active configuration.
 
 * A write with bit n set clears counter n. Any subset clears in one write, a
   write of zero does nothing, and the register reads zero.
@@ -518,10 +509,9 @@ Either may be asserted at any time, alone or with the other.
        runs on
 
 The minimum lengths flush the synchronizers of the domain being reset. The
-counter clear crossing of release 1.1 needs no longer reset. From power-up its
-random state may clear a counter once, at one of the first three ``clk``
-edges, which the first core reset covers, since counters are undefined until
-then.
+counter clear crossing needs no longer reset. From power-up its random state
+may clear a counter once, at one of the first three ``clk`` edges, which the
+first core reset covers, since counters are undefined until then.
 
 Core reset
 ~~~~~~~~~~
@@ -546,15 +536,15 @@ APB reset
   setup phase is sampled at the third such edge or later. Earlier transfers,
   and every transfer while ``presetn`` is low, have no effect, read zero and
   give ``pslverr`` low. ``pready`` is always high.
-* A transfer whose setup phase is sampled at the second edge is served in part,
-  as since release 1.0: a write to a register that loads at the access phase
-  (CONTROL, PILOT, FREQUENCY, TIME, STATUS.BUSY and COUNTER_CLEAR) takes effect,
-  while a COMMIT write is ignored with ``pslverr`` low and a read returns zero.
+* A transfer whose setup phase is sampled at the second edge is served in
+  part. A write to a register that loads at the access phase (CONTROL, PILOT,
+  FREQUENCY, TIME, STATUS.BUSY and COUNTER_CLEAR) takes effect, while a
+  COMMIT write is ignored with ``pslverr`` low and a read returns zero.
 * After release, the block commits the reset values (not the shadow registers)
   by itself. A COMMIT write before the core has acknowledged that commit is
   refused. Shadow writes from the first served transfer on are kept.
-* From release 1.7 an APB reset clears LOCK, so the first served transfer can
-  write every register again. A core reset does not clear LOCK. A CONTROL write
+* An APB reset clears LOCK, so the first served transfer can write every
+  register again. A core reset does not clear LOCK. A CONTROL write
   with bit 1 set at the second edge loads at its access phase and sets LOCK.
 * Counter registers read zero until the next snapshot, then the core's counts.
 * An APB reset clears no counter.

@@ -71,10 +71,9 @@ Each partition holds N identical subband slices and a little shared control.
   4 bit chunk products (power recovery plan of release 1.2), the third rounds
   and the fourth saturates into the output (speed grade plan of release 1.4).
   Bypass holds the phasor at (1024, 0), which passes the symbol with the same
-  latency. Up to release 1.5 the output saturates to [-128, 127]. From release
-  1.6 it saturates to [-127, 127], bypass symbols included, because the MIMO
-  equalizer negates each component and -128 has no positive counterpart. The
-  change is a metal-only ECO on the spare cells.
+  latency. The output saturates to [-127, 127], bypass symbols included,
+  because the MIMO equalizer negates each component and -128 has no positive
+  counterpart.
 
 The stripe holds:
 
@@ -89,12 +88,11 @@ The stripe holds:
   pilot k+1 has arrived.
 * **Return.** One surface point a cycle to each partition on ``srf_*``.
 * **Control.** APB register file, clock-domain crossings, reset synchronizers,
-  stream control, output control and the status counters. From release 1.7
-  the register file holds LOCK, CONTROL bit 1, which firmware sets after
-  start-up. While it is set, writes to COMMIT, the pilots and the
-  coefficients change nothing and complete with ``pslverr`` high, and only an
-  APB reset clears it (interface specification, Register lock). Release 1.6
-  and earlier have no LOCK, and CONTROL bit 1 reads zero.
+  stream control, output control and the status counters. The register file
+  holds LOCK, CONTROL bit 1, which firmware sets after start-up. While it is
+  set, writes to COMMIT, the pilots and the coefficients change nothing and
+  complete with ``pslverr`` high, and only an APB reset clears it (interface
+  specification, Register lock).
 
 Latency budget
 --------------
@@ -171,16 +169,16 @@ Clocks, resets and modes
   Datapath flops have no reset. Only the synchronizer flops reset
   asynchronously, and they stay off the scan chains. The partitions get the
   core reset through one stripe register and one register at their own pin.
-  LOCK of release 1.7 is a ``pclk`` register, so the APB reset clears it and
-  a core reset does not.
+  LOCK is a ``pclk`` register beside BYPASS, so the APB reset clears it and a
+  core reset does not.
 * ``func``: ``test_mode`` and ``scan_en`` low. ``shift``: both high, ``clk`` at
   10 ns.
 * Full scan: 20 chains, four per partition and four in the stripe. The ``pclk``
   registers go at the end of their chains. Every clock gate
   (``pnc_clock_gate``, an integrated gate with its test enable on ``scan_en``)
   passes the clock in shift.
-* From release 1.5 each level holds tied spare cells for ECOs on metal alone
-  (the spare cells note). They serve no function until an ECO takes them.
+* Each level holds tied spare cells for ECOs on metal alone (the note "Spare
+  cells, release 1.5"). They serve no function until an ECO takes them.
   Their flops have clock, data and scan pins tied low and are the only flops
   off the chains.
 

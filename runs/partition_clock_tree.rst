@@ -10,8 +10,8 @@ two release builds and gives the fix for the next release that changes all
 layers. No layout was run or written. The tree trials below build the tree
 in memory only.
 
-Figures come from the release runs ``release_1_4`` and ``release_1_5``
-(build folders ``release14-build`` and ``release15-build``). All delays are
+Figures come from the release runs ``release_1_4`` and ``release_1_5``, in
+release 1.4's and release 1.5's build folders. All delays are
 at SS, midway between early and late arrival, as the flow's tree report
 gives them. Flow figures use the placement estimate of the tree stage
 (``4_cts``), sign-off figures the routed ``6_final`` with sign-off's SS
@@ -313,7 +313,9 @@ The tree step alone (``make part-clock-trial``) on each release's
 buffers, the corridor move and repair. With the release options the
 builder's summary equals each release's log (latency 191.7 to 205.0 ps, skew
 13.3 ps, 6,140 um of wire for 1.4, and 204.3 to 217.0 ps, 12.7 ps, 6,114 um
-for 1.5)::
+for 1.5). Each line's ``build`` names the last part of the build folder's
+path, release 1.4's build folder in the first line and release 1.5's in the
+other two::
 
     TRIAL build release14-build shift 0 moved 0 spares_out 0 mean_ps 191.8 min_ps 185.0 max_ps 198.8 root_um 0.2 0.5 port_to_root_um 1.0 ...
     TRIAL build release15-build shift 0 moved 0 spares_out 0 mean_ps 206.2 min_ps 197.7 max_ps 210.8 root_um 0.2 11.9 port_to_root_um 12.3 ...
@@ -404,12 +406,14 @@ much as a shift does.
 Commands
 --------
 
-``$POINTS`` is release 1.5's spare report, ``3_3_spares.rpt``, whose points
-serve both releases. Trials ran two at a time on two threads each.
+``R14`` and ``R15`` are release 1.4's and release 1.5's build folders, which
+the reader sets. ``$POINTS`` is release 1.5's spare report,
+``3_3_spares.rpt``, whose points serve both releases. Trials ran two at a
+time on two threads each.
 
 .. code-block:: sh
 
-   R14=/var/cache/pnc/release14-build R15=/var/cache/pnc/release15-build
+   R14=<release 1.4 build folder> R15=<release 1.5 build folder>
    POINTS=$R15/flow/pnc_part/main/reports/asap7/pnc_part/base/3_3_spares.rpt
    make part-clock-depth TREE_BUILD=$R14 TREE_POINTS=$POINTS
    make part-clock-depth TREE_BUILD=$R14 TREE_STAGE=6_final TREE_SPEF=$R14/signoff/pnc_part/parasitics/SS.spef TREE_POINTS=$POINTS
@@ -431,6 +435,8 @@ The checks fail on bad input, each seen once::
     CLOCK TREE TRIAL FAIL no spare cells to take out
     python3 scripts/spare_displacement.py $R14
     SPARE DISPLACEMENT FAIL [Errno 2] No such file or directory: '.../release14-build/flow/pnc_part/main/reports/asap7/pnc_part/base/3_3_spares.rpt'
+
+In the last message, ``.../release14-build`` is release 1.4's build folder.
 
 What failed or was not checked
 ------------------------------
