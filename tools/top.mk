@@ -403,6 +403,25 @@ top-port-skew:
 	  grep -v '^misses' $(SKEW_OUT)/port_skew_$$corner.rpt; \
 	done
 
+# HOLD REQUIREMENT AT THE PARTITION'S INPUTS
+# The hold time that the partition's view sets at each of the 512 din_data pins of the routed top, as the
+# top's timer takes it on the worst hold path at SS, with the top's sign-off extraction. It records how
+# the partition's tree reaches the top, and fails only where the report cannot be read.
+PORT_HOLD_OUT ?= $(BUILD)/signoff-top/port_hold
+PORT_HOLD_DEF ?= $(TOP_RESULTS)/6_final.def
+
+.PHONY: top-port-hold
+top-port-hold:
+	rm -rf $(PORT_HOLD_OUT)
+	mkdir -p $(PORT_HOLD_OUT)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=slow OUT=$(PORT_HOLD_OUT) SDC=constraints/pnc_top.sdc DEF=$(PORT_HOLD_DEF) \
+	  SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef \
+	  EXTRA_LEFS="$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(TOP_ABSTRACT)/pnc_part.lef" \
+	  EXTRA_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(TOP_ABSTRACT)/pnc_part_slow.lib" \
+	  $(LAYPNR) -threads $(TOP_CORES) -exit scripts/port_hold.tcl > $(PORT_HOLD_OUT)/port_hold.log 2>&1; \
+	  status=$$?; grep -h '^PORT HOLD' $(PORT_HOLD_OUT)/port_hold.log; \
+	  test $$status -eq 0 && grep -q '^PORT HOLD din_data' $(PORT_HOLD_OUT)/port_hold.log
+
 # SPEC-POWER DROP
 # Our own static drop of each level's signed-off layout, scripts/static_drop.tcl, one session a level.
 # Case spec is 1.25 times the peak power with the memories at the specification's figures (macro_mw),
