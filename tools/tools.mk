@@ -32,19 +32,24 @@ PART_LIBS = $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 
 # The flow copies the netlist and never synthesizes. Each stage runs in laypnr.
 # laypnr's tree builder takes its slew aim at the register pins and a bound on all skew, which it would
-# otherwise spend on timing. It aims at 4/5 of -max_sink_slew, here 36 ps, which leaves routing room
-# below sign-off's 60 ps clock slew limit at SS. The skew bound keeps port registers within 30 ps of the
-# mean arrival.
-PART_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -max_sink_slew 45 -max_skew 30
+# otherwise spend on timing. It aims at 4/5 of -max_sink_slew, 35 to 38 ps over the pick's aims (CLOCK
+# TREE PICK), which leaves routing room below sign-off's 60 ps clock slew limit at SS. The skew bound
+# keeps port registers within 30 ps of the mean arrival. PART_TREE_SLEW is the release value, which the
+# stages from the tree on replace with the picked one.
+PART_TREE_SLEW ?= 45
+part_cts_args = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -max_sink_slew $(1) -max_skew 30
+PART_CTS_ARGS = $(call part_cts_args,$(PART_TREE_SLEW))
 PART_FLOW = CLOCK_PERIOD=$(LAYOUT_PERIOD) $(MAKE) --no-print-directory -C $(PART_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/pnc_part/config.mk WORK_HOME=$(PART_DIR) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(PART_NETLIST) NUM_CORES=$(NUM_CORES) \
   CTS_ARGS='$(PART_CTS_ARGS)'
 
-# PART_KEEP=1 holds the copied netlist, so that a call goes on from the stages already made.
+# PART_KEEP=1 holds the copied netlist, so that a call goes on from the stages already made. Calls
+# after the pick always hold it, so that the placement that the tries saw stays.
 PART_KEEP ?=
-PART_FLOW_FROM = $(PART_FLOW) $(if $(PART_KEEP),-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc)
+PART_FLOW_HELD = $(PART_FLOW) -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
+PART_FLOW_FROM = $(if $(PART_KEEP),$(PART_FLOW_HELD),$(PART_FLOW))
 
 # SYNTHESIS
 $(PART_DIR)/source/%.sv:
@@ -72,18 +77,64 @@ part-global-place: $(PART_NETLIST)
 part-place: $(PART_NETLIST)
 	$(PART_FLOW_FROM) place
 
+# The tree stage and all after it go through the pick (CLOCK TREE PICK): placement, the five tries,
+# the flow's tree step with the picked aim and the check of its summary.
+PART_PICKED = slew=$$(python3 scripts/clock_tree_pick.py --chosen $(PART_TREE_PICK)) && \
+  $(MAKE) --no-print-directory part-tree-flow PART_TREE_SLEW=$$slew
+
 part-cts: $(PART_NETLIST)
-	$(PART_FLOW_FROM) cts
+	$(PART_FLOW_FROM) place
+	$(MAKE) --no-print-directory part-tree-pick
+	$(PART_PICKED) PART_TREE_GOAL=cts
+	$(MAKE) --no-print-directory part-tree-check
 
-part-global-route: $(PART_NETLIST)
-	$(PART_FLOW_FROM) $(PART_RESULTS)/5_1_grt.odb
+part-global-route: part-cts
+	$(PART_PICKED) PART_TREE_GOAL=$(PART_RESULTS)/5_1_grt.odb
 
-part-route: $(PART_NETLIST)
-	$(PART_FLOW_FROM) route
+part-route: part-cts
+	$(PART_PICKED) PART_TREE_GOAL=route
 
 # Fill, the final report with a SPEF per corner, and the GDS that KLayout merges as the flow does.
-part-final: $(PART_NETLIST)
-	$(PART_FLOW_FROM) finish
+part-final: part-cts
+	$(PART_PICKED) PART_TREE_GOAL=finish
+
+# CLOCK TREE PICK
+# The builder's upper levels change with any small change of the placement, by up to 20 ps of SS mean
+# arrival (the record "Partition clock tree, releases 1.4 and 1.5", Fix). The tree step alone runs on
+# the placed partition in memory at each aim of PART_TREE_SLEWS, with the rest of PART_CTS_ARGS, and
+# the aim with the lowest SS mean at the registers goes to the flow, the lower aim on a tie. The tries
+# run side by side at TREE_THREADS each, as many as NUM_CORES holds. The tree stage fails unless the
+# builder's summary of the flow's tree step equals the chosen try's, since both build on the same
+# database.
+PART_TREE_SLEWS = 44 45 46 47 48
+PART_TREE_PICK = $(PART_REPORTS)/4_0_tree_pick.rpt
+PART_TREE_TRIES = $(foreach slew,$(PART_TREE_SLEWS),$(PART_LOGS)/4_0_tree_$(slew).log)
+PART_TREE_SUMMARY = CTS-0901
+PART_TREE_GOAL ?= cts
+
+.PHONY: part-tree-pick part-tree-flow part-tree-check
+part-tree-pick:
+	test -s $(PART_RESULTS)/3_place.odb
+	mkdir -p $(PART_REPORTS)
+	rm -f $(PART_TREE_TRIES) $(PART_TREE_PICK)
+	threads=$$(( $(TREE_THREADS) < $(NUM_CORES) ? $(TREE_THREADS) : $(NUM_CORES) )); \
+	  $(MAKE) --no-print-directory -j $$(( $(NUM_CORES) / threads )) $(PART_TREE_TRIES) TREE_THREADS=$$threads
+	python3 scripts/clock_tree_pick.py --summary $(PART_TREE_SUMMARY) --out $(PART_TREE_PICK) \
+	  $(foreach slew,$(PART_TREE_SLEWS),$(slew)=$(PART_LOGS)/4_0_tree_$(slew).log)
+
+# A command-line TRIAL_* setting of the caller must not reach the tries.
+$(PART_LOGS)/4_0_tree_%.log:
+	PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PERIOD=$(LAYOUT_PERIOD) TRIAL_BUILD=$(abspath $(BUILD)) PART_RUN=$(PART_RUN) \
+	  TRIAL_SHIFT=0 TRIAL_WITHOUT_SPARES=0 TRIAL_PLACES_FROM= TRIAL_HOOK= TRIAL_ARGS='$(call part_cts_args,$*)' \
+	  $(LAYPNR) -threads $(TREE_THREADS) -exit scripts/clock_tree_trial.tcl > $@ 2>&1 || { tail -2 $@; exit 1; }
+
+part-tree-flow:
+	$(PART_FLOW_HELD) $(PART_TREE_GOAL)
+
+part-tree-check:
+	slew=$$(python3 scripts/clock_tree_pick.py --chosen $(PART_TREE_PICK)) && \
+	  python3 scripts/clock_tree_match.py --summary $(PART_TREE_SUMMARY) $(PART_LOGS)/4_0_tree_$$slew.log \
+	  $(PART_LOGS)/4_1_cts.log
 
 # PARTITION VIEWS
 # The partition's timing views and LEF abstract are written only for the top, from the routed database
