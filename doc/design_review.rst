@@ -964,3 +964,253 @@ shows the edit right as planned.
      - The plan and the ECO's record name both. They stay placed, as no
        cell may be removed.
      - the ECO's record
+
+Release 2.0 plan
+----------------
+
+The release 2.0 note was reviewed before its first layout, against the
+requirements, the specification and the interface specification, the notes
+Spare cells, release 1.5 and Register lock, release 1.7, the records of the
+partition clock tree, the spare cells and the reset bypass, main's RTL and
+flow scripts, and the builds of releases 1.5 and 1.7. The review worked LOCK
+through power-up, a minimum APB reset, a core reset and scan, the stitcher's
+split of 3,177 stripe flops, and the tree fix at both levels and both grades.
+The note's synthesis counts (3,164 ``DFFHQNx1`` and 13 ``DFFHQNx2`` at the
+top, so 3,177 scan flops), partition chains, spare counts, release 1.7
+figures and goals agree with the builds. No layout, tree trial, top flow or
+sign-off was run.
+
+For the tree fix, release 1.7's sign-off layouts were timed flat again, in
+the session of our flat timing, with the partitions' 888 clock tree cells
+derated to 0.90 of their delay at FF and 0.933 at SS. That puts the
+partitions' registers 9.0 ps (FF) and 10.9 ps (SS) earlier, about the gap
+between releases 1.4 and 1.5, while the top's tree and every buffer stay as
+built. The figures are estimates of the change before either level's repair
+reacts. Worst hold slack at FF through each group of partition pins and at
+the top's outputs, and port registers against the flat mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - ``func``, 1.7
+     - ``func``, tree earlier
+     - ``shift``, 1.7
+     - ``shift``, tree earlier
+   * - ``din_data``
+     - 23.5 ps
+     - 24.3 ps
+     - 21.4 ps
+     - 23.1 ps
+   * - ``scan_in[15:0]``
+     - not timed
+     - not timed
+     - 24.6 ps
+     - 26.4 ps
+   * - ``srf_*``, ``cfg_*``, ``din_valid``, ``din_frame``, ``rst_n``
+     - 36.2 ps
+     - 45.9 ps
+     - 36.2 ps
+     - 45.9 ps
+   * - ``pil_phasor``
+     - 35.3 ps
+     - 26.9 ps
+     - 35.3 ps
+     - 26.9 ps
+   * - ``sts_parity_count``
+     - 71.0 ps
+     - 62.5 ps
+     - 71.0 ps
+     - 62.5 ps
+   * - ``dout_data``
+     - 46.0 ps
+     - 47.7 ps
+     - 45.1 ps
+     - 45.9 ps
+   * - ``scan_out[15:0]``
+     - not timed
+     - not timed
+     - 61.5 ps
+     - 62.3 ps
+   * - Stripe outputs (``dout_valid``, and ``prdata`` in ``shift``)
+     - 32.7 ps
+     - 42.8 ps
+     - 18.0 ps
+     - 27.3 ps
+   * - Port registers off the flat mean, SS and FF
+     - 23.5 and 18.2 ps
+     - 14.1 and 10.4 ps
+     -
+     -
+
+Each finding below names the correction that the note takes before the first
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR99
+     - LOCK from power-up with X, then an APB reset of 4 ``pclk`` cycles.
+       The control gate's enable is the reset, latched while ``pclk`` is
+       low, so the first rising edge with the reset low clears LOCK and the
+       two edges after ``presetn`` rises clear it again. A CONTROL read set
+       up at the second edge returns zero, LOCK reads 0 from the third, and
+       a core reset leaves it, all as specified. But LOCK is a scan flop, as
+       release 1.7's spare flop on chain 17 was, so a scan test leaves the
+       bit shifted into it. With LOCK at 1 after test, every pilot,
+       coefficient and COMMIT write of the next start ends with ``pslverr``
+       high until an APB reset. Neither specification says that an APB
+       reset must follow power-up and scan test.
+     - medium
+     - The interface specification (Resets, Register lock) and the
+       integration notes (Test) state that LOCK, as every APB register, is
+       unknown after power-up and holds shifted data after scan, and that
+       an APB reset of the minimum length comes before the first
+       configuration. No design change.
+     - the four-state check (LOCK unknown before the first APB reset, 0
+       after), an APB reset case from a random start state with LOCK at 1
+   * - DR100
+     - The stitcher cuts the stripe's flops, sorted by y, into four bands
+       by integer division, the last band taking the remainder. With 3,177
+       flops that is 794, 794, 794 and 795, so chain 19, the northern band,
+       takes 795 wherever LOCK lands. Each ``QN`` drives the next ``SI``,
+       so chain 19 turns inverting and chain 17 comes back to 794 and not
+       inverting, where release 1.7 had chain 17 at 795 and inverting.
+       Every chain is stitched again on a new placement. The note plans no
+       hand-off difference and says only "one chain of 795", and the
+       integration notes (Test) still read 794 for chains 16 to 19 and
+       17,808 flops. A test program of release 1.7 fails its first flush on
+       chains 17 and 19.
+     - medium
+     - The note names chain 19 at 795 flops, inverting, and chain 17 at
+       794, and lists the scan chains (lengths, polarity and order) among
+       the hand-off's planned differences from 1.7, with test patterns made
+       again. The integration notes' scan table gives 3,177 stripe flops
+       and 17,809 in all.
+     - ``make scan-shift`` on release 2.0's netlists, its chain lines
+       against the integration notes' table
+   * - DR101
+     - No check holds the note's counts. Our scan shift traces the chains
+       it finds and passes any length, the top's floorplan check has no
+       chain check (the partition's holds its four within one flop), and
+       the instance count lists scan flops without a bound. A register that
+       the scan swap does not take, any flop cell but ``DFFHQN``, sits on no
+       chain and is counted nowhere, and 17,809 would read 17,808 in a log
+       line only. Release 2.0 has 200 spare flops (32 a partition, 72 in
+       the stripe), not release 1.7's 199, and the note gives no figure.
+     - medium
+     - The note gives 3,177 stripe and 17,809 scan flops, the chain lengths
+       and 200 spare flops. The scan shift takes the expected scan flops
+       from synthesis (registers less the four synchronizer flops, 3,177 at
+       the top and 3,658 in the partition) and fails on another count or on
+       stripe chains more than one flop apart.
+     - ``make scan-shift``, seen to fail once on a count one off
+   * - DR102
+     - The note says the top's tree aims at the views' latency, and that an
+       earlier partition clock helps hold into the partition and costs it
+       on paths out. The top balances on the SS gap with ``BUFx4`` steps of
+       24 to 28 ps and keeps the count nearest the 15 ps route drift. In
+       release 1.5 the gap went +74.1, +45.8, +21.6 and -2.6 ps with none
+       to three buffers, and two were kept. Two stay for any drop of the
+       partition's insertion from -5 to +21 ps, so the tree does not follow,
+       and the partitions' registers come the whole drop earlier against
+       the stripe. With the tree 9 ps earlier at FF (table above), paths
+       from stripe registers into the partitions gain 9.6 to 9.7 ps and
+       ``pil_*`` and ``sts_*`` lose 8.4 to 8.5 ps. ``din_data``, ``scan_in``,
+       ``dout_data`` and the partitions' ``scan_out`` move less than 2 ps,
+       since their budgets count from the flat mean, which moves 0.87 times
+       as far. Hold stays positive and port skew falls to 14.1 ps at SS.
+     - low
+     - The note says that the top keeps its two delay buffers, gives the
+       figures above as estimates with the shift session's offset at FF
+       down from 13.8 to about 6.5 ps (minimum output delay -15 ps against
+       -22), and names the ``pil_*`` hold that the top's repair takes up
+       against the new views.
+     - flat timing and port skew of release 2.0 at both grades, the top's
+       tree log
+   * - DR103
+     - The tree ranges are the 14 draws' extremes. The lowest of five read
+       186.1 to 195.2 ps in trials (mean 191.6, deviation 2.8), and the
+       flow's tree stage reads 0.4 to 0.8 ps above its trial (192.2 against
+       191.8, 207.0 against 206.2), so 196 ps is a draw already seen.
+       Sign-off read 11.0 and 14.9 ps below the flow, so 186 to 196 ps at
+       the flow is 171 to 185 ps at sign-off, not 176 to 186. The
+       ``din_data`` row names no measure. Release 1.5's partition view at
+       SS gives its hold from 83.3 to 129.1 ps (rise) and 96.6 to 141.8 ps
+       (fall) at 20 ps slews, and no stated rule gives 108.6 or 128.0. It is
+       the partition's view, not the top's, and hold is judged at FF, where
+       the same view reads 62.8 to 92.7 ps.
+     - low
+     - Ranges from the spread, mean and three deviations (flow 184 to 201
+       ps, sign-off 169 to 190 ps), a figure outside them a record and not
+       a fault. The ``din_data`` row names the partition's view, SS and FF,
+       the table point and the statistic, with release 1.5's and 1.7's
+       values read the same way.
+     - the tree pick report and the tree stage of release 2.0, its run
+       record
+   * - DR104
+     - The shift hold buffers row says "not recorded" for release 1.4. The
+       record of the reset bypass gives 705 for release 1.4 as released, at
+       a fixed -45 ps, and 350 on release 1.4's partition with the derived
+       offset. Release 1.5 has 509 in the release runs' flow logs and 486
+       in the records of the spare cells and of the partition tree. If the
+       tree comes back to 1.4's depth and the buffers fall toward 350, the
+       top loses up to about 160 instances, while the note holds 122,583
+       instances within 100 (38 cells more from synthesis, ten a partition
+       copy and two fewer at the top).
+     - low
+     - The row gives 705 and 350 for 1.4 and 509 for 1.5 (486 in an
+       earlier run) and expects 350 to 509. The instance figure is 122,621
+       less the fall in shift hold buffers, within 100.
+     - the top's shift hold log and ``make instance-count`` of release 2.0
+   * - DR105
+     - Ties and threads are deterministic as written. Means compare at 0.1
+       ps and the lower aim wins a tie, and the 2-thread trials on releases
+       1.4 and 1.5 gave the 8-thread flow's summaries. The check is weaker
+       than the note says. It compares the builder's one-line summary
+       (latency range, skew and largest slew to 0.1 ps, wire to 1 um), so
+       another tree with the same four figures passes, and the figure that
+       the pick ranks, the SS mean at the registers before the macro
+       buffers, the corridor move and repair, is never read back from the
+       flow's tree. The note's table reads the tree stage after those
+       steps, 0.4 to 0.8 ps later, so two aims within 1 ps may rank the
+       other way there.
+     - low
+     - The flow's tree step writes the try's mean, least and most arrival
+       at SS before its own changes, and the check compares them with the
+       chosen try's besides the summary. The note says that the pick ranks
+       trial means.
+     - the tree pick cases (a flow log with the same summary and another
+       mean fails), the tree stage of release 2.0
+   * - DR106
+     - Timed simulation joins ``make signoff`` only if every APB case passes
+       on 2.0. Release 1.6's timed run failed four of ten APB cases on the
+       cases' own timing, and release 1.7 kept them as listed misses. If
+       they fail on 2.0 the step stays out and its misses are listed
+       nowhere, though a failing test stays in as a listed miss.
+     - medium
+     - Timed simulation is a step of ``make signoff`` on release 2.0 at SS
+       and FF, with its misses in the pending list and their cause, as
+       release 1.7's record gives them.
+     - ``make signoff`` of release 2.0, its timed simulation step
+   * - DR107
+     - Sign-off power may move 0.5 mW a partition copy, 2 mW at the top,
+       but the logic power, which carries the whole move (12.16 mW of a
+       copy's 49.29, the rest the memories' tables), must stay within 0.5
+       mW for the block, four times tighter. The drop must stay within 0.2
+       mV, though a new tree draw put the partition's worst VSS drop at
+       3.75 mV against 2.31 on the first layout with spares (DR78). The
+       outlines read 11,197.5 and 57,331.5 um2, the goals' bounds, and
+       measure 11,197.44 and 57,330.89 um2.
+     - low
+     - Logic power within 2 mW of release 1.7's (0.5 a copy) and below 58.2
+       and 65.0 mW, sign-off drop within 1 mV of 1.7's and below the limits
+       shared out between the levels, a larger move a record, and the
+       outlines as measured.
+     - ``make top-power`` and sign-off ``ir`` of release 2.0

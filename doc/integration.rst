@@ -982,6 +982,9 @@ Test
   mux, so ``pclk`` may stop. Each reset comes straight from its pin, and the
   chip holds both high while it shifts.
 * In function the chip holds ``test_mode`` and ``scan_en`` low.
+* After scan test, as after power-up, the chip gives an APB reset of at least
+  4 ``pclk`` cycles before it configures the block, since the APB registers,
+  CONTROL.LOCK among them, hold shifted data.
 * Every clock gate passes the clock while ``scan_en`` is high.
 * Scan inputs and outputs have 4 ns outside the block each way in shift, at
   10 ns. They are not timed in function.

@@ -389,6 +389,8 @@ Register lock
 Firmware can lock the pilots and coefficients after writing them at
 start-up, so that a stray write can't change them until the next APB reset.
 LOCK is CONTROL bit 1, an APB register beside BYPASS with the same reset.
+Like every APB register it is unknown after power-up and may be left set by
+scan test, so the APB reset that comes first clears it (Resets).
 
 * A CONTROL write with bit 1 set sets LOCK. A write with bit 1 clear leaves it
   as it is, and BYPASS takes bit 0 of every CONTROL write, locked or not.
@@ -508,8 +510,10 @@ Either may be asserted at any time, alone or with the other.
      - the core applies the reset values at its next apply point; the stream
        runs on
 
-The minimum lengths flush the synchronizers of the domain being reset. The
-counter clear crossing needs no longer reset. From power-up its random state
+The minimum lengths flush the synchronizers of the domain being reset. Every
+APB register, LOCK included, is unknown after power-up and holds shifted data
+after scan test, so an APB reset of the minimum length comes before the first
+configuration after either. The counter clear crossing needs no longer reset. From power-up its random state
 may clear a counter once, at one of the first three ``clk`` edges, which the
 first core reset covers, since counters are undefined until then.
 

@@ -66,17 +66,27 @@ logic is synthesized, and the spares come back whole and tied: 640 in each
 partition and 432 in the stripe, in their 32 and 18 groups, made after scan
 stitching so that no chain takes one (the spare cells note).
 
-LOCK becomes an ordinary scan flop. Chain stitching places it by location,
-so one stripe chain grows by one. The stripe held 3,176 scan flops on four
-chains of 794 in release 1.5, and we expect 3,177 in 2.0 (one chain of 795)
-and 17,809 scan flops on 20 chains in all, as in 1.7. The partitions' four
-chains stay 914, 915, 914 and 915.
+LOCK becomes an ordinary scan flop. The stripe held 3,176 scan flops on four
+chains of 794 in release 1.5. The stitcher sorts the stripe's flops by y and
+cuts them into four bands, the last taking the remainder, so with 3,177 flops
+chain 19, the northern band, holds 795 wherever LOCK lands, and turns
+inverting. Chain 17, which held the lock's spare flop in 1.7, comes back to
+794 and not inverting (DR100). In all 17,809 scan flops on 20 chains, as in
+1.7. The partitions' four chains stay 914, 915, 914 and 915. Every chain is
+stitched again on a new placement, so 1.7's test patterns do not serve 2.0.
+The spare flops are 200, 32 a partition and 72 in the stripe, all tied and
+on no chain.
+
+LOCK, as every APB register, is unknown after power-up and holds shifted
+data after scan test. An APB reset of the minimum length comes before the
+first configuration, which the interface specification and the integration
+notes state (DR99).
 
 Floorplans
 ----------
 
-Both levels keep release 1.5's floorplans as they are: outline (11,197.5 and
-57,331.5 um2), pins in their order, macro places, channels, the grid and the
+Both levels keep release 1.5's floorplans as they are: outline (11,197.44
+and 57,330.89 um2 against the goals' 11,197.5 and 57,331.5), pins in their order, macro places, channels, the grid and the
 bump plan. Utilization at global placement should read 54.5% within 0.1
 point, since ten cells are 0.06% of the partition's. The floorplan checks
 hold the band of 54% within 2 points.
@@ -100,7 +110,20 @@ The rule is committed with the flow, so that a rebuild chooses the same
 value. On release 1.5's placement it chooses 47 (191.7 ps against 206.2).
 Release 2.0's placement differs from 1.5's by the clamp's cells, so its five
 draws are new ones. Over 14 draws the lowest of five gave a mean of 191.6 ps
-and a worst of 195.2 ps.
+and a worst of 195.2 ps. The pick ranks the tries' means, and the check
+compares the builder's four-figure summary, which two builds of one tree
+share. The record compares the flow's mean after the tree step with the
+chosen try's (DR105). On 1.5's placement the flow's tree at 47 read 192.6 ps
+after repair, with the builder's skew at 21.5 ps against 12.7 ps, inside the
+30 ps bound.
+
+The hold requirement at ``din_data`` is measured as the top's timer takes it
+(``make top-port-hold``): the library hold time of the partition's slow view
+on the worst hold path to each of the 512 ``din_data`` pins of the routed
+top, with the top's sign-off extraction at SS. It reads 95.0 to 132.8 ps
+(mean 115.4) on release 1.5 and 95.3 to 132.9 ps (mean 115.4) on 1.7. The
+108.6 and 128.0 ps of the spare cells record came from a measure that the
+record does not give, so they are not compared (DR103).
 
 .. list-table::
    :header-rows: 1
@@ -112,19 +135,19 @@ and a worst of 195.2 ps.
    * - Mean register arrival at SS, flow's tree stage
      - 192.2 ps
      - 207.0 ps
-     - 186 to 196 ps
+     - 184 to 201 ps
    * - Mean register arrival at SS, sign-off extraction
      - 181.2 ps
      - 192.1 ps
-     - 176 to 186 ps
-   * - Hold requirement at ``din_data`` (the top's view, at SS)
-     - 108.6 ps
-     - 128.0 ps
-     - within 10 ps of 1.4's
+     - 169 to 190 ps
+   * - Hold requirement at ``din_data``, SS, mean and most
+     - not measured so
+     - 115.4 and 132.8 ps (1.5), 115.4 and 132.9 ps (1.7)
+     - lower by about the tree's gain
    * - The top's shift hold buffers
-     - not recorded
-     - 509 (flow log, run ``release_1_5`` and ``release_1_7``)
-     - fewer than 509
+     - 705 as released, 350 with the derived offset
+     - 509 (flow log, runs ``release_1_5`` and ``release_1_7``)
+     - 350 to 509
    * - Partition hold at FF
      - +9.1 ps
      - +6.3 ps (1.5), +6.6 ps (1.7)
@@ -135,8 +158,13 @@ its inputs' hold requirement down in the views. The top then balances its
 stripe against the views as it does now. Hold at the partition's ports is
 timed at the top (flat timing, both modes), where an earlier partition
 clock helps hold into the partition and costs it on paths out of it. The
-top's tree aims at the views' latency, so both should stay positive. If the
-tree gains nothing, the record says why.
+top's balance steps are about 24 ps, so the top keeps its two delay buffers
+for a partition up to 21 ps earlier. With the partition's registers about
+10 ps earlier, release 1.7's flat timing estimates the stripe to partition
+hold at +9.6 ps, ``pil_*`` and ``sts_*`` at -8.5 ps (``pil_phasor`` from
+35.3 to 26.9 ps), the stripe's outputs at +9 ps, and the port registers'
+spread from 23.5 to about 14 ps (DR102). If the tree gains nothing, the
+record says why.
 
 Expected figures
 ----------------
@@ -165,16 +193,16 @@ tree's draw. We expect the following against release 1.7 at both grades.
        and 56.4 mW
    * - Logic power at the workload
      - 53.57 and 59.71 mW
-     - within 0.5 mW, below 58.2 and 65.0 mW
+     - within 2 mW, below 58.2 and 65.0 mW
    * - Sign-off drop, worst rail, top and partition
      - 8.66 and 2.26 mV, 9.56 and 2.43 mV
-     - within 0.2 mV
+     - within 1 mV, below 11.9 and 3.5 mV
    * - Own drop map at 1.25 times peak power
      - VDD 0.90 and 1.01%, VSS 0.92 and 1.02%
      - within 0.1 point, below 3%
    * - Port registers against the flat mean clock arrival
      - 23.5 ps
-     - below 30 ps, the partition's side moving with its tree
+     - below 30 ps, about 14 ps with the partition's tree 10 ps earlier
    * - Clock-path slew
      - top 47.7, partition 46.9 ps at SS
      - below 60 ps, partition up to 2 ps higher at a larger slew aim
@@ -183,10 +211,11 @@ tree's draw. We expect the following against release 1.7 at both grades.
      - within 0.5 point
    * - Placed instances without fill
      - 122,583
-     - within 100 of it
+     - 122,621 less the fall in shift hold buffers, within 100
    * - Scan flops, chains
-     - 17,809 on 20
-     - 17,809 on 20, every one shifted, no spare on a chain
+     - 17,809 on 20, chain 17 at 795
+     - 17,809 on 20, chain 19 at 795, every one shifted, no spare on a
+       chain
    * - Spares
      - 590 a partition, 419 in the stripe
      - 640 a partition, 432 in the stripe
@@ -202,6 +231,11 @@ netlists and parasitics change with the layout and are not compared. The
 clock latency and the timing figures of the integration notes are measured
 again. A pin, outline, strap or bump change stands only with a report that
 gives its reason.
+
+The scan chains change for the integration notes, though no view compares
+them: chain 19 holds 795 flops and inverts, chain 17 holds 794 and does not,
+3,177 stripe flops and 17,809 in all. Test patterns are generated again from
+2.0's netlists (DR100). The integration notes' test table says so.
 
 Goals and configurations
 ------------------------
@@ -245,6 +279,13 @@ and every own check on release 2.0's layout at both grades: scan shift of
 every chain, the four-state check, the clamp's and the lock's faults, the
 spare check with no spare taken, flat timing and port skew, clock slew at
 every corner and mode, the drop map at both powers, the power breakdown with
-its limits, instance count, clock latency, the views against release 1.7's,
-and the timing model and abstract checks. Timed simulation joins it if every
-APB case passes on 2.0. We aim at under two hours at eight threads.
+its limits, instance count, clock latency, the hold requirement at
+``din_data``, the views against release 1.7's, and the timing model and
+abstract checks. The scan shift check holds the expected counts, 3,658 flops
+in the partition and 3,177 in the stripe, with the stripe's chains within
+one flop of each other (DR101).
+
+Timed simulation joins ``make signoff`` if every APB case passes on 2.0.
+Otherwise the release run runs it beside ``make signoff``, and each case
+that misses stays listed with its cause in the pending list and the README
+(DR106). We aim at under two hours at eight threads.
