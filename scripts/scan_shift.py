@@ -1,14 +1,15 @@
+import argparse
 import glob
 import os
 import re
 import subprocess
 import sys
 
-USAGE = ("usage: scan_shift.py NETLIST OUT_DIR [PARTITION_NETLIST] (PLATFORM_DIR set; SPARES_TAKEN may name the "
-         "lists of spares that ECOs have taken)")
 PARTITION = "pnc_part"
 SPARE_PREFIX = "spare_group"
 CHAINS = {"pnc_part": 4, "pnc_top": 20}
+PARTITION_INSTANCES = 4
+STRIPE_CHAINS = range(PARTITION_INSTANCES * CHAINS[PARTITION], CHAINS["pnc_top"])
 EXTRA_CYCLES = 64
 
 # Project models of the cells that Liberty leaves without a function, and of the macros.
@@ -87,23 +88,20 @@ def taken_spares():
 
 
 def trace_chains(instances, aliases, chain_count, segments=None):
-    """Chains of (length, inversion) from scan_in[c] to scan_out[c]. A partition instance stands in
-    for its own chains, whose lengths and inversions `segments` gives."""
+    """Chains of (length, inversion, taken spare flops) from scan_in[c] to scan_out[c]. A partition
+    instance stands in for its own chains, which `segments` gives in the same form."""
     segments = segments or []
+    taken = taken_spares()
     drivers = {}
     sinks = {}
-    spares = 0
-    # Spare flops are on no chain, unless an ECO took one. Each must have every input on a tie-low net.
-    low_nets = {pins.get("L", "") for cell, _, pins in instances if cell.startswith("TIELO")}
+    spare_flops = {}
     for cell, name, pins in instances:
-        if cell.startswith("SDFH") and name.startswith(SPARE_PREFIX) and name not in taken_spares():
-            for pin in ("CLK", "D", "SE", "SI"):
-                if pins.get(pin, "") not in low_nets:
-                    fail(f"spare flop {name} has {pin} on {pins.get(pin, 'nothing')}, not on a tie-low net")
-            spares += 1
-        elif cell.startswith("SDFH"):
-            drivers[pins.get("QN", "")] = ("flop", name)
+        if cell.startswith("SDFH"):
+            if pins.get("QN"):
+                drivers[pins["QN"]] = ("flop", name)
             sinks[name] = pins.get("SI", "")
+            if name.startswith(SPARE_PREFIX):
+                spare_flops[name] = pins
         elif cell == PARTITION:
             if not segments:
                 fail(f"{name} is a partition, but no partition netlist was given")
@@ -135,21 +133,30 @@ def trace_chains(instances, aliases, chain_count, segments=None):
             net = what
         return None, inverted
 
-    def weight(node):
-        return segments[int(node[1].split("/")[1])][0] if node[0] == "segment" else 1
+    def segment(node):
+        return segments[int(node[1].split("/")[1])] if node[0] == "segment" else None
 
+    def weight(node):
+        return segment(node)[0] if node[0] == "segment" else 1
+
+    def spares_in(node):
+        return segment(node)[2] if node[0] == "segment" else int(node[1] in spare_flops)
+
+    # A spare flop whose scan input traces nowhere is taken to be off the chains, and must be tied.
     following = {}
     for name, net in sinks.items():
         source, inverted = source_of(net)
+        if source is None and name in spare_flops:
+            continue
         if source is None:
             fail(f"the scan input of {name} traces to no flop, partition or scan_in")
         if source in following:
-            fail(f"{source[1]} feeds the scan inputs of {following[source][0]} and {name}")
+            fail(f"{source[1]} feeds the scan inputs of {following[source][0][1]} and {name}")
         node = ("segment", name) if "/" in name else ("flop", name)
         following[source] = (node, inverted)
 
     chains = []
-    seen = set()
+    on_chain = {}
     for chain in range(chain_count):
         end, end_inverted = source_of(f"scan_out[{chain}]")
         if end is None or end[0] not in ("flop", "segment"):
@@ -157,23 +164,39 @@ def trace_chains(instances, aliases, chain_count, segments=None):
         node = ("port", chain)
         length = 0
         inverted = 0
+        spares = 0
         while node != end:
             if node not in following:
                 fail(f"chain {chain} stops after {length} flops at {node[1]}")
             following_node, hop = following[node]
-            if following_node[1] in seen:
+            if following_node[1] in on_chain:
                 fail(f"chain {chain} runs into {following_node[1]} a second time")
-            seen.add(following_node[1])
+            on_chain[following_node[1]] = chain
             inverted += hop
             length += weight(following_node)
+            spares += spares_in(following_node)
             node = following_node
         inverted += end_inverted
-        chains.append((length, inverted % 2))
-    missing = len(sinks) - len(seen)
+        chains.append((length, inverted % 2, spares))
+
+    # SPARE FLOPS
+    low_nets = {pins.get("L", "") for cell, _, pins in instances if cell.startswith("TIELO")}
+    tied = 0
+    for name, pins in spare_flops.items():
+        if name in on_chain:
+            if name not in taken:
+                fail(f"spare flop {name} is on chain {on_chain[name]}, and SPARES_TAKEN does not name it")
+            continue
+        for pin in ("CLK", "D", "SE", "SI"):
+            if pins.get(pin, "") not in low_nets:
+                fail(f"spare flop {name} is on no chain and has {pin} on {pins.get(pin, 'nothing')}, "
+                     f"not on a tie-low net")
+        tied += 1
+    missing = sorted(name for name in sinks if name not in on_chain and name not in spare_flops)
     if missing:
-        fail(f"{missing} of {len(sinks)} scan flops and partition chains are on no chain")
-    flops = sum(1 for name in sinks if "/" not in name) + sum(weight(("segment", name)) for name in sinks if "/" in name)
-    return chains, flops, spares
+        fail(f"{len(missing)} of {len(sinks) - tied} scan flops and partition chains are on no chain, "
+             f"{missing[0]} first")
+    return chains, tied, sorted(name for name in spare_flops if name in on_chain)
 
 
 # CELL MODELS
@@ -202,9 +225,9 @@ def write_cells(out_dir):
 
 # BENCH
 def write_bench(out_dir, top, chains):
-    lengths = ", ".join(str(length) for length, _ in chains)
-    inversions = "".join(str(inverted) for _, inverted in reversed(chains))
-    cycles = max(length for length, _ in chains) + EXTRA_CYCLES
+    lengths = ", ".join(str(length) for length, _, _ in chains)
+    inversions = "".join(str(inverted) for _, inverted, _ in reversed(chains))
+    cycles = max(length for length, _, _ in chains) + EXTRA_CYCLES
     bench = f"""`timescale 1ns/1ps
 module scan_shift_tb;
   localparam int CHAINS = {len(chains)};
@@ -260,11 +283,76 @@ endmodule
     return path
 
 
+# COUNTS
+# Taken spare flops shift on their chains but are no register of the design, so the flop counts leave
+# them out and the chain lengths, which the spread compares, keep them.
+def check_counts(top, chains, partition_chains, options):
+    def flops(of):
+        return sum(length - spares for length, _, spares in of)
+
+    def lengths(of):
+        return " ".join(str(length) for length, _, _ in of)
+
+    def spares(of):
+        return sum(spares for _, _, spares in of)
+
+    words = []
+    taken = []
+    misses = []
+    partition = partition_chains if top == "pnc_top" else chains
+    if partition:
+        words.append(f"partition {flops(partition)} on {len(partition)} chains ({lengths(partition)})")
+        taken.append(f"partition {spares(partition)}")
+        if options.partition_flops is not None and flops(partition) != options.partition_flops:
+            misses.append(f"partition scan flops {flops(partition)}, expected {options.partition_flops}")
+    if top == "pnc_top":
+        stripe = [chains[chain] for chain in STRIPE_CHAINS]
+        spread = max(length for length, _, _ in stripe) - min(length for length, _, _ in stripe)
+        words.append(f"stripe {flops(stripe)} on chains {STRIPE_CHAINS[0]} to {STRIPE_CHAINS[-1]} "
+                     f"({lengths(stripe)}, spread {spread})")
+        words.append(f"block {flops(chains)} on {len(chains)} chains")
+        taken.append(f"stripe {spares(stripe)}")
+        if options.stripe_flops is not None and flops(stripe) != options.stripe_flops:
+            misses.append(f"stripe scan flops {flops(stripe)}, expected {options.stripe_flops}")
+        if options.stripe_spread is not None and spread > options.stripe_spread:
+            misses.append(f"stripe chain spread {spread} ({lengths(stripe)}), expected "
+                          f"{options.stripe_spread} at most")
+        if options.partition_flops is not None and options.stripe_flops is not None:
+            expected = PARTITION_INSTANCES * options.partition_flops + options.stripe_flops
+            if flops(chains) != expected:
+                misses.append(f"block scan flops {flops(chains)}, expected {expected}")
+    elif options.stripe_flops is not None or options.stripe_spread is not None:
+        misses.append(f"{top} has no stripe chains to count")
+    print(f"SCAN COUNTS {', '.join(words)}, taken spare flops on chains: {', '.join(taken)}")
+
+    for miss in misses:
+        print(f"SCAN SHIFT FAIL {miss}")
+    if misses:
+        sys.exit(1)
+    expected = [f"{name} {value}" for name, value in (("partition", options.partition_flops),
+                                                         ("stripe", options.stripe_flops),
+                                                         ("stripe spread at most", options.stripe_spread))
+                if value is not None]
+    if expected:
+        print(f"SCAN COUNTS HELD {', '.join(expected)}")
+
+
+class Arguments(argparse.ArgumentParser):
+    def error(self, message):
+        fail(f"{message} ({' '.join(self.format_usage().split())}, PLATFORM_DIR set, SPARES_TAKEN may name the lists "
+             f"of spares that ECOs have taken)")
+
+
 def main():
-    if len(sys.argv) not in (3, 4):
-        fail(USAGE)
-    netlist, out_dir = sys.argv[1:3]
-    partition_netlist = sys.argv[3] if len(sys.argv) == 4 else None
+    parser = Arguments(prog="scan_shift.py")
+    parser.add_argument("netlist")
+    parser.add_argument("out_dir")
+    parser.add_argument("partition_netlist", nargs="?")
+    parser.add_argument("--partition-flops", type=int, help="scan flops expected on a partition's chains")
+    parser.add_argument("--stripe-flops", type=int, help="scan flops expected on the stripe's chains")
+    parser.add_argument("--stripe-spread", type=int, help="most flops between the stripe's chain lengths")
+    options = parser.parse_args()
+    netlist, out_dir, partition_netlist = options.netlist, options.out_dir, options.partition_netlist
     os.makedirs(out_dir, exist_ok=True)
 
     segments = None
@@ -272,18 +360,18 @@ def main():
         name, instances, aliases = read_netlist(partition_netlist)
         if name != PARTITION:
             fail(f"{partition_netlist} holds {name}, not {PARTITION}")
-        segments, _, part_spares = trace_chains(instances, aliases, CHAINS[PARTITION])
+        segments, part_spares, _ = trace_chains(instances, aliases, CHAINS[PARTITION])
         print(f"spare flops of each partition {part_spares}, tied and on no chain")
     top, instances, aliases = read_netlist(netlist)
     if top not in CHAINS:
         fail(f"no chain count for {top}")
-    chains, flops, spares = trace_chains(instances, aliases, CHAINS[top], segments)
-    for chain, (length, inverted) in enumerate(chains):
+    chains, spares, taken = trace_chains(instances, aliases, CHAINS[top], segments)
+    for chain, (length, inverted, _) in enumerate(chains):
         print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}")
-    print(f"scan flops {flops}, all on chains")
+    print(f"scan flops {sum(length for length, _, _ in chains)}, all on chains")
     print(f"spare flops of {top} {spares}, tied and on no chain")
-    taken = sorted(name for cell, name, _ in instances if cell.startswith("SDFH") and name in taken_spares())
     print(f"spare flops of {top} taken by an ECO {len(taken)}, on chains: {' '.join(taken) or 'none'}")
+    check_counts(top, chains, segments, options)
 
     cells = write_cells(out_dir)
     bench = write_bench(out_dir, top, chains)
