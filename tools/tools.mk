@@ -145,14 +145,23 @@ part-tree-check:
 # scripts/scan_shift.py traces the four chains of the final netlist and writes a bench that shifts a
 # random pattern through all of them at 100 MHz, with cells from Liberty. Poppy runs it in four states
 # from X and exits 1 on the bench's $error.
+# The script fails before the bench on scan flop counts other than release 2.0's (the release 2.0 note,
+# Netlists). Taken spare flops are left out of the counts. An empty value drops a count, for older builds.
 PART_SHIFT = $(PART_DIR)/scan_shift
 PART_SHIFT_NETLIST ?= $(PART_RESULTS)/6_final.v
+SHIFT_PARTITION_FLOPS ?= 3658
+SHIFT_STRIPE_FLOPS ?= 3177
+SHIFT_STRIPE_SPREAD ?= 1
+shift_counts = $(if $(SHIFT_PARTITION_FLOPS),--partition-flops $(SHIFT_PARTITION_FLOPS)) \
+  $(if $(SHIFT_STRIPE_FLOPS),--stripe-flops $(SHIFT_STRIPE_FLOPS)) \
+  $(if $(SHIFT_STRIPE_SPREAD),--stripe-spread $(SHIFT_STRIPE_SPREAD))
 
 .PHONY: part-scan-shift
 part-scan-shift:
 	rm -rf $(PART_SHIFT)
 	mkdir -p $(PART_SHIFT)
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py $(PART_SHIFT_NETLIST) $(PART_SHIFT)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_shift.py $(PART_SHIFT_NETLIST) $(PART_SHIFT) \
+	  $(if $(SHIFT_PARTITION_FLOPS),--partition-flops $(SHIFT_PARTITION_FLOPS))
 	$(POPPY) sim -f $(PART_SHIFT)/files.f --top scan_shift_tb -nospecify --seed 1 > $(PART_SHIFT)/sim.log 2>&1; \
 	  status=$$?; grep -h "SCAN SHIFT\|^chain" $(PART_SHIFT)/sim.log; \
 	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(PART_SHIFT)/sim.log
@@ -168,7 +177,7 @@ scan-shift:
 	rm -rf $(BLOCK_SHIFT)
 	mkdir -p $(BLOCK_SHIFT)
 	PLATFORM_DIR=$(PLATFORM_DIR) SPARES_TAKEN="$(SHIFT_SPARES_TAKEN)" python3 scripts/scan_shift.py $(BLOCK_SHIFT_NETLIST) \
-	  $(BLOCK_SHIFT) $(PART_SHIFT_NETLIST)
+	  $(BLOCK_SHIFT) $(PART_SHIFT_NETLIST) $(shift_counts)
 	$(POPPY) sim -f $(BLOCK_SHIFT)/files.f --top scan_shift_tb -nospecify --seed 1 > $(BLOCK_SHIFT)/sim.log 2>&1; \
 	  status=$$?; grep -h "SCAN SHIFT\|^chain" $(BLOCK_SHIFT)/sim.log; \
 	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(BLOCK_SHIFT)/sim.log
