@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build
 
 .PHONY: help ci model cases signoff
 help:
-	@echo "targets: ci model cases bench bench-sizes four-state part-place ci-flow"
+	@echo "targets: ci model cases bench bench-sizes four-state clamp-faults lock-faults clamp-cases part-place ci-flow"
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -25,7 +25,7 @@ cases:
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include tb/faults.mk
 -include tools/top.mk
 -include tools/model_check.mk
--include tools/eco.mk
 -include tools/timed_sim.mk

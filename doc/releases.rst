@@ -4,9 +4,9 @@ Releases
 Mauritius-PNC, the pilot-aided phase noise corrector, is released as a commit
 that ``make signoff`` builds from RTL to GDS in a fresh clone with an empty
 build folder. Each release has a run record of that build, named after the
-release. This note gives each release, the results of releases 1.5 and 1.6
-against the targets, and how each release is built again. The README gives
-release 1.7's results. The section
+release. This note gives each release, which release added what, the
+results of releases 1.5 and 1.6 against the targets, and how each release is
+built again. The README gives release 1.7's results. The section
 Status of `Mauritius-PNC <../README.rst>`__ gives the release that is handed
 off now.
 
@@ -29,8 +29,8 @@ Release history
    * - 1.1
      - 6351106
      - `Release 1.1 <../runs/release_1_1.rst>`__
-     - release 1.0 with the counter clear as an ECO on its routed top (the
-       note "Counter clear, release 1.1")
+     - release 1.0 with COUNTER_CLEAR added as a metal-only ECO on its routed
+       top (the note "Counter clear, release 1.1")
    * - 1.2
      - 9315afb
      - `Release 1.2 <../runs/release_1_2.rst>`__
@@ -54,14 +54,42 @@ Release history
    * - 1.6
      - bb46b28
      - `Release 1.6 <../runs/release_1_6.rst>`__
-     - the symmetric clamp as a metal-only ECO on release 1.5, as below
+     - the symmetric clamp, every output component saturated to [-127, 127],
+       bypass symbols too, added as a metal-only ECO on the spare cells of
+       release 1.5's partition, as below
    * - 1.7
      - bf01012
      - `Release 1.7 <../runs/release_1_7.rst>`__
-     - CONTROL.LOCK as a metal-only ECO on release 1.6's stripe, with a spare
-       flop (the note "Register lock, release 1.7", its review DR90 to DR98,
-       the record `Register lock ECO of release 1.7
+     - CONTROL.LOCK, CONTROL bit 1, cleared only by the APB reset, added as a
+       metal-only ECO on the spare cells of release 1.6's stripe, one of them
+       a spare flop (the note "Register lock, release 1.7", its review DR90 to
+       DR98, the record `Register lock ECO of release 1.7
        <../runs/eco_register_lock.rst>`__)
+   * - 2.0
+     - after its run
+     - after its run
+     - the clamp and the lock in the RTL, both levels laid out again from it,
+       as below
+
+Release 2.0
+-----------
+
+Release 2.0 makes release 1.7's function the block's source. Releases 1.6 and
+1.7 added the symmetric clamp and CONTROL.LOCK as metal-only ECOs, with their
+RTL, model and cases as patches on a copy of the tree. Release 2.0 holds both
+in the RTL, the model and the cases, and lays both levels out again from that
+RTL on every layer, on release 1.5's floorplans.
+
+* Every spare cell that the two ECOs took is back, 640 in each partition and
+  432 in the stripe.
+* The partition's tree step takes the fix of the record `Partition clock
+  tree, releases 1.4 and 1.5 <../runs/partition_clock_tree.rst>`__.
+* Nothing in the function changes against release 1.7. Latency stays 208
+  cycles and throughput 32 symbols a cycle, and the pilots, parity,
+  counters, crossings, ports and pins are release 1.7's.
+
+The plan is the note "Release 2.0". Its commit, run record and figures
+follow from its release run.
 
 Releases 1.5 and 1.6
 --------------------
@@ -254,77 +282,110 @@ At both grades:
 Building a release
 ------------------
 
-Release 1.7 is built at commit bf01012, as the run record Release 1.7 gives.
-Its ``make signoff`` builds release 1.5, the clamp ECO and the lock ECO on
-them, and the run then signs off release 1.7's four configurations with
-``--release``:
+Each release is built again at its own commit, with ``make signoff`` in a
+fresh clone and an empty build folder. Main no longer carries the patches of
+releases 1.1, 1.6 and 1.7, their ECO scripts or the make targets that applied
+them (``eco/``, ``make eco-*``, ``make lock-*``). Each release's commit holds
+its own, and its ``make signoff`` runs them. Each release is tagged
+``release-`` and its number. A clone that came without tags checks out the
+commit instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Tag
+     - Commit
+     - What its ``make signoff`` builds
+   * - 1.0
+     - ``release-1.0``
+     - ab21ce6
+     - both levels from RTL
+   * - 1.1
+     - ``release-1.1``
+     - 6351106
+     - release 1.0's layouts, then the counter clear ECO on its top
+   * - 1.2
+     - ``release-1.2``
+     - 9315afb
+     - both levels from RTL
+   * - 1.3
+     - ``release-1.3``
+     - c959371
+     - both levels from RTL
+   * - 1.4
+     - ``release-1.4``
+     - 708db05
+     - both levels from RTL, signed off at both grades
+   * - 1.5
+     - ``release-1.5``
+     - 1d65f23
+     - both levels from RTL with spare cells, signed off at both grades
+   * - 1.6
+     - ``release-1.6``
+     - bb46b28
+     - release 1.5's layouts, then the clamp ECO on the partition
+   * - 1.7
+     - ``release-1.7``
+     - bf01012
+     - release 1.5's layouts, the clamp ECO, then the lock ECO on the top
+
+For release 1.7, with the tag or, in a clone without tags, the commit:
 
 .. code-block:: sh
 
-   git clone . ../release_1_7 && cd ../release_1_7 && git checkout bf01012
+   git clone . ../release_1_7 && cd ../release_1_7
+   git checkout release-1.7                    # or: git checkout bf01012
    mkdir -p ../release17-build && ln -s ../release17-build build
    NUM_CORES=8 make signoff
 
-Release 1.6 is built at commit bb46b28, as the run record Release 1.6 gives.
-Its ``make signoff`` builds release 1.5 and the ECO on it, and the run then
-signs off the ECO's four configurations with ``--release``, as that record
-lists:
+Every other release is the same with its own tag or commit, clone folder and
+build folder. The clone stands beside a checkout that holds the locked
+limits, where sign-off finds them, and the build folder may lie on any disk.
+Each release's run record gives its ``--release`` runs after ``make
+signoff``, with their thread counts.
 
-.. code-block:: sh
+* Releases 1.6 and 1.7 sign off only their own configurations with
+  ``--release``, release 1.6 the clamp ECO's four and release 1.7 the
+  clamp's two partitions and the lock's two tops. The earlier releases'
+  configurations have their release runs at their own commits.
+* Release 1.2's ``make signoff`` exits 1 on the drop map's agreement item,
+  which release 1.3 closed, and its partition's utilization (49.2%) lies below
+  the band.
+* Releases 1.0 and 1.1 fail sign-off's ``lock`` check. Sign-off's lock now
+  holds the testbench to release 1.1's patched bench, which is the tree's
+  own. The trees at both commits keep the unpatched bench, with the change in
+  ``eco/counter_clear.patch`` at 6351106, so a rebuild at either commit
+  reports ``tb/pnc_tb.sv`` as changed. We ran the lock check at both commits,
+  and each reported that file alone::
 
-   git clone . ../release_1_6 && cd ../release_1_6 && git checkout bb46b28
-   mkdir -p ../release16-build && ln -s ../release16-build build
-   NUM_CORES=8 make signoff
+      fail files: 1 of 13 locked files are missing or changed: tb/pnc_tb.sv
 
-Release 1.5 is built at commit 1d65f23 and release 1.4 at commit 708db05, as
-their run records give:
+  That is the only difference from the runs of record that we expect. We did
+  not rebuild either release again to see it.
 
-.. code-block:: sh
+Release 1.7 was seen to work as far as the patched copy's bench on
+2026-12-26. In a fresh clone at bf01012, with an empty build folder, we ran
+``make lock-source``, ``make lock-model`` and ``make lock-bench`` with
+``BENCH_JOBS=4``:
 
-   git clone . ../release15 && cd ../release15 && git checkout 1d65f23
-   mkdir -p ../release15-build && ln -s ../release15-build build
-   NUM_CORES=8 make signoff
+.. list-table::
+   :header-rows: 1
 
-Release 1.4 is the same with 708db05.
+   * - Target
+     - Result
+     - Wall time
+   * - ``make lock-source``
+     - both patches applied with no fuzz, 23 cases written, 21 of them the
+       bench's
+     - 25.7 s
+   * - ``make lock-model``
+     - ``82 passed``
+     - 1.3 s
+   * - ``make lock-bench``
+     - every one of 21 runs passes, ``FIGURE symbols_per_cycle 32``,
+       ``FIGURE latency_cycles 208``
+     - 16.8 s, the bench's build included
 
-Release 1.3 is built at commit c959371, as the run record Release 1.3 gives:
-
-.. code-block:: sh
-
-   git clone . ../release13 && cd ../release13 && git checkout c959371
-   mkdir -p ../release13-build && ln -s ../release13-build build
-   NUM_CORES=8 make signoff
-
-Release 1.2 is built at commit 9315afb, as the run record Release 1.2 gives:
-
-.. code-block:: sh
-
-   git clone . ../release12 && cd ../release12 && git checkout 9315afb
-   mkdir -p ../release12-build && ln -s ../release12-build build
-   NUM_CORES=8 make signoff
-
-Its ``make signoff`` exits 1 on the drop map's agreement item, which release
-1.3 closed, and its partition's utilization (49.2%) lies below the band.
-
-Release 1.0 is built at commit ab21ce6 and release 1.1 at commit 6351106, each
-with ``make signoff`` in a fresh clone beside the checkout, with an empty build
-folder. The run records Release 1.0 and Release 1.1 give the commands in full,
-with the release runs that follow. For 1.1:
-
-.. code-block:: sh
-
-   git clone . ../release11 && cd ../release11 && git checkout 6351106
-   mkdir -p ../release11-build && ln -s ../release11-build build
-   NUM_CORES=8 make signoff
-
-Release 1.0 is the same with ab21ce6. Sign-off's lock now holds the testbench
-to release 1.1's patched bench, which is the tree's own. The trees at both
-commits keep the unpatched bench, with the change in
-``eco/counter_clear.patch`` at 6351106, so a rebuild at either commit reports
-``tb/pnc_tb.sv`` as changed in ``lock``, and so fails that check. We ran the
-lock check at both commits, and each reported that file alone::
-
-    fail files: 1 of 13 locked files are missing or changed: tb/pnc_tb.sv
-
-That is the only difference from the runs of record that we expect. We did
-not rebuild either release again to see it.
+The rest of release 1.7's ``make signoff`` was not run again, and no other
+release was rebuilt.

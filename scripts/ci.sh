@@ -19,13 +19,24 @@ step model-tests python3 -m pytest -q model
 step part-function signoff_step build/ci/part_function signoff/pnc_part.toml -j 8 --only "${PART_CHECKS:-lock,design,bench,coverage,mutants}"
 step top-function signoff_step build/ci/top_function signoff/pnc_top.toml -j 8 --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}"
 
-# RELEASE 1.7 COPY
-# The tree with the clamp's and the lock's patches: its model tests, every case of its bench, and the
-# function checks of release 1.7's top configuration.
-step lock-source make --no-print-directory lock-source
-step lock-model make --no-print-directory lock-model
-step lock-bench make --no-print-directory lock-bench
-step lock-function signoff_step build/ci/lock_function signoff/pnc_top_lock.toml -j 8 --only "${LOCK_CHECKS:-design,bench,coverage,mutants}"
+# BENCH
+# Every case of the bench. Sign-off's twelve runs leave out lock and the p833_ cases.
+step bench make --no-print-directory bench BENCH_BUILD=build/ci/bench
+
+# CLAMP AND LOCK FAULTS
+# Each fault on its own copy of the RTL, every case of the bench.
+step clamp-faults make --no-print-directory clamp-faults
+step lock-faults make --no-print-directory lock-faults
+
+# CLAMP CASES
+step clamp-cases make --no-print-directory clamp-cases
+
+# FOUR STATES
+step four-state make --no-print-directory four-state
+
+# CLOCK TREE PICK
+# The partition tree's pick and its summary check on small cases, each seen to fail.
+step tree-pick-cases bash scripts/clock_tree_pick_cases.sh
 
 # APB CASES AT 1.2 GHZ
 # Sign-off's bench runs its cases at 930 ps. These are written for 833 ps.

@@ -75,4 +75,4 @@ bench-sizes: $(BENCH_BUILD)/n6/pnc_pkg.sv $(BENCH_BUILD)/n10/pnc_pkg.sv
 	$(call bench_run,$(BENCH_BUILD)/n10,n10_workload)
 
 four-state:
-	bash tools/four_state.sh
+	FOUR_STATE_BUILD=$(BUILD)/bench/four_state bash tools/four_state.sh
