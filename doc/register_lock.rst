@@ -42,9 +42,10 @@ The write that sets LOCK completes in its access phase, at the edge that
 loads ``lock``. The next transfer's setup phase comes one edge later at the
 earliest, so it is the first that LOCK refuses.
 
-The RTL, model, case generator, cases and lock faults change as a patch to a
-copy, applied after release 1.6's (``eco/register_lock.patch``). ``make``
-rebuilds release 1.5, runs release 1.6's ECO, and then edits 1.6's routed top.
+At release 1.7's commit the RTL, model, case generator, cases and lock faults
+change as a patch to a copy, applied after release 1.6's
+(``eco/register_lock.patch``). There ``make`` rebuilds release 1.5, runs
+release 1.6's ECO, and then edits 1.6's routed top.
 The partitions are release 1.6's.
 
 The gate-level edit

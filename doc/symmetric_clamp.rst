@@ -22,9 +22,9 @@ The change
 
 In RTL the stage-204 register of each component takes
 ``value < -127 ? -127 : ...`` where it took ``value < -128 ? -128 : ...``.
-The RTL, model, case generator and cases change as a patch to a copy, as in
-release 1.1. The checkout's RTL stays release 1.5's, so that ``make``
-rebuilds 1.5's databases, and the ECO runs on them.
+At release 1.6's commit the RTL, model, case generator and cases change as
+a patch to a copy, as in release 1.1. The checkout's RTL there stays release
+1.5's, so that ``make`` rebuilds 1.5's databases, and the ECO runs on them.
 
 The gate-level edit
 -------------------

@@ -254,6 +254,9 @@ Running
 Logs are in ``build/bench/logs/``. A run passes only if its last line of its
 own is ``BENCH PASS`` and it exited cleanly.
 
+The clamp's and the lock's faults and the clamp case check have targets of
+their own, which the section Release 2.0 gives.
+
 Results
 -------
 
@@ -463,10 +466,11 @@ Not covered
 Release 1.1
 -----------
 
-Release 1.1 adds COUNTER_CLEAR at offset 0x110 as a functional ECO. We check
-it on the patched copy of the released tree (``make eco-source``), whose
-model, generator and bench carry the change. Two new runs bring the bench to
-the sign-off limit of twelve.
+Release 1.1 adds COUNTER_CLEAR at offset 0x110 as a functional ECO. In
+release 1.1, at its commit, we checked it on the patched copy of the released
+tree (``make eco-source``), whose model, generator and bench carried the
+change. From release 1.2 on the tree holds it in its own source (Release 1.2).
+Two new runs bring the bench to the sign-off limit of twelve.
 
 .. list-table::
    :header-rows: 1
@@ -582,8 +586,10 @@ reset has arrived, by a flag that ``reset_n`` low sets, which only the checks
 read and synthesis removes. The start state before that no longer fires them.
 ``scripts/queue_assertions.sh`` builds the bench from an all-ones start, runs
 ``frames`` on the RTL as it is, and runs it again on two copies with a planted
-queue fault, each of which must fail at its own assertion. ``make signoff``
-and CI run it on the patched copy (``make eco-queue-assertions``). In our run
+queue fault, each of which must fail at its own assertion. In release 1.1,
+at its commit, ``make signoff`` and CI ran it on the patched copy
+(``make eco-queue-assertions``). Main runs it on the tree's RTL (Release 1.2,
+Queue assertions). In our run
 the clean copy passed, a load that leaves the queue counted full fired the
 full-queue check, and a first point that is not counted fired the empty-queue
 check.
@@ -651,8 +657,8 @@ Not covered in release 1.1
   register, and run the four transfers there only in idle.
 * A COMMIT while ``presetn`` is low or at the first edge after it rises.
 * Gate-level runs with cell delays. Sign-off's gate-level runs of the
-  patched design have none, and ``make eco-four-state`` runs the four-state
-  bench only, not the new cases.
+  patched design have none, and ``make eco-four-state``, at release 1.1's
+  commit, ran the four-state bench only, not the new cases.
 
 Release 1.2
 -----------
@@ -994,15 +1000,19 @@ Release 1.6
 -----------
 
 Release 1.6 saturates every output component to [-127, 127], bypass symbols
-included (Interface specification, Derotation). As in release 1.1 we check it
-on a patched copy of the tree (``make eco-source``). ``eco/symmetric_clamp.patch``
-changes the derotator's clamp, the model, the case generator and its tests,
-and adds the clamp faults. The generator in the copy then writes every case
-again. The bench code is unchanged and sign-off keeps its twelve runs. Only
-the expected outputs of ``config``, ``p833_config`` and
-``p833_config_shifted`` change, where bypass symbols at -128 now read -127.
+included (Interface specification, Derotation). In release 1.6, at its commit,
+we checked it as in release 1.1 on a patched copy of the tree
+(``make eco-source``). ``eco/symmetric_clamp.patch`` changed the derotator's
+clamp, the model, the case generator and its tests, and added the clamp
+faults. The generator in the copy then wrote every case again. The bench
+code is unchanged and sign-off keeps its twelve runs. Only the expected
+outputs of ``config``, ``p833_config`` and ``p833_config_shifted`` change, where bypass symbols at -128 now read -127.
 ``pilots`` changes as described below. Every other case, the locked
 ``workload`` among them, is written again byte for byte.
+
+These targets ran it at release 1.6's commit, bb46b28. Main has none of
+them, and runs the same checks on its own source with the targets of the
+section Release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1126,17 +1136,20 @@ edit's terms wrong. All 14 are caught, each by ``config``, both
 Four more in ``tests/cases/clamp_equivalent_faults`` change no output for any
 rounded value, which we checked over all 2,048 values of the 11-bit input.
 They are the lower bound compared with ``< -126``, ``<= -127`` and
-``<= -128``, and the planned bit-0 edit itself. ``make eco-clamp-faults
-ECO_FAULTS=build/eco/source/tests/cases/clamp_equivalent_faults`` reports
-each as surviving and fails, which shows that the check fails on a fault
-that no run sees. That the planned edit passes every run is a check of the
+``<= -128``, and the planned bit-0 edit itself. At release 1.6's commit
+``make eco-clamp-faults
+ECO_FAULTS=build/eco/source/tests/cases/clamp_equivalent_faults`` reported
+each as surviving and failed, which shows that the check fails on a fault
+that no run sees. On main the same check is
+``make clamp-faults CLAMP_FAULTS=tests/cases/clamp_equivalent_faults``
+(Release 2.0). That the planned edit passes every run is a check of the
 plan's function, not of its layout.
 
 Not covered in release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Sign-off's bench, coverage and mutants on the patched copy. No sign-off
-  configuration of the ECO exists yet, so none ran.
+  configuration of the ECO existed at that run, so none ran.
 * Gate-level runs of the ECO's netlist, and the four-state check on the
   patched RTL.
 * The three equivalent bound faults and the planned edit, which no test can
@@ -1145,12 +1158,18 @@ Not covered in release 1.6
 Release 1.7
 -----------
 
-Release 1.7 adds CONTROL.LOCK (interface specification, Register lock). As
-for release 1.6 we check it on a patched copy, ``make lock-source``, which
-applies ``eco/symmetric_clamp.patch`` and then ``eco/register_lock.patch``
-to a fresh copy of the tree. The lock patch changes the APB register file,
-the model, the case generator and its tests, and adds the lock faults. The
-bench code and the sign-off bench's list of twelve runs are unchanged.
+Release 1.7 adds CONTROL.LOCK (interface specification, Register lock). In
+release 1.7, at its commit, we checked it as for release 1.6 on a patched
+copy, ``make lock-source``, which applied ``eco/symmetric_clamp.patch`` and
+then ``eco/register_lock.patch`` to a fresh copy of the tree. The lock patch
+changed the APB register file, the model, the case generator and its tests,
+and added the lock faults. The bench code and the sign-off bench's list of
+twelve runs are unchanged.
+
+These targets ran it at release 1.7's commit, bf01012. Main has no
+``lock-source``, ``lock-model``, ``lock-bench`` or ``lock-four-state``. Its
+``make lock-faults`` runs the same 33 faults on main's own RTL rather than on
+a copy (Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -1236,3 +1255,177 @@ passes on the copy, and fails when LOCK's reset is taken out.
 
 Not covered: simulation of the lock with cell delays is in the timed
 simulation record, and the lock cases run at N = 8 only.
+
+Release 2.0
+-----------
+
+Release 2.0 holds release 1.6's symmetric clamp and release 1.7's
+CONTROL.LOCK in main's RTL, model, case generator and cases (the note
+"Release 2.0", Source). The checks that ran on a patched copy in those
+releases now run on the tree itself, and no target of main makes a copy of
+the source. The bench
+code and sign-off's twelve runs are unchanged, and ``config`` still carries
+the lock's steps. Releases 1.6 and 1.7 are built again at their own commits
+with their own targets (Releases, Building a release).
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make bench``
+     - every case at N = 8, 21 runs with ``lock`` and the ``p833_`` cases
+   * - ``make clamp-faults``
+     - each fault in ``CLAMP_FAULTS`` (default ``tests/cases/clamp_faults``)
+       on its own copy of ``rtl/``, with every run of ``make bench``
+   * - ``make lock-faults``
+     - the same for ``LOCK_FAULTS`` (default ``tests/cases/lock_faults``)
+   * - ``make clamp-cases``
+     - the clamp case check on ``CLAMP_CASES`` (default ``tests/cases``)
+   * - ``make four-state``
+     - the four-state check on ``rtl/``
+   * - ``python3 -m pytest -q model``
+     - the model's tests
+
+The fault targets run ``FAULT_JOBS`` faults at a time (4), each bench built
+with ``FAULT_BENCH_JOBS`` jobs (2), in ``build/faults/``. A fault counts as
+caught only when a run fails. The target fails on a fault that survives,
+edits a file outside ``rtl/``, does not apply, does not build or fails the
+bench without naming a failed run, and on a folder without faults.
+
+CI (``scripts/ci.sh``) runs these steps in order.
+
+* The model's tests and both levels' sign-off function checks.
+* The whole bench, clamp faults, lock faults, clamp cases and four states.
+* The tree pick cases and ``bench-833``.
+* The queue assertions and the counter gate check.
+* The partition flow through global placement, the top's synthesis and
+  early sign-off at both grades.
+
+Results
+~~~~~~~
+
+The figures come from our runs on a checkout of commit 4a5a28c with the fault
+targets above. Its RTL, model and cases are those of commit 1cfecc1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - model tests
+     - 82 passed
+   * - ``make bench``
+     - 21 of 21 runs pass, 32 symbols a cycle, latency 208 cycles
+   * - ``make clamp-faults``
+     - ``CLAMP FAULTS PASS: 14 of 14 caught``
+   * - ``make lock-faults``
+     - ``LOCK FAULTS PASS: 33 of 33 caught``
+   * - ``make clamp-cases``
+     - ``CLAMP CASES PASS`` on 23 cases. All 32 subbands reach the clamp's
+       edges on I and Q, and no output reads -128
+   * - ``make four-state``
+     - ``FOUR STATE PASS``, 600 edges checked, 193 with valid output
+
+Every clamp fault is caught by ``config``, both ``p833_config`` runs and
+``pilots``. ``edit_without_bit_4`` is also caught by ``workload``,
+``counter_clear`` and its two ``p833_`` forms. Every lock fault is caught by
+``config``, ``lock`` and their four ``p833_`` forms, and
+``lock_set_by_bypass`` also by ``pilots``. The clamp faults fall to the same
+runs as on release 1.6's copy.
+
+The clamp case check counts the fewest hits of each value in any subband
+and component over the 32-subband cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Fewest hits in a subband and component
+   * - derotated, before the clamp, -129, -128, -127, -126
+     - 45, 50, 42, 43
+   * - derotated, before the clamp, 126, 127, 128
+     - 42, 42, 35
+   * - bypass -128, -127, 127
+     - 19, 16, 23
+   * - output -126, -124, -120, -112
+     - 60, 17, 17, 17
+   * - output -96, -64, 0
+     - 2,164, 63, 18
+
+Sign-off's function checks ran on ``signoff/pnc_top.toml`` and
+``signoff/pnc_part.toml`` with ``--only lock,design,bench,coverage,mutants``
+and ``-j 4``. All five checks pass at both levels, and each run ends
+``SIGNOFF PARTIAL``, since the other checks were not asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``pnc_top``
+     - ``pnc_part``
+   * - line coverage
+     - 99.3 % (573 of 577)
+     - 100 % (223 of 223)
+   * - branch coverage
+     - 96.6 % (196 of 203)
+     - 98.6 % (70 of 71)
+   * - mutants, all
+     - 29 of 30 caught
+     - 27 of 30 caught (1 proved equivalent)
+   * - mutants in control logic
+     - 17 of 20 caught
+     - 17 of 20 caught (1 proved equivalent)
+
+The survivors are those read against the specification in the sections
+Results and Release 1.1. At the top they are the automatic commit's flag
+(17), partition 3's ring write (98), partition 0's ``captured`` (102) and
+the counter gate enable (104), which the counter gate check catches outside
+sign-off (Release 1.2, Counter gate check). In the
+partition they are the epoch counter's compare (10), the first adder of
+``mismatch_count`` (11), the ring write input (22), the queue's ``!append``
+(93) and ``count == 2`` (95), and the reset value of ``write_cycle`` (107).
+None is in the clamp or the lock.
+
+Bad inputs
+~~~~~~~~~~
+
+We saw each check fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - ``make clamp-faults`` on an empty folder
+     - ``no faults in ...``, ``CLAMP FAULTS FAIL``
+   * - ``make clamp-faults CLAMP_FAULTS=tests/cases/clamp_equivalent_faults``
+     - all four survive, ``CLAMP FAULTS FAIL``
+   * - ``make lock-faults`` on a stale patch of a lock fault
+     - ``does not apply``, the target fails
+   * - ``make lock-faults`` on a patch that edits the bench
+     - ``edits files outside rtl/``, the target fails
+   * - ``make clamp-cases`` on a copy of the cases with one output set to
+       0x80
+     - ``output at edge 963 reads -128 in subband 31 I``,
+       ``CLAMP CASES FAIL``
+   * - ``tools/four_state.sh`` on a copy of the RTL without LOCK's reset
+     - 53 edges with an unknown ``pslverr``, ``FOUR STATE FAIL``, exit 1
+
+Not covered in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's gate-level runs, equivalence and every layout check. The
+  function runs above asked for five checks only, and release 2.0's layout
+  and release run come after this note.
+* Timed simulation of release 2.0, which this note does not give.
+* The N = 6 and N = 10 workloads (``make bench-sizes``) and the bench's cases
+  in four states (``FOUR_STATE_CASES``). We did not run them on main's
+  source.
+* The queue assertions and the counter gate check. CI runs them, but they
+  are not in these figures.
+* The four equivalent clamp faults, which no test can tell from the design,
+  and the mutant survivors above.
