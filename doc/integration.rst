@@ -633,37 +633,37 @@ and adds up to P/V on each rail.
    :header: "Column", "Row", "Net", "x (um)", "y (um)", "Pad (um)", "M9 strips", "Current (mA)"
    :widths: 8, 8, 8, 10, 10, 12, 8, 12
 
-   0, 0, VDD, 19.12, 32.36, 14 x 16, 5, 10.6
-   0, 1, VSS, 19.12, 82.36, 14 x 16, 5, 10.0
-   0, 2, VDD, 19.12, 132.36, 14 x 16, 5, 10.0
-   0, 3, VSS, 19.12, 182.36, 14 x 16, 5, 9.3
+   0, 0, VDD, 19.12, 32.36, 14 x 16, 5, 10.5
+   0, 1, VSS, 19.12, 82.36, 14 x 16, 5, 9.9
+   0, 2, VDD, 19.12, 132.36, 14 x 16, 5, 9.9
+   0, 3, VSS, 19.12, 182.36, 14 x 16, 5, 9.2
    0, 4, VDD, 19.12, 232.36, 14 x 16, 5, 8.4
    0, 5, VSS, 19.12, 282.36, 14 x 16, 5, 10.8
-   0, 6, VDD, 19.12, 332.36, 14 x 16, 5, 10.6
-   0, 7, VSS, 19.12, 382.36, 14 x 16, 5, 10.1
-   1, 0, VSS, 69.12, 32.36, 14 x 16, 5, 30.2
-   1, 1, VDD, 69.12, 82.36, 14 x 16, 5, 28.3
-   1, 2, VSS, 69.12, 132.36, 14 x 16, 5, 24.5
-   1, 3, VDD, 69.12, 182.36, 14 x 16, 5, 21.9
-   1, 4, VSS, 69.12, 232.36, 14 x 16, 5, 19.6
-   1, 5, VDD, 69.12, 282.36, 14 x 16, 5, 24.9
-   1, 6, VSS, 69.12, 332.36, 14 x 16, 5, 28.8
-   1, 7, VDD, 69.12, 382.36, 14 x 16, 5, 29.5
+   0, 6, VDD, 19.12, 332.36, 14 x 16, 5, 10.5
+   0, 7, VSS, 19.12, 382.36, 14 x 16, 5, 10.0
+   1, 0, VSS, 69.12, 32.36, 14 x 16, 5, 30.0
+   1, 1, VDD, 69.12, 82.36, 14 x 16, 5, 28.1
+   1, 2, VSS, 69.12, 132.36, 14 x 16, 5, 24.3
+   1, 3, VDD, 69.12, 182.36, 14 x 16, 5, 21.8
+   1, 4, VSS, 69.12, 232.36, 14 x 16, 5, 19.5
+   1, 5, VDD, 69.12, 282.36, 14 x 16, 5, 24.8
+   1, 6, VSS, 69.12, 332.36, 14 x 16, 5, 28.6
+   1, 7, VDD, 69.12, 382.36, 14 x 16, 5, 29.3
    2, 0, VDD, 119.12, 32.36, 14 x 16, 5, 11.9
-   2, 1, VSS, 119.12, 82.36, 14 x 16, 5, 11.4
-   2, 2, VDD, 119.12, 132.36, 14 x 16, 5, 11.2
-   2, 3, VSS, 119.12, 182.36, 14 x 16, 5, 10.9
-   2, 4, VDD, 119.12, 232.36, 14 x 16, 5, 9.9
-   2, 5, VSS, 119.12, 282.36, 14 x 16, 5, 12.4
-   2, 6, VDD, 119.12, 332.36, 14 x 16, 5, 12.0
+   2, 1, VSS, 119.12, 82.36, 14 x 16, 5, 11.3
+   2, 2, VDD, 119.12, 132.36, 14 x 16, 5, 11.1
+   2, 3, VSS, 119.12, 182.36, 14 x 16, 5, 10.8
+   2, 4, VDD, 119.12, 232.36, 14 x 16, 5, 9.8
+   2, 5, VSS, 119.12, 282.36, 14 x 16, 5, 12.3
+   2, 6, VDD, 119.12, 332.36, 14 x 16, 5, 11.9
    2, 7, VSS, 119.12, 382.36, 14 x 16, 5, 11.2
 
 .. csv-table:: Bump current by rail
    :header: "Net", "Bumps", "Total (mA)", "Highest (mA)", "Lowest (mA)"
    :widths: 10, 10, 15, 15, 15
 
-   VDD, 12, 189.2, 29.5, 8.4
-   VSS, 12, 189.2, 30.2, 9.3
+   VDD, 12, 188.0, 29.3, 8.4
+   VSS, 12, 187.9, 30.0, 9.2
 
 .. csv-table:: Supply straps of pnc_top
    :header: "Layer", "Net", "Direction", "Width (um)", "Pitch (um)", "Offset (um)", "Count", "Extent (um)", "Left out (um)"

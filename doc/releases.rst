@@ -5,8 +5,9 @@ Mauritius-PNC, the pilot-aided phase noise corrector, is released as a commit
 that ``make signoff`` builds from RTL to GDS in a fresh clone with an empty
 build folder. Each release has a run record of that build, named after the
 release. This note gives each release, which release added what, the
-results of releases 1.5 and 1.6 against the targets, and how each release is
-built again. The README gives release 1.7's results. The section
+results of releases 1.5, 1.6 and 1.7 against the targets, and how each
+release is built again. The README gives the results of the release handed
+off now. The section
 Status of `Mauritius-PNC <../README.rst>`__ gives the release that is handed
 off now.
 
@@ -278,6 +279,97 @@ At both grades:
      - only the planned differences
      - none against 1.4 (RELEASE COMPARE PASS, 0 differences)
      - none against 1.5 (RELEASE COMPARE PASS, 0 differences); the bump currents move by up to 0.1 mA
+
+Results of release 1.7
+----------------------
+
+Measured figures of release 1.7 come from its release run ``release_1_7``
+(release 1.5's layouts, the clamp ECO in the partition and the lock ECO in
+the stripe). Sign-off figures are each configuration's own. Where a row
+names both grades, its figures give 1.075 GHz first. A row that names no
+grade holds at both. The targets ``make eco-clamp-cases`` and ``make
+lock-faults`` of the table ran at release 1.7's commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.7
+   * - Setup at SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV, 1.075 GHz and 1.2 GHz
+     - at least 0
+     - partition +13.1 ps, top +180.7 and +83.7 ps, flat +118.1 and +21.1 ps
+   * - Hold at FF, both modes
+     - at least 0, 8 ps uncertainty
+     - partition +6.6 ps, top +8.5 ps, flat +8.5 ps in ``func``, +8.3 ps in ``shift``
+   * - Sign-off ``power_mw``, top and partition, 1.075 GHz and 1.2 GHz
+     - goals 219.8 and 50.5 mW, 245.4 and 56.4 mW
+     - 215.11 and 49.29 mW, 233.30 and 53.36 mW
+   * - Logic power at the workload, 1.075 GHz and 1.2 GHz
+     - at most 58.2 and 65.0 mW
+     - 53.57 and 59.71 mW
+   * - Sign-off drop, top and partition, worst rail, 1.075 GHz and 1.2 GHz
+     - 11.9 and 3.5 mV at both
+     - 8.66 and 2.26 mV, 9.56 and 2.43 mV
+   * - Flat drop map at 1.25 times peak power, specification's case, 1.075 GHz and 1.2 GHz
+     - at most 3%
+     - VDD 0.90% and 1.01%, VSS 0.92% and 1.02%
+   * - Port registers against the flat mean clock arrival
+     - within 30 ps at every corner
+     - 23.5 ps at most (stripe, SS)
+   * - Throughput, latency
+     - 32 symbols a cycle, 208 cycles port to port
+     - 32, 208 in every case of the patched copy
+   * - Clamp
+     - [-127, 127] from release 1.6
+     - no output reads -128 with every subband, I and Q, at -129, -128, -127,
+       +127 and +128 before the clamp (``make eco-clamp-cases``)
+   * - Register lock
+     - CONTROL.LOCK from release 1.7 (interface specification, Register lock)
+     - every locked write refused with ``pslverr`` and read back unchanged,
+       every other access as in release 1.6, in the lock and configuration
+       cases at 930 and 833 ps (also with ``pclk`` shifted); 33 of 33 lock
+       faults caught (``make lock-faults``)
+   * - ECOs on metal alone
+     - no cell added, removed or moved
+     - lock ECO 0, 0, 0, 40 nets routed again (goal at most 60), M8, M9 and
+       their vias held; clamp ECO 0, 0, 0, 200 nets (goal at most 240)
+   * - Partition utilization at global placement, shape
+     - 54% within 2 points, about 1.6:1
+     - release 1.5's placement, 54.5%, 129.6 x 86.4 um, 1.50:1
+   * - Die area
+     - goals 11,197.5 and 57,331.5 um2
+     - 11,197 and 57,331 um2
+   * - Clock slew, every clock pin
+     - 60 ps at every corner and mode
+     - top 47.7 ps, partition 46.9 ps at SS
+   * - SLVT share
+     - at most 32% of instances
+     - partition 5.5%, top 1.0%
+   * - Size
+     - about 116,000 placed instances
+     - 122,583 without fill, four partition copies of 24,209 (640 spares) and
+       the top level's own 25,747 (432 spares), from ``make instance-count``
+       in run ``release_1_7``
+   * - Scan
+     - 20 chains, full scan
+     - 17,809 scan flops on 20 chains, all shifted through, the lock's spare
+       flop on stripe chain 17 (795 flops); 199 spare flops tied and on no
+       chain
+   * - Spare cells
+     - the spare cells note: 640 a partition, 432 in the stripe, every
+       register within 18 um (partition) and 20 um (stripe) of a group
+     - 590 left in each partition (``OR4x1``, ``NOR3xp33`` and ``AO21x1`` 16
+       each, ``BUFx4`` 30, every other kind of the kit whole, 32 flops) and
+       419 of the stripe's 432 (71 flops), which ``make spare-check`` lists
+       by kind from both ECOs' lists of spares taken
+   * - Hand-off views against the last release
+     - only the planned differences
+     - none against 1.6 (RELEASE COMPARE PASS, 0 differences), and the bump
+       tables of the integration notes unchanged
+
+The instance count report gives ``pnc_top`` as 25,751 instances, of which six
+are macros, the four partition copies and the two register files.
 
 Building a release
 ------------------
