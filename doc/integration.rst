@@ -11,42 +11,52 @@ the interface specification.
 
 Every measured figure below comes from a run of ``make signoff``, which
 rebuilds both levels from RTL and runs sign-off and our own checks on them.
-Release 1.7 is the hand-off: release 1.6's layout with CONTROL.LOCK added by a
-metal-only ECO on the stripe's spare cells (the note Register lock, release
-1.7, and the interface specification, Register lock). Release 1.6 made the
-derotator's clamp symmetric ([-127, 127]) by a metal-only ECO on spare cells
-inside the partition (the notes Spare cells, release 1.5 and Symmetric clamp,
-release 1.6). Release 1.5 added the spare cells to release 1.4, the 1.2 GHz
-speed grade, whose one layout is signed off at the specification's 1.075 GHz
-(930 ps) and at 1.2 GHz (833 ps). Outline, pins, bumps, ports and latency are
-release 1.4's.
+Release 2.0 is the hand-off. It is release 1.7's function laid out again from
+RTL on every layer, on release 1.5's floorplans (the note Release 2.0).
+Releases 1.6 and 1.7 had added the derotator's symmetric clamp ([-127, 127])
+and CONTROL.LOCK to release 1.5's layout by metal-only ECOs on spare cells
+(the notes Symmetric clamp, release 1.6 and Register lock, release 1.7). In
+2.0 both are in the RTL, and the spare cells are all back and unused, 640 in
+each partition and 432 in the stripe (the note Release 2.0, Netlists).
+Release 1.5 added the spare cells to release 1.4, the 1.2 GHz speed grade,
+whose one layout is signed off at the specification's 1.075 GHz (930 ps) and
+at 1.2 GHz (833 ps). Function, ports, register map and latency are release
+1.7's, and outline, pins and bumps release 1.4's.
 
-For integration, release 1.7 changes one thing: firmware that writes CONTROL
-must keep bit 1 clear until it means to lock the pilots, the coefficients and
-COMMIT, since bit 1, unused and ignored up to release 1.6, now sets LOCK until
-the next APB reset. Its views equal release 1.6's.
+For integration, release 2.0 changes nothing in pins, outline, straps or
+bumps. What is new:
 
-Figures marked 1.7 come from the release run ``release_1_7`` (the run record
-Release 1.7), figures marked 1.6 from ``release_1_6`` and 1.5 from
-``release_1_5``. Figures of earlier releases name their run. Where a figure
-depends on the grade, we give it at both. The bump tables below are release
-1.6's, which release 1.7's ``make views`` checks line for line, and release
-1.5's stand in the note Hand-off tables of release 1.5.
+* The timing views, netlists and parasitics, from the new layout.
+* The scan chains, stitched again on the new placement. Release 1.7's test
+  patterns do not serve 2.0, and patterns are generated again from 2.0's
+  netlists (see Test).
+* After power-up and after scan test the chip gives an APB reset before it
+  configures the block (see Test).
 
-``make views`` compares release 1.7's views with release 1.6's, which the
-tree keeps in ``tests/cases/release_1_6``, and allows no planned difference
-(``tests/cases/release_1_6/changes_1_7.toml``). Release 1.6's views were
-compared with release 1.5's of the same run, and release 1.5's with release
-1.4's in ``tests/cases/release_1_4``, each with no difference planned or
-found.
+CONTROL bit 1 sets LOCK until the next APB reset, as in release 1.7 (the
+interface specification, Register lock).
+
+Figures marked 2.0 or ``trial_2_0`` come from run ``trial_2_0``, which the
+release run reproduces. Figures of earlier releases name their release or
+run. Where a figure depends on the grade, we give it at both. The bump tables
+below are release 2.0's, which ``make views`` checks line for line, and
+release 1.5's stand in the note Hand-off tables of release 1.5.
+
+``make signoff`` compares release 2.0's views with release 1.7's, which the
+tree keeps in ``tests/cases/release_1_7``, and allows no planned difference
+(``tests/cases/release_1_7/changes_2_0.toml``). On ``trial_2_0`` it found
+none, the bump currents aside (RELEASE COMPARE PASS, 0 differences). Release
+1.7's views equal release 1.6's, 1.6's equal release 1.5's, and 1.5's equal
+release 1.4's in ``tests/cases/release_1_4``, each with no difference planned
+or found.
 
 The floorplan, as drawn by ``make top-layout-picture`` (north at the top):
 
 .. image:: layout.png
    :width: 376
 
-The README opens with release 1.7's routed top, drawn by ``make
-top-routed-picture TOP_RUN=lock PART_RUN=clamp``
+The README opens with release 2.0's routed top, drawn by ``make
+top-routed-picture TOP_RUN=main PART_RUN=main``
 (``flow/pnc_top/routed_picture.py``) from the final DEF of the top and of the
 partition. It is turned a quarter to the left, with north at the left and
 the west edge at the bottom. Placed logic cells are grey, signal wires take
@@ -66,7 +76,7 @@ Pins and placement
   edges have none.
 * The west pins span x 0 to 0.084 um and the east pins x 138.156 to
   138.24 um. Release 1.3 moved the east pins 8.64 um west of release 1.2's,
-  and release 1.4 keeps every pin where release 1.3 had it.
+  and every release since keeps every pin where release 1.3 had it.
 * ``din_data[128p+127:128p]`` enters on the west edge level with partition p,
   and ``dout_data`` leaves on the east edge in the same order. Bit 0 of each
   group lies at the group's end nearer the stripe.
@@ -74,9 +84,9 @@ Pins and placement
   its supply mesh. The LEF abstract blocks M1 to M8 over the whole outline, and
   M9 holds the supply pins, so the chip routes nothing across the block.
 
-Pins of ``pnc_top`` from the hand-off LEF of ``trial_1_4``, each edge from
-south to north. The span is the pins' centres, from the die's south edge.
-Every span is the same as in release 1.3.
+Pins of ``pnc_top`` from the hand-off LEF of release 2.0 (``trial_2_0``),
+each edge from south to north. The span is the pins' centres, from the die's
+south edge. Every span is the same as in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +190,13 @@ Every span is the same as in release 1.3.
      -
 
 That makes 1,155 signal pins, 641 on the west edge and 514 on the east edge.
-On ``trial_1_4`` the release comparison read the same abstract as release
-1.3's, 138.24 x 414.72 um with 1,157 pins, 1,155 of them signal
-(``build/views_logs/release_compare.rpt``). On ``release_1_3``
-``make abstract-check`` found every port of the final netlist as a LEF pin and
-a GDS label on the same side and layer, on a LEF and a GDS die of
-138.24 x 414.72 um, and so it did on ``trial_1_4`` for both levels (ABSTRACT
-CHECK PASS).
+On ``trial_2_0`` the release comparison read the same abstract as release
+1.7's, 138.24 x 414.72 um with 1,157 pins, 1,155 of them signal
+(``build/views_logs/release_compare.rpt``). ``make abstract-check`` found
+every port of the final netlist as a LEF pin and a GDS label on the same side
+and layer, on a LEF and a GDS die of 138.24 x 414.72 um, and so it did for
+the partition on its own die (ABSTRACT CHECK PASS on ``trial_2_0`` for both
+levels).
 
 The block lands on the package's 50 um bump array with its bump (0, 0) at
 (19.12, 32.36) um from its origin. The origin therefore lies 19.12 um west and
@@ -204,31 +214,32 @@ Clocks
   period from ``CLOCK_PERIOD`` and read 930 ps without it. Its tree starts at
   the stripe's west end and reaches the four partitions with equal latency,
   balanced against their own insertion delay. Port registers in the stripe
-  and in every partition copy lie within 15.6 ps of the mean arrival at every
-  corner on ``trial_1_4`` (16.1 ps on ``release_1_3``), against a limit of
+  and in every partition copy lie within 18.4 ps of the mean arrival at every
+  corner on ``trial_2_0``, the most at SS in the stripe, against a limit of
   30 ps (``make top-port-skew``).
 * ``pclk`` clocks the APB registers only, at 10 ns at both grades,
-  asynchronous to ``clk``. On ``trial_1_4`` it reaches them 92 to 260 ps
+  asynchronous to ``clk``. On ``trial_2_0`` it reaches them 92 to 259 ps
   after its pin at SS (``make top-clock-latency``).
 * The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input
   (``set_driving_cell`` in the constraints, and no ``set_input_transition``),
   and sign-off's port settings give every input that driver and every output
-  a 10 fF load. On the flat netlists of ``trial_1_4`` this gives a 38.0 ps
-  transition at ``clk`` at SS, 25.9 ps at TT and 19.8 ps at FF (28.7, 19.9
-  and 15.4 ps on ``release_1_3``), and 6 to 49 ps at the other inputs, the
-  most at ``test_mode`` (``make top-clock-latency``). The Liberty models were
-  written without the driving cell, so their arcs take the transition of the
-  chip's own driver.
+  a 10 fF load. On the flat netlists of ``trial_2_0`` this gives a 36.5 ps
+  transition at ``clk`` at SS, 25.1 ps at TT and 19.3 ps at FF, and 6 to
+  55 ps at the other inputs, the most at ``scan_in[7]`` at SS and at
+  ``test_mode`` at TT and FF (``make top-clock-latency``). The Liberty models
+  were written without the driving cell, so their arcs take the transition of
+  the chip's own driver.
 
 The tree and its delays are the same at both grades, since one layout serves
-both. Insertion delay from the ``clk`` pin on ``trial_1_4``, rising edge, from
+both. Insertion delay from the ``clk`` pin on ``trial_2_0``, rising edge, from
 the final netlists of both levels with sign-off's extraction. The mean is over
 the 16,988 registers on ``clk`` (``make top-port-skew``). The earliest and
 latest are over every clock pin, memories included, with the 0.95 and 1.05
-derates, as ``make top-clock-latency`` reports them. At every corner the
-earliest is a status snapshot register in the stripe. The latest is the clock
-pin of a delay-line memory, in ``u_part2`` at SS and TT and in ``u_part3`` at
-FF.
+derates, as ``make top-clock-latency`` reports them. At SS and TT the earliest
+is an interpolator register of ``u_part0`` and the latest the configuration
+register ``u_config.active[288]`` in the stripe. At FF the earliest is the
+return register ``u_return.g_partition[1].point_held[9]`` in the stripe and
+the latest the clock pin of a delay-line memory in ``u_part2``.
 
 .. list-table::
    :header-rows: 1
@@ -238,21 +249,20 @@ FF.
      - Mean at the registers (ps)
      - Earliest to latest (ps)
    * - SS
-     - 38.0
-     - 289.0
-     - 246.7 to 338.2
+     - 36.5
+     - 288.4
+     - 254.5 to 332.4
    * - TT
-     - 25.9
-     - 216.0
-     - 181.4 to 251.7
+     - 25.1
+     - 215.9
+     - 191.3 to 245.5
    * - FF
-     - 19.8
-     - 175.1
-     - 144.6 to 204.4
+     - 19.3
+     - 174.9
+     - 154.0 to 197.7
 
-Release 1.3 read a mean of 278.4, 209.4 and 170.0 ps. The port budgets count
-from the mean arrival at the block's registers, so the chip's tree sees them
-after the insertion delay above.
+The port budgets count from the mean arrival at the block's registers, so
+the chip's tree sees them after the insertion delay above.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +367,10 @@ every register it reaches is on ``pclk``. Neither reset has a hold check. In
 the Liberty models each bound is an ordinary setup check of the reset against
 its clock (see Timing models).
 
-Flat timing of ``trial_1_4`` at SS meets the ``rst_n`` bound with 101.1 ps to
-spare at 930 ps and 4.1 ps at 833 ps, at the ``valid`` and ``frame``
-registers of ``u_part3`` (``make top-flat-timing``).
+Flat timing of ``trial_2_0`` at SS meets the ``rst_n`` bound with 501.1 ps to
+spare at 930 ps and 404.1 ps at 833 ps, at the first stage of the core
+reset's synchronizer, the only flops that ``rst_n`` reaches in function
+(``make top-flat-timing``).
 
 After ``rst_n`` falls the stream outputs read zero from the fifth ``clk`` edge
 on. In shift, with ``test_mode`` high, each reset bypasses its synchronizer and
@@ -391,9 +402,8 @@ Alignment of the two copies
 
 Each copy hands every symbol on exactly 208 cycles after it was sampled, in
 both modes of ``cfg_bypass`` and in every state (the interface specification,
-Conventions). Sign-off's workload run of ``trial_1_4`` measured 208 cycles.
-The derotator now registers its operands and has lost its plain output stage,
-so its four stages and every port's latency are release 1.3's. The latency is
+Conventions). Sign-off's workload run of ``trial_2_0`` measured 208 cycles at
+both grades, and every port's latency is release 1.7's. The latency is
 counted in cycles, about 193 ns at 1.075 GHz and 173 ns at 1.2 GHz. Since the
 latency never depends on data or state, the X and Y outputs stay
 aligned as long as both copies sample their inputs on the same ``clk`` edge.
@@ -433,7 +443,7 @@ on the block's M9, which the LEF abstract gives as the VDD and VSS pins.
 * Over the two history register files the top's own M5 straps stand every
   0.54 um (1.08 um in release 1.3).
 
-Supply current and peak power on ``trial_1_4`` at each grade, at the
+Supply current and peak power on ``trial_2_0`` at each grade, at the
 workload's activity (``make top-power``, ``build/signoff-top/power_breakdown.rpt``
 and ``build/signoff-top-1200/power_breakdown.rpt``), with each rail's current
 at 1.25 times that power and 0.7 V. The specification's figures count each
@@ -454,43 +464,44 @@ over the block. All of these rest on the memories' figures and are estimates.
      - 1.2 GHz, by the specification's memory figures, scaled
      - 1.2 GHz, by sign-off's power (fixed memory power unscaled)
    * - Each partition copy (mW)
-     - 24.94, of it 12.80 memories
-     - 49.27
-     - 27.82, of it 14.29 memories
-     - 53.34
+     - 24.78, of it 12.80 memories
+     - 49.10
+     - 27.64, of it 14.29 memories
+     - 53.15
    * - Stripe (mW)
-     - 6.23, of it 1.20 register files
-     - 18.07
-     - 6.94, of it 1.34 register files
-     - 19.98
+     - 6.15, of it 1.20 register files
+     - 17.99
+     - 6.85, of it 1.34 register files
+     - 19.88
    * - Block, peak (mW)
-     - 106.00
-     - 215.13
-     - 118.24
-     - 233.33
+     - 105.25
+     - 214.38
+     - 117.41
+     - 232.49
    * - Block at 1.25 times (mW)
-     - 132.49
-     - 268.91
-     - 147.80
-     - 291.66
+     - 131.56
+     - 267.98
+     - 146.76
+     - 290.62
    * - Current a rail at 1.25 times (mA)
-     - 189.3
-     - 384.2
-     - 211.1
-     - 416.7
+     - 187.9
+     - 382.8
+     - 209.7
+     - 415.2
 
-Release 1.3 read 103.15 and 212.32 mW for the block at 1.075 GHz. The bumps of
-the middle column carry most of the current. At 1.075 GHz they carry up to
-30.1 mA, at the VSS bump at (69.12, 32.36), against 8.4 to 12.4 mA at the
-outer columns, and at 1.2 GHz up to 33.6 mA at the same bump, against 9.4 to
-13.8 mA. Bump currents were drawn at the specification's figures alone. At
-sign-off's power each rail carries 2.03 times as much at 1.075 GHz, and 1.97
-times at 1.2 GHz with the memories' fixed power unscaled.
+Release 1.7 read 215.11 and 233.30 mW for the block at sign-off's power (the
+note Release 2.0, Expected figures). The bumps of the middle column carry most
+of the current. At 1.075 GHz they carry up to 30.0 mA, at the VSS bump at
+(69.12, 32.36), against 8.4 to 12.3 mA at the outer columns, and at 1.2 GHz
+up to 33.4 mA at the same bump, against 9.4 to 13.7 mA. Bump currents were
+drawn at the specification's figures alone. At sign-off's power each rail
+carries 2.04 times as much at 1.075 GHz, and 1.98 times at 1.2 GHz with the
+memories' fixed power unscaled.
 
-Bump currents at 1.2 GHz on ``trial_1_4``, at 1.25 times the grade's peak
+Bump currents at 1.2 GHz on ``trial_2_0``, at 1.25 times the grade's peak
 power by the scaled memory figures, from the same drop analysis
 (``build/signoff-top-1200/spec_drop/bump_currents.csv``). Each rail adds up
-to 211.1 mA, with VDD from 9.4 to 32.9 mA and VSS from 10.5 to 33.6 mA. The
+to 209.7 mA, with VDD from 9.4 to 32.7 mA and VSS from 10.3 to 33.4 mA. The
 currents at 1.075 GHz are in the table Bumps of pnc_top below.
 
 .. list-table:: Bump current at 1.2 GHz (mA)
@@ -503,56 +514,55 @@ currents at 1.075 GHz are in the table Bumps of pnc_top below.
      - Column 2, x 119.12 um
    * - 0
      - 32.36
-     - VDD, 11.8
-     - VSS, 33.6
-     - VDD, 13.3
+     - VDD, 11.7
+     - VSS, 33.4
+     - VDD, 13.2
    * - 1
      - 82.36
      - VSS, 11.1
-     - VDD, 31.6
-     - VSS, 12.7
+     - VDD, 31.3
+     - VSS, 12.6
    * - 2
      - 132.36
-     - VDD, 11.1
-     - VSS, 27.3
-     - VDD, 12.5
+     - VDD, 11.0
+     - VSS, 27.1
+     - VDD, 12.4
    * - 3
      - 182.36
-     - VSS, 10.5
-     - VDD, 24.6
-     - VSS, 12.3
+     - VSS, 10.3
+     - VDD, 24.3
+     - VSS, 12.1
    * - 4
      - 232.36
      - VDD, 9.4
      - VSS, 21.8
-     - VDD, 11.0
+     - VDD, 10.9
    * - 5
      - 282.36
-     - VSS, 12.1
-     - VDD, 27.8
-     - VSS, 13.8
+     - VSS, 12.0
+     - VDD, 27.7
+     - VSS, 13.7
    * - 6
      - 332.36
-     - VDD, 11.8
-     - VSS, 32.0
+     - VDD, 11.7
+     - VSS, 31.9
      - VDD, 13.3
    * - 7
      - 382.36
-     - VSS, 11.3
-     - VDD, 32.9
-     - VSS, 12.5
+     - VSS, 11.2
+     - VDD, 32.7
+     - VSS, 12.4
 
 The static drop budget is 3% per rail at 1.25 times the workload's power,
 shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back. On
-``trial_1_4`` the flat drop of both levels at the specification's figures is
-0.79% on VDD and 0.78% on VSS at 1.075 GHz, and 0.88% and 0.87% at 1.2 GHz.
-At sign-off's power it is 1.47% and 1.54% at 1.075 GHz, and 1.59% and 1.69% at
+``trial_2_0`` the flat drop of both levels at the specification's figures is
+0.76% on VDD and 0.83% on VSS at 1.075 GHz, and 0.85% and 0.92% at 1.2 GHz.
+At sign-off's power it is 1.47% and 1.54% at 1.075 GHz, and 1.58% and 1.69% at
 1.2 GHz, where sign-off's power counts the memories' fixed power unscaled
 (``make top-ir-map``, ``build/signoff-top/ir_map/ir_map.rpt`` and
-``build/signoff-top-1200/ir_map/ir_map.rpt``). Release 1.3 read 0.80% and
-1.01%, and 1.70% and 2.03%, at 1.075 GHz.
+``build/signoff-top-1200/ir_map/ir_map.rpt``).
 
-Worst instance of each flat drop on ``trial_1_4``, with the nearest bump of
+Worst instance of each flat drop on ``trial_2_0``, with the nearest bump of
 its rail. Places count from the die origin. The same instances are the worst
 at both grades.
 
@@ -569,53 +579,54 @@ at both grades.
      - Distance (um)
    * - Specification's figures
      - VDD
-     - 0.79%, 5.52 mV
-     - 0.88%, 6.15 mV
-     - clock buffer ``clkbuf_4_0__f_clk`` of ``u_part3``
-     - 25.06, 74.27
-     - 19.12, 32.36
-     - 42.3
+     - 0.76%, 5.33 mV
+     - 0.85%, 5.94 mV
+     - clock buffer ``clkbuf_leaf_45_clk`` of the stripe
+     - 83.32, 215.19
+     - 69.12, 182.36
+     - 35.8
    * - Specification's figures
      - VSS
-     - 0.78%, 5.46 mV
-     - 0.87%, 6.09 mV
-     - clock buffer ``clkbuf_leaf_46_clk`` of ``u_part0``
-     - 24.25, 397.44
-     - 19.12, 382.36
-     - 15.9
+     - 0.83%, 5.78 mV
+     - 0.92%, 6.45 mV
+     - clock buffer ``clkbuf_0_clk`` of ``u_part0``
+     - 7.51, 328.32
+     - 19.12, 282.36
+     - 47.4
    * - Sign-off's power
      - VDD
-     - 1.47%, 10.29 mV
-     - 1.59%, 11.11 mV
+     - 1.47%, 10.27 mV
+     - 1.58%, 11.09 mV
      - delay-line memory ``g_slice[7].u_slice.u_delay_line`` of ``u_part3``
      - 106.90, 22.32
      - 119.12, 32.36
      - 15.8
    * - Sign-off's power
      - VSS
-     - 1.54%, 10.79 mV
-     - 1.69%, 11.85 mV
+     - 1.54%, 10.77 mV
+     - 1.69%, 11.82 mV
      - register file ``u_history.g_pair[0].g_half[0]``
      - 59.20, 206.50
      - 69.12, 232.36
      - 27.7
 
-Sign-off holds each level to its share at sign-off's power. On ``trial_1_4``
-the top reads 7.71 mV (1.10%) on VDD and 8.63 mV (1.23%) on VSS at 1.075 GHz,
-and 8.47 mV (1.21%) and 9.48 mV (1.35%) at 1.2 GHz, against 1.7%. Both rails
-are worst at the register file ``u_history.g_pair[0].g_half[0]``. Release 1.3
-read 9.52 and 11.35 mV at 1.075 GHz. The partition reads 2.26 mV (0.32%) and
-2.08 mV (0.30%) at 1.075 GHz, and 2.43 mV (0.35%) and 2.31 mV (0.33%) at
-1.2 GHz, against 0.5%. The figures at 1.2 GHz rest on sign-off's power, which
-counts the memories' fixed power unscaled. The denser M7 straps and the register files' M5 straps
-(the note Speed grade 1.2 GHz, release 1.4, Power grid and drop) took the top's
-VSS from 11.35 to 8.63 mV at the same grade. The middle column's M9 strips
-between its pads stay three on VDD and two on VSS, and neither fallback of the
-plan (M7 back at 4.32 um, or doubled M5 straps in the partition's west gap)
-was needed.
+Sign-off holds each level to its share at sign-off's power. On ``trial_2_0``
+the top reads 7.68 mV (1.10%) on VDD and 8.61 mV (1.23%) on VSS at 1.075 GHz,
+and 8.44 mV (1.21%) and 9.46 mV (1.35%) at 1.2 GHz, against 1.7%. Both rails
+are worst at the register file ``u_history.g_pair[0].g_half[0]``. The
+partition reads 2.26 mV (0.32%) and 2.34 mV (0.33%) at 1.075 GHz, and
+2.43 mV (0.35%) and 2.61 mV (0.37%) at 1.2 GHz, against 0.5%. The figures at
+1.2 GHz rest on sign-off's power, which counts the memories' fixed power
+unscaled. Release 2.0 keeps release 1.4's grid, whose denser M7 straps and
+register file M5 straps (the note Speed grade 1.2 GHz, release 1.4, Power
+grid and drop) took the top's VSS from 11.35 mV on ``release_1_3`` to
+8.63 mV on ``trial_1_4`` at 1.075 GHz. The middle column's M9 strips between
+its pads stay three on VDD and two on VSS, and neither fallback of that plan
+(M7 back at 4.32 um, or doubled M5 straps in the partition's west gap) was
+needed.
 
 The check also holds our drop analysis against sign-off's, both at sign-off's
-power and over the same source boxes. On ``trial_1_4`` this item passed at both
+power and over the same source boxes. On ``trial_2_0`` this item passed at both
 grades, and every instance of both levels agrees with sign-off's to the
 microvolt, against the check's limit of 5% of sign-off's worst drop. The drops
 and bump currents in this section come from that analysis.
@@ -626,7 +637,7 @@ writes them into ``build/views/pnc_top/pnc_top_grid_plan.rst`` and fails where
 they differ from this note. Offsets and extents count from the die origin, a
 partition's pins from its own origin. Each bump's current is at 1.25 times the
 specification's peak power at 1.075 GHz, from the drop analysis of release
-1.4's layout on ``trial_1_4`` (``build/signoff-top/spec_drop/bump_currents.rpt``),
+2.0's layout on ``trial_2_0`` (``build/signoff-top/spec_drop/bump_currents.rpt``),
 and adds up to P/V on each rail.
 
 .. csv-table:: Bumps of pnc_top
@@ -730,14 +741,14 @@ in the top's current tables before the partition runs (``scripts/spec_drop.py
 pads``, report ``bump_pads.rpt``). The tables give no node voltages, so a node
 counts as held when M9 edges that carry no current join it to a node whose
 only current leaves on one edge, which only a source can feed. On release
-1.4's layout (the ``release_1_4`` build) every M9 node of all 24 pads is held,
-8,000 nodes with 300 or 400 a pad, at 1.075 GHz through ``make top-spec-drop``
-and at 1.2 GHz on that build's own tables. The bump currents and drops above
-therefore stand, and every ``make signoff`` runs the check at both grades.
-The source files in ``tests/cases/spec_sources_small_pads``
-shrink one VDD source to 2 um and move one VSS source 5 um east, and the check
-fails with 383 of 400 nodes untied at (69.12, 82.36) and 110 of 400 at
-(69.12, 32.36).
+2.0's layout (``trial_2_0``) every M9 node of all 24 pads is held, 8,000 nodes
+with 300 or 400 a pad, at both grades (BUMP PADS PASS). The bump currents and
+drops above therefore stand, and every ``make signoff`` runs the check at both
+grades. The source files in ``tests/cases/spec_sources_small_pads`` shrink one
+VDD source to 2 um and move one VSS source 5 um east. On release 1.4's layout
+(the ``release_1_4`` build) the check then fails with 383 of 400 nodes untied
+at (69.12, 82.36) and 110 of 400 at (69.12, 32.36). That case was not run
+again on 2.0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -860,24 +871,28 @@ then collects the hand-off views into ``build/views``. Every view comes from the
 routed database of its level. The chip needs those of ``pnc_top``. The
 partition's are there for the record of how the top was built.
 
-From release 1.2 the top's views come from the main top's routed database and
-its sign-off run, and the partition's from its own routed database and sign-off
-run. ``make views`` compares the top's and the partition's LEF abstracts, the
-strap and bump plan and the bump table with release 1.3's hand-off views,
-which the tree keeps in ``tests/cases/release_1_3``. It fails on any
-difference but the bump currents and the changes that
-``tests/cases/release_1_3/changes_1_4.toml`` allows, which are those the note
-Speed grade 1.2 GHz, release 1.4 lists under Hand-off figures that change. On
-``trial_1_4`` it found only those (RELEASE COMPARE PASS, 0 differences,
+In release 2.0 the top's views come again from the main top's routed database
+and its sign-off run, and the partition's from its own routed database and
+sign-off run. Releases 1.6 and 1.7 took them from the ECOs' databases. Within
+``make signoff``, ``make views`` compares the top's and the partition's LEF
+abstracts, the strap and bump plan and the bump table with release 1.7's
+hand-off views, which the tree keeps in ``tests/cases/release_1_7``. It fails
+on any difference but the bump currents, and release 2.0 plans none
+(``tests/cases/release_1_7/changes_2_0.toml``). On ``trial_2_0`` it found
+none (RELEASE COMPARE PASS, 0 differences,
 ``build/views_logs/release_compare.rpt``).
 
-* Both LEF abstracts are release 1.3's, with the same outline, pins and pin
-  order.
-* In the strap plan the top's M7 rows change, with straps every 2.88 um, and
-  so do the register files' M5 rows, with straps every 0.54 um, and the ends
-  of the M6 straps above them. Twelve rows went and ten came.
-* Each partition copy has about one and a half times the M7 landing points.
+* Both LEF abstracts are release 1.7's, with the same outline, pins, pin
+  order and obstructions.
+* The strap plan and the M7 landing points on the partitions are release
+  1.7's.
 * Every bump current changes, and no bump moves.
+
+The timing views, netlists and parasitics are new with the layout and are not
+compared. Nor are the scan chains, which change (see Test). In release 1.4 the
+strap plan last changed, with the top's M7 straps every 2.88 um and the
+register files' M5 straps every 0.54 um (the note Speed grade 1.2 GHz,
+release 1.4, Hand-off figures that change).
 
 The views hold one set of models, SDC and parasitics for both grades. The SDC
 takes the period from ``CLOCK_PERIOD``, 930 ps when it is unset and 833 ps at
@@ -946,7 +961,7 @@ clock mux moves the APB registers onto ``clk`` and the scan ports are timed,
 which the functional model cannot show. Each model keeps the block's own
 insertion delay in its arcs from ``clk`` and ``pclk``. One set of models serves
 both grades, and the chip times it at its own period. Its arcs are new in
-release 1.4, from the new layout.
+release 2.0, from the new layout.
 
 * The constraints' 0.95 and 1.05 derates are already in the model's setup and
   hold checks, but not in its clock-to-output arcs. The chip must derate the
@@ -966,12 +981,11 @@ release 1.4, from the new layout.
 
 ``make model-check`` compares each model with the flat timing of the routed
 netlists, port by port, and fails where a model is more than 5 ps optimistic
-or leaves untimed a path that the netlist times. On ``trial_1_4`` it passed,
+or leaves untimed a path that the netlist times. On ``trial_2_0`` it passed,
 in both modes at SS and FF, with the views' Liberty models of both levels
-(MODEL CHECK PASS). The top's model was at most 3.08 ps optimistic, in hold at
-the scan inputs in shift at SS, and the partition's at most 3.55 ps, in hold at
-``srf_point`` in function at SS. Release 1.3's top model was at most 3.10 ps
-optimistic. The typical corner was not compared, and the check reads the
+(MODEL CHECK PASS). The top's model was at most 3.37 ps optimistic, in hold at
+the scan inputs in shift at SS, and the partition's at most 4.39 ps, in hold at
+``srf_point`` at SS in both modes. The typical corner was not compared, and the check reads the
 specification's grade; the models hold no period, so they serve both.
 
 Test
@@ -989,9 +1003,10 @@ Test
 * Scan inputs and outputs have 4 ns outside the block each way in shift, at
   10 ns. They are not timed in function.
 
-Scan chains on ``trial_1_4``, traced and shifted through the final netlists
-(``make scan-shift``). The derotator's operand registers lengthen each
-partition's chains by 48 flops from release 1.3's 866 and 867.
+Scan chains of release 2.0 on ``trial_2_0``, traced and shifted through the
+final netlists (``make scan-shift``). Every chain is stitched again on the new
+placement, so release 1.7's test patterns do not serve 2.0. Patterns are
+generated again from 2.0's netlists, with the lengths and polarities below.
 
 .. list-table::
    :header-rows: 1
@@ -1004,16 +1019,28 @@ partition's chains by 48 flops from release 1.3's 866 and 867.
      - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
      - four in partition p, the odd ones inverting
      - 914 and 915
-   * - 16 to 19
-     - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - stripe, APB registers last
+   * - 16 to 18
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - stripe, ``pclk`` registers last, not inverting
      - 794
+   * - 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - stripe, ``pclk`` registers last, inverting
+     - 795
 
-All 17,808 scan flops sit on a chain, 3,658 in each partition copy and 3,176
-in the stripe (17,040 in release 1.3), and random bits shifted through all 20
-chains came out intact. A chain of 915 flops takes 9.15 us to load at
-100 MHz. Shift runs at 10 ns at both grades, so its timing is the same at
-both. The flat timing of ``trial_1_4`` in shift leaves 7.2 ps of hold slack at
-FF, at the scan input of ``u_history.g_pair[0].read_held[48]`` in the stripe,
-and 4.96 ns of setup slack at SS (``make top-flat-timing``). On
-``release_1_3`` the worst hold was 1.4 ps, at the APB output ``prdata[28]``.
+All 17,809 scan flops sit on a chain, 3,658 in each partition copy and 3,177
+in the stripe, and random bits shifted through all 20 chains came out intact
+(SCAN SHIFT PASS). LOCK is an ordinary scan flop of the stripe. The stitcher
+cuts the stripe's flops, sorted from south to north, into four bands, and the
+northern band takes the one left over, so chain 19 holds 795 flops. Each
+flop's inverted output drives the next scan input, so a chain of odd length
+inverts. Release 1.7 had chain 17 at 795 and inverting, with the lock's spare
+flop on it, and the other stripe chains at 794. The 200 spare flops, 32 in
+each partition copy and 72 in the stripe, are tied and on no chain.
+
+A chain of 915 flops takes 9.15 us to load at 100 MHz. Shift runs at 10 ns at
+both grades, so its timing is the same at both. The flat timing of
+``trial_2_0`` in shift leaves 8.3 ps of hold slack at FF, at the scan input
+of ``g_slice[1].u_slice.u_delay_line.read_word[7]`` in each partition copy,
+and 5.05 ns of setup slack at SS, at the APB read data register
+``u_apb.prdata[7]`` (``make top-flat-timing``).

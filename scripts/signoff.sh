@@ -38,6 +38,7 @@ step scan-shift make --no-print-directory scan-shift
 step flat-timing make --no-print-directory top-flat-timing ${own}
 step port-skew make --no-print-directory top-port-skew ${own}
 step clock-latency make --no-print-directory top-clock-latency ${own}
+step port-hold make --no-print-directory top-port-hold ${own}
 step ir-map make --no-print-directory top-ir-map ${own}
 step power make --no-print-directory top-power ${own}
 
