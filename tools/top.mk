@@ -283,14 +283,14 @@ VIEW_SOURCES = $(VIEWS_TOP_RESULTS)/6_final.def $(VIEWS_TOP_RESULTS)/6_final.gds
   $(PART_VIEW_RESULTS)/6_final.gds $(TOP_ABSTRACT)/pnc_part.lef $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/pnc_part_$(corner).lib)
 
 # COMPARISON WITH THE LAST RELEASE
-# Release 1.5 is release 1.4 with spare cells inside both levels. The views' top LEF, the partition's
-# LEF, the strap and bump plan and the bump table are compared with 1.4's hand-off views, kept in
-# VIEWS_REFERENCE, and may differ only as VIEWS_CHANGES lists, which for 1.5 is nothing (Spare cells,
-# release 1.5, Goals). Every pin, line and cell must equal 1.4's, the bump currents aside
+# Release 2.0 lays both levels out again on release 1.5's floorplans. The views' top LEF, the partition's
+# LEF, the strap and bump plan and the bump table are compared with 1.7's hand-off views, kept in
+# VIEWS_REFERENCE, and may differ only as VIEWS_CHANGES lists, which for 2.0 is nothing (Release 2.0,
+# Hand-off views). Every pin, line and cell must equal 1.7's, the bump currents aside
 # (VIEWS_FREE_COLUMNS). The VIEWS_COMPARE variables may name a changed copy of a view, and VIEWS_CHANGES
 # a changed list, to see the comparison fail.
-VIEWS_REFERENCE ?= tests/cases/release_1_4
-VIEWS_CHANGES ?= tests/cases/release_1_4/changes_1_5.toml
+VIEWS_REFERENCE ?= tests/cases/release_1_7
+VIEWS_CHANGES ?= tests/cases/release_1_7/changes_2_0.toml
 VIEWS_FREE_COLUMNS = current_ma "Current (mA)" "Total (mA)" "Highest (mA)" "Lowest (mA)"
 VIEWS_COMPARE_LEF ?= $(VIEWS)/pnc_top/pnc_top.lef
 VIEWS_COMPARE_PART_LEF ?= $(VIEWS)/pnc_part/pnc_part.lef
