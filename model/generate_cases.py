@@ -37,19 +37,34 @@ TAIL_EDGES = 260
 # CROSSING BOUNDS
 COMMIT_CROSSING_PS = 40_000
 AUTOMATIC_COMMIT_PS = 80_000
-ACKNOWLEDGE_PS = (20_000, 40_000)
 # The design's four-phase handshake holds PENDING up to 50 ns after the core
 # applies, and it decides a COMMIT at the setup phase, a pclk cycle before the
-# access edge at which the simulation below decides it. The specification bounds
-# PENDING only for a commit applied at once, at 80 ns, so the 1.2 GHz cases take
-# 80 ns from the apply. The 930 ps cases keep the bound they were written with.
-HANDSHAKE_PS = (20_000, 80_000)
+# access edge at which the simulation below decides it. The interface
+# specification bounds PENDING only for a commit applied at once, at 80 ns, so
+# every case takes 80 ns from the apply.
+ACKNOWLEDGE_PS = (20_000, 80_000)
+# The waits for a crossing were first counted in edges at 930 ps against a
+# 40 ns acknowledge. wait_edges adds the rest of the bound to them.
+WAIT_ACKNOWLEDGE_PS = 40_000
 SETTLE_PS = 200_000
 COMMIT_MARGIN = 6
 COPY_EDGES = 8
 COPY_PCLK_CYCLES = 4
 REJECT_WINDOW = 8
 ACCEPT_AFTER = 200
+
+# FAULT ACTION TIMING
+# The bench sets and checks the memories' fault settings at pclk edges, and the
+# memories take them at their own clock pins, up to 339 ps after the clk pin at
+# SS (Simulation with routed delays, Cause of the misses). Every F and C action
+# starts at least 400 ps after a clk edge, that depth and some 60 ps for
+# another layout's tree, so that it falls between the same two writes with
+# delays as without them. Before an edge no margin is needed, since the
+# memories' clock comes only later than the pin. At 834 ps pclk moves 40 to
+# 48 ps against clk from one epoch to the next, so fault windows look up to 16
+# epochs on for such edges.
+FAULT_CLEARANCE_PS = 400
+WINDOW_SHIFTS = 16
 
 # COUNTER READ TIMING
 # A count reaches its register within 16 pclk cycles of the event, and a read
@@ -105,6 +120,9 @@ class Clocks:
         if time < self.period // 2:
             return 0
         return (time - self.period // 2) // self.period + 1
+
+    def clear_of_edges(self, time, clearance):
+        return (time - self.period // 2) % self.period >= clearance
 
     def pclk_after(self, time):
         if time < self.pclk_offset:
@@ -182,7 +200,7 @@ class Tag:
 
 class Scenario:
     def __init__(self, name, seed, pclk_offset, subbands_per_part=8, purpose="", counter_sets=False,
-                 period=CLOCK_PERIOD_PS, acknowledge=ACKNOWLEDGE_PS):
+                 period=CLOCK_PERIOD_PS):
         self.name = name
         self.counter_sets = counter_sets
         self.seed = seed
@@ -190,7 +208,6 @@ class Scenario:
         self.rng = np.random.default_rng(seed)
         self.bits = random.Random(seed)
         self.clocks = Clocks(pclk_offset, period)
-        self.acknowledge = acknowledge
         self.subbands_per_part = subbands_per_part
         self.subbands = 4 * subbands_per_part
         self.rows = []
@@ -273,7 +290,17 @@ class Scenario:
         return self._add(Action(edge, "F", address=delay_line_period, data=history_period))
 
     def check_injected(self, edge, delay_line_flips, history_flips):
-        return self._add(Action(edge, "C", address=delay_line_flips, data=history_flips))
+        return self._add(Action(self.fault_edge(edge), "C", address=delay_line_flips, data=history_flips))
+
+    def fault_start(self, edge):
+        return max(self.clocks.pclk_after(self.clocks.edge_time(edge)), self.apb_free)
+
+    def fault_edge(self, earliest):
+        """First edge from `earliest` whose fault action starts clear of the clk edges."""
+        for edge in range(earliest, earliest + WINDOW_SHIFTS * EPOCH_CYCLES):
+            if self.clocks.clear_of_edges(self.fault_start(edge), FAULT_CLEARANCE_PS):
+                return edge
+        raise CaseError(f"{self.name}: no fault action clear of the clk edges from {earliest}")
 
     def write_configuration(self, edge, configuration):
         old = self.shadow.registers(self.subbands)
@@ -335,15 +362,19 @@ class Scenario:
         assert self.clocks.pclk_after(self.clocks.edge_time(edge)) == time
         return edge
 
+    def acknowledged_edge(self, applied):
+        """First edge after the latest acknowledge of a set that the core applies at `applied`."""
+        return self.clocks.edge_after(self.clocks.edge_time(applied) + ACKNOWLEDGE_PS[1])
+
     def release_edge(self, action):
         return self.clocks.edge_after(action.end)
 
     def wait_edges(self, edges):
-        """A wait for a crossing to settle, given in edges at 930 ps with the 40 ns acknowledge.
+        """A wait for a crossing to settle, given in edges at 930 ps with a 40 ns acknowledge.
 
-        Returns the edges at this case's period and acknowledge bound.
+        Returns the edges at this case's period and the acknowledge bound.
         """
-        extra = self.acknowledge[1] - ACKNOWLEDGE_PS[1]
+        extra = ACKNOWLEDGE_PS[1] - WAIT_ACKNOWLEDGE_PS
         return math.ceil((edges * CLOCK_PERIOD_PS + extra) / self.clocks.period)
 
 
@@ -498,13 +529,13 @@ def simulate(scenario, fraction):
         if c in scenario.history_faults:
             core.corrupt_history((c - core.stream.start) // EPOCH_CYCLES, scenario.history_faults[c])
         for tag in core.applied:
-            delay = between(*scenario.acknowledge, fraction)
+            delay = between(*ACKNOWLEDGE_PS, fraction)
             push(now + delay, "ack", tag)
-            uncertain.append((now, now + scenario.acknowledge[1] + SETTLE_PS))
+            uncertain.append((now, now + ACKNOWLEDGE_PS[1] + SETTLE_PS))
         if core.released:
             push(clocks.edge_time(c + 3), "copy", c)
             late = clocks.edge_after(now + COPY_PCLK_CYCLES * APB_PERIOD_PS) + COPY_EDGES
-            uncertain.append((now, clocks.edge_time(late) + scenario.acknowledge[1] + SETTLE_PS))
+            uncertain.append((now, clocks.edge_time(late) + ACKNOWLEDGE_PS[1] + SETTLE_PS))
         if tuple(core.counters) != history[-1][1]:
             history.append((c, tuple(core.counters)))
     while events:
@@ -678,7 +709,7 @@ def boot(scenario, reset_edges=16):
     scenario.idle(reset_edges, rst_n=0)
     automatic = scenario.clocks.edge_after(reset.end + AUTOMATIC_COMMIT_PS)
     scenario.first_commit = scenario.clocks.edge_after(
-        reset.end + AUTOMATIC_COMMIT_PS + scenario.acknowledge[1]) + 10
+        reset.end + AUTOMATIC_COMMIT_PS + ACKNOWLEDGE_PS[1]) + 10
     return max(reset_edges + ACCEPT_AFTER, automatic + 40)
 
 
@@ -864,12 +895,12 @@ def with_upper_bits(scenario, value, mask):
     return (scenario.bits.getrandbits(32) & ~mask & 0xFFFFFFFF) | (value & mask)
 
 
-def build_config(name="config", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledge=ACKNOWLEDGE_PS):
+def build_config(name="config", period=CLOCK_PERIOD_PS, pclk_shift=0):
     scenario = Scenario(name, 105, 5550 + pclk_shift, 8,
                         "every register read at reset and written back, commits idle and in "
                         "traffic, refused commit, commit in drain and while idle, bypass switch, "
                         "then the register lock's steps",
-                        period=period, acknowledge=acknowledge)
+                        period=period)
     subbands = scenario.subbands
     ready = boot(scenario)
     phase = drifting_phase(subbands)
@@ -928,7 +959,7 @@ def build_config(name="config", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledg
     # BYPASS ON AND OFF AT EPOCH EDGES
     bypassed = Configuration(1, slow.pilot, slow.frequency, slow.time)
     scenario.write_configuration(scenario.free_edge(), bypassed)
-    _, bypass_on = scenario.place_commit(slow_applied + 1, start)
+    _, bypass_on = scenario.place_commit(scenario.acknowledged_edge(slow_applied), start)
     scenario.write_configuration(scenario.free_edge(), slow)
     _, bypass_off = scenario.place_commit(bypass_on + 2 * EPOCH_CYCLES, start)
     stop = bypass_off + 2 * EPOCH_CYCLES + 29
@@ -1161,7 +1192,7 @@ def build_reset_sweep():
         assert reset.start == commit.end + cycle * APB_PERIOD_PS
         scenario.write_configuration(reset.edge, second if cycle % 2 else first)
         release = scenario.release_edge(reset)
-        scenario.read(release + 345, STATUS)
+        scenario.read(release + scenario.wait_edges(345), STATUS)
         begin = scenario.clocks.edge_after(reset.end + AUTOMATIC_COMMIT_PS) + 40
         scenario.idle_until(begin)
         sender = Sender(scenario.rng, subbands, 0, constant_phase(0.3 * cycle))
@@ -1178,7 +1209,7 @@ def build_reset_sweep():
         scenario.idle_until(landing + offset)
         scenario.idle(4, rst_n=0)
         release = scenario.now
-        scenario.read(release + 330, STATUS)
+        scenario.read(release + scenario.wait_edges(330), STATUS)
         begin = release + ACCEPT_AFTER
         scenario.idle_until(begin)
         sender = Sender(scenario.rng, subbands, configuration.pilot, constant_phase(0.15 * offset))
@@ -1199,7 +1230,8 @@ def injection_edges(scenario, grid):
     for edge in range(grid - 16, grid + 5):
         start = clocks.pclk_after(clocks.edge_time(edge))
         first = clocks.edge_after(start)
-        if start > scenario.apb_free and -3 <= first - grid <= 5:
+        clear = clocks.clear_of_edges(start, FAULT_CLEARANCE_PS)
+        if clear and start > scenario.apb_free and -3 <= first - grid <= 5:
             choices.append((edge, first))
     return choices
 
@@ -1237,7 +1269,8 @@ def history_flips(subbands, first_epoch, last_epoch, period):
     return flips
 
 
-def fault_window(scenario, start, injected, first_epoch, last_epoch, delay_line, history_period, shifts=8):
+def fault_window(scenario, start, injected, first_epoch, last_epoch, delay_line, history_period,
+                 stretches=WINDOW_SHIFTS):
     """Parity faults over whole epochs of the stream on grid `start`; returns the last epoch.
 
     `injected` holds the running delay-line and history flip counts that the C action checks.
@@ -1253,7 +1286,7 @@ def fault_window(scenario, start, injected, first_epoch, last_epoch, delay_line,
         accept = lambda width: width % 2 == 0
     else:
         accept = lambda width: True
-    for shift, stretch in itertools.product(range(shifts), range(shifts)):
+    for shift, stretch in itertools.product(range(WINDOW_SHIFTS), range(stretches)):
         placed = place_window(scenario, grid(first_epoch + shift),
                               grid(last_epoch + shift + stretch), accept)
         if placed:
@@ -1297,7 +1330,7 @@ class OpenFaults:
         self.scenario = scenario
         self.start = start
         self.injected = injected
-        for shift in range(8):
+        for shift in range(WINDOW_SHIFTS):
             choices = injection_edges(scenario, start + EPOCH_CYCLES * (epoch + shift))
             if choices:
                 on, first = choices[0]
@@ -1309,7 +1342,7 @@ class OpenFaults:
 
     def close(self, epoch):
         _, first, period, _ = self.opened
-        for shift in range(8):
+        for shift in range(WINDOW_SHIFTS):
             for off, last in injection_edges(self.scenario, self.start + EPOCH_CYCLES * (epoch + shift)):
                 if (last - first) % (2 * period) == 0:
                     close_faults(self.scenario, self.start, self.injected, self.opened, epoch + shift, off, last)
@@ -1349,7 +1382,7 @@ def build_parity():
 
     # History alone over the last two epochs. Their slots are used only by the
     # passes left in the stream, the final pass included.
-    last_epoch = window(end + 8, end + 10, 0, 1, shifts=1) - 1
+    last_epoch = window(end + 8, end + 10, 0, 1, stretches=1) - 1
     scenario.send_until(grid(last_epoch) + 30, sender, grid=start)
     scenario.idle(LATENCY_CYCLES + 20)
     scenario.read(grid(last_epoch + 5), PARITY_ERRORS)
@@ -1420,12 +1453,11 @@ def quiet_reads(scenario, traffic, epochs=7):
     read_counters(scenario, max(scenario.free_edge(), traffic.grid(epochs)))
 
 
-def build_counter_clear(name="counter_clear", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledge=ACKNOWLEDGE_PS):
+def build_counter_clear(name="counter_clear", period=CLOCK_PERIOD_PS, pclk_shift=0):
     scenario = Scenario(name, 113, 4470 + pclk_shift, 8,
                         "COUNTER_CLEAR in traffic: each counter alone and all four, writes that clear "
                         "nothing, events in the clear's cycle, back-to-back clears, reads up to the read "
-                        "bound, a saturated counter cleared", counter_sets=True, period=period,
-                        acknowledge=acknowledge)
+                        "bound, a saturated counter cleared", counter_sets=True, period=period)
     subbands = scenario.subbands
     ready = boot(scenario)
     configuration = Configuration(0, random_pattern(scenario), SHARP_FREQUENCY, SLOW_TIME)
@@ -1466,7 +1498,8 @@ def build_counter_clear(name="counter_clear", period=CLOCK_PERIOD_PS, pclk_shift
 
     # FRAME ERRORS ALONE
     # Upper data bits are random.
-    clear = scenario.clear_counters(grid(5), with_upper_bits(scenario, 1 << FRAME, CLEAR_MASK))
+    edge = max(grid(5), scenario.free_edge())
+    clear = scenario.clear_counters(edge, with_upper_bits(scenario, 1 << FRAME, CLEAR_MASK))
     first, last = clear_window(scenario, clear)
     traffic.misplaced(last + 3)
     read_at_bound(scenario, clear, [FRAME_ERRORS, REJECTED_FRAMES])
@@ -1572,13 +1605,13 @@ def build_counter_clear(name="counter_clear", period=CLOCK_PERIOD_PS, pclk_shift
     return scenario
 
 
-def build_clear_resets(name="clear_resets", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledge=ACKNOWLEDGE_PS):
+def build_clear_resets(name="clear_resets", period=CLOCK_PERIOD_PS, pclk_shift=0):
     scenario = Scenario(name, 114, 7230 + pclk_shift, 8,
                         "COUNTER_CLEAR against the resets: a clear while rst_n is low, rst_n falling "
                         "and rising while a clear crosses, presetn after a clear, both resets at minimum "
                         "length, a clear first after each reset, a clear, a shadow write, a COMMIT and "
                         "a read at the second pclk edge after presetn rises", counter_sets=True,
-                        period=period, acknowledge=acknowledge)
+                        period=period)
     subbands = scenario.subbands
     ready = boot(scenario)
     committed = Configuration(0, random_pattern(scenario), WIDE_FREQUENCY, SHARP_TIME)
@@ -1775,7 +1808,7 @@ UNMAPPED_WORDS = (0x003, 0x006, 0x00F, 0x029, 0x02F, 0x034, 0x03F, 0x045, 0x046,
                   0x101, 0x104, 0x128, 0x210, 0x333)
 
 
-def build_lock(name="lock", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledge=ACKNOWLEDGE_PS):
+def build_lock(name="lock", period=CLOCK_PERIOD_PS, pclk_shift=0):
     scenario = Scenario(name, 115, 6180 + pclk_shift, 8,
                         "LOCK set in a drain while a commit waits, a locked COMMIT in the next access "
                         "and while pending, BUSY cleared while locked, every pilot, frequency and time "
@@ -1783,7 +1816,7 @@ def build_lock(name="lock", period=CLOCK_PERIOD_PS, pclk_shift=0, acknowledge=AC
                         "written with bit 1 clear, COUNTER_CLEAR, counters and unmapped words while "
                         "locked, a core reset that keeps LOCK, an APB reset in traffic that clears it "
                         "with a write in the first served transfer, LOCK set at the second pclk edge "
-                        "after presetn rises", period=period, acknowledge=acknowledge)
+                        "after presetn rises", period=period)
     lock_steps(scenario, boot(scenario))
     return scenario
 
@@ -2100,7 +2133,7 @@ BUILDERS = {
 for case in ("config", "counter_clear", "clear_resets", "lock"):
     for suffix, shift in (("", 0), ("_shifted", GRADE_PERIOD_PS // 2)):
         BUILDERS[f"p833_{case}{suffix}"] = functools.partial(
-            BUILDERS[case], f"p833_{case}{suffix}", GRADE_PERIOD_PS, shift, HANDSHAKE_PS)
+            BUILDERS[case], f"p833_{case}{suffix}", GRADE_PERIOD_PS, shift)
 
 
 def main():
