@@ -1,13 +1,14 @@
 # TIMED SIMULATION
 # The routed top runs the bench's APB cases and a scan shift of the whole stripe in Poppy, with the
 # delays that laypnr's timer gives at one corner. TIMED_BUILD names the build that holds both levels'
-# routed results, their sign-off runs and the patched source of the release; each may be named alone.
+# routed results and sign-off runs where make signoff lays them out from main's source, whose bench and
+# cases run. Each may be named alone, so that an older release's layouts and patched source can be run.
 TIMED_BUILD ?= $(BUILD)
-TIMED_TOP_RESULTS ?= $(TIMED_BUILD)/flow/pnc_top/clamp/results/asap7/pnc_top/base
-TIMED_PART_RESULTS ?= $(TIMED_BUILD)/flow/pnc_part/clamp/results/asap7/pnc_part/base
-TIMED_TOP_SIGNOFF ?= $(TIMED_BUILD)/signoff/pnc_top_clamp
-TIMED_PART_SIGNOFF ?= $(TIMED_BUILD)/signoff/pnc_part_clamp
-TIMED_SOURCE ?= $(TIMED_BUILD)/eco/source
+TIMED_TOP_RESULTS ?= $(TIMED_BUILD)/flow/pnc_top/main/results/asap7/pnc_top/base
+TIMED_PART_RESULTS ?= $(TIMED_BUILD)/flow/pnc_part/main/results/asap7/pnc_part/base
+TIMED_TOP_SIGNOFF ?= $(TIMED_BUILD)/signoff/pnc_top
+TIMED_PART_SIGNOFF ?= $(TIMED_BUILD)/signoff/pnc_part
+TIMED_SOURCE ?= .
 TIMED_OUT ?= $(BUILD)/timed_sim
 TIMED_CORES ?= 4
 
@@ -20,9 +21,9 @@ TIMED_TOP_NETLIST = $(TIMED_TOP_RESULTS)/6_final.v
 TIMED_PART_NETLIST = $(TIMED_PART_RESULTS)/6_final.v
 TIMED_SDF ?= $(TIMED_OUT)/sdf
 TIMED_COPIES = u_part0 u_part1 u_part2 u_part3
-TIMED_CASES ?= config counter_clear clear_resets apb_reset \
+TIMED_CASES ?= config counter_clear clear_resets apb_reset lock \
   p833_config p833_config_shifted p833_counter_clear p833_counter_clear_shifted \
-  p833_clear_resets p833_clear_resets_shifted
+  p833_clear_resets p833_clear_resets_shifted p833_lock p833_lock_shifted
 
 # Violations before this time are the first clock edge meeting the reset that the bench drops a quarter
 # period before it, with the clock about 300 ps deep at SS.
@@ -80,7 +81,7 @@ timed_poppy = $(POPPY) sim --seed 1 --threads $(TIMED_CORES) --build-threads $(T
   $(foreach copy,$(TIMED_COPIES),-sdf $(TIMED_MTM):$(1).$(copy)=$(TIMED_SDF)/$(2)/$(copy).sdf)
 
 # APB CASES
-# Each case of the patched source runs in four states from X at its own period, as bench.mk gives it.
+# Each case of TIMED_SOURCE runs in four states from X at its own period, as bench.mk gives it.
 # A case passes when every file lands whole, the simulator reports no error, the bench ends on BENCH
 # PASS and no timing check fails but at the start and at the synchronizers (tools/timed_check.py).
 timed-apb: timed-models
@@ -108,7 +109,8 @@ timed-apb: timed-models
 # SCAN SHIFT
 # scripts/scan_shift.py traces all twenty chains and writes the bench, which shifts at 100 MHz, the shift
 # mode's clock. Its cells from Liberty are left out here for the timed models.
-# TIMED_SPARES_TAKEN names the lists of spares that ECOs have taken, as SHIFT_SPARES_TAKEN does.
+# TIMED_SPARES_TAKEN names the lists of spares that ECOs have taken, as SHIFT_SPARES_TAKEN does. A layout
+# made from main's source has taken none.
 TIMED_SPARES_TAKEN ?=
 timed-scan-shift: timed-models
 	test -s $(TIMED_SDF)/shift/top.sdf
