@@ -58,6 +58,27 @@ step power-1200 make --no-print-directory top-power ${fast} POWER_LOGIC_LIMIT=65
 step instances make --no-print-directory instance-count ${own}
 step spare-check make --no-print-directory spare-check
 
+# TIMED SIMULATION
+# Every APB case and the scan shift of the whole block with the routed delays, at SS with the late delays
+# and at FF with the early ones, the two corners side by side at half the threads each.
+timed_corners() {
+  local threads=$(( cores / 2 )) status=0
+  make --no-print-directory timed-sim TIMED_OUT=build/timed_sim/SS TIMED_CORES="${threads}" \
+    > build/timed_sim_SS.log 2>&1 &
+  local slow=$!
+  make --no-print-directory timed-sim TIMED_OUT=build/timed_sim/FF TIMED_CORNER=FF TIMED_MTM=min \
+    TIMED_CORES="${threads}" > build/timed_sim_FF.log 2>&1 &
+  local fast=$!
+  wait "${slow}" || status=1
+  wait "${fast}" || status=1
+  for corner in SS FF; do
+    echo "${corner}"
+    grep -h "^TIMED\|^SCAN SHIFT\|^[a-z0-9_]* *\(pass\|FAIL\) " "build/timed_sim_${corner}.log"
+  done
+  return "${status}"
+}
+step timed-sim timed_corners
+
 # RTL CHECKS
 # The four-state check, the clamp's reach in every case, the clamp's and the lock's faults on copies of
 # the RTL, the interpolator's queue assertions and the counter gate check.
