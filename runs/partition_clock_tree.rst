@@ -1,5 +1,5 @@
-Partition clock tree, releases 1.4 and 1.5
-==========================================
+Partition clock tree, releases 1.4, 1.5 and 2.0
+===============================================
 
 Release 1.5 put 32 spare groups into each partition, and the partition's
 register tree came out 15 ps deeper at SS (mean 207.0 ps against 192.2 at
@@ -458,3 +458,78 @@ What failed or was not checked
 * Within 10 um of a group point lie 85% of the registers and most tree
   cells, so that split says little. The 3 um split says the same.
 * The stripe's tree at the top was not looked at for the same draw.
+
+Release 2.0: the fix as built
+-----------------------------
+
+Release 2.0 laid the partition out again from RTL with the fix in its tree
+step (``make part-tree-pick``, the note "Release 2.0", Partition clock
+tree). Before the flow's tree step the five tries ran on 2.0's placed
+partition, and the flow's tree then matched the chosen try's summary::
+
+    CLOCK TREE PICK 44 mean_ps 192.1 of 44 192.1, 45 193.2, 46 197.5, 47 192.4, 48 203.3
+    CLOCK TREE MATCH PASS Latency 192.0 - 204.8 ps, skew 12.7 ps, largest slew at a register 34.8 ps, wire 5879 um
+
+The flow's report after repair reads 192.6 ps at SS (184.7 to 202.7), and
+192.8 ps before repair against the try's 192.1 ps. At 45, the released aim,
+the draw would have given 193.2 ps, so this placement drew well either way.
+The pick gained 1.1 ps here and guards the next rebuilds, where the record
+above saw draws up to 206 ps.
+
+The gain over release 1.5 and 1.7 reaches the top as the plan expected. The
+hold requirement at ``din_data`` is the library hold time of the
+partition's slow view on the worst hold path to each of the 512 pins of the
+routed top, at SS with the top's sign-off extraction (``make
+top-port-hold``). The top's shift hold buffers are the flow's count
+(``Shift hold buffers kept``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5 and 1.7
+     - 2.0
+   * - Mean register arrival at SS, flow's tree stage
+     - 192.2 ps
+     - 207.0 ps
+     - 192.6 ps
+   * - Mean register arrival at SS and FF, sign-off
+     - 181.2 ps, not recorded
+     - 192.1 and 117.2 ps
+     - 180.2 and 109.9 ps
+   * - Hold requirement at ``din_data``, SS, least, mean, most
+     - not measured so
+     - 95.0, 115.4, 132.8 ps (1.5), 95.3, 115.4, 132.9 ps (1.7)
+     - 78.7, 91.9, 103.6 ps
+   * - The top's shift hold buffers
+     - 705 as released, 350 with the derived offset
+     - 509
+     - 202
+   * - Partition hold at FF, sign-off
+     - +9.1 ps
+     - +6.3 ps (1.5), +6.6 ps (1.7)
+     - +8.3 ps
+   * - Flat hold at FF, ``func`` and ``shift``
+     - +7.2 ps
+     - +8.5 and +8.3 ps
+     - +8.3 and +8.3 ps
+   * - Port registers off the flat mean, SS
+     - 15.6 ps
+     - 23.3 ps (1.5), 23.5 ps (1.7)
+     - 18.4 ps
+   * - Worst clock slew in the partition, SS
+     - not recorded
+     - 46.6 ps (1.5), 46.9 ps (1.7)
+     - 39.1 ps
+
+The plan expected 184 to 201 ps at the tree stage, 169 to 190 ps at
+sign-off and 350 to 509 shift hold buffers. The tree and sign-off figures
+fall inside, and the buffers fall below the range: with the partition's
+registers about 12 ps earlier the top's shift paths into the partitions
+need less delay. Flat hold did not gain, since its worst path lies inside a
+partition copy (``g_slice[1]`` read word into a scan input, 8.3 ps in both
+modes) and not at the ports.
+
+Figures come from run ``release_2_0``. The 1.5 and 1.7 hold requirements
+come from ``make top-port-hold`` on those releases' build folders.
