@@ -36,8 +36,9 @@ bumps. What is new:
 CONTROL bit 1 sets LOCK until the next APB reset, as in release 1.7 (the
 interface specification, Register lock).
 
-Figures marked 2.0 or ``trial_2_0`` come from run ``trial_2_0``, which the
-release run reproduces. Figures of earlier releases name their release or
+Figures marked 2.0 or ``trial_2_0`` come from run ``trial_2_0``, whose final
+DEFs and sign-off figures the release run ``release_2_0`` reproduced byte for
+byte. Figures of earlier releases name their release or
 run. Where a figure depends on the grade, we give it at both. The bump tables
 below are release 2.0's, which ``make views`` checks line for line, and
 release 1.5's stand in the note Hand-off tables of release 1.5.

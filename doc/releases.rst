@@ -67,8 +67,8 @@ Release history
        DR98, the record `Register lock ECO of release 1.7
        <../runs/eco_register_lock.rst>`__)
    * - 2.0
-     - after its run
-     - after its run
+     - a03567c
+     - `Release 2.0 <../runs/release_2_0.rst>`__
      - the clamp and the lock in the RTL, both levels laid out again from it,
        as below
 
@@ -89,8 +89,9 @@ RTL on every layer, on release 1.5's floorplans.
   cycles and throughput 32 symbols a cycle, and the pilots, parity,
   counters, crossings, ports and pins are release 1.7's.
 
-The plan is the note "Release 2.0". Its commit, run record and figures
-follow from its release run.
+The plan is the note "Release 2.0", its review DR99 to DR107. Release 2.0
+is commit a03567c, run ``release_2_0``, and the README gives its results
+against the targets.
 
 Releases 1.5 and 1.6
 --------------------
@@ -421,6 +422,10 @@ commit instead.
      - ``release-1.7``
      - bf01012
      - release 1.5's layouts, the clamp ECO, then the lock ECO on the top
+   * - 2.0
+     - ``release-2.0``
+     - a03567c
+     - both levels from RTL with the tree pick, signed off at both grades
 
 For release 1.7, with the tag or, in a clone without tags, the commit:
 

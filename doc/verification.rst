@@ -1309,7 +1309,16 @@ Results
 ~~~~~~~
 
 The figures come from our runs on a checkout of commit 4a5a28c with the fault
-targets above. Its RTL, model and cases are those of commit 1cfecc1.
+targets above. Its RTL, model and cases are those of commit 1cfecc1. The case
+generator then changed its acknowledge bound and the timing of its fault
+actions (the record Simulation with routed delays, Cases that follow the
+specification's timing), and eleven cases were written again. On those
+cases, in ``make signoff`` of release 2.0 (commit a03567c, run
+``release_2_0``), the clamp case check, 14 of 14 clamp faults, 33 of 33 lock
+faults and the four-state check passed again, and sign-off's bench passed
+with the same coverage and mutant figures as below in all four
+configurations. CI at that commit ran the whole bench and both fault sets
+on them as well.
 
 .. list-table::
    :header-rows: 1

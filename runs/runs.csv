@@ -74,3 +74,7 @@ release_1_6,2026-12-26,bb46b28,pnc_top,final report,77.5,0.0,8.4,1,0,2750,25751
 eco_lock,2026-12-26,74366d8,pnc_top,eco final report,77.5,0.0,8.4,,0,2750,25751
 release_1_7,2026-12-26,bf01012,pnc_part,eco final report,12.7,0.0,6.0,,0,6207,24209
 release_1_7,2026-12-26,bf01012,pnc_top,eco final report,77.5,0.0,8.4,,0,2750,25751
+trial_2_0,2026-12-26,878ce38,pnc_part,final report,22.0,0.0,8.8,33,0,6174,24064
+trial_2_0,2026-12-26,878ce38,pnc_top,final report,83.0,0.0,9.1,2,0,2804,26096
+release_2_0,2026-12-26,a03567c,pnc_part,final report,22.0,0.0,8.8,33,0,6174,24064
+release_2_0,2026-12-26,a03567c,pnc_top,final report,83.0,0.0,9.1,2,0,2804,26096

@@ -1,5 +1,5 @@
-Simulation with routed delays, release 1.6
-==========================================
+Simulation with routed delays, releases 1.6 to 2.0
+==================================================
 
 Until now the bench ran the routed netlists without cell delays, so release
 1.6's ECO had never been simulated with them. We now run the routed top with
@@ -266,3 +266,313 @@ Not run or unchecked
 * The timer leaves out arcs that start at an output (93,786, such as a full
   adder's carry to sum). The models take the sum from the inputs instead.
 * Capture in shift mode, and glitch power from these runs.
+
+Cases that follow the specification's timing
+--------------------------------------------
+
+The four misses of releases 1.6 and 1.7 came from the cases' own timing. The
+case generator now takes that timing from the specification and from the
+memories' clock depth, and ``make timed-sim`` names release 2.0's build by
+default.
+
+* Acknowledge bound. Every case allows 20 to 80 ns from the apply to PENDING
+  falling, the bound that the interface specification gives for a commit
+  applied at once (Configuration) and that the 1.2 GHz cases already took.
+  The 930 ps cases had kept 40 ns, while the design holds PENDING up to
+  50 ns. Where a case then met an acknowledge still open, its next step now
+  waits for it. In ``config`` the bypass commit comes after the latest
+  acknowledge of the slow set, and ``reset_sweep`` reads STATUS 44 edges
+  later in each round.
+* Fault actions. The bench sets and checks the memories' fault settings at
+  ``pclk`` edges, and the memories take them at their own clock pins, up to
+  339 ps after the ``clk`` pin at SS (Cause of the misses, above). No clock
+  pin of release 2.0's trial layout lies later than 332.4 ps at SS
+  (integration notes, Clocks). Every F and C action now starts at least
+  400 ps after a ``clk`` edge (``FAULT_CLEARANCE_PS``), that depth and some
+  60 ps for another layout's tree. At 834 ps ``pclk`` moves only 40 to
+  48 ps against ``clk`` from one epoch to the next, so fault windows look up
+  to 16 epochs on for such edges (``WINDOW_SHIFTS``, 8 before).
+
+Before a ``clk`` edge no margin is needed, since the memories' clock never
+comes earlier than the pin. The same 400 ps on both sides would leave 34 ps
+of each 834 ps cycle, and with it the generator found no fault windows within
+40 epochs for any of the four 834 ps counter cases.
+
+Fewest picoseconds from a ``clk`` edge to a fault action's start, over each
+case's F and C actions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - ``counter_clear``
+     - 15
+     - 495
+   * - ``clear_resets``
+     - 615
+     - 615
+   * - ``parity``
+     - 165
+     - 475
+   * - ``p833_counter_clear``
+     - 353
+     - 455
+   * - ``p833_counter_clear_shifted``
+     - 214
+     - 642
+   * - ``p833_clear_resets``
+     - 227
+     - 677
+   * - ``p833_clear_resets_shifted``
+     - 644
+     - 644
+
+Eleven cases were written again, each with its purpose and description as
+before. The other twelve cases' files are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edges before
+     - Edges after
+     - Changed by
+   * - ``config``
+     - 9,692
+     - 10,015
+     - acknowledge bound
+   * - ``lock``
+     - 5,908
+     - 6,080
+     - acknowledge bound
+   * - ``frames``, ``pilots``
+     - 3,211 and 6,712
+     - 3,254 and 6,755
+     - acknowledge bound (first commit after boot)
+   * - ``reset_sweep``
+     - 22,530
+     - 23,272
+     - acknowledge bound
+   * - ``clear_resets``
+     - 9,097
+     - 9,398
+     - acknowledge bound
+   * - ``counter_clear``
+     - 8,593
+     - 8,657
+     - both
+   * - ``parity``
+     - 3,953
+     - 4,785
+     - fault actions
+   * - ``p833_counter_clear``, ``p833_counter_clear_shifted``
+     - 9,263 and 8,496
+     - 10,030 and 9,455
+     - fault actions
+   * - ``p833_clear_resets``
+     - 9,830
+     - 10,405
+     - fault actions
+
+``make bench`` passes all 21 cases and the model's tests pass (82). On the
+new cases ``make clamp-cases`` passes, and ``make lock-faults`` and ``make
+clamp-faults`` catch 33 of 33 and 14 of 14 faults.
+
+Setup
+~~~~~
+
+``make timed-sim`` now reads the top from ``flow/pnc_top/main``, the
+partition from ``flow/pnc_part/main``, the sign-off runs ``signoff/pnc_top``
+and ``signoff/pnc_part`` and main's own tree for the bench and cases, and
+runs all thirteen APB cases, the lock cases included, with no spare taken.
+Before release 2.0's layout existed we ran the target with its overrides on
+release 1.7's routed layout, whose function equals main's: the
+top of the lock ECO, the partition of the clamp ECO, their sign-off runs and
+both ECOs' lists of spares taken, with main's bench and cases, on 4 threads.
+Every file landed whole in every run (105,498 cells, 840,355 paths, 257,490
+wires, 763,769 checks).
+
+Results on release 1.7's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Period
+     - SS, max
+     - FF, min
+   * - ``config``
+     - 930 ps
+     - pass, 123 s
+     - pass, 116 s
+   * - ``counter_clear``
+     - 930 ps
+     - pass, 174 s
+     - pass, 161 s
+   * - ``clear_resets``
+     - 930 ps
+     - pass, 111 s
+     - pass, 84 s
+   * - ``apb_reset``
+     - 930 ps
+     - pass, 65 s
+     - pass, 50 s
+   * - ``lock``
+     - 930 ps
+     - pass, 39 s
+     - pass, 33 s
+   * - ``p833_config``, ``p833_config_shifted``
+     - 834 ps
+     - pass, pass, 128 s, 136 s
+     - pass, pass, 125 s, 117 s
+   * - ``p833_counter_clear``, ``p833_counter_clear_shifted``
+     - 834 ps
+     - pass, pass, 214 s, 199 s
+     - pass, pass, 190 s, 166 s
+   * - ``p833_clear_resets``, ``p833_clear_resets_shifted``
+     - 834 ps
+     - pass, pass, 108 s, 96 s
+     - pass, pass, 95 s, 86 s
+   * - ``p833_lock``, ``p833_lock_shifted``
+     - 834 ps
+     - pass, pass, 34 s, 34 s
+     - pass, pass, 32 s, 29 s
+
+The whole target took 25 minutes at SS and 22 at FF. Lines that it printed
+at SS::
+
+    config                       pass   123 s, exit 0, annotated 105498 cells, 840355 paths,
+      257490 wires, 763769 checks from 5 files; violations 31 at the start, 1 at synchronizers, 0 elsewhere
+    SCAN SHIFT PASS 1771 bits over 20 chains
+    TIMED SCAN SHIFT PASS
+    TIMED APB PASS
+
+and at FF::
+
+    p833_counter_clear           pass   190 s, exit 0, annotated 105498 cells, 840355 paths,
+      257490 wires, 763769 checks from 5 files; violations 0 at the start, 7 at synchronizers, 0 elsewhere
+    SCAN SHIFT PASS 1771 bits over 20 chains
+    TIMED SCAN SHIFT PASS
+    TIMED APB PASS
+
+Timing checks failed only at the start and at synchronizers' first stages,
+up to 14 a run. With the same SS files, the cases as they were before
+(``make timed-apb`` with the old cases in ``TIMED_SOURCE``) miss as in
+releases 1.6 and 1.7, at the same first errors. The old ``clear_resets``,
+``lock`` and ``p833_counter_clear`` pass, and the other six APB cases are
+the same files as now::
+
+    config        line 144, write 004 expected pslverr 0, actual 1
+    counter_clear line 119, injected faults 72576 delay line, expected 72608
+    p833_counter_clear_shifted line 119, injected faults 71776 delay line, expected 71744
+    p833_clear_resets line 62, injected faults 96 delay line, expected 128
+    TIMED APB FAIL: config counter_clear p833_counter_clear_shifted p833_clear_resets
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS on release 1.7's layout
+     - Old cases
+     - New cases
+   * - APB cases that pass
+     - 9 of 13
+     - 13 of 13
+   * - ``parity`` (outside ``TIMED_CASES``)
+     - pass
+     - pass
+
+Release 2.0
+-----------
+
+``make signoff`` now runs ``make timed-sim`` at SS with the late delays and
+at FF with the early ones, side by side at four threads each (25 min 19 s
+in run ``release_2_0``), on release
+2.0's layout from main's source, with every APB case and no spare taken.
+
+Each case in run ``release_2_0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Period
+     - SS, max
+     - FF, min
+   * - ``config``
+     - 930 ps
+     - pass, 124 s
+     - pass, 116 s
+   * - ``counter_clear``
+     - 930 ps
+     - pass, 187 s
+     - pass, 183 s
+   * - ``clear_resets``
+     - 930 ps
+     - pass, 117 s
+     - pass, 102 s
+   * - ``apb_reset``
+     - 930 ps
+     - pass, 61 s
+     - pass, 56 s
+   * - ``lock``
+     - 930 ps
+     - pass, 36 s
+     - pass, 32 s
+   * - ``p833_config``
+     - 834 ps
+     - pass, 141 s
+     - pass, 134 s
+   * - ``p833_config_shifted``
+     - 834 ps
+     - pass, 125 s
+     - pass, 115 s
+   * - ``p833_counter_clear``
+     - 834 ps
+     - pass, 200 s
+     - pass, 186 s
+   * - ``p833_counter_clear_shifted``
+     - 834 ps
+     - pass, 200 s
+     - pass, 176 s
+   * - ``p833_clear_resets``
+     - 834 ps
+     - pass, 111 s
+     - pass, 111 s
+   * - ``p833_clear_resets_shifted``
+     - 834 ps
+     - pass, 95 s
+     - pass, 91 s
+   * - ``p833_lock``
+     - 834 ps
+     - pass, 35 s
+     - pass, 30 s
+   * - ``p833_lock_shifted``
+     - 834 ps
+     - pass, 33 s
+     - pass, 33 s
+
+Every file landed whole in every run (105,263 cells, 837,089 paths,
+258,064 wires, 763,811 checks). Timing checks failed only at the start of
+the SS APB runs (60 to 62 a run, before ``TIMED_FROM_PS``, where the first
+clock edge meets the reset) and at synchronizers' first stages, up to 20 a
+run. The scan shift passed at both corners::
+
+    SCAN SHIFT PASS 1771 bits over 20 chains
+    TIMED SCAN SHIFT PASS
+    TIMED APB PASS
+
+Not run or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+* TT and any corner but SS with the late derate and FF with the early one.
+* With delays, the bench's cases other than the thirteen APB cases, but
+  ``parity`` at SS on release 1.7's layout.
+* A margin before each ``clk`` edge. The memories' clock never comes before
+  the pin, so the fault actions keep 400 ps after an edge and none before
+  it.
+* The limits of the earlier runs stand: the memories are timed at their pins
+  from typical-only views, their models hold no checks, and the simulator
+  cannot meet the flops' negative hold limits.
