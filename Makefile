@@ -26,6 +26,7 @@ cases:
 -include flow/flow.mk
 -include tb/bench.mk
 -include tb/faults.mk
+-include tb/directed.mk
 -include tools/top.mk
 -include tools/model_check.mk
 -include tools/timed_sim.mk

@@ -50,6 +50,10 @@ SETTLE_PS = 200_000
 COMMIT_MARGIN = 6
 COPY_EDGES = 8
 COPY_PCLK_CYCLES = 4
+# The fetch leaves at the first clk edge with rst_n low. A request that stands
+# at the core when rst_n rises, that fetch or a commit that waited, is applied
+# at the fourth edge after the release, once the partitions have left reset.
+STANDING_COPY_EDGE = 3
 REJECT_WINDOW = 8
 ACCEPT_AFTER = 200
 
@@ -369,6 +373,21 @@ class Scenario:
     def release_edge(self, action):
         return self.clocks.edge_after(action.end)
 
+    def fetch_window(self, assertion):
+        """Edges at which the fetch of a core reset asserted at `assertion` can reach the core.
+
+        Each crossing takes two or three edges of the clock that samples it, and
+        the APB side sends the request a pclk edge after it has seen the fetch.
+        """
+        clocks = self.clocks
+        first = clocks.pclk_after(clocks.edge_time(assertion))
+        return (clocks.edge_after(first + 2 * APB_PERIOD_PS) + 1,
+                clocks.edge_after(first + 3 * APB_PERIOD_PS) + 2)
+
+    def fetch_served(self, assertion, release):
+        """Whether that fetch surely stands at the core when the core applies after `release`."""
+        return self.fetch_window(assertion)[1] <= release + STANDING_COPY_EDGE
+
     def wait_edges(self, edges):
         """A wait for a crossing to settle, given in edges at 930 ps with a 40 ns acknowledge.
 
@@ -381,12 +400,13 @@ class Scenario:
 # SIMULATION WITH THE BENCH'S TIMING
 
 class Run:
-    def __init__(self, outputs, results, core, commit_windows, clears=()):
+    def __init__(self, outputs, results, core, commit_windows, clears=(), fixed_copies=()):
         self.outputs = outputs
         self.results = results
         self.core = core
         self.commit_windows = commit_windows
         self.clears = list(clears)
+        self.fixed_copies = set(fixed_copies)
 
 
 def simulate(scenario, fraction):
@@ -414,7 +434,10 @@ def simulate(scenario, fraction):
     history = [(-1, (0, 0, 0, 0))]
     uncertain = []
     commit_windows = []
-    state = {"in_reset": True, "generation": 0, "release": None}
+    state = {"in_reset": True, "generation": 0, "release": None, "commits": 0}
+    fetch = {}
+    standing = [False]
+    fixed_copies = set()
     clears = []
     counter_reads = []
     apb_resets = []
@@ -495,6 +518,7 @@ def simulate(scenario, fraction):
                            between(first, last, fraction))
                 clears.append((time, first, last))
             if configuration is not None:
+                state["commits"] += 1
                 # an accepted COMMIT shows that the last acknowledge has arrived
                 uncertain[:] = [(low, min(high, time)) for low, high in uncertain]
                 low = clocks.edge_after(time)
@@ -515,7 +539,13 @@ def simulate(scenario, fraction):
                 seen = between(release + COPY_EDGES, late + COPY_EDGES, fraction)
                 receives[seen].append((configuration, Tag(state["generation"], "copy")))
 
+    def fetch_served(release):
+        return (fetch.get("clean") and fetch["generation"] == state["generation"]
+                and fetch["commits"] == state["commits"] and not state["in_reset"]
+                and scenario.fetch_served(fetch["edge"], release))
+
     outputs = []
+    previous_rst_n = 1
     for c, row in enumerate(rows):
         now = clocks.edge_time(c)
         while events and events[0][0] < now:
@@ -523,6 +553,13 @@ def simulate(scenario, fraction):
             process(time, kind, payload)
         for request in receives.pop(c, []):
             core.receive(*request)
+        if not row[0]:
+            if previous_rst_n:
+                fetch.update(edge=c, clean=not state["in_reset"] and not registers.pending,
+                             generation=state["generation"], commits=state["commits"])
+            if core.waiting is not None or core.incoming:
+                standing[0] = True
+        previous_rst_n = row[0]
         if c in scenario.delay_line_faults:
             core.corrupt_symbol(c, scenario.delay_line_faults[c])
         outputs.append(core.edge(*row))
@@ -533,9 +570,20 @@ def simulate(scenario, fraction):
             push(now + delay, "ack", tag)
             uncertain.append((now, now + ACKNOWLEDGE_PS[1] + SETTLE_PS))
         if core.released:
-            push(clocks.edge_time(c + 3), "copy", c)
-            late = clocks.edge_after(now + COPY_PCLK_CYCLES * APB_PERIOD_PS) + COPY_EDGES
-            uncertain.append((now, clocks.edge_time(late) + ACKNOWLEDGE_PS[1] + SETTLE_PS))
+            if (standing[0] and not state["in_reset"]) or fetch_served(c):
+                configuration = registers.request_copy()
+                receives[c + STANDING_COPY_EDGE].append((configuration, Tag(state["generation"], "copy")))
+                fixed_copies.add(c)
+                uncertain.append((now, clocks.edge_time(c + STANDING_COPY_EDGE)
+                                  + ACKNOWLEDGE_PS[1] + SETTLE_PS))
+            else:
+                if fetch.get("clean") and scenario.fetch_window(fetch["edge"])[0] < c + REJECT_WINDOW:
+                    raise CaseError(f"{scenario.name}: the copy after the release at {c} may land "
+                                    f"within {REJECT_WINDOW} edges")
+                push(clocks.edge_time(c + 3), "copy", c)
+                late = clocks.edge_after(now + COPY_PCLK_CYCLES * APB_PERIOD_PS) + COPY_EDGES
+                uncertain.append((now, clocks.edge_time(late) + ACKNOWLEDGE_PS[1] + SETTLE_PS))
+            standing[0] = False
         if tuple(core.counters) != history[-1][1]:
             history.append((c, tuple(core.counters)))
     while events:
@@ -543,7 +591,7 @@ def simulate(scenario, fraction):
         process(time, kind, payload)
     for payload, index in counter_reads:
         results[payload] = counter_set(scenario, core, apb_resets, scenario.actions[payload], index)
-    return Run(outputs, results, core, commit_windows, clears)
+    return Run(outputs, results, core, commit_windows, clears, fixed_copies)
 
 
 def counter_set(scenario, core, apb_resets, action, index):
@@ -574,7 +622,7 @@ class CaseError(Exception):
     pass
 
 
-def check_schedule(scenario, run):
+def check_schedule(scenario, run, runs):
     core = run.core
     forbidden = sorted(set(core.grid_edges) | set(core.idle_frames) | set(core.drain_ends))
     for low, high, index in run.commit_windows:
@@ -582,6 +630,8 @@ def check_schedule(scenario, run):
         if near:
             raise CaseError(f"{scenario.name}: commit {index} crossing {low}..{high} meets edges {near}")
     for release in core.releases:
+        if all(release in other.fixed_copies for other in runs):
+            continue
         for edge in range(release + REJECT_WINDOW, release + ACCEPT_AFTER):
             if edge < len(scenario.rows):
                 rst_n, valid, frame, _ = scenario.rows[edge]
@@ -691,7 +741,7 @@ def write_case(scenario, expected, apb, folder):
 
 def generate(scenario, output):
     runs = [simulate(scenario, fraction) for fraction in VARIANTS]
-    check_schedule(scenario, runs[VARIANTS.index(0.5)])
+    check_schedule(scenario, runs[VARIANTS.index(0.5)], runs)
     expected, apb, counts = merge(scenario, runs)
     if scenario.audit is not None:
         counts["audit"] = scenario.audit(expected)
@@ -1047,6 +1097,71 @@ def build_core_reset():
     scenario.read(release + 260, REJECTED_FRAMES)
     scenario.read(release + 330, STATUS)
     scenario.send(4 * EPOCH_CYCLES + 11, sender, grid=third)
+    scenario.idle(LATENCY_CYCLES + 20)
+    return scenario
+
+
+def long_core_reset(scenario, sender, grid, first_frame, length=40):
+    """rst_n low `length` edges in traffic, late enough in the pclk cycle that the fetch lands while it is low.
+
+    After the release din_valid stays low until E`first_frame` (E1 is the first
+    edge with rst_n high), where a stream with a frame every 64th edge begins.
+    Returns the release edge and that first frame's edge.
+    """
+    while not scenario.fetch_served(scenario.now, scenario.now + length):
+        scenario.send(1, sender, grid=grid)
+    scenario.send(length, sender, grid=grid, rst_n=0)
+    release = scenario.now
+    scenario.idle(first_frame - 1)
+    return release, scenario.now
+
+
+def build_reset_release(name="reset_release", period=CLOCK_PERIOD_PS, pclk_shift=0, subbands_per_part=8):
+    scenario = Scenario(name, 114, 6170 + pclk_shift, subbands_per_part,
+                        "a request that stands at the core when rst_n rises: the fetch served during a "
+                        "40-edge reset and a COMMIT that waits for its grid edge, each with a frame at "
+                        "the third, fourth or fifth edge after the release and a stream after it",
+                        period=period)
+    subbands = scenario.subbands
+    ready = boot(scenario)
+    committed = Configuration(0, random_pattern(scenario), SHARP_FREQUENCY, SHARP_TIME)
+    start = max(ready, configure(scenario, committed))
+    scenario.idle_until(start)
+    phase = drifting_phase(subbands)
+    sender = Sender(scenario.rng, subbands, committed.pilot, phase, noise=1.0)
+    scenario.send(3 * EPOCH_CYCLES + 10, sender, grid=start)
+
+    # FETCH SERVED WHILE RST_N IS LOW
+    grid = start
+    for first_frame in (3, 4, 5):
+        _, restart = long_core_reset(scenario, sender, grid, first_frame)
+        scenario.send(3 * EPOCH_CYCLES + 21, sender, grid=restart)
+        scenario.idle(DRAIN_CYCLES + 12)
+        scenario.read(scenario.now, REJECTED_FRAMES)
+        scenario.read(scenario.now, FRAME_ERRORS)
+        grid = scenario.now
+        scenario.send(2 * EPOCH_CYCLES + 30, sender, grid=grid)
+
+    # COMMIT WAITING FOR ITS GRID EDGE
+    # rst_n falls once the commit has surely reached the core and rises
+    # before the grid edge that it waits for.
+    for first_frame in (3, 4, 5):
+        later = Configuration(0, random_pattern(scenario), WIDE_FREQUENCY if first_frame % 2 else SHARP_FREQUENCY,
+                              SLOW_TIME if first_frame % 2 else SHARP_TIME)
+        scenario.write_configuration(scenario.free_edge(), later)
+        action, _ = scenario.place_commit(scenario.free_edge(), grid)
+        landed = scenario.commit_window(action)[1]
+        scenario.send_until(landed + 2, sender, grid=grid)
+        scenario.send(4, sender, grid=grid, rst_n=0)
+        scenario.idle(first_frame - 1)
+        restart = scenario.now
+        sender = Sender(scenario.rng, subbands, later.pilot, phase, noise=1.0)
+        scenario.send(3 * EPOCH_CYCLES + 21, sender, grid=restart)
+        scenario.idle(DRAIN_CYCLES + 12)
+        scenario.read(scenario.now, REJECTED_FRAMES)
+        scenario.read(scenario.now, STATUS)
+        grid = scenario.now
+        scenario.send(2 * EPOCH_CYCLES + 30, sender, grid=grid)
     scenario.idle(LATENCY_CYCLES + 20)
     return scenario
 
@@ -2123,14 +2238,16 @@ BUILDERS = {
     "counter_clear": build_counter_clear,
     "clear_resets": build_clear_resets,
     "lock": build_lock,
+    "reset_release": build_reset_release,
     "n6_workload": build_n6_workload,
     "n10_workload": build_n10_workload,
+    "n10_reset_release": functools.partial(build_reset_release, "n10_reset_release", subbands_per_part=10),
 }
 
 # 1.2 GHZ GRADE
 # The APB cases again at the grade's period, at their own pclk phase and with
 # pclk half a clk period later, since the two clocks keep no fixed phase.
-for case in ("config", "counter_clear", "clear_resets", "lock"):
+for case in ("config", "counter_clear", "clear_resets", "lock", "reset_release"):
     for suffix, shift in (("", 0), ("_shifted", GRADE_PERIOD_PS // 2)):
         BUILDERS[f"p833_{case}{suffix}"] = functools.partial(
             BUILDERS[case], f"p833_{case}{suffix}", GRADE_PERIOD_PS, shift)

@@ -27,6 +27,7 @@ module pnc_stripe_config #(
   logic fetch_sync;
   logic automatic_pending;
   logic handshake_idle;
+  logic handshake_pending;
   logic issue_automatic;
   logic issue_commit;
   logic issue_fetch;
@@ -44,10 +45,16 @@ module pnc_stripe_config #(
   );
 
   assign handshake_idle = !request && !acknowledge_sync;
-  assign pending = request || acknowledge_sync || automatic_pending;
+  assign handshake_pending = request || acknowledge_sync || automatic_pending;
   assign issue_automatic = handshake_idle && automatic_pending;
-  assign issue_commit = commit && !pending;
+  assign issue_commit = commit && !handshake_pending;
   assign issue_fetch = handshake_idle && fetch_sync && !commit_coming;
+
+  // PENDING covers the fetch from the moment it is seen, also while a
+  // handshake that a core reset met runs to its end, so that it stays high
+  // from a core reset until the copy is applied. A commit decided before the
+  // fetch was seen is still sent, and its request serves both.
+  assign pending = handshake_pending || fetch_sync;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
@@ -88,14 +95,20 @@ module pnc_stripe_config #(
   assign commit_waiting = request_sync && !acknowledge;
   assign configured = !fetch;
 
+  // The acknowledge takes no core reset. It rises only on an apply outside
+  // reset and falls only once the request has, so that a core reset neither
+  // cuts a phase short nor lets the core apply one request twice. An APB
+  // reset clears the request, and the acknowledge follows it.
+  always_ff @(posedge clk) begin
+    acknowledge <= acknowledge ? request_sync : (apply && core_reset_n);
+  end
+
   // After a core reset the core fetches a fresh copy and refuses streams
   // until it has applied one.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      acknowledge <= 1'b0;
       fetch <= 1'b1;
     end else begin
-      acknowledge <= acknowledge ? request_sync : apply;
       fetch <= fetch && !apply;
     end
   end

@@ -7,7 +7,7 @@ module pnc_stripe_reset import pnc_pkg::*; (
   input  logic                  test_mode,
   output logic                  core_reset_n,
   output logic [PARTITIONS-1:0] part_reset_n,
-  output logic                  output_reset_n,
+  output logic                  stream_reset_n,
   output logic                  apb_clk,
   output logic                  apb_reset_n
 );
@@ -20,23 +20,24 @@ module pnc_stripe_reset import pnc_pkg::*; (
     .reset_out_n (core_reset_n)
   );
 
-  // One stage to the partitions, which register it once more. The output
-  // control takes a second stage of its own so that dout_valid and
-  // dout_frame leave and enter reset on the same edges as dout_data.
+  // One stage to the partitions, which register it once more. The stream
+  // control and the output control take two stages of their own, so that
+  // nothing is accepted for the partitions before they leave reset and
+  // dout_valid and dout_frame change on the same edges as dout_data.
   logic [PARTITIONS-1:0] part_stage;
-  logic                  output_stage1;
-  logic                  output_stage2;
+  logic                  stream_stage1;
+  logic                  stream_stage2;
 
   always_ff @(posedge clk) begin
     part_stage <= {PARTITIONS{core_reset_n}};
-    output_stage1 <= core_reset_n;
-    output_stage2 <= output_stage1;
+    stream_stage1 <= core_reset_n;
+    stream_stage2 <= stream_stage1;
   end
 
   // In test mode the reset pin reaches every reset directly, so that scan
   // controls it.
   assign part_reset_n = test_mode ? {PARTITIONS{core_reset_n}} : part_stage;
-  assign output_reset_n = test_mode ? core_reset_n : output_stage2;
+  assign stream_reset_n = test_mode ? core_reset_n : stream_stage2;
 
   // APB DOMAIN
   pnc_test_clock_mux u_apb_clock (

@@ -61,9 +61,11 @@ module pnc_stripe_stream import pnc_pkg::*; (
   assign accepted_valid = valid_pin && (active || (frame_pin && ready));
   assign accepted_frame = valid_pin && frame_pin && (ready || (active && at_grid));
 
-  // Configuration applies at once in idle, or at a grid edge that is still valid.
+  // Configuration applies at once in idle, or at a grid edge that is still
+  // valid. None applies while this control is in reset, so that after a core
+  // reset the copy, and with it the first stream, waits for the partitions.
   assign grid_valid = active && at_grid && valid_pin;
-  assign apply = commit_waiting && (idle || grid_valid);
+  assign apply = reset_n && commit_waiting && (idle || grid_valid);
 
   // Passes
   assign stream_end = active && !valid_pin;

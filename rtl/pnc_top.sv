@@ -60,7 +60,7 @@ module pnc_top import pnc_pkg::*; (
   // RESETS AND APB CLOCK
   logic                  core_reset_n;
   logic [PARTITIONS-1:0] part_reset_n;
-  logic                  output_reset_n;
+  logic                  stream_reset_n;
   logic                  apb_clk;
   logic                  apb_reset_n;
 
@@ -72,7 +72,7 @@ module pnc_top import pnc_pkg::*; (
     .test_mode      (test_mode),
     .core_reset_n   (core_reset_n),
     .part_reset_n   (part_reset_n),
-    .output_reset_n (output_reset_n),
+    .stream_reset_n (stream_reset_n),
     .apb_clk        (apb_clk),
     .apb_reset_n    (apb_reset_n)
   );
@@ -93,7 +93,7 @@ module pnc_top import pnc_pkg::*; (
 
   pnc_stripe_stream u_stream (
     .clk            (clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (stream_reset_n),
     .din_valid      (din_valid),
     .din_frame      (din_frame),
     .configured     (configured),
@@ -396,7 +396,7 @@ module pnc_top import pnc_pkg::*; (
   // OUTPUT CONTROL
   pnc_stripe_output u_output (
     .clk            (clk),
-    .output_reset_n (output_reset_n),
+    .output_reset_n (stream_reset_n),
     .scan_en        (scan_en),
     .stream_valid   (stream_valid),
     .pass_start     (pass_start),

@@ -20,8 +20,12 @@ step part-function signoff_step build/ci/part_function signoff/pnc_part.toml -j 
 step top-function signoff_step build/ci/top_function signoff/pnc_top.toml -j 8 --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}"
 
 # BENCH
-# Every case of the bench. Sign-off's twelve runs leave out lock and the p833_ cases.
+# Every case of the bench. Sign-off's twelve runs leave out lock, reset_release and the p833_ cases.
 step bench make --no-print-directory bench BENCH_BUILD=build/ci/bench
+
+# COMMIT AND CORE RESET
+# A core reset at every clk edge around a commit's acknowledge, then a COMMIT at each pclk edge after it.
+step commit-reset make --no-print-directory commit-reset COMMIT_RESET_BUILD=build/ci/commit_reset
 
 # CLAMP AND LOCK FAULTS
 # Each fault on its own copy of the RTL, every case of the bench.

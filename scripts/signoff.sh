@@ -81,11 +81,13 @@ step timed-sim timed_corners
 
 # RTL CHECKS
 # The four-state check, the clamp's reach in every case, the clamp's and the lock's faults on copies of
-# the RTL, the interpolator's queue assertions and the counter gate check.
+# the RTL, the core reset against a commit's acknowledge, the interpolator's queue assertions and the
+# counter gate check.
 step four-state make --no-print-directory four-state
 step clamp-cases make --no-print-directory clamp-cases
 step clamp-faults make --no-print-directory clamp-faults FAULT_JOBS=$(( cores / 2 ))
 step lock-faults make --no-print-directory lock-faults FAULT_JOBS=$(( cores / 2 ))
+step commit-reset make --no-print-directory commit-reset
 step queue-assertions bash scripts/queue_assertions.sh
 step counter-gate bash scripts/counter_gate_check.sh
 

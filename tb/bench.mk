@@ -72,7 +72,7 @@ bench-sizes: $(BENCH_BUILD)/n6/pnc_pkg.sv $(BENCH_BUILD)/n10/pnc_pkg.sv
 	$(call bench_build,$(BENCH_BUILD)/n6,$(BENCH_BUILD)/n6/pnc_pkg.sv)
 	$(call bench_run,$(BENCH_BUILD)/n6,n6_workload)
 	$(call bench_build,$(BENCH_BUILD)/n10,$(BENCH_BUILD)/n10/pnc_pkg.sv)
-	$(call bench_run,$(BENCH_BUILD)/n10,n10_workload)
+	$(call bench_run,$(BENCH_BUILD)/n10,n10_workload n10_reset_release)
 
 four-state:
 	FOUR_STATE_BUILD=$(BUILD)/bench/four_state bash tools/four_state.sh
