@@ -37,12 +37,9 @@ TAIL_EDGES = 260
 # CROSSING BOUNDS
 COMMIT_CROSSING_PS = 40_000
 AUTOMATIC_COMMIT_PS = 80_000
-# The design's four-phase handshake holds PENDING up to 50 ns after the core
-# applies, and it decides a COMMIT at the setup phase, a pclk cycle before the
-# access edge at which the simulation below decides it. The interface
-# specification bounds PENDING only for a commit applied at once, at 80 ns, so
-# every case takes 80 ns from the apply.
-ACKNOWLEDGE_PS = (20_000, 80_000)
+# PENDING falls 4 to 7 pclk cycles after the clk edge that applies the set
+# (interface specification, Configuration).
+ACKNOWLEDGE_PS = (40_000, 70_000)
 # The waits for a crossing were first counted in edges at 930 ps against a
 # 40 ns acknowledge. wait_edges adds the rest of the bound to them.
 WAIT_ACKNOWLEDGE_PS = 40_000
