@@ -389,14 +389,11 @@ from the block's outputs to the master's flops.
 
 * ``paddr`` is a 12-bit byte address whose bits [1:0] are ignored.
 * ``pready`` is always high, so no transfer waits. ``pslverr`` is high only for
-  a refused commit.
+  a refused commit and a locked write.
 * A commit reaches the core within 40 ns. The configuration and status
   crossings lie inside the block.
 * The core cycle at which a write takes effect depends on the ratio of the two
-  clocks, so it differs between the grades. Our bench's APB cases are written
-  for 930 ps, and at 833 ps three of them (``config``, ``counter_clear`` and
-  ``clear_resets``) fail for that reason alone, on release 1.3's RTL as on
-  release 1.4's.
+  clocks, so it differs between the grades.
 
 Alignment of the two copies
 ---------------------------
@@ -417,7 +414,9 @@ copy has applied its configuration after a reset is rejected, and the
 crossing time varies by a cycle (the interface specification, Core reset and
 Configuration). The chip therefore sends the first frame to both copies only
 once both have applied their configuration, which STATUS.PENDING shows by
-falling (the interface specification, Registers).
+falling (the interface specification, Registers). After a core reset the chip
+reads STATUS from the fifth ``pclk`` edge after ``rst_n`` falls, since PENDING
+rises only once the core's fetch has crossed.
 
 Power
 -----
@@ -998,8 +997,8 @@ Test
   chip holds both high while it shifts.
 * In function the chip holds ``test_mode`` and ``scan_en`` low.
 * After scan test, as after power-up, the chip gives an APB reset of at least
-  4 ``pclk`` cycles before it configures the block, since the APB registers,
-  CONTROL.LOCK among them, hold shifted data.
+  4 ``pclk`` cycles before it configures the block and before its first frame,
+  since the APB registers, CONTROL.LOCK among them, hold shifted data.
 * Every clock gate passes the clock while ``scan_en`` is high.
 * Scan inputs and outputs have 4 ns outside the block each way in shift, at
   10 ns. They are not timed in function.

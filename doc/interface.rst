@@ -265,8 +265,8 @@ hold register into its active set:
   active; the set then serves that epoch's pilot, the passes run at that edge
   and later, and the bypass of every symbol from that grid symbol on;
 * at once in idle;
-* in drain, at the end of drain, so that a stream that has ended finishes with
-  its own set.
+* in drain, at edge Nend + 208, where a frame sampled at that edge is
+  rejected, so that a stream that has ended finishes with its own set.
 
 The core then acknowledges. A frame sampled while a commit waits in idle is
 rejected. A COMMIT write while a request is pending completes with ``pslverr``
@@ -274,9 +274,12 @@ high and sets STATUS.BUSY; the set is not sent. Shadow registers can be written
 at any time, except that LOCK refuses writes to the pilots, the coefficients
 and COMMIT (Register lock).
 
-The crossing takes between 2 and 3 ``pclk`` cycles plus 2 to 3 ``clk`` cycles
-each way. A commit therefore reaches the core within 40 ns, and STATUS.PENDING
-falls within 80 ns of the commit when the core applies at once.
+Call W the rising ``pclk`` edge that samples the COMMIT's access phase. The
+request reaches the core at the second or third ``clk`` edge after W. The
+acknowledge is a four-phase handshake, and STATUS.PENDING falls 4 to 7 ``pclk``
+cycles after the core applies the set. A commit therefore reaches the core
+within 40 ns, and STATUS.PENDING falls within 80 ns of the commit when the core
+applies at once.
 
 Registers
 ~~~~~~~~~
@@ -380,8 +383,10 @@ Coefficient sets and their reset values (each set sums to 256):
      - 0, 64, 128, 64
 
 STATUS.PENDING is high from a COMMIT write, a core request or an APB reset until
-the core has acknowledged. STATUS.BUSY is set by a refused commit and stays set
-until written with 1.
+the core has acknowledged. After ``rst_n`` falls, with ``presetn`` high, it reads
+high from the fifth rising ``pclk`` edge on and falls only once the core has
+applied its copy. STATUS.BUSY is set by a refused commit and stays set until
+written with 1.
 
 Register lock
 ~~~~~~~~~~~~~
@@ -456,9 +461,11 @@ would also drop the stream and the active configuration.
   counters of one write may clear one cycle apart. The clear acts as a
   synchronous reset of that counter at that edge. The counter then counts
   events from the next cycle on and saturates at 0xFFFF as before.
-* An event is applied when its counter takes it. Whether an event applied
-  within 32 ``clk`` cycles of W is counted depends on the crossing; events
-  applied earlier are cleared and events applied later are counted.
+* An event is applied when its counter takes it. A frame sampled at edge n is
+  applied, as a frame error or a rejected frame, at edge n + 2. Whether an
+  event applied within 32 ``clk`` cycles of W is counted depends on the
+  crossing; events applied earlier are cleared and events applied later are
+  counted.
 * While neither reset is asserted between W and the read, a read whose setup
   phase is sampled at the 17th rising ``pclk`` edge after W or later returns
   only events applied after the clear. The clear reaches the core within one
@@ -525,11 +532,19 @@ Core reset
   receiver samples zero from the fifth edge on. What they load at the first
   three edges may still be correct outputs of accepted symbols.
 * A running stream is dropped. Nothing is accepted while ``rst_n`` is low.
-* After release the core asks the APB side for a fresh copy of the hold
-  register (the last committed set). Every frame sampled with ``rst_n`` high
+* From the fall of ``rst_n`` the core asks the APB side for a fresh copy of
+  the hold register (the last committed set). A commit that waits in the core
+  at the reset serves as that copy. Every frame sampled with ``rst_n`` high
   before the copy has been applied is rejected and counted, from the first
-  edge after release on, so no stream runs on reset values by accident. With
-  ``presetn`` low or ``pclk`` stopped the copy waits, and so do streams.
+  edge after release on, so no stream runs on reset values by accident.
+* The core applies the copy only once the partitions have left reset. A frame
+  sampled at one of the first four rising edges of ``clk`` after ``rst_n``
+  rises is therefore rejected and counted even when the copy is already at the
+  core, as after a long reset, and the first frame that can start a stream is
+  sampled at the fifth.
+* With ``presetn`` low or ``pclk`` stopped the copy waits, and so do streams,
+  once an APB reset of the minimum length has run since power-up or scan test.
+  Before that the core may apply an unknown set and start streams on it.
 * The first frame after the copy starts a stream as in idle.
 
 APB reset
@@ -556,7 +571,13 @@ APB reset
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* A commit and the core's fetch after a reset: one request serves both.
+* A commit and the core's fetch after a reset: a COMMIT whose setup phase comes
+  before the APB side has seen the fetch is sent, and its request serves both.
+  A later one finds PENDING high and is refused.
+* An APB reset while a commit waits in the core for its apply point: the
+  commit is withdrawn, unless that point comes within one ``pclk`` cycle plus 3
+  ``clk`` cycles of the fall of ``presetn``. The active set then stays until
+  the automatic commit lands.
 * A commit reaching the core in the same cycle as a frame in idle: the frame is
   rejected and the set applied. The crossing time decides which of two nearby
   events comes first; either order is correct.
