@@ -157,7 +157,19 @@ module pnc_stripe_stream import pnc_pkg::*; (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!reset_n) !(active && draining));
-  assert property (@(posedge clk) disable iff (!reset_n) !(apply && start));
+  // They wait until reset_n has been low, since its two stages hold no reset
+  // of their own and start the simulation with any value. reset_seen takes
+  // its start from the declaration, and synthesis removes it since only the
+  // checks read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(active && draining));
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(apply && start));
 
 endmodule
