@@ -10,7 +10,7 @@ part_signoff=build/signoff/pnc_part
 top_signoff=build/signoff/pnc_top
 
 # PARTITION
-# Release 2.0's partition from main's RTL, built for the 1.2 GHz grade and signed off at both grades.
+# Release 2.1's partition from main's RTL, built for the 1.2 GHz grade and signed off at both grades.
 # The flow picks the tree's slew aim before its tree step (the release 2.0 note, Partition clock tree).
 rm -rf build/flow/pnc_part/main "${part_signoff}" "${part_signoff}_1200"
 step part-flow make --no-print-directory part-final NUM_CORES="${cores}"
@@ -92,8 +92,8 @@ step queue-assertions bash scripts/queue_assertions.sh
 step counter-gate bash scripts/counter_gate_check.sh
 
 # HAND-OFF VIEWS
-# Release 2.0's views against release 1.7's, kept in tests/cases/release_1_7, from which release 2.0
-# plans no difference.
+# Release 2.1's views against release 1.7's, kept in tests/cases/release_1_7, from which neither
+# release 2.0 nor 2.1 plans a difference.
 step views make --no-print-directory views ${own} VIEWS_REFERENCE=tests/cases/release_1_7 \
   VIEWS_CHANGES=tests/cases/release_1_7/changes_2_0.toml
 step model-check make --no-print-directory model-check ${own}

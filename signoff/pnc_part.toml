@@ -1,7 +1,8 @@
 include = ["signoff/pnc_part.limits.toml", "signoff/pnc_part.sources.toml", "signoff/pnc_part.common.toml"]
 design = "designs/pnc_part.json"
 
-# Release 2.0: the partition laid out from main's RTL, which holds the clamp (the release 2.0 note).
+# Release 2.1: the partition laid out from main's RTL, which holds the clamp (the release 2.0 note) and is
+# release 2.0's (the release 2.1 note).
 
 # A trial run of the flow is judged with -D run=NAME.
 [vars]

@@ -1,7 +1,7 @@
 include = ["signoff/pnc_part.limits.toml", "signoff/pnc_part.sources.toml", "signoff/pnc_part.common.toml"]
 design = "designs/pnc_part.json"
 
-# Release 2.0 at the 1.2 GHz grade, judged on the same layout as the specification's grade (the speed
+# Release 2.1 at the 1.2 GHz grade, judged on the same layout as the specification's grade (the speed
 # grade plan).
 # A trial run of the flow is judged with -D run=NAME.
 [vars]

@@ -1,8 +1,8 @@
 include = ["signoff/pnc_top.limits.toml", "signoff/pnc_top.common.toml"]
 design = "designs/pnc_top.json"
 
-# Release 2.0: the top laid out from main's RTL, which holds the lock, around release 2.0's partition
-# (the release 2.0 note).
+# Release 2.1: the top laid out from main's RTL, which holds the lock and the core reset's repairs, around
+# release 2.1's partition (the release 2.1 note).
 
 # The partition's views are written from its routed database, copied into the top's run with its GDS.
 # Its GDS is named where its own sign-off judged it.

@@ -1,7 +1,7 @@
 include = ["signoff/pnc_top.limits.toml", "signoff/pnc_top.common.toml"]
 design = "designs/pnc_top.json"
 
-# Release 2.0 at the 1.2 GHz grade, judged on the same layout as the specification's grade (the speed grade plan).
+# Release 2.1 at the 1.2 GHz grade, judged on the same layout as the specification's grade (the speed grade plan).
 # The partition's views are written from its routed database, copied into the top's run with its GDS.
 # Its GDS is named where its own sign-off judged it.
 # A trial run of the flow is judged with -D run=NAME.
