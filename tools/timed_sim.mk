@@ -1,5 +1,5 @@
 # TIMED SIMULATION
-# The routed top runs the bench's APB cases and a scan shift of the whole stripe in Poppy, with the
+# The routed top runs every case of the bench and a scan shift of the whole stripe in Poppy, with the
 # delays that laypnr's timer gives at one corner. TIMED_BUILD names the build that holds both levels'
 # routed results and sign-off runs where make signoff lays them out from main's source, whose bench and
 # cases run. Each may be named alone, so that an older release's layouts and patched source can be run.
@@ -21,9 +21,7 @@ TIMED_TOP_NETLIST = $(TIMED_TOP_RESULTS)/6_final.v
 TIMED_PART_NETLIST = $(TIMED_PART_RESULTS)/6_final.v
 TIMED_SDF ?= $(TIMED_OUT)/sdf
 TIMED_COPIES = u_part0 u_part1 u_part2 u_part3
-TIMED_CASES ?= config counter_clear clear_resets apb_reset lock \
-  p833_config p833_config_shifted p833_counter_clear p833_counter_clear_shifted \
-  p833_clear_resets p833_clear_resets_shifted p833_lock p833_lock_shifted
+TIMED_CASES ?= $(BENCH_TESTS)
 
 # Violations before this time are the first clock edge meeting the reset that the bench drops a quarter
 # period before it, with the clock about 300 ps deep at SS.
