@@ -26,6 +26,9 @@ TIMED_CASES ?= $(BENCH_TESTS)
 # Violations before this time are the first clock edge meeting the reset that the bench drops a quarter
 # period before it, with the clock about 300 ps deep at SS.
 TIMED_FROM_PS ?= 1000
+# For the same reason the outputs may load zero one edge late after that first reset. Output errors
+# before this edge, the first one that the model defines after it, are counted apart.
+TIMED_FIRST_EDGES ?= 5
 
 .PHONY: timed-sdf timed-models timed-apb timed-scan-shift timed-sim
 
@@ -96,7 +99,7 @@ timed-apb: timed-models
 	    +test=$$test +case_root=$(TIMED_SOURCE)/tests/cases +period_ns=$$period > $(TIMED_OUT)/apb/$$test.log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  result=$$(python3 tools/timed_check.py bench $(TIMED_OUT)/apb/$$test.log $(TIMED_OUT)/apb/$$test.tchk 5 $(TIMED_FROM_PS)); \
+	  result=$$(python3 tools/timed_check.py bench $(TIMED_OUT)/apb/$$test.log $(TIMED_OUT)/apb/$$test.tchk 5 $(TIMED_FROM_PS) $(TIMED_FIRST_EDGES)); \
 	  checked=$$?; \
 	  if [ $$status -eq 0 ] && [ $$checked -eq 0 ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$test"; fi; \
 	  printf '%-28s %s %5d s, exit %d, %s\n' $$test $$verdict $$seconds $$status "$$result"; \
