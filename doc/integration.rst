@@ -374,7 +374,11 @@ reset's synchronizer, the only flops that ``rst_n`` reaches in function
 (``make top-flat-timing``).
 
 After ``rst_n`` falls the stream outputs read zero from the fifth ``clk`` edge
-on. In shift, with ``test_mode`` high, each reset bypasses its synchronizer and
+on, counted from the first edge that comes at least 0.3 ns after the fall at
+the pins. In the timed simulation of release 2.1 at SS, a fall a quarter
+period before an edge (232 ps at 930 ps, 208 ps at 833 ps) reached some
+flops up to 21 ps inside their setup window, and the outputs read zero one
+edge later. In shift, with ``test_mode`` high, each reset bypasses its synchronizer and
 comes straight from the pin.
 
 APB

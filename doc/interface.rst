@@ -530,7 +530,10 @@ Core reset
 * The output registers of ``dout_valid``, ``dout_frame`` and ``dout_data`` load
   zero at the fourth rising edge of ``clk`` after ``rst_n`` falls, so the
   receiver samples zero from the fifth edge on. What they load at the first
-  three edges may still be correct outputs of accepted symbols.
+  three edges may still be correct outputs of accepted symbols. An edge
+  counts here once ``rst_n`` has fallen at least 0.3 ns before it at the
+  pins, since the core reset reaches its last flops later than the clock at
+  the slow corner. A later fall counts from the next edge.
 * A running stream is dropped. Nothing is accepted while ``rst_n`` is low.
 * From the fall of ``rst_n`` the core asks the APB side for a fresh copy of
   the hold register (the last committed set). A commit that waits in the core

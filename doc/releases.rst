@@ -71,6 +71,11 @@ Release history
      - `Release 2.0 <../runs/release_2_0.rst>`__
      - the clamp and the lock in the RTL, both levels laid out again from it,
        as below
+   * - 2.1
+     - b753fea
+     - `Release 2.1 <../runs/release_2_1.rst>`__
+     - the core reset's two repairs in the stripe, both levels laid out again
+       from RTL, as below
 
 Release 2.0
 -----------
@@ -90,8 +95,27 @@ RTL on every layer, on release 1.5's floorplans.
   counters, crossings, ports and pins are release 1.7's.
 
 The plan is the note "Release 2.0", its review DR99 to DR107. Release 2.0
-is commit a03567c, run ``release_2_0``, and the README gives its results
+is commit a03567c, run ``release_2_0``, whose run record gives its results
 against the targets.
+
+Release 2.1
+-----------
+
+Release 2.1 repairs two faults of release 2.0 in the stripe's handling of the
+core reset (the note "Release 2.1").
+
+* A frame at the third ``clk`` edge after ``rst_n`` rose could start a
+  stream that the partitions never saw. The stream control now leaves reset
+  with the partitions, and the first frame that can start a stream after a
+  release is sampled at the fifth edge.
+* A core reset during a commit's acknowledge could let a later COMMIT
+  complete with ``pslverr`` low and never be sent. The acknowledge now runs
+  each phase whole through a core reset, and PENDING covers the fetch that
+  follows.
+
+The partition's RTL and layout are release 2.0's. Latency, throughput,
+ports, pins, outline and bumps do not change. Release 2.1 is commit b753fea,
+run ``release_2_1``, and the README gives its results against the targets.
 
 Releases 1.5 and 1.6
 --------------------
@@ -376,10 +400,13 @@ Building a release
 ------------------
 
 Each release is built again at its own commit, with ``make signoff`` in a
-fresh clone and an empty build folder. Main no longer carries the patches of
-releases 1.1, 1.6 and 1.7, their ECO scripts or the make targets that applied
-them (``eco/``, ``make eco-*``, ``make lock-*``). Each release's commit holds
-its own, and its ``make signoff`` runs them. Each release is tagged
+fresh clone and an empty build folder. Main keeps the patches and ECO scripts
+of releases 1.1, 1.6 and 1.7 in ``eco/``, their make includes
+(``tools/eco_1_1.mk``, ``tools/eco.mk``) and their sign-off configurations
+(``eco/signoff/``) as they stood on main before commits bf3960d and 29b84d8
+took them out. No target or CI step of main includes them, and no layout of main
+needs them. Each release's commit holds its own, and its ``make signoff``
+runs them. Each release is tagged
 ``release-`` and its number. A clone that came without tags checks out the
 commit instead.
 
@@ -425,6 +452,10 @@ commit instead.
    * - 2.0
      - ``release-2.0``
      - a03567c
+     - both levels from RTL with the tree pick, signed off at both grades
+   * - 2.1
+     - ``release-2.1``
+     - b753fea
      - both levels from RTL with the tree pick, signed off at both grades
 
 For release 1.7, with the tag or, in a clone without tags, the commit:

@@ -1438,3 +1438,118 @@ Not covered in release 2.0
   are not in these figures.
 * The four equivalent clamp faults, which no test can tell from the design,
   and the mutant survivors above.
+
+Release 2.1
+-----------
+
+Release 2.1 repairs the stripe's handling of the core reset (the note
+"Release 2.1"). Its tests are a new model case and a directed bench beside
+the main bench, and the case generator's acknowledge bound is the
+specification's figure. The bench code, sign-off's twelve runs and the
+locked workload case are unchanged.
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make bench``
+     - every case at N = 8, 24 runs with ``reset_release`` and its two
+       ``p833_`` forms
+   * - ``make bench-sizes``
+     - ``n6_workload``, and ``n10_workload`` with ``n10_reset_release``
+   * - ``make commit-reset``
+     - the directed bench ``tb/pnc_commit_reset_tb.sv`` at 930 and 833 ps,
+       with the design's assertions on; ``DIRECTED_RTL`` names another RTL
+       folder
+
+The directed bench starts each trial with both resets, writes CONTROL = 1 in
+the first served transfer, pulls ``rst_n`` low for 4 cycles at a time D
+after ``presetn`` rises and writes COMMIT with its setup phase at the K-th
+``pclk`` edge after that. D steps one ``clk`` period from 10 to 120 ns and K
+runs from 1 to 10. It then waits for PENDING to fall, reads BUSY and sends
+one stream of 80 symbols. A trial passes when the COMMIT is refused with
+BUSY set, or completes with ``pslverr`` low, BUSY clear and every symbol of
+the stream in bypass, and when no assertion fires. Trials whose COMMIT would
+meet the CONTROL write are skipped and counted. A run fails unless both
+refused and accepted COMMITs occur.
+
+Results
+~~~~~~~
+
+The figures come from our runs on the main checkout at commit 6ea0fcf,
+whose RTL, cases and benches release 2.1's run uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - model tests
+     - 82 passed
+   * - ``make bench``
+     - 24 of 24 runs pass, 32 symbols a cycle, latency 208 cycles
+   * - ``make bench-sizes``
+     - both N = 10 runs and the N = 6 workload pass
+   * - ``make commit-reset``
+     - 930 ps: 1,134 trials, 0 failures, 809 COMMITs refused, 325 accepted,
+       56 skipped; 833 ps: 1,267 trials, 0 failures, 903 refused, 364
+       accepted, 63 skipped
+   * - ``make clamp-faults``
+     - ``CLAMP FAULTS PASS: 14 of 14 caught``
+   * - ``make lock-faults``
+     - ``LOCK FAULTS PASS: 33 of 33 caught``
+   * - ``make clamp-cases``
+     - ``CLAMP CASES PASS`` on 27 cases
+   * - ``make four-state``
+     - ``FOUR STATE PASS``, 600 edges checked, 193 with valid output
+
+Seen to fail on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran each new test on release 2.0's RTL (commit 4cc77fb, whose RTL is
+release 2.0's), with the new cases copied in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - On release 2.0's RTL
+   * - ``reset_release``, ``p833_reset_release``,
+       ``p833_reset_release_shifted``
+     - all three fail. At 930 ps the first error is at edge 1068,
+       ``dout_valid`` and ``dout_frame`` high where the case expects a
+       rejected frame, then ``dout_data`` that differs from the model
+   * - ``n10_reset_release``
+     - fails
+   * - the COMMIT waiting for its grid edge alone (the case's second half,
+       written by hand from the same builder and not kept)
+     - fails at edge 1395 the same way
+   * - ``make commit-reset DIRECTED_RTL=...``
+     - 12 of 1,133 trials fail at 930 ps and 12 of 1,267 at 833 ps, all with
+       K = 3 or 5 and D of 41 to 46 ns, each a COMMIT with ``pslverr`` low
+       whose set never reached the core, and each with one firing of the
+       check that a commit meets an idle handshake
+
+The repaired design refuses 209 more COMMITs in the sweep than release 2.0
+at 930 ps (809 against 600) and 234 more at 833 ps (903 against 669). These
+fall after a core reset, once the APB side has seen the core's fetch and
+before its copy is applied, where PENDING now reads high.
+
+Not covered in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's bench runs none of the ``reset_release`` cases, since it holds
+  twelve runs. ``make bench`` and CI run them, and so does the timed
+  simulation.
+* The directed bench places the core reset only against the automatic
+  commit after an APB reset, not against a COMMIT in traffic, and sends one
+  stream, so it checks that the set reached the core through bypass alone.
+* The counter snapshot crossing was read for the same cause and not
+  changed. No test places a core reset or an APB reset at each point of its
+  handshake.
+* The PENDING figure after a core reset (high from the fifth ``pclk`` edge)
+  was read from the RTL and is not measured by a test.
