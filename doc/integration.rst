@@ -11,8 +11,10 @@ the interface specification.
 
 Every measured figure below comes from a run of ``make signoff``, which
 rebuilds both levels from RTL and runs sign-off and our own checks on them.
-Release 2.0 is the hand-off. It is release 1.7's function laid out again from
-RTL on every layer, on release 1.5's floorplans (the note Release 2.0).
+Release 2.1 is the hand-off. It is release 2.0 with two repairs of the core
+reset's handling in the stripe, both levels laid out again from RTL (the note
+Release 2.1). Release 2.0 had laid release 1.7's function out again from RTL
+on every layer, on release 1.5's floorplans (the note Release 2.0).
 Releases 1.6 and 1.7 had added the derotator's symmetric clamp ([-127, 127])
 and CONTROL.LOCK to release 1.5's layout by metal-only ECOs on spare cells
 (the notes Symmetric clamp, release 1.6 and Register lock, release 1.7). In
@@ -23,25 +25,32 @@ whose one layout is signed off at the specification's 1.075 GHz (930 ps) and
 at 1.2 GHz (833 ps). Function, ports, register map and latency are release
 1.7's, and outline, pins and bumps release 1.4's.
 
-For integration, release 2.0 changes nothing in pins, outline, straps or
-bumps. What is new:
+For integration, release 2.1 changes nothing in pins, outline, straps or
+bumps. What is new against release 2.0:
 
-* The timing views, netlists and parasitics, from the new layout.
-* The scan chains, stitched again on the new placement. Release 1.7's test
-  patterns do not serve 2.0, and patterns are generated again from 2.0's
-  netlists (see Test).
+* The top's timing views, netlist and parasitics, from the new layout. The
+  partition's layout and views are release 2.0's byte for byte.
+* The stripe's scan chains, stitched again on the new placement. Release
+  2.0's test patterns do not serve 2.1, and patterns are generated again
+  from 2.1's netlists (see Test).
+* After a core reset the first frame that can start a stream is sampled at
+  the fifth ``clk`` edge after ``rst_n`` rises, and the chip reads STATUS
+  from the fifth ``pclk`` edge after ``rst_n`` falls (see Alignment of the
+  two copies).
 * After power-up and after scan test the chip gives an APB reset before it
-  configures the block (see Test).
+  configures the block and before its first frame (see Test).
 
 CONTROL bit 1 sets LOCK until the next APB reset, as in release 1.7 (the
 interface specification, Register lock).
 
+Figures marked 2.1 or ``release_2_1`` come from the release run of 2.1.
 Figures marked 2.0 or ``trial_2_0`` come from run ``trial_2_0``, whose final
 DEFs and sign-off figures the release run ``release_2_0`` reproduced byte for
-byte. Figures of earlier releases name their release or
-run. Where a figure depends on the grade, we give it at both. The bump tables
-below are release 2.0's, which ``make views`` checks line for line, and
-release 1.5's stand in the note Hand-off tables of release 1.5.
+byte. They stand for the partition of 2.1, which is release 2.0's. Figures of
+earlier releases name their release or run. Where a figure depends on the
+grade, we give it at both. The bump tables below are release 2.1's, which
+``make views`` checks line for line, and release 1.5's stand in the note
+Hand-off tables of release 1.5.
 
 ``make signoff`` compares release 2.0's views with release 1.7's, which the
 tree keeps in ``tests/cases/release_1_7``, and allows no planned difference
@@ -651,34 +660,34 @@ and adds up to P/V on each rail.
    0, 0, VDD, 19.12, 32.36, 14 x 16, 5, 10.5
    0, 1, VSS, 19.12, 82.36, 14 x 16, 5, 9.9
    0, 2, VDD, 19.12, 132.36, 14 x 16, 5, 9.9
-   0, 3, VSS, 19.12, 182.36, 14 x 16, 5, 9.2
-   0, 4, VDD, 19.12, 232.36, 14 x 16, 5, 8.4
-   0, 5, VSS, 19.12, 282.36, 14 x 16, 5, 10.8
+   0, 3, VSS, 19.12, 182.36, 14 x 16, 5, 9.3
+   0, 4, VDD, 19.12, 232.36, 14 x 16, 5, 8.3
+   0, 5, VSS, 19.12, 282.36, 14 x 16, 5, 10.7
    0, 6, VDD, 19.12, 332.36, 14 x 16, 5, 10.5
    0, 7, VSS, 19.12, 382.36, 14 x 16, 5, 10.0
    1, 0, VSS, 69.12, 32.36, 14 x 16, 5, 30.0
    1, 1, VDD, 69.12, 82.36, 14 x 16, 5, 28.1
    1, 2, VSS, 69.12, 132.36, 14 x 16, 5, 24.3
    1, 3, VDD, 69.12, 182.36, 14 x 16, 5, 21.8
-   1, 4, VSS, 69.12, 232.36, 14 x 16, 5, 19.5
+   1, 4, VSS, 69.12, 232.36, 14 x 16, 5, 19.4
    1, 5, VDD, 69.12, 282.36, 14 x 16, 5, 24.8
-   1, 6, VSS, 69.12, 332.36, 14 x 16, 5, 28.6
+   1, 6, VSS, 69.12, 332.36, 14 x 16, 5, 28.5
    1, 7, VDD, 69.12, 382.36, 14 x 16, 5, 29.3
-   2, 0, VDD, 119.12, 32.36, 14 x 16, 5, 11.9
+   2, 0, VDD, 119.12, 32.36, 14 x 16, 5, 11.8
    2, 1, VSS, 119.12, 82.36, 14 x 16, 5, 11.3
    2, 2, VDD, 119.12, 132.36, 14 x 16, 5, 11.1
-   2, 3, VSS, 119.12, 182.36, 14 x 16, 5, 10.8
+   2, 3, VSS, 119.12, 182.36, 14 x 16, 5, 10.9
    2, 4, VDD, 119.12, 232.36, 14 x 16, 5, 9.8
    2, 5, VSS, 119.12, 282.36, 14 x 16, 5, 12.3
    2, 6, VDD, 119.12, 332.36, 14 x 16, 5, 11.9
-   2, 7, VSS, 119.12, 382.36, 14 x 16, 5, 11.2
+   2, 7, VSS, 119.12, 382.36, 14 x 16, 5, 11.1
 
 .. csv-table:: Bump current by rail
    :header: "Net", "Bumps", "Total (mA)", "Highest (mA)", "Lowest (mA)"
    :widths: 10, 10, 15, 15, 15
 
-   VDD, 12, 188.0, 29.3, 8.4
-   VSS, 12, 187.9, 30.0, 9.2
+   VDD, 12, 187.8, 29.3, 8.3
+   VSS, 12, 187.8, 30.0, 9.3
 
 .. csv-table:: Supply straps of pnc_top
    :header: "Layer", "Net", "Direction", "Width (um)", "Pitch (um)", "Offset (um)", "Count", "Extent (um)", "Left out (um)"
