@@ -52,9 +52,9 @@ grade, we give it at both. The bump tables below are release 2.1's, which
 ``make views`` checks line for line, and release 1.5's stand in the note
 Hand-off tables of release 1.5.
 
-``make signoff`` compares release 2.0's views with release 1.7's, which the
+``make signoff`` compares release 2.1's views with release 1.7's, which the
 tree keeps in ``tests/cases/release_1_7``, and allows no planned difference
-(``tests/cases/release_1_7/changes_2_0.toml``). On ``trial_2_0`` it found
+(``tests/cases/release_1_7/changes_2_0.toml``). On ``release_2_1`` it found
 none, the bump currents aside (RELEASE COMPARE PASS, 0 differences). Release
 1.7's views equal release 1.6's, 1.6's equal release 1.5's, and 1.5's equal
 release 1.4's in ``tests/cases/release_1_4``, each with no difference planned
@@ -94,7 +94,7 @@ Pins and placement
   its supply mesh. The LEF abstract blocks M1 to M8 over the whole outline, and
   M9 holds the supply pins, so the chip routes nothing across the block.
 
-Pins of ``pnc_top`` from the hand-off LEF of release 2.0 (``trial_2_0``),
+Pins of ``pnc_top`` from the hand-off LEF of release 2.1 (``release_2_1``),
 each edge from south to north. The span is the pins' centres, from the die's
 south edge. Every span is the same as in release 1.3.
 
@@ -200,12 +200,12 @@ south edge. Every span is the same as in release 1.3.
      -
 
 That makes 1,155 signal pins, 641 on the west edge and 514 on the east edge.
-On ``trial_2_0`` the release comparison read the same abstract as release
+On ``release_2_1`` the release comparison read the same abstract as release
 1.7's, 138.24 x 414.72 um with 1,157 pins, 1,155 of them signal
 (``build/views_logs/release_compare.rpt``). ``make abstract-check`` found
 every port of the final netlist as a LEF pin and a GDS label on the same side
 and layer, on a LEF and a GDS die of 138.24 x 414.72 um, and so it did for
-the partition on its own die (ABSTRACT CHECK PASS on ``trial_2_0`` for both
+the partition on its own die (ABSTRACT CHECK PASS on ``release_2_1`` for both
 levels).
 
 The block lands on the package's 50 um bump array with its bump (0, 0) at
@@ -224,32 +224,32 @@ Clocks
   period from ``CLOCK_PERIOD`` and read 930 ps without it. Its tree starts at
   the stripe's west end and reaches the four partitions with equal latency,
   balanced against their own insertion delay. Port registers in the stripe
-  and in every partition copy lie within 18.4 ps of the mean arrival at every
-  corner on ``trial_2_0``, the most at SS in the stripe, against a limit of
+  and in every partition copy lie within 14.7 ps of the mean arrival at every
+  corner on ``release_2_1``, the most at SS in the stripe, against a limit of
   30 ps (``make top-port-skew``).
 * ``pclk`` clocks the APB registers only, at 10 ns at both grades,
-  asynchronous to ``clk``. On ``trial_2_0`` it reaches them 92 to 259 ps
+  asynchronous to ``clk``. On ``release_2_1`` it reaches them 92 to 259 ps
   after its pin at SS (``make top-clock-latency``).
 * The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input
   (``set_driving_cell`` in the constraints, and no ``set_input_transition``),
   and sign-off's port settings give every input that driver and every output
-  a 10 fF load. On the flat netlists of ``trial_2_0`` this gives a 36.5 ps
-  transition at ``clk`` at SS, 25.1 ps at TT and 19.3 ps at FF, and 6 to
-  55 ps at the other inputs, the most at ``scan_in[7]`` at SS and at
-  ``test_mode`` at TT and FF (``make top-clock-latency``). The Liberty models
+  a 10 fF load. On the flat netlists of ``release_2_1`` this gives a 37.5 ps
+  transition at ``clk`` at SS, 25.6 ps at TT and 19.6 ps at FF, and 6 to
+  53 ps at the other inputs, the most at ``scan_in[5]`` at SS and TT and at
+  ``test_mode`` at FF (``make top-clock-latency``). The Liberty models
   were written without the driving cell, so their arcs take the transition of
   the chip's own driver.
 
 The tree and its delays are the same at both grades, since one layout serves
-both. Insertion delay from the ``clk`` pin on ``trial_2_0``, rising edge, from
-the final netlists of both levels with sign-off's extraction. The mean is over
-the 16,988 registers on ``clk`` (``make top-port-skew``). The earliest and
-latest are over every clock pin, memories included, with the 0.95 and 1.05
-derates, as ``make top-clock-latency`` reports them. At SS and TT the earliest
-is an interpolator register of ``u_part0`` and the latest the configuration
-register ``u_config.active[288]`` in the stripe. At FF the earliest is the
-return register ``u_return.g_partition[1].point_held[9]`` in the stripe and
-the latest the clock pin of a delay-line memory in ``u_part2``.
+both. Insertion delay from the ``clk`` pin on ``release_2_1``, rising edge,
+from the final netlists of both levels with sign-off's extraction. The mean is
+over the 16,988 registers on ``clk`` (``make top-port-skew``). The earliest
+and latest are over every clock pin, memories included, with the 0.95 and 1.05
+derates, as ``make top-clock-latency`` reports them. At every corner the
+earliest is the stream control's register ``u_stream.draining`` in the
+stripe. At SS the latest is the pass sequencer's register
+``u_pass.used_slots[1]`` in the stripe. At TT and FF it is the clock pin of a
+delay-line memory, in ``u_part2`` at TT and in ``u_part3`` at FF.
 
 .. list-table::
    :header-rows: 1
@@ -259,17 +259,17 @@ the latest the clock pin of a delay-line memory in ``u_part2``.
      - Mean at the registers (ps)
      - Earliest to latest (ps)
    * - SS
-     - 36.5
+     - 37.5
      - 288.4
-     - 254.5 to 332.4
+     - 252.6 to 330.8
    * - TT
-     - 25.1
-     - 215.9
-     - 191.3 to 245.5
+     - 25.6
+     - 215.8
+     - 186.8 to 244.6
    * - FF
-     - 19.3
-     - 174.9
-     - 154.0 to 197.7
+     - 19.6
+     - 174.8
+     - 149.4 to 199.4
 
 The port budgets count from the mean arrival at the block's registers, so
 the chip's tree sees them after the insertion delay above.
@@ -377,9 +377,9 @@ every register it reaches is on ``pclk``. Neither reset has a hold check. In
 the Liberty models each bound is an ordinary setup check of the reset against
 its clock (see Timing models).
 
-Flat timing of ``trial_2_0`` at SS meets the ``rst_n`` bound with 501.1 ps to
-spare at 930 ps and 404.1 ps at 833 ps, at the first stage of the core
-reset's synchronizer, the only flops that ``rst_n`` reaches in function
+Flat timing at SS meets the ``rst_n`` bound with 506.1 ps to spare at 930 ps
+on ``release_2_1``, at the two stages of the core reset's synchronizer, the
+only flops that ``rst_n`` reaches in function, and at 833 ps with 409.1 ps
 (``make top-flat-timing``).
 
 After ``rst_n`` falls the stream outputs read zero from the fifth ``clk`` edge
@@ -413,7 +413,7 @@ Alignment of the two copies
 
 Each copy hands every symbol on exactly 208 cycles after it was sampled, in
 both modes of ``cfg_bypass`` and in every state (the interface specification,
-Conventions). Sign-off's workload run of ``trial_2_0`` measured 208 cycles at
+Conventions). Sign-off's workload run of ``release_2_1`` measured 208 cycles at
 both grades, and every port's latency is release 1.7's. The latency is
 counted in cycles, about 193 ns at 1.075 GHz and 173 ns at 1.2 GHz. Since the
 latency never depends on data or state, the X and Y outputs stay
@@ -456,8 +456,8 @@ on the block's M9, which the LEF abstract gives as the VDD and VSS pins.
 * Over the two history register files the top's own M5 straps stand every
   0.54 um (1.08 um in release 1.3).
 
-Supply current and peak power on ``trial_2_0`` at each grade, at the
-workload's activity (``make top-power``, ``build/signoff-top/power_breakdown.rpt``
+Supply current and peak power at each grade on ``release_2_1``, at the workload's
+activity (``make top-power``, ``build/signoff-top/power_breakdown.rpt``
 and ``build/signoff-top-1200/power_breakdown.rpt``), with each rail's current
 at 1.25 times that power and 0.7 V. The specification's figures count each
 256x34 memory at 1.6 mW and each 32x46 register file at 0.6 mW at 1.075 GHz,
@@ -482,40 +482,38 @@ over the block. All of these rest on the memories' figures and are estimates.
      - 27.64, of it 14.29 memories
      - 53.15
    * - Stripe (mW)
-     - 6.15, of it 1.20 register files
-     - 17.99
-     - 6.85, of it 1.34 register files
-     - 19.88
+     - 6.05, of it 1.20 register files
+     - 17.89
+     - 6.74, of it 1.34 register files
+     - 19.77
    * - Block, peak (mW)
-     - 105.25
-     - 214.38
-     - 117.41
-     - 232.49
+     - 105.15
+     - 214.28
+     - 117.30
+     - 232.38
    * - Block at 1.25 times (mW)
-     - 131.56
-     - 267.98
-     - 146.76
-     - 290.62
+     - 131.44
+     - 267.85
+     - 146.62
+     - 290.48
    * - Current a rail at 1.25 times (mA)
-     - 187.9
-     - 382.8
-     - 209.7
-     - 415.2
+     - 187.8
+     - 382.6
+     - 209.5
+     - 415.0
 
-Release 1.7 read 215.11 and 233.30 mW for the block at sign-off's power (the
-note Release 2.0, Expected figures). The bumps of the middle column carry most
+Release 2.0 read 214.38 and 232.49 mW for the block at sign-off's power (its
+run record). The bumps of the middle column carry most
 of the current. At 1.075 GHz they carry up to 30.0 mA, at the VSS bump at
-(69.12, 32.36), against 8.4 to 12.3 mA at the outer columns, and at 1.2 GHz
-up to 33.4 mA at the same bump, against 9.4 to 13.7 mA. Bump currents were
-drawn at the specification's figures alone. At sign-off's power each rail
-carries 2.04 times as much at 1.075 GHz, and 1.98 times at 1.2 GHz with the
-memories' fixed power unscaled.
+(69.12, 32.36), against 8.3 to 12.3 mA at the outer columns. At 1.2 GHz
+they carry up to 33.4 mA at the same bump, against 9.2 to 13.7 mA. Bump currents were drawn at the specification's figures alone. At
+sign-off's power each rail carries 2.04 times as much at 1.075 GHz, and
+1.98 times at 1.2 GHz with the memories' fixed power unscaled.
 
-Bump currents at 1.2 GHz on ``trial_2_0``, at 1.25 times the grade's peak
+Bump currents at 1.2 GHz on ``release_2_1``, at 1.25 times the grade's peak
 power by the scaled memory figures, from the same drop analysis
 (``build/signoff-top-1200/spec_drop/bump_currents.csv``). Each rail adds up
-to 209.7 mA, with VDD from 9.4 to 32.7 mA and VSS from 10.3 to 33.4 mA. The
-currents at 1.075 GHz are in the table Bumps of pnc_top below.
+to 209.5 mA, with VDD from 9.2 to 32.7 mA and VSS from 10.3 to 33.4 mA. The currents at 1.075 GHz are in the table Bumps of pnc_top below.
 
 .. list-table:: Bump current at 1.2 GHz (mA)
    :header-rows: 1
@@ -544,21 +542,21 @@ currents at 1.075 GHz are in the table Bumps of pnc_top below.
      - 182.36
      - VSS, 10.3
      - VDD, 24.3
-     - VSS, 12.1
+     - VSS, 12.2
    * - 4
      - 232.36
-     - VDD, 9.4
-     - VSS, 21.8
+     - VDD, 9.2
+     - VSS, 21.6
      - VDD, 10.9
    * - 5
      - 282.36
      - VSS, 12.0
-     - VDD, 27.7
+     - VDD, 27.6
      - VSS, 13.7
    * - 6
      - 332.36
      - VDD, 11.7
-     - VSS, 31.9
+     - VSS, 31.8
      - VDD, 13.3
    * - 7
      - 382.36
@@ -567,15 +565,16 @@ currents at 1.075 GHz are in the table Bumps of pnc_top below.
      - VSS, 12.4
 
 The static drop budget is 3% per rail at 1.25 times the workload's power,
-shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back. On
-``trial_2_0`` the flat drop of both levels at the specification's figures is
-0.76% on VDD and 0.83% on VSS at 1.075 GHz, and 0.85% and 0.92% at 1.2 GHz.
-At sign-off's power it is 1.47% and 1.54% at 1.075 GHz, and 1.58% and 1.69% at
-1.2 GHz, where sign-off's power counts the memories' fixed power unscaled
+shared as 1.7% for the top, 0.5% inside a partition and 0.2% held back. The
+flat drop of both levels at the specification's figures is 0.74% on VDD and
+0.85% on VSS at 1.075 GHz on ``release_2_1``, and 0.83% and 0.94% at
+1.2 GHz. At sign-off's power it is 1.47% and 1.54% at 1.075 GHz, and 1.58%
+and 1.69% at 1.2 GHz, where sign-off's power counts the memories' fixed power
+unscaled
 (``make top-ir-map``, ``build/signoff-top/ir_map/ir_map.rpt`` and
 ``build/signoff-top-1200/ir_map/ir_map.rpt``).
 
-Worst instance of each flat drop on ``trial_2_0``, with the nearest bump of
+Worst instance of each flat drop on ``release_2_1``, with the nearest bump of
 its rail. Places count from the die origin. The same instances are the worst
 at both grades.
 
@@ -592,20 +591,20 @@ at both grades.
      - Distance (um)
    * - Specification's figures
      - VDD
-     - 0.76%, 5.33 mV
-     - 0.85%, 5.94 mV
-     - clock buffer ``clkbuf_leaf_45_clk`` of the stripe
-     - 83.32, 215.19
+     - 0.74%, 5.21 mV
+     - 0.83%, 5.81 mV
+     - repair buffer ``rebuffer2239`` of the stripe
+     - 83.05, 207.09
      - 69.12, 182.36
-     - 35.8
+     - 28.4
    * - Specification's figures
      - VSS
-     - 0.83%, 5.78 mV
-     - 0.92%, 6.45 mV
-     - clock buffer ``clkbuf_0_clk`` of ``u_part0``
-     - 7.51, 328.32
-     - 19.12, 282.36
-     - 47.4
+     - 0.85%, 5.92 mV
+     - 0.94%, 6.61 mV
+     - repair buffer ``rebuffer2239`` of the stripe
+     - 83.05, 207.36
+     - 69.12, 232.36
+     - 28.6
    * - Sign-off's power
      - VDD
      - 1.47%, 10.27 mV
@@ -616,33 +615,33 @@ at both grades.
      - 15.8
    * - Sign-off's power
      - VSS
-     - 1.54%, 10.77 mV
-     - 1.69%, 11.82 mV
+     - 1.54%, 10.75 mV
+     - 1.69%, 11.81 mV
      - register file ``u_history.g_pair[0].g_half[0]``
      - 59.20, 206.50
      - 69.12, 232.36
      - 27.7
 
-Sign-off holds each level to its share at sign-off's power. On ``trial_2_0``
-the top reads 7.68 mV (1.10%) on VDD and 8.61 mV (1.23%) on VSS at 1.075 GHz,
-and 8.44 mV (1.21%) and 9.46 mV (1.35%) at 1.2 GHz, against 1.7%. Both rails
-are worst at the register file ``u_history.g_pair[0].g_half[0]``. The
-partition reads 2.26 mV (0.32%) and 2.34 mV (0.33%) at 1.075 GHz, and
-2.43 mV (0.35%) and 2.61 mV (0.37%) at 1.2 GHz, against 0.5%. The figures at
-1.2 GHz rest on sign-off's power, which counts the memories' fixed power
-unscaled. Release 2.0 keeps release 1.4's grid, whose denser M7 straps and
-register file M5 straps (the note Speed grade 1.2 GHz, release 1.4, Power
-grid and drop) took the top's VSS from 11.35 mV on ``release_1_3`` to
-8.63 mV on ``trial_1_4`` at 1.075 GHz. The middle column's M9 strips between
-its pads stay three on VDD and two on VSS, and neither fallback of that plan
-(M7 back at 4.32 um, or doubled M5 straps in the partition's west gap) was
-needed.
+Sign-off holds each level to its share at sign-off's power. On ``release_2_1``
+the top reads 7.68 mV (1.10%) on VDD and 8.60 mV (1.23%) on VSS at 1.075 GHz,
+and 8.43 mV (1.20%) and 9.45 mV (1.35%) at 1.2 GHz, against 1.7%. Both rails
+are worst at the register file ``u_history.g_pair[0].g_half[0]``. Release
+2.0's partition, which 2.1 keeps, reads 2.26 mV (0.32%) and 2.34 mV (0.33%)
+at 1.075 GHz, and 2.43 mV (0.35%) and 2.61 mV (0.37%) at 1.2 GHz on
+``trial_2_0``, against 0.5%. The figures at 1.2 GHz rest on sign-off's power,
+which counts the memories' fixed power unscaled. Release 2.1 keeps release
+1.4's grid, whose denser M7 straps and register file M5 straps (the note
+Speed grade 1.2 GHz, release 1.4, Power grid and drop) took the top's VSS
+from 11.35 mV on ``release_1_3`` to 8.63 mV on ``trial_1_4`` at 1.075 GHz.
+The middle column's M9 strips between its pads stay three on VDD and two on
+VSS, and neither fallback of that plan (M7 back at 4.32 um, or doubled M5
+straps in the partition's west gap) was needed.
 
 The check also holds our drop analysis against sign-off's, both at sign-off's
-power and over the same source boxes. On ``trial_2_0`` this item passed at both
-grades, and every instance of both levels agrees with sign-off's to the
-microvolt, against the check's limit of 5% of sign-off's worst drop. The drops
-and bump currents in this section come from that analysis.
+power and over the same source boxes. On ``release_2_1`` this item passed at
+both grades, and every instance of both levels agrees with sign-off's to the microvolt, against
+the check's limit of 5% of sign-off's worst drop. The drops and bump currents
+in this section come from that analysis.
 
 The tables below are written by ``scripts/grid_plan.py`` from the routed top's
 final DEF and the partition LEF that the top was built with. ``make views``
@@ -650,8 +649,9 @@ writes them into ``build/views/pnc_top/pnc_top_grid_plan.rst`` and fails where
 they differ from this note. Offsets and extents count from the die origin, a
 partition's pins from its own origin. Each bump's current is at 1.25 times the
 specification's peak power at 1.075 GHz, from the drop analysis of release
-2.0's layout on ``trial_2_0`` (``build/signoff-top/spec_drop/bump_currents.rpt``),
-and adds up to P/V on each rail.
+2.1's layout on ``release_2_1``
+(``build/signoff-top/spec_drop/bump_currents.rpt``), and adds up to P/V on
+each rail.
 
 .. csv-table:: Bumps of pnc_top
    :header: "Column", "Row", "Net", "x (um)", "y (um)", "Pad (um)", "M9 strips", "Current (mA)"
@@ -754,14 +754,15 @@ in the top's current tables before the partition runs (``scripts/spec_drop.py
 pads``, report ``bump_pads.rpt``). The tables give no node voltages, so a node
 counts as held when M9 edges that carry no current join it to a node whose
 only current leaves on one edge, which only a source can feed. On release
-2.0's layout (``trial_2_0``) every M9 node of all 24 pads is held, 8,000 nodes
-with 300 or 400 a pad, at both grades (BUMP PADS PASS). The bump currents and
-drops above therefore stand, and every ``make signoff`` runs the check at both
-grades. The source files in ``tests/cases/spec_sources_small_pads`` shrink one
-VDD source to 2 um and move one VSS source 5 um east. On release 1.4's layout
-(the ``release_1_4`` build) the check then fails with 383 of 400 nodes untied
-at (69.12, 82.36) and 110 of 400 at (69.12, 32.36). That case was not run
-again on 2.0's layout.
+2.1's layout (``release_2_1``) every M9 node of all 24 pads is held at
+1.075 GHz and at 1.2 GHz, 8,000 nodes with 300 or 400 a pad (BUMP PADS
+PASS). The bump currents
+and drops above therefore stand, and every ``make signoff`` runs the check at
+both grades. The source files in ``tests/cases/spec_sources_small_pads``
+shrink one VDD source to 2 um and move one VSS source 5 um east. On release
+1.4's layout (the ``release_1_4`` build) the check then fails with 383 of 400
+nodes untied at (69.12, 82.36) and 110 of 400 at (69.12, 32.36). That case
+was not run again on 2.1's layout.
 
 .. list-table::
    :header-rows: 1
@@ -884,14 +885,14 @@ then collects the hand-off views into ``build/views``. Every view comes from the
 routed database of its level. The chip needs those of ``pnc_top``. The
 partition's are there for the record of how the top was built.
 
-In release 2.0 the top's views come again from the main top's routed database
+In release 2.1 the top's views come again from the main top's routed database
 and its sign-off run, and the partition's from its own routed database and
 sign-off run. Releases 1.6 and 1.7 took them from the ECOs' databases. Within
 ``make signoff``, ``make views`` compares the top's and the partition's LEF
 abstracts, the strap and bump plan and the bump table with release 1.7's
 hand-off views, which the tree keeps in ``tests/cases/release_1_7``. It fails
-on any difference but the bump currents, and release 2.0 plans none
-(``tests/cases/release_1_7/changes_2_0.toml``). On ``trial_2_0`` it found
+on any difference but the bump currents, and release 2.1 plans none
+(``tests/cases/release_1_7/changes_2_0.toml``). On ``release_2_1`` it found
 none (RELEASE COMPARE PASS, 0 differences,
 ``build/views_logs/release_compare.rpt``).
 
@@ -974,7 +975,7 @@ clock mux moves the APB registers onto ``clk`` and the scan ports are timed,
 which the functional model cannot show. Each model keeps the block's own
 insertion delay in its arcs from ``clk`` and ``pclk``. One set of models serves
 both grades, and the chip times it at its own period. Its arcs are new in
-release 2.0, from the new layout.
+release 2.1, from the top's new layout.
 
 * The constraints' 0.95 and 1.05 derates are already in the model's setup and
   hold checks, but not in its clock-to-output arcs. The chip must derate the
@@ -994,11 +995,12 @@ release 2.0, from the new layout.
 
 ``make model-check`` compares each model with the flat timing of the routed
 netlists, port by port, and fails where a model is more than 5 ps optimistic
-or leaves untimed a path that the netlist times. On ``trial_2_0`` it passed,
+or leaves untimed a path that the netlist times. On ``release_2_1`` it passed,
 in both modes at SS and FF, with the views' Liberty models of both levels
-(MODEL CHECK PASS). The top's model was at most 3.37 ps optimistic, in hold at
-the scan inputs in shift at SS, and the partition's at most 4.39 ps, in hold at
-``srf_point`` at SS in both modes. The typical corner was not compared, and the check reads the
+(MODEL CHECK PASS). The top's model was at most 2.28 ps optimistic, in hold at
+the scan inputs in shift at FF. The model of release 2.0's partition, which
+2.1 keeps, was at most 4.39 ps optimistic, in hold at ``srf_point`` at SS in
+both modes. The typical corner was not compared, and the check reads the
 specification's grade; the models hold no period, so they serve both.
 
 Test
@@ -1016,10 +1018,11 @@ Test
 * Scan inputs and outputs have 4 ns outside the block each way in shift, at
   10 ns. They are not timed in function.
 
-Scan chains of release 2.0 on ``trial_2_0``, traced and shifted through the
-final netlists (``make scan-shift``). Every chain is stitched again on the new
-placement, so release 1.7's test patterns do not serve 2.0. Patterns are
-generated again from 2.0's netlists, with the lengths and polarities below.
+Scan chains of release 2.1 on ``release_2_1``, traced and shifted through the
+final netlists (``make scan-shift``). Chains 0 to 15 are those of release
+2.0's partition, which 2.1 keeps. The stripe's chains are stitched again on
+the new placement, so release 2.0's test patterns do not serve 2.1. Patterns
+are generated again from 2.1's netlists, with the lengths and polarities below.
 
 .. list-table::
    :header-rows: 1
@@ -1053,7 +1056,7 @@ each partition copy and 72 in the stripe, are tied and on no chain.
 
 A chain of 915 flops takes 9.15 us to load at 100 MHz. Shift runs at 10 ns at
 both grades, so its timing is the same at both. The flat timing of
-``trial_2_0`` in shift leaves 8.3 ps of hold slack at FF, at the scan input
+``release_2_1`` in shift leaves 8.3 ps of hold slack at FF, at the scan input
 of ``g_slice[1].u_slice.u_delay_line.read_word[7]`` in each partition copy,
-and 5.05 ns of setup slack at SS, at the APB read data register
-``u_apb.prdata[7]`` (``make top-flat-timing``).
+and 5.09 ns of setup slack at SS, at the APB read data register
+``u_apb.prdata[8]`` (``make top-flat-timing``).

@@ -72,7 +72,7 @@ Release history
      - the clamp and the lock in the RTL, both levels laid out again from it,
        as below
    * - 2.1
-     - b753fea
+     - 9a3c5fc
      - `Release 2.1 <../runs/release_2_1.rst>`__
      - the core reset's two repairs in the stripe, both levels laid out again
        from RTL, as below
@@ -114,7 +114,7 @@ core reset (the note "Release 2.1").
   follows.
 
 The partition's RTL and layout are release 2.0's. Latency, throughput,
-ports, pins, outline and bumps do not change. Release 2.1 is commit b753fea,
+ports, pins, outline and bumps do not change. Release 2.1 is commit 9a3c5fc,
 run ``release_2_1``, and the README gives its results against the targets.
 
 Releases 1.5 and 1.6
@@ -455,7 +455,7 @@ commit instead.
      - both levels from RTL with the tree pick, signed off at both grades
    * - 2.1
      - ``release-2.1``
-     - b753fea
+     - 9a3c5fc
      - both levels from RTL with the tree pick, signed off at both grades
 
 For release 1.7, with the tag or, in a clone without tags, the commit:

@@ -78,3 +78,5 @@ trial_2_0,2026-12-26,878ce38,pnc_part,final report,22.0,0.0,8.8,33,0,6174,24064
 trial_2_0,2026-12-26,878ce38,pnc_top,final report,83.0,0.0,9.1,2,0,2804,26096
 release_2_0,2026-12-26,a03567c,pnc_part,final report,22.0,0.0,8.8,33,0,6174,24064
 release_2_0,2026-12-26,a03567c,pnc_top,final report,83.0,0.0,9.1,2,0,2804,26096
+release_2_1,2026-12-27,9a3c5fc,pnc_part,final report,22.0,0.0,8.8,33,0,6174,24064
+release_2_1,2026-12-27,9a3c5fc,pnc_top,final report,70.7,0.0,9.2,1,0,2803,26212
